@@ -36,28 +36,31 @@ Port           Period       Use
 The resets are active low, asserted asynchronously and released synchronously
 inside the block.
 
-==============  ===========  ==================================================
+==============  ===========  ====================================================
 Port            Domain       Minimum assertion
-==============  ===========  ==================================================
-``rst_core_n``  clk_core     40 ns (16 clk_fab, 36 clk_core, 40 clk_mem cycles)
-``rst_mem_n``   clk_mem      40 ns
-``rst_fab_n``   clk_fab      40 ns
-==============  ===========  ==================================================
+==============  ===========  ====================================================
+``rst_core_n``  clk_core     13.2 ns (12 clk_core, 14 clk_mem or 6 clk_fab cycles)
+``rst_mem_n``   clk_mem      7.5 ns (8 clk_mem or 7 clk_core cycles)
+``rst_fab_n``   clk_fab      9.0 ns (4 clk_fab or 9 clk_core cycles)
+==============  ===========  ====================================================
 
-Each minimum covers the two-stage release synchronizer of every domain that the
-reset must clear, with margin for the slowest clock (``clk_fab``).
+Each minimum lets the far half of every crossing that the reset clears see it
+through a two-stage synchronizer and return its reset-done level before the
+domain leaves reset. The specification derives the figures. The cycle counts
+name, for each clock that the reset clears, the least whole number of its
+cycles that covers the minimum. Those clocks run throughout the reset.
 
 The test ports are listed below. In the functional mode ``test_mode`` and
 ``scan_en`` are low and ``scan_in`` is ignored.
 
-=================  =====  =====================================================
-Port               Dir    Function
-=================  =====  =====================================================
-``test_mode``      in     selects scan shift or capture (section 9)
-``scan_en``        in     high for shift; its falling edge triggers a capture
-``scan_in[15:0]``  in     serial input of chain 0 to 15
-``scan_out[15:0]`` out    serial output of chain 0 to 15 (low in the RTL)
-=================  =====  =====================================================
+==================  =====  =====================================================
+Port                Dir    Function
+==================  =====  =====================================================
+``test_mode``       in     selects scan shift or capture (section 13)
+``scan_en``         in     high for shift; its falling edge triggers a capture
+``scan_in[15:0]``   in     serial input of chain 0 to 15
+``scan_out[15:0]``  out    serial output of chain 0 to 15 (low in the RTL)
+==================  =====  =====================================================
 
 3 Pass-through bus
 ==================
@@ -140,14 +143,14 @@ intervenes.
 The egress side returns burst credits per channel. A return is transferred
 with ``crd_valid`` and ``crd_ready`` both high.
 
-==================  ======  ==========================================
-Port                Dir     Function
-==================  ======  ==========================================
-``crd_valid``       in      a credit return is offered
-``crd_ready``       out     the return is accepted
-``crd_channel[4:0]`` in     channel
-``crd_count[7:0]``  in      credits returned, 0 to 255
-==================  ======  ==========================================
+====================  ======  ==========================================
+Port                  Dir     Function
+====================  ======  ==========================================
+``crd_valid``         in      a credit return is offered
+``crd_ready``         out     the return is accepted
+``crd_channel[4:0]``  in      channel
+``crd_count[7:0]``    in      credits returned, 0 to 255
+====================  ======  ==========================================
 
 Every channel holds zero credits after ``rst_core_n``. Each grant of the channel
 takes one credit. The credit counter saturates at 4095. At every cycle, the
@@ -216,26 +219,26 @@ slave, gets the ERROR response.
 
 All registers are 32 bits. Unused bits read as zero and ignore writes.
 
-==========  ======================  ====  =========  ============================================
-Offset      Name                    Acc   Reset      Function
-==========  ======================  ====  =========  ============================================
-0x000       ID                      RO    0x43534801 block identifier
-0x004       CONTROL                 RW    0x0        bit 0 enable: picks start only when set
-0x008       STATUS                  RO    --         bit 0 init done (state banks cleared)
-0x010       RING_BASE_LO            RW    0x0        ring base address [31:6]; bits [5:0] read 0
-0x014       RING_BASE_HI            RW    0x0        ring base address [63:32]
-0x018       RING_LOG2               RW    0x3        log2 of ring entries, 3 to 15
-0x020-02C   CLASS_QUANTUM[k]        RW    0x200      DRR quantum of class index k, bytes [15:0]
-0x030-03C   QUEUE_QUANTUM[j]        RW    0x200      DRR quantum of queue index j, bytes [15:0]
-0x040       CHANNEL_BURST           RW    0x2000     channel bucket size, bytes [19:0]
-0x044       CLASS_BURST             RW    0x2000     class bucket size, bytes [19:0]
-0x080-0FC   CHANNEL_RATE[c]         RW    0x0        channel rate, bytes per 128 cycles [15:0];
-                                                     zero means unshaped
-0x100-17C   CHANNEL_BACKLOG[c]      RO    0x0        bytes notified less bytes granted, saturating
-0x180-1FC   CHANNEL_CREDIT[c]       RO    0x0        credits held [11:0]
-0x200-3FC   CLASS_RATE[c*4+k]       RW    0x0        class rate, bytes per 128 cycles [15:0];
-                                                     zero means unshaped
-==========  ======================  ====  =========  ============================================
+==========  ======================  ====  ==========  ============================================
+Offset      Name                    Acc   Reset       Function
+==========  ======================  ====  ==========  ============================================
+0x000       ID                      RO    0x43534801  block identifier
+0x004       CONTROL                 RW    0x0         bit 0 enable: picks start only when set
+0x008       STATUS                  RO    --          bit 0 init done (state banks cleared)
+0x010       RING_BASE_LO            RW    0x0         ring base address [31:6]; bits [5:0] read 0
+0x014       RING_BASE_HI            RW    0x0         ring base address [63:32]
+0x018       RING_LOG2               RW    0x3         log2 of ring entries, 3 to 15
+0x020-02C   CLASS_QUANTUM[k]        RW    0x200       DRR quantum of class index k, bytes [15:0]
+0x030-03C   QUEUE_QUANTUM[j]        RW    0x200       DRR quantum of queue index j, bytes [15:0]
+0x040       CHANNEL_BURST           RW    0x2000      channel bucket size, bytes [19:0]
+0x044       CLASS_BURST             RW    0x2000      class bucket size, bytes [19:0]
+0x080-0FC   CHANNEL_RATE[c]         RW    0x0         channel rate, bytes per 128 cycles [15:0];
+                                                      zero means unshaped
+0x100-17C   CHANNEL_BACKLOG[c]      RO    0x0         bytes notified less bytes granted, saturating
+0x180-1FC   CHANNEL_CREDIT[c]       RO    0x0         credits held [11:0]
+0x200-3FC   CLASS_RATE[c*4+k]       RW    0x0         class rate, bytes per 128 cycles [15:0];
+                                                      zero means unshaped
+==========  ======================  ====  ==========  ============================================
 
 Configuration registers are written while the affected queues are idle, or
 take effect as described in section 11.
@@ -325,8 +328,8 @@ capture           1            0          two pulses of their own clock per
 
 Tester sequence. ``test_mode`` rises together with ``scan_en``, while
 ``clk_scan`` is low. ``scan_en`` then stays high for at least the synchronizer
-depth plus two cycles of ``clk_fab`` (the slowest source clock) before
-``clk_scan`` pulses. ``clk_scan`` is low around every edge of ``scan_en``.
+depth plus two cycles of ``clk_fab`` (the slowest source clock), 12.5 ns,
+before ``clk_scan`` pulses. ``clk_scan`` is low around every edge of ``scan_en``.
 The falling edge of ``scan_en`` triggers one capture: each OCC gives exactly two
 pulses at the full rate of its source clock, after a fixed delay of four source
 cycles. Leaving test mode is the reverse: ``scan_en`` high, then ``test_mode``
