@@ -54,9 +54,9 @@ entered only from a run that is kept in the run records.
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+----------+
 | R4   | high     | Every class uses queue index 0, so   | Queue j of class (c, k) uses     | Workload with one active queue   | not yet  |
 |      |          | all traffic falls on bank 0. The     | state bank (j + c + k) mod 4,    | index in every class, measuring  | run      |
-|      |          | head-cache bank needs 10 accesses    | and row h of its line the        | the grant rate against 781 M/s.  |          |
-|      |          | per 8 grants, a 720 M/s cap, and one | head-cache bank one further per  |                                  |          |
-|      |          | state bank takes every update.       | row.                             |                                  |          |
+|      |          | head-cache bank needs 10 accesses    | and row h of its line uses       | the grant rate against 781 M/s.  |          |
+|      |          | per 8 grants, a 720 M/s cap, and one | head-cache bank (j + c + k + h)  |                                  |          |
+|      |          | state bank takes every update.       | mod 4.                           |                                  |          |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+----------+
 | R5   | high     | 32 channels have one backlogged      | Up to two lines in flight per    | Sustained workload with one      | not yet  |
 |      |          | queue each. A queue refilled only    | queue. A row that returns before | backlogged queue per channel at  | run      |

@@ -51,7 +51,7 @@ from the synchronizers and the reset-done handshakes that each reset must
 clear.
 
 ==============  =========  ========================================================
-Reset           Minimum    Clocks that must run while it is asserted
+Reset           Minimum    Clocks that must run through the reset and handshake
 ==============  =========  ========================================================
 ``rst_core_n``  13.2 ns    ``clk_core``, ``clk_mem``, ``clk_fab``
 ``rst_mem_n``   7.5 ns     ``clk_mem``, ``clk_core``
@@ -60,8 +60,9 @@ Reset           Minimum    Clocks that must run while it is asserted
 
 The chip must follow these rules:
 
-* Every reset is held for at least its minimum, with the clocks listed running
-  at their stated periods. A longer reset is always allowed.
+* Every reset is held for at least its minimum. The clocks listed run at their
+  stated periods until the reset-done handshake has completed. A longer reset
+  is always allowed.
 * The resets may be asserted and released alone or together, in any order.
 * All three resets are asserted after power-up and after leaving test mode,
   since scan leaves every flop in an arbitrary state.
@@ -125,7 +126,7 @@ resets are held high while the chains shift. In the functional mode
 
 Every port belongs to one interface, which fixes its edge and its budget. The
 external delays that the block assumes are given below, against the clock of
-the interface. The neighbors must meet them.
+the interface. The chip keeps each neighbor's part of the path within them.
 
 =================  ======  ========  ==========  ===========  =====
 Interface          Edge    Clock     Input       Output       Pins

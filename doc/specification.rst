@@ -49,8 +49,8 @@ Macros                     four ``fakeram7_256x256``, five ``fakeregfile_128x64`
 2 Queue numbering
 =================
 
-A queue is numbered ``q[8:0] = {channel[4:0], class[1:0], index[1:0]}``. Every
-channel has four classes and every class has four queues. The index names the
+A queue is numbered ``q[8:0] = {channel[4:0], class[1:0], index[1:0]}``. Each
+channel has four classes and each class four queues. The index names the
 queue within its class, and section 5.2 maps it to a memory bank. For example,
 queue 89 is channel 5, class 2, index 1.
 
@@ -60,8 +60,8 @@ address ``{channel, class}`` of the state banks. There are 128 classes.
 3 Units
 =======
 
-Each unit is one module, and each module is one file. SRAMs, clock gates and
-synchronizers are reached only through wrappers. The units are listed below.
+Each unit is one module or more, with one module per file. SRAMs, clock gates
+and synchronizers are reached only through wrappers. The units are listed below.
 
 ==============================  ======  ==================================================
 Module                          Clock   Contents
@@ -131,9 +131,9 @@ P5     The grant enters the grant FIFO. Queue state, credits and token debits ar
 
 A class picked in P0 of cycle t is pickable again, with its deficit and
 eligibility updated, in P0 of cycle t+6. A class, and so a queue, can
-therefore be granted at most once every six cycles, 150 M/s. The channel
-arbiter and its pointer update complete in one cycle, so a channel with more
-than one ready class can be picked in consecutive cycles. Busy masks keep a
+therefore be granted at most once every six cycles, 150 M/s. Because the
+channel arbiter and its pointer update complete in one cycle, a channel with
+more than one ready class can be picked in consecutive cycles. Busy masks keep a
 second pick of a busy class out of P1.
 
 4.3 Reservations
@@ -152,9 +152,9 @@ wrap. Class tokens are held in a signed balance per class (section 8.2).
 --------------
 
 Each queue has one 64-bit word in a state bank. The word carries what P3 needs
-for the next pick of the queue, so a pick never waits for a read that P5 has
-not yet written. Each field has exactly one writing unit, which writes it with
-a masked write. The writers are given below.
+for the next pick of the queue, and a pick waits for no other read. Each field
+has exactly one writing unit, which writes it with a masked write. The writers
+are given below.
 
 ==================================  ==================================================
 Field                               Written by
@@ -170,16 +170,16 @@ length of the next descriptor
 
 Occupancy is the tail index less the fetch index and is not stored. P5 takes
 the next length from the row that P4 read, or from the row field when the pick
-took the last descriptor of a row, so the queue stays eligible across a row
+took the last descriptor of a row. This keeps the queue eligible across a row
 boundary. The layout of the word and of the per-queue flags, as built, is given
 in section State words.
 
 4.5 Grant FIFO
 --------------
 
-The grant FIFO has room for every pick in flight. P0 issues a pick only while
-the free entries of the FIFO exceed the picks in flight, so a grant is never
-dropped when ``gnt_ready`` is low.
+The grant FIFO has room for all picks in flight. P0 issues a pick only while
+the free entries of the FIFO exceed the picks in flight, and no grant is lost
+while ``gnt_ready`` is low.
 
 5 Memories
 ==========
@@ -201,9 +201,9 @@ Macro                   Count  Size (um)      Ports               Contents
 ======================  =====  =============  ==================  ====================================
 
 The macros cover 12,576 um2. The Liberty views of both macros have one
-typical corner only, so every slack through a macro is an estimate under the
-10% derate that sign-off applies to them. The shipped model of
-``fakeregfile_128x64`` has the wrong ports, so the project keeps its own
+typical corner only, and slack through a macro is an estimate under the 10%
+derate that sign-off applies to them. The shipped model of
+``fakeregfile_128x64`` has the wrong ports. The project keeps its own
 simulation model of that macro and names it in the sign-off configuration.
 
 5.2 Bank mapping
@@ -227,8 +227,8 @@ Index  Queue  State bank   Head bank, row 0   Head bank, row 1
 3      91     2            2                  3
 =====  =====  ===========  =================  =================
 
-A setup that uses the same queue index in every class still spreads over the
-banks. With index 0 in every class of channel 5, classes 0 to 3 use state banks
+A setup that uses the same queue index in all classes still spreads over the
+banks. With index 0 in each class of channel 5, classes 0 to 3 use state banks
 1, 2, 3 and 0.
 
 5.3 Port budget per bank
@@ -250,27 +250,27 @@ class-bucket write  refill walk alone                                   1
 ==================  ==================================================  ==================
 
 No maintenance read takes a state-bank read port. Enqueue and refill write only
-the fields they own (section 4.4), so they never read first. A write waiting in
+the fields they own (section 4.4) and do not read first. A write waiting in
 a bank's write queue is forwarded to a P2 read of the same row, because the
 macro returns the old word when a row is read and written in one edge.
 
 The head-cache figure is the worst case under the mapping. A queue's reads fall
-in two banks, one per row, so even when every active queue has its row 0 in the
-same bank, that bank takes half the reads (0.5 per cycle) and one row write per
+in two banks, one per row. Even when all active queues have row 0 in the same
+bank, that bank takes half the reads (0.5 per cycle) and one row write per
 line (0.125 per cycle at 900 M/s), 0.625 in all. Without the mapping, a class
-whose every queue used one bank needed 10 accesses per 8 grants and capped the
+whose queues all used one bank needed 10 accesses per 8 grants and capped the
 block at 720 M/s.
 
 The state-bank write port takes one write per cycle. When the active queues are
 spread over the banks, the load is 0.25 from P5, 0.25 from enqueue and about
-0.06 from refill. A setup that puts every active queue in one bank exceeds one
+0.06 from refill. A setup that puts all active queues in one bank exceeds one
 write per cycle there, and ``enq_ready`` then goes low while a notification
 waits for that bank.
 
 5.4 Hold into the macros
 ------------------------
 
-Every macro input has 50 ps of hold at every corner, more than a flop's
+Each macro input has 50 ps of hold at all corners, more than a flop's
 clock-to-output at FF. The 1,784 macro inputs (266 on each 256x256, 144 on each
 128x64) are driven from registers placed in the channel beside the pins. Either
 the macro clocks are placed early by a planned amount or delay cells are
@@ -292,7 +292,7 @@ The fetch index has one writer, the refill issue. Refill takes the fetch index
 and the tail from a P2 word of the queue, either that of the queue's last pick
 or that of a probe slot (section 6.4). Per-queue flags in flops (cache valid,
 lines in flight, backlog) select the queues that need a read, and keep that
-work pending while the tracker is full, so no notification is lost.
+work pending while the tracker is full. No notification is lost.
 
 6.2 Two lines in flight
 -----------------------
@@ -313,8 +313,8 @@ valid count and tag. A response's four beats are assembled into two rows of
 Each tracked line records its valid count, the number of its descriptors that
 were below the tail when the read was issued. Only those descriptors are
 granted from the line. If the tail later moves inside that line, the line is
-read again, and granting resumes at the first descriptor not yet granted. No descriptor is granted twice or from
-stale ring contents.
+read again, and granting resumes at the first descriptor not yet granted. No
+descriptor is granted twice or from stale ring contents.
 
 6.4 Probe slot
 --------------
@@ -339,8 +339,8 @@ cannot hold the tracker or the row buffers against the other channels.
 6.6 Reads across a reset
 ------------------------
 
-After ``rst_mem_n`` the core side discards half-assembled lines and reads every
-tracked line again once the reset-done handshake has completed. After
+After ``rst_mem_n`` the core side discards half-assembled lines and reads all
+tracked lines again once the reset-done handshake has completed. After
 ``rst_core_n`` the mem side records the tags of the reads still outstanding at
 CXL, drops their responses, and holds back any new request whose tag is still
 recorded. Section 10 gives the resets in full.
@@ -362,8 +362,8 @@ tracker, and the sum of the per-queue limits of the backlogged queues.
 With one line in flight, a line k+1 cannot start until a full latency after
 line k, so a queue gets at most 8 / 422 ns = 19 M/s, below the 24.4 M/s of a
 100 Gb/s channel of 512-byte bursts. With two lines in flight the read of line
-k+2 starts at the first pick of line k and is needed 16 picks later, so a queue
-reaches 16 / 422 ns = 37.9 M/s. This is the per-queue limit. The six-cycle
+k+2 starts at the first pick of line k and is needed 16 picks later, and a
+queue reaches 16 / 422 ns = 37.9 M/s. This is the per-queue limit. The six-cycle
 recurrence (150 M/s) does not bind.
 
 7.3 Tracker limit
@@ -389,9 +389,10 @@ least that sustains the peak rate.
 7.4 Least backlog
 -----------------
 
-A backlogged queue keeps its line k+2 fully notified when line k starts, so
-it holds at least 24 descriptors (three lines) that are not yet granted, and
-needs a ring of at least 32 entries (``RING_LOG2`` of 5 or more). A queue
+To keep two full lines in flight, a backlogged queue must have line k+2 fully
+notified when line k starts. It therefore holds at least 24 descriptors (three
+lines) that are not yet granted, and needs a ring of at least 32 entries
+(``RING_LOG2`` of 5 or more). A queue
 with less backlog reads partial lines (section 6.3) and falls below its limit.
 The least backlog for each rate follows from the per-queue limit and is given
 below.
@@ -494,9 +495,9 @@ Clock          Period     Source                        Path into the block
                           capture only
 =============  =========  ============================  =========================
 
-Every crossing between the clocks passes a two-stage synchronizer or an
-asynchronous FIFO with Gray pointers, and each crossing wire is held to 1.0 ns,
-the specification's limit for crossings and asynchronous inputs.
+Each crossing between the clocks passes a two-stage synchronizer or an
+asynchronous FIFO with Gray pointers. Each crossing wire, and each path from an
+asynchronous input to its synchronizer, is held to 1.0 ns.
 
 9.2 Modes
 ---------
@@ -513,7 +514,7 @@ capture    1          0        two full-rate pulses per trigger      one ``clk_s
 =========  =========  =======  ====================================  ==================
 
 Capture mode times the same clock trees through the same switch input as func,
-so every ``clk_core`` and ``clk_mem`` path is timed at full rate in both.
+and the ``clk_core`` and ``clk_mem`` paths are timed at full rate in both.
 
 9.3 OCC
 -------
@@ -529,14 +530,14 @@ The capture trigger is the falling edge of ``scan_en``, synchronized on the
 source clock by two stages. Four source cycles after the synchronized trigger,
 the ICG opens for exactly two source cycles. It then stays shut until
 ``scan_en`` has risen and fallen again. The OCC's own control flops run on the
-raw source clock and are not in the scan chains. Every other flop is on
+raw source clock and are not in the scan chains. All other flops are on
 ``clk_scan`` in shift.
 
 9.4 Tester sequence
 -------------------
 
 The tester sequence is part of the specification. A two-stage synchronizer
-passes an edge within three cycles of its clock, so a switch has settled five
+passes an edge within three cycles of its clock. A switch has settled five
 source cycles after ``scan_en`` rises (three to synchronize, one to shut the
 gate, one shut cycle). For ``clk_fab``, the slowest source, that is 12.5 ns. A
 capture ends at most nine source cycles after ``scan_en`` falls (three, then
@@ -547,21 +548,21 @@ Step  Action                                        Wait before the next step
 ====  ============================================  ==============================
 1     With ``clk_scan`` low, raise ``test_mode``    12.5 ns
       and ``scan_en`` together.
-2     Shift: pulse ``clk_scan`` once per bit.       ``clk_scan`` low
-      ``rst_core_n``, ``rst_mem_n`` and
-      ``rst_fab_n`` are held high.
+2     Shift: pulse ``clk_scan`` once per bit,       ``clk_scan`` low
+      with ``rst_core_n``, ``rst_mem_n`` and
+      ``rst_fab_n`` held high.
 3     With ``clk_scan`` low, lower ``scan_en``.     10.0 ns
       Each OCC gives its two pulses.
 4     Pulse ``clk_scan`` once for the ``clk_fab``   ``clk_scan`` low
       flops.
 5     With ``clk_scan`` low, raise ``scan_en``.     12.5 ns, then shift (step 2)
-6     To leave, with ``scan_en`` high and           12.5 ns, then assert every
+6     To leave, with ``scan_en`` high and           12.5 ns, then assert all
       ``clk_scan`` low, lower ``test_mode`` and     reset (section 10)
       ``scan_en`` together.
 ====  ============================================  ==============================
 
-In test mode the reset synchronizers are bypassed, so the reset pins reach the
-logic directly and the tester controls them in capture.
+In test mode the reset synchronizers are bypassed. The reset pins then reach
+the logic directly, and the tester controls them in capture.
 
 9.5 Scan
 --------
@@ -581,7 +582,7 @@ scan step.
 
 Each domain has its own active-low reset, asserted asynchronously and released
 through a two-stage synchronizer. Inside the domain it is a synchronous reset,
-because ASAP7 scan flops have no asynchronous reset. Every valid and ready at
+because ASAP7 scan flops have no asynchronous reset. Each valid and ready at
 the ports is also gated by the raw reset, so no transfer is accepted between
 the assertion and the first clock edge. A reset of one domain clears both sides
 of every crossing it takes part in. What each reset clears is given below.
@@ -599,7 +600,7 @@ Reset           Clears in its own domain                    Clears in the far do
 ==============  ==========================================  ======================================
 
 SRAM contents are not reset. After ``rst_core_n`` the block walks the 128 rows
-of every state bank and clears them, and ``enq_ready`` stays low until the walk
+of each state bank and clears them, and ``enq_ready`` stays low until the walk
 ends, at most 160 ``clk_core`` cycles after release. The outcome of each reset
 at the ports is given in the interface specification.
 
@@ -611,8 +612,8 @@ A's synchronized reset, through a two-stage synchronizer in B. B clears its
 half at the next edge and holds its valid and ready low. B returns the state of
 its half to A through a two-stage synchronizer in A. That returned level is the
 reset-done handshake. A brings its half of the crossing up only when it is out
-of reset and the returned level is high, so both halves start from the same
-empty state. A half that learns of the reset through an asynchronously
+of reset and the returned level is high, and both halves then start from the
+same empty state. A half that learns of the reset through an asynchronously
 asserted synchronizer is cleared sooner, and the minimum below still holds.
 
 10.3 Minimum lengths
@@ -628,9 +629,9 @@ that has not been cleared. The derivation uses these figures:
 * T_A is the period of the reset's own domain, and T_B that of the slowest
   far domain.
 
-From the assertion of A's pin, A's synchronized reset falls at once. B's
-synchronizer output falls within d + 3 T_B, B's half is cleared and its
-returned level falls at the next edge, by d + 4 T_B, and A's synchronizer of
+When A's pin is asserted, A's synchronized reset falls at once. B's
+synchronizer output falls within d + 3 T_B. B's half is cleared, and its
+returned level falls, at the next B edge, by d + 4 T_B. A's synchronizer of
 that level falls within 2d + 4 T_B + 3 T_A. A's logic leaves reset no earlier
 than two A edges after the pin rises, at L + 2 T_A for a reset of length L.
 The minimum is therefore::
@@ -639,8 +640,8 @@ The minimum is therefore::
 
 Inside each domain, the release synchronizer holds the synchronous reset for
 at least two edges after the pin rises, whatever the length, which covers the
-one edge that a synchronous clear needs. Data registers without reset carry
-cleared valid bits, so no pipeline needs more. The minimum lengths are given
+one edge that a synchronous clear needs. A data register without reset
+is guarded by a valid bit that is cleared, and no pipeline needs more. The minimum lengths are given
 below. For each clock that a reset clears, the last column gives the least
 whole number of its cycles that covers the minimum.
 
@@ -654,7 +655,7 @@ Reset           T_A         Far       L                         Minimum     Cycl
 ==============  ==========  ========  ========================  ==========  ==============================
 
 For ``rst_core_n`` the mem side alone would need 4 + 1.111 + 2 = 7.11 ns, so
-``clk_fab`` sets the figure. Every clock that a reset clears must run at its
+``clk_fab`` sets the figure. Each clock that a reset clears must run at its
 stated period throughout the reset and its handshake. Resets may overlap in any
 order, and each still needs its own minimum, because a far half that is itself
 in reset holds its returned level low. The figures are the least the block
@@ -663,9 +664,9 @@ needs, and a chip reset generator may hold the resets longer.
 10.4 After release
 ------------------
 
-After ``rst_core_n``, every queue is empty with tail and fetch index 0, every
-register holds its reset value (so ``CONTROL.enable`` must be written again),
-and the grant sequence restarts at 0. AHB accesses to core registers get the
+After ``rst_core_n``, all queues are empty with tail and fetch index 0, and
+all registers hold their reset values, so ``CONTROL.enable`` must be written
+again. The grant sequence restarts at 0. AHB accesses to core registers get the
 ERROR response until the release has reached the slave. After ``rst_mem_n``,
 the request sequence restarts at 0 and the tracked lines are read again. After
 ``rst_fab_n``, the slave is idle. The crossings come up by themselves through
@@ -711,20 +712,20 @@ South   36 um    CXL port and mem side in the south-west, asynchronous FIFOs, fe
 ------------------------
 
 Macros keep orientations N and FN only. The 256x256 banks have their pins on one
-vertical edge, so each pair is placed FN then N, with both pin edges facing the
+vertical edge. Each pair is placed FN then N, with both pin edges facing the
 shared channel. The two pairs take 173 um of the 255 um width (four banks of
 33.25 um and two channels of 20 um), which leaves about 82 um for the
 pass-through stages at the west and east edges and the space between the pairs.
 
 A channel beside a macro is at least 15 um wide or is not left at all, because
-shorter rows get no taps. The north band is 6.4 um taller than the 33.6 um state
-banks, so each state bank abuts a band edge or keeps a channel of at least
-15 um.
+shorter rows get no taps. The north band is only 6.4 um taller than the 33.6 um
+state banks. For that reason each state bank abuts a band edge or keeps a
+channel of at least 15 um.
 
 11.4 Pins
 ---------
 
-Every port belongs to one interface, which fixes its edge. The pins per edge
+Each port belongs to one interface, which fixes its edge. The pins per edge
 are given below.
 
 ======  =====================================================  =====
@@ -767,10 +768,12 @@ the final netlist.
 
 The ``clk_core`` and ``clk_mem`` trees start at their OCCs in the south center,
 and the ``clk_fab`` tree starts at its test clock switch. ``clk_core`` reaches
-all three bands, ``clk_mem`` the south-west and ``clk_fab`` the south-east.
-``clk_scan`` reaches all three switches. In every mode, the skew is at most
+all three bands. ``clk_mem`` reaches the mem side in the south-west and the mem
+halves of the FIFOs, and ``clk_fab`` the AHB slave and bridge in the
+south-east.
+``clk_scan`` reaches all three switches. In all modes, the skew is at most
 80 ps per domain and the insertion delay at most 420 ps from the clock port
-through the OCC or switch to every flop. The macro clock pins are on the
+through the OCC or switch to each flop. The macro clock pins are on the
 register tree, either early by a planned amount or balanced with hold cells at
 the macro inputs (section 5.4).
 
@@ -781,7 +784,7 @@ the macro inputs (section 5.4).
 ------------
 
 The block is timed at SS (0.63 V, 100 C) for setup and at SS and FF for hold,
-in every mode, with extracted parasitics and 5% OCV. The targets are given
+in all modes, with extracted parasitics and 5% OCV. The targets are given
 below.
 
 ===============================  ==============================================
@@ -845,8 +848,8 @@ Ports                    Clock     In / out  Left in       Left out
 test ports               scan      30%       6,700 ps      6,700 ps
 =======================  ========  ========  ============  ============
 
-The pass-through takes exactly two cycles, as both neighbors assume, so its
-stages have no logic and only the wire from the pin to the stage flop.
+The pass-through stages hold no logic. Their port paths carry only the wire
+between the pin and the stage flop.
 
 12.4 Crossings and hold
 -----------------------
