@@ -607,21 +607,34 @@ at the ports is given in the interface specification.
 10.2 Crossings and the reset-done handshake
 -------------------------------------------
 
-A reset of domain A reaches the far half of a crossing in domain B as a level,
-A's synchronized reset, through a two-stage synchronizer in B. B clears its
-half at the next edge and holds its valid and ready low. B returns the state of
-its half to A through a two-stage synchronizer in A. That returned level is the
-reset-done handshake. A brings its half of the crossing up only when it is out
-of reset and the returned level is high, and both halves then start from the
-same empty state. A half that learns of the reset through an asynchronously
-asserted synchronizer is cleared sooner, and the minimum below still holds.
+A reset of one domain empties both halves of each crossing that it takes part
+in, and neither half restarts before the other is empty. Two forms are used.
+
+Each asynchronous FIFO carries a reset request each way. A half that is reset
+raises its request and holds it after release until it sees, through a
+two-stage synchronizer, that the other half has cleared. Each half holds itself
+empty, with valid and ready low, while its own request or the other half's
+request is seen. This is the reset-done handshake. Each side treats the link
+as down while either FIFO is held. On the core side (``mem_link_up`` low) the
+fetch unit then discards half-assembled lines, and on the mem side the CXL port
+records the tags still outstanding when the core side went down.
+
+The register bridge's fab half samples the core's synchronized reset through a
+two-stage synchronizer, and while it sees the reset it ends a pending access
+with the ERROR response. After a core reset, the core half serves a request
+only once it has seen the request low, so an access that the fab half has
+refused never takes effect. A reset of the fab half drops its request, and the
+core half then drops its acknowledge.
 
 10.3 Minimum lengths
 --------------------
 
-The minimum length must let the far half clear, and its returned level fall in
-A, before A's logic leaves reset. Otherwise A could restart against a far half
-that has not been cleared. The derivation uses these figures:
+The minimum is derived for the slowest crossing that the design admits. There
+the far half, in domain B, learns of a reset of domain A by sampling A's
+synchronized reset through two stages, and returns its state to A through two
+more. A must see that returned level fall before its logic leaves reset, or it
+could restart against a far half that has not been cleared. The derivation
+uses these figures:
 
 * A level passes a two-stage synchronizer within three edges of its clock,
   because the first sampling edge may resolve to the old value.
@@ -640,10 +653,19 @@ The minimum is therefore::
 
 Inside each domain, the release synchronizer holds the synchronous reset for
 at least two edges after the pin rises, whatever the length, which covers the
-one edge that a synchronous clear needs. A data register without reset
-is guarded by a valid bit that is cleared, and no pipeline needs more. The minimum lengths are given
-below. For each clock that a reset clears, the last column gives the least
-whole number of its cycles that covers the minimum.
+one edge that a synchronous clear needs. A data register without reset is
+guarded by a valid bit that is cleared, and no pipeline needs more.
+
+The crossings as built need less than the minimum. A FIFO request outlives the
+reset, so it needs only those two edges. The bridge's fab half must see the
+core's synchronized reset low for one ``clk_fab`` period, and that reset stays
+low for at least L + T_A, so ``rst_core_n`` needs about 2.5 - 1.111 = 1.4 ns
+there. The minimum therefore holds with margin for the crossings as built, and
+also for any crossing of the slowest form.
+
+The minimum lengths are given below. For each clock that a reset clears, the
+last column gives the least whole number of its cycles that covers the
+minimum.
 
 ==============  ==========  ========  ========================  ==========  ==============================
 Reset           T_A         Far       L                         Minimum     Cycles
@@ -658,8 +680,8 @@ For ``rst_core_n`` the mem side alone would need 4 + 1.111 + 2 = 7.11 ns, so
 ``clk_fab`` sets the figure. Each clock that a reset clears must run at its
 stated period throughout the reset and its handshake. Resets may overlap in any
 order, and each still needs its own minimum, because a far half that is itself
-in reset holds its returned level low. The figures are the least the block
-needs, and a chip reset generator may hold the resets longer.
+in reset holds its returned level low. A chip reset generator may hold the
+resets longer.
 
 10.4 After release
 ------------------
