@@ -1,0 +1,216 @@
+// ===========================================================================
+// sch_enqueue.sv: notifications, channel backlog and per-queue flags
+// ===========================================================================
+
+module sch_enqueue
+  import sch_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         init_done,
+
+  // notifications
+  input  logic         enq_valid,
+  output logic         enq_ready,
+  input  logic [47:0]  enq_data,
+
+  // tail write into the state banks
+  output logic         tail_valid,
+  output logic [8:0]   tail_queue,
+  output logic [15:0]  tail_value,
+  input  logic         tail_ready,
+
+  // grant at P5
+  input  logic         grant_valid,
+  input  logic [8:0]   grant_queue,
+  input  logic [15:0]  grant_length,
+
+  // head-cache row written
+  input  logic         install_valid,
+  input  logic [8:0]   install_queue,
+  input  logic [2:0]   install_count,
+
+  // refill evaluation committed at P5
+  input  logic         commit_valid,
+  input  logic [8:0]   commit_queue,
+  input  logic [1:0]   commit_lines,
+  input  logic         commit_pending,
+  input  logic         commit_restart,
+
+  // tracker entry freed, line dropped
+  input  logic         free_valid,
+  input  logic [8:0]   free_queue,
+  input  logic         drop_valid,
+  input  logic [8:0]   drop_queue,
+
+  // flag reads
+  input  logic [8:0]   check_queue,
+  output logic [3:0]   check_count,
+  input  logic [8:0]   evaluate_queue,
+  output logic [1:0]   evaluate_lines,
+  output logic         evaluate_dropped,
+  output logic [3:0]   evaluate_count,
+  output logic [511:0] available,
+  output logic [511:0] dropped,
+  output logic [511:0] probe_wanted,
+
+  // status
+  input  logic [4:0]   status_channel,
+  output logic [31:0]  status_backlog
+);
+
+  // ---------------------------------------------------------------------------
+  // Notification register
+  // ---------------------------------------------------------------------------
+  logic        held;
+  logic [47:0] held_data;
+  logic        accept;
+
+  assign enq_ready = init_done && (!held || tail_ready);
+  assign accept    = enq_valid && enq_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else if (accept) begin
+      held <= 1'b1;
+    end else if (tail_ready) begin
+      held <= 1'b0;
+    end
+    if (accept) begin
+      held_data <= enq_data;
+    end
+  end
+
+  assign tail_valid = held;
+  assign tail_queue = held_data[8:0];
+  assign tail_value = held_data[24:9];
+
+  // ---------------------------------------------------------------------------
+  // Channel backlog, saturating both ways
+  // ---------------------------------------------------------------------------
+  logic [31:0] backlog [CHANNELS];
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_backlog
+    logic        add;
+    logic        take;
+    logic [33:0] next;
+
+    assign add  = accept && (enq_data[8:4] == 5'(c));
+    assign take = grant_valid && (grant_queue[8:4] == 5'(c));
+    assign next = {2'b00, backlog[c]} + (add ? {11'd0, enq_data[47:25]} : 34'd0)
+                                      - (take ? {18'd0, grant_length} : 34'd0);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        backlog[c] <= '0;
+      end else if (add || take) begin
+        if (next[33]) begin
+          backlog[c] <= '0;
+        end else if (next[32]) begin
+          backlog[c] <= '1;
+        end else begin
+          backlog[c] <= next[31:0];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    status_backlog <= backlog[status_channel];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Per-queue flags
+  // ---------------------------------------------------------------------------
+  // count    descriptors in the head cache from the grant index on
+  // lines    tracked line reads (0 to 2)
+  // pending  descriptors may lie beyond the fetch index
+  // dropped  a line was dropped: read nothing until the queue is idle
+  logic [3:0]   count   [QUEUES];
+  logic [1:0]   lines   [QUEUES];
+  logic [511:0] pending;
+
+  logic        push;
+  logic [3:0]  grant_count;
+  logic [3:0]  install_next;
+  logic [1:0]  commit_next;
+  logic [1:0]  free_next;
+
+  assign push = tail_valid && tail_ready;
+
+  assign grant_count  = count[grant_queue] - 4'd1 +
+                        ((install_valid && install_queue == grant_queue) ? {1'b0, install_count} : 4'd0);
+  assign install_next = count[install_queue] + {1'b0, install_count};
+  assign commit_next  = lines[commit_queue] + commit_lines -
+                        ((free_valid && free_queue == commit_queue) ? 2'd1 : 2'd0);
+  assign free_next    = lines[free_queue] - 2'd1;
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_queue
+    logic grant_hit;
+    logic install_hit;
+    logic commit_hit;
+    logic free_hit;
+    logic push_hit;
+    logic drop_hit;
+
+    assign grant_hit   = grant_valid && (grant_queue == 9'(q));
+    assign install_hit = install_valid && (install_queue == 9'(q));
+    assign commit_hit  = commit_valid && (commit_queue == 9'(q));
+    assign free_hit    = free_valid && (free_queue == 9'(q));
+    assign push_hit    = push && (tail_queue == 9'(q));
+    assign drop_hit    = drop_valid && (drop_queue == 9'(q));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count[q]     <= '0;
+        available[q] <= 1'b0;
+      end else if (grant_hit) begin
+        count[q]     <= grant_count;
+        available[q] <= grant_count != 4'd0;
+      end else if (install_hit) begin
+        count[q]     <= install_next;
+        available[q] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lines[q] <= '0;
+      end else if (commit_hit) begin
+        lines[q] <= commit_next;
+      end else if (free_hit) begin
+        lines[q] <= free_next;
+      end
+    end
+
+    // a notification or a drop wins over the evaluation that clears
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pending[q] <= 1'b0;
+      end else if (push_hit || drop_hit) begin
+        pending[q] <= 1'b1;
+      end else if (commit_hit) begin
+        pending[q] <= commit_pending;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        dropped[q] <= 1'b0;
+      end else if (drop_hit) begin
+        dropped[q] <= 1'b1;
+      end else if (commit_hit && commit_restart) begin
+        dropped[q] <= 1'b0;
+      end
+    end
+
+    assign probe_wanted[q] = pending[q] && !available[q] && (lines[q] == 2'd0);
+  end
+
+  assign check_count      = count[check_queue];
+  assign evaluate_lines   = lines[evaluate_queue];
+  assign evaluate_dropped = dropped[evaluate_queue];
+  assign evaluate_count   = count[evaluate_queue];
+
+endmodule

@@ -1,0 +1,698 @@
+// ===========================================================================
+// sch_fetch.sv: descriptor fetch, tracker, row buffers and installs
+// ===========================================================================
+
+module sch_fetch
+  import sch_pkg::*;
+#(
+  parameter int TRACKER_ENTRIES = 64
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          init_done,
+
+  input  logic [63:6]   cfg_ring_base,
+  input  logic [3:0]    cfg_ring_log2,
+
+  // probe slot request
+  input  logic [511:0]  probe_wanted,
+  output logic          probe_valid,
+  output logic [8:0]    probe_queue,
+  input  logic          probe_take,
+
+  // P4 evaluation
+  input  logic          p4_valid,
+  input  logic          p4_grant,
+  input  logic          p4_probe,
+  input  logic [8:0]    p4_queue,
+  input  state_word_t   p4_word,
+  output logic [8:0]    evaluate_queue,
+  input  logic [1:0]    evaluate_lines,
+  input  logic          evaluate_dropped,
+  input  logic [3:0]    evaluate_count,
+
+  // P5 commit
+  output logic          commit_valid,
+  output logic [8:0]    commit_queue,
+  output logic [1:0]    commit_lines,
+  output logic          commit_pending,
+  output logic          commit_restart,
+  output logic [14:0]   commit_fetch,
+
+  // flag updates and reads
+  input  logic [511:0]  dropped,
+  output logic [8:0]    check_queue,
+  input  logic [3:0]    check_count,
+  output logic          install_valid,
+  output logic [8:0]    install_queue,
+  output logic [2:0]    install_count,
+  output logic          free_valid,
+  output logic [8:0]    free_queue,
+  output logic          drop_valid,
+  output logic [8:0]    drop_queue,
+
+  // head-cache row write
+  output logic          write_valid,
+  output logic [1:0]    write_bank,
+  output logic [7:0]    write_row,
+  output logic [255:0]  write_data,
+  input  logic          write_done,
+
+  // line reads
+  output logic          fetch_req_valid,
+  input  logic          fetch_req_ready,
+  output logic [89:0]   fetch_req_data,
+  input  logic          fetch_rsp_valid,
+  output logic          fetch_rsp_ready,
+  input  logic [134:0]  fetch_rsp_data,
+  input  logic          mem_link_up
+);
+
+  localparam int TW = $clog2(TRACKER_ENTRIES);
+  localparam int BW = $clog2(ROW_BUFFERS);
+
+  // ===========================================================================
+  // Probe selection: one group of 16 queues per cycle
+  // ===========================================================================
+  logic [4:0]  probe_group;
+  logic [15:0] probe_candidates;
+  logic [3:0]  probe_first;
+  logic [2:0]  probe_wait;
+
+  assign probe_candidates = probe_wanted[16*probe_group +: 16];
+
+  always_comb begin
+    probe_first = '0;
+    for (int i = 15; i >= 0; i--) begin
+      if (probe_candidates[i]) begin
+        probe_first = 4'(i);
+      end
+    end
+  end
+
+  // A probe is followed by a pause so that the same queue is not probed
+  // again before its own probe has committed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      probe_valid <= 1'b0;
+      probe_group <= '0;
+      probe_wait  <= '0;
+    end else begin
+      if (probe_take) begin
+        probe_valid <= 1'b0;
+        probe_wait  <= 3'd6;
+      end else if (!probe_valid && probe_wait != 3'd0) begin
+        probe_wait <= probe_wait - 3'd1;
+      end else if (!probe_valid && init_done && (|probe_candidates)) begin
+        probe_valid <= 1'b1;
+        probe_queue <= {probe_group, probe_first};
+      end
+      if (!probe_valid) begin
+        probe_group <= probe_group + 5'd1;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // P4 evaluation
+  // ===========================================================================
+  logic [15:0] grant_index;
+  logic [15:0] grant_next;
+  logic [15:0] tail;
+  logic [15:0] fetch;
+  logic        idle;
+  logic        restart;
+  logic        active;
+  logic [15:0] start;
+  logic [15:0] ahead;
+  logic [15:0] end_one;
+  logic [3:0]  last_one;
+  logic        full_one;
+  logic        near_one;
+  logic [15:0] ahead_two;
+  logic [15:0] end_two;
+  logic [3:0]  last_two;
+  logic        near_two;
+  logic        issue_one;
+  logic        issue_two;
+  logic [2:0]  issue_room;
+  logic [15:0] fetch_next;
+
+  logic        issue_pop;
+  logic [2:0]  issue_stored;
+  logic [1:0]  pending_push;
+
+  logic                       release_entry;
+  logic [$clog2(TRACKER_ENTRIES)-1:0] release_id;
+  logic [8:0]                 release_queue;
+
+  assign evaluate_queue = p4_queue;
+  assign grant_index    = p4_word.grant;
+  assign grant_next     = p4_grant ? grant_index + 16'd1 : grant_index;
+  assign tail           = p4_word.tail;
+  assign fetch          = grant_index + {1'b0, 15'(p4_word.fetch - grant_index[14:0])};
+  assign idle           = (evaluate_lines == 2'd0) && (evaluate_count == 4'd0);
+  assign restart        = p4_valid && p4_probe && idle;
+  assign active         = (p4_valid && p4_grant && !evaluate_dropped) || restart;
+  assign start          = restart ? grant_index : fetch;
+
+  // first line: from the fetch index to the line end or the tail
+  assign ahead    = tail - start;
+  assign full_one = ahead >= (16'd8 - {13'd0, start[2:0]});
+  assign end_one  = full_one ? {start[15:3] + 13'd1, 3'b000} : tail;
+  assign last_one = full_one ? 4'd8 : ({1'b0, start[2:0]} + ahead[3:0]);
+  assign near_one = $signed({start[15:3], 3'b000} - grant_next) < $signed(16'(FETCH_AHEAD));
+
+  // second line, for a queue that starts
+  assign ahead_two = tail - end_one;
+  assign end_two   = (ahead_two >= 16'd8) ? end_one + 16'd8 : tail;
+  assign last_two  = (ahead_two >= 16'd8) ? 4'd8 : ahead_two[3:0];
+  assign near_two  = $signed(end_one - grant_next) < $signed(16'(FETCH_AHEAD));
+
+  // room in the issue queue, counting the push of the previous evaluation
+  assign issue_room = 3'(ISSUE_DEPTH) - issue_stored - {1'b0, pending_push};
+
+  assign issue_one = active && (ahead != 16'd0) && near_one && (evaluate_lines != 2'd2) &&
+                     (issue_room >= 3'd1);
+  assign issue_two = issue_one && full_one && (ahead_two != 16'd0) && near_two &&
+                     (evaluate_lines == 2'd0) && (issue_room >= 3'd2);
+
+  assign fetch_next = issue_two ? end_two : (issue_one ? end_one : start);
+
+  issue_t issue_entry_one;
+  issue_t issue_entry_two;
+  issue_t push_one;
+  issue_t push_two;
+
+  // an entry of this queue freed in this cycle is not counted as older
+  assign issue_entry_one = '{queue: p4_queue, line: start[15:3], first: start[2:0], last: last_one,
+                             has_older: (evaluate_lines != 2'd0) &&
+                                        !(release_entry && release_queue == p4_queue)};
+  assign issue_entry_two = '{queue: p4_queue, line: start[15:3] + 13'd1, first: 3'd0, last: last_two,
+                             has_older: 1'b1};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_valid <= 1'b0;
+      pending_push <= '0;
+    end else begin
+      commit_valid <= active;
+      pending_push <= issue_two ? 2'd2 : (issue_one ? 2'd1 : 2'd0);
+    end
+    commit_queue   <= p4_queue;
+    commit_lines   <= issue_two ? 2'd2 : (issue_one ? 2'd1 : 2'd0);
+    commit_pending <= fetch_next != tail;
+    commit_restart <= restart;
+    commit_fetch   <= fetch_next[14:0];
+    push_one       <= issue_entry_one;
+    push_two       <= issue_entry_two;
+  end
+
+  // ===========================================================================
+  // Issue queue
+  // ===========================================================================
+  issue_t      issue_fifo [ISSUE_DEPTH];
+  logic [1:0]  issue_write;
+  logic [1:0]  issue_read;
+
+  logic             alloc;
+  logic [TW-1:0]    alloc_id;
+  logic             alloc_found;
+
+  // tracker
+  logic [TRACKER_ENTRIES-1:0] entry_valid;
+  logic [8:0]                 entry_queue  [TRACKER_ENTRIES];
+  logic [12:0]                entry_line   [TRACKER_ENTRIES];
+  logic [2:0]                 entry_first  [TRACKER_ENTRIES];
+  logic [3:0]                 entry_last   [TRACKER_ENTRIES];
+  logic [1:0]                 entry_need   [TRACKER_ENTRIES];
+  logic [1:0]                 entry_got    [TRACKER_ENTRIES];
+  logic [1:0]                 entry_done   [TRACKER_ENTRIES];
+  logic [TRACKER_ENTRIES-1:0] entry_older;
+  logic [TRACKER_ENTRIES-1:0] entry_request;
+  logic [TRACKER_ENTRIES-1:0] entry_sent;
+  logic [TRACKER_ENTRIES-1:0] entry_beats;
+  logic [TRACKER_ENTRIES-1:0] entry_discard;
+
+  assign issue_pop   = (issue_stored != 3'd0) && alloc_found;
+  assign alloc       = issue_pop;
+  assign release_queue = entry_queue[release_id];
+
+  always_ff @(posedge clk) begin
+    logic [1:0] write_at;
+    if (!rst_n) begin
+      issue_write  <= '0;
+      issue_read   <= '0;
+      issue_stored <= '0;
+    end else begin
+      // an older line freed now no longer holds back a waiting one
+      for (int i = 0; i < ISSUE_DEPTH; i++) begin
+        if (release_entry && issue_fifo[i].queue == release_queue) begin
+          issue_fifo[i].has_older <= 1'b0;
+        end
+      end
+      write_at = issue_write;
+      if (commit_valid && commit_lines != 2'd0) begin
+        issue_fifo[write_at]           <= push_one;
+        issue_fifo[write_at].has_older <= push_one.has_older &&
+                                          !(release_entry && release_queue == push_one.queue);
+        write_at = write_at + 2'd1;
+      end
+      if (commit_valid && commit_lines == 2'd2) begin
+        issue_fifo[write_at] <= push_two;
+        write_at = write_at + 2'd1;
+      end
+      issue_write  <= write_at;
+      if (issue_pop) begin
+        issue_read <= issue_read + 2'd1;
+      end
+      issue_stored <= issue_stored + (commit_valid ? {1'b0, commit_lines} : 3'd0) - (issue_pop ? 3'd1 : 3'd0);
+    end
+  end
+
+  // ===========================================================================
+  // Tracker allocation
+  // ===========================================================================
+  issue_t next_issue;
+
+  assign next_issue = issue_fifo[issue_read];
+
+  always_comb begin
+    alloc_found = 1'b0;
+    alloc_id    = '0;
+    for (int i = TRACKER_ENTRIES - 1; i >= 0; i--) begin
+      if (!entry_valid[i]) begin
+        alloc_found = 1'b1;
+        alloc_id    = TW'(i);
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Request sender
+  // ===========================================================================
+  logic          choose;
+  logic [TW-1:0] choose_id;
+  logic          chosen_valid;
+  logic [TW-1:0] chosen_id;
+  logic [TW-1:0] out_id;
+  logic          out_load;
+  logic          request_any;
+
+  always_comb begin
+    request_any = 1'b0;
+    choose_id   = '0;
+    for (int i = TRACKER_ENTRIES - 1; i >= 0; i--) begin
+      if (entry_request[i]) begin
+        request_any = 1'b1;
+        choose_id   = TW'(i);
+      end
+    end
+  end
+
+  assign out_load = chosen_valid && (!fetch_req_valid || fetch_req_ready);
+  assign choose   = request_any && mem_link_up && (!chosen_valid || out_load);
+
+  // line address: ring base + queue * ring size + line within the ring
+  logic [57:0] line_address;
+  logic [12:0] line_mask;
+  logic [8:0]  chosen_queue;
+  logic [12:0] chosen_line;
+
+  assign chosen_queue = entry_queue[chosen_id];
+  assign chosen_line  = entry_line[chosen_id];
+  assign line_mask    = 13'((14'd1 << (cfg_ring_log2 - 4'd3)) - 14'd1);
+  assign line_address = cfg_ring_base + (58'(chosen_queue) << (cfg_ring_log2 - 4'd3)) +
+                        58'(chosen_line & line_mask);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chosen_valid    <= 1'b0;
+      fetch_req_valid <= 1'b0;
+    end else begin
+      if (choose) begin
+        chosen_valid <= 1'b1;
+      end else if (out_load) begin
+        chosen_valid <= 1'b0;
+      end
+      if (out_load) begin
+        fetch_req_valid <= 1'b1;
+      end else if (fetch_req_ready) begin
+        fetch_req_valid <= 1'b0;
+      end
+    end
+    if (choose) begin
+      chosen_id <= choose_id;
+    end
+    if (out_load) begin
+      out_id         <= chosen_id;
+      fetch_req_data <= {chosen_line, 3'b000, chosen_queue, 7'(chosen_id), line_address};
+    end
+  end
+
+  // ===========================================================================
+  // Response intake
+  // ===========================================================================
+  logic          beat_valid;
+  logic [TW-1:0] beat_tag;
+  logic [127:0]  beat_data;
+  logic [1:0]    beat_number;
+  logic          capture;
+  logic [BW-1:0] capture_id;
+
+  always_ff @(posedge clk) begin
+    fetch_rsp_ready <= rst_n;
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= fetch_rsp_valid && fetch_rsp_ready && mem_link_up;
+    end
+    beat_tag  <= fetch_rsp_data[128 +: TW];
+    beat_data <= fetch_rsp_data[127:0];
+  end
+
+  // row buffers
+  logic [ROW_BUFFERS-1:0] buffer_valid;
+  logic [ROW_BUFFERS-1:0] buffer_full;
+  logic [TW-1:0]          buffer_tag   [ROW_BUFFERS];
+  logic                   buffer_row   [ROW_BUFFERS];
+  logic [8:0]             buffer_queue [ROW_BUFFERS];
+  logic [2:0]             buffer_count [ROW_BUFFERS];
+  logic [3:0]             buffer_age   [ROW_BUFFERS];
+  logic [255:0]           buffer_data  [ROW_BUFFERS];
+
+  logic          buffer_found;
+  logic [BW-1:0] buffer_id;
+  logic [3:0]    buffers_free;
+
+  always_comb begin
+    buffer_found = 1'b0;
+    buffer_id    = '0;
+    buffers_free = '0;
+    for (int i = ROW_BUFFERS - 1; i >= 0; i--) begin
+      if (!buffer_valid[i]) begin
+        buffer_found = 1'b1;
+        buffer_id    = BW'(i);
+        buffers_free = buffers_free + 4'd1;
+      end
+    end
+  end
+
+  logic       beat_row;
+  logic [8:0] beat_queue;
+  logic       beat_want;
+  logic       beat_start;
+  logic       beat_skip_drop;
+  logic       beat_no_room;
+  logic [2:0] beat_count;
+  logic [2:0] row_first;
+  logic [3:0] row_last;
+
+  assign beat_row       = beat_number[1];
+  assign beat_queue     = entry_queue[beat_tag];
+  assign beat_start     = beat_valid && !beat_number[0];
+  assign beat_want      = entry_need[beat_tag][beat_row] && !entry_got[beat_tag][beat_row] &&
+                          !entry_discard[beat_tag] && !dropped[beat_queue];
+  assign beat_no_room   = beat_start && beat_want && !buffer_found;
+  assign beat_skip_drop = beat_start && !beat_want && !entry_discard[beat_tag] &&
+                          entry_need[beat_tag][beat_row] && !entry_got[beat_tag][beat_row];
+
+  // new descriptors in this row
+  assign row_first = entry_first[beat_tag];
+  assign row_last  = entry_last[beat_tag];
+  always_comb begin
+    if (!beat_row) begin
+      beat_count = 3'(((row_last > 4'd4) ? 4'd4 : row_last) - {1'b0, row_first});
+    end else begin
+      beat_count = 3'(row_last - ((row_first > 3'd4) ? {1'b0, row_first} : 4'd4));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !mem_link_up) begin
+      beat_number <= '0;
+      capture     <= 1'b0;
+    end else if (beat_valid) begin
+      beat_number <= beat_number + 2'd1;
+      if (beat_start) begin
+        capture    <= beat_want && buffer_found;
+        capture_id <= buffer_id;
+      end else begin
+        capture    <= 1'b0;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Install engine: pick a full buffer, check order and room, stage it
+  // ===========================================================================
+  logic          select_valid;
+  logic [BW-1:0] select_id;
+  logic [BW-1:0] select_pointer;
+  logic          select_found;
+  logic [BW-1:0] select_next;
+
+  always_comb begin
+    select_found = 1'b0;
+    select_next  = '0;
+    for (int i = 2 * ROW_BUFFERS - 1; i >= 0; i--) begin
+      if (i >= int'(select_pointer) && i < int'(select_pointer) + ROW_BUFFERS &&
+          buffer_full[i % ROW_BUFFERS]) begin
+        select_found = 1'b1;
+        select_next  = BW'(i % ROW_BUFFERS);
+      end
+    end
+  end
+
+  logic          stage_valid;
+  logic [TW-1:0] stage_tag;
+  logic          stage_row;
+  logic [8:0]    stage_queue;
+  logic [2:0]    stage_count;
+
+  logic [TW-1:0] check_tag;
+  logic          check_row;
+  logic          check_discard;
+  logic          check_expired;
+  logic          check_order;
+  logic          check_stage;
+  logic          check_give_up;
+
+  assign check_tag     = buffer_tag[select_id];
+  assign check_row     = buffer_row[select_id];
+  assign check_queue   = buffer_queue[select_id];
+  assign check_expired = (buffer_age[select_id] == 4'(BUFFER_AGE_LIMIT)) && (buffers_free <= 4'd1);
+  assign check_discard = select_valid && (dropped[check_queue] || entry_discard[check_tag]);
+  assign check_give_up = select_valid && !check_discard && check_expired && !beat_no_room && !beat_skip_drop;
+  assign check_order   = !entry_older[check_tag] &&
+                         (!check_row || entry_done[check_tag][0] || !entry_need[check_tag][0]);
+  assign check_stage   = select_valid && !check_discard && !check_give_up && check_order &&
+                         (check_count <= 4'd4) && !stage_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_valid   <= 1'b0;
+      select_pointer <= '0;
+      stage_valid    <= 1'b0;
+    end else begin
+      // select and check alternate, so a buffer is never seen twice
+      select_valid <= !select_valid && select_found;
+      if (!select_valid && select_found) begin
+        select_id      <= select_next;
+        select_pointer <= select_next + BW'(1);
+      end
+      if (check_stage) begin
+        stage_valid <= 1'b1;
+      end else if (write_done) begin
+        stage_valid <= 1'b0;
+      end
+    end
+    if (check_stage) begin
+      stage_tag   <= check_tag;
+      stage_row   <= check_row;
+      stage_queue <= check_queue;
+      stage_count <= buffer_count[select_id];
+      write_bank  <= state_bank(check_queue) + 2'(check_row);
+      write_row   <= {check_queue[8:2], check_row};
+      write_data  <= buffer_data[select_id];
+    end
+  end
+
+  assign write_valid   = stage_valid;
+  assign install_valid = write_done;
+  assign install_queue = stage_queue;
+  assign install_count = stage_count;
+
+  // drops: from the intake (no buffer) or from a buffer given up
+  assign drop_valid = beat_no_room || beat_skip_drop || check_give_up;
+  assign drop_queue = (beat_no_room || beat_skip_drop) ? beat_queue : check_queue;
+
+  // ---------------------------------------------------------------------------
+  // Buffer flops
+  // ---------------------------------------------------------------------------
+  logic [5:0] age_tick;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      age_tick <= '0;
+    end else begin
+      age_tick <= age_tick + 6'd1;
+    end
+  end
+
+  for (genvar b = 0; b < ROW_BUFFERS; b++) begin : g_buffer
+    logic open;
+    logic close;
+    logic leave;
+    logic abandon;
+
+    assign open    = beat_start && beat_want && buffer_found && (buffer_id == BW'(b));
+    assign close   = beat_valid && beat_number[0] && capture && (capture_id == BW'(b));
+    assign leave   = select_valid && (select_id == BW'(b)) && (check_discard || check_give_up || check_stage);
+    // a row cut short by the link going down is thrown away
+    assign abandon = !mem_link_up && capture && (capture_id == BW'(b));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        buffer_valid[b] <= 1'b0;
+        buffer_full[b]  <= 1'b0;
+      end else if (open) begin
+        buffer_valid[b] <= 1'b1;
+        buffer_full[b]  <= 1'b0;
+      end else if (close) begin
+        buffer_full[b]  <= 1'b1;
+      end else if (leave || abandon) begin
+        buffer_valid[b] <= 1'b0;
+        buffer_full[b]  <= 1'b0;
+      end
+      if (open) begin
+        buffer_tag[b]          <= beat_tag;
+        buffer_row[b]          <= beat_row;
+        buffer_queue[b]        <= beat_queue;
+        buffer_count[b]        <= beat_count;
+        buffer_data[b][127:0]  <= beat_data;
+        buffer_age[b]          <= '0;
+      end else if (close) begin
+        buffer_data[b][255:128] <= beat_data;
+      end else if (buffer_full[b] && age_tick == 6'd0 && buffer_age[b] != 4'(BUFFER_AGE_LIMIT)) begin
+        buffer_age[b] <= buffer_age[b] + 4'd1;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Tracker entries
+  // ===========================================================================
+  logic [TRACKER_ENTRIES-1:0] releasable;
+
+  always_comb begin
+    release_entry = 1'b0;
+    release_id    = '0;
+    for (int i = TRACKER_ENTRIES - 1; i >= 0; i--) begin
+      if (releasable[i]) begin
+        release_entry = 1'b1;
+        release_id    = TW'(i);
+      end
+    end
+  end
+
+  assign free_valid = release_entry;
+  assign free_queue = release_queue;
+
+  for (genvar e = 0; e < TRACKER_ENTRIES; e++) begin : g_entry
+    logic allocate;
+    logic sent_now;
+    logic beat_here;
+    logic got_set;
+    logic [1:0] done_set;
+    logic discard_set;
+
+    assign allocate  = alloc && (alloc_id == TW'(e));
+    assign sent_now  = fetch_req_valid && fetch_req_ready && (out_id == TW'(e));
+    assign beat_here = beat_valid && (beat_tag == TW'(e));
+    assign got_set   = beat_here && beat_number[0] && capture;
+    assign discard_set = (beat_here && (beat_no_room || beat_skip_drop));
+
+    always_comb begin
+      done_set = '0;
+      if (write_done && stage_tag == TW'(e)) begin
+        done_set[stage_row] = 1'b1;
+      end
+      if (select_valid && check_discard && check_tag == TW'(e)) begin
+        done_set[check_row] = 1'b1;
+      end
+      if (check_give_up && check_tag == TW'(e)) begin
+        done_set[check_row] = 1'b1;
+      end
+    end
+
+    assign releasable[e] = entry_valid[e] && entry_beats[e] &&
+                           (entry_discard[e] ? ((entry_got[e] & ~entry_done[e]) == 2'b00)
+                                             : (entry_done[e] == entry_need[e])) &&
+                           !(stage_valid && stage_tag == TW'(e));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_valid[e]   <= 1'b0;
+        entry_request[e] <= 1'b0;
+        entry_sent[e]    <= 1'b0;
+        entry_beats[e]   <= 1'b0;
+        entry_discard[e] <= 1'b0;
+        entry_older[e]   <= 1'b0;
+        entry_got[e]     <= '0;
+        entry_done[e]    <= '0;
+      end else if (allocate) begin
+        entry_valid[e]   <= 1'b1;
+        entry_request[e] <= 1'b1;
+        entry_sent[e]    <= 1'b0;
+        entry_beats[e]   <= 1'b0;
+        entry_discard[e] <= 1'b0;
+        entry_older[e]   <= next_issue.has_older &&
+                            !(release_entry && release_queue == next_issue.queue);
+        entry_got[e]     <= '0;
+        entry_done[e]    <= '0;
+      end else begin
+        if (release_entry && release_id == TW'(e)) begin
+          entry_valid[e] <= 1'b0;
+        end
+        if (release_entry && release_queue == entry_queue[e]) begin
+          entry_older[e] <= 1'b0;
+        end
+        if (choose && choose_id == TW'(e)) begin
+          entry_request[e] <= 1'b0;
+        end
+        if (sent_now) begin
+          entry_sent[e] <= 1'b1;
+        end
+        if (beat_here && beat_number == 2'd3) begin
+          entry_beats[e] <= 1'b1;
+        end
+        if (got_set) begin
+          entry_got[e][beat_row] <= 1'b1;
+        end
+        entry_done[e] <= entry_done[e] | done_set;
+        if (discard_set || (check_give_up && check_tag == TW'(e))) begin
+          entry_discard[e] <= 1'b1;
+        end
+        // link down: reads sent and not complete are read again, or given
+        // up if their line was dropped
+        if (!mem_link_up && entry_valid[e] && entry_sent[e] && !entry_beats[e]) begin
+          if (entry_discard[e]) begin
+            entry_beats[e] <= 1'b1;
+          end else begin
+            entry_sent[e]    <= 1'b0;
+            entry_request[e] <= 1'b1;
+          end
+        end
+      end
+      if (allocate) begin
+        entry_queue[e] <= next_issue.queue;
+        entry_line[e]  <= next_issue.line;
+        entry_first[e] <= next_issue.first;
+        entry_last[e]  <= next_issue.last;
+        entry_need[e]  <= {next_issue.last > 4'd4, next_issue.first < 3'd4};
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,69 @@
+// ===========================================================================
+// sch_pkg.sv: scheduler cluster sizes and word layouts
+// ===========================================================================
+
+package sch_pkg;
+
+  // ---------------------------------------------------------------------------
+  // Sizes
+  // ---------------------------------------------------------------------------
+  localparam int CHANNELS     = 32;
+  localparam int CLASSES      = 128;
+  localparam int QUEUES       = 512;
+  localparam int ROW_BUFFERS  = 8;
+  localparam int ISSUE_DEPTH  = 4;
+  localparam int GRANT_DEPTH  = 8;
+  localparam int WRITE_DEPTH  = 2;
+
+  // A line is read while its first index lies less than this far ahead of
+  // the grant index after the pick, so line k+2 goes out at the first pick
+  // of line k.
+  localparam int FETCH_AHEAD  = 16;
+
+  // Rows that wait this many ticks of 64 cycles in a row buffer are given up.
+  localparam int BUFFER_AGE_LIMIT = 15;
+
+  // ---------------------------------------------------------------------------
+  // Queue-state word (one per queue, 64 bits)
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic signed [16:0] deficit;
+    logic        [14:0] fetch;
+    logic        [15:0] grant;
+    logic        [15:0] tail;
+  } state_word_t;
+
+  localparam logic [63:0] MASK_TAIL    = 64'h0000_0000_0000_FFFF;
+  localparam logic [63:0] MASK_GRANT   = 64'h0000_0000_FFFF_0000;
+  localparam logic [63:0] MASK_FETCH   = 64'h0000_7FFF_0000_0000;
+  localparam logic [63:0] MASK_DEFICIT = 64'hFFFF_8000_0000_0000;
+
+  // ---------------------------------------------------------------------------
+  // Class-bucket word (one per class, 64 bits)
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [27:0] reserved;
+    logic [19:0] bucket;
+    logic [15:0] rate;
+  } bucket_word_t;
+
+  localparam logic [63:0] MASK_RATE    = 64'h0000_0000_0000_FFFF;
+  localparam logic [63:0] MASK_BUCKET  = 64'h0000_000F_FFFF_0000;
+
+  // ---------------------------------------------------------------------------
+  // Refill request from an evaluation to the tracker
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [8:0]  queue;
+    logic [12:0] line;
+    logic [2:0]  first;
+    logic [3:0]  last;
+    logic        has_older;
+  } issue_t;
+
+  // Bank of queue j of class (channel, class)
+  function automatic logic [1:0] state_bank(input logic [8:0] queue);
+    state_bank = queue[1:0] + queue[3:2] + queue[5:4];
+  endfunction
+
+endpackage
