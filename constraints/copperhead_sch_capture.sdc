@@ -1,0 +1,90 @@
+# ===========================================================================
+# copperhead_sch_capture.sdc: at-speed capture mode constraints
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+
+create_clock -name clk_core -period 1111.0  [get_ports clk_core]
+create_clock -name clk_mem  -period 1000.0  [get_ports clk_mem]
+create_clock -name clk_scan -period 10000.0 [get_ports clk_scan]
+
+# The fab clock switch keeps its control flops on the raw clk_fab, which the
+# tester may leave running, so the clock is timed here at its own period.
+create_clock -name clk_fab  -period 2500.0  [get_ports clk_fab]
+
+# ---------------------------------------------------------------------------
+# Mode
+# ---------------------------------------------------------------------------
+
+# Capture mode: test_mode is high and scan_en low. The low scan_en also
+# shuts the scan branch of both OCCs, so core and mem flops see the two
+# pulses of their source clocks through the same tree as in func.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The fab switch select is a flop that has moved to clk_scan since test_mode
+# rose. It is held there, so the fab flops see clk_scan alone.
+set_case_analysis 0 [get_pins u_fab_clock_switch.u_switch.u_switch/A2]
+set_case_analysis 1 [get_pins u_fab_clock_switch.u_switch.u_switch/B2]
+
+source constraints/copperhead_sch_shared.sdc
+
+# ---------------------------------------------------------------------------
+# Interfaces
+# ---------------------------------------------------------------------------
+
+set fab_clock clk_scan
+source constraints/copperhead_sch_ports.sdc
+
+# Scan ports take the tester's budget, 30% of the clock of their chain's
+# domain in this mode: chains 0 to 11 clk_core, 12 to 14 clk_mem, 15 the
+# fab flops on clk_scan.
+set core_scan {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+               scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
+               scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+               scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}
+set mem_scan  {scan_in[12] scan_in[13] scan_in[14] scan_out[12] scan_out[13] scan_out[14]}
+set fab_scan  {scan_in[15] scan_out[15]}
+foreach {clock budget ports} [list \
+        clk_core  333.3  $core_scan \
+        clk_mem   300.0  $mem_scan \
+        clk_scan  3000.0 $fab_scan] {
+    set inputs  [get_ports -quiet $ports -filter "direction == input"]
+    set outputs [get_ports -quiet $ports -filter "direction == output"]
+    set_input_delay  {*}[at_mean_arrival $clock] -max $budget $inputs
+    set_input_delay  {*}[at_mean_arrival $clock] -min 0.0     $inputs
+    set_output_delay {*}[at_mean_arrival $clock] -max $budget $outputs
+    set_output_delay {*}[at_mean_arrival $clock] -min 0.0     $outputs
+}
+
+# ---------------------------------------------------------------------------
+# Resets
+# ---------------------------------------------------------------------------
+
+# The resets are asserted asynchronously, and in test mode they drive each
+# domain's reset directly past the synchronizers. They are bounded to one
+# clk_mem period and get no hold check.
+set_max_delay 1000.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_mem_n rst_fab_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_mem_n rst_fab_n}]
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+# Request FIFO and reset handshake from core to mem: Gray pointers and FIFO
+# words into two-flop synchronizers, bounded to one clk_mem period.
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_mem]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_mem]
+
+# Response FIFO and reset handshake from mem to core, bounded alike
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks clk_mem] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_mem] -to [get_clocks clk_core]
+
+# Register bridge between the fab flops, on clk_scan in this mode, and the
+# core: held request words and toggles into synchronizers, bounded alike.
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks clk_scan] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_scan] -to [get_clocks clk_core]
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_scan]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_scan]
