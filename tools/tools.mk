@@ -1,0 +1,46 @@
+# ===========================================================================
+# tools.mk: the tools behind each step and their commands
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Tools
+# ---------------------------------------------------------------------------
+
+SYNTH       := gatesyn
+PNR         := laypnr
+SIM         := poppy
+EQUIV       := eqcheck
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+# Called with OUT_DIR SDC FILE...
+SYNTH_RUN    = $(SYNTH) tools/synth.tcl
+
+# Reference for the equivalence check: the RTL as word-level cells, without
+# the scan outputs that only the layout drives. Called with -o FILE FILE...
+SYNTH_REF    = $(SYNTH) ref --top $(TOP) --threads $(THREADS) \
+               $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_SLOW_LIBS)) \
+               $(foreach bit,$(SCAN_BITS),--remove-port scan_out[$(bit)])
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+# Called with SCRIPT
+PNR_RUN      = $(PNR) -exit
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+
+# Called with JOB, from the job's own folder
+EQUIV_RUN    = $(EQUIV) --config
+
+# ---------------------------------------------------------------------------
+# Simulation
+# ---------------------------------------------------------------------------
+
+# Four-state run of a file list. Called with LIST TOP
+SIM_RUN      = $(SIM) sim -f
