@@ -1,0 +1,140 @@
+# ===========================================================================
+# Makefile: synthesis, floorplan, placement and checks of copperhead_sch
+# ===========================================================================
+# A stage runs again when the content of its inputs changes: each stage
+# depends on a stamp that holds the hash of its inputs and is rewritten only
+# when that hash differs.
+
+include tools/tools.mk
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+TOP           := copperhead_sch
+THREADS       ?= 8
+BUILD         := build/flow
+SCAN_BITS     := 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
+
+# ---------------------------------------------------------------------------
+# Sources
+# ---------------------------------------------------------------------------
+
+RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC      := constraints/copperhead_sch_func.sdc
+SDC_ALL       := $(wildcard constraints/*.sdc)
+
+# ---------------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------------
+
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
+FLAVORS       := LVT RVT SLVT
+SLOW_LIBS     := $(foreach flavor,$(FLAVORS), \
+                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavor)_SS_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavor)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_AO_$(flavor)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_$(flavor)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib)
+MACRO_SLOW_LIBS := $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeregfile_128x64.lib
+
+# DFFHQx4 has no scan twin, and the smallest drives congest the rows. Scan
+# flops come in after the floorplan, clock gates only through their wrapper.
+DONT_USE_CELLS := DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+
+export TOP THREADS PLATFORM_DIR SLOW_LIBS MACRO_SLOW_LIBS DONT_USE_CELLS
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+.PHONY: synth
+synth: $(BUILD)/synth/synth.v
+
+$(BUILD)/stamps/synth: design.json $(RTL_FILES) $(SDC_ALL) tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(BUILD)/synth/synth.v: $(BUILD)/stamps/synth
+	@mkdir -p $(@D)
+	$(SYNTH_RUN) $(@D) $(SDC_FUNC) $(RTL_FILES) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|^cells|^worst slack|^vt mix' $(@D)/synth.log
+
+# ---------------------------------------------------------------------------
+# Floorplan, scan swap and placement
+# ---------------------------------------------------------------------------
+
+.PHONY: floorplan scan place
+floorplan: $(BUILD)/layout/floorplan.odb
+scan: $(BUILD)/layout/scan.odb
+place: $(BUILD)/layout/place.def
+
+LAYOUT_ENV = NETLIST=$(BUILD)/synth/synth.v SDC=$(SDC_FUNC) RESULTS=$(BUILD)/layout
+
+$(BUILD)/stamps/floorplan: $(BUILD)/synth/synth.v $(SDC_ALL) flow/load.tcl \
+    flow/floorplan.tcl flow/power_grid.tcl flow/check_macros.tcl FORCE
+	$(stamp)
+
+$(BUILD)/layout/floorplan.odb: $(BUILD)/stamps/floorplan
+	@mkdir -p $(@D)
+	$(LAYOUT_ENV) $(PNR_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
+	  || { tail -20 $(@D)/floorplan.log; exit 1; }
+	@grep -E '^floorplan' $(@D)/floorplan.log
+
+$(BUILD)/stamps/scan: $(BUILD)/layout/floorplan.odb flow/load.tcl flow/scan_swap.tcl FORCE
+	$(stamp)
+
+$(BUILD)/layout/scan.odb: $(BUILD)/stamps/scan
+	$(LAYOUT_ENV) $(PNR_RUN) flow/scan_swap.tcl > $(@D)/scan.log 2>&1 \
+	  || { tail -20 $(@D)/scan.log; exit 1; }
+	@grep -E '^scan' $(@D)/scan.log
+
+$(BUILD)/stamps/place: $(BUILD)/layout/scan.odb $(SDC_ALL) flow/load.tcl \
+    flow/place.tcl flow/scan_stitch.tcl FORCE
+	$(stamp)
+
+$(BUILD)/layout/place.def: $(BUILD)/stamps/place
+	$(LAYOUT_ENV) $(PNR_RUN) flow/place.tcl > $(@D)/place.log 2>&1 \
+	  || { tail -20 $(@D)/place.log; exit 1; }
+	@grep -E '^(place|scan stitch):' $(@D)/place.log
+
+# ---------------------------------------------------------------------------
+# Checks on the placed design
+# ---------------------------------------------------------------------------
+
+.PHONY: check-floorplan equiv early
+check-floorplan: $(BUILD)/layout/place.def
+	$(LAYOUT_ENV) $(PNR_RUN) scripts/check_floorplan.tcl
+
+equiv: $(BUILD)/layout/place.def
+	rm -rf $(BUILD)/equiv
+	mkdir -p $(BUILD)/equiv/in
+	$(SYNTH_REF) -o $(BUILD)/equiv/in/ref.v $(RTL_FILES) > $(BUILD)/equiv/ref.log 2>&1
+	tools/equiv.sh $(BUILD)/equiv $(BUILD)/layout/place.v $(BUILD)/synth/stages
+
+early: $(BUILD)/layout/place.def
+	signoff run signoff/$(TOP).toml --early $(BUILD)/layout/place.def
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+.PHONY: ci test clean
+ci test:
+	.ci/run
+
+clean:
+	rm -rf $(BUILD)

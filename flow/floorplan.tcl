@@ -1,0 +1,178 @@
+# ===========================================================================
+# floorplan.tcl: outline, macros, pins, taps and power grid
+# ===========================================================================
+
+source [file dirname [info script]]/load.tcl
+
+read_verilog $::env(NETLIST)
+link_design copperhead_sch
+read_constraints $::env(SDC)
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc snap {value grid} {
+    expr {round($value / $grid) * $grid}
+}
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# The core holds cells, taps and macros at 52% on the placed design. Scan
+# flops, buffers and repair add about 15% to the synthesized cell area.
+set utilization  0.52
+set aspect       1.6
+set growth       1.15
+set margin       2.16
+
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
+set core_width  [snap [expr {sqrt($core_area * $aspect)}] 0.432]
+set core_height [snap [expr {$core_width / $aspect}] 2.16]
+
+# The three bands need 160 um of height whatever the cells take
+if {$core_height < 159.84} {
+    set core_height 159.84
+    set core_width [snap [expr {$core_height * $aspect}] 0.432]
+}
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
+          $cell_area $macro_area $core_width $core_height]
+
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform/openRoad/make_tracks.tcl
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+# Macro corners lie on a 0.432 um grid in x and a 2.16 um grid in y, which
+# keeps rows, sites and the M4 pin tracks aligned. Orientations are N (R0,
+# pins west) and FN (MY, pins east) only.
+set channel       20.088
+set north_band    49.68
+set head_pattern  fakeram7_256x256
+set bank_pattern  fakeregfile_128x64
+set bucket_match  *bucket*
+
+proc place_row {instances x y orients gaps} {
+    foreach inst $instances orient $orients gap $gaps {
+        set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+        place_macro -macro_name [$inst getName] -location [list $x $y] \
+            -orientation $orient -exact
+        set x [expr {ceil(($x + $width + $gap) / 0.432 - 1e-6) * 0.432}]
+    }
+}
+
+proc macros_of {pattern {match *} {invert 0}} {
+    set found {}
+    foreach inst $::macros {
+        if {[[$inst getMaster] getName] ne $pattern} continue
+        if {[string match $match [$inst getName]] == $invert} continue
+        lappend found $inst
+    }
+    lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+# Middle band: head-cache banks 0 to 3 from west to east, as two mirrored
+# pairs whose pins face a shared channel
+set heads [macros_of $head_pattern]
+set head_width [ord::dbu_to_microns [[[lindex $heads 0] getMaster] getWidth]]
+set head_height [ord::dbu_to_microns [[[lindex $heads 0] getMaster] getHeight]]
+set row_width [expr {4 * $head_width + 2 * $channel}]
+set head_x [snap [expr {$core_x0 + ($core_width - $row_width) / 2}] 0.432]
+set head_y [snap [expr {$core_y1 - $north_band - $head_height}] 2.16]
+place_row $heads $head_x $head_y {MY R0 MY R0} [list $channel 0 $channel 0]
+
+# North band: the four queue-state banks as two mirrored pairs around the
+# queue stage, and the class-bucket bank beside the shaper to the east
+set states [macros_of $bank_pattern $bucket_match 1]
+set buckets [macros_of $bank_pattern $bucket_match]
+if {[llength $heads] != 4 || [llength $states] != 4 || [llength $buckets] != 1} {
+    error "floorplan: expected 4 head-cache, 4 queue-state and 1 class-bucket macros, found [llength $heads], [llength $states] and [llength $buckets]"
+}
+set bank_width [ord::dbu_to_microns [[[lindex $states 0] getMaster] getWidth]]
+set bank_height [ord::dbu_to_microns [[[lindex $states 0] getMaster] getHeight]]
+set cluster_width [expr {4 * $bank_width + 2 * $channel}]
+set bank_x [snap [expr {$core_x0 + ($core_width - $cluster_width) / 2}] 0.432]
+set bank_y [expr {floor(($core_y1 - $bank_height) / 2.16) * 2.16}]
+place_row $states $bank_x $bank_y {MY R0 MY R0} [list $channel 0 $channel 0]
+set bucket_x [snap [expr {$bank_x + $cluster_width + 1.5 * $channel}] 0.432]
+place_row $buckets $bucket_x $bank_y {R0} {0}
+
+foreach inst $macros {
+    $inst setPlacementStatus FIRM
+}
+
+# ---------------------------------------------------------------------------
+# Rows, taps and keep-outs
+# ---------------------------------------------------------------------------
+
+# Rows stop 2 um short of every macro. The taps stand at most 25 um apart,
+# which keeps every cell within 15 um of one.
+set halo 2.16
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $halo -halo_width_y $halo
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+source [file dirname [info script]]/power_grid.tcl
+
+# ---------------------------------------------------------------------------
+# Pins by interface edge
+# ---------------------------------------------------------------------------
+
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            lappend names [get_full_name $port]
+        }
+    }
+    return $names
+}
+
+set south_cxl  [format "bottom:%.2f-%.2f" 0 [expr {0.42 * $core_width}]]
+set south_test [format "bottom:%.2f-%.2f" [expr {0.42 * $core_width}] [expr {0.62 * $core_width}]]
+set south_ahb  [format "bottom:%.2f-%.2f" [expr {0.62 * $core_width}] [expr {$core_width + 2 * $margin}]]
+
+set_io_pin_constraint -pin_names [port_names {pt_in*}] -region left:*
+set_io_pin_constraint -pin_names [port_names {pt_out*}] -region right:*
+set_io_pin_constraint -pin_names [port_names {enq_* gnt_* crd_*}] -region top:*
+set_io_pin_constraint -pin_names [port_names {cxl_*}] -region $south_cxl
+set_io_pin_constraint -pin_names [port_names {ahb_*}] -region $south_ahb
+set_io_pin_constraint -region $south_test -pin_names \
+    [port_names {clk_* rst_* test_mode scan_en scan_in* scan_out*}]
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 4 \
+    -min_distance 2 -min_distance_in_tracks
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+source [file dirname [info script]]/check_macros.tcl
+
+write_db $::env(RESULTS)/floorplan.odb
