@@ -21,6 +21,7 @@ module sch_occ (
   logic       shift_wanted;
   logic       scan_select;
   logic       source_select;
+  logic       source_selected;
   logic       scan_branch;
   logic       gated_source;
 
@@ -47,8 +48,9 @@ module sch_occ (
 
   assign capture_busy = |capture_delay;
 
-  // Stages 2 and 3 of the delay line open the gate for the two edges four and five cycles after the trigger
-  assign gate_enable = ~test_mode_sync | capture_delay[2] | capture_delay[3];
+  // Stages 2 and 3 of the delay line open the gate for the two edges four and five cycles after the trigger.
+  // The gate stays shut until the switch has been back on the source branch for a rising edge.
+  assign gate_enable = source_selected & (~test_mode_sync | capture_delay[2] | capture_delay[3]);
 
   always_ff @(posedge clk_source) begin
     gate_shut <= ~gate_enable;
@@ -65,6 +67,10 @@ module sch_occ (
   end
 
   assign source_select = ~scan_select;
+
+  always_ff @(posedge clk_source) begin
+    source_selected <= ~scan_select;
+  end
 
   // scan_en falls while clk_scan is low, which cuts the scan branch at once for the capture pulse of clk_fab
   assign scan_branch = scan_select & scan_en;

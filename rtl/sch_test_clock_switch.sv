@@ -14,6 +14,7 @@ module sch_test_clock_switch (
   logic gate_shut;
   logic scan_select;
   logic source_select;
+  logic source_selected;
   logic scan_branch;
   logic gated_source;
 
@@ -23,10 +24,12 @@ module sch_test_clock_switch (
     .q   (test_mode_sync)
   );
 
-  assign gate_enable = ~test_mode_sync;
+  // The gate opens only once the switch has been back on clk_fab for a rising edge
+  assign gate_enable = ~test_mode_sync & source_selected;
 
   always_ff @(posedge clk_source) begin
-    gate_shut <= test_mode_sync;
+    gate_shut       <= ~gate_enable;
+    source_selected <= ~scan_select;
   end
 
   // Select moves on the falling edge, a full cycle after the gate has closed
