@@ -1,0 +1,14 @@
+// ===========================================================================
+// AO21x1_ASAP7_75t_R.sv: and-or cell model for project simulations
+// ===========================================================================
+
+module AO21x1_ASAP7_75t_R (
+  output logic Y,
+  input  logic A1,
+  input  logic A2,
+  input  logic B
+);
+
+  assign Y = (A1 & A2) | B;
+
+endmodule
