@@ -30,12 +30,12 @@ set fab_clock clk_fab
 source constraints/copperhead_sch_ports.sdc
 
 # Scan ports take the tester's budget, 30% of the clock of their chain's
-# domain: chains 0 to 11 clk_core, 12 to 14 clk_mem, 15 clk_fab.
-set core_scan {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
-               scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
-               scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
-               scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}
-set mem_scan  {scan_in[12] scan_in[13] scan_in[14] scan_out[12] scan_out[13] scan_out[14]}
+# domain: chains 0 to 12 clk_core, 13 and 14 clk_mem, 15 clk_fab.
+set core_scan {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+               scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]
+               scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+               scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]}
+set mem_scan  {scan_in[13] scan_in[14] scan_out[13] scan_out[14]}
 set fab_scan  {scan_in[15] scan_out[15]}
 foreach {clock budget ports} [list \
         clk_core  333.3 $core_scan \
@@ -58,6 +58,11 @@ foreach {clock budget ports} [list \
 # clk_mem period and get no hold check.
 set_max_delay 1000.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_mem_n rst_fab_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_mem_n rst_fab_n}]
+
+# rst_fab_n is the AHB bus reset, which holds the master in reset as well,
+# so nothing samples ahb_hreadyout and ahb_hresp while their reset gates act.
+# Their budget of the whole clk_fab margin leaves no room for the gates.
+set_false_path -from [get_ports rst_fab_n] -to [get_ports {ahb_hreadyout ahb_hresp}]
 
 # ---------------------------------------------------------------------------
 # Crossings

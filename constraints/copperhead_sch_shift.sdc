@@ -22,6 +22,10 @@ create_clock -name clk_fab  -period 2500.0  [get_ports clk_fab]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds the resets released while it shifts, so their paths are
+# bounded in func and capture only.
+set_case_analysis 1 [get_ports {rst_core_n rst_mem_n rst_fab_n}]
+
 # The switch selects are flops that have moved to clk_scan before the first
 # shift pulse, after the tester's wait of the synchronizer depth plus two
 # source cycles. They are held there, so that every chain flop sees clk_scan
@@ -48,13 +52,3 @@ set_input_delay  {*}$scan -max 3000.0 $inputs
 set_input_delay  {*}$scan -min    0.0 $inputs
 set_output_delay {*}$scan -max 3000.0 [all_outputs]
 set_output_delay {*}$scan -min    0.0 [all_outputs]
-
-# ---------------------------------------------------------------------------
-# Resets
-# ---------------------------------------------------------------------------
-
-# The resets are asserted asynchronously, and in test mode they drive each
-# domain's reset directly past the synchronizers. They are bounded to one
-# clk_mem period and get no hold check.
-set_max_delay 1000.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_mem_n rst_fab_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_mem_n rst_fab_n}]
