@@ -12,16 +12,23 @@ folder=$(realpath "$1")
 netlist=$2
 stages=$(realpath "$3")
 
-# Functional copy of the netlist: scan outputs become open wires
-sed -e 's/\bscan_out\[/scan_out_open[/g' \
-    -e 's/^\(\s*\)output \[15:0\] scan_out;/\1wire [15:0] scan_out_open;/' \
-    -e 's/\(^\|[(,]\)\s*scan_out\s*\([,)]\)/\1\2/' \
-    "$netlist" > "$folder/in/net.v"
+# Functional copy of the netlist: the scan outputs become inner wires
+python3 - "$netlist" "$folder/in/net.v" <<'EDIT'
+import re, sys
+text = open(sys.argv[1]).read()
+header, body = text.split(";", 1)
+header = re.sub(r",\s*scan_out\s*\)", ")", header)
+header = re.sub(r"\bscan_out\s*,\s*", "", header)
+body = re.sub(r"\boutput\s+\[15:0\]\s+scan_out\s*;", "wire [15:0] scan_out;", body, count=1)
+open(sys.argv[2], "w").write(header + ";" + body)
+EDIT
 cp -r "$stages" "$folder/in/stages"
 
 libs=$(for lib in $SLOW_LIBS $MACRO_SLOW_LIBS; do printf "'%s', " "$lib"; done)
 cat > "$folder/job.yaml" <<JOB
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$TOP'
 verilog_design2_top: '$TOP'
 liberty_files: [${libs%, }]

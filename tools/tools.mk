@@ -21,8 +21,7 @@ SYNTH_RUN    = $(SYNTH) tools/synth.tcl
 # Reference for the equivalence check: the RTL as word-level cells, without
 # the scan outputs that only the layout drives. Called with -o FILE FILE...
 SYNTH_REF    = $(SYNTH) ref --top $(TOP) --threads $(THREADS) \
-               $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_SLOW_LIBS)) \
-               $(foreach bit,$(SCAN_BITS),--remove-port scan_out[$(bit)])
+               $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_SLOW_LIBS)) --remove-port scan_out
 
 # ---------------------------------------------------------------------------
 # Layout
