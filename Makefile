@@ -14,7 +14,6 @@ SHELL         := /bin/bash
 TOP           := copperhead_sch
 THREADS       ?= 8
 BUILD         := build/flow
-SCAN_BITS     := 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
 
 # ---------------------------------------------------------------------------
 # Sources

@@ -4,8 +4,8 @@
 
 # Chains of each clock domain, as the constraints of every mode give them
 set chain_ports {
-    clk_core {0 1 2 3 4 5 6 7 8 9 10 11}
-    clk_mem  {12 13 14}
+    clk_core {0 1 2 3 4 5 6 7 8 9 10 11 12}
+    clk_mem  {13 14}
     clk_fab  {15}
 }
 
