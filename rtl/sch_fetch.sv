@@ -457,7 +457,7 @@ module sch_fetch
     select_next  = '0;
     for (int i = 2 * ROW_BUFFERS - 1; i >= 0; i--) begin
       if (i >= int'(select_pointer) && i < int'(select_pointer) + ROW_BUFFERS &&
-          buffer_full[i % ROW_BUFFERS]) begin
+          buffer_full[i % ROW_BUFFERS] && !(select_valid && select_id == BW'(i % ROW_BUFFERS))) begin
         select_found = 1'b1;
         select_next  = BW'(i % ROW_BUFFERS);
       end
@@ -495,9 +495,9 @@ module sch_fetch
       select_pointer <= '0;
       stage_valid    <= 1'b0;
     end else begin
-      // select and check alternate, so a buffer is never seen twice
-      select_valid <= !select_valid && select_found;
-      if (!select_valid && select_found) begin
+      // the buffer under check is not selected again in the same cycle
+      select_valid <= select_found;
+      if (select_found) begin
         select_id      <= select_next;
         select_pointer <= select_next + BW'(1);
       end

@@ -18,7 +18,7 @@ package sch_pkg;
   // A line is read while its first index lies less than this far ahead of
   // the grant index after the pick, so line k+2 goes out at the first pick
   // of line k.
-  localparam int FETCH_AHEAD  = 16;
+  localparam int FETCH_AHEAD  = 12;
 
   // Rows that wait this many ticks of 64 cycles in a row buffer are given up.
   localparam int BUFFER_AGE_LIMIT = 15;
