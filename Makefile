@@ -36,13 +36,19 @@ SLOW_LIBS     := $(foreach flavor,$(FLAVORS), \
                    $(LIB_DIR)/asap7sc7p5t_AO_$(flavor)_SS_nldm_211120.lib.gz \
                    $(LIB_DIR)/asap7sc7p5t_OA_$(flavor)_SS_nldm_211120.lib.gz \
                    $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib)
+FAST_LIBS     := $(foreach flavor,$(FLAVORS), \
+                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavor)_FF_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavor)_FF_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_AO_$(flavor)_FF_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_$(flavor)_FF_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_FF_nldm_220123.lib)
 MACRO_SLOW_LIBS := $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeregfile_128x64.lib
 
 # DFFHQx4 has no scan twin, and the smallest drives congest the rows. Scan
 # flops come in after the floorplan, clock gates only through their wrapper.
 DONT_USE_CELLS := DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 
-export TOP THREADS PLATFORM_DIR SLOW_LIBS MACRO_SLOW_LIBS DONT_USE_CELLS
+export TOP THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_SLOW_LIBS DONT_USE_CELLS
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -111,6 +117,21 @@ $(BUILD)/layout/place.def: $(BUILD)/stamps/place
 	@grep -E '^(place|scan stitch):' $(@D)/place.log
 
 # ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+.PHONY: cts
+cts: $(BUILD)/layout/cts.def
+
+$(BUILD)/stamps/cts: $(BUILD)/layout/place.def $(SDC_ALL) flow/load.tcl flow/cts.tcl FORCE
+	$(stamp)
+
+$(BUILD)/layout/cts.def: $(BUILD)/stamps/cts
+	$(LAYOUT_ENV) $(PNR_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1 \
+	  || { tail -20 $(@D)/cts.log; exit 1; }
+	@grep -E '^cts:' $(@D)/cts.log
+
+# ---------------------------------------------------------------------------
 # Checks on the placed design
 # ---------------------------------------------------------------------------
 
@@ -125,7 +146,16 @@ equiv: $(BUILD)/layout/place.def
 	tools/equiv.sh $(BUILD)/equiv $(BUILD)/layout/place.v $(BUILD)/synth/stages
 
 early: $(BUILD)/layout/place.def
-	signoff run signoff/$(TOP).toml --early $(BUILD)/layout/place.def
+	signoff run signoff/$(TOP).toml --early $(BUILD)/layout/place.def --out $(BUILD)/early -j 4
+
+# ---------------------------------------------------------------------------
+# Four-state reset run
+# ---------------------------------------------------------------------------
+
+.PHONY: reset-xcheck
+reset-xcheck:
+	@mkdir -p $(BUILD)/reset_xcheck
+	cd $(BUILD)/reset_xcheck && $(SIM_RUN) $(CURDIR)/tests/reset_xcheck/files.f --top reset_xcheck_tb --seed 1
 
 # ---------------------------------------------------------------------------
 # Continuous integration

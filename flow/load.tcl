@@ -14,9 +14,14 @@ foreach macro {fakeram7_256x256 fakeregfile_128x64} {
     read_lef $platform/lef/$macro.lef
 }
 
-# Slow corner timing views
+# Timing views: setup at the slow corner, hold at the fast one. The macros
+# have a typical view only, which serves both.
+define_corners slow fast
 foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_SLOW_LIBS)] {
-    read_liberty $lib
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_SLOW_LIBS)] {
+    read_liberty -corner fast $lib
 }
 
 # The smallest drives congest the rows, and DFFHQx4 has no scan twin

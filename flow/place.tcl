@@ -54,10 +54,10 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
 report_worst_slack -max -digits 1 > $reports/place_slack.rpt
 report_tns -digits 1 >> $reports/place_slack.rpt
 foreach clock {clk_core clk_mem clk_fab} {
-    set paths [find_timing_paths -path_delay max -path_group $clock -group_path_count 1]
+    set paths [find_timing_paths -path_delay max -corner slow -path_group $clock -group_path_count 1]
     set worst [get_property [lindex $paths 0] slack]
     set total 0.0
-    foreach path [find_timing_paths -path_delay max -path_group $clock -group_path_count 100000 -slack_max 0] {
+    foreach path [find_timing_paths -path_delay max -corner slow -path_group $clock -group_path_count 100000 -slack_max 0] {
         set total [expr {$total + [get_property $path slack]}]
     }
     puts [format "place: %-8s WNS %7.1f ps  TNS %9.1f ps" $clock $worst $total]
