@@ -132,6 +132,9 @@ module sch_core
   logic [1:0]   evaluate_lines;
   logic         evaluate_dropped;
   logic [3:0]   evaluate_count;
+  logic         evaluate_slow;
+  logic         slow_valid;
+  logic [8:0]   slow_queue;
 
   logic         commit_valid;
   logic [8:0]   commit_queue;
@@ -320,6 +323,7 @@ module sch_core
     .evaluate_lines   (evaluate_lines),
     .evaluate_dropped (evaluate_dropped),
     .evaluate_count   (evaluate_count),
+    .evaluate_slow    (evaluate_slow),
     .commit_valid     (commit_valid),
     .commit_queue     (commit_queue),
     .commit_lines     (commit_lines),
@@ -336,6 +340,8 @@ module sch_core
     .free_queue       (free_queue),
     .drop_valid       (drop_valid),
     .drop_queue       (drop_queue),
+    .slow_valid       (slow_valid),
+    .slow_queue       (slow_queue),
     .write_valid      (write_valid),
     .write_bank       (write_bank),
     .write_row        (write_row),
@@ -522,12 +528,15 @@ module sch_core
     .free_queue       (free_queue),
     .drop_valid       (drop_valid),
     .drop_queue       (drop_queue),
+    .slow_valid       (slow_valid),
+    .slow_queue       (slow_queue),
     .check_queue      (check_queue),
     .check_count      (check_count),
     .evaluate_queue   (evaluate_queue),
     .evaluate_lines   (evaluate_lines),
     .evaluate_dropped (evaluate_dropped),
     .evaluate_count   (evaluate_count),
+    .evaluate_slow    (evaluate_slow),
     .available        (available),
     .dropped          (dropped),
     .probe_wanted     (probe_wanted),

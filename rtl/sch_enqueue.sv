@@ -42,6 +42,8 @@ module sch_enqueue
   input  logic [8:0]   free_queue,
   input  logic         drop_valid,
   input  logic [8:0]   drop_queue,
+  input  logic         slow_valid,
+  input  logic [8:0]   slow_queue,
 
   // flag reads
   input  logic [8:0]   check_queue,
@@ -50,6 +52,7 @@ module sch_enqueue
   output logic [1:0]   evaluate_lines,
   output logic         evaluate_dropped,
   output logic [3:0]   evaluate_count,
+  output logic         evaluate_slow,
   output logic [511:0] available,
   output logic [511:0] dropped,
   output logic [511:0] probe_wanted,
@@ -127,9 +130,12 @@ module sch_enqueue
   // lines    tracked line reads (0 to 2)
   // pending  descriptors may lie beyond the fetch index
   // dropped  a line was dropped: read nothing until the queue is idle
+  // slow     rows wait for the head cache: read one line ahead, not two
   logic [3:0]   count   [QUEUES];
   logic [1:0]   lines   [QUEUES];
   logic [511:0] pending;
+  logic [511:0] slow;
+  logic         starved;
 
   logic        push;
   logic [3:0]  grant_count;
@@ -146,6 +152,9 @@ module sch_enqueue
                         ((free_valid && free_queue == commit_queue) ? 2'd1 : 2'd0);
   assign free_next    = lines[free_queue] - 2'd1;
 
+  // the last cached descriptor goes while a line is still on its way
+  assign starved = (grant_count == 4'd0) && (lines[grant_queue] != 2'd0);
+
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue
     logic grant_hit;
     logic install_hit;
@@ -153,6 +162,7 @@ module sch_enqueue
     logic free_hit;
     logic push_hit;
     logic drop_hit;
+    logic slow_hit;
 
     assign grant_hit   = grant_valid && (grant_queue == 9'(q));
     assign install_hit = install_valid && (install_queue == 9'(q));
@@ -160,6 +170,17 @@ module sch_enqueue
     assign free_hit    = free_valid && (free_queue == 9'(q));
     assign push_hit    = push && (tail_queue == 9'(q));
     assign drop_hit    = drop_valid && (drop_queue == 9'(q));
+    assign slow_hit    = slow_valid && (slow_queue == 9'(q));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slow[q] <= 1'b0;
+      end else if (slow_hit) begin
+        slow[q] <= 1'b1;
+      end else if (grant_hit && starved) begin
+        slow[q] <= 1'b0;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -212,5 +233,6 @@ module sch_enqueue
   assign evaluate_lines   = lines[evaluate_queue];
   assign evaluate_dropped = dropped[evaluate_queue];
   assign evaluate_count   = count[evaluate_queue];
+  assign evaluate_slow    = slow[evaluate_queue];
 
 endmodule

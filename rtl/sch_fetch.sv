@@ -30,6 +30,7 @@ module sch_fetch
   input  logic [1:0]    evaluate_lines,
   input  logic          evaluate_dropped,
   input  logic [3:0]    evaluate_count,
+  input  logic          evaluate_slow,
 
   // P5 commit
   output logic          commit_valid,
@@ -50,6 +51,8 @@ module sch_fetch
   output logic [8:0]    free_queue,
   output logic          drop_valid,
   output logic [8:0]    drop_queue,
+  output logic          slow_valid,
+  output logic [8:0]    slow_queue,
 
   // head-cache row write
   output logic          write_valid,
@@ -137,6 +140,7 @@ module sch_fetch
   logic        issue_two;
   logic [2:0]  issue_room;
   logic [15:0] fetch_next;
+  logic signed [15:0] reach;
 
   logic        issue_pop;
   logic [2:0]  issue_stored;
@@ -155,19 +159,20 @@ module sch_fetch
   assign restart        = p4_valid && p4_probe && idle;
   assign active         = (p4_valid && p4_grant && !evaluate_dropped) || restart;
   assign start          = restart ? grant_index : fetch;
+  assign reach          = evaluate_slow ? 16'(FETCH_AHEAD_SLOW) : 16'(FETCH_AHEAD);
 
   // first line: from the fetch index to the line end or the tail
   assign ahead    = tail - start;
   assign full_one = ahead >= (16'd8 - {13'd0, start[2:0]});
   assign end_one  = full_one ? {start[15:3] + 13'd1, 3'b000} : tail;
   assign last_one = full_one ? 4'd8 : ({1'b0, start[2:0]} + ahead[3:0]);
-  assign near_one = $signed({start[15:3], 3'b000} - grant_next) < $signed(16'(FETCH_AHEAD));
+  assign near_one = $signed({start[15:3], 3'b000} - grant_next) < reach;
 
   // second line, for a queue that starts
   assign ahead_two = tail - end_one;
   assign end_two   = (ahead_two >= 16'd8) ? end_one + 16'd8 : tail;
   assign last_two  = (ahead_two >= 16'd8) ? 4'd8 : ahead_two[3:0];
-  assign near_two  = $signed(end_one - grant_next) < $signed(16'(FETCH_AHEAD));
+  assign near_two  = $signed(end_one - grant_next) < reach;
 
   // room in the issue queue, counting the push of the previous evaluation
   assign issue_room = 3'(ISSUE_DEPTH) - issue_stored - {1'b0, pending_push};
@@ -522,6 +527,11 @@ module sch_fetch
   assign install_valid = write_done;
   assign install_queue = stage_queue;
   assign install_count = stage_count;
+
+  // a row that has waited for its queue to drain marks the queue slow
+  assign slow_valid = select_valid && !check_discard && !check_give_up && check_order &&
+                      (check_count > 4'd4) && (buffer_age[select_id] >= 4'(SLOW_AGE));
+  assign slow_queue = check_queue;
 
   // drops: from the intake (no buffer) or from a buffer given up
   assign drop_valid = beat_no_room || beat_skip_drop || check_give_up;

@@ -98,7 +98,7 @@ module sch_shaper
     end
 
     // Every pick in flight is counted as one maximum length
-    assign high_one = 7'(channel_balance[c][21:16]) - 7'(signed'({1'b0, inflight[c]}));
+    assign high_one = 7'(signed'(channel_balance[c][21:16])) - 7'(signed'({1'b0, inflight[c]}));
     assign high_two = high_one - 7'sd1;
 
     always_ff @(posedge clk) begin
