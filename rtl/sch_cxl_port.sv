@@ -68,7 +68,7 @@ module sch_cxl_port #(
   assign head_tag   = request_data[64:58];
   assign head_line  = request_data[57:0];
 
-  assign head_blocked  = {1'b0, head_tag} >= TAG_LIMIT || stale[head_tag[TAG_BITS-1:0]];
+  assign head_blocked  = {1'b0, head_tag} < TAG_LIMIT && stale[head_tag[TAG_BITS-1:0]];
   assign request_sent  = request_pending & cxl_req_ready;
   assign request_ready = ~head_blocked & (~request_pending | cxl_req_ready);
   assign request_load  = request_valid & request_ready;
@@ -170,7 +170,7 @@ module sch_cxl_port #(
   always_comb begin
     issue_mask  = '0;
     finish_mask = '0;
-    if (request_load) begin
+    if (request_load && {1'b0, head_tag} < TAG_LIMIT) begin
       issue_mask[head_tag[TAG_BITS-1:0]] = 1'b1;
     end
     if (beat_done && beat_number == 2'd3 && {1'b0, beat_tag} < TAG_LIMIT) begin

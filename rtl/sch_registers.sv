@@ -43,14 +43,14 @@ module sch_registers (
   // Map, in 32-bit words
   // ---------------------------------------------------------------------------
 
-  localparam logic [31:0] ID_VALUE        = 32'h4353_4801;
-  localparam logic [9:0]  WORD_ID         = 10'h000;
-  localparam logic [9:0]  WORD_CONTROL    = 10'h001;
-  localparam logic [9:0]  WORD_STATUS     = 10'h002;
-  localparam logic [9:0]  WORD_BASE_LOW   = 10'h004;
-  localparam logic [9:0]  WORD_BASE_HIGH  = 10'h005;
-  localparam logic [9:0]  WORD_RING_LOG2  = 10'h006;
-  localparam logic [9:0]  WORD_CHAN_BURST = 10'h010;
+  localparam logic [31:0] ID_VALUE         = 32'h4353_4801;
+  localparam logic [9:0]  WORD_ID          = 10'h000;
+  localparam logic [9:0]  WORD_CONTROL     = 10'h001;
+  localparam logic [9:0]  WORD_STATUS      = 10'h002;
+  localparam logic [9:0]  WORD_BASE_LOW    = 10'h004;
+  localparam logic [9:0]  WORD_BASE_HIGH   = 10'h005;
+  localparam logic [9:0]  WORD_RING_LOG2   = 10'h006;
+  localparam logic [9:0]  WORD_CHAN_BURST  = 10'h010;
   localparam logic [9:0]  WORD_CLASS_BURST = 10'h011;
 
   logic is_class_quantum;
