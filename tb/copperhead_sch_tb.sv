@@ -1,0 +1,1623 @@
+// ===========================================================================
+// copperhead_sch_tb.sv: self-checking top-level testbench
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+module copperhead_sch_tb;
+
+  // =========================================================================
+  // Constants
+  // =========================================================================
+
+  localparam int OKAY    = 0;
+  localparam int ERROR   = 1;
+  localparam int ABORTED = 2;
+
+  localparam logic [11:0] ID_ADDRESS       = 12'h000;
+  localparam logic [11:0] CONTROL          = 12'h004;
+  localparam logic [11:0] STATUS           = 12'h008;
+  localparam logic [11:0] RING_BASE_LO     = 12'h010;
+  localparam logic [11:0] RING_BASE_HI     = 12'h014;
+  localparam logic [11:0] RING_LOG2        = 12'h018;
+  localparam logic [11:0] CLASS_QUANTUM    = 12'h020;
+  localparam logic [11:0] QUEUE_QUANTUM    = 12'h030;
+  localparam logic [11:0] CHANNEL_BURST    = 12'h040;
+  localparam logic [11:0] CLASS_BURST      = 12'h044;
+  localparam logic [11:0] CHANNEL_RATE     = 12'h080;
+  localparam logic [11:0] CHANNEL_BACKLOG  = 12'h100;
+  localparam logic [11:0] CHANNEL_CREDIT   = 12'h180;
+  localparam logic [11:0] CLASS_RATE       = 12'h200;
+  localparam logic [31:0] ID_VALUE         = 32'h4353_4801;
+
+  localparam realtime RESET_MIN_NS   = 40.0;
+  localparam int      INIT_CYCLES    = 160;
+  localparam int      READY_CYCLES   = 4;
+
+  // =========================================================================
+  // Clocks
+  // =========================================================================
+
+  logic clk_core;
+  logic clk_mem;
+  logic clk_fab;
+  logic clk_scan;
+
+  real     core_period_ns;
+  realtime core_high_ns;
+  realtime core_low_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 1.111;
+    core_high_ns = real'($rtoi(core_period_ns * 500.0 + 0.5)) / 1000.0;
+    core_low_ns  = core_period_ns - core_high_ns;
+    clk_core = 1'b0;
+    clk_mem  = 1'b0;
+    clk_fab  = 1'b0;
+    clk_scan = 1'b0;
+    fork
+      forever begin
+        #(core_low_ns)  clk_core = 1'b1;
+        #(core_high_ns) clk_core = 1'b0;
+      end
+    join_none
+  end
+
+  always #0.5  clk_mem  = ~clk_mem;
+  always #1.25 clk_fab  = ~clk_fab;
+  always #5.0  clk_scan = ~clk_scan;
+
+  // =========================================================================
+  // Resets and ports
+  // =========================================================================
+
+  logic          rst_core_n;
+  logic          rst_mem_n;
+  logic          rst_fab_n;
+  logic          test_mode;
+  logic          scan_en;
+  logic [15:0]   scan_in;
+  logic [15:0]   scan_out;
+
+  logic [575:0]  pt_in;
+  logic [575:0]  pt_out;
+
+  logic          enq_valid;
+  logic          enq_ready;
+  logic [47:0]   enq_data;
+  logic          gnt_valid;
+  logic          gnt_ready;
+  logic [95:0]   gnt_data;
+  logic          crd_valid;
+  logic          crd_ready;
+  logic [4:0]    crd_channel;
+  logic [7:0]    crd_count;
+
+  logic          cxl_req_valid;
+  logic          cxl_req_ready;
+  logic [127:0]  cxl_req_data;
+  logic          cxl_rsp_valid;
+  logic          cxl_rsp_ready;
+  logic [127:0]  cxl_rsp_data;
+  logic [6:0]    cxl_rsp_tag;
+
+  logic          ahb_hsel;
+  logic [11:0]   ahb_haddr;
+  logic [1:0]    ahb_htrans;
+  logic          ahb_hwrite;
+  logic [2:0]    ahb_hsize;
+  logic [31:0]   ahb_hwdata;
+  logic          ahb_hready;
+  logic [31:0]   ahb_hrdata;
+  logic          ahb_hreadyout;
+  logic          ahb_hresp;
+
+  initial begin
+    rst_core_n = 1'b0;
+    rst_mem_n  = 1'b0;
+    rst_fab_n  = 1'b0;
+    test_mode  = 1'b0;
+    scan_en    = 1'b0;
+    scan_in    = '0;
+    pt_in      = '0;
+    gnt_ready  = 1'b0;
+  end
+
+  // One slave on the bus, so HREADY is its own HREADYOUT.
+  assign ahb_hready = ahb_hreadyout;
+
+  // =========================================================================
+  // Design and bench units
+  // =========================================================================
+
+  copperhead_sch dut (
+    .clk_core      (clk_core),
+    .clk_mem       (clk_mem),
+    .clk_fab       (clk_fab),
+    .clk_scan      (clk_scan),
+    .rst_core_n    (rst_core_n),
+    .rst_mem_n     (rst_mem_n),
+    .rst_fab_n     (rst_fab_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .pt_in         (pt_in),
+    .pt_out        (pt_out),
+    .enq_valid     (enq_valid),
+    .enq_ready     (enq_ready),
+    .enq_data      (enq_data),
+    .gnt_valid     (gnt_valid),
+    .gnt_ready     (gnt_ready),
+    .gnt_data      (gnt_data),
+    .crd_valid     (crd_valid),
+    .crd_ready     (crd_ready),
+    .crd_channel   (crd_channel),
+    .crd_count     (crd_count),
+    .cxl_req_valid (cxl_req_valid),
+    .cxl_req_ready (cxl_req_ready),
+    .cxl_req_data  (cxl_req_data),
+    .cxl_rsp_valid (cxl_rsp_valid),
+    .cxl_rsp_ready (cxl_rsp_ready),
+    .cxl_rsp_data  (cxl_rsp_data),
+    .cxl_rsp_tag   (cxl_rsp_tag),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp)
+  );
+
+  tb_cxl_memory u_memory (
+    .clk       (clk_mem),
+    .rst_n     (rst_mem_n),
+    .req_valid (cxl_req_valid),
+    .req_ready (cxl_req_ready),
+    .req_data  (cxl_req_data),
+    .rsp_valid (cxl_rsp_valid),
+    .rsp_ready (cxl_rsp_ready),
+    .rsp_data  (cxl_rsp_data),
+    .rsp_tag   (cxl_rsp_tag)
+  );
+
+  tb_descriptor_writer u_writer (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .enq_valid (enq_valid),
+    .enq_ready (enq_ready),
+    .enq_data  (enq_data),
+    .gnt_valid (gnt_valid),
+    .gnt_ready (gnt_ready),
+    .gnt_data  (gnt_data)
+  );
+
+  tb_credit_returner u_credits (
+    .clk         (clk_core),
+    .rst_n       (rst_core_n),
+    .crd_valid   (crd_valid),
+    .crd_ready   (crd_ready),
+    .crd_channel (crd_channel),
+    .crd_count   (crd_count),
+    .gnt_valid   (gnt_valid),
+    .gnt_ready   (gnt_ready),
+    .gnt_data    (gnt_data)
+  );
+
+  tb_ahb_master u_ahb (
+    .clk       (clk_fab),
+    .rst_n     (rst_fab_n),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hready    (ahb_hready),
+    .hrdata    (ahb_hrdata),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp)
+  );
+
+  tb_grant_scoreboard u_scoreboard (
+    .clk         (clk_core),
+    .rst_n       (rst_core_n),
+    .enq_valid   (enq_valid),
+    .enq_ready   (enq_ready),
+    .enq_data    (enq_data),
+    .gnt_valid   (gnt_valid),
+    .gnt_ready   (gnt_ready),
+    .gnt_data    (gnt_data),
+    .crd_valid   (crd_valid),
+    .crd_ready   (crd_ready),
+    .crd_channel (crd_channel),
+    .crd_count   (crd_count)
+  );
+
+  // =========================================================================
+  // Failure reporting
+  // =========================================================================
+
+  int    errors;
+  string test_name;
+
+  initial errors = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL %s at %0t: %s", test_name, $realtime, message);
+    $error("%s", message);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%0t] %s: %s", $realtime, test_name, message);
+  endfunction
+
+  function automatic int all_errors();
+    return errors + u_memory.errors + u_writer.errors + u_ahb.errors + u_scoreboard.errors + u_credits.errors;
+  endfunction
+
+  // =========================================================================
+  // Port checks in every run
+  // =========================================================================
+
+  // Outputs are judged only once each reset has been asserted once, since
+  // gate-level runs start from random state.
+  bit core_seen_reset;
+  bit mem_seen_reset;
+  bit fab_seen_reset;
+  int core_up_edges;
+  int gnt_ready_percent;
+
+  initial begin
+    core_seen_reset   = 1'b0;
+    mem_seen_reset    = 1'b0;
+    fab_seen_reset    = 1'b0;
+    core_up_edges     = 0;
+    gnt_ready_percent = 100;
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_seen_reset = 1'b1;
+      core_up_edges   = 0;
+      if (enq_ready !== 1'b0) fail("enq_ready not low during rst_core_n");
+      if (gnt_valid !== 1'b0) fail("gnt_valid not low during rst_core_n");
+      if (crd_ready !== 1'b0) fail("crd_ready not low during rst_core_n");
+    end else if (core_seen_reset) begin
+      core_up_edges++;
+      if (core_up_edges > READY_CYCLES && crd_ready !== 1'b1) fail("crd_ready low while the core is out of reset");
+      if (core_up_edges > 1 && $isunknown({enq_ready, gnt_valid, crd_ready})) fail("core handshake output unknown");
+    end
+    gnt_ready <= $urandom_range(99) < gnt_ready_percent;
+  end
+
+  always @(posedge clk_mem) begin
+    if (!rst_mem_n) begin
+      mem_seen_reset = 1'b1;
+      if (cxl_req_valid !== 1'b0) fail("cxl_req_valid not low during rst_mem_n");
+      if (cxl_rsp_ready !== 1'b0) fail("cxl_rsp_ready not low during rst_mem_n");
+    end else if (mem_seen_reset && $isunknown({cxl_req_valid, cxl_rsp_ready})) begin
+      fail("CXL handshake output unknown");
+    end
+  end
+
+  // Between transfers the slave must show OKAY with HREADYOUT high.
+  bit ahb_data_phase;
+
+  initial ahb_data_phase = 1'b0;
+
+  always @(posedge clk_fab) begin
+    if (!rst_fab_n) begin
+      fab_seen_reset = 1'b1;
+      ahb_data_phase = 1'b0;
+      if (ahb_hreadyout !== 1'b1) fail("ahb_hreadyout not high during rst_fab_n");
+      if (ahb_hresp !== 1'b0) fail("ahb_hresp not low during rst_fab_n");
+    end else if (fab_seen_reset) begin
+      if (!ahb_data_phase && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) fail("AHB slave not idle between transfers");
+      if (ahb_data_phase && ahb_hreadyout === 1'b1) ahb_data_phase = 1'b0;
+      if (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1) ahb_data_phase = 1'b1;
+    end
+  end
+
+  // Ports are gated by the raw reset, so they fall before the next clock edge.
+  always @(negedge rst_core_n) begin
+    #0.01;
+    if (core_seen_reset && (enq_ready !== 1'b0 || gnt_valid !== 1'b0 || crd_ready !== 1'b0))
+      fail("core handshake outputs not low at once when rst_core_n asserts");
+  end
+
+  always @(negedge rst_mem_n) begin
+    #0.01;
+    if (mem_seen_reset && (cxl_req_valid !== 1'b0 || cxl_rsp_ready !== 1'b0))
+      fail("CXL handshake outputs not low at once when rst_mem_n asserts");
+  end
+
+  always @(negedge rst_fab_n) begin
+    #0.01;
+    if (fab_seen_reset && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      fail("AHB outputs not idle at once when rst_fab_n asserts");
+  end
+
+  // -------------------------------------------------------------------------
+  // Pass-through: a value launched at edge t is on pt_out after edge t+2
+  // -------------------------------------------------------------------------
+
+  logic [575:0] pt_launched [3];
+  int           pt_edges;
+  longint       pt_checked;
+
+  initial begin
+    pt_edges   = 0;
+    pt_checked = 0;
+    for (int i = 0; i < 3; i++) pt_launched[i] = '0;
+  end
+
+  always @(posedge clk_core) begin
+    logic [575:0] value;
+    if (pt_edges >= 3) begin
+      if (pt_out !== pt_launched[2]) fail($sformatf("pt_out is not pt_in of two edges before (bits %h)", pt_out ^ pt_launched[2]));
+      pt_checked++;
+    end
+    for (int w = 0; w < 18; w++) value[32*w +: 32] = $urandom();
+    pt_launched[2] = pt_launched[1];
+    pt_launched[1] = pt_launched[0];
+    pt_launched[0] = value;
+    pt_in <= value;
+    pt_edges++;
+  end
+
+  // =========================================================================
+  // Bench helpers
+  // =========================================================================
+
+  function automatic longint now_cycle();
+    return u_scoreboard.cycle;
+  endfunction
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic fab_cycles(input int count);
+    repeat (count) @(posedge clk_fab);
+  endtask
+
+  task automatic mem_cycles(input int count);
+    repeat (count) @(posedge clk_mem);
+  endtask
+
+  // Waits a random fraction of a nanosecond, so resets fall between edges.
+  task automatic off_edge();
+    #(real'($urandom_range(900) + 50) / 1000.0);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Register access
+  // -------------------------------------------------------------------------
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    int status;
+    u_ahb.write(address, data, status);
+    if (status != OKAY) fail($sformatf("write of %h to %h ended with status %0d", data, address, status));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    int status;
+    u_ahb.read(address, data, status);
+    if (status != OKAY) fail($sformatf("read of %h ended with status %0d", address, status));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] value, input string label);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== value) fail($sformatf("%s: register %h reads %h, expected %h", label, address, data, value));
+  endtask
+
+  task automatic set_ring(input logic [63:0] base, input int log2);
+    reg_write(RING_BASE_LO, base[31:0]);
+    reg_write(RING_BASE_HI, base[63:32]);
+    reg_write(RING_LOG2, 32'(log2));
+    u_writer.ring_base  = base;
+    u_writer.ring_log2  = log2;
+    u_memory.ring_base  = base;
+    u_memory.ring_log2  = log2;
+  endtask
+
+  // Bench copies of the ring settings follow a core reset back to the register reset values.
+  function automatic void ring_after_reset();
+    u_writer.ring_base = '0;
+    u_writer.ring_log2 = 3;
+    u_memory.ring_base = '0;
+    u_memory.ring_log2 = 3;
+  endfunction
+
+  task automatic wait_init(input string label);
+    int waited;
+    waited = 0;
+    while (enq_ready !== 1'b1) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > INIT_CYCLES + 1) begin
+        fail($sformatf("%s: enq_ready still low %0d cycles after rst_core_n release", label, waited));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_status(input string label);
+    logic [31:0] data;
+    int          tries;
+    tries = 0;
+    do begin
+      reg_read(STATUS, data);
+      tries++;
+    end while (data[0] !== 1'b1 && tries < 100);
+    if (data !== 32'h1) fail($sformatf("%s: STATUS reads %h after the state-bank clear", label, data));
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Resets
+  // -------------------------------------------------------------------------
+
+  task automatic pulse_core_reset(input realtime length);
+    off_edge();
+    rst_core_n = 1'b0;
+    ring_after_reset();
+    #(length);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic pulse_mem_reset(input realtime length);
+    rst_mem_n = 1'b0;
+    #(length);
+    rst_mem_n = 1'b1;
+  endtask
+
+  task automatic pulse_fab_reset(input realtime length);
+    rst_fab_n = 1'b0;
+    #(length);
+    rst_fab_n = 1'b1;
+  endtask
+
+  // Power-on: all three resets from time zero, released one by one.
+  task automatic power_on();
+    #(60.0);
+    off_edge();
+    rst_fab_n = 1'b1;
+    off_edge();
+    rst_mem_n = 1'b1;
+    off_edge();
+    rst_core_n = 1'b1;
+    wait_init("power-on");
+    wait_status("power-on");
+  endtask
+
+  task automatic enable();
+    reg_write(CONTROL, 32'h1);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Traffic helpers
+  // -------------------------------------------------------------------------
+
+  task automatic drain(input int limit_cycles, input string label);
+    int waited;
+    waited = 0;
+    while (u_scoreboard.pending_total() != 0 || u_writer.queued() != 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit_cycles) begin
+        fail($sformatf("%s: %0d descriptors never granted", label, u_scoreboard.pending_total()));
+        u_scoreboard.report_pending();
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_grants_of_channel(input int channel, input longint count, input int limit_cycles, input string label);
+    int waited;
+    waited = 0;
+    while (u_scoreboard.grants_of_channel[channel] < count) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit_cycles) begin
+        fail($sformatf("%s: channel %0d reached %0d grants, not %0d", label, channel,
+                       u_scoreboard.grants_of_channel[channel], count));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int queue_of(input int channel, input int klass, input int index);
+    return channel * 16 + klass * 4 + index;
+  endfunction
+
+  function automatic int bank_of(input int queue);
+    return ((queue % 4) + (queue / 16) + ((queue / 4) % 4)) % 4;
+  endfunction
+
+  // =========================================================================
+  // Expected results from the reference model
+  // =========================================================================
+
+  logic [127:0] register_table [256];
+  logic [31:0]  unmapped_table [16];
+  logic [63:0]  fetch_table [128];
+  logic [31:0]  credit_table [32];
+  logic [31:0]  drr_table [32];
+  logic [31:0]  shaping_table [24];
+  logic [31:0]  workload_table [16];
+
+  task automatic load_cases();
+    $readmemh("tests/cases/registers.memh", register_table);
+    $readmemh("tests/cases/unmapped.memh", unmapped_table);
+    $readmemh("tests/cases/fetch_order.memh", fetch_table);
+    $readmemh("tests/cases/credits.memh", credit_table);
+    $readmemh("tests/cases/drr.memh", drr_table);
+    $readmemh("tests/cases/shaping.memh", shaping_table);
+    $readmemh("tests/cases/workload.memh", workload_table);
+    if (register_table[0][31:0] !== 32'hA5C3_5A3C || workload_table[0] !== 32'd400)
+      fail("tests/cases could not be read");
+  endtask
+
+  // =========================================================================
+  // Common setups
+  // =========================================================================
+
+  localparam logic [63:0] RING_BASE_VALUE = 64'h0000_0003_8000_0000;
+
+  task automatic memory_latency(input real latency, input real jitter);
+    u_memory.latency_ns = latency;
+    u_memory.jitter_ns  = jitter;
+  endtask
+
+  task automatic credit_windows(input int window, input int first, input int last);
+    for (int c = first; c <= last; c++) u_credits.window_of[c] = window;
+  endtask
+
+  task automatic start_traffic(input int log2);
+    enable();
+    set_ring(RING_BASE_VALUE, log2);
+    u_memory.check_address = 1'b1;
+  endtask
+
+  task automatic measure_rate(input realtime warmup_ns, input realtime window_ns, input int first, input int last,
+                              output real total_mps, output real least_channel_mps);
+    longint  start_grants [32];
+    longint  total;
+    realtime start_time;
+    realtime span;
+    real     channel_mps;
+    #(warmup_ns);
+    @(posedge clk_core);
+    for (int c = 0; c < 32; c++) start_grants[c] = u_scoreboard.grants_of_channel[c];
+    start_time = $realtime;
+    #(window_ns);
+    @(posedge clk_core);
+    span              = $realtime - start_time;
+    total             = 0;
+    least_channel_mps = 1.0e9;
+    for (int c = first; c <= last; c++) begin
+      total      += u_scoreboard.grants_of_channel[c] - start_grants[c];
+      channel_mps = real'(u_scoreboard.grants_of_channel[c] - start_grants[c]) * 1000.0 / span;
+      if (channel_mps < least_channel_mps) least_channel_mps = channel_mps;
+    end
+    total_mps = real'(total) * 1000.0 / span;
+  endtask
+
+  // =========================================================================
+  // Run fetch: R1, R3, second review cases 1 and 2, backlog register
+  // =========================================================================
+
+  task automatic run_fetch();
+    watchdog_ns = 120_000.0;
+    start_traffic(3);
+    memory_latency(60.0, 40.0);
+    credit_windows(64, 0, 12);
+    credit_windows(64, 14, 31);
+
+    fetch_one_line_ring();
+    fetch_model_order();
+    fetch_partial_line();
+    fetch_same_bank();
+    fetch_many_idle();
+    fetch_backlog_register();
+  endtask
+
+  // R1 on the reset ring size of one line, with the grant port stalling
+  task automatic fetch_one_line_ring();
+    int queue;
+    int given;
+    int count;
+    queue             = queue_of(10, 0, 3);
+    given             = 0;
+    gnt_ready_percent = 60;
+    u_writer.length_of[queue] = 0;
+    while (given < 60) begin
+      if (u_writer.room(queue) > 0) begin
+        count  = $urandom_range(u_writer.room(queue), 1);
+        given += count;
+        u_writer.add(queue, count);
+      end
+      core_cycles($urandom_range(40, 1));
+    end
+    drain(20000, "one-line ring");
+    if (u_scoreboard.grants_of_queue[queue] != given)
+      fail($sformatf("one-line ring: %0d grants of %0d", u_scoreboard.grants_of_queue[queue], given));
+    gnt_ready_percent = 100;
+  endtask
+
+  // R1: the model's descriptors in ring order, through both rows and refills
+  task automatic fetch_model_order();
+    int queue;
+    int count;
+    int stored;
+    int chunks [4] = '{3, 8, 13, 8};
+    queue = int'(fetch_table[0]);
+    count = int'(fetch_table[2]);
+    set_ring(RING_BASE_VALUE, int'(fetch_table[1]));
+    stored = 0;
+    foreach (chunks[i]) begin
+      for (int n = 0; n < chunks[i]; n++) begin
+        u_writer.store(queue, fetch_table[3 + stored]);
+        stored++;
+      end
+      u_writer.notify(queue);
+    end
+    while (stored < count) begin
+      if (u_writer.room(queue) >= 8) begin
+        for (int n = 0; n < 8 && stored < count; n++) begin
+          u_writer.store(queue, fetch_table[3 + stored]);
+          stored++;
+        end
+        u_writer.notify(queue);
+      end
+      core_cycles(4);
+    end
+    drain(20000, "model order");
+    if (u_scoreboard.grants_of_queue[queue] != count)
+      fail($sformatf("model order: %0d grants of %0d", u_scoreboard.grants_of_queue[queue], count));
+  endtask
+
+  // Second review case 1: a line read while partly filled, then the tail moves inside it
+  task automatic fetch_partial_line();
+    int queue;
+    int blocked;
+    queue = queue_of(12, 1, 2);
+    memory_latency(150.0, 0.0);
+
+    u_writer.add_stale(queue, 8);
+    u_writer.add(queue, 1);
+    core_cycles(30);
+    u_writer.add(queue, 1);
+    drain(4000, "partial line, tail moves during the read");
+
+    u_writer.add_stale(queue, 8);
+    u_writer.add(queue, 1);
+    drain(4000, "partial line, first descriptor");
+    u_writer.add(queue, 1);
+    drain(4000, "partial line, tail moves after the grant");
+
+    // channel 13 never gets a credit here, so its line waits in the head cache
+    blocked = queue_of(13, 2, 0);
+    u_writer.add_stale(blocked, 8);
+    u_writer.add(blocked, 2);
+    core_cycles(400);
+    u_writer.add(blocked, 3);
+    core_cycles(400);
+    if (u_scoreboard.grants_of_channel[13] != 0) fail("partial line: channel 13 granted without credit");
+    u_credits.give(13, 5);
+    drain(4000, "partial line, tail moves while the line waits");
+    memory_latency(60.0, 40.0);
+  endtask
+
+  // R3: enqueue, refill and grant of one queue and its bank in the same cycles
+  task automatic fetch_same_bank();
+    int queues [4];
+    queues[0] = queue_of(0, 0, 0);
+    queues[1] = queue_of(1, 0, 3);
+    queues[2] = queue_of(2, 1, 1);
+    queues[3] = queue_of(3, 1, 0);
+    set_ring(RING_BASE_VALUE, 5);
+    foreach (queues[i]) begin
+      if (bank_of(queues[i]) != 0) fail("same bank: bench picked a queue of another bank");
+      u_writer.length_of[queues[i]] = 0;
+    end
+    memory_latency(20.0, 10.0);
+    for (int cycle = 0; cycle < 3000; cycle++) begin
+      @(posedge clk_core);
+      if (u_writer.queued() < 2) begin
+        if (cycle % 2 == 0 && u_writer.room(queues[0]) > 0) u_writer.add(queues[0], 1);
+        else begin
+          int pick;
+          pick = $urandom_range(3);
+          if (u_writer.room(queues[pick]) > 1) u_writer.add(queues[pick], $urandom_range(2, 1));
+        end
+      end
+    end
+    drain(4000, "same bank");
+    if (u_scoreboard.grants_of_queue[queues[0]] < 300)
+      fail($sformatf("same bank: queue %0d granted only %0d times", queues[0], u_scoreboard.grants_of_queue[queues[0]]));
+    memory_latency(60.0, 40.0);
+  endtask
+
+  // Second review case 2: many idle queues notified while the tracker is full
+  task automatic fetch_many_idle();
+    int queues [$];
+    int counts [3] = '{10, 4, 18};
+    for (int q = 16 * 16; q < 16 * 16 + 200; q++) queues.push_back(q);
+    memory_latency(400.0, 40.0);
+    foreach (counts[i]) begin
+      foreach (queues[n]) u_writer.add(queues[n], counts[i]);
+      drain(30000, $sformatf("many idle queues, step %0d", i));
+    end
+    foreach (queues[n]) begin
+      if (u_scoreboard.grants_of_queue[queues[n]] != 32) begin
+        fail($sformatf("many idle queues: queue %0d granted %0d of 32", queues[n], u_scoreboard.grants_of_queue[queues[n]]));
+        break;
+      end
+    end
+    memory_latency(60.0, 40.0);
+  endtask
+
+  // Bytes-only notifications and the backlog and credit registers
+  task automatic fetch_backlog_register();
+    int queue;
+    queue = queue_of(13, 0, 0);
+    u_writer.add(queue, 5);
+    u_writer.notify(queue, 100);
+    core_cycles(200);
+    reg_expect(CHANNEL_BACKLOG + 12'(4 * 13), 32'(u_scoreboard.backlog[13]), "backlog before grants");
+    u_credits.give(13, 5);
+    drain(4000, "backlog");
+    core_cycles(20);
+    reg_expect(CHANNEL_BACKLOG + 12'(4 * 13), 32'd100, "backlog after grants");
+    u_writer.store(queue, {48'h1234_5678_9ABC, 16'd512});
+    u_writer.notify(queue, 0);
+    u_credits.give(13, 1);
+    drain(4000, "backlog floor");
+    core_cycles(20);
+    reg_expect(CHANNEL_BACKLOG + 12'(4 * 13), 32'd0, "backlog saturates at zero");
+    reg_expect(CHANNEL_CREDIT + 12'(4 * 13), 32'd0, "credits used up");
+    reg_expect(CHANNEL_CREDIT + 12'(4 * 12), 32'(u_scoreboard.credit_held[12]), "credits held at rest");
+  endtask
+
+  // =========================================================================
+  // Run credits: R2 and credit returns meeting picks
+  // =========================================================================
+
+  task automatic run_credits();
+    int channel;
+    int per_class;
+    int returns;
+    watchdog_ns = 80_000.0;
+    start_traffic(5);
+    memory_latency(40.0, 20.0);
+
+    channel   = int'(credit_table[0]);
+    per_class = int'(credit_table[1]) / 4;
+    returns   = int'(credit_table[2]);
+    for (int k = 0; k < 4; k++) u_writer.add(queue_of(channel, k, k), per_class);
+    core_cycles(400);
+    if (u_scoreboard.grants_of_channel[channel] != 0) fail("one credit: grants before any credit");
+    for (int i = 0; i < returns; i++) begin
+      u_credits.give(channel, int'(credit_table[3 + i][31:16]));
+      core_cycles(300);
+      if (u_scoreboard.grants_of_channel[channel] != longint'(credit_table[3 + i][15:0]))
+        fail($sformatf("one credit: %0d grants after return %0d, model gives %0d",
+                       u_scoreboard.grants_of_channel[channel], i, credit_table[3 + i][15:0]));
+    end
+    drain(2000, "one credit");
+
+    // every channel backlogged in four classes, credits a few at a time
+    for (int c = 0; c < 32; c++) begin
+      for (int k = 0; k < 4; k++) u_writer.keep_backlog(queue_of(c, k, (k + c) % 4), 12);
+    end
+    u_credits.pace_of[0] = 1;
+    u_credits.pace_of[1] = 7;
+    for (int cycle = 0; cycle < 5000; cycle++) begin
+      @(posedge clk_core);
+      if ($urandom_range(99) < 40) u_credits.give($urandom_range(31, 2), $urandom_range(3, 1));
+    end
+    u_credits.stop_all();
+    u_writer.stop_backlog();
+    core_cycles(400);
+    for (int c = 0; c < 32; c += 5) begin
+      reg_expect(CHANNEL_CREDIT + 12'(4 * c), 32'(u_scoreboard.credit_held[c]), $sformatf("credits held by channel %0d", c));
+    end
+    for (int c = 0; c < 32; c++) u_credits.give(c, 60);
+    drain(6000, "credit stress");
+  endtask
+
+  // =========================================================================
+  // Run drr: class and queue shares against the model
+  // =========================================================================
+
+  task automatic drr_measure(input int base, input bit by_queue, output longint measured [4]);
+    int     channel;
+    longint skip;
+    longint window;
+    longint start [4];
+    channel = int'(drr_table[base]);
+    skip    = longint'(drr_table[base + 2]);
+    window  = longint'(drr_table[base + 3]);
+    wait_grants_of_channel(channel, skip, 20000, "drr warm-up");
+    for (int i = 0; i < 4; i++) start[i] = by_queue ? u_scoreboard.bytes_of_queue[queue_of(channel, 0, i)]
+                                                    : u_scoreboard.bytes_of_class[channel * 4 + i];
+    wait_grants_of_channel(channel, skip + window, 40000, "drr window");
+    for (int i = 0; i < 4; i++) measured[i] = (by_queue ? u_scoreboard.bytes_of_queue[queue_of(channel, 0, i)]
+                                                        : u_scoreboard.bytes_of_class[channel * 4 + i]) - start[i];
+  endtask
+
+  task automatic drr_check(input int base, input longint measured [4], input string label);
+    longint quantum [4];
+    longint expected [4];
+    longint max_length;
+    longint measured_total;
+    longint expected_total;
+    longint error;
+    longint limit;
+    max_length     = 0;
+    measured_total = 0;
+    expected_total = 0;
+    for (int i = 0; i < 4; i++) begin
+      quantum[i]  = longint'(drr_table[base + 4 + i]);
+      expected[i] = longint'(drr_table[base + 12 + i]);
+      if (longint'(drr_table[base + 8 + i]) > max_length) max_length = longint'(drr_table[base + 8 + i]);
+      measured_total += measured[i];
+      expected_total += expected[i];
+    end
+    note($sformatf("%s bytes %0d %0d %0d %0d, model %0d %0d %0d %0d", label, measured[0], measured[1], measured[2],
+                   measured[3], expected[0], expected[1], expected[2], expected[3]));
+    for (int a = 0; a < 4; a++) begin
+      for (int b = a + 1; b < 4; b++) begin
+        error = measured[a] * quantum[b] - measured[b] * quantum[a];
+        if (error < 0) error = -error;
+        limit = (quantum[a] + max_length) * quantum[b] + (quantum[b] + max_length) * quantum[a];
+        if (error > limit) fail($sformatf("%s: shares of %0d and %0d off their quanta", label, a, b));
+      end
+      error = measured[a] * expected_total - expected[a] * measured_total;
+      if (error < 0) error = -error;
+      if (error > (quantum[a] + max_length) * expected_total)
+        fail($sformatf("%s: share %0d is %0d bytes, model gives %0d", label, a, measured[a], expected[a]));
+    end
+  endtask
+
+  task automatic run_drr();
+    longint class_bytes [4];
+    longint queue_bytes [4];
+    int     class_channel;
+    int     queue_channel;
+    int     queue;
+    watchdog_ns = 60_000.0;
+    start_traffic(5);
+    memory_latency(30.0, 20.0);
+
+    class_channel = int'(drr_table[0]);
+    queue_channel = int'(drr_table[16]);
+    for (int i = 0; i < 4; i++) begin
+      reg_write(CLASS_QUANTUM + 12'(4 * i), drr_table[4 + i]);
+      reg_write(QUEUE_QUANTUM + 12'(4 * i), drr_table[16 + 4 + i]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      queue = queue_of(class_channel, i, 0);
+      u_writer.length_of[queue] = int'(drr_table[8 + i]);
+      u_writer.keep_backlog(queue, 24);
+      queue = queue_of(queue_channel, 0, i);
+      u_writer.length_of[queue] = int'(drr_table[16 + 8 + i]);
+      u_writer.keep_backlog(queue, 24);
+    end
+    u_credits.pace_of[class_channel] = int'(drr_table[1]);
+    u_credits.pace_of[queue_channel] = int'(drr_table[16 + 1]);
+
+    fork
+      drr_measure(0, 1'b0, class_bytes);
+      drr_measure(16, 1'b1, queue_bytes);
+    join
+    drr_check(0, class_bytes, "class shares");
+    drr_check(16, queue_bytes, "queue shares");
+
+    // quanta written while in use: no grant may be lost
+    reg_write(CLASS_QUANTUM, 32'h100);
+    reg_write(QUEUE_QUANTUM + 12'd8, 32'h700);
+    core_cycles(500);
+    u_writer.stop_backlog();
+    u_credits.stop_all();
+    u_credits.give(class_channel, 255);
+    u_credits.give(queue_channel, 255);
+    drain(8000, "drr");
+  endtask
+
+  // =========================================================================
+  // Run shaping: R6 at full grant rate, second review case 5, channel bucket
+  // =========================================================================
+
+  task automatic run_shaping();
+    int      channel [3];
+    int      klass [3];
+    longint  rate [3];
+    longint  burst [3];
+    longint  length [3];
+    longint  window;
+    longint  start_bytes [3];
+    longint  bytes;
+    longint  start_grants;
+    int      queue;
+    watchdog_ns = 60_000.0;
+    start_traffic(5);
+    memory_latency(50.0, 20.0);
+
+    for (int i = 0; i < 3; i++) begin
+      channel[i] = int'(shaping_table[8 * i]);
+      klass[i]   = int'(shaping_table[8 * i + 1]);
+      rate[i]    = longint'(shaping_table[8 * i + 2]);
+      burst[i]   = longint'(shaping_table[8 * i + 3]);
+      length[i]  = longint'(shaping_table[8 * i + 4]);
+    end
+    window = longint'(shaping_table[5]);
+    reg_write(CLASS_BURST, 32'(burst[0]));
+    reg_write(CHANNEL_BURST, 32'(burst[2]));
+    reg_write(CLASS_RATE + 12'(4 * (channel[0] * 4 + klass[0])), 32'(rate[0]));
+    reg_write(CLASS_RATE + 12'(4 * (channel[1] * 4 + klass[1])), 32'(rate[1]));
+    reg_write(CHANNEL_RATE + 12'(4 * channel[2]), 32'(rate[2]));
+    u_scoreboard.watch_class[channel[0] * 4 + klass[0]] = 1'b1;
+    u_scoreboard.watch_class[channel[1] * 4 + klass[1]] = 1'b1;
+    u_scoreboard.watch_channel[channel[2]]             = 1'b1;
+
+    // every other channel busy in four classes, so grants run every cycle
+    for (int c = 0; c < 32; c++) begin
+      if (c == channel[1]) continue;
+      for (int k = 0; k < 4; k++) begin
+        queue = queue_of(c, k, 0);
+        u_writer.length_of[queue] = 512;
+        if (c == channel[0] && k == klass[0]) u_writer.length_of[queue] = int'(length[0]);
+        if (c == channel[2]) u_writer.length_of[queue] = int'(length[2]);
+        u_writer.keep_backlog(queue, 16);
+      end
+    end
+    for (int j = 0; j < 4; j++) begin
+      queue = queue_of(channel[1], klass[1], j);
+      u_writer.length_of[queue] = int'(length[1]);
+      u_writer.keep_backlog(queue, 16);
+    end
+    credit_windows(64, 0, 31);
+
+    core_cycles(1500);
+    start_bytes[0] = u_scoreboard.bytes_of_class[channel[0] * 4 + klass[0]];
+    start_bytes[1] = u_scoreboard.bytes_of_class[channel[1] * 4 + klass[1]];
+    start_bytes[2] = u_scoreboard.bytes_of_channel[channel[2]];
+    start_grants   = u_scoreboard.grants;
+    core_cycles(int'(window));
+    if (u_scoreboard.grants - start_grants < window * 8 / 10)
+      fail($sformatf("shaping: %0d grants in %0d cycles, not at full grant rate", u_scoreboard.grants - start_grants, window));
+    for (int i = 0; i < 3; i++) begin
+      bytes = (i == 0 ? u_scoreboard.bytes_of_class[channel[0] * 4 + klass[0]] :
+               i == 1 ? u_scoreboard.bytes_of_class[channel[1] * 4 + klass[1]] :
+                        u_scoreboard.bytes_of_channel[channel[2]]) - start_bytes[i];
+      note($sformatf("shaped case %0d: %0d bytes in %0d cycles, bounds %0d to %0d", i, bytes, window,
+                     shaping_table[8 * i + 7], shaping_table[8 * i + 6]));
+      if (bytes > longint'(shaping_table[8 * i + 6]) || bytes < longint'(shaping_table[8 * i + 7]))
+        fail($sformatf("shaping case %0d: %0d bytes in %0d cycles, model bounds %0d to %0d", i, bytes, window,
+                       shaping_table[8 * i + 7], shaping_table[8 * i + 6]));
+    end
+    u_scoreboard.check_windows(channel[0], klass[0], rate[0], burst[0], length[0], "class at full grant rate");
+    u_scoreboard.check_windows(channel[1], klass[1], rate[1], burst[1], length[1], "class with four queues");
+    u_scoreboard.check_windows(channel[2], 4, rate[2], burst[2], length[2], "shaped channel");
+
+    // rates written while in use: no grant may be lost
+    reg_write(CLASS_RATE + 12'(4 * (channel[0] * 4 + klass[0])), 32'h0);
+    reg_write(CHANNEL_RATE + 12'(4 * channel[2]), 32'h0);
+    reg_write(CLASS_RATE + 12'(4 * (channel[1] * 4 + klass[1])), 32'h0);
+    u_writer.stop_backlog();
+    drain(12000, "shaping");
+  endtask
+
+  // =========================================================================
+  // Run blocked: second review case 4, blocked channels and the others' rate
+  // =========================================================================
+
+  task automatic run_blocked();
+    real total_mps;
+    real least_mps;
+    watchdog_ns = 60_000.0;
+    start_traffic(5);
+    memory_latency(400.0, 40.0);
+
+    for (int c = 28; c < 32; c++) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int j = 0; j < 4; j++) u_writer.add(queue_of(c, k, j), 24);
+      end
+      u_credits.give(c, 48);
+    end
+    for (int c = 28; c < 32; c++) wait_grants_of_channel(c, 48, 20000, "blocked channels");
+
+    for (int c = 0; c < 28; c++) u_writer.keep_backlog(queue_of(c, 0, 0), 24);
+    credit_windows(64, 0, 27);
+    measure_rate(3000.0, 6000.0, 0, 27, total_mps, least_mps);
+    note($sformatf("28 open channels beside 4 blocked: %0.1f M/s, least channel %0.1f M/s", total_mps, least_mps));
+    if (total_mps < 28.0 * 24.414)
+      fail($sformatf("blocked channels slow the others: %0.1f M/s, need %0.1f", total_mps, 28.0 * 24.414));
+
+    u_writer.stop_backlog();
+    credit_windows(64, 28, 31);
+    drain(30000, "blocked");
+  endtask
+
+  // =========================================================================
+  // Run banks: R4, one active queue index in every class
+  // =========================================================================
+
+  task automatic run_banks();
+    real total_mps;
+    real least_mps;
+    watchdog_ns = 60_000.0;
+    start_traffic(5);
+    memory_latency(400.0, 40.0);
+    for (int c = 0; c < 32; c++) begin
+      for (int k = 0; k < 4; k++) u_writer.keep_backlog(queue_of(c, k, 0), 24);
+    end
+    credit_windows(64, 0, 31);
+    measure_rate(3500.0, 6000.0, 0, 31, total_mps, least_mps);
+    note($sformatf("queue index 0 in all 128 classes: %0.1f M/s", total_mps));
+    if (total_mps < 781.25) fail($sformatf("one queue index in every class: %0.1f M/s, below 781", total_mps));
+    u_writer.stop_backlog();
+    drain(30000, "banks");
+  endtask
+
+  // =========================================================================
+  // Run workload: sustained rate at 400 ns, one backlogged queue per channel
+  // =========================================================================
+
+  task automatic run_workload();
+    real total_mps;
+    real least_mps;
+    int  backlog;
+    watchdog_ns = 60_000.0;
+    start_traffic(int'(workload_table[2]));
+    memory_latency(real'(workload_table[0]), real'(workload_table[1]));
+    backlog = int'(workload_table[3]);
+    note($sformatf("backlog %0d per queue; model least backlog %0d for 781 M/s and %0d for 900 M/s",
+                   backlog, workload_table[4], workload_table[5]));
+    for (int c = 0; c < 32; c++) begin
+      u_writer.length_of[queue_of(c, 0, 0)] = int'(workload_table[10]);
+      u_writer.keep_backlog(queue_of(c, 0, 0), backlog);
+    end
+    credit_windows(64, 0, 31);
+    measure_rate(real'(workload_table[6]), real'(workload_table[7]), 0, 31, total_mps, least_mps);
+    $display("FIGURE grant_mps %0d", $rtoi(total_mps));
+    note($sformatf("%0.1f M/s in all, least channel %0.1f M/s, model %0.1f M/s", total_mps, least_mps,
+                   real'(workload_table[11]) / 1000.0));
+    if (total_mps * 1000.0 < real'(workload_table[8]))
+      fail($sformatf("sustained rate %0.1f M/s below %0.2f", total_mps, real'(workload_table[8]) / 1000.0));
+    if (least_mps * 1000.0 < real'(workload_table[9]))
+      fail($sformatf("a channel reached only %0.1f M/s, below %0.3f", least_mps, real'(workload_table[9]) / 1000.0));
+    u_writer.stop_backlog();
+    drain(20000, "workload");
+  endtask
+
+  // =========================================================================
+  // Reset helpers
+  // =========================================================================
+
+  int reset_queues [$];
+
+  // Rings stay at the register reset values, so a core reset leaves them valid.
+  task automatic start_reset_traffic();
+    enable();
+    u_memory.check_address = 1'b1;
+    memory_latency(400.0, 60.0);
+    reset_queues = {};
+    for (int c = 0; c < 24; c++) reset_queues.push_back(queue_of(c, c % 4, (c / 4) % 4));
+    foreach (reset_queues[i]) u_writer.keep_backlog(reset_queues[i], 8);
+    credit_windows(32, 0, 31);
+  endtask
+
+  // AHB access until the core domain answers; ERROR is expected while its reset is on.
+  task automatic enable_after_core_reset(input string label);
+    int status;
+    int tries;
+    tries = 0;
+    do begin
+      u_ahb.write(CONTROL, 32'h1, status);
+      tries++;
+    end while (status != OKAY && tries < 40);
+    if (status != OKAY) fail($sformatf("%s: CONTROL write still refused after the core reset", label));
+  endtask
+
+  // Core reset at a random phase, with accesses offered on every core port and
+  // on the AHB slave in the first cycle after release.
+  task automatic core_reset(input realtime length, input string label);
+    int          status;
+    logic [31:0] data;
+    int          queue;
+    queue = reset_queues[$urandom_range(reset_queues.size() - 1)];
+    off_edge();
+    rst_core_n = 1'b0;
+    ring_after_reset();
+    #(length / 2.0);
+    if (u_writer.room(queue) > 0) u_writer.add(queue, 1);
+    u_credits.give(queue / 16, 3);
+    #(length - length / 2.0);
+    rst_core_n = 1'b1;
+    u_ahb.read(ID_ADDRESS, data, status);
+    if (status == OKAY && data !== ID_VALUE) fail($sformatf("%s: ID reads %h just after release", label, data));
+    if (status != OKAY && status != ERROR) fail($sformatf("%s: first access after release ended with %0d", label, status));
+    wait_init(label);
+    enable_after_core_reset(label);
+  endtask
+
+  task automatic check_core_registers_reset(input string label);
+    reg_expect(CLASS_QUANTUM + 12'd4, 32'h200, label);
+    reg_expect(RING_LOG2, 32'h3, label);
+    reg_expect(CHANNEL_RATE + 12'd8, 32'h0, label);
+  endtask
+
+  task automatic wait_reads_outstanding(input int count, input string label);
+    int waited;
+    waited = 0;
+    while (u_memory.outstanding < count) begin
+      @(posedge clk_mem);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("%s: never %0d reads outstanding", label, count));
+        return;
+      end
+    end
+  endtask
+
+  // Response beats taken by the block, counted on clk_mem
+  longint beats_taken;
+
+  initial beats_taken = 0;
+
+  always @(posedge clk_mem) begin
+    if (rst_mem_n && cxl_rsp_valid === 1'b1 && cxl_rsp_ready === 1'b1) beats_taken++;
+  end
+
+  task automatic wait_line_end(input string label);
+    longint start;
+    int     waited;
+    start  = beats_taken;
+    waited = 0;
+    while (!(beats_taken > start && beats_taken % 4 == 0)) begin
+      @(posedge clk_mem);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("%s: no response line ended", label));
+        return;
+      end
+    end
+  endtask
+
+  task automatic finish_reset_run(input string label);
+    u_writer.stop_backlog();
+    credit_windows(64, 0, 31);
+    drain(30000, label);
+  endtask
+
+  // =========================================================================
+  // Run reset_core: R7 with rst_core_n alone
+  // =========================================================================
+
+  task automatic run_reset_core();
+    longint grants_before;
+    int     status;
+    logic [31:0] data;
+    realtime     ended;
+    watchdog_ns = 80_000.0;
+    start_reset_traffic();
+
+    // mid-traffic with reads outstanding, longer than the minimum
+    reg_write(CLASS_QUANTUM + 12'd4, 32'h155);
+    wait_reads_outstanding(12, "core reset");
+    core_reset(3.0 * RESET_MIN_NS, "core reset mid-traffic");
+    check_core_registers_reset("core reset mid-traffic");
+    grants_before = u_scoreboard.grants;
+    core_cycles(1500);
+    if (u_scoreboard.grants == grants_before) fail("core reset mid-traffic: no grant after recovery");
+
+    // minimum length, with reads outstanding whose tags must wait
+    for (int i = 0; i < 3; i++) begin
+      wait_reads_outstanding(8, "core reset at minimum length");
+      core_reset(RESET_MIN_NS, "core reset at minimum length");
+      core_cycles(200);
+    end
+
+    // each cycle after a response line ends, while its beats cross to the core
+    for (int k = 0; k < 12; k++) begin
+      wait_line_end("core reset in the response crossing");
+      core_cycles(k);
+      core_reset(RESET_MIN_NS, $sformatf("core reset %0d cycles after a line", k));
+      core_cycles(150);
+    end
+
+    // each cycle of a register write crossing from the AHB slave
+    for (int k = 0; k < 8; k++) begin
+      fork
+        begin
+          u_ahb.write(CLASS_QUANTUM + 12'd4, 32'h155, status);
+          ended = $realtime;
+        end
+        begin
+          fab_cycles(k + 1);
+          core_reset(RESET_MIN_NS, $sformatf("core reset %0d fab cycles into a write", k));
+        end
+      join
+      if (status != OKAY && status != ERROR) fail($sformatf("write crossing a core reset ended with %0d", status));
+      reg_read(CLASS_QUANTUM + 12'd4, data);
+      if (data !== 32'h200 && !(status == OKAY && data === 32'h155))
+        fail($sformatf("core reset %0d fab cycles into a write: CLASS_QUANTUM1 reads %h", k, data));
+      core_cycles(100);
+    end
+
+    grants_before = u_scoreboard.grants;
+    core_cycles(1500);
+    if (u_scoreboard.grants == grants_before) fail("core resets: traffic did not resume");
+    finish_reset_run("reset_core");
+  endtask
+
+  // =========================================================================
+  // Run reset_mem: R7 with rst_mem_n alone, second review case 3
+  // =========================================================================
+
+  task automatic mem_reset(input realtime length, input string label);
+    off_edge();
+    pulse_mem_reset(length);
+    if (u_memory.outstanding != 0) fail($sformatf("%s: memory model kept reads over its reset", label));
+  endtask
+
+  task automatic run_reset_mem();
+    int     queue;
+    longint sent;
+    int     waited;
+    watchdog_ns = 80_000.0;
+    start_reset_traffic();
+
+    // mid-traffic with reads outstanding
+    wait_reads_outstanding(12, "mem reset");
+    mem_reset(3.0 * RESET_MIN_NS, "mem reset mid-traffic");
+    for (int i = 0; i < 3; i++) begin
+      wait_reads_outstanding(8, "mem reset at minimum length");
+      mem_reset(RESET_MIN_NS, "mem reset at minimum length");
+      core_cycles(300);
+    end
+
+    // in the middle of a response, after one, two and three beats
+    for (int b = 1; b < 4; b++) begin
+      waited = 0;
+      do begin
+        @(posedge clk_mem);
+        waited++;
+      end while (!(u_memory.sending && u_memory.beat == b) && waited < 20000);
+      if (waited >= 20000) fail($sformatf("mem reset: no response reached beat %0d", b));
+      #0.3;
+      pulse_mem_reset(RESET_MIN_NS);
+      core_cycles(400);
+    end
+
+    // each cycle after a notification of an idle queue, while its read crosses to the mem side
+    for (int k = 0; k < 16; k++) begin
+      queue = queue_of(24 + k % 8, k % 4, k / 4);
+      if (u_writer.room(queue) >= 3) u_writer.add(queue, 3);
+      sent = u_writer.sent;
+      while (u_writer.sent == sent) @(posedge clk_core);
+      mem_cycles(k);
+      mem_reset(RESET_MIN_NS, $sformatf("mem reset %0d cycles after a notification", k));
+      core_cycles(300);
+    end
+
+    // notification offered in the first cycle after release
+    rst_mem_n = 1'b0;
+    #(RESET_MIN_NS);
+    u_writer.add(queue_of(31, 3, 3), 4);
+    @(negedge clk_mem);
+    rst_mem_n = 1'b1;
+    core_cycles(600);
+    finish_reset_run("reset_mem");
+  endtask
+
+  // =========================================================================
+  // Run reset_mixed: rst_fab_n alone, resets together, random start state
+  // =========================================================================
+
+  task automatic run_reset_mixed();
+    int          status;
+    int          first_status;
+    logic [31:0] data;
+    logic [31:0] previous_value;
+    longint      resets_before;
+    longint      grants_before;
+    watchdog_ns = 80_000.0;
+    start_reset_traffic();
+    core_cycles(1000);
+
+    // rst_fab_n in each cycle of a register write crossing to the core
+    resets_before = u_scoreboard.resets;
+    reg_write(QUEUE_QUANTUM + 12'd4, 32'h280);
+    for (int k = 0; k < 8; k++) begin
+      reg_read(QUEUE_QUANTUM + 12'd4, previous_value);
+      fork
+        u_ahb.write(QUEUE_QUANTUM + 12'd4, 32'h300 + 32'(k), status);
+        begin
+          fab_cycles(k + 1);
+          #0.4;
+          pulse_fab_reset(RESET_MIN_NS);
+        end
+      join
+      if (status != OKAY && status != ERROR && status != ABORTED)
+        fail($sformatf("write crossing a fab reset ended with %0d", status));
+      u_ahb.read(ID_ADDRESS, data, first_status);
+      if (first_status != OKAY) fail($sformatf("fab reset %0d: first access after release ended with %0d", k, first_status));
+      if (u_ahb.last_waits > 0 && data !== ID_VALUE) fail($sformatf("fab reset %0d: ID reads %h after release", k, data));
+      reg_read(QUEUE_QUANTUM + 12'd4, data);
+      if (data !== previous_value && data !== 32'h300 + 32'(k))
+        fail($sformatf("fab reset %0d: QUEUE_QUANTUM1 reads %h, neither %h nor %h", k, data, previous_value, 32'h300 + k));
+    end
+    if (u_scoreboard.resets != resets_before) fail("fab resets reached the core");
+    grants_before = u_scoreboard.grants;
+    core_cycles(500);
+    if (u_scoreboard.grants == grants_before) fail("fab resets stopped the grants");
+
+    // all three together at their minimum length, in mid-traffic
+    for (int i = 0; i < 2; i++) begin
+      wait_reads_outstanding(8, "all resets");
+      off_edge();
+      rst_core_n = 1'b0;
+      rst_mem_n  = 1'b0;
+      rst_fab_n  = 1'b0;
+      ring_after_reset();
+      #(RESET_MIN_NS);
+      rst_core_n = 1'b1;
+      rst_mem_n  = 1'b1;
+      rst_fab_n  = 1'b1;
+      wait_init("all resets");
+      enable_after_core_reset("all resets");
+      check_core_registers_reset("all resets");
+      core_cycles(600);
+    end
+
+    // core and mem together, then staggered releases
+    wait_reads_outstanding(8, "core and mem resets");
+    off_edge();
+    rst_core_n = 1'b0;
+    rst_mem_n  = 1'b0;
+    ring_after_reset();
+    #(RESET_MIN_NS);
+    rst_mem_n = 1'b1;
+    off_edge();
+    rst_core_n = 1'b1;
+    wait_init("core and mem resets");
+    enable_after_core_reset("core and mem resets");
+    core_cycles(600);
+
+    off_edge();
+    rst_mem_n = 1'b0;
+    rst_fab_n = 1'b0;
+    #(RESET_MIN_NS);
+    rst_fab_n = 1'b1;
+    #(7.0);
+    rst_mem_n = 1'b1;
+    u_ahb.read(ID_ADDRESS, data, status);
+    if (status != OKAY) fail("mem and fab resets: first access after release refused");
+    core_cycles(600);
+
+    finish_reset_run("reset_mixed");
+  endtask
+
+  // =========================================================================
+  // Run registers: reset values, read and write, ERROR responses
+  // =========================================================================
+
+  // CLASS_RATE goes through the shaper's bank, so only a sample is written.
+  function automatic bit sampled_class_rate(input logic [11:0] offset);
+    return offset < CLASS_RATE || offset == CLASS_RATE || offset == CLASS_RATE + 12'h4 ||
+           offset == CLASS_RATE + 12'h100 || offset == CLASS_RATE + 12'h1FC;
+  endfunction
+
+  task automatic run_registers();
+    logic [127:0] entry;
+    logic [15:0]  flags;
+    logic [11:0]  offset;
+    logic [31:0]  reset_value;
+    logic [31:0]  mask;
+    logic [31:0]  test_value;
+    logic [31:0]  data;
+    int           status;
+    int           queue;
+    watchdog_ns = 150_000.0;
+
+    // reset values
+    for (int i = 0; i < 256; i++) begin
+      entry = register_table[i];
+      flags = entry[127:112];
+      if (flags == 16'hFFFF) break;
+      if (flags[1]) continue;
+      reg_expect(entry[107:96], entry[95:64], "reset value");
+    end
+
+    // read and write
+    for (int i = 0; i < 256; i++) begin
+      entry       = register_table[i];
+      flags       = entry[127:112];
+      offset      = entry[107:96];
+      reset_value = entry[95:64];
+      mask        = entry[63:32];
+      test_value  = entry[31:0];
+      if (flags == 16'hFFFF) break;
+      if (flags[0]) begin
+        reg_read(offset, data);
+        reg_write(offset, ~data);
+        reg_expect(offset, data, "read-only register ignores writes");
+        continue;
+      end
+      if (!sampled_class_rate(offset)) continue;
+      reg_write(offset, test_value);
+      reg_expect(offset, test_value & mask, "write and read back");
+      if (offset != RING_LOG2) begin
+        reg_write(offset, 32'hFFFF_FFFF);
+        reg_expect(offset, mask, "unused bits read zero");
+      end
+      reg_write(offset, reset_value);
+      reg_expect(offset, reset_value, "restored");
+    end
+
+    // ERROR for addresses without a register and for sizes other than a word
+    for (int i = 0; i < 16 && unmapped_table[i] != 32'hFFFF_FFFF; i++) begin
+      u_ahb.read(unmapped_table[i][11:0], data, status);
+      if (status != ERROR) fail($sformatf("read of unmapped %h ended with %0d, not ERROR", unmapped_table[i][11:0], status));
+      u_ahb.write(unmapped_table[i][11:0], 32'h1, status);
+      if (status != ERROR) fail($sformatf("write of unmapped %h ended with %0d, not ERROR", unmapped_table[i][11:0], status));
+    end
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      u_ahb.transfer(1'b0, ID_ADDRESS, 3'(size), '0, 1'b1, 2'b10, data, status);
+      if (status != ERROR) fail($sformatf("read of size %0d ended with %0d, not ERROR", size, status));
+      u_ahb.transfer(1'b1, CONTROL, 3'(size), 32'h1, 1'b1, 2'b10, data, status);
+      if (status != ERROR) fail($sformatf("write of size %0d ended with %0d, not ERROR", size, status));
+    end
+    reg_expect(CONTROL, 32'h0, "writes of other sizes ignored");
+
+    // transfers not addressed to the slave
+    u_ahb.transfer(1'b1, CONTROL, 3'b010, 32'h1, 1'b0, 2'b10, data, status);
+    u_ahb.transfer(1'b1, CONTROL, 3'b010, 32'h1, 1'b1, 2'b00, data, status);
+    reg_expect(CONTROL, 32'h0, "unselected and idle transfers ignored");
+
+    // credits held, and their saturation
+    u_credits.give(2, 100);
+    core_cycles(100);
+    reg_expect(CHANNEL_CREDIT + 12'd8, 32'd100, "credits returned");
+    u_credits.give(2, 4100);
+    core_cycles(100);
+    reg_expect(CHANNEL_CREDIT + 12'd8, 32'd4095, "credits saturate");
+
+    // picks start only when enabled
+    start_traffic(4);
+    reg_write(CONTROL, 32'h0);
+    queue = queue_of(2, 1, 3);
+    u_writer.add(queue, 6);
+    core_cycles(600);
+    if (u_scoreboard.grants != 0) fail("grants while CONTROL.enable is clear");
+    reg_expect(CHANNEL_BACKLOG + 12'd8, 32'(u_scoreboard.backlog[2]), "backlog while disabled");
+    enable();
+    drain(3000, "enable");
+    reg_expect(CHANNEL_CREDIT + 12'd8, 32'd4089, "credits after six grants");
+    reg_expect(CHANNEL_BACKLOG + 12'd8, 32'd0, "backlog after the grants");
+
+    // core in reset: ERROR until its release reaches the slave
+    rst_core_n = 1'b0;
+    ring_after_reset();
+    fab_cycles(4);
+    u_ahb.read(ID_ADDRESS, data, status);
+    if (status != ERROR) fail($sformatf("read during rst_core_n ended with %0d, not ERROR", status));
+    u_ahb.write(CONTROL, 32'h1, status);
+    if (status != ERROR) fail($sformatf("write during rst_core_n ended with %0d, not ERROR", status));
+    #(RESET_MIN_NS);
+    rst_core_n = 1'b1;
+    wait_init("registers");
+    wait_status("registers");
+    reg_expect(CONTROL, 32'h0, "CONTROL after core reset");
+    reg_expect(CHANNEL_CREDIT + 12'd8, 32'd0, "credits after core reset");
+    reg_expect(RING_BASE_HI, 32'h0, "ring base after core reset");
+    for (int n = 0; n < 128; n++) reg_expect(CLASS_RATE + 12'(4 * n), 32'h0, "class rate after core reset");
+  endtask
+
+  // =========================================================================
+  // Run random: mixed traffic with stalls on every port
+  // =========================================================================
+
+  task automatic run_random();
+    int queues [$];
+    int queue;
+    watchdog_ns = 80_000.0;
+    start_traffic(4);
+    memory_latency(120.0, 200.0);
+    u_memory.req_stall_percent = 30;
+    u_memory.rsp_gap_percent   = 30;
+    u_writer.gap_percent       = 20;
+    u_credits.gap_percent      = 20;
+    gnt_ready_percent          = 70;
+    for (int i = 0; i < 4; i++) begin
+      reg_write(CLASS_QUANTUM + 12'(4 * i), 32'($urandom_range(2048, 64)));
+      reg_write(QUEUE_QUANTUM + 12'(4 * i), 32'($urandom_range(2048, 64)));
+    end
+    for (int i = 0; i < 64; i++) begin
+      queue = $urandom_range(511);
+      queues.push_back(queue);
+      u_writer.length_of[queue] = 0;
+    end
+    for (int c = 0; c < 32; c++) begin
+      if (c % 3 == 0) reg_write(CHANNEL_RATE + 12'(4 * c), 32'($urandom_range(2048, 256)));
+    end
+    for (int cycle = 0; cycle < 12000; cycle++) begin
+      @(posedge clk_core);
+      if ($urandom_range(99) < 25) begin
+        queue = queues[$urandom_range(queues.size() - 1)];
+        if (u_writer.room(queue) > 0) u_writer.add(queue, $urandom_range(u_writer.room(queue), 1));
+      end
+      if ($urandom_range(99) < 20) u_credits.give($urandom_range(31), $urandom_range(8, 1));
+      if ($urandom_range(999) == 0) u_writer.notify(queue, $urandom_range(4000));
+    end
+    u_memory.req_stall_percent = 0;
+    u_memory.rsp_gap_percent   = 0;
+    credit_windows(64, 0, 31);
+    drain(40000, "random");
+  endtask
+
+
+  // =========================================================================
+  // Run selection
+  // =========================================================================
+
+  realtime watchdog_ns;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "fetch";
+    watchdog_ns = 400_000.0;
+    load_cases();
+    power_on();
+    case (test_name)
+      "fetch":       run_fetch();
+      "credits":     run_credits();
+      "drr":         run_drr();
+      "shaping":     run_shaping();
+      "blocked":     run_blocked();
+      "banks":       run_banks();
+      "reset_core":  run_reset_core();
+      "reset_mem":   run_reset_mem();
+      "reset_mixed": run_reset_mixed();
+      "registers":   run_registers();
+      "workload":    run_workload();
+      "random":      run_random();
+      default:       fail($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    core_cycles(20);
+    if (pt_checked < 100) fail("pass-through was not checked");
+    if (all_errors() != 0) begin
+      $display("BENCH FAIL %s: %0d errors", test_name, all_errors());
+      $error("errors in run %s", test_name);
+    end else begin
+      $display("%s: %0d grants, %0d reads, %0d core resets", test_name, u_scoreboard.grants,
+               u_memory.requests, u_scoreboard.resets);
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #1;
+    while ($realtime < watchdog_ns) #(1000.0);
+    fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
+    $display("BENCH FAIL %s: watchdog", test_name);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,137 @@
+// ===========================================================================
+// tb_ahb_master.sv: AHB-Lite single-transfer master
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+module tb_ahb_master (
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        hsel,
+  output logic [11:0] haddr,
+  output logic [1:0]  htrans,
+  output logic        hwrite,
+  output logic [2:0]  hsize,
+  output logic [31:0] hwdata,
+  input  logic        hready,
+  input  logic [31:0] hrdata,
+  input  logic        hreadyout,
+  input  logic        hresp
+);
+
+  localparam logic [1:0] IDLE   = 2'b00;
+  localparam logic [1:0] NONSEQ = 2'b10;
+
+  localparam int OKAY    = 0;
+  localparam int ERROR   = 1;
+  localparam int ABORTED = 2;
+  localparam int TIMEOUT = 3;
+
+  int  timeout_cycles;
+  bit  in_data_phase;
+  int  errors;
+  int  last_waits;
+
+  initial begin
+    hsel           = 1'b0;
+    haddr          = '0;
+    htrans         = IDLE;
+    hwrite         = 1'b0;
+    hsize          = 3'b010;
+    hwdata         = '0;
+    timeout_cycles = 4000;
+    in_data_phase  = 1'b0;
+    errors         = 0;
+    last_waits     = 0;
+  end
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL ahb master at %0t: %s", $realtime, message);
+    $error("ahb master: %s", message);
+  endfunction
+
+  // One transfer. select low or trans IDLE give an address phase that the
+  // slave must ignore; the call then returns after one data-phase cycle.
+  task automatic transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
+                          input logic [31:0] wdata, input bit select, input logic [1:0] trans,
+                          output logic [31:0] rdata, output int status);
+    bit first_error;
+    int waits;
+
+    @(posedge clk);
+    hsel   <= select;
+    haddr  <= address;
+    htrans <= trans;
+    hwrite <= write;
+    hsize  <= size;
+
+    waits = 0;
+    do begin
+      @(posedge clk);
+      waits++;
+      if (!rst_n) begin
+        hsel   <= 1'b0;
+        htrans <= IDLE;
+        status = ABORTED;
+        rdata  = '0;
+        return;
+      end
+      if (waits > timeout_cycles) begin
+        fail($sformatf("address phase to %h never taken", address));
+        status = TIMEOUT;
+        return;
+      end
+    end while (hready !== 1'b1);
+
+    hsel          <= 1'b0;
+    htrans        <= IDLE;
+    hwdata        <= write ? wdata : 32'hDEAD_BEEF;
+    in_data_phase  = 1'b1;
+    first_error    = 1'b0;
+    waits          = 0;
+
+    forever begin
+      @(posedge clk);
+      if (!rst_n) begin
+        in_data_phase = 1'b0;
+        status        = ABORTED;
+        rdata         = '0;
+        return;
+      end
+      if (hreadyout === 1'b1) begin
+        rdata         = hrdata;
+        in_data_phase = 1'b0;
+        last_waits    = waits;
+        if (hresp === 1'b1) begin
+          if (!first_error) fail($sformatf("ERROR to %h ended without its first cycle", address));
+          status = ERROR;
+        end else begin
+          if (first_error) fail($sformatf("ERROR to %h dropped in its second cycle", address));
+          status = OKAY;
+        end
+        return;
+      end
+      if (hreadyout !== 1'b0) fail($sformatf("hreadyout unknown during the transfer to %h", address));
+      if (hresp === 1'b1) first_error = 1'b1;
+      else if (first_error) fail($sformatf("ERROR to %h withdrawn while waiting", address));
+      waits++;
+      if (waits > timeout_cycles) begin
+        fail($sformatf("transfer to %h never ended", address));
+        in_data_phase = 1'b0;
+        status        = TIMEOUT;
+        return;
+      end
+    end
+  endtask
+
+  task automatic read(input logic [11:0] address, output logic [31:0] data, output int status);
+    transfer(1'b0, address, 3'b010, '0, 1'b1, NONSEQ, data, status);
+  endtask
+
+  task automatic write(input logic [11:0] address, input logic [31:0] data, output int status);
+    logic [31:0] unused;
+    transfer(1'b1, address, 3'b010, data, 1'b1, NONSEQ, unused, status);
+  endtask
+
+endmodule
