@@ -204,13 +204,16 @@ module sch_registers (
     end
   end
 
+  // Read data is loaded for writes too, since an AHB write ignores it
   always_ff @(posedge clk) begin
     if (state == IDLE && request) begin
-      rdata <= write ? '0 : local_read;
+      rdata <= local_read;
+    end else if (state == STATUS_READ && is_backlog) begin
+      rdata <= status_backlog;
     end else if (state == STATUS_READ) begin
-      rdata <= write ? '0 : is_backlog ? status_backlog : {20'b0, status_credit};
+      rdata <= {20'b0, status_credit};
     end else if (state == CLASS_RATE && class_rate_ack) begin
-      rdata <= write ? '0 : {16'b0, class_rate_rdata};
+      rdata <= {16'b0, class_rate_rdata};
     end
   end
 
