@@ -417,30 +417,27 @@ module sch_core
 
   // state words: grant index and deficit of the served queue, deficits of the
   // queues passed over, fetch index of the evaluated queue
-  for (genvar j = 0; j < 4; j++) begin : g_update
+  for (genvar b = 0; b < 4; b++) begin : g_update
+    logic [1:0]         index;
     logic               served;
     logic               fetched;
-    logic [1:0]         bank;
     state_word_t        data;
-    logic signed [16:0] deficit;
 
-    assign served  = p5_grant && (p5_index == 2'(j));
-    assign fetched = commit_valid && (p5_index == 2'(j));
-    assign bank    = 2'(j) + p5_class[1:0] + p5_class[3:2];
-    assign deficit = served ? p5_deficit[j] - 17'(signed'({1'b0, p5_length})) : p5_deficit[j];
+    assign index   = 2'(b) - p5_class[1:0] - p5_class[3:2];
+    assign served  = p5_grant && (p5_index == index);
+    assign fetched = commit_valid && (p5_index == index);
 
     assign data.tail    = '0;
     assign data.grant   = p5_grant_index + 16'd1;
     assign data.fetch   = commit_fetch;
-    assign data.deficit = deficit;
+    assign data.deficit = served ? p5_deficit[index] - 17'(signed'({1'b0, p5_length}))
+                                 : p5_deficit[index];
 
-    always_comb begin
-      update_valid[bank] = p5_valid && (p5_deficit_write[j] || fetched);
-      update_data[bank]  = data;
-      update_mask[bank]  = (served ? MASK_GRANT : 64'd0) |
-                           (p5_deficit_write[j] ? MASK_DEFICIT : 64'd0) |
-                           (fetched ? MASK_FETCH : 64'd0);
-    end
+    assign update_valid[b] = p5_valid && (p5_deficit_write[index] || fetched);
+    assign update_data[b]  = data;
+    assign update_mask[b]  = (served ? MASK_GRANT : 64'd0) |
+                             (p5_deficit_write[index] ? MASK_DEFICIT : 64'd0) |
+                             (fetched ? MASK_FETCH : 64'd0);
   end
 
   // ---------------------------------------------------------------------------
