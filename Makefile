@@ -56,8 +56,8 @@ export TOP THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_SLOW_LIBS DONT_USE_CEL
 
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: FORCE
