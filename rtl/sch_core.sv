@@ -111,7 +111,7 @@ module sch_core
   logic               p4_grant;
   logic [6:0]         p4_class;
   logic [1:0]         p4_index;
-  state_word_t        p4_word;
+  logic [15:0]        p4_grant_index;
   logic [1:0]         p4_slot;
   logic [3:0]         p4_deficit_write;
   logic signed [16:0] p4_deficit [4];
@@ -128,11 +128,16 @@ module sch_core
   logic [511:0] probe_wanted;
   logic [8:0]   check_queue;
   logic [3:0]   check_count;
-  logic [8:0]   evaluate_queue;
-  logic [1:0]   evaluate_lines;
-  logic         evaluate_dropped;
-  logic [3:0]   evaluate_count;
-  logic         evaluate_slow;
+  logic [7:0]   evaluate_lines;
+  logic [3:0]   evaluate_dropped;
+  logic [3:0]   evaluate_slow;
+  logic         commit_older;
+  logic [15:0]  p4_tail_ahead;
+  logic [5:0]   p4_fetch_ahead;
+  logic [1:0]   p4_lines;
+  logic         p4_empty;
+  logic         p4_dropped;
+  logic         p4_slow;
   logic         slow_valid;
   logic [8:0]   slow_queue;
 
@@ -270,6 +275,9 @@ module sch_core
     .p2_void           (p2_void),
     .bank_word         (state_word),
     .p2_available      (available[4*p2_class +: 4]),
+    .p2_lines          (evaluate_lines),
+    .p2_dropped        (evaluate_dropped),
+    .p2_slow           (evaluate_slow),
     .cache_read        (cache_read),
     .cache_bank        (cache_bank),
     .cache_row         (cache_row),
@@ -279,8 +287,14 @@ module sch_core
     .p4_grant          (p4_grant),
     .p4_class          (p4_class),
     .p4_index          (p4_index),
-    .p4_word           (p4_word),
+    .p4_grant_index    (p4_grant_index),
     .p4_slot           (p4_slot),
+    .p4_tail_ahead     (p4_tail_ahead),
+    .p4_fetch_ahead    (p4_fetch_ahead),
+    .p4_lines          (p4_lines),
+    .p4_empty          (p4_empty),
+    .p4_dropped        (p4_dropped),
+    .p4_slow           (p4_slow),
     .p4_deficit_write  (p4_deficit_write),
     .p4_deficit        (p4_deficit)
   );
@@ -318,12 +332,14 @@ module sch_core
     .p4_grant         (p4_grant),
     .p4_probe         (p4_probe),
     .p4_queue         ({p4_class, p4_index}),
-    .p4_word          (p4_word),
-    .evaluate_queue   (evaluate_queue),
-    .evaluate_lines   (evaluate_lines),
-    .evaluate_dropped (evaluate_dropped),
-    .evaluate_count   (evaluate_count),
-    .evaluate_slow    (evaluate_slow),
+    .p4_grant_index   (p4_grant_index),
+    .p4_tail_ahead    (p4_tail_ahead),
+    .p4_fetch_ahead   (p4_fetch_ahead),
+    .p4_lines         (p4_lines),
+    .p4_empty         (p4_empty),
+    .p4_dropped       (p4_dropped),
+    .p4_slow          (p4_slow),
+    .commit_older     (commit_older),
     .commit_valid     (commit_valid),
     .commit_queue     (commit_queue),
     .commit_lines     (commit_lines),
@@ -407,7 +423,7 @@ module sch_core
     end
     p5_class         <= p4_class;
     p5_index         <= p4_index;
-    p5_grant_index   <= p4_word.grant;
+    p5_grant_index   <= p4_grant_index;
     p5_deficit_write <= p4_deficit_write;
     p5_deficit       <= p4_deficit;
   end
@@ -529,11 +545,11 @@ module sch_core
     .slow_queue       (slow_queue),
     .check_queue      (check_queue),
     .check_count      (check_count),
-    .evaluate_queue   (evaluate_queue),
+    .evaluate_class   (p2_class),
     .evaluate_lines   (evaluate_lines),
     .evaluate_dropped (evaluate_dropped),
-    .evaluate_count   (evaluate_count),
     .evaluate_slow    (evaluate_slow),
+    .commit_older     (commit_older),
     .available        (available),
     .dropped          (dropped),
     .probe_wanted     (probe_wanted),

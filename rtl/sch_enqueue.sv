@@ -48,11 +48,11 @@ module sch_enqueue
   // flag reads
   input  logic [8:0]   check_queue,
   output logic [3:0]   check_count,
-  input  logic [8:0]   evaluate_queue,
-  output logic [1:0]   evaluate_lines,
-  output logic         evaluate_dropped,
-  output logic [3:0]   evaluate_count,
-  output logic         evaluate_slow,
+  input  logic [6:0]   evaluate_class,
+  output logic [7:0]   evaluate_lines,
+  output logic [3:0]   evaluate_dropped,
+  output logic [3:0]   evaluate_slow,
+  output logic         commit_older,
   output logic [511:0] available,
   output logic [511:0] dropped,
   output logic [511:0] probe_wanted,
@@ -230,9 +230,16 @@ module sch_enqueue
   end
 
   assign check_count      = count[check_queue];
-  assign evaluate_lines   = lines[evaluate_queue];
-  assign evaluate_dropped = dropped[evaluate_queue];
-  assign evaluate_count   = count[evaluate_queue];
-  assign evaluate_slow    = slow[evaluate_queue];
+  // flags of the four queues of the class read at P2
+  for (genvar j = 0; j < 4; j++) begin : g_evaluate
+    assign evaluate_lines[2*j +: 2] = lines[{evaluate_class, 2'(j)}];
+  end
+
+  assign evaluate_dropped = dropped[4*evaluate_class +: 4];
+  assign evaluate_slow    = slow[4*evaluate_class +: 4];
+
+  // a line committed now has an older one if the queue still tracks one
+  assign commit_older = (lines[commit_queue] != 2'd0) &&
+                        !((lines[commit_queue] == 2'd1) && free_valid && (free_queue == commit_queue));
 
 endmodule

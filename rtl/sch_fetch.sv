@@ -25,12 +25,14 @@ module sch_fetch
   input  logic          p4_grant,
   input  logic          p4_probe,
   input  logic [8:0]    p4_queue,
-  input  state_word_t   p4_word,
-  output logic [8:0]    evaluate_queue,
-  input  logic [1:0]    evaluate_lines,
-  input  logic          evaluate_dropped,
-  input  logic [3:0]    evaluate_count,
-  input  logic          evaluate_slow,
+  input  logic [15:0]   p4_grant_index,
+  input  logic [15:0]   p4_tail_ahead,
+  input  logic [5:0]    p4_fetch_ahead,
+  input  logic [1:0]    p4_lines,
+  input  logic          p4_empty,
+  input  logic          p4_dropped,
+  input  logic          p4_slow,
+  input  logic          commit_older,
 
   // P5 commit
   output logic          commit_valid,
@@ -117,30 +119,29 @@ module sch_fetch
   end
 
   // ===========================================================================
-  // P4 evaluation
+  // P4 evaluation, on distances from the grant index
   // ===========================================================================
-  logic [15:0] grant_index;
-  logic [15:0] grant_next;
-  logic [15:0] tail;
-  logic [15:0] fetch;
-  logic        idle;
-  logic        restart;
-  logic        active;
-  logic [15:0] start;
-  logic [15:0] ahead;
-  logic [15:0] end_one;
-  logic [3:0]  last_one;
-  logic        full_one;
-  logic        near_one;
-  logic [15:0] ahead_two;
-  logic [15:0] end_two;
-  logic [3:0]  last_two;
-  logic        near_two;
-  logic        issue_one;
-  logic        issue_two;
-  logic [2:0]  issue_room;
-  logic [15:0] fetch_next;
-  logic signed [15:0] reach;
+  logic               idle;
+  logic               restart;
+  logic               active;
+  logic [5:0]         start;
+  logic [2:0]         first_one;
+  logic signed [7:0]  line_one;
+  logic signed [7:0]  line_two;
+  logic signed [7:0]  reach;
+  logic [15:0]        ahead_one;
+  logic [15:0]        ahead_two;
+  logic               full_one;
+  logic               full_two;
+  logic               near_one;
+  logic               near_two;
+  logic [3:0]         last_one;
+  logic [3:0]         last_two;
+  logic               issue_one;
+  logic               issue_two;
+  logic [2:0]         issue_room;
+  logic [15:0]        fetch_ahead_next;
+  logic [15:0]        line_index;
 
   logic        issue_pop;
   logic [2:0]  issue_stored;
@@ -150,51 +151,52 @@ module sch_fetch
   logic [$clog2(TRACKER_ENTRIES)-1:0] release_id;
   logic [8:0]                 release_queue;
 
-  assign evaluate_queue = p4_queue;
-  assign grant_index    = p4_word.grant;
-  assign grant_next     = p4_grant ? grant_index + 16'd1 : grant_index;
-  assign tail           = p4_word.tail;
-  assign fetch          = grant_index + {1'b0, 15'(p4_word.fetch - grant_index[14:0])};
-  assign idle           = (evaluate_lines == 2'd0) && (evaluate_count == 4'd0);
-  assign restart        = p4_valid && p4_probe && idle;
-  assign active         = (p4_valid && p4_grant && !evaluate_dropped) || restart;
-  assign start          = restart ? grant_index : fetch;
-  assign reach          = evaluate_slow ? 16'(FETCH_AHEAD_SLOW) : 16'(FETCH_AHEAD);
+  assign idle      = (p4_lines == 2'd0) && p4_empty;
+  assign restart   = p4_valid && p4_probe && idle;
+  assign active    = (p4_valid && p4_grant && !p4_dropped) || restart;
+  assign start     = restart ? 6'd0 : p4_fetch_ahead;
+  assign first_one = p4_grant_index[2:0] + start[2:0];
+  assign reach     = p4_slow ? 8'(FETCH_AHEAD_SLOW) : 8'(FETCH_AHEAD);
 
-  // first line: from the fetch index to the line end or the tail
-  assign ahead    = tail - start;
-  assign full_one = ahead >= (16'd8 - {13'd0, start[2:0]});
-  assign end_one  = full_one ? {start[15:3] + 13'd1, 3'b000} : tail;
-  assign last_one = full_one ? 4'd8 : ({1'b0, start[2:0]} + ahead[3:0]);
-  assign near_one = $signed({start[15:3], 3'b000} - grant_next) < reach;
+  // line starts less the grant index after this pick
+  assign line_one = 8'(start) - 8'(first_one) - (p4_grant ? 8'sd1 : 8'sd0);
+  assign line_two = line_one + 8'sd8;
+  assign near_one = line_one < reach;
+  assign near_two = line_two < reach;
 
-  // second line, for a queue that starts
-  assign ahead_two = tail - end_one;
-  assign end_two   = (ahead_two >= 16'd8) ? end_one + 16'd8 : tail;
-  assign last_two  = (ahead_two >= 16'd8) ? 4'd8 : ahead_two[3:0];
-  assign near_two  = $signed(end_one - grant_next) < reach;
+  // descriptors from each line start (or the fetch index) to the tail
+  assign ahead_one = p4_tail_ahead - 16'(start);
+  assign ahead_two = p4_tail_ahead - 16'(start) + 16'(first_one) - 16'd8;
+  assign full_one  = ahead_one >= (16'd8 - 16'(first_one));
+  assign full_two  = ahead_two >= 16'd8;
+  assign last_one  = full_one ? 4'd8 : ({1'b0, first_one} + ahead_one[3:0]);
+  assign last_two  = full_two ? 4'd8 : ahead_two[3:0];
 
   // room in the issue queue, counting the push of the previous evaluation
   assign issue_room = 3'(ISSUE_DEPTH) - issue_stored - {1'b0, pending_push};
 
-  assign issue_one = active && (ahead != 16'd0) && near_one && (evaluate_lines != 2'd2) &&
+  assign issue_one = active && (ahead_one != 16'd0) && near_one && (p4_lines != 2'd2) &&
                      (issue_room >= 3'd1);
   assign issue_two = issue_one && full_one && (ahead_two != 16'd0) && near_two &&
-                     (evaluate_lines == 2'd0) && (issue_room >= 3'd2);
+                     (p4_lines == 2'd0) && (issue_room >= 3'd2);
 
-  assign fetch_next = issue_two ? end_two : (issue_one ? end_one : start);
+  // new fetch index less the grant index
+  always_comb begin
+    if (issue_two) begin
+      fetch_ahead_next = full_two ? 16'(signed'(line_two)) + (p4_grant ? 16'd9 : 16'd8) : p4_tail_ahead;
+    end else if (issue_one) begin
+      fetch_ahead_next = full_one ? 16'(signed'(line_two)) + (p4_grant ? 16'd1 : 16'd0) : p4_tail_ahead;
+    end else begin
+      fetch_ahead_next = 16'(start);
+    end
+  end
 
-  issue_t issue_entry_one;
-  issue_t issue_entry_two;
+  assign line_index = p4_grant_index + 16'(start);
+
   issue_t push_one;
   issue_t push_two;
-
-  // an entry of this queue freed in this cycle is not counted as older
-  assign issue_entry_one = '{queue: p4_queue, line: start[15:3], first: start[2:0], last: last_one,
-                             has_older: (evaluate_lines != 2'd0) &&
-                                        !(release_entry && release_queue == p4_queue)};
-  assign issue_entry_two = '{queue: p4_queue, line: start[15:3] + 13'd1, first: 3'd0, last: last_two,
-                             has_older: 1'b1};
+  logic [15:0] commit_grant_index;
+  logic [15:0] commit_fetch_ahead;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -204,14 +206,19 @@ module sch_fetch
       commit_valid <= active;
       pending_push <= issue_two ? 2'd2 : (issue_one ? 2'd1 : 2'd0);
     end
-    commit_queue   <= p4_queue;
-    commit_lines   <= issue_two ? 2'd2 : (issue_one ? 2'd1 : 2'd0);
-    commit_pending <= fetch_next != tail;
-    commit_restart <= restart;
-    commit_fetch   <= fetch_next[14:0];
-    push_one       <= issue_entry_one;
-    push_two       <= issue_entry_two;
+    commit_queue       <= p4_queue;
+    commit_lines       <= issue_two ? 2'd2 : (issue_one ? 2'd1 : 2'd0);
+    commit_pending     <= fetch_ahead_next != p4_tail_ahead;
+    commit_restart     <= restart;
+    commit_grant_index <= p4_grant_index;
+    commit_fetch_ahead <= fetch_ahead_next;
+    push_one           <= '{queue: p4_queue, line: line_index[15:3], first: first_one,
+                            last: last_one, has_older: 1'b0};
+    push_two           <= '{queue: p4_queue, line: line_index[15:3] + 13'd1, first: 3'd0,
+                            last: last_two, has_older: 1'b1};
   end
+
+  assign commit_fetch = 15'(commit_grant_index + commit_fetch_ahead);
 
   // ===========================================================================
   // Issue queue
@@ -241,7 +248,6 @@ module sch_fetch
 
   assign issue_pop   = (issue_stored != 3'd0) && alloc_found;
   assign alloc       = issue_pop;
-  assign release_queue = entry_queue[release_id];
 
   always_ff @(posedge clk) begin
     logic [1:0] write_at;
@@ -259,8 +265,7 @@ module sch_fetch
       write_at = issue_write;
       if (commit_valid && commit_lines != 2'd0) begin
         issue_fifo[write_at]           <= push_one;
-        issue_fifo[write_at].has_older <= push_one.has_older &&
-                                          !(release_entry && release_queue == push_one.queue);
+        issue_fifo[write_at].has_older <= commit_older;
         write_at = write_at + 2'd1;
       end
       if (commit_valid && commit_lines == 2'd2) begin
@@ -324,8 +329,6 @@ module sch_fetch
   logic [8:0]  chosen_queue;
   logic [12:0] chosen_line;
 
-  assign chosen_queue = entry_queue[chosen_id];
-  assign chosen_line  = entry_line[chosen_id];
   assign line_mask    = 13'((14'd1 << (cfg_ring_log2 - 4'd3)) - 14'd1);
   assign line_address = cfg_ring_base + (58'(chosen_queue) << (cfg_ring_log2 - 4'd3)) +
                         58'(chosen_line & line_mask);
@@ -347,7 +350,9 @@ module sch_fetch
       end
     end
     if (choose) begin
-      chosen_id <= choose_id;
+      chosen_id    <= choose_id;
+      chosen_queue <= entry_queue[choose_id];
+      chosen_line  <= entry_line[choose_id];
     end
     if (out_load) begin
       out_id         <= chosen_id;
@@ -593,17 +598,30 @@ module sch_fetch
   // ===========================================================================
   // Tracker entries
   // ===========================================================================
+  // an entry chosen here is freed in the next cycle
   logic [TRACKER_ENTRIES-1:0] releasable;
+  logic                       release_found;
+  logic [TW-1:0]              release_next;
 
   always_comb begin
-    release_entry = 1'b0;
-    release_id    = '0;
+    release_found = 1'b0;
+    release_next  = '0;
     for (int i = TRACKER_ENTRIES - 1; i >= 0; i--) begin
-      if (releasable[i]) begin
-        release_entry = 1'b1;
-        release_id    = TW'(i);
+      if (releasable[i] && !(release_entry && release_id == TW'(i))) begin
+        release_found = 1'b1;
+        release_next  = TW'(i);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_entry <= 1'b0;
+    end else begin
+      release_entry <= release_found;
+    end
+    release_id    <= release_next;
+    release_queue <= entry_queue[release_next];
   end
 
   assign free_valid = release_entry;

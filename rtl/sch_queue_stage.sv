@@ -19,6 +19,9 @@ module sch_queue_stage
   input  logic         p2_void,
   input  logic [63:0]  bank_word [4],
   input  logic [3:0]   p2_available,
+  input  logic [7:0]   p2_lines,
+  input  logic [3:0]   p2_dropped,
+  input  logic [3:0]   p2_slow,
 
   // P3 head-cache read
   output logic         cache_read,
@@ -32,8 +35,14 @@ module sch_queue_stage
   output logic         p4_grant,
   output logic [6:0]   p4_class,
   output logic [1:0]   p4_index,
-  output state_word_t  p4_word,
+  output logic [15:0]  p4_grant_index,
   output logic [1:0]   p4_slot,
+  output logic [15:0]  p4_tail_ahead,
+  output logic [5:0]   p4_fetch_ahead,
+  output logic [1:0]   p4_lines,
+  output logic         p4_empty,
+  output logic         p4_dropped,
+  output logic         p4_slow,
   output logic [3:0]   p4_deficit_write,
   output logic signed [16:0] p4_deficit [4]
 );
@@ -52,6 +61,9 @@ module sch_queue_stage
   logic [3:0]         p3_positive;
   logic [3:0]         p3_positive_turn;
   logic [3:0]         p3_available;
+  logic [7:0]         p3_lines;
+  logic [3:0]         p3_dropped;
+  logic [3:0]         p3_slow;
   logic [1:0]         p3_pointer;
   logic [1:0]         pointer [CLASSES];
 
@@ -70,6 +82,9 @@ module sch_queue_stage
     p3_class       <= p2_class;
     p3_probe_index <= p2_probe_index;
     p3_available   <= p2_available;
+    p3_lines       <= p2_lines;
+    p3_dropped     <= p2_dropped;
+    p3_slow        <= p2_slow;
     p3_pointer     <= pointer[p2_class];
   end
 
@@ -149,8 +164,16 @@ module sch_queue_stage
     end
     p4_class <= p3_class;
     p4_index <= index;
-    p4_word  <= word;
+    p4_grant_index <= word.grant;
     p4_slot  <= word.grant[1:0];
+    // distances from the grant index for the refill evaluation; the fetch
+    // index is never more than 63 ahead
+    p4_tail_ahead  <= word.tail - word.grant;
+    p4_fetch_ahead <= word.fetch[5:0] - word.grant[5:0];
+    p4_lines       <= p3_lines[2*index +: 2];
+    p4_empty       <= !p3_available[index];
+    p4_dropped     <= p3_dropped[index];
+    p4_slow        <= p3_slow[index];
     for (int j = 0; j < 4; j++) begin
       p4_deficit_write[j] <= p3_valid && p3_pick && !p3_void &&
                              (skipped[j] || (found && chosen == 2'(j)));

@@ -208,19 +208,21 @@ module sch_shaper
     assign visit_hit = visit && (visit_row == 7'(k));
     assign debit_hit = debit_valid && (debit_class == 7'(k)) && !class_unshaped[k];
 
+    // the readiness flag is registered with the balance it follows
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         class_balance[k]  <= '0;
         class_unshaped[k] <= 1'b1;
+        class_token_ok[k] <= 1'b1;
       end else if (visit_hit) begin
         class_balance[k]  <= visit_balance;
         class_unshaped[k] <= visit_unshaped;
+        class_token_ok[k] <= visit_unshaped || (visit_balance > 18'sd0);
       end else if (debit_hit) begin
         class_balance[k]  <= debit_balance;
+        class_token_ok[k] <= debit_balance > 18'sd0;
       end
     end
-
-    assign class_token_ok[k] = class_unshaped[k] || ((class_balance[k] > 18'sd0));
   end
 
   // ---------------------------------------------------------------------------
