@@ -66,9 +66,11 @@ module sch_ahb_slave (
   assign transfer = hsel & htrans[1] & hready;
   assign refused  = hsize != 3'b010 || haddr[1:0] != 2'b00 || !mapped || !core_up;
 
+  // hreadyout is high while the release of rst_fab_n passes the synchronizer, so a transfer offered then is
+  // refused rather than dropped
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state   <= IDLE;
+      state   <= transfer ? ERROR_FIRST : IDLE;
       started <= 1'b0;
     end else begin
       case (state)
