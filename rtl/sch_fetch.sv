@@ -363,22 +363,65 @@ module sch_fetch
   // ===========================================================================
   // Response intake
   // ===========================================================================
+  // arrival register, then a lookup of the tag before the row buffers
+  logic          arrive_valid;
+  logic [TW-1:0] arrive_tag;
+  logic [127:0]  arrive_data;
+  logic [1:0]    arrive_number;
+  logic          arrive_row;
+  logic [2:0]    arrive_first;
+  logic [3:0]    arrive_last;
+
   logic          beat_valid;
   logic [TW-1:0] beat_tag;
   logic [127:0]  beat_data;
   logic [1:0]    beat_number;
+  logic [8:0]    beat_queue;
+  logic          beat_needed;
+  logic [2:0]    beat_count;
   logic          capture;
   logic [BW-1:0] capture_id;
 
   always_ff @(posedge clk) begin
     fetch_rsp_ready <= rst_n;
     if (!rst_n) begin
+      arrive_valid <= 1'b0;
+    end else begin
+      arrive_valid <= fetch_rsp_valid && fetch_rsp_ready && mem_link_up;
+    end
+    arrive_tag  <= fetch_rsp_data[128 +: TW];
+    arrive_data <= fetch_rsp_data[127:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !mem_link_up) begin
+      arrive_number <= '0;
+    end else if (arrive_valid) begin
+      arrive_number <= arrive_number + 2'd1;
+    end
+  end
+
+  assign arrive_row   = arrive_number[1];
+  assign arrive_first = entry_first[arrive_tag];
+  assign arrive_last  = entry_last[arrive_tag];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= fetch_rsp_valid && fetch_rsp_ready && mem_link_up;
+      beat_valid <= arrive_valid && mem_link_up;
     end
-    beat_tag  <= fetch_rsp_data[128 +: TW];
-    beat_data <= fetch_rsp_data[127:0];
+    beat_tag    <= arrive_tag;
+    beat_data   <= arrive_data;
+    beat_number <= arrive_number;
+    beat_queue  <= entry_queue[arrive_tag];
+    beat_needed <= entry_need[arrive_tag][arrive_row] && !entry_got[arrive_tag][arrive_row];
+    // new descriptors in this row
+    if (!arrive_row) begin
+      beat_count <= 3'(((arrive_last > 4'd4) ? 4'd4 : arrive_last) - {1'b0, arrive_first});
+    end else begin
+      beat_count <= 3'(arrive_last - ((arrive_first > 3'd4) ? {1'b0, arrive_first} : 4'd4));
+    end
   end
 
   // row buffers
@@ -408,42 +451,22 @@ module sch_fetch
     end
   end
 
-  logic       beat_row;
-  logic [8:0] beat_queue;
-  logic       beat_want;
-  logic       beat_start;
-  logic       beat_skip_drop;
-  logic       beat_no_room;
-  logic [2:0] beat_count;
-  logic [2:0] row_first;
-  logic [3:0] row_last;
+  logic beat_row;
+  logic beat_want;
+  logic beat_start;
+  logic beat_skip_drop;
+  logic beat_no_room;
 
   assign beat_row       = beat_number[1];
-  assign beat_queue     = entry_queue[beat_tag];
   assign beat_start     = beat_valid && !beat_number[0];
-  assign beat_want      = entry_need[beat_tag][beat_row] && !entry_got[beat_tag][beat_row] &&
-                          !entry_discard[beat_tag] && !dropped[beat_queue];
+  assign beat_want      = beat_needed && !entry_discard[beat_tag] && !dropped[beat_queue];
   assign beat_no_room   = beat_start && beat_want && !buffer_found;
-  assign beat_skip_drop = beat_start && !beat_want && !entry_discard[beat_tag] &&
-                          entry_need[beat_tag][beat_row] && !entry_got[beat_tag][beat_row];
-
-  // new descriptors in this row
-  assign row_first = entry_first[beat_tag];
-  assign row_last  = entry_last[beat_tag];
-  always_comb begin
-    if (!beat_row) begin
-      beat_count = 3'(((row_last > 4'd4) ? 4'd4 : row_last) - {1'b0, row_first});
-    end else begin
-      beat_count = 3'(row_last - ((row_first > 3'd4) ? {1'b0, row_first} : 4'd4));
-    end
-  end
+  assign beat_skip_drop = beat_start && beat_needed && !entry_discard[beat_tag] && dropped[beat_queue];
 
   always_ff @(posedge clk) begin
     if (!rst_n || !mem_link_up) begin
-      beat_number <= '0;
       capture     <= 1'b0;
     end else if (beat_valid) begin
-      beat_number <= beat_number + 2'd1;
       if (beat_start) begin
         capture    <= beat_want && buffer_found;
         capture_id <= buffer_id;
