@@ -130,38 +130,25 @@ module copperhead_sch #(
   // ===========================================================================
   // Port handshakes
   // ===========================================================================
-  // Each handshake bit is forced inactive by the raw reset, so nothing transfers between the assertion and
-  // the first edge of the synchronized reset.
+  // Each valid and ready driven out is forced low by the raw reset, so nothing transfers between the
+  // assertion and the first edge of the synchronized reset. Inputs are not gated: the synchronous reset
+  // discards whatever the logic took in that interval, and the raw reset stays off the flop inputs.
 
-  logic core_enq_valid;
   logic core_enq_ready;
   logic core_gnt_valid;
-  logic core_gnt_ready;
-  logic core_crd_valid;
   logic core_crd_ready;
   logic port_req_valid;
-  logic port_req_ready;
-  logic port_rsp_valid;
   logic port_rsp_ready;
-  logic slave_hsel;
   logic slave_hreadyout;
   logic slave_hresp;
 
-  assign core_enq_valid = enq_valid & rst_core_n;
-  assign enq_ready      = core_enq_ready & rst_core_n;
-  assign gnt_valid      = core_gnt_valid & rst_core_n;
-  assign core_gnt_ready = gnt_ready & rst_core_n;
-  assign core_crd_valid = crd_valid & rst_core_n;
-  assign crd_ready      = core_crd_ready & rst_core_n;
-
-  assign cxl_req_valid  = port_req_valid & rst_mem_n;
-  assign port_req_ready = cxl_req_ready & rst_mem_n;
-  assign port_rsp_valid = cxl_rsp_valid & rst_mem_n;
-  assign cxl_rsp_ready  = port_rsp_ready & rst_mem_n;
-
-  assign slave_hsel     = ahb_hsel & rst_fab_n;
-  assign ahb_hreadyout  = slave_hreadyout | ~rst_fab_n;
-  assign ahb_hresp      = slave_hresp & rst_fab_n;
+  assign enq_ready     = core_enq_ready & rst_core_n;
+  assign gnt_valid     = core_gnt_valid & rst_core_n;
+  assign crd_ready     = core_crd_ready & rst_core_n;
+  assign cxl_req_valid = port_req_valid & rst_mem_n;
+  assign cxl_rsp_ready = port_rsp_ready & rst_mem_n;
+  assign ahb_hreadyout = slave_hreadyout | ~rst_fab_n;
+  assign ahb_hresp     = slave_hresp & rst_fab_n;
 
   // ===========================================================================
   // Pass-through
@@ -211,13 +198,13 @@ module copperhead_sch #(
   ) u_core (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
-    .enq_valid         (core_enq_valid),
+    .enq_valid         (enq_valid),
     .enq_ready         (core_enq_ready),
     .enq_data          (enq_data),
     .gnt_valid         (core_gnt_valid),
-    .gnt_ready         (core_gnt_ready),
+    .gnt_ready         (gnt_ready),
     .gnt_data          (gnt_data),
-    .crd_valid         (core_crd_valid),
+    .crd_valid         (crd_valid),
     .crd_ready         (core_crd_ready),
     .crd_channel       (crd_channel),
     .crd_count         (crd_count),
@@ -314,9 +301,9 @@ module copperhead_sch #(
     .response_ready (mem_rsp_ready),
     .response_data  (mem_rsp_data),
     .cxl_req_valid  (port_req_valid),
-    .cxl_req_ready  (port_req_ready),
+    .cxl_req_ready  (cxl_req_ready),
     .cxl_req_data   (cxl_req_data),
-    .cxl_rsp_valid  (port_rsp_valid),
+    .cxl_rsp_valid  (cxl_rsp_valid),
     .cxl_rsp_ready  (port_rsp_ready),
     .cxl_rsp_data   (cxl_rsp_data),
     .cxl_rsp_tag    (cxl_rsp_tag)
@@ -344,7 +331,7 @@ module copperhead_sch #(
   sch_ahb_slave u_ahb_slave (
     .clk            (fab_clk),
     .rst_n          (fab_rst_n),
-    .hsel           (slave_hsel),
+    .hsel           (ahb_hsel),
     .haddr          (ahb_haddr),
     .htrans         (ahb_htrans),
     .hwrite         (ahb_hwrite),
