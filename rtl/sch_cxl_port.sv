@@ -36,15 +36,15 @@ module sch_cxl_port #(
   // side stays out of reset, the core side was reset: every outstanding tag becomes stale, its beats are
   // dropped, and a new request for a stale tag waits until the old read has ended.
 
+  localparam int         TAG_BITS  = $clog2(TRACKER_ENTRIES);
+  localparam logic [7:0] TAG_LIMIT = 8'(TRACKER_ENTRIES);
+
   logic [TRACKER_ENTRIES-1:0] outstanding;
   logic [TRACKER_ENTRIES-1:0] stale;
   logic [TRACKER_ENTRIES-1:0] issue_mask;
   logic [TRACKER_ENTRIES-1:0] finish_mask;
   logic                       link_was_up;
   logic                       core_lost;
-
-  localparam int          TAG_BITS  = $clog2(TRACKER_ENTRIES);
-  localparam logic [7:0]  TAG_LIMIT = 8'(TRACKER_ENTRIES);
 
   assign core_lost = link_was_up & ~link_up;
 
