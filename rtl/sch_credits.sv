@@ -31,26 +31,45 @@ module sch_credits
   logic [11:0] credit [CHANNELS];
 
   // ---------------------------------------------------------------------------
-  // Credit counters, saturating at 4095
+  // Credit returns, registered at the port
   // ---------------------------------------------------------------------------
+  logic       returned;
+  logic [4:0] return_channel;
+  logic [7:0] return_count;
+
   always_ff @(posedge clk) begin
     crd_ready <= rst_n;
+    if (!rst_n) begin
+      returned <= 1'b0;
+    end else begin
+      returned <= crd_valid && crd_ready;
+    end
+    return_channel <= crd_channel;
+    return_count   <= crd_count;
   end
 
+  // ---------------------------------------------------------------------------
+  // Credit counters, saturating at 4095
+  // ---------------------------------------------------------------------------
+  logic        take;
+  logic [12:0] return_sum;
+  logic [11:0] return_next;
+  logic [11:0] take_next;
+
+  assign take        = retire_valid && retire_grant;
+  assign return_sum  = {1'b0, credit[return_channel]} + {5'd0, return_count} -
+                       ((take && retire_channel == return_channel) ? 13'd1 : 13'd0);
+  assign return_next = return_sum[12] ? 12'hFFF : return_sum[11:0];
+  assign take_next   = credit[retire_channel] - 12'd1;
+
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-    logic        add;
-    logic        take;
-    logic [12:0] sum;
-
-    assign add  = crd_valid && crd_ready && (crd_channel == 5'(c));
-    assign take = retire_valid && retire_grant && (retire_channel == 5'(c));
-    assign sum  = {1'b0, credit[c]} + (add ? {5'd0, crd_count} : 13'd0) - (take ? 13'd1 : 13'd0);
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit[c] <= '0;
-      end else if (add || take) begin
-        credit[c] <= sum[12] ? 12'hFFF : sum[11:0];
+      end else if (returned && return_channel == 5'(c)) begin
+        credit[c] <= return_next;
+      end else if (take && retire_channel == 5'(c)) begin
+        credit[c] <= take_next;
       end
     end
 
@@ -71,13 +90,17 @@ module sch_credits
 
     // The flags leave out a pick made in the same cycle; the arbiter asks
     // for "two" from a channel it picked one cycle earlier.
+    logic [3:0] inflight_next;
+
+    assign inflight_next = {1'b0, inflight[c]} + 4'd1;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit_one[c] <= 1'b0;
         credit_two[c] <= 1'b0;
       end else begin
-        credit_one[c] <= credit[c] > {9'd0, inflight[c]};
-        credit_two[c] <= credit[c] > ({9'd0, inflight[c]} + 12'd1);
+        credit_one[c] <= (credit[c][11:3] != 9'd0) || (credit[c][2:0] > inflight[c]);
+        credit_two[c] <= (credit[c][11:4] != 8'd0) || (credit[c][3:0] > inflight_next);
       end
     end
   end

@@ -92,29 +92,41 @@ module sch_enqueue
   // ---------------------------------------------------------------------------
   // Channel backlog, saturating both ways
   // ---------------------------------------------------------------------------
+  // The bytes of a notification are added in the cycle after it is taken,
+  // from the notification register.
   logic [31:0] backlog [CHANNELS];
+  logic        added;
+  logic [4:0]  add_channel;
+  logic [4:0]  take_channel;
+  logic [33:0] add_sum;
+  logic [33:0] take_sum;
+  logic [31:0] add_next;
+  logic [31:0] take_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      added <= 1'b0;
+    end else begin
+      added <= accept;
+    end
+  end
+
+  assign add_channel  = held_data[8:4];
+  assign take_channel = grant_queue[8:4];
+  assign add_sum  = {2'b00, backlog[add_channel]} + {11'd0, held_data[47:25]} -
+                    ((grant_valid && take_channel == add_channel) ? {18'd0, grant_length} : 34'd0);
+  assign take_sum = {2'b00, backlog[take_channel]} - {18'd0, grant_length};
+  assign add_next  = add_sum[33] ? 32'd0 : (add_sum[32] ? '1 : add_sum[31:0]);
+  assign take_next = take_sum[33] ? 32'd0 : take_sum[31:0];
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_backlog
-    logic        add;
-    logic        take;
-    logic [33:0] next;
-
-    assign add  = accept && (enq_data[8:4] == 5'(c));
-    assign take = grant_valid && (grant_queue[8:4] == 5'(c));
-    assign next = {2'b00, backlog[c]} + (add ? {11'd0, enq_data[47:25]} : 34'd0)
-                                      - (take ? {18'd0, grant_length} : 34'd0);
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         backlog[c] <= '0;
-      end else if (add || take) begin
-        if (next[33]) begin
-          backlog[c] <= '0;
-        end else if (next[32]) begin
-          backlog[c] <= '1;
-        end else begin
-          backlog[c] <= next[31:0];
-        end
+      end else if (added && add_channel == 5'(c)) begin
+        backlog[c] <= add_next;
+      end else if (grant_valid && take_channel == 5'(c)) begin
+        backlog[c] <= take_next;
       end
     end
   end

@@ -59,41 +59,48 @@ module sch_shaper
   logic        [31:0] channel_unshaped;
   logic signed [21:0] channel_burst;
 
-  assign channel_burst = 22'(signed'({1'b0, cfg_channel_burst}));
+  // one channel is refilled every fourth cycle and one debited per grant
+  logic               refill;
+  logic        [4:0]  refill_channel;
+  logic        [15:0] refill_rate;
+  logic               debit;
+  logic        [4:0]  debit_channel;
+  logic signed [22:0] refill_sum;
+  logic signed [21:0] refill_next;
+  logic signed [21:0] debit_next;
+
+  assign channel_burst  = 22'(signed'({1'b0, cfg_channel_burst}));
+  assign refill         = !clearing && (walk[1:0] == 2'b00);
+  assign refill_channel = walk[6:2];
+  assign refill_rate    = cfg_channel_rate[16*refill_channel +: 16];
+  assign debit_channel  = debit_class[6:2];
+  assign debit          = debit_valid && !channel_unshaped[debit_channel];
+
+  always_comb begin
+    refill_sum = 23'(channel_balance[refill_channel]) + 23'(signed'({1'b0, refill_rate}));
+    if (debit && debit_channel == refill_channel) begin
+      refill_sum = refill_sum - 23'(signed'({1'b0, debit_length}));
+    end
+    refill_next = (refill_sum > 23'(channel_burst)) ? channel_burst : refill_sum[21:0];
+  end
+
+  assign debit_next = channel_balance[debit_channel] - 22'(signed'({1'b0, debit_length}));
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-    logic        [15:0] rate;
-    logic               refill;
-    logic               debit;
-    logic signed [22:0] next;
-    logic signed [6:0]  high_one;
-    logic signed [6:0]  high_two;
+    logic signed [6:0] high_one;
+    logic signed [6:0] high_two;
 
-    assign rate   = cfg_channel_rate[16*c +: 16];
-    assign refill = !clearing && (walk == {5'(c), 2'b00});
-    assign debit  = debit_valid && (debit_class[6:2] == 5'(c));
-    assign channel_unshaped[c] = (rate == 16'd0);
-
-    always_comb begin
-      next = 23'(channel_balance[c]);
-      if (debit) begin
-        next = next - 23'(signed'({1'b0, debit_length}));
-      end
-      if (refill) begin
-        next = next + 23'(signed'({1'b0, rate}));
-        if (next > 23'(channel_burst)) begin
-          next = 23'(channel_burst);
-        end
-      end
-    end
+    assign channel_unshaped[c] = (cfg_channel_rate[16*c +: 16] == 16'd0);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         channel_balance[c] <= '0;
       end else if (channel_unshaped[c]) begin
         channel_balance[c] <= channel_burst;
-      end else if (debit || refill) begin
-        channel_balance[c] <= next[21:0];
+      end else if (refill && refill_channel == 5'(c)) begin
+        channel_balance[c] <= refill_next;
+      end else if (debit && debit_channel == 5'(c)) begin
+        channel_balance[c] <= debit_next;
       end
     end
 
