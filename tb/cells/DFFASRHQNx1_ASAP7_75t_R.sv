@@ -10,12 +10,21 @@ module DFFASRHQNx1_ASAP7_75t_R (
   input  logic CLK
 );
 
-  always_ff @(posedge CLK or negedge RESETN or negedge SETN) begin
+  logic powered;
+
+  // A reset held from time zero has no edge, so a one-time event applies it
+  initial begin
+    powered = 1'b0;
+    #0;
+    powered = 1'b1;
+  end
+
+  always @(posedge CLK or negedge RESETN or negedge SETN or posedge powered) begin
     if (!RESETN) begin
       QN <= 1'b1;
     end else if (!SETN) begin
       QN <= 1'b0;
-    end else begin
+    end else if (CLK) begin
       QN <= ~D;
     end
   end
