@@ -146,7 +146,7 @@ equiv: $(BUILD)/layout/place.def
 	tools/equiv.sh $(BUILD)/equiv $(BUILD)/layout/place.v $(BUILD)/synth/stages
 
 early: $(BUILD)/layout/place.def
-	signoff run signoff/$(TOP).toml --early $(BUILD)/layout/place.def --out $(BUILD)/early -j 4
+	signoff run signoff/$(TOP).toml --early $(BUILD)/layout/place.def --out $(BUILD)/early -j 8
 
 # ---------------------------------------------------------------------------
 # Four-state reset run

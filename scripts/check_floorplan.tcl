@@ -223,7 +223,7 @@ proc reached {net} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV|HB)} $master]} {
+            if {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         lappend queue [$out getNet]
