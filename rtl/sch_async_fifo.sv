@@ -108,15 +108,13 @@ module sch_async_fifo #(
   logic [PTR-1:0]   read_binary;
   logic [PTR-1:0]   read_gray;
   logic             write_push;
-  logic             read_pop;
+  logic             read_load;
 
   always_ff @(posedge write_clk) begin
     if (write_push) begin
       storage[write_binary[DEPTH_LOG2-1:0]] <= write_data;
     end
   end
-
-  assign read_data = storage[read_binary[DEPTH_LOG2-1:0]];
 
   // ---------------------------------------------------------------------------
   // Write pointer and full flag
@@ -169,9 +167,7 @@ module sch_async_fifo #(
     );
   end
 
-  assign read_valid       = ~read_held & ~read_empty;
-  assign read_pop         = read_valid & read_ready;
-  assign read_binary_next = read_binary + PTR'(read_pop);
+  assign read_binary_next = read_binary + PTR'(read_load);
   assign read_gray_next   = read_binary_next ^ (read_binary_next >> 1);
 
   always_ff @(posedge read_clk) begin
@@ -185,5 +181,35 @@ module sch_async_fifo #(
       read_empty  <= read_gray_next == write_gray_at_read;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Head register
+  // ---------------------------------------------------------------------------
+  // Words leave the storage only into this register, whose load follows from the synchronized pointer,
+  // so no logic of the read domain sees a word of the write domain directly.
+
+  logic             head_valid;
+  logic [WIDTH-1:0] head_data;
+
+  assign read_load = ~read_empty & (~head_valid | read_ready);
+
+  always_ff @(posedge read_clk) begin
+    if (!read_rst_n || read_held) begin
+      head_valid <= 1'b0;
+    end else if (read_load) begin
+      head_valid <= 1'b1;
+    end else if (read_ready) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (read_load) begin
+      head_data <= storage[read_binary[DEPTH_LOG2-1:0]];
+    end
+  end
+
+  assign read_valid = head_valid & ~read_held;
+  assign read_data  = head_data;
 
 endmodule
