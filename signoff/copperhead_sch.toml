@@ -58,3 +58,65 @@ name = "clk_fab"
 modes = ["shift", "capture"]
 period_ns = 2.5
 uncertainty_ns = [0.008, 0.075]
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bridge.acknowledge", "u_register_bridge.request",
+        "u_request_fifo.read_cleared", "u_request_fifo.read_gray", "u_request_fifo.read_request",
+        "u_request_fifo.write_cleared", "u_request_fifo.write_gray", "u_request_fifo.write_request",
+        "u_response_fifo.read_cleared", "u_response_fifo.read_gray", "u_response_fifo.read_request",
+        "u_response_fifo.write_cleared", "u_response_fifo.write_gray", "u_response_fifo.write_request"]
+reason = "Gray pointers and reset handshakes of both FIFOs, and the register bridge's request and acknowledge toggles, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_reset_core.u_first", "u_reset_core.u_second"]
+reason = "asynchronous assertion, release through the two-flop reset synchronizer of clk_core"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_mem_n"]
+to = ["u_reset_mem.u_first", "u_reset_mem.u_second"]
+reason = "asynchronous assertion, release through the two-flop reset synchronizer of clk_mem"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_fab_n"]
+to = ["u_reset_fab.u_first", "u_reset_fab.u_second"]
+reason = "asynchronous assertion, release through the two-flop reset synchronizer of clk_fab"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_core.u_second"]
+reason = "the released core reset reaches the fab side only through the register bridge's synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_core_n", "rst_mem_n", "rst_fab_n"]
+reason = "in test mode each reset drives its domain past the synchronizer, as the tester sets it between captures"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.fab_write", "u_register_bridge.fab_wdata", "u_register_bridge.fab_address"]
+to = ["u_register_bridge.reg_write", "u_register_bridge.reg_wdata", "u_register_bridge.reg_address"]
+reason = "request words held on the fab side until the acknowledge, loaded on the core side when the synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.core_rdata"]
+to = ["u_ahb_slave.hrdata"]
+reason = "read data held on the core side, loaded by the slave when the synchronized acknowledge toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_request_fifo.storage", "u_response_fifo.storage"]
+reason = "FIFO words, read only at addresses that the synchronized Gray write pointer shows as written"
