@@ -154,8 +154,7 @@ early: $(BUILD)/layout/place.def
 
 .PHONY: reset-xcheck
 reset-xcheck:
-	@mkdir -p $(BUILD)/reset_xcheck
-	cd $(BUILD)/reset_xcheck && $(SIM_RUN) $(CURDIR)/tests/reset_xcheck/files.f --top reset_xcheck_tb --seed 1
+	tests/reset_xcheck/run.sh
 
 # ---------------------------------------------------------------------------
 # Continuous integration
