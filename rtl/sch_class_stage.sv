@@ -32,12 +32,14 @@ module sch_class_stage
   output logic [6:0]   p2_class,
   output logic [1:0]   p2_probe_index,
   output logic         p2_void,
+  output logic signed [16:0] p2_deficit,
 
   // P5 write-back
   input  logic         retire_valid,
   input  logic [6:0]   retire_class,
   input  logic         retire_grant,
-  input  logic [15:0]  retire_length
+  input  logic [15:0]  retire_length,
+  input  logic signed [16:0] retire_deficit
 );
 
   logic signed [16:0] deficit [CLASSES];
@@ -131,6 +133,7 @@ module sch_class_stage
   // Round start: every ready class of the channel gains its quantum
   // ---------------------------------------------------------------------------
   logic               round_start;
+  logic signed [16:0] channel_deficit [4];
   logic signed [17:0] round_value [4];
   logic signed [18:0] round_next [4];
 
@@ -139,8 +142,15 @@ module sch_class_stage
   for (genvar k = 0; k < 4; k++) begin : g_round
     logic signed [17:0] quantum;
     assign quantum        = 18'(signed'({1'b0, cfg_class_quantum[16*k +: 16]}));
-    assign round_value[k] = 18'(deficit[{slot_channel, 2'(k)}]) + quantum;
+    assign channel_deficit[k] = deficit[{slot_channel, 2'(k)}];
+    assign round_value[k]     = 18'(channel_deficit[k]) + quantum;
     assign round_next[k]  = 19'(round_value[k]) + 19'(quantum);
+  end
+
+  // The picked class's deficit travels with the slot, since nothing else
+  // writes it while the class is busy.
+  always_ff @(posedge clk) begin
+    p2_deficit <= round_start ? round_value[chosen][16:0] : channel_deficit[chosen];
   end
 
   // ---------------------------------------------------------------------------
@@ -151,7 +161,7 @@ module sch_class_stage
   logic signed [17:0] retire_quantum;
 
   assign retire_quantum = 18'(signed'({1'b0, cfg_class_quantum[16*retire_class[1:0] +: 16]}));
-  assign retire_value   = 18'(deficit[retire_class]) - 18'(signed'({1'b0, retire_length}));
+  assign retire_value   = 18'(retire_deficit) - 18'(signed'({1'b0, retire_length}));
   assign retire_next    = 19'(retire_value) + 19'(retire_quantum);
 
   // ---------------------------------------------------------------------------

@@ -213,6 +213,10 @@ module sch_core
   logic [6:0] p5_class;
   logic [1:0] p5_index;
   logic [15:0] p5_length;
+  logic signed [16:0] p2_class_deficit;
+  logic signed [16:0] p3_class_deficit;
+  logic signed [16:0] p4_class_deficit;
+  logic signed [16:0] p5_class_deficit;
 
   sch_class_stage u_class_stage (
     .clk               (clk),
@@ -233,11 +237,19 @@ module sch_core
     .p2_class          (p2_class),
     .p2_probe_index    (p2_probe_index),
     .p2_void           (p2_void),
+    .p2_deficit        (p2_class_deficit),
     .retire_valid      (retire_class_valid),
     .retire_class      (p5_class),
     .retire_grant      (p5_grant),
-    .retire_length     (p5_length)
+    .retire_length     (p5_length),
+    .retire_deficit    (p5_class_deficit)
   );
+
+  always_ff @(posedge clk) begin
+    p3_class_deficit <= p2_class_deficit;
+    p4_class_deficit <= p3_class_deficit;
+    p5_class_deficit <= p4_class_deficit;
+  end
 
   // ===========================================================================
   // P2: state words; P3: queue pick, head-cache read

@@ -224,7 +224,8 @@ module sch_enqueue
       end else if (push_hit || drop_hit) begin
         pending[q] <= 1'b1;
       end else if (commit_hit) begin
-        pending[q] <= commit_pending;
+        // an evaluation that read the flags before a drop keeps it pending
+        pending[q] <= commit_pending || (dropped[q] && !commit_restart);
       end
     end
 

@@ -372,6 +372,7 @@ module sch_fetch
   logic [2:0]    arrive_first;
   logic [3:0]    arrive_last;
 
+  logic          beat_held;
   logic          beat_valid;
   logic [TW-1:0] beat_tag;
   logic [127:0]  beat_data;
@@ -405,11 +406,14 @@ module sch_fetch
   assign arrive_first = entry_first[arrive_tag];
   assign arrive_last  = entry_last[arrive_tag];
 
+  // a beat still in flight when the link drops is thrown away
+  assign beat_valid = beat_held && mem_link_up;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_valid <= 1'b0;
+      beat_held <= 1'b0;
     end else begin
-      beat_valid <= arrive_valid && mem_link_up;
+      beat_held <= arrive_valid && mem_link_up;
     end
     beat_tag    <= arrive_tag;
     beat_data   <= arrive_data;
