@@ -60,7 +60,8 @@ define stamp
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
-.PHONY: FORCE
+.PHONY: FORCE all
+all: $(BUILD)/layout/cts.def
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -160,9 +161,24 @@ reset-xcheck:
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-.PHONY: ci test clean
+# The bench runs beside the flow, and the early sign-off (about 12 minutes)
+# beside the other checks of the placed design. Every step runs, also after
+# another has failed, so that one CI run reports them all.
+.PHONY: ci test ci-bench ci-early ci-checks clean
 ci test:
-	.ci/run
+	$(MAKE) -k -j3 --output-sync=target ci-bench ci-early ci-checks
+	@echo "CI PASS"
+
+ci-bench:
+	time signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/bench -j 4
+
+ci-early: $(BUILD)/layout/place.def
+	time $(MAKE) early
+
+ci-checks: $(BUILD)/layout/place.def
+	time $(MAKE) check-floorplan
+	time $(MAKE) equiv
+	time $(MAKE) reset-xcheck
 
 clean:
 	rm -rf $(BUILD)
