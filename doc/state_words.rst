@@ -149,7 +149,10 @@ discard        1     line dropped: its rows are thrown away
 =============  ====  =================================================
 
 Eight row buffers each hold 256 bits of data with the tag, the row, the
-queue, the number of new descriptors and an age in units of 64 cycles.
+queue, the number of new descriptors and an age in units of 64 cycles. A
+response beat is registered on arrival, its tracker entry is read in the
+next cycle, and the row buffer is chosen and written in the cycle after.
+Entries are freed one at a time, one cycle after they are chosen.
 
 7 Pick pipeline
 ===============
@@ -176,8 +179,13 @@ positive. A new round, in which every ready class gains its quantum, starts
 only when no ready class of the channel has a positive deficit and none is
 in flight. In the queue stage the queue whose turn is running goes on while
 its deficit is positive. Each later queue in turn gains its quantum and is
-served if that makes the deficit positive. A slot whose class or queue pick
-finds nothing is void, and P5 returns its reservations. P0 issues only while
+served if that makes the deficit positive. A class alone in its channel, or
+a queue alone in its class, is served even when its quantum leaves the
+deficit at or below zero, and its deficit is cleared at P5, since a share
+needs two backlogged contenders. Otherwise a slot whose class or queue pick
+finds nothing is void, and P5 returns its reservations. A void happens only
+when several contenders are backlogged and every quantum is smaller than the
+debt it has to cover. P0 issues only while
 the grant FIFO has more free entries than picks in flight.
 
 8 Fetch rules

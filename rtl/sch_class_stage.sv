@@ -33,13 +33,15 @@ module sch_class_stage
   output logic [1:0]   p2_probe_index,
   output logic         p2_void,
   output logic signed [16:0] p2_deficit,
+  output logic         p2_alone,
 
   // P5 write-back
   input  logic         retire_valid,
   input  logic [6:0]   retire_class,
   input  logic         retire_grant,
   input  logic [15:0]  retire_length,
-  input  logic signed [16:0] retire_deficit
+  input  logic signed [16:0] retire_deficit,
+  input  logic         retire_alone
 );
 
   logic signed [16:0] deficit [CLASSES];
@@ -76,6 +78,7 @@ module sch_class_stage
   logic [3:0]  serve4;
   logic [3:0]  start4;
   logic        round4;
+  logic        alone4;
   logic [1:0]  start_at;
   logic        found;
   logic [1:0]  chosen;
@@ -88,6 +91,7 @@ module sch_class_stage
   assign serve4   = ready4 & ~busy4 & positive[{slot_channel, 2'b00} +: 4];
   assign round4   = !(|(ready4 & positive[{slot_channel, 2'b00} +: 4])) && !(|busy4);
   assign start4   = ready4 & positive_quantum[{slot_channel, 2'b00} +: 4];
+  assign alone4   = (ready4 == 4'b0001) || (ready4 == 4'b0010) || (ready4 == 4'b0100) || (ready4 == 4'b1000);
   assign start_at = pointer[slot_channel];
 
   always_comb begin
@@ -103,6 +107,15 @@ module sch_class_stage
       if (!found && !(|serve4) && round4 && start4[2'(start_at + 2'(i))]) begin
         found  = 1'b1;
         chosen = 2'(start_at + 2'(i));
+      end
+    end
+    // A class alone in its channel is served even when its quantum does not
+    // lift the deficit, and its deficit is cleared at write-back: a share
+    // needs two backlogged classes, and the pick is not wasted.
+    for (int i = 0; i < 4; i++) begin
+      if (!found && !(|serve4) && round4 && alone4 && ready4[i]) begin
+        found  = 1'b1;
+        chosen = 2'(i);
       end
     end
   end
@@ -151,6 +164,7 @@ module sch_class_stage
   // writes it while the class is busy.
   always_ff @(posedge clk) begin
     p2_deficit <= round_start ? round_value[chosen][16:0] : channel_deficit[chosen];
+    p2_alone   <= round_start && alone4;
   end
 
   // ---------------------------------------------------------------------------
@@ -161,7 +175,7 @@ module sch_class_stage
   logic signed [17:0] retire_quantum;
 
   assign retire_quantum = 18'(signed'({1'b0, cfg_class_quantum[16*retire_class[1:0] +: 16]}));
-  assign retire_value   = 18'(retire_deficit) - 18'(signed'({1'b0, retire_length}));
+  assign retire_value   = retire_alone ? 18'sd0 : 18'(retire_deficit) - 18'(signed'({1'b0, retire_length}));
   assign retire_next    = 19'(retire_value) + 19'(retire_quantum);
 
   // ---------------------------------------------------------------------------

@@ -113,6 +113,8 @@ module sch_core
   logic [1:0]         p4_index;
   logic [15:0]        p4_grant_index;
   logic [1:0]         p4_slot;
+  logic               p4_alone;
+  logic               p5_alone;
   logic [3:0]         p4_deficit_write;
   logic signed [16:0] p4_deficit [4];
 
@@ -217,6 +219,10 @@ module sch_core
   logic signed [16:0] p3_class_deficit;
   logic signed [16:0] p4_class_deficit;
   logic signed [16:0] p5_class_deficit;
+  logic               p2_class_alone;
+  logic               p3_class_alone;
+  logic               p4_class_alone;
+  logic               p5_class_alone;
 
   sch_class_stage u_class_stage (
     .clk               (clk),
@@ -238,17 +244,22 @@ module sch_core
     .p2_probe_index    (p2_probe_index),
     .p2_void           (p2_void),
     .p2_deficit        (p2_class_deficit),
+    .p2_alone          (p2_class_alone),
     .retire_valid      (retire_class_valid),
     .retire_class      (p5_class),
     .retire_grant      (p5_grant),
     .retire_length     (p5_length),
-    .retire_deficit    (p5_class_deficit)
+    .retire_deficit    (p5_class_deficit),
+    .retire_alone      (p5_class_alone)
   );
 
   always_ff @(posedge clk) begin
     p3_class_deficit <= p2_class_deficit;
     p4_class_deficit <= p3_class_deficit;
     p5_class_deficit <= p4_class_deficit;
+    p3_class_alone   <= p2_class_alone;
+    p4_class_alone   <= p3_class_alone;
+    p5_class_alone   <= p4_class_alone;
   end
 
   // ===========================================================================
@@ -307,6 +318,7 @@ module sch_core
     .p4_empty          (p4_empty),
     .p4_dropped        (p4_dropped),
     .p4_slow           (p4_slow),
+    .p4_alone          (p4_alone),
     .p4_deficit_write  (p4_deficit_write),
     .p4_deficit        (p4_deficit)
   );
@@ -437,6 +449,7 @@ module sch_core
     p5_index         <= p4_index;
     p5_grant_index   <= p4_grant_index;
     p5_deficit_write <= p4_deficit_write;
+    p5_alone         <= p4_alone;
     p5_deficit       <= p4_deficit;
   end
 
@@ -458,8 +471,8 @@ module sch_core
     assign data.tail    = '0;
     assign data.grant   = p5_grant_index + 16'd1;
     assign data.fetch   = commit_fetch;
-    assign data.deficit = served ? p5_deficit[index] - 17'(signed'({1'b0, p5_length}))
-                                 : p5_deficit[index];
+    assign data.deficit = !served  ? p5_deficit[index] :
+                          p5_alone ? 17'sd0 : p5_deficit[index] - 17'(signed'({1'b0, p5_length}));
 
     assign update_valid[b] = p5_valid && (p5_deficit_write[index] || fetched);
     assign update_data[b]  = data;

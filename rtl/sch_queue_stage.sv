@@ -43,6 +43,7 @@ module sch_queue_stage
   output logic         p4_empty,
   output logic         p4_dropped,
   output logic         p4_slow,
+  output logic         p4_alone,
   output logic [3:0]   p4_deficit_write,
   output logic signed [16:0] p4_deficit [4]
 );
@@ -114,6 +115,10 @@ module sch_queue_stage
   logic [1:0] chosen;
   logic       chosen_turn;
   logic [3:0] skipped;
+  logic       alone;
+
+  assign alone = (p3_available == 4'b0001) || (p3_available == 4'b0010) ||
+                 (p3_available == 4'b0100) || (p3_available == 4'b1000);
 
   always_comb begin
     found       = 1'b0;
@@ -133,6 +138,16 @@ module sch_queue_stage
           chosen_turn = 1'b1;
         end else begin
           skipped[j] = 1'b1;
+        end
+      end
+    end
+    // a queue alone in its class is served and its deficit cleared
+    if (!found && alone) begin
+      found   = 1'b1;
+      skipped = '0;
+      for (int j = 0; j < 4; j++) begin
+        if (p3_available[j]) begin
+          chosen = 2'(j);
         end
       end
     end
@@ -166,6 +181,7 @@ module sch_queue_stage
     p4_index <= index;
     p4_grant_index <= word.grant;
     p4_slot  <= word.grant[1:0];
+    p4_alone <= alone && !(p3_available[p3_pointer] && p3_positive[p3_pointer]) && !(|(p3_available & p3_positive_turn));
     // distances from the grant index for the refill evaluation; the fetch
     // index is never more than 63 ahead
     p4_tail_ahead  <= word.tail - word.grant;
