@@ -133,6 +133,21 @@ $(BUILD)/layout/cts.def: $(BUILD)/stamps/cts
 	@grep -E '^cts:' $(@D)/cts.log
 
 # ---------------------------------------------------------------------------
+# Global routing
+# ---------------------------------------------------------------------------
+
+.PHONY: global-route
+global-route: $(BUILD)/layout/global_route.odb
+
+$(BUILD)/stamps/global_route: $(BUILD)/layout/cts.def $(SDC_ALL) flow/load.tcl flow/global_route.tcl FORCE
+	$(stamp)
+
+$(BUILD)/layout/global_route.odb: $(BUILD)/stamps/global_route
+	$(LAYOUT_ENV) $(PNR_RUN) flow/global_route.tcl > $(@D)/global_route.log 2>&1 \
+	  || { tail -20 $(@D)/global_route.log; exit 1; }
+	@grep -E '^global route:|GRT-0096|overflow' $(@D)/global_route.log
+
+# ---------------------------------------------------------------------------
 # Checks on the placed design
 # ---------------------------------------------------------------------------
 
