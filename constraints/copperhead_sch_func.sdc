@@ -68,8 +68,9 @@ set_false_path -from [get_ports rst_fab_n] -to [get_ports {ahb_hreadyout ahb_hre
 # Crossings
 # ---------------------------------------------------------------------------
 
-# Request FIFO and reset handshake from core to mem: Gray pointers and FIFO
-# words into two-flop synchronizers, bounded to one clk_mem period.
+# Request FIFO and reset handshake from core to mem: Gray pointers into
+# two-flop synchronizers, and FIFO words read only behind them, bounded to
+# one clk_mem period.
 set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_mem]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_mem]
 
