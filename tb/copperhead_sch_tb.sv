@@ -354,6 +354,7 @@ module copperhead_sch_tb;
   initial begin
     pt_edges   = 0;
     pt_checked = 0;
+    /*verilator unroll_disable*/
     for (int i = 0; i < 3; i++) pt_launched[i] = '0;
   end
 
@@ -363,6 +364,7 @@ module copperhead_sch_tb;
       if (pt_out !== pt_launched[2]) fail($sformatf("pt_out is not pt_in of two edges before (bits %h)", pt_out ^ pt_launched[2]));
       pt_checked++;
     end
+    /*verilator unroll_disable*/
     for (int w = 0; w < 18; w++) value[32*w +: 32] = $urandom();
     pt_launched[2] = pt_launched[1];
     pt_launched[1] = pt_launched[0];
@@ -577,6 +579,7 @@ module copperhead_sch_tb;
   endtask
 
   task automatic credit_windows(input int window, input int first, input int last);
+    /*verilator unroll_disable*/
     for (int c = first; c <= last; c++) u_credits.window_of[c] = window;
   endtask
 
@@ -595,6 +598,7 @@ module copperhead_sch_tb;
     real     channel_mps;
     #(warmup_ns);
     @(posedge clk_core);
+    /*verilator unroll_disable*/
     for (int c = 0; c < 32; c++) start_grants[c] = u_scoreboard.grants_of_channel[c];
     start_time = $realtime;
     #(window_ns);
@@ -602,6 +606,7 @@ module copperhead_sch_tb;
     span              = $realtime - start_time;
     total             = 0;
     least_channel_mps = 1.0e9;
+    /*verilator unroll_disable*/
     for (int c = first; c <= last; c++) begin
       total      += u_scoreboard.grants_of_channel[c] - start_grants[c];
       channel_mps = real'(u_scoreboard.grants_of_channel[c] - start_grants[c]) * 1000.0 / span;
@@ -662,7 +667,9 @@ module copperhead_sch_tb;
     count = int'(fetch_table[2]);
     set_ring(RING_BASE_VALUE, int'(fetch_table[1]));
     stored = 0;
+    /*verilator unroll_disable*/
     foreach (chunks[i]) begin
+      /*verilator unroll_disable*/
       for (int n = 0; n < chunks[i]; n++) begin
         u_writer.store(queue, fetch_table[3 + stored]);
         stored++;
@@ -671,6 +678,7 @@ module copperhead_sch_tb;
     end
     while (stored < count) begin
       if (u_writer.room(queue) >= 8) begin
+        /*verilator unroll_disable*/
         for (int n = 0; n < 8 && stored < count; n++) begin
           u_writer.store(queue, fetch_table[3 + stored]);
           stored++;
@@ -724,11 +732,13 @@ module copperhead_sch_tb;
     queues[2] = queue_of(2, 1, 1);
     queues[3] = queue_of(3, 1, 0);
     set_ring(RING_BASE_VALUE, 5);
+    /*verilator unroll_disable*/
     foreach (queues[i]) begin
       if (bank_of(queues[i]) != 0) fail("same bank: bench picked a queue of another bank");
       u_writer.length_of[queues[i]] = 0;
     end
     memory_latency(20.0, 10.0);
+    /*verilator unroll_disable*/
     for (int cycle = 0; cycle < 3000; cycle++) begin
       @(posedge clk_core);
       if (u_writer.queued() < 2) begin
@@ -750,12 +760,16 @@ module copperhead_sch_tb;
   task automatic fetch_many_idle();
     int queues [$];
     int counts [3] = '{10, 4, 18};
+    /*verilator unroll_disable*/
     for (int q = 16 * 16; q < 16 * 16 + 200; q++) queues.push_back(q);
     memory_latency(400.0, 40.0);
+    /*verilator unroll_disable*/
     foreach (counts[i]) begin
+      /*verilator unroll_disable*/
       foreach (queues[n]) u_writer.add(queues[n], counts[i]);
       drain(30000, $sformatf("many idle queues, step %0d", i));
     end
+    /*verilator unroll_disable*/
     foreach (queues[n]) begin
       if (u_scoreboard.grants_of_queue[queues[n]] != 32) begin
         fail($sformatf("many idle queues: queue %0d granted %0d of 32", queues[n], u_scoreboard.grants_of_queue[queues[n]]));
@@ -802,9 +816,11 @@ module copperhead_sch_tb;
     channel   = int'(credit_table[0]);
     per_class = int'(credit_table[1]) / 4;
     returns   = int'(credit_table[2]);
+    /*verilator unroll_disable*/
     for (int k = 0; k < 4; k++) u_writer.add(queue_of(channel, k, k), per_class);
     core_cycles(400);
     if (u_scoreboard.grants_of_channel[channel] != 0) fail("one credit: grants before any credit");
+    /*verilator unroll_disable*/
     for (int i = 0; i < returns; i++) begin
       u_credits.give(channel, int'(credit_table[3 + i][31:16]));
       core_cycles(300);
@@ -815,11 +831,14 @@ module copperhead_sch_tb;
     drain(2000, "one credit");
 
     // every channel backlogged in four classes, credits a few at a time
+    /*verilator unroll_disable*/
     for (int c = 0; c < 32; c++) begin
+      /*verilator unroll_disable*/
       for (int k = 0; k < 4; k++) u_writer.keep_backlog(queue_of(c, k, (k + c) % 4), 12);
     end
     u_credits.pace_of[0] = 1;
     u_credits.pace_of[1] = 7;
+    /*verilator unroll_disable*/
     for (int cycle = 0; cycle < 5000; cycle++) begin
       @(posedge clk_core);
       if ($urandom_range(99) < 40) u_credits.give($urandom_range(31, 2), $urandom_range(3, 1));
@@ -827,9 +846,11 @@ module copperhead_sch_tb;
     u_credits.stop_all();
     u_writer.stop_backlog();
     core_cycles(400);
+    /*verilator unroll_disable*/
     for (int c = 0; c < 32; c += 5) begin
       reg_expect(CHANNEL_CREDIT + 12'(4 * c), 32'(u_scoreboard.credit_held[c]), $sformatf("credits held by channel %0d", c));
     end
+    /*verilator unroll_disable*/
     for (int c = 0; c < 32; c++) u_credits.give(c, 60);
     drain(6000, "credit stress");
   endtask
@@ -847,9 +868,11 @@ module copperhead_sch_tb;
     skip    = longint'(drr_table[base + 2]);
     window  = longint'(drr_table[base + 3]);
     wait_grants_of_channel(channel, skip, 20000, "drr warm-up");
+    /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++) start[i] = by_queue ? u_scoreboard.bytes_of_queue[queue_of(channel, 0, i)]
                                                     : u_scoreboard.bytes_of_class[channel * 4 + i];
     wait_grants_of_channel(channel, skip + window, 40000, "drr window");
+    /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++) measured[i] = (by_queue ? u_scoreboard.bytes_of_queue[queue_of(channel, 0, i)]
                                                         : u_scoreboard.bytes_of_class[channel * 4 + i]) - start[i];
   endtask
@@ -865,6 +888,7 @@ module copperhead_sch_tb;
     max_length     = 0;
     measured_total = 0;
     expected_total = 0;
+    /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++) begin
       quantum[i]  = longint'(drr_table[base + 4 + i]);
       expected[i] = longint'(drr_table[base + 12 + i]);
@@ -874,7 +898,9 @@ module copperhead_sch_tb;
     end
     note($sformatf("%s bytes %0d %0d %0d %0d, model %0d %0d %0d %0d", label, measured[0], measured[1], measured[2],
                    measured[3], expected[0], expected[1], expected[2], expected[3]));
+    /*verilator unroll_disable*/
     for (int a = 0; a < 4; a++) begin
+      /*verilator unroll_disable*/
       for (int b = a + 1; b < 4; b++) begin
         error = measured[a] * quantum[b] - measured[b] * quantum[a];
         if (error < 0) error = -error;
@@ -900,10 +926,12 @@ module copperhead_sch_tb;
 
     class_channel = int'(drr_table[0]);
     queue_channel = int'(drr_table[16]);
+    /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++) begin
       reg_write(CLASS_QUANTUM + 12'(4 * i), drr_table[4 + i]);
       reg_write(QUEUE_QUANTUM + 12'(4 * i), drr_table[16 + 4 + i]);
     end
+    /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++) begin
       queue = queue_of(class_channel, i, 0);
       u_writer.length_of[queue] = int'(drr_table[8 + i]);
@@ -952,6 +980,7 @@ module copperhead_sch_tb;
     start_traffic(5);
     memory_latency(50.0, 20.0);
 
+    /*verilator unroll_disable*/
     for (int i = 0; i < 3; i++) begin
       channel[i] = int'(shaping_table[8 * i]);
       klass[i]   = int'(shaping_table[8 * i + 1]);
@@ -970,8 +999,10 @@ module copperhead_sch_tb;
     u_scoreboard.watch_channel[channel[2]]             = 1'b1;
 
     // every other channel busy in four classes, so grants run every cycle
+    /*verilator unroll_disable*/
     for (int c = 0; c < 32; c++) begin
       if (c == channel[1]) continue;
+      /*verilator unroll_disable*/
       for (int k = 0; k < 4; k++) begin
         queue = queue_of(c, k, 0);
         u_writer.length_of[queue] = 512;
@@ -980,6 +1011,7 @@ module copperhead_sch_tb;
         u_writer.keep_backlog(queue, 16);
       end
     end
+    /*verilator unroll_disable*/
     for (int j = 0; j < 4; j++) begin
       queue = queue_of(channel[1], klass[1], j);
       u_writer.length_of[queue] = int'(length[1]);
@@ -995,6 +1027,7 @@ module copperhead_sch_tb;
     core_cycles(int'(window));
     if (u_scoreboard.grants - start_grants < window * 8 / 10)
       fail($sformatf("shaping: %0d grants in %0d cycles, not at full grant rate", u_scoreboard.grants - start_grants, window));
+    /*verilator unroll_disable*/
     for (int i = 0; i < 3; i++) begin
       bytes = (i == 0 ? u_scoreboard.bytes_of_class[channel[0] * 4 + klass[0]] :
                i == 1 ? u_scoreboard.bytes_of_class[channel[1] * 4 + klass[1]] :
@@ -1028,14 +1061,19 @@ module copperhead_sch_tb;
     start_traffic(5);
     memory_latency(400.0, 40.0);
 
+    /*verilator unroll_disable*/
     for (int c = 28; c < 32; c++) begin
+      /*verilator unroll_disable*/
       for (int k = 0; k < 4; k++) begin
+        /*verilator unroll_disable*/
         for (int j = 0; j < 4; j++) u_writer.add(queue_of(c, k, j), 24);
       end
       u_credits.give(c, 48);
     end
+    /*verilator unroll_disable*/
     for (int c = 28; c < 32; c++) wait_grants_of_channel(c, 48, 20000, "blocked channels");
 
+    /*verilator unroll_disable*/
     for (int c = 0; c < 28; c++) u_writer.keep_backlog(queue_of(c, 0, 0), 24);
     credit_windows(64, 0, 27);
     measure_rate(3000.0, 6000.0, 0, 27, total_mps, least_mps);
@@ -1058,7 +1096,9 @@ module copperhead_sch_tb;
     watchdog_ns = 60_000.0;
     start_traffic(5);
     memory_latency(400.0, 40.0);
+    /*verilator unroll_disable*/
     for (int c = 0; c < 32; c++) begin
+      /*verilator unroll_disable*/
       for (int k = 0; k < 4; k++) u_writer.keep_backlog(queue_of(c, k, 0), 24);
     end
     credit_windows(64, 0, 31);
@@ -1083,6 +1123,7 @@ module copperhead_sch_tb;
     backlog = int'(workload_table[3]);
     note($sformatf("backlog %0d per queue; model least backlog %0d for 781 M/s and %0d for 900 M/s",
                    backlog, workload_table[4], workload_table[5]));
+    /*verilator unroll_disable*/
     for (int c = 0; c < 32; c++) begin
       u_writer.length_of[queue_of(c, 0, 0)] = int'(workload_table[10]);
       u_writer.keep_backlog(queue_of(c, 0, 0), backlog);
@@ -1112,7 +1153,9 @@ module copperhead_sch_tb;
     u_memory.check_address = 1'b1;
     memory_latency(400.0, 60.0);
     reset_queues = {};
+    /*verilator unroll_disable*/
     for (int c = 0; c < 24; c++) reset_queues.push_back(queue_of(c, c % 4, (c / 4) % 4));
+    /*verilator unroll_disable*/
     foreach (reset_queues[i]) u_writer.keep_backlog(reset_queues[i], 8);
     credit_windows(32, 0, 31);
   endtask
@@ -1222,6 +1265,7 @@ module copperhead_sch_tb;
     if (u_scoreboard.grants == grants_before) fail("core reset mid-traffic: no grant after recovery");
 
     // minimum length, with reads outstanding whose tags must wait
+    /*verilator unroll_disable*/
     for (int i = 0; i < 3; i++) begin
       wait_reads_outstanding(8, "core reset at minimum length");
       core_reset(RESET_MIN_NS, "core reset at minimum length");
@@ -1229,6 +1273,7 @@ module copperhead_sch_tb;
     end
 
     // each cycle after a response line ends, while its beats cross to the core
+    /*verilator unroll_disable*/
     for (int k = 0; k < 12; k++) begin
       wait_line_end("core reset in the response crossing");
       core_cycles(k);
@@ -1237,6 +1282,7 @@ module copperhead_sch_tb;
     end
 
     // each cycle of a register write crossing from the AHB slave
+    /*verilator unroll_disable*/
     for (int k = 0; k < 8; k++) begin
       fork
         begin
@@ -1281,6 +1327,7 @@ module copperhead_sch_tb;
     // mid-traffic with reads outstanding
     wait_reads_outstanding(12, "mem reset");
     mem_reset(3.0 * RESET_MIN_NS, "mem reset mid-traffic");
+    /*verilator unroll_disable*/
     for (int i = 0; i < 3; i++) begin
       wait_reads_outstanding(8, "mem reset at minimum length");
       mem_reset(RESET_MIN_NS, "mem reset at minimum length");
@@ -1288,6 +1335,7 @@ module copperhead_sch_tb;
     end
 
     // in the middle of a response, after one, two and three beats
+    /*verilator unroll_disable*/
     for (int b = 1; b < 4; b++) begin
       waited = 0;
       do begin
@@ -1301,6 +1349,7 @@ module copperhead_sch_tb;
     end
 
     // each cycle after a notification of an idle queue, while its read crosses to the mem side
+    /*verilator unroll_disable*/
     for (int k = 0; k < 16; k++) begin
       queue = queue_of(24 + k % 8, k % 4, k / 4);
       if (u_writer.room(queue) >= 3) u_writer.add(queue, 3);
@@ -1339,6 +1388,7 @@ module copperhead_sch_tb;
     // rst_fab_n in each cycle of a register write crossing to the core
     resets_before = u_scoreboard.resets;
     reg_write(QUEUE_QUANTUM + 12'd4, 32'h280);
+    /*verilator unroll_disable*/
     for (int k = 0; k < 8; k++) begin
       reg_read(QUEUE_QUANTUM + 12'd4, previous_value);
       fork
@@ -1364,6 +1414,7 @@ module copperhead_sch_tb;
     if (u_scoreboard.grants == grants_before) fail("fab resets stopped the grants");
 
     // all three together at their minimum length, in mid-traffic
+    /*verilator unroll_disable*/
     for (int i = 0; i < 2; i++) begin
       wait_reads_outstanding(8, "all resets");
       off_edge();
@@ -1432,6 +1483,7 @@ module copperhead_sch_tb;
     watchdog_ns = 150_000.0;
 
     // reset values
+    /*verilator unroll_disable*/
     for (int i = 0; i < 256; i++) begin
       entry = register_table[i];
       flags = entry[127:112];
@@ -1441,6 +1493,7 @@ module copperhead_sch_tb;
     end
 
     // read and write
+    /*verilator unroll_disable*/
     for (int i = 0; i < 256; i++) begin
       entry       = register_table[i];
       flags       = entry[127:112];
@@ -1467,24 +1520,26 @@ module copperhead_sch_tb;
     end
 
     // ERROR for addresses without a register and for sizes other than a word
+    /*verilator unroll_disable*/
     for (int i = 0; i < 16 && unmapped_table[i] != 32'hFFFF_FFFF; i++) begin
       u_ahb.read(unmapped_table[i][11:0], data, status);
       if (status != ERROR) fail($sformatf("read of unmapped %h ended with %0d, not ERROR", unmapped_table[i][11:0], status));
       u_ahb.write(unmapped_table[i][11:0], 32'h1, status);
       if (status != ERROR) fail($sformatf("write of unmapped %h ended with %0d, not ERROR", unmapped_table[i][11:0], status));
     end
+    /*verilator unroll_disable*/
     for (int size = 0; size < 8; size++) begin
       if (size == 2) continue;
-      u_ahb.transfer(1'b0, ID_ADDRESS, 3'(size), '0, 1'b1, 2'b10, data, status);
+      u_ahb.call(1'b0, ID_ADDRESS, 3'(size), '0, 1'b1, 2'b10, data, status);
       if (status != ERROR) fail($sformatf("read of size %0d ended with %0d, not ERROR", size, status));
-      u_ahb.transfer(1'b1, CONTROL, 3'(size), 32'h1, 1'b1, 2'b10, data, status);
+      u_ahb.call(1'b1, CONTROL, 3'(size), 32'h1, 1'b1, 2'b10, data, status);
       if (status != ERROR) fail($sformatf("write of size %0d ended with %0d, not ERROR", size, status));
     end
     reg_expect(CONTROL, 32'h0, "writes of other sizes ignored");
 
     // transfers not addressed to the slave
-    u_ahb.transfer(1'b1, CONTROL, 3'b010, 32'h1, 1'b0, 2'b10, data, status);
-    u_ahb.transfer(1'b1, CONTROL, 3'b010, 32'h1, 1'b1, 2'b00, data, status);
+    u_ahb.call(1'b1, CONTROL, 3'b010, 32'h1, 1'b0, 2'b10, data, status);
+    u_ahb.call(1'b1, CONTROL, 3'b010, 32'h1, 1'b1, 2'b00, data, status);
     reg_expect(CONTROL, 32'h0, "unselected and idle transfers ignored");
 
     // credits held, and their saturation
@@ -1523,6 +1578,7 @@ module copperhead_sch_tb;
     reg_expect(CONTROL, 32'h0, "CONTROL after core reset");
     reg_expect(CHANNEL_CREDIT + 12'd8, 32'd0, "credits after core reset");
     reg_expect(RING_BASE_HI, 32'h0, "ring base after core reset");
+    /*verilator unroll_disable*/
     for (int n = 0; n < 128; n++) reg_expect(CLASS_RATE + 12'(4 * n), 32'h0, "class rate after core reset");
   endtask
 
@@ -1541,18 +1597,22 @@ module copperhead_sch_tb;
     u_writer.gap_percent       = 20;
     u_credits.gap_percent      = 20;
     gnt_ready_percent          = 70;
+    /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++) begin
       reg_write(CLASS_QUANTUM + 12'(4 * i), 32'($urandom_range(2048, 64)));
       reg_write(QUEUE_QUANTUM + 12'(4 * i), 32'($urandom_range(2048, 64)));
     end
+    /*verilator unroll_disable*/
     for (int i = 0; i < 64; i++) begin
       queue = $urandom_range(511);
       queues.push_back(queue);
       u_writer.length_of[queue] = 0;
     end
+    /*verilator unroll_disable*/
     for (int c = 0; c < 32; c++) begin
       if (c % 3 == 0) reg_write(CHANNEL_RATE + 12'(4 * c), 32'($urandom_range(2048, 256)));
     end
+    /*verilator unroll_disable*/
     for (int cycle = 0; cycle < 12000; cycle++) begin
       @(posedge clk_core);
       if ($urandom_range(99) < 25) begin
@@ -1574,29 +1634,37 @@ module copperhead_sch_tb;
   // =========================================================================
 
   realtime watchdog_ns;
+  bit      run_started;
+  bit      run_known;
 
   initial begin
+    run_started = 1'b0;
+    run_known   = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "fetch";
     watchdog_ns = 400_000.0;
     load_cases();
     power_on();
-    case (test_name)
-      "fetch":       run_fetch();
-      "credits":     run_credits();
-      "drr":         run_drr();
-      "shaping":     run_shaping();
-      "blocked":     run_blocked();
-      "banks":       run_banks();
-      "reset_core":  run_reset_core();
-      "reset_mem":   run_reset_mem();
-      "reset_mixed": run_reset_mixed();
-      "registers":   run_registers();
-      "workload":    run_workload();
-      "random":      run_random();
-      default:       fail($sformatf("no run named %s", test_name));
-    endcase
-    finish_run();
+    run_started = 1'b1;
+    #1;
+    if (!run_known) begin
+      fail($sformatf("no run named %s", test_name));
+      finish_run();
+    end
   end
+
+  // One process per run keeps each one's code apart for the compiler.
+  initial begin wait (run_started); if (test_name == "fetch")       begin run_known = 1'b1; run_fetch();       finish_run(); end end
+  initial begin wait (run_started); if (test_name == "credits")     begin run_known = 1'b1; run_credits();     finish_run(); end end
+  initial begin wait (run_started); if (test_name == "drr")         begin run_known = 1'b1; run_drr();         finish_run(); end end
+  initial begin wait (run_started); if (test_name == "shaping")     begin run_known = 1'b1; run_shaping();     finish_run(); end end
+  initial begin wait (run_started); if (test_name == "blocked")     begin run_known = 1'b1; run_blocked();     finish_run(); end end
+  initial begin wait (run_started); if (test_name == "banks")       begin run_known = 1'b1; run_banks();       finish_run(); end end
+  initial begin wait (run_started); if (test_name == "reset_core")  begin run_known = 1'b1; run_reset_core();  finish_run(); end end
+  initial begin wait (run_started); if (test_name == "reset_mem")   begin run_known = 1'b1; run_reset_mem();   finish_run(); end end
+  initial begin wait (run_started); if (test_name == "reset_mixed") begin run_known = 1'b1; run_reset_mixed(); finish_run(); end end
+  initial begin wait (run_started); if (test_name == "registers")   begin run_known = 1'b1; run_registers();   finish_run(); end end
+  initial begin wait (run_started); if (test_name == "workload")    begin run_known = 1'b1; run_workload();    finish_run(); end end
+  initial begin wait (run_started); if (test_name == "random")      begin run_known = 1'b1; run_random();      finish_run(); end end
 
   task automatic finish_run();
     core_cycles(20);

@@ -125,13 +125,60 @@ module tb_ahb_master (
     end
   endtask
 
+  // -------------------------------------------------------------------------
+  // Requests from the bench, served one at a time
+  // -------------------------------------------------------------------------
+
+  bit          busy;
+  bit          request;
+  bit          done;
+  bit          request_write;
+  logic [11:0] request_address;
+  logic [2:0]  request_size;
+  logic [31:0] request_wdata;
+  bit          request_select;
+  logic [1:0]  request_trans;
+  logic [31:0] result_data;
+  int          result_status;
+
+  initial begin
+    busy    = 1'b0;
+    request = 1'b0;
+    done    = 1'b0;
+    forever begin
+      wait (request);
+      request = 1'b0;
+      transfer(request_write, request_address, request_size, request_wdata, request_select, request_trans,
+               result_data, result_status);
+      done = 1'b1;
+    end
+  end
+
+  task automatic call(input bit write, input logic [11:0] address, input logic [2:0] size, input logic [31:0] wdata,
+                      input bit select, input logic [1:0] trans, output logic [31:0] rdata, output int status);
+    while (busy) @(posedge clk);
+    busy            = 1'b1;
+    request_write   = write;
+    request_address = address;
+    request_size    = size;
+    request_wdata   = wdata;
+    request_select  = select;
+    request_trans   = trans;
+    done            = 1'b0;
+    request         = 1'b1;
+    wait (done);
+    rdata  = result_data;
+    status = result_status;
+    busy   = 1'b0;
+  endtask
+
   task automatic read(input logic [11:0] address, output logic [31:0] data, output int status);
-    transfer(1'b0, address, 3'b010, '0, 1'b1, NONSEQ, data, status);
+    call(1'b0, address, 3'b010, '0, 1'b1, NONSEQ, data, status);
   endtask
 
   task automatic write(input logic [11:0] address, input logic [31:0] data, output int status);
     logic [31:0] unused;
-    transfer(1'b1, address, 3'b010, data, 1'b1, NONSEQ, unused, status);
+    call(1'b1, address, 3'b010, data, 1'b1, NONSEQ, unused, status);
   endtask
 
 endmodule

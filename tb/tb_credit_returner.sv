@@ -40,6 +40,7 @@ module tb_credit_returner (
     gap_percent = 0;
     errors      = 0;
     pending     = {};
+    /*verilator unroll_disable*/
     for (int c = 0; c < 32; c++) begin
       window_of[c]  = 0;
       pace_of[c]    = 0;
@@ -68,6 +69,7 @@ module tb_credit_returner (
   endfunction
 
   function automatic void stop_all();
+    /*verilator unroll_disable*/
     for (int c = 0; c < 32; c++) begin
       window_of[c] = 0;
       pace_of[c]   = 0;
@@ -76,6 +78,7 @@ module tb_credit_returner (
 
   always @(negedge rst_n) begin
     pending = {};
+    /*verilator unroll_disable*/
     for (int c = 0; c < 32; c++) begin
       offered[c]    = 0;
       returned[c]   = 0;
@@ -91,6 +94,7 @@ module tb_credit_returner (
   always @(posedge clk) begin
     if (rst_n && gnt_valid === 1'b1 && gnt_ready) granted[gnt_data[72:68]]++;
     if (rst_n) begin
+      /*verilator unroll_disable*/
       for (int c = 0; c < 32; c++) begin
         if (window_of[c] > 0 && offered[c] - granted[c] < window_of[c] / 2) begin
           give(c, window_of[c] - (offered[c] - granted[c]));

@@ -60,6 +60,7 @@ module tb_cxl_memory (
     responses         = 0;
     errors            = 0;
     max_outstanding   = 0;
+    /*verilator unroll_disable*/
     for (int q = 0; q < 512; q++) requests_of_queue[q] = 0;
     clear_reads();
   end
@@ -71,6 +72,7 @@ module tb_cxl_memory (
   endfunction
 
   function automatic void clear_reads();
+    /*verilator unroll_disable*/
     for (int t = 0; t < 128; t++) tag_busy[t] = 1'b0;
     sending       = 1'b0;
     current_tag   = '0;
@@ -94,6 +96,7 @@ module tb_cxl_memory (
 
   function automatic logic [511:0] read_line(input logic [63:0] address);
     logic [511:0] line;
+    /*verilator unroll_disable*/
     for (int w = 0; w < 8; w++) line[64*w +: 64] = read_word({address[63:6], 6'b0} + 64'(8 * w));
     return line;
   endfunction
@@ -145,6 +148,7 @@ module tb_cxl_memory (
   task automatic pick_response();
     int candidates [$];
     candidates = {};
+    /*verilator unroll_disable*/
     for (int t = 0; t < 128; t++) begin
       if (tag_busy[t] && due[t] <= $realtime) candidates.push_back(t);
     end

@@ -47,6 +47,7 @@ module tb_descriptor_writer (
     errors      = 0;
     kept        = {};
     pending     = {};
+    /*verilator unroll_disable*/
     for (int q = 0; q < 512; q++) begin
       length_of[q]  = 512;
       backlog_of[q] = 0;
@@ -115,6 +116,7 @@ module tb_descriptor_writer (
       fail($sformatf("queue %0d has room for %0d, not %0d", queue, room(queue), count));
       return;
     end
+    /*verilator unroll_disable*/
     for (int i = 0; i < count; i++) store(queue, make_descriptor(queue, tail[queue]));
     notify(queue);
   endfunction
@@ -122,6 +124,7 @@ module tb_descriptor_writer (
   // Old contents in slots that have not been notified yet.
   function automatic void add_stale(input int queue, input int count);
     logic [15:0] index;
+    /*verilator unroll_disable*/
     for (int i = 0; i < count; i++) begin
       index = tail[queue] + 16'(i);
       u_memory.write_word(slot_address(queue, index), {8'hEE - epoch, 9'(queue), index, 15'h5A5A, 16'd64});
@@ -134,6 +137,7 @@ module tb_descriptor_writer (
   endfunction
 
   function automatic void stop_backlog();
+    /*verilator unroll_disable*/
     foreach (kept[i]) backlog_of[kept[i]] = 0;
     kept = {};
   endfunction
@@ -151,8 +155,12 @@ module tb_descriptor_writer (
       granted[gnt_data[72:64]] = granted[gnt_data[72:64]] + 16'd1;
     end
     if (rst_n) begin
+      /*verilator unroll_disable*/
       foreach (kept[i]) begin
-        if (outstanding(kept[i]) < backlog_of[kept[i]] && room(kept[i]) > 0) add(kept[i], 1);
+        int missing;
+        missing = backlog_of[kept[i]] - outstanding(kept[i]);
+        if (missing > room(kept[i])) missing = room(kept[i]);
+        if (missing > 0) add(kept[i], missing);
       end
     end
   end
@@ -166,6 +174,7 @@ module tb_descriptor_writer (
   always @(negedge rst_n) begin
     pending = {};
     epoch   = epoch + 8'd1;
+    /*verilator unroll_disable*/
     for (int q = 0; q < 512; q++) begin
       tail[q]       = '0;
       granted[q]    = '0;

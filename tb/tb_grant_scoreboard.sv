@@ -61,7 +61,9 @@ module tb_grant_scoreboard (
     errors = 0;
     resets = 0;
     cycle  = 0;
+    /*verilator unroll_disable*/
     for (int c = 0; c < 32; c++) watch_channel[c] = 1'b0;
+    /*verilator unroll_disable*/
     for (int k = 0; k < 128; k++) watch_class[k] = 1'b0;
     clear();
   end
@@ -73,6 +75,7 @@ module tb_grant_scoreboard (
   endfunction
 
   function automatic void clear();
+    /*verilator unroll_disable*/
     for (int q = 0; q < 512; q++) begin
       expected[q]       = {};
       notified_tail[q]  = '0;
@@ -80,12 +83,14 @@ module tb_grant_scoreboard (
       bytes_of_queue[q] = 0;
       grants_of_queue[q] = 0;
     end
+    /*verilator unroll_disable*/
     for (int c = 0; c < 32; c++) begin
       credit_held[c]       = 0;
       backlog[c]           = 0;
       grants_of_channel[c] = 0;
       bytes_of_channel[c]  = 0;
     end
+    /*verilator unroll_disable*/
     for (int k = 0; k < 128; k++) bytes_of_class[k] = 0;
     sequence_count   = '0;
     grants           = 0;
@@ -108,11 +113,13 @@ module tb_grant_scoreboard (
   function automatic int pending_total();
     int total;
     total = 0;
+    /*verilator unroll_disable*/
     for (int q = 0; q < 512; q++) total += unsent(q);
     return total;
   endfunction
 
   function automatic void report_pending();
+    /*verilator unroll_disable*/
     for (int q = 0; q < 512; q++) begin
       if (unsent(q) != 0) begin
         $display("  queue %0d: granted to %0d, notified to %0d", q, granted_index[q], notified_tail[q]);
@@ -233,11 +240,14 @@ module tb_grant_scoreboard (
     longint span;
     int     members [$];
     members = {};
+    /*verilator unroll_disable*/
     foreach (log_queue[i]) begin
       if (log_queue[i] / 16 == channel && (klass == 4 || (log_queue[i] / 4) % 4 == klass)) members.push_back(i);
     end
+    /*verilator unroll_disable*/
     for (int a = 0; a < members.size(); a++) begin
       total = 0;
+      /*verilator unroll_disable*/
       for (int b = a; b < members.size(); b++) begin
         total += log_length[members[b]];
         span   = log_cycle[members[b]] - log_cycle[members[a]] + 1;
