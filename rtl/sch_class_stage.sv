@@ -157,7 +157,7 @@ module sch_class_stage
     assign quantum        = 18'(signed'({1'b0, cfg_class_quantum[16*k +: 16]}));
     assign channel_deficit[k] = deficit[{slot_channel, 2'(k)}];
     assign round_value[k]     = 18'(channel_deficit[k]) + quantum;
-    assign round_next[k]  = 19'(round_value[k]) + 19'(quantum);
+    assign round_next[k]  = 19'(channel_deficit[k]) + 19'({quantum, 1'b0});
   end
 
   // The picked class's deficit travels with the slot, since nothing else

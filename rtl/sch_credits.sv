@@ -37,8 +37,9 @@ module sch_credits
   logic [4:0] return_channel;
   logic [7:0] return_count;
 
+  assign crd_ready = rst_n;
+
   always_ff @(posedge clk) begin
-    crd_ready <= rst_n;
     if (!rst_n) begin
       returned <= 1'b0;
     end else begin

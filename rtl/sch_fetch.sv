@@ -383,8 +383,9 @@ module sch_fetch
   logic          capture;
   logic [BW-1:0] capture_id;
 
+  assign fetch_rsp_ready = rst_n;
+
   always_ff @(posedge clk) begin
-    fetch_rsp_ready <= rst_n;
     if (!rst_n) begin
       arrive_valid <= 1'b0;
     end else begin

@@ -170,25 +170,49 @@ module sch_shaper
   logic               rate_match;
   logic               rate_update;
   logic        [15:0] visit_rate;
-  logic               visit_unshaped;
-  logic signed [17:0] balance_now;
-  logic signed [22:0] total;
-  logic signed [17:0] visit_balance;
-  logic        [19:0] visit_bucket;
   logic signed [17:0] debit_balance;
 
   assign rate_match  = visit && class_rate_req && !class_rate_ack && (class_rate_index == visit_row);
   assign rate_update = rate_match && class_rate_write;
   assign visit_rate  = rate_update ? class_rate_wdata : visit_word.rate;
-  assign visit_unshaped = (visit_rate == 16'd0);
 
-  // a debit of the visited class in this cycle is folded in
-  always_comb begin
-    balance_now = class_balance[visit_row];
-    if (debit_valid && (debit_class == visit_row) && !class_unshaped[visit_row]) begin
-      balance_now = balance_now - 18'(signed'({1'b0, debit_length}));
+  assign debit_balance = class_balance[debit_class] - 18'(signed'({1'b0, debit_length}));
+
+  // fold stage: the balance is read one cycle before it is rewritten, and a
+  // debit of the visited class in either cycle is taken into account
+  logic               fold;
+  logic [6:0]         fold_row;
+  logic [15:0]        fold_rate;
+  logic               fold_rate_update;
+  logic [20:0]        fold_tokens;
+  logic signed [17:0] fold_balance;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fold <= 1'b0;
+    end else begin
+      fold <= visit;
     end
-    total = 23'(balance_now) + 23'(signed'({1'b0, visit_word.bucket})) + 23'(signed'({1'b0, visit_rate}));
+    fold_row         <= visit_row;
+    fold_rate        <= visit_rate;
+    fold_rate_update <= rate_update;
+    fold_tokens      <= {1'b0, visit_word.bucket} + {5'd0, visit_rate};
+    fold_balance     <= (debit_valid && debit_class == visit_row && !class_unshaped[visit_row])
+                        ? debit_balance : class_balance[visit_row];
+  end
+
+  logic               fold_unshaped;
+  logic signed [22:0] total;
+  logic signed [17:0] visit_balance;
+  logic        [19:0] visit_bucket;
+
+  assign fold_unshaped = (fold_rate == 16'd0);
+
+  always_comb begin
+    total = 23'(fold_balance) + 23'(signed'({2'b00, fold_tokens}));
+    if (debit_valid && (debit_class == fold_row) && !class_unshaped[fold_row]) begin
+      total = total - 23'(signed'({1'b0, debit_length}));
+    end
     if (total > 23'(signed'({1'b0, cfg_class_burst}))) begin
       total = 23'(signed'({1'b0, cfg_class_burst}));
     end
@@ -200,19 +224,17 @@ module sch_shaper
       visit_balance = total[17:0];
       visit_bucket  = '0;
     end
-    if (visit_unshaped) begin
+    if (fold_unshaped) begin
       visit_balance = '0;
       visit_bucket  = '0;
     end
   end
 
-  assign debit_balance = class_balance[debit_class] - 18'(signed'({1'b0, debit_length}));
-
   for (genvar k = 0; k < CLASSES; k++) begin : g_class
     logic visit_hit;
     logic debit_hit;
 
-    assign visit_hit = visit && (visit_row == 7'(k));
+    assign visit_hit = fold && (fold_row == 7'(k));
     assign debit_hit = debit_valid && (debit_class == 7'(k)) && !class_unshaped[k];
 
     // the readiness flag is registered with the balance it follows
@@ -223,8 +245,8 @@ module sch_shaper
         class_token_ok[k] <= 1'b1;
       end else if (visit_hit) begin
         class_balance[k]  <= visit_balance;
-        class_unshaped[k] <= visit_unshaped;
-        class_token_ok[k] <= visit_unshaped || (visit_balance > 18'sd0);
+        class_unshaped[k] <= fold_unshaped;
+        class_token_ok[k] <= fold_unshaped || (visit_balance > 18'sd0);
       end else if (debit_hit) begin
         class_balance[k]  <= debit_balance;
         class_token_ok[k] <= debit_balance > 18'sd0;
@@ -239,16 +261,16 @@ module sch_shaper
     if (!rst_n) begin
       bank_write <= 1'b0;
     end else begin
-      bank_write <= clearing || visit;
+      bank_write <= clearing || fold;
     end
     if (clearing) begin
       bank_write_row  <= walk;
       bank_write_data <= '0;
       bank_write_mask <= '1;
     end else begin
-      bank_write_row  <= visit_row;
-      bank_write_data <= {28'd0, visit_bucket, visit_rate};
-      bank_write_mask <= rate_update ? (MASK_BUCKET | MASK_RATE) : MASK_BUCKET;
+      bank_write_row  <= fold_row;
+      bank_write_data <= {28'd0, visit_bucket, fold_rate};
+      bank_write_mask <= fold_rate_update ? (MASK_BUCKET | MASK_RATE) : MASK_BUCKET;
     end
   end
 
