@@ -24,7 +24,7 @@ Bits        Field           Writer       Function
 [63:47]     deficit         P5           signed queue DRR deficit, bytes
 ==========  ==============  ===========  ==========================================
 
-The fetch index never runs more than 24 descriptors ahead of the grant index,
+The fetch index never runs more than 20 descriptors ahead of the grant index,
 so only its low 15 bits are stored. The full index is grant +
 ((fetch - grant[14:0]) mod 2^15). The deficit lies in -65534 to 65535.
 
@@ -50,10 +50,11 @@ Bits        Field           Function
 ==========  ==============  ==========================================
 
 The walk visits one class per cycle, so every class is refilled once per 128
-cycles. At a visit the sum of the class balance (less a debit of the same
-cycle), the bucket and the rate is capped at ``CLASS_BURST``. The balance
-takes up to 65535 of the sum and the bucket the rest, so debt stays in the
-balance until tokens cover it. A class with rate 0 is marked unshaped and its
+cycles. A visit reads the word, then reads the class balance in flops, and
+in the third cycle writes the new balance and bucket. The sum of the
+balance (less any debit of the last two cycles), the bucket and the rate is
+capped at ``CLASS_BURST``. The balance takes up to 65535 of the sum and the
+bucket the rest, so debt stays in the balance until tokens cover it. A class with rate 0 is marked unshaped and its
 balance and bucket are zero. A ``class_rate`` request is served when the walk
 reaches its index: a read returns the stored rate, and a write stores the new
 rate with the bucket in the same masked write. The acknowledge follows within
@@ -104,8 +105,7 @@ State              Bits    Count      Function
 =================  ======  =========  ============================================
 class deficit      17      128        signed class DRR deficit
 positive           1       128        deficit above zero
-positive after     1       128        deficit plus class quantum above zero
-quantum
+positive turn      1       128        deficit plus class quantum above zero
 busy               1       128        class picked and not yet written back
 class pointer      2       32         next class in the round
 queue pointer      2       128        queue whose DRR turn is running
@@ -166,15 +166,16 @@ P0     channel round robin among channels with credit, tokens and a
        servable class, or a probe slot; pointer updated; reservation
 P1     class pick; busy set; queue-state read issued at {c, k}
 P2     four words read, tails forwarded, words rotated to queue order,
-       deficit plus quantum and sign flags registered
+       deficit plus quantum, sign flags and the queues' fetch flags
+       registered
 P3     queue pick; head-cache read issued at {c, k, grant[2]}
 P4     descriptor selected; refill evaluation
 P5     grant pushed; state words, class deficit, balances, credits, backlog
        and count written; busy cleared; refill committed
 =====  ===================================================================
 
-A class picked at P0 of cycle t is pickable again at P0 of cycle t+6. In the
-class stage a class is served in the current round while its deficit is
+A class picked for the slot that entered P0 in cycle t can be picked again
+for the slot that enters P0 in cycle t+6. In the class stage a class is served in the current round while its deficit is
 positive. A new round, in which every ready class gains its quantum, starts
 only when no ready class of the channel has a positive deficit and none is
 in flight. In the queue stage the queue whose turn is running goes on while
@@ -185,8 +186,8 @@ deficit at or below zero, and its deficit is cleared at P5, since a share
 needs two backlogged contenders. Otherwise a slot whose class or queue pick
 finds nothing is void, and P5 returns its reservations. A void happens only
 when several contenders are backlogged and every quantum is smaller than the
-debt it has to cover. P0 issues only while
-the grant FIFO has more free entries than picks in flight.
+debt it has to cover. P0 issues only while the grant FIFO has more free
+entries than picks in flight.
 
 8 Fetch rules
 =============
