@@ -148,6 +148,21 @@ $(BUILD)/layout/global_route.odb: $(BUILD)/stamps/global_route
 	@grep -E '^global route:|GRT-0096|overflow' $(@D)/global_route.log
 
 # ---------------------------------------------------------------------------
+# Detailed routing
+# ---------------------------------------------------------------------------
+
+.PHONY: route
+route: $(BUILD)/layout/route.def
+
+$(BUILD)/stamps/route: $(BUILD)/layout/global_route.odb flow/load.tcl flow/detail_route.tcl FORCE
+	$(stamp)
+
+$(BUILD)/layout/route.def: $(BUILD)/stamps/route
+	$(LAYOUT_ENV) $(PNR_RUN) flow/detail_route.tcl > $(@D)/route.log 2>&1 \
+	  || { tail -20 $(@D)/route.log; exit 1; }
+	@grep -E 'DRT-0199|violations' $(@D)/route.log | tail -3
+
+# ---------------------------------------------------------------------------
 # Checks on the placed design
 # ---------------------------------------------------------------------------
 

@@ -103,8 +103,10 @@ set head_x [snap [expr {$core_x0 + ($core_width - $row_width) / 2}] 0.432]
 set head_y [snap [expr {$core_y1 - $north_band - $head_height}] 2.16]
 place_row $heads $head_x $head_y {MY R0 MY R0} [list $channel 0 $channel 0]
 
-# North band: the four queue-state banks as two mirrored pairs around the
-# queue stage, and the class-bucket bank beside the shaper to the east
+# North band: the four queue-state banks in a row around the queue stage,
+# and the class-bucket bank beside the shaper to the east. All five are FN,
+# pins east, each facing a channel of its own: on the register files turned
+# N the router left about 300 spacing faults at every pin column.
 set states [macros_of $bank_pattern $bucket_match 1]
 set buckets [macros_of $bank_pattern $bucket_match]
 if {[llength $heads] != 4 || [llength $states] != 4 || [llength $buckets] != 1} {
@@ -112,12 +114,12 @@ if {[llength $heads] != 4 || [llength $states] != 4 || [llength $buckets] != 1} 
 }
 set bank_width [ord::dbu_to_microns [[[lindex $states 0] getMaster] getWidth]]
 set bank_height [ord::dbu_to_microns [[[lindex $states 0] getMaster] getHeight]]
-set cluster_width [expr {4 * $bank_width + 2 * $channel}]
+set cluster_width [expr {4 * $bank_width + 3 * $channel}]
 set bank_x [snap [expr {$core_x0 + ($core_width - $cluster_width) / 2}] 0.432]
 set bank_y [expr {floor(($core_y1 - $bank_height) / 2.16) * 2.16}]
-place_row $states $bank_x $bank_y {MY R0 MY R0} [list $channel 0 $channel 0]
+place_row $states $bank_x $bank_y {MY MY MY MY} [list $channel $channel $channel 0]
 set bucket_x [snap [expr {$bank_x + $cluster_width + 1.5 * $channel}] 0.432]
-place_row $buckets $bucket_x $bank_y {R0} {0}
+place_row $buckets $bucket_x $bank_y {MY} {0}
 
 foreach inst $macros {
     $inst setPlacementStatus FIRM
@@ -127,13 +129,16 @@ foreach inst $macros {
 # Rows, taps and keep-outs
 # ---------------------------------------------------------------------------
 
-# Rows stop 2 um short of every macro. The taps stand at most 25 um apart,
-# which keeps every cell within 15 um of one.
-set halo 2.16
+# Rows stop 5.4 um short of the macros' pin edges and 2.16 um short of
+# their tops and bottoms, which leaves the router room to reach the M4 pins
+# on their 144 nm pitch. The taps stand at most 25 um apart, which keeps
+# every cell within 15 um of one.
+set halo_x 5.4
+set halo_y 2.16
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_R \
     -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x $halo -halo_width_y $halo
+    -halo_width_x $halo_x -halo_width_y $halo_y
 
 # ---------------------------------------------------------------------------
 # Power grid

@@ -43,3 +43,4 @@ foreach clock {clk_core clk_mem clk_fab} {
 }
 
 write_db $::env(RESULTS)/global_route.odb
+write_guides $::env(RESULTS)/global_route.guide

@@ -28,7 +28,8 @@ proc um {value} {
 # ---------------------------------------------------------------------------
 
 set utilization_range {0.47 0.57}
-set halo              2.16
+set halo_x            5.4
+set halo_y            2.16
 set least_channel     15.0
 set aspect_range      {1.55 1.65}
 set macro_orients     {R0 MY}
@@ -117,9 +118,10 @@ foreach inst $cells {
     set box [$inst getBBox]
     foreach macro $macros {
         set keep [$macro getBBox]
-        set margin [ord::microns_to_dbu $halo]
-        if {[$box xMax] > [$keep xMin] - $margin && [$box xMin] < [$keep xMax] + $margin &&
-            [$box yMax] > [$keep yMin] - $margin && [$box yMin] < [$keep yMax] + $margin} {
+        set margin_x [ord::microns_to_dbu $halo_x]
+        set margin_y [ord::microns_to_dbu $halo_y]
+        if {[$box xMax] > [$keep xMin] - $margin_x && [$box xMin] < [$keep xMax] + $margin_x &&
+            [$box yMax] > [$keep yMin] - $margin_y && [$box yMin] < [$keep yMax] + $margin_y} {
             incr crowded
             if {$crowded <= 5} {
                 fail "[$inst getName] lies within the keep-out of [$macro getName]"
