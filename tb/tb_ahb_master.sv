@@ -19,6 +19,9 @@ module tb_ahb_master (
   input  logic        hresp
 );
 
+  // Inputs change after the edge, clear of the design's gated clocks
+  localparam realtime DRIVE_DELAY = 0.1;
+
   localparam logic [1:0] IDLE   = 2'b00;
   localparam logic [1:0] NONSEQ = 2'b10;
 
@@ -60,19 +63,19 @@ module tb_ahb_master (
     int waits;
 
     @(posedge clk);
-    hsel   <= select;
-    haddr  <= address;
-    htrans <= trans;
-    hwrite <= write;
-    hsize  <= size;
+    hsel   <= #(DRIVE_DELAY) select;
+    haddr  <= #(DRIVE_DELAY) address;
+    htrans <= #(DRIVE_DELAY) trans;
+    hwrite <= #(DRIVE_DELAY) write;
+    hsize  <= #(DRIVE_DELAY) size;
 
     waits = 0;
     do begin
       @(posedge clk);
       waits++;
       if (!rst_n) begin
-        hsel   <= 1'b0;
-        htrans <= IDLE;
+        hsel   <= #(DRIVE_DELAY) 1'b0;
+        htrans <= #(DRIVE_DELAY) IDLE;
         status = ABORTED;
         rdata  = '0;
         return;
@@ -84,9 +87,9 @@ module tb_ahb_master (
       end
     end while (hready !== 1'b1);
 
-    hsel          <= 1'b0;
-    htrans        <= IDLE;
-    hwdata        <= write ? wdata : 32'hDEAD_BEEF;
+    hsel          <= #(DRIVE_DELAY) 1'b0;
+    htrans        <= #(DRIVE_DELAY) IDLE;
+    hwdata        <= #(DRIVE_DELAY) write ? wdata : 32'hDEAD_BEEF;
     in_data_phase  = 1'b1;
     first_error    = 1'b0;
     waits          = 0;

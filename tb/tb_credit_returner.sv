@@ -16,6 +16,9 @@ module tb_credit_returner (
   input  logic [95:0] gnt_data
 );
 
+  // Inputs change after the edge, clear of the design's gated clocks
+  localparam realtime DRIVE_DELAY = 0.1;
+
   // -------------------------------------------------------------------------
   // Settings
   // -------------------------------------------------------------------------
@@ -120,13 +123,13 @@ module tb_credit_returner (
       void'(pending.pop_front());
     end
     if (crd_valid && !(crd_ready === 1'b1 && rst_n)) begin
-      crd_valid <= pending.size() != 0;
-      if (pending.size() != 0) {crd_channel, crd_count} <= pending[0];
+      crd_valid <= #(DRIVE_DELAY) pending.size() != 0;
+      if (pending.size() != 0) {crd_channel, crd_count} <= #(DRIVE_DELAY) pending[0];
     end else if (pending.size() != 0 && $urandom_range(99) >= gap_percent) begin
-      crd_valid                <= 1'b1;
-      {crd_channel, crd_count} <= pending[0];
+      crd_valid                <= #(DRIVE_DELAY) 1'b1;
+      {crd_channel, crd_count} <= #(DRIVE_DELAY) pending[0];
     end else begin
-      crd_valid <= 1'b0;
+      crd_valid <= #(DRIVE_DELAY) 1'b0;
     end
   end
 

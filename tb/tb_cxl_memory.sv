@@ -16,6 +16,9 @@ module tb_cxl_memory (
   output logic [6:0]   rsp_tag
 );
 
+  // Inputs change after the edge, clear of the design's gated clocks
+  localparam realtime DRIVE_DELAY = 0.1;
+
   // -------------------------------------------------------------------------
   // Settings
   // -------------------------------------------------------------------------
@@ -163,10 +166,10 @@ module tb_cxl_memory (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_reads();
-      req_ready <= 1'b0;
-      rsp_valid <= 1'b0;
-      rsp_data  <= '0;
-      rsp_tag   <= '0;
+      req_ready <= #(DRIVE_DELAY) 1'b0;
+      rsp_valid <= #(DRIVE_DELAY) 1'b0;
+      rsp_data  <= #(DRIVE_DELAY) '0;
+      rsp_tag   <= #(DRIVE_DELAY) '0;
     end else begin
       if (req_valid === 1'b1 && req_ready) take_request();
 
@@ -183,14 +186,14 @@ module tb_cxl_memory (
       if (!sending) pick_response();
 
       if (sending && !(rsp_valid && rsp_ready !== 1'b1) && $urandom_range(99) < rsp_gap_percent) begin
-        rsp_valid <= 1'b0;
+        rsp_valid <= #(DRIVE_DELAY) 1'b0;
       end else begin
-        rsp_valid <= sending;
-        rsp_tag   <= current_tag;
-        rsp_data  <= line_of[current_tag][128*(beat % 4) +: 128];
+        rsp_valid <= #(DRIVE_DELAY) sending;
+        rsp_tag   <= #(DRIVE_DELAY) current_tag;
+        rsp_data  <= #(DRIVE_DELAY) line_of[current_tag][128*(beat % 4) +: 128];
       end
 
-      req_ready <= ($urandom_range(99) >= req_stall_percent);
+      req_ready <= #(DRIVE_DELAY) ($urandom_range(99) >= req_stall_percent);
     end
   end
 

@@ -15,6 +15,9 @@ module tb_descriptor_writer (
   input  logic [95:0] gnt_data
 );
 
+  // Inputs change after the edge, clear of the design's gated clocks
+  localparam realtime DRIVE_DELAY = 0.1;
+
   // -------------------------------------------------------------------------
   // Settings
   // -------------------------------------------------------------------------
@@ -193,13 +196,13 @@ module tb_descriptor_writer (
       sent++;
     end
     if (enq_valid && !(enq_ready === 1'b1 && rst_n)) begin
-      enq_valid <= pending.size() != 0;
-      if (pending.size() != 0) enq_data <= pending[0];
+      enq_valid <= #(DRIVE_DELAY) pending.size() != 0;
+      if (pending.size() != 0) enq_data <= #(DRIVE_DELAY) pending[0];
     end else if (pending.size() != 0 && $urandom_range(99) >= gap_percent) begin
-      enq_valid <= 1'b1;
-      enq_data  <= pending[0];
+      enq_valid <= #(DRIVE_DELAY) 1'b1;
+      enq_data  <= #(DRIVE_DELAY) pending[0];
     end else begin
-      enq_valid <= 1'b0;
+      enq_valid <= #(DRIVE_DELAY) 1'b0;
     end
   end
 
