@@ -97,7 +97,8 @@ def drr(folder):
     rows = []
     grants = 320
     skip = 40
-    credit_interval = 12
+    # slow enough that one queue can feed 16 grants of a 23.5-grant round
+    credit_interval = 32
     for kind, channel, quanta, lengths in cases:
         expected = model.drr_bytes(quanta, lengths, grants, skip)
         max_length = max(lengths)
