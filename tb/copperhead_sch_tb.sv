@@ -978,7 +978,7 @@ module copperhead_sch_tb;
     longint  length [3];
     longint  window;
     longint  start_bytes [3];
-    longint  bytes;
+    longint  measured [3];
     longint  start_grants;
     int      queue;
     watchdog_ns = 60_000.0;
@@ -1041,13 +1041,15 @@ module copperhead_sch_tb;
       fail($sformatf("shaping: %0d grants in %0d cycles, not at full grant rate", u_scoreboard.grants - start_grants, window));
     /*verilator unroll_disable*/
     for (int i = 0; i < 3; i++) begin
-      bytes = (i == 0 ? u_scoreboard.bytes_of_class[channel[0] * 4 + klass[0]] :
-               i == 1 ? u_scoreboard.bytes_of_class[channel[1] * 4 + klass[1]] :
-                        u_scoreboard.bytes_of_channel[channel[2]]) - start_bytes[i];
-      note($sformatf("shaped case %0d: %0d bytes in %0d cycles, bounds %0d to %0d", i, bytes, window,
+      measured[i] = (i == 0 ? u_scoreboard.bytes_of_class[channel[0] * 4 + klass[0]] :
+                     i == 1 ? u_scoreboard.bytes_of_class[channel[1] * 4 + klass[1]] :
+                              u_scoreboard.bytes_of_channel[channel[2]]) - start_bytes[i];
+      note($sformatf("shaped case %0d: %0d bytes in %0d cycles, bounds %0d to %0d", i, measured[i], window,
                      shaping_table[8 * i + 7], shaping_table[8 * i + 6]));
-      if (bytes > longint'(shaping_table[8 * i + 6]) || bytes < longint'(shaping_table[8 * i + 7]))
-        fail($sformatf("shaping case %0d: %0d bytes in %0d cycles, model bounds %0d to %0d", i, bytes, window,
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (measured[i] > longint'(shaping_table[8 * i + 6]) || measured[i] < longint'(shaping_table[8 * i + 7]))
+        fail($sformatf("shaping case %0d: %0d bytes in %0d cycles, model bounds %0d to %0d", i, measured[i], window,
                        shaping_table[8 * i + 7], shaping_table[8 * i + 6]));
     end
     u_scoreboard.check_windows(channel[0], klass[0], rate[0], burst[0], length[0], "class at full grant rate");
