@@ -61,7 +61,7 @@ define stamp
 endef
 
 .PHONY: FORCE all
-all: $(BUILD)/layout/cts.def
+all: $(BUILD)/layout/route.gds
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -161,6 +161,18 @@ $(BUILD)/layout/route.def: $(BUILD)/stamps/route
 	$(LAYOUT_ENV) $(PNR_RUN) flow/detail_route.tcl > $(@D)/route.log 2>&1 \
 	  || { tail -20 $(@D)/route.log; exit 1; }
 	@grep -E 'DRT-0199|violations' $(@D)/route.log | tail -3
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+
+.PHONY: gds
+gds: $(BUILD)/layout/route.gds
+
+$(BUILD)/layout/route.gds: $(BUILD)/layout/route.def flow/write_gds.py
+	$(PYTHON_EXE) flow/write_gds.py $< $@ > $(@D)/gds.log 2>&1 \
+	  || { tail -20 $(@D)/gds.log; exit 1; }
+	@grep -E '^write_gds' $(@D)/gds.log
 
 # ---------------------------------------------------------------------------
 # Checks on the placed design
