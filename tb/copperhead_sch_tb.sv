@@ -1482,7 +1482,8 @@ module copperhead_sch_tb;
   // Run registers: reset values, read and write, ERROR responses
   // =========================================================================
 
-  // CLASS_RATE goes through the shaper's bank, so only a sample is written.
+  // CLASS_RATE goes through the shaper's bank, one access taking up to 260
+  // core cycles, so only a sample is read and written.
   function automatic bit sampled_class_rate(input logic [11:0] offset);
     return offset < CLASS_RATE || offset == CLASS_RATE || offset == CLASS_RATE + 12'h4 ||
            offset == CLASS_RATE + 12'h100 || offset == CLASS_RATE + 12'h1FC;
@@ -1507,6 +1508,7 @@ module copperhead_sch_tb;
       flags = entry[127:112];
       if (flags == 16'hFFFF) break;
       if (flags[1]) continue;
+      if (entry[107:96] >= CLASS_RATE && entry[103:96] % 16 != 0) continue;
       reg_expect(entry[107:96], entry[95:64], "reset value");
     end
 
