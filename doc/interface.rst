@@ -66,9 +66,10 @@ Port                Dir    Function
 ==================
 
 ``pt_in[575:0]`` enters at the west edge and leaves as ``pt_out[575:0]`` at the
-east edge exactly two ``clk_core`` rising edges later. The bus has no valid bit,
-no reset and no logic: the value on ``pt_in`` sampled at edge t is driven on
-``pt_out`` after edge t+2.
+east edge through exactly two ``clk_core`` register stages. The bus has no valid
+bit, no reset and no logic. A value that the west neighbour launches at edge t
+is sampled by the first stage at edge t+1 and driven on ``pt_out`` after edge
+t+2, so the east neighbour samples it at edge t+3.
 
 4 Enqueue port
 ==============
