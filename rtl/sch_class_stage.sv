@@ -187,7 +187,10 @@ module sch_class_stage
     logic busy_set;
     logic busy_clear;
 
-    assign round_hit  = round_start && (slot_channel == 5'(k / 4)) && ready4[k % 4];
+    // A class that is not ready at a round start also gains its quantum, but
+    // its deficit is held to one quantum, so a class that turns ready within
+    // a round (tokens back, head refilled) takes its turn in that round.
+    assign round_hit  = round_start && (slot_channel == 5'(k / 4));
     assign retire_hit = retire_valid && retire_grant && (retire_class == 7'(k));
     assign busy_set   = (pick_ok && !probe_valid && ({slot_channel, chosen} == 7'(k))) ||
                         (probe_ok && (probe_class == 7'(k)));
@@ -200,7 +203,11 @@ module sch_class_stage
         positive_quantum[k] <= 1'b1;
         busy[k]             <= 1'b0;
       end else begin
-        if (round_hit) begin
+        if (round_hit && !ready4[k % 4] && positive[k]) begin
+          deficit[k]          <= 17'(signed'({1'b0, cfg_class_quantum[16*(k % 4) +: 16]}));
+          positive[k]         <= 1'b1;
+          positive_quantum[k] <= 1'b1;
+        end else if (round_hit) begin
           deficit[k]          <= round_value[k % 4][16:0];
           positive[k]         <= positive_quantum[k];
           positive_quantum[k] <= round_next[k % 4] > 19'sd0;
