@@ -498,6 +498,22 @@ module sch_core
   // ===========================================================================
   // Credits, shaping, notifications and flags
   // ===========================================================================
+  // A grant leaving the port is registered before it is taken off the
+  // credit and backlog counters.
+  logic        sent_valid;
+  logic [4:0]  sent_channel;
+  logic [15:0] sent_length;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_valid <= 1'b0;
+    end else begin
+      sent_valid <= gnt_valid && gnt_ready;
+    end
+    sent_channel <= gnt_data[72:68];
+    sent_length  <= gnt_data[15:0];
+  end
+
   sch_credits u_credits (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -510,6 +526,8 @@ module sch_core
     .retire_valid   (p5_valid && p5_pick),
     .retire_channel (p5_class[6:2]),
     .retire_grant   (p5_grant),
+    .sent_valid     (sent_valid),
+    .sent_channel   (sent_channel),
     .credit_one     (credit_one),
     .credit_two     (credit_two),
     .inflight       (inflight),
@@ -553,7 +571,9 @@ module sch_core
     .tail_ready       (tail_ready),
     .grant_valid      (p5_grant),
     .grant_queue      ({p5_class, p5_index}),
-    .grant_length     (p5_length),
+    .sent_valid       (sent_valid),
+    .sent_channel     (sent_channel),
+    .sent_length      (sent_length),
     .install_valid    (install_valid),
     .install_queue    (install_queue),
     .install_count    (install_count),

@@ -18,6 +18,8 @@ module sch_credits
   input  logic        retire_valid,
   input  logic [4:0]  retire_channel,
   input  logic        retire_grant,
+  input  logic        sent_valid,
+  input  logic [4:0]  sent_channel,
 
   output logic [31:0] credit_one,
   output logic [31:0] credit_two,
@@ -57,11 +59,13 @@ module sch_credits
   logic [11:0] return_next;
   logic [11:0] take_next;
 
-  assign take        = retire_valid && retire_grant;
+  // A grant takes its credit when it leaves the grant port, so the counter
+  // saturates in port order; picks not yet sent are counted in pending.
+  assign take        = sent_valid;
   assign return_sum  = {1'b0, credit[return_channel]} + {5'd0, return_count} -
-                       ((take && retire_channel == return_channel) ? 13'd1 : 13'd0);
+                       ((take && sent_channel == return_channel) ? 13'd1 : 13'd0);
   assign return_next = return_sum[12] ? 12'hFFF : return_sum[11:0];
-  assign take_next   = credit[retire_channel] - 12'd1;
+  assign take_next   = credit[sent_channel] - 12'd1;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     always_ff @(posedge clk) begin
@@ -69,7 +73,7 @@ module sch_credits
         credit[c] <= '0;
       end else if (returned && return_channel == 5'(c)) begin
         credit[c] <= return_next;
-      end else if (take && retire_channel == 5'(c)) begin
+      end else if (take && sent_channel == 5'(c)) begin
         credit[c] <= take_next;
       end
     end
@@ -89,19 +93,35 @@ module sch_credits
       end
     end
 
+    // picks between P0 and the grant port
+    logic [3:0] pending;
+    logic       void_hit;
+    logic       sent_hit;
+
+    assign void_hit = retire_valid && !retire_grant && (retire_channel == 5'(c));
+    assign sent_hit = sent_valid && (sent_channel == 5'(c));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pending <= '0;
+      end else begin
+        pending <= pending + (pick_hit ? 4'd1 : 4'd0) - (void_hit ? 4'd1 : 4'd0) - (sent_hit ? 4'd1 : 4'd0);
+      end
+    end
+
     // The flags leave out a pick made in the same cycle; the arbiter asks
     // for "two" from a channel it picked one cycle earlier.
-    logic [3:0] inflight_next;
+    logic [4:0] pending_next;
 
-    assign inflight_next = {1'b0, inflight[c]} + 4'd1;
+    assign pending_next = {1'b0, pending} + 5'd1;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit_one[c] <= 1'b0;
         credit_two[c] <= 1'b0;
       end else begin
-        credit_one[c] <= (credit[c][11:3] != 9'd0) || (credit[c][2:0] > inflight[c]);
-        credit_two[c] <= (credit[c][11:4] != 8'd0) || (credit[c][3:0] > inflight_next);
+        credit_one[c] <= (credit[c][11:4] != 8'd0) || (credit[c][3:0] > pending);
+        credit_two[c] <= (credit[c][11:5] != 7'd0) || (credit[c][4:0] > pending_next);
       end
     end
   end

@@ -23,7 +23,11 @@ module sch_enqueue
   // grant at P5
   input  logic         grant_valid,
   input  logic [8:0]   grant_queue,
-  input  logic [15:0]  grant_length,
+
+  // grant leaving the grant port
+  input  logic         sent_valid,
+  input  logic [4:0]   sent_channel,
+  input  logic [15:0]  sent_length,
 
   // head-cache row written
   input  logic         install_valid,
@@ -111,11 +115,13 @@ module sch_enqueue
     end
   end
 
+  // Grants are taken off as they leave the grant port, so the counter
+  // saturates in port order.
   assign add_channel  = held_data[8:4];
-  assign take_channel = grant_queue[8:4];
+  assign take_channel = sent_channel;
   assign add_sum  = {2'b00, backlog[add_channel]} + {11'd0, held_data[47:25]} -
-                    ((grant_valid && take_channel == add_channel) ? {18'd0, grant_length} : 34'd0);
-  assign take_sum = {2'b00, backlog[take_channel]} - {18'd0, grant_length};
+                    ((sent_valid && take_channel == add_channel) ? {18'd0, sent_length} : 34'd0);
+  assign take_sum = {2'b00, backlog[take_channel]} - {18'd0, sent_length};
   assign add_next  = add_sum[33] ? 32'd0 : (add_sum[32] ? '1 : add_sum[31:0]);
   assign take_next = take_sum[33] ? 32'd0 : take_sum[31:0];
 
@@ -125,7 +131,7 @@ module sch_enqueue
         backlog[c] <= '0;
       end else if (added && add_channel == 5'(c)) begin
         backlog[c] <= add_next;
-      end else if (grant_valid && take_channel == 5'(c)) begin
+      end else if (sent_valid && take_channel == 5'(c)) begin
         backlog[c] <= take_next;
       end
     end
