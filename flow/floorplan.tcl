@@ -98,10 +98,16 @@ proc macros_of {pattern {match *} {invert 0}} {
 set heads [macros_of $head_pattern]
 set head_width [ord::dbu_to_microns [[[lindex $heads 0] getMaster] getWidth]]
 set head_height [ord::dbu_to_microns [[[lindex $heads 0] getMaster] getHeight]]
-set row_width [expr {4 * $head_width + 2 * $channel}]
+
+# The pairs stand back to back with a channel of 15 um between them. Abutted,
+# they leave a 14 nm gap between their obstructions on M1 to M4, because the
+# bank width of 33.25 um is off the 0.432 um grid, and the router counts that
+# gap as a spacing fault over the whole bank height.
+set back_channel 15.12
+set row_width [expr {4 * $head_width + 2 * $channel + $back_channel}]
 set head_x [snap [expr {$core_x0 + ($core_width - $row_width) / 2}] 0.432]
 set head_y [snap [expr {$core_y1 - $north_band - $head_height}] 2.16]
-place_row $heads $head_x $head_y {MY R0 MY R0} [list $channel 0 $channel 0]
+place_row $heads $head_x $head_y {MY R0 MY R0} [list $channel $back_channel $channel 0]
 
 # North band: the four queue-state banks in a row around the queue stage,
 # and the class-bucket bank beside the shaper to the east. All five are FN,
