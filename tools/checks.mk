@@ -1,0 +1,13 @@
+# ===========================================================================
+# checks.mk: commands of the checks on the routed design
+# ===========================================================================
+
+# Kept apart from tools.mk, whose content is an input of synthesis
+
+# ---------------------------------------------------------------------------
+# Scan flush
+# ---------------------------------------------------------------------------
+
+# Two-state run from a random start. Called with LIST
+SIM_SCAN     = $(SIM) sim --top scan_flush_tb --seed 1 --threads 4 \
+               --two-state=random:1 --two-state-module $(TOP) -f
