@@ -1,11 +1,12 @@
 # ===========================================================================
-# Makefile: synthesis, floorplan, placement and checks of copperhead_sch
+# Makefile: synthesis, layout, checks and sign-off of copperhead_sch
 # ===========================================================================
 # A stage runs again when the content of its inputs changes: each stage
 # depends on a stamp that holds the hash of its inputs and is rewritten only
 # when that hash differs.
 
 include tools/tools.mk
+include tools/checks.mk
 
 SHELL         := /bin/bash
 .SHELLFLAGS   := -eo pipefail -c
@@ -190,6 +191,38 @@ equiv: $(BUILD)/layout/place.def
 
 early: $(BUILD)/layout/place.def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/layout/place.def --out $(BUILD)/early -j 8
+
+# ---------------------------------------------------------------------------
+# Checks on the routed design
+# ---------------------------------------------------------------------------
+
+.PHONY: scan-sim
+SCAN_NETLIST ?= $(BUILD)/layout/route.v
+
+scan-sim: $(BUILD)/layout/route.def
+	@mkdir -p $(BUILD)/scan_sim
+	python3 scripts/scan_sim.py $(SCAN_NETLIST) $(BUILD)/layout/place.log $(BUILD)/scan_sim
+	$(SIM_SCAN) $(BUILD)/scan_sim/files.f > $(BUILD)/scan_sim/sim.log 2>&1 \
+	  || { tail -30 $(BUILD)/scan_sim/sim.log; exit 1; }
+	@grep -E '^scan sim:' $(BUILD)/scan_sim/sim.log
+	@grep -x 'SCAN FLUSH PASS' $(BUILD)/scan_sim/sim.log
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# The whole run judges the routed layout and its GDS, and the own checks
+# follow. Every step runs, also after another has failed, so that one run
+# reports them all.
+SIGNOFF_OUT   ?= $(BUILD)/signoff
+SIGNOFF_JOBS  ?= 4
+
+.PHONY: signoff signoff-run
+signoff: $(BUILD)/layout/route.gds
+	$(MAKE) -k signoff-run scan-sim reset-xcheck
+
+signoff-run: $(BUILD)/layout/route.gds
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
 
 # ---------------------------------------------------------------------------
 # Four-state reset run

@@ -32,3 +32,4 @@ check_placement -verbose
 
 write_db  $::env(RESULTS)/route.odb
 write_def $::env(RESULTS)/route.def
+write_verilog $::env(RESULTS)/route.v

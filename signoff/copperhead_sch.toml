@@ -5,9 +5,15 @@
 include = "signoff/copperhead_sch.limits.toml"
 design = "design.json"
 
+# Every tool's time-out is doubled: the level holds about 126,000 cells
+patience = 2
+
+# The whole run judges the routed layout. The early run of CI takes the
+# placed DEF on its command line instead.
 [files]
 synth = "build/flow/synth/synth.v"
-def = "build/flow/layout/place.def"
+def = "build/flow/layout/route.def"
+gds = "build/flow/layout/route.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
