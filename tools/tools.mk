@@ -43,3 +43,8 @@ EQUIV_RUN    = $(EQUIV) --config
 
 # Four-state run of a file list. Called with LIST TOP
 SIM_RUN      = $(SIM) sim -f
+
+# Four-state run from a random start, for tests/reset_xcheck/run.sh. Called
+# with the bench's top, then -f LIST
+SIM_FOUR_STATE := $(SIM) sim --seed 1 --threads 2 --top
+export SIM_FOUR_STATE
