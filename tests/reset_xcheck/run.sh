@@ -2,7 +2,8 @@
 # ===========================================================================
 # run.sh: four-state reset check of the control outputs
 # ===========================================================================
-# Usage: tests/reset_xcheck/run.sh [RTL_FOLDER]
+# Usage: make reset-xcheck, or tests/reset_xcheck/run.sh [RTL_FOLDER] with
+# SIM_FOUR_STATE set as the make include of the tools sets it
 # Run from the repository root. RTL_FOLDER replaces rtl/ in the file list.
 
 set -u
@@ -11,7 +12,12 @@ work=build/reset_xcheck
 mkdir -p "$work"
 sed "s#^rtl/#${rtl%/}/#" tests/reset_xcheck/files.f > "$work/files.f"
 
-poppy sim -f "$work/files.f" --top reset_xcheck_tb --seed 1 --threads 2 > "$work/sim.log" 2>&1
+# The simulator's command comes from the make include of the tools
+if [ -z "${SIM_FOUR_STATE:-}" ]; then
+  echo "reset_xcheck: FAIL (SIM_FOUR_STATE is not set; run through make reset-xcheck)"
+  exit 1
+fi
+$SIM_FOUR_STATE reset_xcheck_tb -f "$work/files.f" > "$work/sim.log" 2>&1
 status=$?
 tail -n 25 "$work/sim.log"
 
