@@ -207,6 +207,31 @@ scan-sim: $(BUILD)/layout/route.def
 	@grep -E '^scan sim:' $(BUILD)/scan_sim/sim.log
 	@grep -x 'SCAN FLUSH PASS' $(BUILD)/scan_sim/sim.log
 
+# Skew of each tree and insertion from each clock port to every flop, on the
+# extracted layout at SS and FF in every mode. All modes run before the verdict.
+.PHONY: clock-check layout-figures
+CLOCK_LAYOUT  ?= $(BUILD)/layout/route.odb
+CLOCK_DIR     := $(BUILD)/clock_check
+
+clock-check: $(BUILD)/layout/route.def
+	@mkdir -p $(CLOCK_DIR)
+	rm -f $(CLOCK_DIR)/layout.spef
+	@failed=0; for mode in func shift capture; do \
+	  LAYOUT=$(CLOCK_LAYOUT) SPEF=$(CLOCK_DIR)/layout.spef MODE=$$mode \
+	  REPORT=$(CLOCK_DIR)/$$mode.rpt MAX_SKEW=80 MAX_INSERTION=420 \
+	    $(PNR_RUN) scripts/clock_check.tcl > $(CLOCK_DIR)/$$mode.log 2>&1 || failed=1; \
+	  grep -E 'clock check:' $(CLOCK_DIR)/$$mode.log || failed=1; \
+	done; exit $$failed
+
+# SLVT share of the logic cells and utilization of the core
+FIGURES_LAYOUT ?= $(BUILD)/layout/route.odb
+
+layout-figures: $(BUILD)/layout/route.def
+	LAYOUT=$(FIGURES_LAYOUT) MAX_SLVT_PCT=35 \
+	  $(PNR_RUN) scripts/layout_figures.tcl > $(BUILD)/layout/figures.log 2>&1 \
+	  || { grep -E 'layout figures|Error' $(BUILD)/layout/figures.log; exit 1; }
+	@grep -E '^layout figures' $(BUILD)/layout/figures.log
+
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
@@ -219,7 +244,7 @@ SIGNOFF_JOBS  ?= 4
 
 .PHONY: signoff signoff-run
 signoff: $(BUILD)/layout/route.gds
-	$(MAKE) -k signoff-run scan-sim reset-xcheck
+	$(MAKE) -k signoff-run scan-sim clock-check layout-figures reset-xcheck
 
 signoff-run: $(BUILD)/layout/route.gds
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
