@@ -196,9 +196,9 @@ The refill evaluation runs at P4 for every grant and every probe, on the
 queue's word after the grant. The rules are listed below.
 
 1. A line starting at the fetch index is read if a descriptor lies between
-   the fetch index and the tail, the line start is less than 12 ahead of the
+   the fetch index and the tail, the line start is less than 16 ahead of the
    grant index (6 for a slow queue), fewer than two lines are tracked and the
-   issue queue has room. Line k+2 is thus read at the fifth pick of line k.
+   issue queue has room. Line k+2 is thus read at the first pick of line k.
 2. A second line is read in the same evaluation when the first reaches its
    line end and no line was tracked before.
 3. The valid range of a line runs from the fetch index to the line end or the

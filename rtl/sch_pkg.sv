@@ -16,9 +16,9 @@ package sch_pkg;
   localparam int WRITE_DEPTH  = 2;
 
   // A line is read while its first index lies less than this far ahead of
-  // the grant index after the pick: line k+2 goes out at the fifth pick of
+  // the grant index after the pick: line k+2 goes out at the first pick of
   // line k, or line k+1 at the third pick of line k for a queue marked slow.
-  localparam int FETCH_AHEAD      = 12;
+  localparam int FETCH_AHEAD      = 16;
   localparam int FETCH_AHEAD_SLOW = 6;
 
   // A queue is marked slow when one of its rows has waited this many ticks
