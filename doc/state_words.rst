@@ -148,7 +148,7 @@ beats          1     all four beats received
 discard        1     line dropped: its rows are thrown away
 =============  ====  =================================================
 
-Eight row buffers each hold 256 bits of data with the tag, the row, the
+Sixteen row buffers each hold 256 bits of data with the tag, the row, the
 queue, the number of new descriptors and an age in units of 64 cycles. A
 response beat is registered on arrival, its tracker entry is read in the
 next cycle, and the row buffer is chosen and written in the cycle after.

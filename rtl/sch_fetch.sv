@@ -441,7 +441,7 @@ module sch_fetch
 
   logic          buffer_found;
   logic [BW-1:0] buffer_id;
-  logic [3:0]    buffers_free;
+  logic [BW:0]   buffers_free;
 
   always_comb begin
     buffer_found = 1'b0;
@@ -451,7 +451,7 @@ module sch_fetch
       if (!buffer_valid[i]) begin
         buffer_found = 1'b1;
         buffer_id    = BW'(i);
-        buffers_free = buffers_free + 4'd1;
+        buffers_free = buffers_free + 1'b1;
       end
     end
   end
@@ -519,7 +519,7 @@ module sch_fetch
   assign check_tag     = buffer_tag[select_id];
   assign check_row     = buffer_row[select_id];
   assign check_queue   = buffer_queue[select_id];
-  assign check_expired = (buffer_age[select_id] == 4'(BUFFER_AGE_LIMIT)) && (buffers_free <= 4'd1);
+  assign check_expired = (buffer_age[select_id] == 4'(BUFFER_AGE_LIMIT)) && (buffers_free <= (BW+1)'(1));
   assign check_discard = select_valid && (dropped[check_queue] || entry_discard[check_tag]);
   assign check_give_up = select_valid && !check_discard && check_expired && !beat_no_room && !beat_skip_drop;
   assign check_order   = !entry_older[check_tag] &&

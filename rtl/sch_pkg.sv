@@ -10,7 +10,7 @@ package sch_pkg;
   localparam int CHANNELS     = 32;
   localparam int CLASSES      = 128;
   localparam int QUEUES       = 512;
-  localparam int ROW_BUFFERS  = 8;
+  localparam int ROW_BUFFERS  = 16;
   localparam int ISSUE_DEPTH  = 4;
   localparam int GRANT_DEPTH  = 8;
   localparam int WRITE_DEPTH  = 2;
