@@ -153,26 +153,20 @@ wrap. Class tokens are held in a signed balance per class (section 8.2).
 
 Each queue has one 64-bit word in a state bank. The word carries what P3 needs
 for the next pick of the queue, and a pick waits for no other read. Each field
-has exactly one writing unit, which writes it with a masked write. The writers
-are given below.
+has exactly one writing unit, which writes it with a masked write. The fields
+are the tail index (written by enqueue), the grant index and the queue deficit
+(written by P5), and the low bits of the fetch index (written by P5 when the
+refill evaluation issues a read).
 
-==================================  ==================================================
-Field                               Written by
-==================================  ==================================================
-tail index                          enqueue, from the notification
-fetch index                         refill, when it issues a read
-valid count of the cached line      refill, when the line is installed
-length of each row's first          refill, when the row is written
-descriptor
-queue deficit, grant position,      P5
-length of the next descriptor
-==================================  ==================================================
-
-Occupancy is the tail index less the fetch index and is not stored. P5 takes
-the next length from the row that P4 read, or from the row field when the pick
-took the last descriptor of a row. This keeps the queue eligible across a row
-boundary. The layout of the word and of the per-queue flags, as built, is given
-in section State words.
+The word holds no descriptor length. A queue is eligible while it has a
+descriptor in the head cache (a per-queue count in flops) and its deficit
+allows a turn. The length of the granted descriptor is read with it at P4 and
+charged to the deficit at P5, so a pick never needs the length of a
+descriptor in a row that has not been read. This is how the built design
+avoids the failing case of review finding R1. Occupancy is the tail index less
+the fetch index and is not stored. The layout of the word and of the
+per-queue flags, as built, is given in section 14 of the interface
+specification.
 
 4.5 Grant FIFO
 --------------
@@ -324,7 +318,8 @@ whose fetch index and tail it lacks. This is the case for an idle queue that
 receives a notification, and for a backlogged queue whose read could not be
 issued at its pick because the tracker was full. The probe takes a P0 slot
 after a bounded wait, reads the four state words of the queue's class at P2,
-and makes no grant. The bound, as built, is given in section State words.
+and makes no grant. The bound, as built, is given in section 14 of the
+interface specification.
 
 6.5 Row buffers and drops
 -------------------------
@@ -429,7 +424,8 @@ Block rate                  rL      Rows waiting per queue  Rows for 32 queues
 
 With fewer row buffers than this, lines are dropped and read again under the
 rule of section 6.5. The number of row buffers, as built, is given in section
-State words, and the sustained workload shows its effect on the rate.
+14 of the interface specification, and the sustained workload shows its
+effect on the rate.
 
 8 Shaper and credits
 ====================
