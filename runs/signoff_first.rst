@@ -45,6 +45,10 @@ grid         pass    7 of 7
 rtl          error   read_slang killed by the kernel for memory (24 GB)
 crossings    pass    13 of 13
 lvs          pass    7 of 7, macros as black boxes
+macros       pass    11 of 11
+bench        fail    15 of 23: runs fetch, credits and blocked fail, and five
+                     pending rows were keyed by test, not by run
+coverage     error   1 of 2: it stops at the failing run test=fetch
 antenna      N/A     the kit has no antenna rules
 ===========  ======  =========================================================
 
@@ -124,6 +128,11 @@ The slew miss is at ``B2`` of the mem OCC switch, the scan select input
 and BUSY by ``htrans[1]`` alone. It needs an entry under ``[[allow]]`` with
 that reason.
 
+The three bench runs fail on the RTL of this layout as follows: fetch
+(register 134 reads 0x64 where the backlog should saturate at zero),
+credits (register 180 reads 0xd42, expected 0xd3c) and blocked
+(640.1 M/s beside four blocked channels, 683.6 M/s needed).
+
 The rtl check did not run to an answer: its read of the RTL was killed for
 memory while other checks ran beside it. It must be run alone
 (``--only rtl``).
@@ -131,7 +140,7 @@ memory while other checks ran beside it. It must be run alone
 5 Not run
 =========
 
-The checks bench, coverage, mutants, gatesim, equiv, macros, routing, power,
+The checks mutants, gatesim, equiv, routing, power,
 ir, drc, corners, parasitics, slack, clocks, electrical, sdc, constrained,
 exceptions, levels, goals, faults and record had not reported, and capture
 mode had not been timed. The gate-level OCC simulation does not exist yet
