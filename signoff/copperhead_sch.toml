@@ -54,6 +54,17 @@ stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into 16 chains after the first placement; the RTL ties scan_out low"
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+# An AHB-Lite slave answers IDLE and BUSY alike, with a zero-wait OKAY, so
+# only htrans[1] tells an active transfer (NONSEQ, SEQ) from one that is not.
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite slave: IDLE and BUSY get the same zero-wait OKAY, so only htrans[1] decides whether a transfer starts"
+
+# ---------------------------------------------------------------------------
 # Timing
 # ---------------------------------------------------------------------------
 
