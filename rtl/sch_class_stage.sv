@@ -44,7 +44,7 @@ module sch_class_stage
   input  logic         retire_alone
 );
 
-  logic signed [16:0] deficit [CLASSES];
+  logic [CLASSES-1:0][16:0] deficit;
   logic [127:0]       positive;
   logic [127:0]       positive_quantum;
   logic [127:0]       busy;

@@ -30,7 +30,7 @@ module sch_credits
   output logic [11:0] status_credit
 );
 
-  logic [11:0] credit [CHANNELS];
+  logic [CHANNELS-1:0][11:0] credit;
 
   // ---------------------------------------------------------------------------
   // Credit returns, registered at the port

@@ -98,7 +98,7 @@ module sch_enqueue
   // ---------------------------------------------------------------------------
   // The bytes of a notification are added in the cycle after it is taken,
   // from the notification register.
-  logic [31:0] backlog [CHANNELS];
+  logic [CHANNELS-1:0][31:0] backlog;
   logic        added;
   logic [4:0]  add_channel;
   logic [4:0]  take_channel;
@@ -149,8 +149,8 @@ module sch_enqueue
   // pending  descriptors may lie beyond the fetch index
   // dropped  a line was dropped: read nothing until the queue is idle
   // slow     rows wait for the head cache: read one line ahead, not two
-  logic [3:0]   count   [QUEUES];
-  logic [1:0]   lines   [QUEUES];
+  logic [QUEUES-1:0][3:0] count;
+  logic [QUEUES-1:0][1:0] lines;
   logic [511:0] pending;
   logic [511:0] slow;
   logic         starved;

@@ -55,7 +55,7 @@ module sch_shaper
   // ---------------------------------------------------------------------------
   // Channel buckets
   // ---------------------------------------------------------------------------
-  logic signed [21:0] channel_balance [CHANNELS];
+  logic [CHANNELS-1:0][21:0] channel_balance;
   logic        [31:0] channel_unshaped;
   logic signed [21:0] channel_burst;
 
@@ -77,7 +77,7 @@ module sch_shaper
   assign debit          = debit_valid && !channel_unshaped[debit_channel];
 
   always_comb begin
-    refill_sum = 23'(channel_balance[refill_channel]) + 23'(signed'({1'b0, refill_rate}));
+    refill_sum = 23'(signed'(channel_balance[refill_channel])) + 23'(signed'({1'b0, refill_rate}));
     if (debit && debit_channel == refill_channel) begin
       refill_sum = refill_sum - 23'(signed'({1'b0, debit_length}));
     end
@@ -164,7 +164,7 @@ module sch_shaper
   // ---------------------------------------------------------------------------
   // Class balances in flops
   // ---------------------------------------------------------------------------
-  logic signed [17:0] class_balance [CLASSES];
+  logic [CLASSES-1:0][17:0] class_balance;
   logic        [127:0] class_unshaped;
 
   logic               rate_match;
