@@ -176,6 +176,29 @@ $(BUILD)/layout/route.gds: $(BUILD)/layout/route.def flow/write_gds.py
 	@grep -E '^write_gds' $(@D)/gds.log
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# GDS, abstract, netlist, parasitics, the constraints of each mode as read,
+# and a timing model at each corner, each corner in a session of its own
+.PHONY: views
+VIEWS         := $(BUILD)/views
+VIEW_RUN       = $(LAYOUT_ENV) VIEWS=$(VIEWS) $(PNR_RUN) flow/write_views.tcl
+
+views: $(BUILD)/layout/route.gds flow/write_views.tcl
+	rm -rf $(VIEWS)
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/layout/route.gds $(VIEWS)/$(TOP).gds
+	VIEW=abstract $(VIEW_RUN) > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+	@for mode in func shift capture; do \
+	  VIEW=sdc MODE=$$mode $(VIEW_RUN) > $(VIEWS)/$$mode.log 2>&1 || { tail -20 $(VIEWS)/$$mode.log; exit 1; }; \
+	done
+	@for corner in slow fast; do \
+	  VIEW=model CORNERS=$$corner $(VIEW_RUN) > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
+	done
+	@grep -h -E '^views:' $(VIEWS)/*.log
+
+# ---------------------------------------------------------------------------
 # Checks on the placed design
 # ---------------------------------------------------------------------------
 

@@ -16,12 +16,21 @@ foreach macro {fakeram7_256x256 fakeregfile_128x64} {
 
 # Timing views: setup at the slow corner, hold at the fast one. The macros
 # have a typical view only, which serves both.
-define_corners slow fast
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_SLOW_LIBS)] {
-    read_liberty -corner slow $lib
+# A session that writes a timing model loads its own corner alone.
+set corners {slow fast}
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
 }
-foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_SLOW_LIBS)] {
-    read_liberty -corner fast $lib
+define_corners {*}$corners
+if {"slow" in $corners} {
+    foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_SLOW_LIBS)] {
+        read_liberty -corner slow $lib
+    }
+}
+if {"fast" in $corners} {
+    foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_SLOW_LIBS)] {
+        read_liberty -corner fast $lib
+    }
 }
 
 # The smallest drives congest the rows, and DFFHQx4 has no scan twin
