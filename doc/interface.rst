@@ -244,6 +244,12 @@ Offset      Name                    Acc   Reset       Function
 Configuration registers are written while the affected queues are idle, or
 take effect as described in section 11.
 
+``CHANNEL_BACKLOG`` and ``CHANNEL_CREDIT`` are sampled in the ``clk_core``
+domain at one edge within the access. A read counts every notification, grant
+and credit return transferred before the access began, and may or may not
+count those transferred during it. An exact figure can therefore be expected
+only while no transfer of the channel is under way.
+
 10 Scheduling
 =============
 

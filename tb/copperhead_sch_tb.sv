@@ -512,10 +512,13 @@ module copperhead_sch_tb;
   // Traffic helpers
   // -------------------------------------------------------------------------
 
+  // The writer's queue empties at the edge that transfers the last
+  // notification, which the scoreboard may take only later in that edge, so
+  // the port must also have gone idle.
   task automatic drain(input int limit_cycles, input string label);
     int waited;
     waited = 0;
-    while (u_scoreboard.pending_total() != 0 || u_writer.queued() != 0) begin
+    while (u_scoreboard.pending_total() != 0 || u_writer.queued() != 0 || enq_valid === 1'b1) begin
       @(posedge clk_core);
       waited++;
       if (waited > limit_cycles) begin
@@ -524,6 +527,25 @@ module copperhead_sch_tb;
         return;
       end
     end
+  endtask
+
+  // Waits until no transfer can change a channel counter: every credit
+  // return and notification has crossed the port, and no channel holds both
+  // a credit and a notified descriptor.
+  task automatic settle(input int limit_cycles, input string label);
+    int waited;
+    waited = 0;
+    while (u_credits.queued() != 0 || crd_valid === 1'b1 || u_writer.queued() != 0 || enq_valid === 1'b1 ||
+           u_scoreboard.grantable_channels() != 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit_cycles) begin
+        fail($sformatf("%s: %0d credit returns queued and %0d channels still grantable", label,
+                       u_credits.queued(), u_scoreboard.grantable_channels()));
+        return;
+      end
+    end
+    core_cycles(4);
   endtask
 
   task automatic wait_grants_of_channel(input int channel, input longint count, input int limit_cycles, input string label);
@@ -850,7 +872,7 @@ module copperhead_sch_tb;
     end
     u_credits.stop_all();
     u_writer.stop_backlog();
-    core_cycles(400);
+    settle(8000, "credit stress");
     /*verilator unroll_disable*/
     for (int c = 0; c < 32; c += 5) begin
       reg_expect(CHANNEL_CREDIT + 12'(4 * c), 32'(u_scoreboard.credit_held[c]), $sformatf("credits held by channel %0d", c));

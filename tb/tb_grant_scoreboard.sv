@@ -118,6 +118,20 @@ module tb_grant_scoreboard (
     return total;
   endfunction
 
+  function automatic int grantable_channels();
+    int count;
+    int unsent_of_channel;
+    count = 0;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 32; c++) begin
+      unsent_of_channel = 0;
+      /*verilator unroll_disable*/
+      for (int q = 16 * c; q < 16 * c + 16; q++) unsent_of_channel += unsent(q);
+      if (credit_held[c] > 0 && unsent_of_channel > 0) count++;
+    end
+    return count;
+  endfunction
+
   function automatic void report_pending();
     /*verilator unroll_disable*/
     for (int q = 0; q < 512; q++) begin
