@@ -548,6 +548,19 @@ module copperhead_sch_tb;
     core_cycles(4);
   endtask
 
+  task automatic wait_grant_offered(input int limit_cycles, input string label);
+    int waited;
+    waited = 0;
+    while (gnt_valid !== 1'b1) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit_cycles) begin
+        fail($sformatf("%s: no grant offered within %0d cycles", label, limit_cycles));
+        return;
+      end
+    end
+  endtask
+
   task automatic wait_grants_of_channel(input int channel, input longint count, input int limit_cycles, input string label);
     int waited;
     waited = 0;
@@ -824,8 +837,37 @@ module copperhead_sch_tb;
     drain(4000, "backlog floor");
     core_cycles(20);
     reg_expect(CHANNEL_BACKLOG + 12'(4 * 13), 32'd0, "backlog saturates at zero");
+
+    // a grant and a bytes-only notification of the channel at one edge
+    gnt_ready_percent = 0;
+    u_writer.store(queue, {48'h1234_5678_9ABD, 16'd512});
+    u_writer.notify(queue, 300);
+    u_credits.give(13, 1);
+    wait_grant_offered(4000, "backlog with a held grant");
+    reg_expect(CHANNEL_BACKLOG + 12'(4 * 13), 32'd300, "backlog while the grant is held");
+    @(negedge clk_core);
+    u_writer.notify(queue, 0);
+    gnt_ready_percent = 100;
+    drain(4000, "backlog floor with a notification");
+    if (u_scoreboard.last_grant_cycle != u_scoreboard.last_notification_cycle)
+      fail($sformatf("backlog floor: grant at cycle %0d and notification at cycle %0d, not at one edge",
+                     u_scoreboard.last_grant_cycle, u_scoreboard.last_notification_cycle));
+    core_cycles(20);
+    reg_expect(CHANNEL_BACKLOG + 12'(4 * 13), 32'd0, "backlog saturates at zero beside a notification");
     reg_expect(CHANNEL_CREDIT + 12'(4 * 13), 32'd0, "credits used up");
     reg_expect(CHANNEL_CREDIT + 12'(4 * 12), 32'(u_scoreboard.credit_held[12]), "credits held at rest");
+
+    // 513 notifications of the largest byte count pass 2^32
+    queue = queue_of(9, 0, 0);
+    repeat (513) u_writer.notify(queue, 23'h7F_FFFF);
+    drain(2000, "backlog ceiling");
+    core_cycles(20);
+    reg_expect(CHANNEL_BACKLOG + 12'(4 * 9), 32'hFFFF_FFFF, "backlog saturates at the top");
+    u_writer.store(queue, {48'h1234_5678_9ABE, 16'd512});
+    u_writer.notify(queue, 0);
+    drain(4000, "backlog ceiling");
+    core_cycles(20);
+    reg_expect(CHANNEL_BACKLOG + 12'(4 * 9), 32'hFFFF_FDFF, "grant taken from a saturated backlog");
   endtask
 
   // =========================================================================
@@ -1084,6 +1126,53 @@ module copperhead_sch_tb;
     reg_write(CLASS_RATE + 12'(4 * (channel[1] * 4 + klass[1])), 32'h0);
     u_writer.stop_backlog();
     drain(12000, "shaping");
+
+    shaping_large_burst();
+  endtask
+
+  // A class bucket filled beyond one maximum length, then spent at a rate of
+  // one byte per 128 cycles: the class gets its whole burst and no more.
+  localparam int LARGE_BURST = 32'h2_0000;
+
+  task automatic shaping_large_burst();
+    int     channel;
+    int     klass;
+    int     row;
+    longint start_grants;
+    longint granted;
+    longint quiet;
+    channel = 20;
+    klass   = 1;
+    row     = channel * 4 + klass;
+    reg_write(CLASS_BURST, LARGE_BURST);
+    reg_write(CLASS_RATE + 12'(4 * row), 32'hFFFF);
+    core_cycles(4 * 128);
+    reg_write(CLASS_RATE + 12'(4 * row), 32'h1);
+    u_scoreboard.watch_class[row] = 1'b1;
+    start_grants = u_scoreboard.grants_of_channel[channel];
+
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 4; j++) begin
+      u_writer.length_of[queue_of(channel, klass, j)] = 512;
+      u_writer.keep_backlog(queue_of(channel, klass, j), 24);
+    end
+    wait_grants_of_channel(channel, start_grants + 1, 4000, "large class burst");
+    quiet = 0;
+    while (quiet < 1500) begin
+      granted = u_scoreboard.grants_of_channel[channel];
+      @(posedge clk_core);
+      quiet = u_scoreboard.grants_of_channel[channel] == granted ? quiet + 1 : 0;
+    end
+    granted = u_scoreboard.grants_of_channel[channel] - start_grants;
+    note($sformatf("large class burst: %0d grants of 512 bytes", granted));
+    if (granted < LARGE_BURST / 512 || granted > LARGE_BURST / 512 + 1)
+      fail($sformatf("large class burst: %0d grants of 512 bytes from a bucket of %0d bytes, expected %0d or %0d",
+                     granted, LARGE_BURST, LARGE_BURST / 512, LARGE_BURST / 512 + 1));
+    u_scoreboard.check_windows(channel, klass, 1, LARGE_BURST, 512, "large class burst");
+
+    reg_write(CLASS_RATE + 12'(4 * row), 32'h0);
+    u_writer.stop_backlog();
+    drain(12000, "large class burst");
   endtask
 
   // =========================================================================

@@ -44,6 +44,7 @@ module tb_grant_scoreboard (
   longint       grants_of_queue [512];
   longint       cycle;
   longint       last_grant_cycle;
+  longint       last_notification_cycle;
   int           errors;
   int           resets;
 
@@ -95,6 +96,7 @@ module tb_grant_scoreboard (
     sequence_count   = '0;
     grants           = 0;
     last_grant_cycle = cycle;
+    last_notification_cycle = cycle;
     held_valid       = 1'b0;
     held_data        = '0;
     log_cycle        = {};
@@ -237,6 +239,7 @@ module tb_grant_scoreboard (
     if (expected[queue].size() < unsent(queue) + added)
       fail($sformatf("bench notified queue %0d to %0d beyond the descriptors written", queue, tail));
     notified_tail[queue] = tail;
+    last_notification_cycle = cycle;
     backlog[queue[8:4]] += longint'(enq_data[47:25]);
     if (backlog[queue[8:4]] > 64'hFFFF_FFFF) backlog[queue[8:4]] = 64'hFFFF_FFFF;
   endfunction
