@@ -1442,11 +1442,50 @@ module copperhead_sch_tb;
     if (u_memory.outstanding != 0) fail($sformatf("%s: memory model kept reads over its reset", label));
   endtask
 
+  // Eight queues of channels without credit hold all sixteen row buffers, so
+  // the next line is dropped at its first beat. The mem reset falls while the
+  // rest of that line is still on its way.
+  task automatic mem_reset_dropped_line();
+    int      victim;
+    longint  responses;
+    realtime started;
+    enable();
+    set_ring(RING_BASE_VALUE, 5);
+    u_memory.check_address = 1'b1;
+    memory_latency(20.0, 10.0);
+    responses = longint'(u_memory.responses);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 8; c++) u_writer.add(queue_of(c, 0, 0), 16);
+    while (u_memory.responses < responses + 16) @(posedge clk_mem);
+    core_cycles(100);
+
+    victim = queue_of(8, 0, 0);
+    u_memory.rsp_gap_percent = 95;
+    u_writer.add(victim, 8);
+    started = $realtime;
+    while (!(u_memory.sending && u_memory.queue_of_tag[u_memory.current_tag] == 9'(victim) && u_memory.beat >= 1)) begin
+      @(posedge clk_mem);
+      if ($realtime - started > 2000.0) begin
+        fail("dropped line: no response began for the queue beyond the row buffers");
+        return;
+      end
+    end
+    #(10.0);
+    if (!(u_memory.sending && u_memory.queue_of_tag[u_memory.current_tag] == 9'(victim)))
+      fail("dropped line: its response ended before the mem reset");
+    mem_reset(RESET_MIN_NS, "mem reset during a dropped line");
+    u_memory.rsp_gap_percent = 0;
+    credit_windows(32, 0, 8);
+    drain(20000, "dropped line after a mem reset");
+    set_ring(64'h0, 3);
+  endtask
+
   task automatic run_reset_mem();
     int     queue;
     longint sent;
     int     waited;
     watchdog_ns = 80_000.0;
+    mem_reset_dropped_line();
     start_reset_traffic();
 
     // mid-traffic with reads outstanding

@@ -37,6 +37,7 @@ module tb_cxl_memory (
 
   logic [63:0]  words [logic [60:0]];
   logic [511:0] line_of [128];
+  logic [8:0]   queue_of_tag [128];
   realtime      due [128];
   bit           tag_busy [128];
   bit           sending;
@@ -136,6 +137,7 @@ module tb_cxl_memory (
     next_sequence        = next_sequence + 1;
     tag_busy[tag]        = 1'b1;
     line_of[tag]         = read_line(address);
+    queue_of_tag[tag]    = queue;
     due[tag]             = $realtime + latency_ns + jitter_ns * real'($urandom_range(1000)) / 1000.0;
     requests++;
     requests_of_queue[queue]++;
