@@ -529,9 +529,9 @@ module copperhead_sch_tb;
     end
   endtask
 
-  // Waits until no transfer can change a channel counter: every credit
-  // return and notification has crossed the port, and no channel holds both
-  // a credit and a notified descriptor.
+  // Waits until every credit return and notification has crossed its port
+  // and no channel holds both a credit and a notified descriptor, so that no
+  // transfer can change a channel counter.
   task automatic settle(input int limit_cycles, input string label);
     int waited;
     waited = 0;
@@ -1130,8 +1130,8 @@ module copperhead_sch_tb;
     shaping_large_burst();
   endtask
 
-  // A class bucket filled beyond one maximum length, then spent at a rate of
-  // one byte per 128 cycles: the class gets its whole burst and no more.
+  // A class bucket is filled beyond one maximum length and then spent at a
+  // rate of one byte per 128 cycles. The class gets its whole burst and no more.
   localparam int LARGE_BURST = 32'h2_0000;
 
   task automatic shaping_large_burst();
