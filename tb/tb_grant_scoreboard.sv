@@ -44,6 +44,7 @@ module tb_grant_scoreboard (
   longint       grants_of_queue [512];
   longint       cycle;
   longint       last_grant_cycle;
+  longint       last_notification_cycle;
   int           errors;
   int           resets;
 
@@ -95,6 +96,7 @@ module tb_grant_scoreboard (
     sequence_count   = '0;
     grants           = 0;
     last_grant_cycle = cycle;
+    last_notification_cycle = cycle;
     held_valid       = 1'b0;
     held_data        = '0;
     log_cycle        = {};
@@ -116,6 +118,20 @@ module tb_grant_scoreboard (
     /*verilator unroll_disable*/
     for (int q = 0; q < 512; q++) total += unsent(q);
     return total;
+  endfunction
+
+  function automatic int grantable_channels();
+    int count;
+    int unsent_of_channel;
+    count = 0;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 32; c++) begin
+      unsent_of_channel = 0;
+      /*verilator unroll_disable*/
+      for (int q = 16 * c; q < 16 * c + 16; q++) unsent_of_channel += unsent(q);
+      if (credit_held[c] > 0 && unsent_of_channel > 0) count++;
+    end
+    return count;
   endfunction
 
   function automatic void report_pending();
@@ -223,6 +239,7 @@ module tb_grant_scoreboard (
     if (expected[queue].size() < unsent(queue) + added)
       fail($sformatf("bench notified queue %0d to %0d beyond the descriptors written", queue, tail));
     notified_tail[queue] = tail;
+    last_notification_cycle = cycle;
     backlog[queue[8:4]] += longint'(enq_data[47:25]);
     if (backlog[queue[8:4]] > 64'hFFFF_FFFF) backlog[queue[8:4]] = 64'hFFFF_FFFF;
   endfunction
