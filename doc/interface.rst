@@ -426,8 +426,8 @@ pending      1     notification, drop; evaluation   descriptors may lie beyond t
                                                     fetch index
 dropped      1     drop; cleared by restart         read nothing until the queue is
                                                     idle
-slow         1     row waited 128 cycles; cleared   read one line ahead, not two
-                   when the queue starves
+slow         1     row waited 192 to 256 cycles;    read one line ahead, not two
+                   cleared when the queue starves
 ===========  ====  ===============================  ==================================
 
 A queue is idle when count and lines are both zero. Notifications and drops
@@ -535,9 +535,9 @@ The refill evaluation runs at P4 for every grant and every probe, on the
 queue's word after the grant. The rules are listed below.
 
 1. A line starting at the fetch index is read if a descriptor lies between
-   the fetch index and the tail, the line start is less than 16 ahead of the
+   the fetch index and the tail, the line start is less than 14 ahead of the
    grant index (6 for a slow queue), fewer than two lines are tracked and the
-   issue queue has room. Line k+2 is thus read at the first pick of line k.
+   issue queue has room. Line k+2 is thus read at the third pick of line k.
 2. A second line is read in the same evaluation when the first reaches its
    line end and no line was tracked before.
 3. The valid range of a line runs from the fetch index to the line end or the

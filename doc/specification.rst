@@ -293,9 +293,11 @@ work pending while the tracker is full. No notification is lost.
 
 A queue's head cache holds one line. Up to two further lines of the queue may
 be in flight. When a queue starts, reads of its first two lines are issued.
-After that, line k+2 is read when P3 picks the first descriptor of line k.
-Returned lines are installed in line-index order. A returning row is written
-when the row it replaces has drained, and until then it waits in a row buffer.
+After that, line k+2 is read when P3 picks the third descriptor of line k,
+which brings its rows back at about the time their head-cache rows drain at
+the full rate (section 7.5). Returned lines are installed in line-index
+order. A returning row is written when the row it replaces has drained, and
+until then it waits in a row buffer.
 
 The tracker holds ``TRACKER_ENTRIES`` reads, each with its queue, line index,
 valid count and tag. A response's four beats are assembled into two rows of
@@ -357,8 +359,8 @@ tracker, and the sum of the per-queue limits of the backlogged queues.
 With one line in flight, a line k+1 cannot start until a full latency after
 line k, so a queue gets at most 8 / 422 ns = 19 M/s, below the 24.4 M/s of a
 100 Gb/s channel of 512-byte bursts. With two lines in flight the read of line
-k+2 starts at the first pick of line k and is needed 16 picks later, and a
-queue reaches 16 / 422 ns = 37.9 M/s. This is the per-queue limit. The six-cycle
+k+2 starts at the third pick of line k and is needed 14 picks later, and a
+queue reaches 14 / 422 ns = 33.2 M/s. This is the per-queue limit. The six-cycle
 recurrence (150 M/s) does not bind.
 
 7.3 Tracker limit
@@ -385,8 +387,8 @@ least that sustains the peak rate.
 -----------------
 
 To keep two full lines in flight, a backlogged queue must have line k+2 fully
-notified when line k starts. It therefore holds at least 24 descriptors (three
-lines) that are not yet granted, and needs a ring of at least 32 entries
+notified at the third pick of line k. It therefore holds at least 22
+descriptors that are not yet granted, and needs a ring of at least 32 entries
 (``RING_LOG2`` of 5 or more). A queue
 with less backlog reads partial lines (section 6.3) and falls below its limit.
 The least backlog for each rate follows from the per-queue limit and is given
@@ -395,37 +397,39 @@ below.
 =========  ====================  ======================  ===============
 Rate       Backlogged queues     Descriptors backlogged  Tracker entries
 =========  ====================  ======================  ===============
-781 M/s    21 (781 / 37.9)       504 (21 x 24)           42
-900 M/s    24 (900 / 37.9)       576 (24 x 24)           48
+781 M/s    24 (781 / 33.2)       528 (24 x 22)           48
+900 M/s    28 (900 / 33.2)       616 (28 x 22)           56
 =========  ====================  ======================  ===============
 
 The sustained workload runs 32 backlogged queues, one per channel, each holding
 at least 24 descriptors, at a CXL latency of 400 ns. Each queue then needs
-24.4 M/s for 781 M/s in all, within its limit of 37.9 M/s. The workload
+24.4 M/s for 781 M/s in all, within its limit of 33.2 M/s. The workload
 reports the measured rate, which must be at least 781 M/s.
 
 7.5 Row-buffer occupancy
 ------------------------
 
-Because line k+2 is read at the first pick of line k, a queue that runs at a
+Because line k+2 is read at the third pick of line k, a queue that runs at a
 rate r below its limit receives lines before their rows can be written. Row 0
-of a line waits 12 / r less L and row 1 waits 16 / r less L, when positive.
+of a line waits 10 / r less L and row 1 waits 14 / r less L, when positive.
 The average number of rows waiting per queue is therefore
-((12 - rL) + (16 - rL)) / 8, counting only positive terms. The table gives it
+((10 - rL) + (14 - rL)) / 8, counting only positive terms. The table gives it
 for 32 backlogged queues.
 
 ==========================  ======  ======================  ===================
 Block rate                  rL      Rows waiting per queue  Rows for 32 queues
 ==========================  ======  ======================  ===================
-781 M/s (24.4 M/s a queue)  10.3    0.93                    about 30
-900 M/s (28.1 M/s a queue)  11.9    0.53                    about 17
-1,213 M/s (37.9 M/s)        16.0    0                       0
+781 M/s (24.4 M/s a queue)  10.3    0.46                    about 15
+900 M/s (28.1 M/s a queue)  11.9    0.26                    about 8
+1,062 M/s (33.2 M/s)        14.0    0                       0
 ==========================  ======  ======================  ===================
 
 With fewer row buffers than this, lines are dropped and read again under the
-rule of section 6.5. The number of row buffers, as built, is given in section
-14 of the interface specification, and the sustained workload shows its
-effect on the rate.
+rule of section 6.5. A read at the first pick of line k would raise the
+figure at 900 M/s to about 17 rows, and each drop that follows leaves its
+queue without cached descriptors for up to about two latencies. The number
+of row buffers, as built, is given in section 14 of the interface
+specification, and the sustained workload shows its effect on the rate.
 
 8 Shaper and credits
 ====================

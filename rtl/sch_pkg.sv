@@ -16,14 +16,17 @@ package sch_pkg;
   localparam int WRITE_DEPTH  = 2;
 
   // A line is read while its first index lies less than this far ahead of
-  // the grant index after the pick: line k+2 goes out at the first pick of
+  // the grant index after the pick: line k+2 goes out at the third pick of
   // line k, or line k+1 at the third pick of line k for a queue marked slow.
-  localparam int FETCH_AHEAD      = 16;
+  // Reading line k+2 at the first pick made rows wait about 130 ns for their
+  // head-cache rows at 28 M/s a queue, which overflowed the row buffers.
+  localparam int FETCH_AHEAD      = 14;
   localparam int FETCH_AHEAD_SLOW = 6;
 
   // A queue is marked slow when one of its rows has waited this many ticks
-  // of 64 cycles for its head-cache row.
-  localparam int SLOW_AGE = 2;
+  // of 64 cycles for its head-cache row. Rows of a queue served at its fair
+  // share seldom wait over 100 cycles, and must not mark it.
+  localparam int SLOW_AGE = 4;
 
   // Rows that wait this many ticks of 64 cycles in a row buffer are given up.
   localparam int BUFFER_AGE_LIMIT = 15;
