@@ -538,6 +538,9 @@ queue's word after the grant. The rules are listed below.
    the fetch index and the tail, the line start is less than 14 ahead of the
    grant index (6 for a slow queue), fewer than two lines are tracked and the
    issue queue has room. Line k+2 is thus read at the third pick of line k.
+   The issue queue holds four reads. A queue that already tracks a line
+   needs two free places, so the last place is kept for a queue that tracks
+   none.
 2. A second line is read in the same evaluation when the first reaches its
    line end and no line was tracked before.
 3. The valid range of a line runs from the fetch index to the line end or the

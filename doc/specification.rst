@@ -286,7 +286,10 @@ The fetch index has one writer, the refill issue. Refill takes the fetch index
 and the tail from a P2 word of the queue, either that of the queue's last pick
 or that of a probe slot (section 6.4). Per-queue flags in flops (cache valid,
 lines in flight, backlog) select the queues that need a read, and keep that
-work pending while the tracker is full. No notification is lost.
+work pending while the tracker is full. No notification is lost. The last
+free place of the issue queue in front of the tracker is kept for a queue
+with no line in flight, so that while the tracker is full, queues picked
+often cannot hold out a queue that is picked rarely.
 
 6.2 Two lines in flight
 -----------------------
