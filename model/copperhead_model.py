@@ -342,7 +342,8 @@ def sustained_rate(backlog, timing=None, queues=CHANNELS, cycles=12000, warmup=4
                 continue
             pointer = q
             busy_until[q] = now + timing.repick_cycles
-            if s.picked % 8 == 0:
+            # line k+2 is read at the third pick of line k
+            if s.picked % 8 == 2:
                 s.wanted.add(s.picked // 8 + 2)
             s.ready_at.pop(s.picked, None)
             s.picked += 1
