@@ -11,3 +11,12 @@
 # Two-state run from a random start. Called with LIST
 SIM_SCAN     = $(SIM) sim --top scan_flush_tb --seed 1 --threads 4 \
                --two-state=random:1 --two-state-module $(TOP) -f
+
+# ---------------------------------------------------------------------------
+# OCC pulses
+# ---------------------------------------------------------------------------
+
+# Two-state run from a random start, zero delay. Called with LIST, then the
+# bench's plusargs
+SIM_OCC      = $(SIM) sim --top occ_tb --seed 1 --threads 2 \
+               --two-state=random:1 --two-state-module $(TOP) -f
