@@ -207,6 +207,26 @@ scan-sim: $(BUILD)/layout/route.def
 	@grep -E '^scan sim:' $(BUILD)/scan_sim/sim.log
 	@grep -x 'SCAN FLUSH PASS' $(BUILD)/scan_sim/sim.log
 
+# Pulses at the outputs of both OCCs and the fab switch over random clock
+# phases and tester timing, zero delay
+.PHONY: occ-sim
+OCC_NETLIST   ?= $(BUILD)/layout/route.v
+OCC_SEED      ?= 1
+OCC_TRIALS    ?= 250
+OCC_DIR       := $(BUILD)/occ_sim
+
+occ-sim: $(BUILD)/layout/route.def
+	@mkdir -p $(OCC_DIR)
+	rm -f $(OCC_DIR)/edges.txt
+	python3 tests/occ_sim/prepare.py $(OCC_NETLIST) $(OCC_DIR)
+	$(SIM_OCC) $(OCC_DIR)/files.f +seed=$(OCC_SEED) +trials=$(OCC_TRIALS) \
+	  +edges=$(OCC_DIR)/edges.txt > $(OCC_DIR)/sim.log 2>&1 \
+	  || { tail -30 $(OCC_DIR)/sim.log; exit 1; }
+	python3 tests/occ_sim/check.py $(OCC_DIR)/edges.txt > $(OCC_DIR)/check.log 2>&1 \
+	  || { cat $(OCC_DIR)/check.log; exit 1; }
+	@grep -E '^occ sim:' $(OCC_DIR)/check.log
+	@grep -x 'OCC SIM PASS' $(OCC_DIR)/check.log
+
 # Skew of each tree and insertion from each clock port to every flop, on the
 # extracted layout at SS and FF in every mode. All modes run before the verdict.
 .PHONY: clock-check layout-figures
@@ -244,7 +264,7 @@ SIGNOFF_JOBS  ?= 4
 
 .PHONY: signoff signoff-run
 signoff: $(BUILD)/layout/route.gds
-	$(MAKE) -k signoff-run scan-sim clock-check layout-figures reset-xcheck
+	$(MAKE) -k signoff-run scan-sim occ-sim clock-check layout-figures reset-xcheck
 
 signoff-run: $(BUILD)/layout/route.gds
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
