@@ -27,6 +27,7 @@ def fail(message):
 path = sys.argv[1]
 signals = {}
 trials = []
+shifts = []
 seed = None
 expected_trials = None
 ended = None
@@ -42,6 +43,7 @@ for number, line in enumerate(record, 1):
             seed, expected_trials = int(words[2]), int(words[4])
         elif words[1] == "trial":
             trials.append(time)
+            shifts.append([int(word) for word in words[3:6]])
         elif words[1] == "end":
             ended = time
         elif words[2] in ("0", "1"):
@@ -311,6 +313,19 @@ for switch, clock, period in SWITCHES:
     if differ:
         failed += 1
         fail(f"occ sim: {switch}: {differ} edges at the flop clock pin differ from the switch output")
+
+# Spread of the clock phases that the tester edges met
+for index, (switch, clock, period) in enumerate(SWITCHES):
+    rises = edge_times(clock, 1)
+    phases = []
+    for time in test_rises + enable_falls + test_falls:
+        before = bisect.bisect_right(rises, time) - 1
+        if before >= 0:
+            phases.append(((time - rises[before]) % period) / period)
+    drawn = [shift[index] for shift in shifts]
+    lines.append(f"occ sim: {switch:4s} phase shifts drawn {min(drawn) / NS:.3f} to "
+                 f"{max(drawn) / NS:.3f} ns, tester edges at {min(phases):.3f} to "
+                 f"{max(phases):.3f} of the source period")
 
 for message in failures[:20]:
     print(message)
