@@ -6,6 +6,7 @@
 
 import bisect
 import sys
+from collections import Counter
 
 SCAN_HIGH = 5_000_000
 SWITCHES = (("core", "clk_core", 1_111_000), ("mem", "clk_mem", 1_000_000),
@@ -306,7 +307,7 @@ for switch, clock, period in SWITCHES:
     # The flop clock pin behind the switch sees the same edges
     root = [edge for edge in signals[f"{switch}_root"] if edge[0] >= trials[0]]
     leaf = [edge for edge in signals[f"{switch}_leaf"] if edge[0] >= trials[0]]
-    differ = sum(1 for a, b in zip(root, leaf) if a != b) + abs(len(root) - len(leaf))
+    differ = sum(((Counter(root) - Counter(leaf)) + (Counter(leaf) - Counter(root))).values())
     verdict = "FAIL" if differ else "pass"
     lines.append(f"occ sim: {switch:4s} flop clock pin {len(leaf)} edges, {differ} differ "
                  f"from the switch output  {verdict}")
