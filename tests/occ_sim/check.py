@@ -163,6 +163,7 @@ def pulses_of(name, clock, period):
         last_fall = time
         last_kind = kind
         rise = None
+    pulses.sort(key=lambda pulse: pulse["rise"])
     return pulses
 
 
