@@ -9,6 +9,8 @@ import sys
 from collections import Counter
 
 SCAN_HIGH = 5_000_000
+SCAN_LOW = 5_000_000
+TOLERANCE = 2_000
 SWITCHES = (("core", "clk_core", 1_111_000), ("mem", "clk_mem", 1_000_000),
             ("fab", "clk_fab", 2_500_000))
 SCENARIOS = ("entry", "capture", "repeat", "exit")
@@ -29,6 +31,7 @@ path = sys.argv[1]
 signals = {}
 trials = []
 shifts = []
+unknown = []
 seed = None
 expected_trials = None
 ended = None
@@ -49,6 +52,8 @@ for number, line in enumerate(record, 1):
             ended = time
         elif words[2] in ("0", "1"):
             signals.setdefault(words[1], []).append((time, int(words[2])))
+        elif words[2] in ("x", "z") and not trials:
+            unknown.append(time)
         else:
             sys.exit(f"occ sim: {path}:{number}: value {words[2]} of {words[1]}")
     except (IndexError, ValueError):
@@ -59,6 +64,8 @@ if seed is None or ended is None:
 if len(trials) != expected_trials or expected_trials < 200:
     sys.exit(f"occ sim: {len(trials)} trials in {path}, {expected_trials} announced, "
              "at least 200 needed")
+if unknown and unknown[-1] >= trials[0]:
+    sys.exit(f"occ sim: unknown value at {unknown[-1] / NS:.3f} ns, after the first trial")
 for name in ("clk_core", "clk_mem", "clk_fab", "clk_scan", "test_mode", "scan_en",
              "core_root", "core_leaf", "mem_root", "mem_leaf", "fab_root", "fab_leaf"):
     if name not in signals:
@@ -71,6 +78,26 @@ def edge_times(name, value):
 
 def between(times, start, end):
     return times[bisect.bisect_left(times, start):bisect.bisect_left(times, end)]
+
+
+def matches(times, time):
+    """The edge of times within the tolerance of time, or None"""
+    index = bisect.bisect_left(times, time - TOLERANCE)
+    if index < len(times) and times[index] <= time + TOLERANCE:
+        return times[index]
+    return None
+
+
+def path_delay(edges, clock_edges, limit):
+    """Most common lag of edges behind the last clock edge, below limit"""
+    lags = Counter()
+    for time in edges:
+        index = bisect.bisect_right(clock_edges, time) - 1
+        if index >= 0 and time - clock_edges[index] < limit:
+            lags[(time - clock_edges[index]) // 1000] += 1
+    if not lags:
+        return 0
+    return lags.most_common(1)[0][0] * 1000
 
 
 scan_rises = edge_times("clk_scan", 1)
@@ -114,9 +141,20 @@ for trial, (start, end) in enumerate(zip(bounds, bounds[1:])):
 
 
 def pulses_of(name, clock, period):
-    half = period // 2
-    source_rises = set(edge_times(clock, 1))
-    source_falls = set(edge_times(clock, 0))
+    # Each clock reaches the output through its own path, whose delays are
+    # learnt from the record (zero without timing)
+    observed_rises = edge_times(name, 1)
+    observed_falls = edge_times(name, 0)
+    limit = min(period // 2, 500_000)
+    clocks = {}
+    for kind, rises, falls, high, low in (
+            ("source", edge_times(clock, 1), edge_times(clock, 0), period // 2, period // 2),
+            ("scan", scan_rises, sorted(scan_falls), SCAN_HIGH, SCAN_LOW)):
+        clocks[kind] = {"rises": rises, "falls": falls, "high": high, "low": low,
+                        "rise": path_delay(observed_rises, rises, limit),
+                        "fall": path_delay(observed_falls, falls, limit)}
+    source = clocks["source"]
+
     pulses = []
     value = None
     rise = None
@@ -126,6 +164,7 @@ def pulses_of(name, clock, period):
         if level == value:
             # A change undone in the same time step
             pulses.append({"rise": time, "fall": time, "kind": "glitch", "low": None,
+                           "clock_rise": time, "clock_fall": time,
                            "faults": [f"zero-width {'low' if level else 'high'} phase"]})
             continue
         value = level
@@ -134,37 +173,50 @@ def pulses_of(name, clock, period):
             continue
         if rise is None:
             continue
-        candidates = []
-        if rise in source_rises:
-            candidates.append(("source", half, source_falls))
-        if rise in scan_rises_set:
-            candidates.append(("scan", SCAN_HIGH, scan_falls))
         faults = []
-        if not candidates:
-            kind, high = "stray", 0
+        kind = "stray"
+        clock_rise = rise
+        clock_fall = time
+        candidates = []
+        for option in ("source", "scan"):
+            edge = matches(clocks[option]["rises"], rise - clocks[option]["rise"])
+            if edge is not None:
+                candidates.append((option, edge))
+        for option, edge in candidates:
+            wanted = edge + clocks[option]["high"]
+            if kind == "stray" or matches([wanted], time - clocks[option]["fall"]) is not None:
+                kind, clock_rise, clock_fall = option, edge, wanted
+        if kind == "stray":
             faults.append("rises with no clock edge")
         else:
-            kind, high, falls = candidates[0]
-            for option in candidates:
-                if time - rise == option[1] and time in option[2]:
-                    kind, high, falls = option
-            if time - rise < high:
-                faults.append(f"runt high phase {(time - rise) / NS:.3f} ns")
-            elif time - rise > high or time not in falls:
-                faults.append(f"high phase {(time - rise) / NS:.3f} ns does not end with its clock")
+            ended = time - clocks[kind]["fall"]
+            if ended < clock_fall - TOLERANCE:
+                faults.append(f"runt high phase {(time - rise) / NS:.4f} ns")
+            elif ended > clock_fall + TOLERANCE:
+                faults.append(f"high phase {(time - rise) / NS:.4f} ns does not end with its clock")
+
+        # A low phase within one mode is that of the clock, one between modes
+        # at least half a source period, both as the paths skew them
         low = None if last_fall is None else rise - last_fall
         same_mode = kind == last_kind and kind in ("source", "scan")
         if low is not None:
-            limit = (SCAN_HIGH if kind == "scan" else half) if same_mode else half
-            if low < limit:
-                faults.append(f"runt low phase {low / NS:.3f} ns before it")
+            if same_mode:
+                wanted = clocks[kind]["low"] + clocks[kind]["rise"] - clocks[kind]["fall"]
+            else:
+                rise_delay = clocks[kind]["rise"] if kind in clocks else 0
+                fall_delay = clocks[last_kind]["fall"] if last_kind in clocks else 0
+                wanted = source["low"] + rise_delay - fall_delay
+            if low < wanted - TOLERANCE:
+                faults.append(f"runt low phase {low / NS:.4f} ns before it")
         pulses.append({"rise": rise, "fall": time, "kind": kind, "faults": faults,
+                       "clock_rise": clock_rise, "clock_fall": clock_fall,
                        "low": low if same_mode else None, "high": time - rise})
         last_fall = time
         last_kind = kind
         rise = None
-    pulses.sort(key=lambda pulse: pulse["rise"])
-    return pulses
+    pulses.sort(key=lambda pulse: pulse["clock_rise"])
+    delays = {kind: (clocks[kind]["rise"], clocks[kind]["fall"]) for kind in clocks}
+    return pulses, delays
 
 
 scan_rises_set = set(scan_rises)
@@ -177,8 +229,8 @@ lines = []
 failed = 0
 for switch, clock, period in SWITCHES:
     occ = switch != "fab"
-    pulses = pulses_of(f"{switch}_root", clock, period)
-    starts = [pulse["rise"] for pulse in pulses]
+    pulses, paths = pulses_of(f"{switch}_root", clock, period)
+    starts = [pulse["clock_rise"] for pulse in pulses]
     source_rises = edge_times(clock, 1)
     figures = {scenario: {"windows": 0, "failed": 0, "high": None, "low": None, "counts": [],
                           "delays": [], "ends": [], "checked": 0, "scan": 0}
@@ -191,7 +243,7 @@ for switch, clock, period in SWITCHES:
         faults = []
         for pulse in inside:
             for fault in pulse["faults"]:
-                faults.append(f"pulse at {pulse['rise'] / NS:.3f} ns: {fault}")
+                faults.append(f"pulse at {pulse['rise'] / NS:.4f} ns: {fault}")
         figure = figures[scenario]
         figure["windows"] += 1
         for pulse in inside:
@@ -202,7 +254,7 @@ for switch, clock, period in SWITCHES:
                     figure["low"] = pulse["low"]
 
         def scan_pulses(first, last):
-            seen = [pulse["rise"] for pulse in scan if first <= pulse["rise"] < last]
+            seen = [pulse["clock_rise"] for pulse in scan if first <= pulse["clock_rise"] < last]
             wanted = between(scan_rises, first, last)
             if seen != wanted:
                 faults.append(f"{len(seen)} clk_scan pulses from {first / NS:.3f} ns, "
@@ -213,13 +265,13 @@ for switch, clock, period in SWITCHES:
         if scenario == "entry":
             test = marks["test"]
             wanted = between(source_rises, start, test)
-            seen = {pulse["rise"] for pulse in source}
+            seen = {pulse["clock_rise"] for pulse in source}
             missing = [time for time in wanted if time not in seen]
             if missing:
                 faults.append(f"{len(missing)} source cycles missing in func, first at "
                               f"{missing[0] / NS:.3f} ns")
             figure["checked"] += len(wanted)
-            late = [pulse["rise"] for pulse in source if pulse["rise"] >= test]
+            late = [pulse["clock_rise"] for pulse in source if pulse["clock_rise"] >= test]
             if late != between(source_rises, test, test + 3 * period)[:len(late)]:
                 faults.append(f"{len(late)} source pulses after test_mode rose are not the "
                               "first cycles within three source periods")
@@ -234,14 +286,15 @@ for switch, clock, period in SWITCHES:
                 if len(source) != 2:
                     faults.append(f"{len(source)} source pulses after scan_en fell, 2 wanted")
                 else:
-                    if source[1]["rise"] - source[0]["rise"] != period:
-                        faults.append(f"capture pulses {(source[1]['rise'] - source[0]['rise']) / NS:.3f} "
-                                      "ns apart, one source period wanted")
-                    if source[1]["fall"] > tester:
+                    apart = source[1]["clock_rise"] - source[0]["clock_rise"]
+                    if apart != period:
+                        faults.append(f"capture pulses {apart / NS:.3f} ns apart, one source "
+                                      "period wanted")
+                    if source[1]["clock_fall"] > tester:
                         faults.append("capture pulses end after the tester's clk_scan pulse")
-                    figure["delays"].append(source[0]["rise"] - start)
-                    figure["ends"].append(source[1]["fall"] - start)
-                passed = [pulse for pulse in scan if pulse["rise"] < rise]
+                    figure["delays"].append(source[0]["clock_rise"] - start)
+                    figure["ends"].append(source[1]["clock_fall"] - start)
+                passed = [pulse for pulse in scan if pulse["clock_rise"] < rise]
                 if passed:
                     faults.append(f"{len(passed)} clk_scan pulses passed in capture")
                 scan_pulses(rise, end)
@@ -255,10 +308,10 @@ for switch, clock, period in SWITCHES:
                 scan_pulses(rise, end)
         else:
             test = marks["test"]
-            if any(pulse["rise"] < test for pulse in source):
+            if any(pulse["clock_rise"] < test for pulse in source):
                 faults.append("source pulse in shift before leaving test mode")
             scan_pulses(start, end)
-            after = [pulse["rise"] for pulse in source if pulse["rise"] >= test]
+            after = [pulse["clock_rise"] for pulse in source if pulse["clock_rise"] >= test]
             if not after:
                 faults.append("no source pulse after leaving test mode")
             else:
@@ -306,12 +359,26 @@ for switch, clock, period in SWITCHES:
         failed += figure["failed"]
 
     # The flop clock pin behind the switch sees the same edges
-    root = [edge for edge in signals[f"{switch}_root"] if edge[0] >= trials[0]]
-    leaf = [edge for edge in signals[f"{switch}_leaf"] if edge[0] >= trials[0]]
-    differ = sum(((Counter(root) - Counter(leaf)) + (Counter(leaf) - Counter(root))).values())
+    differ = 0
+    tree = []
+    count = 0
+    for level in (1, 0):
+        root = [time for time, value in signals[f"{switch}_root"] if value == level and time >= trials[0]]
+        leaf = [time for time, value in signals[f"{switch}_leaf"] if value == level and time >= trials[0]]
+        lag = path_delay(leaf, root, min(period // 2, 500_000))
+        tree.append(lag)
+        count += len(leaf)
+        shifted = [time - lag for time in leaf]
+        differ += sum(1 for time in shifted if matches(root, time) is None)
+        differ += sum(1 for time in root if matches(shifted, time) is None
+                      and time < trials[-1])
     verdict = "FAIL" if differ else "pass"
-    lines.append(f"occ sim: {switch:4s} flop clock pin {len(leaf)} edges, {differ} differ "
-                 f"from the switch output  {verdict}")
+    lines.append(f"occ sim: {switch:4s} flop clock pin {count} edges, "
+                 f"{differ} differ from the switch output (tree {tree[0] / 1000:.0f}/"
+                 f"{tree[1] / 1000:.0f} ps)  {verdict}")
+    lines.append(f"occ sim: {switch:4s} path to switch output rise/fall: source "
+                 f"{paths['source'][0] / 1000:.0f}/{paths['source'][1] / 1000:.0f} ps, clk_scan "
+                 f"{paths['scan'][0] / 1000:.0f}/{paths['scan'][1] / 1000:.0f} ps")
     if differ:
         failed += 1
         fail(f"occ sim: {switch}: {differ} edges at the flop clock pin differ from the switch output")
