@@ -20,3 +20,9 @@ SIM_SCAN     = $(SIM) sim --top scan_flush_tb --seed 1 --threads 4 \
 # bench's plusargs
 SIM_OCC      = $(SIM) sim --top occ_tb --seed 1 --threads 2 \
                --two-state=random:1 --two-state-module $(TOP) -f
+
+# Four-state run with the slow-corner SDF on the DUT and the timing checks
+# off, since the synchronizers' first stages take asynchronous inputs.
+# Called with the SDF joined on, then -f LIST and the bench's plusargs
+SIM_OCC_TIMED = $(SIM) sim --top occ_tb --seed 1 --threads 2 -notimingchecks \
+               -sdf max:occ_tb.dut=
