@@ -227,6 +227,27 @@ occ-sim: $(BUILD)/layout/route.def
 	@grep -E '^occ sim:' $(OCC_DIR)/check.log
 	@grep -x 'OCC SIM PASS' $(OCC_DIR)/check.log
 
+# The same check with the slow-corner SDF of the routed layout, about a
+# quarter of an hour
+.PHONY: occ-sim-timed
+OCC_LAYOUT    ?= $(BUILD)/layout/route.odb
+OCC_TIMED_DIR := $(BUILD)/occ_sim_timed
+
+occ-sim-timed: $(BUILD)/layout/route.def
+	@mkdir -p $(OCC_TIMED_DIR)
+	rm -f $(OCC_TIMED_DIR)/edges.txt $(OCC_TIMED_DIR)/layout.spef $(OCC_TIMED_DIR)/layout.sdf
+	LAYOUT=$(OCC_LAYOUT) SPEF=$(OCC_TIMED_DIR)/layout.spef SDF=$(OCC_TIMED_DIR)/layout.sdf \
+	  $(PNR_RUN) tests/occ_sim/write_sdf.tcl > $(OCC_TIMED_DIR)/sdf.log 2>&1 \
+	  || { tail -20 $(OCC_TIMED_DIR)/sdf.log; exit 1; }
+	python3 tests/occ_sim/prepare.py $(OCC_NETLIST) $(OCC_TIMED_DIR) --timed
+	$(SIM_OCC_TIMED)$(OCC_TIMED_DIR)/layout.sdf -f $(OCC_TIMED_DIR)/files.f +seed=$(OCC_SEED) \
+	  +trials=$(OCC_TRIALS) +edges=$(OCC_TIMED_DIR)/edges.txt > $(OCC_TIMED_DIR)/sim.log 2>&1 \
+	  || { tail -30 $(OCC_TIMED_DIR)/sim.log; exit 1; }
+	python3 tests/occ_sim/check.py $(OCC_TIMED_DIR)/edges.txt > $(OCC_TIMED_DIR)/check.log 2>&1 \
+	  || { cat $(OCC_TIMED_DIR)/check.log; exit 1; }
+	@grep -E '^occ sim:' $(OCC_TIMED_DIR)/check.log
+	@grep -x 'OCC SIM PASS' $(OCC_TIMED_DIR)/check.log
+
 # Skew of each tree and insertion from each clock port to every flop, on the
 # extracted layout at SS and FF in every mode. All modes run before the verdict.
 .PHONY: clock-check layout-figures

@@ -1,16 +1,19 @@
 # ===========================================================================
 # prepare.py: file list and probes of the OCC gate-level run
 # ===========================================================================
-# Usage: python3 tests/occ_sim/prepare.py NETLIST FOLDER
+# Usage: python3 tests/occ_sim/prepare.py NETLIST FOLDER [--timed]
 # Writes FOLDER/files.f with the cell models, the macro models, the netlist,
-# the DUT instance with its probes (occ_dut.svh) and the bench.
+# the DUT instance with its probes (occ_dut.svh) and the bench. --timed takes
+# the kit's Verilog models, whose timing paths an SDF can annotate.
 
+import glob
 import os
 import re
 import subprocess
 import sys
 
 netlist, folder = sys.argv[1:3]
+timed = sys.argv[3:] == ["--timed"]
 os.makedirs(folder, exist_ok=True)
 
 # ---------------------------------------------------------------------------
@@ -59,34 +62,68 @@ for switch, reset in (("u_occ_core", "u_reset_core"), ("u_occ_mem", "u_reset_mem
 # Cell models from Liberty
 # ---------------------------------------------------------------------------
 
-# The clock gate's Liberty has no function that Yosys reads, so every Vt
-# flavor and size of it takes the project's own model under its name.
-gate_model = open("tb/cells/ICGx1_ASAP7_75t_R.sv").read()
-own_models = {name for name in masters if re.match(r"ICGx\d+_ASAP7_75t_", name)}
-libraries = os.environ["SLOW_LIBS"].split()
-reads = "; ".join(f"read_liberty -ignore_miss_func {library}" for library in libraries)
-liberty_models = os.path.join(folder, "liberty_models.v")
-subprocess.run(["yosys", "-q", "-p", f"{reads}; write_verilog -noattr {liberty_models}"],
-               check=True)
 
-modules = re.split(r"(?=^module )", open(liberty_models).read(), flags=re.M)
-kept = []
-found = set()
-for module in modules:
-    match = re.match(r"module (\w+)\(", module)
-    if match and match.group(1) in masters and match.group(1) not in own_models:
-        kept.append(module.strip() + "\n")
-        found.add(match.group(1))
+def liberty_models():
+    # The clock gate's Liberty has no function that Yosys reads, so every Vt
+    # flavor and size of it takes the project's own model under its name.
+    gate_model = open("tb/cells/ICGx1_ASAP7_75t_R.sv").read()
+    own_models = {name for name in masters if re.match(r"ICGx\d+_ASAP7_75t_", name)}
+    libraries = os.environ["SLOW_LIBS"].split()
+    reads = "; ".join(f"read_liberty -ignore_miss_func {library}" for library in libraries)
+    written = os.path.join(folder, "liberty_models.v")
+    subprocess.run(["yosys", "-q", "-p", f"{reads}; write_verilog -noattr {written}"],
+                   check=True)
+
+    kept = []
+    found = set()
+    for module in re.split(r"(?=^module )", open(written).read(), flags=re.M):
+        match = re.match(r"module (\w+)\(", module)
+        if match and match.group(1) in masters and match.group(1) not in own_models:
+            kept.append(module.strip() + "\n")
+            found.add(match.group(1))
+    for name in sorted(own_models):
+        kept.append(re.sub(r"module ICGx1_ASAP7_75t_R\b", f"module {name}", gate_model))
+    return kept, found | own_models
+
+
+# ---------------------------------------------------------------------------
+# Cell models of the kit
+# ---------------------------------------------------------------------------
+
+# The kit models the RVT flavor alone. The LVT and SLVT cells take the RVT
+# model under their own name, since the SDF gives every instance its delays.
+def kit_models():
+    models = {}
+    primitives = {}
+    pattern = os.path.join(os.environ["PLATFORM_DIR"], "verilog", "stdcell",
+                           "asap7sc7p5t_*_RVT_TT_*.v")
+    for path in sorted(glob.glob(pattern)):
+        text = open(path).read()
+        for match in re.finditer(r"^module (\w+)\s*\(.*?^endmodule", text, re.S | re.M):
+            models[match.group(1)] = match.group(0)
+        for match in re.finditer(r"^primitive (\w+)\s*\(.*?^endprimitive", text, re.S | re.M):
+            primitives.setdefault(match.group(1), match.group(0))
+    if not models:
+        sys.exit(f"occ sim: no cell models in {pattern}")
+
+    kept = list(primitives.values())
+    found = set()
+    for name in sorted(masters):
+        model = models.get(re.sub(r"_(L|SL)$", "_R", name))
+        if model:
+            renamed = re.sub(r"^module \w+", f"module {name}", model)
+            kept.append(f"`celldefine\n{renamed}\n`endcelldefine\n")
+            found.add(name)
+    return kept, found
+
+
+kept, found = kit_models() if timed else liberty_models()
 
 # Fill, decap and tap cells have no signal pins and no function
-missing = masters - found - own_models
-for name in sorted(missing):
+for name in sorted(masters - found):
     if not re.match(r"(FILLER|DECAP|TAPCELL)", name):
         sys.exit(f"occ sim: no model for {name}")
     kept.append(f"module {name};\nendmodule\n")
-
-for name in sorted(own_models):
-    kept.append(re.sub(r"module ICGx1_ASAP7_75t_R\b", f"module {name}", gate_model))
 
 cell_models = os.path.join(folder, "cell_models.sv")
 with open(cell_models, "w") as out:
