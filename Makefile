@@ -227,8 +227,8 @@ occ-sim: $(BUILD)/layout/route.def
 	@grep -E '^occ sim:' $(OCC_DIR)/check.log
 	@grep -x 'OCC SIM PASS' $(OCC_DIR)/check.log
 
-# The same check with the slow-corner SDF of the routed layout, about a
-# quarter of an hour
+# The same check with the slow-corner SDF of the routed layout, about ten
+# minutes
 .PHONY: occ-sim-timed
 OCC_LAYOUT    ?= $(BUILD)/layout/route.odb
 OCC_TIMED_DIR := $(BUILD)/occ_sim_timed
