@@ -9,26 +9,34 @@ OCC pulse check on the routed netlist
 1 What ran
 ==========
 
-``make occ-sim`` simulated the routed netlist of run 5 (RTL 942000d, commit
-5965742, built by ``make route THREADS=4``) with the cell models that the scan
-flush uses: the Liberty functions of every cell, the project's own clock gate
-model for every ICG size and flavor, and the two macro models. The run is
-zero delay, two-state from a random start. No SDF was annotated, because the
-Liberty models carry no timing paths and the kit's Verilog models cover only
-the RVT flavor at one corner, while the netlist mixes three flavors.
-
-The bench drives the tester sequence of the specification, section 9.4, and
+Both OCCs and the fab clock switch were simulated in the routed netlist of
+run 5 (RTL 942000d, commit 5965742, built by ``make route THREADS=4``). The
+bench drives the tester sequence of the specification, section 9.4, and
 records every edge of the four clocks, ``test_mode``, ``scan_en``, the three
 switch outputs and one flop clock pin behind each switch. A checker then
-counts and measures the pulses. The command, with its defaults, is given
-below.
+counts and measures the pulses. Two runs were made, as listed below.
 
-.. code-block:: text
+========================  =====================================================
+Run                       Setting
+========================  =====================================================
+``make occ-sim``          zero delay, two-state from a random start, the cell
+                          models of the scan flush (Liberty functions, and the
+                          project's own clock gate model for every ICG size
+                          and flavor)
+``make occ-sim-timed``    the kit's Verilog cell models, with the RVT model
+(``THREADS=2``)           under the LVT and SLVT names, four-state from an
+                          unknown start, and the slow-corner SDF of the
+                          extracted layout (late delays), timing checks off
+========================  =====================================================
 
-   make occ-sim OCC_SEED=1 OCC_TRIALS=250
-
-The run took 35 s and 2.9 GB on two threads, compile included. Seeds 2 and 3
-were run in the same way.
+The SDF matched all 157,578 instances and applied every one of the 3,490,582
+cell delays and 526,619 of the 527,474 wire delays. The router's timer left
+out 2,688 arcs that start at an output pin and gave 2,032 arcs of tie cells,
+sets and resets a delay of zero, none of them on an OCC or switch path. Both
+runs used seed 1 and 250 trials (``OCC_SEED`` and ``OCC_TRIALS``). The
+zero-delay run took 35 s and 2.9 GB on two threads, compile included, and the
+timed run took 635 s and 3.7 GB, extraction and SDF included. The zero-delay
+run was repeated with seeds 2 and 3.
 
 2 Trials
 ========
@@ -57,13 +65,16 @@ Step  Action                                      Drawn
                                                   15 to 25 ns
 ====  ==========================================  ================================
 
-Each trial is cut into four scenarios, checked at each switch output as the
-following table gives. Every pulse of every scenario must start on a rising
-edge of the source or of ``clk_scan`` and end on the next falling edge of the
-same clock, so that no high phase is shorter or longer than half its period.
-A low phase between pulses of one clock must be at least half that period. A
-low phase between pulses of different clocks (the held-low time between
-modes) must be at least half the source period.
+Each clock reaches a switch output through its own path, and the checker
+learns the rise and fall delay of each path from the record (all zero without
+timing). Every pulse must start on a rising edge of the source or of
+``clk_scan`` and end on the next falling edge of the same clock, each shifted
+by its path delay, so that no high phase is shorter than that of its clock.
+A low phase between pulses of one clock must be as long as the clock's low
+phase, and one between pulses of different clocks (the held-low time between
+modes) at least half a source period, both as the path delays skew them. Each
+trial is cut into four scenarios, checked at each switch output as the
+following table gives.
 
 =========  ======================  ============================================
 Scenario   Window                  Further checks
@@ -87,45 +98,58 @@ exit       last ``scan_en`` rise   every shift pulse passes, no source pulse
 =========  ======================  ============================================
 
 The flop clock pin behind each switch (the first stage of its reset
-synchronizer) must show the same edges as the switch output.
+synchronizer) must show the same edges as the switch output, shifted by the
+tree's delay.
 
 3 Results
 =========
 
-Every check passed for seeds 1, 2 and 3, 250 trials each. The figures of
-seed 1 are given below, with the number of windows of each scenario, all of
-which passed. Capture delays are counted from the fall of ``scan_en`` in
-source cycles.
+Every check passed in both runs, and in the zero-delay runs of seeds 2 and 3.
+Each switch had 250 entry, 250 capture, 500 repeat and 250 exit windows in
+each run. The figures of seed 1 are given below. Capture times are counted
+from the fall of ``scan_en`` at its port to the clock edges at their ports,
+in source cycles.
 
-======  =======  =======  ======  ================================================
-Switch  Entry    Capture  Repeat  Figures
-======  =======  =======  ======  ================================================
-core    250      250      500     2 pulses per trigger, 1.111 ns apart, first at
-                                  5.00 to 6.00 cycles, ended by 7.50 cycles
-                                  (8.332 ns). Phases 0.5555 ns or more. 2 source
-                                  pulses after ``test_mode`` rises. Return 3.00
-                                  to 3.99 cycles after ``test_mode`` falls
-mem     250      250      500     2 pulses per trigger, 1.000 ns apart, first at
-                                  5.00 to 6.00 cycles, ended by 7.50 cycles
-                                  (7.499 ns). Phases 0.500 ns or more. Return
-                                  3.00 to 4.00 cycles
-fab     250      250      500     1 ``clk_scan`` pulse per capture, none of
-                                  ``clk_fab``. Phases 1.25 ns or more. Return
-                                  3.01 to 4.00 cycles
-======  =======  =======  ======  ================================================
+======  ======  ==============================================================
+Switch  Run     Figures
+======  ======  ==============================================================
+core    zero    2 pulses per trigger, 1.111 ns apart, first at 5.00 to 6.00
+                cycles, ended by 7.50 cycles (8.332 ns). Phases 0.5555 ns.
+                2 source pulses after ``test_mode`` rises. Return 3.00 to
+                3.99 cycles after ``test_mode`` falls
+core    SDF     2 pulses per trigger, first at 4.61 to 5.61 cycles, ended by
+                7.11 cycles (7.903 ns). High 0.5662 ns, low 0.5448 ns or
+                more. 1 to 2 source pulses after ``test_mode`` rises. Return
+                2.62 to 3.61 cycles. Paths 138/148 ps from ``clk_core``,
+                24/23 ps from ``clk_scan``, tree 329/342 ps (rise/fall)
+mem     zero    2 pulses per trigger, 1.000 ns apart, first at 5.00 to 6.00
+                cycles, ended by 7.50 cycles (7.499 ns). Phases 0.500 ns.
+                Return 3.00 to 4.00 cycles
+mem     SDF     2 pulses per trigger, first at 4.64 to 5.64 cycles, ended by
+                7.14 cycles (7.138 ns). High 0.5060 ns, low 0.4940 ns or
+                more. Return 2.65 to 3.63 cycles. Paths 169/175 ps from
+                ``clk_mem``, 54/53 ps from ``clk_scan``, tree 225/239 ps
+fab     zero    1 ``clk_scan`` pulse per capture, none of ``clk_fab``. Phases
+                1.25 ns or more. Return 3.01 to 4.00 cycles
+fab     SDF     as zero delay. High 1.2540 ns, low 1.2460 ns or more. Return
+                2.96 to 3.95 cycles. Paths 88/92 ps from ``clk_fab``, 11/10 ps
+                from ``clk_scan``, tree 81/91 ps
+======  ======  ==============================================================
 
-The exit scenario had 250 windows at each switch, all passed. The capture
-ends well inside the tester's wait of 10.0 ns, and the specification's bound
-of nine source cycles holds with 1.5 cycles to spare. The summary lines of
-the core OCC read as follows.
+The capture ends well inside the tester's wait of 10.0 ns, and the
+specification's bound of nine source cycles holds with 1.5 cycles to spare.
+With delays, the phases at the core output differ from the source's by
+about 11 ps, the difference of the rise and fall delays of its path. The summary
+lines of the core OCC in the timed run read as follows.
 
 .. code-block:: text
 
-   occ sim: core entry    250 windows    0 failed  high >= 0.5555 ns  low >= 0.5555 ns  func cycles 4983, source pulses after test_mode 2 to 2, clk_scan pulses 489  pass
-   occ sim: core capture  250 windows    0 failed  high >= 0.5555 ns  low >= 0.5555 ns  pulses 2 to 2, first at 5.01 to 6.00 cycles, end by 7.50 cycles (8.332 ns), clk_scan pulses 246  pass
-   occ sim: core repeat   500 windows    0 failed  high >= 0.5555 ns  low >= 0.5555 ns  pulses 2 to 2, first at 5.00 to 6.00 cycles, end by 7.50 cycles (8.331 ns), clk_scan pulses 262  pass
-   occ sim: core exit     250 windows    0 failed  high >= 0.5555 ns  low >= 0.5555 ns  return 3.00 to 3.99 cycles, cycles after return 7086, clk_scan pulses 381  pass
-   occ sim: core flop clock pin 30896 edges, 0 differ from the switch output  pass
+   occ sim: core entry    250 windows    0 failed  high >= 0.5662 ns  low >= 0.5448 ns  func cycles 4983, source pulses after test_mode 1 to 2, clk_scan pulses 489  pass
+   occ sim: core capture  250 windows    0 failed  high >= 0.5662 ns  low >= 0.5448 ns  pulses 2 to 2, first at 4.62 to 5.61 cycles, end by 7.11 cycles (7.903 ns), clk_scan pulses 246  pass
+   occ sim: core repeat   500 windows    0 failed  high >= 0.5662 ns  low >= 0.5448 ns  pulses 2 to 2, first at 4.61 to 5.61 cycles, end by 7.11 cycles (7.903 ns), clk_scan pulses 262  pass
+   occ sim: core exit     250 windows    0 failed  high >= 0.5662 ns  low >= 0.5448 ns  return 2.62 to 3.61 cycles, cycles after return 7172, clk_scan pulses 381  pass
+   occ sim: core flop clock pin 30874 edges, 0 differ from the switch output (tree 329/342 ps)  pass
+   occ sim: core path to switch output rise/fall: source 138/148 ps, clk_scan 24/23 ps
    occ sim: core phase shifts drawn 0.008 to 1.109 ns, tester edges at 0.001 to 0.997 of the source period
    occ sim: seed 1, 250 trials, 0 failed
    OCC SIM PASS
@@ -163,22 +187,42 @@ Their first failure lines read as follows.
 .. code-block:: text
 
    occ sim: core capture trial 0 at 103.484 ns: 20 source pulses after scan_en fell, 2 wanted
-   occ sim: mem entry trial 0 at 50.000 ns: pulse at 74.128 ns: runt high phase 0.104 ns
+   occ sim: mem entry trial 0 at 50.000 ns: pulse at 74.1279 ns: runt high phase 0.1040 ns
 
-A copy of the good edge record with one extra 0.1 ns pulse at the core
-output failed with ``runt low phase 0.150 ns before it`` and ``rises with
-no clock edge``, which exercises the low-phase check that neither netlist
-change reached.
+The second copy was also run with timing, with the SDF of the good layout,
+which leaves the added inverter without delay.
+
+.. code-block:: text
+
+   make occ-sim-timed THREADS=2 OCC_NETLIST=build/occ_bad/raw_select.v OCC_TIMED_DIR=build/occ_bad/raw_select_timed
+
+It failed with make exit 2. mem entry failed in 148 of 250 windows, with
+runt high phases down to 0.0284 ns, or with the pulse swallowed where
+``test_mode`` rose within the path delay after a source edge, and every
+capture had 0 pulses. Two of its lines read as follows.
+
+.. code-block:: text
+
+   occ sim: mem entry trial 0 at 50.000 ns: 1 source cycles missing in func, first at 74.128 ns
+   occ sim: mem entry trial 3 at 794.712 ns: pulse at 822.6232 ns: runt high phase 0.2526 ns
+
+Copies of the good edge records of both runs with one extra 0.1 ns pulse at
+a switch output failed with ``rises with no clock edge`` and ``runt low
+phase 0.1500 ns before it``, which exercises the low-phase check that neither
+netlist change reached.
 
 5 Not checked
 =============
 
-The run has no cell or wire delays, so it cannot show a runt that comes from
-skew between the gate, the select flop and the switch, nor the switch's own
-duty-cycle distortion. Its runts are those that logic alone can make, from
-the asynchronous ``test_mode``, ``scan_en`` and ``clk_scan``. A change that
-is undone within one time step shows only where the simulator wakes the
-recording process for it, and is then reported as a zero-width phase. The
-run starts from one random two-state power-up (seed 1) and ignores the first
-50 ns. The tester sequence is always kept, so a tester that raises
-``clk_scan`` around a ``scan_en`` edge was not tried.
+The timed run uses late delays of the slow corner alone, and no fast corner
+or early delays. Its cell models are the kit's RVT models at the typical
+corner under every flavor's name, with the SDF's delays in place of theirs.
+Timing checks were off, so a setup or hold miss at the OCC flops would not
+show. The zero-delay run can show only the runts that logic alone makes,
+from the asynchronous ``test_mode``, ``scan_en`` and ``clk_scan``. In it, a
+change that is undone within one time step shows only where the simulator
+wakes the recording process for it, and is then reported as a zero-width
+phase. Both runs ignore the first 50 ns after power-up, and the zero-delay
+runs start from one random two-state power-up (seed 1). The tester sequence
+is always kept, so a tester that raises ``clk_scan`` around a ``scan_en``
+edge was not tried.
