@@ -308,7 +308,7 @@ SIGNOFF_JOBS  ?= 4
 
 .PHONY: signoff signoff-run
 signoff: $(BUILD)/layout/route.gds
-	$(MAKE) -k signoff-run scan-sim occ-sim clock-check layout-figures reset-xcheck
+	$(MAKE) -k signoff-run scan-sim occ-sim occ-sim-timed clock-check layout-figures reset-xcheck
 
 signoff-run: $(BUILD)/layout/route.gds
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
