@@ -20,11 +20,11 @@ proc snap {value grid} {
 # Outline
 # ---------------------------------------------------------------------------
 
-# The core holds cells, taps and macros at 52% on the placed design. Scan
-# flops, buffers and repair add about 15% to the synthesized cell area.
-set utilization  0.52
-set aspect       1.6
-set growth       1.15
+# The outline was fixed at RTL freeze: the placed design of that RTL held
+# 35,430 um2 of cells, taps and macros, which fill 52% of a 1.6:1 core of
+# 330.18 x 206.36 um. The core below is that one on the site and row grid.
+set core_width   330.048
+set core_height  205.20
 set margin       2.16
 
 set cell_area 0.0
@@ -39,15 +39,6 @@ foreach inst [$block getInsts] {
     } else {
         set cell_area [expr {$cell_area + $area}]
     }
-}
-set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
-set core_width  [snap [expr {sqrt($core_area * $aspect)}] 0.432]
-set core_height [snap [expr {$core_width / $aspect}] 2.16]
-
-# The three bands need 160 um of height whatever the cells take
-if {$core_height < 159.84} {
-    set core_height 159.84
-    set core_width [snap [expr {$core_height * $aspect}] 0.432]
 }
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
           $cell_area $macro_area $core_width $core_height]
