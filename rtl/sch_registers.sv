@@ -104,11 +104,16 @@ module sch_registers (
       if (address == WORD_RING_LOG2) begin
         cfg_ring_log2 <= ring_log2_written;
       end
-      if (is_class_quantum) begin
-        cfg_class_quantum[16*address[1:0] +: 16] <= wdata[15:0];
-      end
-      if (is_queue_quantum) begin
-        cfg_queue_quantum[16*address[1:0] +: 16] <= wdata[15:0];
+      // Each slot is written under its own compare with a constant base. A
+      // computed base can come out of a written netlist as a part-select with
+      // a negative base, which some simulators read as base 0.
+      for (int slot = 0; slot < 4; slot++) begin
+        if (is_class_quantum && address[1:0] == 2'(slot)) begin
+          cfg_class_quantum[16*slot +: 16] <= wdata[15:0];
+        end
+        if (is_queue_quantum && address[1:0] == 2'(slot)) begin
+          cfg_queue_quantum[16*slot +: 16] <= wdata[15:0];
+        end
       end
       if (address == WORD_CHAN_BURST) begin
         cfg_channel_burst <= wdata[19:0];
@@ -116,8 +121,10 @@ module sch_registers (
       if (address == WORD_CLASS_BURST) begin
         cfg_class_burst <= wdata[19:0];
       end
-      if (is_channel_rate) begin
-        cfg_channel_rate[16*address[4:0] +: 16] <= wdata[15:0];
+      for (int channel = 0; channel < 32; channel++) begin
+        if (is_channel_rate && address[4:0] == 5'(channel)) begin
+          cfg_channel_rate[16*channel +: 16] <= wdata[15:0];
+        end
       end
     end
   end
