@@ -185,7 +185,8 @@ The chip-level constraints must cover the points below.
 * The clock tree balanced to the block's flops through its insertion delay.
 * The reset sources, which are asynchronous, with the minimum lengths of
   section 3.
-* No chip routing over the block on M1 to M7.
+* No chip routing over the block on M1 to M9, other than the supply bumps
+  of section 9.2 landing on their pads.
 * The drop of the chip grid to the block's supply pins. The block's own static
   IR drop is at most 3% per rail, measured from those pins, and the two drops
   add, so the chip grid's share is budgeted separately.
@@ -193,9 +194,59 @@ The chip-level constraints must cover the points below.
 9 Power
 =======
 
-The block has one supply and one ground. Its grid has straps on M7 and above,
-and its supply pins lie where the chip grid lands on them. No power gating or
-retention is used. For IR analysis each 256x256 macro draws 5 mW and each
-128x64 macro 2 mW. The cell power comes from the sustained workload's activity
-on the final netlist, and is given in the run records once it has been
-measured.
+9.1 Grid
+--------
+
+The block has one supply and one ground, with no power gating or retention.
+Its grid is given below, and every layer is the same for VDD and VSS.
+
+=====  ==========  ==========  =========  ==========================================
+Layer  Direction   Width       Pitch      Use
+=====  ==========  ==========  =========  ==========================================
+M1     horizontal  0.018 um    row        rails in the cell rows
+M2     horizontal  0.018 um    row        rails in the cell rows
+M5     vertical    0.12 um     5.4 um     stripes, also over the macros' M4 pins
+M6     horizontal  0.288 um    5.4 um     stripes
+M7     vertical    0.544 um    21.6 um    straps
+M8     horizontal  1.6 um      8.0 um     straps
+M9     vertical    1.6 um      8.0 um     straps under the bump pads
+=====  ==========  ==========  =========  ==========================================
+
+The M7 straps are kept sparse because M7 carries signals, while M8 and M9
+carry only the grid. In the M9 straps, VDD and VSS alternate 4 um apart.
+
+9.2 Supply pins and feed points
+-------------------------------
+
+The block assumes that the chip feeds it through micro-bumps on a 40 um
+square pitch, a usual pitch for the bump field of a chiplet. Over the block
+every bump is a supply bump, and VDD and VSS alternate as a checkerboard, so
+each rail has one bump per 3,200 um2, with bumps of one rail 57 um apart on
+the diagonal. The first bump, a VDD bump, stands 25 um and 24 um from the
+block's origin, and the array holds 8 columns and 5 rows, 20 bumps of each
+rail on the 330 x 207 um die. The chip must place the block so that its bump
+grid falls on these points. At the block's estimated 89 mW, each VDD bump
+carries about 6.4 mA.
+
+Each bump's pad opening is 16 um wide. The M9 straps are laid out so that
+every pad lies centered over four of them, and covers two straps of its own
+net (2 um and 6 um from the pad's center) along 16 um of their length. These
+pieces of M9 strap are the block's supply pins in the DEF and LEF views, and
+nothing else of the grid is a pin. The chip's pad-to-M9 vias land on them
+only.
+
+The static drop is computed from these pins. Sign-off feeds each rail at
+three points along each strap under each pad (at the pad's center and 6 um
+above and below it), 120 points for each rail, which stand for the via array
+under the pad. A single point for each bump would add the spreading
+resistance of the thin M9 straps, which the pad does not have.
+
+9.3 Drop budget
+---------------
+
+The block's own static IR drop is at most 3% of the supply on each rail,
+measured from the pins of section 9.2. For the analysis each 256x256 macro
+draws 5 mW and each 128x64 macro 2 mW, 30 mW for the nine macros. The cell
+power comes from the sustained workload's activity on the final netlist,
+taken over its measurement window, and is given in the power and IR run
+record with the drop that it causes.
