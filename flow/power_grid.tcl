@@ -10,8 +10,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The platform gives M8 and M9 no resistance, which stops any drop analysis
 # of the grid. The values are those of the kit's extraction rules.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Standard cell grid
 define_pdn_grid -name core -voltage_domains CORE
@@ -46,8 +46,8 @@ pdngen
 # The chip's micro-bumps stand on a 40 um square pitch, VDD and VSS in a
 # checkerboard, with the first bump 25 um and 24 um from the block's origin.
 # Each pad opening is 16 um wide and lands on the M9 straps of its own net
-# beneath it. These pieces of strap are the supply pins, and sign-off feeds
-# the grid at the points that power_grid writes out for the configuration.
+# beneath it. These pieces of strap are the supply pins. The feed points
+# printed for each pad are the sign-off configuration's power sources.
 set bump_pitch  40.0
 set bump_x0     25.0
 set bump_y0     24.0
