@@ -214,6 +214,10 @@ M9     vertical    1.6 um      8.0 um     straps under the bump pads
 
 The M7 straps are kept sparse because M7 carries signals, while M8 and M9
 carry only the grid. In the M9 straps, VDD and VSS alternate 4 um apart.
+Over each 128x64 register file and its 2.16 um halo the grid is denser, with
+M5 stripes at a 1.08 um pitch, M6 stripes at 2.16 um and M7 straps at
+4.32 um, since each of these macros draws its current through a footprint
+only 8.4 um wide.
 
 9.2 Supply pins and feed points
 -------------------------------

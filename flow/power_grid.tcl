@@ -32,7 +32,20 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macros take their supply from the M5 stripes over their M4 pins
+# The register files are only 8.4 um wide, so the core grid crosses each
+# with one M5 stripe a net and often no M7 strap, and their current crowds
+# into a few vias. Each gets a dense grid of its own up to M7.
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells {fakeregfile_128x64} \
+    -orient {R0 MY} -halo {2.16 2.16 2.16 2.16}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12  -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid regfiles -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.513
+add_pdn_stripe -grid regfiles -layer M7 -width 0.544 -spacing 0.352 -pitch 4.32 -offset 1.0
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid regfiles -layers {M7 M8}
+
+# The other macros take their supply from the M5 stripes over their M4 pins
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
     -orient {R0 MY} -halo {2.16 2.16 2.16 2.16}
 add_pdn_connect -grid macros -layers {M4 M5}
