@@ -229,8 +229,8 @@ each rail has one bump per 3,200 um2, with bumps of one rail 57 um apart on
 the diagonal. The first bump, a VDD bump, stands 25 um and 24 um from the
 block's origin, and the array holds 8 columns and 5 rows, 20 bumps of each
 rail on the 330 x 207 um die. The chip must place the block so that its bump
-grid falls on these points. At the block's estimated 89 mW, each VDD bump
-carries about 6.4 mA.
+grid falls on these points. At the block's estimated 124 mW, macros
+included, each VDD bump carries about 8.9 mA.
 
 Each bump's pad opening is 16 um wide. The M9 straps are laid out so that
 every pad lies centered over four of them, and covers two straps of its own
