@@ -325,16 +325,17 @@ reset-xcheck:
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-# The bench runs beside the flow, and the early sign-off (about 12 minutes)
-# beside the other checks of the placed design. Every step runs, also after
-# another has failed, so that one CI run reports them all.
+# The bench, its coverage and the mutants run beside the flow, and the
+# early sign-off (about 12 minutes) beside the other checks of the placed
+# design. Every step runs, also after another has failed, so that one CI
+# run reports them all.
 .PHONY: ci test ci-bench ci-early ci-checks clean
 ci test:
 	$(MAKE) -k -j3 --output-sync=target ci-bench ci-early ci-checks
 	@echo "CI PASS"
 
 ci-bench:
-	time signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/bench -j 4
+	time signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/bench -j 4
 
 ci-early: $(BUILD)/layout/place.def
 	time $(MAKE) early
