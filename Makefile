@@ -22,6 +22,7 @@ BUILD         := build/flow
 
 RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC      := constraints/copperhead_sch_func.sdc
+SDC_SHIFT     := constraints/copperhead_sch_shift.sdc
 SDC_ALL       := $(wildcard constraints/*.sdc)
 
 # ---------------------------------------------------------------------------
@@ -89,7 +90,7 @@ floorplan: $(BUILD)/layout/floorplan.odb
 scan: $(BUILD)/layout/scan.odb
 place: $(BUILD)/layout/place.def
 
-LAYOUT_ENV = NETLIST=$(BUILD)/synth/synth.v SDC=$(SDC_FUNC) RESULTS=$(BUILD)/layout
+LAYOUT_ENV = NETLIST=$(BUILD)/synth/synth.v SDC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) RESULTS=$(BUILD)/layout
 
 $(BUILD)/stamps/floorplan: $(BUILD)/synth/synth.v $(SDC_ALL) flow/load.tcl \
     flow/floorplan.tcl flow/power_grid.tcl flow/check_macros.tcl FORCE
@@ -125,13 +126,20 @@ $(BUILD)/layout/place.def: $(BUILD)/stamps/place
 .PHONY: cts
 cts: $(BUILD)/layout/cts.def
 
-$(BUILD)/stamps/cts: $(BUILD)/layout/place.def $(SDC_ALL) flow/load.tcl flow/cts.tcl FORCE
+# The trees are built under the shift constraints, then repaired under the
+# functional ones, and hold is repaired under shift again.
+$(BUILD)/stamps/cts: $(BUILD)/layout/place.def $(SDC_ALL) flow/load.tcl flow/cts.tcl \
+    flow/cts_repair.tcl flow/cts_shift.tcl flow/macro_buffers.tcl FORCE
 	$(stamp)
 
 $(BUILD)/layout/cts.def: $(BUILD)/stamps/cts
 	$(LAYOUT_ENV) $(PNR_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1 \
 	  || { tail -20 $(@D)/cts.log; exit 1; }
-	@grep -E '^cts:' $(@D)/cts.log
+	$(LAYOUT_ENV) $(PNR_RUN) flow/cts_repair.tcl > $(@D)/cts_repair.log 2>&1 \
+	  || { tail -20 $(@D)/cts_repair.log; exit 1; }
+	$(LAYOUT_ENV) $(PNR_RUN) flow/cts_shift.tcl > $(@D)/cts_shift.log 2>&1 \
+	  || { tail -20 $(@D)/cts_shift.log; exit 1; }
+	@grep -hE '^cts:' $(@D)/cts.log $(@D)/cts_repair.log $(@D)/cts_shift.log
 
 # ---------------------------------------------------------------------------
 # Global routing
@@ -140,13 +148,17 @@ $(BUILD)/layout/cts.def: $(BUILD)/stamps/cts
 .PHONY: global-route
 global-route: $(BUILD)/layout/global_route.odb
 
-$(BUILD)/stamps/global_route: $(BUILD)/layout/cts.def $(SDC_ALL) flow/load.tcl flow/global_route.tcl FORCE
+# Repair under the functional constraints, then hold under shift
+$(BUILD)/stamps/global_route: $(BUILD)/layout/cts.def $(SDC_ALL) flow/load.tcl flow/global_route.tcl \
+    flow/global_route_shift.tcl flow/macro_buffers.tcl FORCE
 	$(stamp)
 
 $(BUILD)/layout/global_route.odb: $(BUILD)/stamps/global_route
 	$(LAYOUT_ENV) $(PNR_RUN) flow/global_route.tcl > $(@D)/global_route.log 2>&1 \
 	  || { tail -20 $(@D)/global_route.log; exit 1; }
-	@grep -E '^global route:|GRT-0096|overflow' $(@D)/global_route.log
+	$(LAYOUT_ENV) $(PNR_RUN) flow/global_route_shift.tcl > $(@D)/global_route_shift.log 2>&1 \
+	  || { tail -20 $(@D)/global_route_shift.log; exit 1; }
+	@grep -hE '^global route:|GRT-0096|overflow' $(@D)/global_route.log $(@D)/global_route_shift.log
 
 # ---------------------------------------------------------------------------
 # Detailed routing
@@ -162,6 +174,7 @@ $(BUILD)/layout/route.def: $(BUILD)/stamps/route
 	$(LAYOUT_ENV) $(PNR_RUN) flow/detail_route.tcl > $(@D)/route.log 2>&1 \
 	  || { tail -20 $(@D)/route.log; exit 1; }
 	@grep -E 'DRT-0199|violations' $(@D)/route.log | tail -3
+	@grep -E '^route:' $(@D)/route.log
 
 # ---------------------------------------------------------------------------
 # GDS

@@ -30,6 +30,27 @@ filler_placement $fill
 global_connect
 check_placement -verbose
 
+# ---------------------------------------------------------------------------
+# Functional timing on the extracted wires
+# ---------------------------------------------------------------------------
+
+# The last repair ran under shift, so func is timed once more here. The
+# wires are read back from SPEF, as sign-off reads them: timed straight
+# after extraction, the same wires gave hold 48 ps worse and setup 69 ps
+# better.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(RESULTS)/route.spef
+read_spef $::env(RESULTS)/route.spef
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $::env(RESULTS)/route_paths.rpt
+foreach clock {clk_core clk_mem clk_fab} {
+    foreach {side corner} {max slow min fast} {
+        set paths [find_timing_paths -path_delay $side -corner $corner -path_group $clock -group_path_count 1]
+        set worst [get_property [lindex $paths 0] slack]
+        puts [format "route: func  %-8s %-5s %s WNS %7.1f ps" $clock $corner [expr {$side eq "max" ? "setup" : "hold "}] $worst]
+    }
+}
+
 write_db  $::env(RESULTS)/route.odb
 write_def $::env(RESULTS)/route.def
 write_verilog $::env(RESULTS)/route.v
