@@ -323,8 +323,10 @@ SIGNOFF_JOBS  ?= 4
 signoff: $(BUILD)/layout/route.gds
 	$(MAKE) -k signoff-run scan-sim occ-sim occ-sim-timed clock-check layout-figures reset-xcheck
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
 signoff-run: $(BUILD)/layout/route.gds
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # ---------------------------------------------------------------------------
 # Four-state reset run
