@@ -184,7 +184,7 @@ balanced clk_scan branch as in shift, and sign-off met it.
 The electrical repair sets scan_en and test_mode back to 0 after it, which
 repeats the values of the functional constraints in the flow.
 
-Not run on run 6b: the GDS merge (``route.gds`` is older than the layout),
-the scan flush, the layout figures, the equivalence proof of the routed
-netlist and the other sign-off groups. Run 6a's sign-off was stopped before
-capture mode.
+``make layout-figures`` on run 6b gave 4.7% SLVT of 156,713 logic cells
+(limit 35%) and a utilization of 54.1%. Not run on run 6b: the scan flush,
+the equivalence proof of the routed netlist and the sign-off groups beyond those named in
+section 3. Run 6a's sign-off was stopped before capture mode.
