@@ -132,10 +132,12 @@ The clock check passed in every mode on run 6b:
    clock check: shift    fab  SS clk_scan skew   16.1 ps  insertion  279.5 to  295.6 ps  pass
    clock check: capture  core SS clk_core skew   39.2 ps  insertion  276.2 to  315.4 ps  pass
 
-Sign-off timed run 6b in every mode at SS, TT and FF. No check failed on
-the layout. The only failures were the four rows of shift hold and output
-hold and the electrical row of the pending list, under which nothing fails
-now. The worst figures per mode and corner are given below. Output hold
+Sign-off timed run 6b in every mode at SS, TT and FF. slack, electrical,
+corners and parasitics reported, and no item of theirs failed on the layout.
+The only failures were the four rows of shift hold and output hold and the
+electrical row of the pending list, under which nothing fails now. The
+groups clocks, sdc, constrained and exceptions had not reported after 85
+minutes, when the run was stopped. The worst figures per mode and corner are given below. Output hold
 counts against the mean clock arrival, and the AHB outputs (``ahb_hreadyout``
 in every row) are those of the fab flops.
 
