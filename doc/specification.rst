@@ -927,21 +927,21 @@ The RTL is frozen at commit c05afa4. From there on an RTL change needs a reason
 from a sign-off report, a review or a failing test, and the run record that
 gives it.
 
-The outline was fixed at freeze. A first placement of the frozen RTL in the
+The outline was fixed at freeze. A first placement of the frozen logic in the
 outline sized from the synthesized area (326.16 x 203.04 um core) held 35,430
 um2 of cells, taps and macros, 53.5%, and the fixed core was sized from it.
-The placement in the fixed core (run 6 of the run records) gives the figures
-below.
+The placement of the whole sign-off run on the frozen RTL (run 10 of the run
+records) gives the figures below.
 
 ===============================================  ==========================
 Item                                             Value
 ===============================================  ==========================
-Standard cells placed, without fill and taps     22,415 um2
+Standard cells placed, without fill and taps     22,525 um2
 Taps                                             248 um2
 Macros                                           12,576 um2
-Placed utilization of the fixed core             52.0%
-Core for exactly 52% at 1.6:1                    329.28 x 205.80 um
-Die for exactly 52%, with 2.16 um margins        333.60 x 210.12 um
+Placed utilization of the fixed core             52.2%
+Core for exactly 52% at 1.6:1                    329.80 x 206.12 um
+Die for exactly 52%, with 2.16 um margins        334.12 x 210.44 um
 Core as built, on the site and row grid          330.048 x 205.20 um
 Die as built                                     334.368 x 209.52 um
 ===============================================  ==========================
