@@ -33,9 +33,10 @@ module copperhead_sch_tb;
   localparam realtime RESET_MIN_NS   = 40.0;
 
   // Inputs change after the edge, clear of the design's gated clocks
-  localparam realtime DRIVE_DELAY    = 0.1;
-  localparam int      INIT_CYCLES    = 160;
-  localparam int      READY_CYCLES   = 4;
+  localparam realtime DRIVE_DELAY     = 0.1;
+  localparam int      INIT_CYCLES     = 160;
+  localparam int      READY_CYCLES    = 4;
+  localparam int      TRACKER_ENTRIES = 64;
 
   // =========================================================================
   // Clocks
@@ -928,22 +929,31 @@ module copperhead_sch_tb;
   // Run drr: class and queue shares against the model
   // =========================================================================
 
-  task automatic drr_measure(input int base, input bit by_queue, output longint measured [4]);
-    int     channel;
+  task automatic drr_measure(input int base, input bit by_queue, input int channel, input int klass,
+                             output longint measured [4]);
     longint skip;
     longint window;
     longint start [4];
-    channel = int'(drr_table[base]);
     skip    = longint'(drr_table[base + 2]);
     window  = longint'(drr_table[base + 3]);
     wait_grants_of_channel(channel, skip, 20000, "drr warm-up");
     /*verilator unroll_disable*/
-    for (int i = 0; i < 4; i++) start[i] = by_queue ? u_scoreboard.bytes_of_queue[queue_of(channel, 0, i)]
+    for (int i = 0; i < 4; i++) start[i] = by_queue ? u_scoreboard.bytes_of_queue[queue_of(channel, klass, i)]
                                                     : u_scoreboard.bytes_of_class[channel * 4 + i];
     wait_grants_of_channel(channel, skip + window, 40000, "drr window");
     /*verilator unroll_disable*/
-    for (int i = 0; i < 4; i++) measured[i] = (by_queue ? u_scoreboard.bytes_of_queue[queue_of(channel, 0, i)]
+    for (int i = 0; i < 4; i++) measured[i] = (by_queue ? u_scoreboard.bytes_of_queue[queue_of(channel, klass, i)]
                                                         : u_scoreboard.bytes_of_class[channel * 4 + i]) - start[i];
+  endtask
+
+  // Queues of a class in a paced channel, with the lengths of the queue case
+  task automatic drr_queue_setup(input int channel, input int klass);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      u_writer.length_of[queue_of(channel, klass, i)] = int'(drr_table[16 + 8 + i]);
+      u_writer.keep_backlog(queue_of(channel, klass, i), 24);
+    end
+    u_credits.pace_of[channel] = int'(drr_table[16 + 1]);
   endtask
 
   task automatic drr_check(input int base, input longint measured [4], input string label);
@@ -983,9 +993,19 @@ module copperhead_sch_tb;
     end
   endtask
 
+  // The class case runs in a second channel too, and the queue case in a
+  // class other than 0 and then beside a class of one queue in its channel.
+  localparam int DRR_CLASS_CHANNEL  = 4;
+  localparam int DRR_QUEUE_CHANNEL  = 28;
+  localparam int DRR_QUEUE_CLASS    = 1;
+  localparam int DRR_SHARED_CHANNEL = 21;
+
   task automatic run_drr();
     longint class_bytes [4];
     longint queue_bytes [4];
+    longint other_class_bytes [4];
+    longint other_queue_bytes [4];
+    longint shared_bytes [4];
     int     class_channel;
     int     queue_channel;
     int     queue;
@@ -1011,13 +1031,26 @@ module copperhead_sch_tb;
     end
     u_credits.pace_of[class_channel] = int'(drr_table[1]);
     u_credits.pace_of[queue_channel] = int'(drr_table[16 + 1]);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      queue = queue_of(DRR_CLASS_CHANNEL, i, 0);
+      u_writer.length_of[queue] = int'(drr_table[8 + i]);
+      u_writer.keep_backlog(queue, 24);
+    end
+    u_credits.pace_of[DRR_CLASS_CHANNEL] = int'(drr_table[1]);
+    drr_queue_setup(DRR_QUEUE_CHANNEL, DRR_QUEUE_CLASS);
 
     fork
-      drr_measure(0, 1'b0, class_bytes);
-      drr_measure(16, 1'b1, queue_bytes);
+      drr_measure(0, 1'b0, class_channel, 0, class_bytes);
+      drr_measure(16, 1'b1, queue_channel, 0, queue_bytes);
+      drr_measure(0, 1'b0, DRR_CLASS_CHANNEL, 0, other_class_bytes);
+      drr_measure(16, 1'b1, DRR_QUEUE_CHANNEL, DRR_QUEUE_CLASS, other_queue_bytes);
     join
     drr_check(0, class_bytes, "class shares");
     drr_check(16, queue_bytes, "queue shares");
+    drr_check(0, other_class_bytes, $sformatf("class shares in channel %0d", DRR_CLASS_CHANNEL));
+    drr_check(16, other_queue_bytes, $sformatf("queue shares in class %0d of channel %0d", DRR_QUEUE_CLASS,
+                                               DRR_QUEUE_CHANNEL));
 
     // quanta written while in use: no grant may be lost
     reg_write(CLASS_QUANTUM, 32'h100);
@@ -1027,7 +1060,22 @@ module copperhead_sch_tb;
     u_credits.stop_all();
     u_credits.give(class_channel, 255);
     u_credits.give(queue_channel, 255);
+    u_credits.give(DRR_CLASS_CHANNEL, 255);
+    u_credits.give(DRR_QUEUE_CHANNEL, 255);
     drain(8000, "drr");
+
+    // queues of a class whose channel also serves a class of one queue
+    reg_write(CLASS_QUANTUM, drr_table[4]);
+    reg_write(QUEUE_QUANTUM + 12'd8, drr_table[16 + 4 + 2]);
+    drr_queue_setup(DRR_SHARED_CHANNEL, 3);
+    u_writer.length_of[queue_of(DRR_SHARED_CHANNEL, 2, 0)] = 512;
+    u_writer.keep_backlog(queue_of(DRR_SHARED_CHANNEL, 2, 0), 24);
+    drr_measure(16, 1'b1, DRR_SHARED_CHANNEL, 3, shared_bytes);
+    drr_check(16, shared_bytes, $sformatf("queue shares in class 3 of channel %0d beside class 2", DRR_SHARED_CHANNEL));
+    u_writer.stop_backlog();
+    u_credits.stop_all();
+    u_credits.give(DRR_SHARED_CHANNEL, 255);
+    drain(8000, "drr, shared channel");
   endtask
 
   // =========================================================================
@@ -1045,7 +1093,7 @@ module copperhead_sch_tb;
     longint  measured [3];
     longint  start_grants;
     int      queue;
-    watchdog_ns = 60_000.0;
+    watchdog_ns = 90_000.0;
     start_traffic(5);
     memory_latency(400.0, 40.0);
 
@@ -1128,6 +1176,12 @@ module copperhead_sch_tb;
     drain(12000, "shaping");
 
     shaping_large_burst();
+    shaping_every_bucket();
+
+    // tracker full under the long reads of this run
+    if (u_memory.max_outstanding != TRACKER_ENTRIES)
+      fail($sformatf("tracker: %0d reads outstanding at most, not its %0d entries", u_memory.max_outstanding,
+                     TRACKER_ENTRIES));
   endtask
 
   // A class bucket is filled beyond one maximum length and then spent at a
@@ -1173,6 +1227,64 @@ module copperhead_sch_tb;
     reg_write(CLASS_RATE + 12'(4 * row), 32'h0);
     u_writer.stop_backlog();
     drain(12000, "large class burst");
+  endtask
+
+  // Every class bucket is shaped with one backlogged queue per class, and
+  // then every channel bucket below the sum of its four classes. Each bucket
+  // must hold its own bound.
+  localparam int EVERY_CLASS_RATE   = 64;
+  localparam int EVERY_CHANNEL_RATE = 128;
+  localparam int EVERY_BURST        = 32'h400;
+  localparam int EVERY_WINDOW       = 4096;
+
+  task automatic shaping_every_bucket();
+    longint start_bytes [32];
+    longint least;
+    longint measured;
+    reg_write(CLASS_BURST, EVERY_BURST);
+    reg_write(CHANNEL_BURST, EVERY_BURST);
+    /*verilator unroll_disable*/
+    for (int row = 0; row < 128; row++) reg_write(CLASS_RATE + 12'(4 * row), EVERY_CLASS_RATE);
+    /*verilator unroll_disable*/
+    for (int row = 0; row < 128; row++) begin
+      u_writer.length_of[queue_of(row / 4, row % 4, 0)] = 512;
+      u_writer.keep_backlog(queue_of(row / 4, row % 4, 0), 8);
+    end
+
+    // class buckets
+    core_cycles(600);
+    u_scoreboard.clear_log();
+    /*verilator unroll_disable*/
+    for (int row = 0; row < 128; row++) u_scoreboard.watch_class[row] = 1'b1;
+    core_cycles(EVERY_WINDOW);
+    /*verilator unroll_disable*/
+    for (int row = 0; row < 128; row++)
+      u_scoreboard.check_windows(row / 4, row % 4, EVERY_CLASS_RATE, EVERY_BURST, 512,
+                                 $sformatf("every class bucket, class %0d", row));
+
+    // channel buckets, which the four classes keep busy, so each passes at
+    // least half its rate
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 32; c++) reg_write(CHANNEL_RATE + 12'(4 * c), EVERY_CHANNEL_RATE);
+    core_cycles(600);
+    u_scoreboard.clear_log();
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 32; c++) begin
+      u_scoreboard.watch_channel[c] = 1'b1;
+      start_bytes[c] = u_scoreboard.bytes_of_channel[c];
+    end
+    core_cycles(EVERY_WINDOW);
+    least = EVERY_CHANNEL_RATE * EVERY_WINDOW / 128 / 2;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 32; c++) begin
+      measured = u_scoreboard.bytes_of_channel[c] - start_bytes[c];
+      if (measured < least)
+        fail($sformatf("every channel bucket: channel %0d passed %0d bytes in %0d cycles, below %0d", c, measured,
+                       EVERY_WINDOW, least));
+      u_scoreboard.check_windows(c, 4, EVERY_CHANNEL_RATE, EVERY_BURST, 512,
+                                 $sformatf("every channel bucket, channel %0d", c));
+    end
+    u_writer.stop_backlog();
   endtask
 
   // =========================================================================
@@ -1843,8 +1955,8 @@ module copperhead_sch_tb;
       $display("BENCH FAIL %s: %0d errors", test_name, all_errors());
       $error("errors in run %s", test_name);
     end else begin
-      $display("%s: %0d grants, %0d reads, %0d core resets", test_name, u_scoreboard.grants,
-               u_memory.requests, u_scoreboard.resets);
+      $display("%s: %0d grants, %0d reads, %0d at most outstanding, %0d core resets", test_name, u_scoreboard.grants,
+               u_memory.requests, u_memory.max_outstanding, u_scoreboard.resets);
       $display("BENCH PASS");
     end
     $finish;

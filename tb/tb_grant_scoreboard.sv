@@ -248,6 +248,16 @@ module tb_grant_scoreboard (
   // Window bounds on the grant log
   // -------------------------------------------------------------------------
 
+  function automatic void clear_log();
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 32; c++) watch_channel[c] = 1'b0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 128; k++) watch_class[k] = 1'b0;
+    log_cycle  = {};
+    log_queue  = {};
+    log_length = {};
+  endfunction
+
   // Most bytes of one channel (klass 4) or class over any window of the log,
   // with the window length in cycles counted from the first grant to the last.
   function automatic void check_windows(input int channel, input int klass, input longint rate,
