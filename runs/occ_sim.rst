@@ -2,9 +2,9 @@
 .. occ_sim.rst: gate-level OCC pulse check on the routed netlist
 .. ==========================================================================
 
-=========================================
-OCC pulse check on the routed netlist
-=========================================
+=============================================
+Run 8: OCC pulse check on the routed netlist
+=============================================
 
 1 What ran
 ==========

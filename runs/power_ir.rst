@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 =============================================
-Run 6: power grid, IR drop and layout checks
+Run 7: power grid, IR drop and layout checks
 =============================================
 
 1 Layouts
