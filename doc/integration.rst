@@ -151,19 +151,26 @@ layers of the pins are given in the LEF view.
 7 Hand-off views
 ================
 
-The Makefile builds every view from a clean checkout and the installed tools.
-The views are listed below.
+``make views`` builds every view from a clean checkout and the installed tools,
+into ``build/flow/views``. The views are listed below.
 
 ==================  ============================================================
 View                Contents
 ==================  ============================================================
-GDS                 the routed block, with the macros and cells merged in
+GDS                 the routed block with the cells' layouts merged; the macros
+                    stay empty cells, since the kit has no layout for them
 LEF                 the abstract: outline, pins, obstructions and supply pins
-Liberty             timing models at SS (0.63 V, 100 C) and FF
-netlist             the routed Verilog netlist, with scan
-SPEF                parasitics at SS and FF
-SDC                 one file per mode: func, shift and capture
+Liberty             timing models at SS (0.63 V, 100 C) and FF, each written in
+                    a session that loads its own corner alone
+netlist             the routed Verilog netlist, with scan, without fill and taps
+SPEF                parasitics from the kit's one set of extraction rules,
+                    which serves both corners
+SDC                 one file per mode (func, shift, capture), as read by the
+                    timer on the routed block, with the port budgets resolved
 ==================  ============================================================
+
+The timing models leave the port budget's driving cell out of every arc,
+since the parent drives the ports with its own cells.
 
 The macros' own Liberty views have one typical corner only, so every arc of
 the block's Liberty views that passes through a macro is an estimate. The
