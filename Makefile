@@ -48,7 +48,9 @@ MACRO_SLOW_LIBS := $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeregfile_128x64
 
 # DFFHQx4 has no scan twin, and the smallest drives congest the rows. Scan
 # flops come in after the floorplan, clock gates only through their wrapper.
-DONT_USE_CELLS := DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+# The router's two cuts on the A and B pins of FAx1 break the V1 corner
+# spacing rule, so full adders are built from other gates.
+DONT_USE_CELLS := DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* FAx1* SDF* ICG*
 
 export TOP THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_SLOW_LIBS DONT_USE_CELLS
 

@@ -33,8 +33,9 @@ if {"fast" in $corners} {
     }
 }
 
-# The smallest drives congest the rows, and DFFHQx4 has no scan twin
-set_dont_use {DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7*}
+# The smallest drives congest the rows, DFFHQx4 has no scan twin, and vias
+# on the A and B pins of FAx1 break the V1 corner spacing rule
+set_dont_use {DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* FAx1*}
 
 # Constraints
 # A query that matches nothing stops the stage, since the constraint behind it
