@@ -930,18 +930,19 @@ gives it.
 The outline was fixed at freeze. A first placement of the frozen logic in the
 outline sized from the synthesized area (326.16 x 203.04 um core) held 35,430
 um2 of cells, taps and macros, 53.5%, and the fixed core was sized from it.
-The placement of the whole sign-off run on the frozen RTL (run 10 of the run
-records) gives the figures below.
+Synthesis has since been kept from the full adder ``FAx1`` (its vias break a
+spacing rule), which takes more area. The placement of the whole sign-off run
+on the frozen RTL (run 11 of the run records) gives the figures below.
 
 ===============================================  ==========================
 Item                                             Value
 ===============================================  ==========================
-Standard cells placed, without fill and taps     22,525 um2
+Standard cells placed, without fill and taps     22,761 um2
 Taps                                             248 um2
 Macros                                           12,576 um2
-Placed utilization of the fixed core             52.2%
-Core for exactly 52% at 1.6:1                    329.80 x 206.12 um
-Die for exactly 52%, with 2.16 um margins        334.12 x 210.44 um
+Placed utilization of the fixed core             52.5%
+Core for exactly 52% at 1.6:1                    330.90 x 206.81 um
+Die for exactly 52%, with 2.16 um margins        335.22 x 211.13 um
 Core as built, on the site and row grid          330.048 x 205.20 um
 Die as built                                     334.368 x 209.52 um
 ===============================================  ==========================
