@@ -35,6 +35,7 @@ set aspect_range      {1.55 1.65}
 set macro_orients     {R0 MY}
 set chain_count       16
 set top_layer         M7
+set top_supply_layer  M9
 set pin_edges {
     left   {pt_in*}
     right  {pt_out*}
@@ -173,23 +174,30 @@ lappend results "$sides pins on their interface edges"
 # Routing layers
 # ---------------------------------------------------------------------------
 
+# Signals stay at M7 and below. The grid's straps and its supply pins under
+# the bump pads go up to M9.
 set tech [ord::get_db_tech]
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set top_supply_level [[$tech findLayer $top_supply_layer] getRoutingLevel]
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
             if {[$wire isVia]} continue
             set layer [$wire getTechLayer]
-            if {[$layer getRoutingLevel] > $top_level} {
+            if {[$layer getRoutingLevel] > $top_supply_level} {
                 fail "[$net getName] has a grid wire on [$layer getName]"
             }
         }
     }
 }
 foreach bterm [$block getBTerms] {
+    set level $top_level
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        set level $top_supply_level
+    }
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+            if {[[$box getTechLayer] getRoutingLevel] > $level} {
                 fail "[$bterm getName] has a pin on [[$box getTechLayer] getName]"
             }
         }
@@ -202,7 +210,7 @@ if {![regexp {set_routing_layers -signal (M\d)-(M\d) -clock (M\d)-(M\d)} $flow_t
           [[$tech findLayer $clock_high] getRoutingLevel] > $top_level} {
     fail "routing reaches above $top_layer ($high, $clock_high)"
 }
-lappend results "grid, pins and routing layers at $top_layer and below"
+lappend results "signal pins and routing at $top_layer and below, grid and supply pins at $top_supply_layer and below"
 
 # ---------------------------------------------------------------------------
 # Scan chains
