@@ -24,27 +24,27 @@ records.
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
 | ID   | Severity | Failing case                         | Fix, or reason for none          | Covering test or run             | Result                         |
 +======+==========+======================================+==================================+==================================+================================+
-| R1   | high     | A queue holds a full line in two     | As built, the state word holds   | Bench run test=fetch: one queue  | R1 part passes; the run fails  |
-|      |          | rows. Granting descriptor 3 reads    | no length. A queue is eligible   | drained through both rows and    | later at its backlog register  |
-|      |          | row 0 only, so the length of         | while its head cache holds a     | two refills (one-line ring, then | check (listed in tb/pending).  |
-|      |          | descriptor 4 is unknown and the      | descriptor, and the length read  | the model's 56-descriptor        | RTL 942000d, sign-off bench    |
-|      |          | queue turns ineligible. No refill    | at P4 is charged to the deficit  | order), the scoreboard checking  | run                            |
+| R1   | high     | A queue holds a full line in two     | As built, the state word holds   | Bench run test=fetch: one queue  | pass: every descriptor granted |
+|      |          | rows. Granting descriptor 3 reads    | no length. A queue is eligible   | drained through both rows and    | once and in order. RTL         |
+|      |          | row 0 only, so the length of         | while its head cache holds a     | two refills (one-line ring, then | 5083578, sign-off bench run    |
+|      |          | descriptor 4 is unknown and the      | descriptor, and the length read  | the model's 56-descriptor        |                                |
+|      |          | queue turns ineligible. No refill    | at P4 is charged to the deficit  | order), the scoreboard checking  |                                |
 |      |          | starts, because the cache is not     | at P5, so no length from an      | every descriptor once and in     |                                |
 |      |          | empty, and descriptors 4 to 7 are    | unread row is needed.            | order.                           |                                |
 |      |          | never granted.                       |                                  |                                  |                                |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
-| R2   | high     | Channel 7 has one credit and four    | Credit and tokens are reserved   | Bench run test=credits: one      | Assertion holds in all twelve  |
-|      |          | ready classes. The debit lands at    | at P0 against the picks in       | credit and four ready classes on | runs. The run fails at its     |
-|      |          | P5, so P0 picks the channel in four  | flight, with registered "at      | channel 7; an assertion in every | last register check of         |
-|      |          | consecutive cycles and four bursts   | least one" and "at least two"    | run that a channel's grants      | CHANNEL_CREDIT (listed). RTL   |
-|      |          | leave on one credit. An unsigned     | flags. A void pick returns its   | never exceed the credits         | 942000d, sign-off bench run    |
-|      |          | counter then wraps. Channel and      | reservation at P5. Counters      | returned.                        |                                |
+| R2   | high     | Channel 7 has one credit and four    | Credit and tokens are reserved   | Bench run test=credits: one      | pass: the assertion holds in   |
+|      |          | ready classes. The debit lands at    | at P0 against the picks in       | credit and four ready classes on | all twelve runs, and           |
+|      |          | P5, so P0 picks the channel in four  | flight, with registered "at      | channel 7; an assertion in every | CHANNEL_CREDIT reads the       |
+|      |          | consecutive cycles and four bursts   | least one" and "at least two"    | run that a channel's grants      | returned count once the        |
+|      |          | leave on one credit. An unsigned     | flags. A void pick returns its   | never exceed the credits         | returns have settled. RTL      |
+|      |          | counter then wraps. Channel and      | reservation at P5. Counters      | returned.                        | 5083578, sign-off bench run    |
 |      |          | class tokens overshoot in the same   | saturate.                        |                                  |                                |
 |      |          | way.                                 |                                  |                                  |                                |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
-| R3   | high     | Each class has one backlogged queue  | The state read port serves P2    | Bench run test=workload (one     | 898.2 M/s; the same-bank part  |
-|      |          | and one notification arrives per     | alone. The notification carries  | notification per burst); bench   | passes. RTL 942000d, sign-off  |
-|      |          | burst. Enqueue and refill reads take | the new tail, and enqueue and    | run test=fetch, part same bank:  | bench run                      |
+| R3   | high     | Each class has one backlogged queue  | The state read port serves P2    | Bench run test=workload (one     | pass: 900.1 M/s, and the same- |
+|      |          | and one notification arrives per     | alone. The notification carries  | notification per burst); bench   | bank part passes. RTL 5083578, |
+|      |          | burst. Enqueue and refill reads take | the new tail, and enqueue and    | run test=fetch, part same bank:  | sign-off bench run             |
 |      |          | the state read port and void a       | refill write only the fields     | one queue and its three bank     |                                |
 |      |          | quarter of the picks, 702 M/s.       | they own. Each bank has a write  | mates notified every cycle while |                                |
 |      |          | Occupancy has two read-modify-write  | queue, P5 first, coalesced by    | granted.                         |                                |
@@ -53,28 +53,28 @@ records.
 |      |          | writes to one bank in a cycle have   |                                  |                                  |                                |
 |      |          | no arbiter.                          |                                  |                                  |                                |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
-| R4   | high     | Every class uses queue index 0, so   | Queue j of class (c, k) uses     | Bench run test=banks: queue      | pass, 788.8 M/s. RTL 942000d,  |
+| R4   | high     | Every class uses queue index 0, so   | Queue j of class (c, k) uses     | Bench run test=banks: queue      | pass, 800.1 M/s. RTL 5083578,  |
 |      |          | all traffic falls on bank 0. The     | state bank (j + c + k) mod 4,    | index 0 in all 128 classes at    | sign-off bench run             |
 |      |          | head-cache bank needs 10 accesses    | and row h of its line uses head- | 400 ns.                          |                                |
 |      |          | per 8 grants, a 720 M/s cap, and one | cache bank (j + c + k + h) mod   |                                  |                                |
 |      |          | state bank takes every update.       | 4.                               |                                  |                                |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
-| R5   | high     | 32 channels have one backlogged      | Up to two lines in flight per    | Bench run test=workload: one     | 898.2 M/s in all; fails on the |
-|      |          | queue each. A queue refilled only    | queue. A row that returns before | backlogged queue per channel at  | slowest channel, 22.3 M/s      |
-|      |          | when empty gets one line per 400 ns  | its row drains waits in a row    | 400 ns, per-channel and total    | against 24.4 (listed). RTL     |
-|      |          | plus its drain time, 17.7 M/s        | buffer, or the line is read      | rates.                           | 942000d, sign-off bench run    |
+| R5   | high     | 32 channels have one backlogged      | Up to two lines in flight per    | Bench run test=workload: one     | pass: 900.1 M/s in all,        |
+|      |          | queue each. A queue refilled only    | queue. A row that returns before | backlogged queue per channel at  | slowest channel 27.8 M/s. RTL  |
+|      |          | when empty gets one line per 400 ns  | its row drains waits in a row    | 400 ns, per-channel and total    | 5083578, sign-off bench run    |
+|      |          | plus its drain time, 17.7 M/s        | buffer, or the line is read      | rates.                           |                                |
 |      |          | against 24.4 M/s per channel, 565    | again.                           |                                  |                                |
 |      |          | M/s in all, with most tracker        |                                  |                                  |                                |
 |      |          | entries idle.                        |                                  |                                  |                                |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
-| R6   | high     | At one grant per cycle, P5 debits of | The refill walk alone uses the   | Bench run test=shaping: three    | pass: 12,800, 6,656 and 25,600 |
+| R6   | high     | At one grant per cycle, P5 debits of | The refill walk alone uses the   | Bench run test=shaping: three    | pass: 12,288, 6,144 and 25,600 |
 |      |          | the class buckets as read-modify-    | bank. Debits are kept in flops   | shaped cases at full grant rate, | bytes in 12,800 cycles, within |
-|      |          | writes keep both ports of the class- | that the walk folds in, now the  | totals and sliding windows       | bounds. RTL 942000d, sign-off  |
+|      |          | writes keep both ports of the class- | that the walk folds in, now the  | totals and sliding windows       | bounds. RTL 5083578, sign-off  |
 |      |          | bucket bank busy. The refill walk    | signed balance of R14.           | against the model's bounds.      | bench run                      |
 |      |          | never runs, the buckets drain and    |                                  |                                  |                                |
 |      |          | grants stop.                         |                                  |                                  |                                |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
-| R7   | high     | rst_mem_n alone with both FIFO       | A reset clears both halves of    | Bench runs test=reset_core,      | pass. RTL 942000d, sign-off    |
+| R7   | high     | rst_mem_n alone with both FIFO       | A reset clears both halves of    | Bench runs test=reset_core,      | pass. RTL 5083578, sign-off    |
 |      |          | pointers at 13: the mem side         | every crossing, with a reset-    | test=reset_mem,                  | bench run; reset run pass      |
 |      |          | restarts at 0 and the core side      | done handshake, and each reset   | test=reset_mixed; four-state     |                                |
 |      |          | reads three stale beats. After       | has a derived minimum length.    | reset run of the control outputs |                                |
@@ -85,37 +85,39 @@ records.
 |      |          |                                      | Port valid and ready are gated   |                                  |                                |
 |      |          |                                      | by the raw reset.                |                                  |                                |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
-| R8   | medium   | Entering shift from func, scan_en    | The switch select changes only   | Gate-level OCC simulation over   | not yet run at gate level      |
-|      |          | rises 300 ps into a 555 ps high      | after the ICG has been shut for  | random phase offsets: exactly    |                                |
-|      |          | phase of clk_core while the ICG is   | a full source cycle, and the     | two full-rate pulses per         |                                |
-|      |          | open, and the switch cuts a runt.    | clk_fab switch is gated in the   | trigger, no pulse shorter than   |                                |
-|      |          | The clk_fab test switch changes a    | same way. The tester sequence    | half the source period on        |                                |
-|      |          | free-running clock with no gate.     | keeps clk_scan low around every  | entering or leaving shift.       |                                |
-|      |          |                                      | scan_en edge.                    |                                  |                                |
+| R8   | medium   | Entering shift from func, scan_en    | The switch select changes only   | Gate-level OCC simulation of the | pass on the routed netlist of  |
+|      |          | rises 300 ps into a 555 ps high      | after the ICG has been shut for  | routed netlist (make occ-sim,    | run 11: exactly two pulses per |
+|      |          | phase of clk_core while the ICG is   | a full source cycle, and the     | zero delay, and make occ-sim-    | trigger at each OCC, one       |
+|      |          | open, and the switch cuts a runt.    | clk_fab switch is gated in the   | timed, slow-corner SDF of the    | clk_scan pulse at the fab      |
+|      |          | The clk_fab test switch changes a    | same way. The tester sequence    | extracted layout): 250 trials of | switch, no phase shorter than  |
+|      |          | free-running clock with no gate.     | keeps clk_scan low around every  | random phase offsets per         | half the period, in both runs  |
+|      |          |                                      | scan_en edge.                    | scenario for entering shift,     |                                |
+|      |          |                                      |                                  | capture, repeated capture and    |                                |
+|      |          |                                      |                                  | leaving shift.                   |                                |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
-| R9   | medium   | The stage budget of about 1,020 ps   | Budgets are restated per kind of | Placed and routed timing at SS   | clk_core +16.4 ps and clk_mem  |
-|      |          | ignores skew, clock OCV, clock-to-   | stage. Registers that drive      | with scan, clock gates, OCV and  | +84.2 ps after global routing, |
-|      |          | output and setup. About 800 ps       | macro inputs sit beside the      | uncertainty; hold at FF after    | hold +10.1 ps (first whole     |
-|      |          | remain, 670 ps after a macro read.   | pins. The macro clocks are       | the clock tree (run records).    | sign-off record, RTL 0033952)  |
-|      |          | The macros' 50 ps hold exceeds a     | placed early or the hold cells   |                                  |                                |
-|      |          | flop's clock-to-output at FF, so     | are counted.                     |                                  |                                |
-|      |          | 1,784 macro inputs need delay cells  |                                  |                                  |                                |
-|      |          | that the estimate left out.          |                                  |                                  |                                |
+| R9   | medium   | The stage budget of about 1,020 ps   | Budgets are restated per kind of | Placed and routed timing at SS   | pass at sign-off in run 11:    |
+|      |          | ignores skew, clock OCV, clock-to-   | stage. Registers that drive      | with scan, clock gates, OCV and  | func setup +27.9 ps at SS,     |
+|      |          | output and setup. About 800 ps       | macro inputs sit beside the      | uncertainty; hold at FF after    | hold +6.9 ps at FF and +6.6 ps |
+|      |          | remain, 670 ps after a macro read.   | pins. The macro clocks are       | the clock tree (run records).    | in shift. Hold repair put 104  |
+|      |          | The macros' 50 ps hold exceeds a     | placed early or the hold cells   |                                  | cells before macro inputs, and |
+|      |          | flop's clock-to-output at FF, so     | are counted.                     |                                  | 121 buffers stand there in     |
+|      |          | 1,784 macro inputs need delay cells  |                                  |                                  | all, not 1,784 (3,466 hold     |
+|      |          | that the estimate left out.          |                                  |                                  | cells in the block)            |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
-| R10  | high     | An idle queue is notified with tail  | Each tracked line records its    | Bench run test=fetch, part       | passes (the run fails later,   |
-|      |          | 1, and line 0 is read while slots 1  | valid count from the tail at     | partial line: one descriptor     | at its backlog register        |
-|      |          | to 7 hold old contents. The writer   | issue, and only those            | notified to an idle queue, the   | check). RTL 942000d, sign-off  |
-|      |          | then adds descriptor 1. With the     | descriptors are granted. If the  | ring slot rewritten after the    | bench run                      |
+| R10  | high     | An idle queue is notified with tail  | Each tracked line records its    | Bench run test=fetch, part       | pass. RTL 5083578, sign-off    |
+|      |          | 1, and line 0 is read while slots 1  | valid count from the tail at     | partial line: one descriptor     | bench run                      |
+|      |          | to 7 hold old contents. The writer   | issue, and only those            | notified to an idle queue, the   |                                |
+|      |          | then adds descriptor 1. With the     | descriptors are granted. If the  | ring slot rewritten after the    |                                |
 |      |          | fetch index at 8, descriptor 1 comes | tail moves inside the line, it   | read, then the next notified.    |                                |
 |      |          | from the stale slot or never. At 1,  | is read again and granting       |                                  |                                |
 |      |          | descriptor 0 can be granted twice. A | resumes at the first descriptor  |                                  |                                |
 |      |          | bench that fills the rings first     | not yet granted.                 |                                  |                                |
 |      |          | cannot see it.                       |                                  |                                  |                                |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
-| R11  | high     | An idle queue with fetch index 10 is | Refill inserts a read-only probe | Bench run test=fetch, part many  | passes (the run fails later,   |
-|      |          | notified with tail 14, but the       | slot into the pick pipeline      | idle: 200 idle queues notified   | at its backlog register        |
-|      |          | notification lacks the fetch index   | after a bounded wait and takes   | back to back at 400 ns.          | check). RTL 942000d, sign-off  |
-|      |          | and only picks read the state bank.  | both indexes from its P2 word.   |                                  | bench run                      |
+| R11  | high     | An idle queue with fetch index 10 is | Refill inserts a read-only probe | Bench run test=fetch, part many  | pass. RTL 5083578, sign-off    |
+|      |          | notified with tail 14, but the       | slot into the pick pipeline      | idle: 200 idle queues notified   | bench run                      |
+|      |          | notification lacks the fetch index   | after a bounded wait and takes   | back to back at 400 ns.          |                                |
+|      |          | and only picks read the state bank.  | both indexes from its P2 word.   |                                  |                                |
 |      |          | With 100 idle queues notified in a   | Per-queue flags keep the work    |                                  |                                |
 |      |          | row, 64 reads fill the tracker and   | pending while the tracker is     |                                  |                                |
 |      |          | 36 queues are left with a flag       | full.                            |                                  |                                |
@@ -123,7 +125,7 @@ records.
 |      |          | meets a full tracker has the same    |                                  |                                  |                                |
 |      |          | fault.                               |                                  |                                  |                                |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
-| R12  | high     | rst_mem_n alone while the controller | Interface rule: rst_mem_n also   | Bench run test=reset_mem:        | pass. RTL 942000d, sign-off    |
+| R12  | high     | rst_mem_n alone while the controller | Interface rule: rst_mem_n also   | Bench run test=reset_mem:        | pass. RTL 5083578, sign-off    |
 |      |          | owes tag 5. The block reads the line | resets the CXL controller's read | rst_mem_n with a read            | bench run                      |
 |      |          | again with tag 5, the old response   | port, which discards every       | outstanding and after one, two   |                                |
 |      |          | completes it, tag 5 goes to another  | outstanding read and remaining   | and three beats, with a memory   |                                |
@@ -133,8 +135,8 @@ records.
 |      |          | misaligns later lines, since the     |                                  |                                  |                                |
 |      |          | port has no beat number.             |                                  |                                  |                                |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
-| R13  | high     | Four channels lose credit while      | A drop frees its tracker entry,  | Bench run test=blocked: four     | pass, 843.6 M/s, slowest       |
-|      |          | their 64 queues each have a partly   | and the line is read again only  | channels with partly drained     | channel 24.0 M/s. RTL 942000d, |
+| R13  | high     | Four channels lose credit while      | A drop frees its tracker entry,  | Bench run test=blocked: four     | pass, 876.9 M/s, slowest       |
+|      |          | their 64 queues each have a partly   | and the line is read again only  | channels with partly drained     | channel 27.3 M/s. RTL 5083578, |
 |      |          | drained line. Returned rows cannot   | after the queue's current line   | lines and no credit, 28 active   | sign-off bench run             |
 |      |          | be written, and dropped lines are    | has drained. Rows of blocked     | channels measured against 683.6  |                                |
 |      |          | read again until credit returns. If  | channels give up their row       | M/s.                             |                                |
@@ -144,8 +146,8 @@ records.
 |      |          | active queues get 370 M/s against    |                                  |                                  |                                |
 |      |          | 683 M/s.                             |                                  |                                  |                                |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
-| R14  | high     | A class shaped to 1 Gb/s with four   | Each class keeps a signed        | Bench run test=shaping, case 1:  | pass, 6,656 bytes within 4,288 |
-|      |          | backlogged queues earns one burst    | balance in flops, loaded by the  | one shaped class with four       | to 8,000. RTL 942000d, sign-   |
+| R14  | high     | A class shaped to 1 Gb/s with four   | Each class keeps a signed        | Bench run test=shaping, case 1:  | pass, 6,144 bytes within 4,288 |
+|      |          | backlogged queues earns one burst    | balance in flops, loaded by the  | one shaped class with four       | to 8,000. RTL 5083578, sign-   |
 |      |          | per 29 walks. Found ready at a       | walk, debited at the pick before | backlogged queues on an          | off bench run                  |
 |      |          | visit, it can be picked every six    | busy clears, and gating          | otherwise idle channel, against  |                                |
 |      |          | cycles, 21 bursts, before the next   | readiness. Debt is carried back  | rate times time plus burst and   |                                |
@@ -153,11 +155,13 @@ records.
 |      |          | and forgets 20. Repeated, the class  |                                  |                                  |                                |
 |      |          | runs near 21 Gb/s.                   |                                  |                                  |                                |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
-| R15  | high     | With line k+1 read at the first pick | A starting queue reads its first | Bench run test=workload,         | total 898.2 M/s passes;        |
-|      |          | of line k, one queue never has two   | two lines, line k+2 is read at   | checking each channel's rate     | slowest channel 22.3 M/s fails |
-|      |          | reads outstanding. At 422 ns a line, | the first pick of line k, and    | against 24.4 M/s.                | (listed). RTL 942000d, sign-   |
-|      |          | a queue gets 19 M/s against 24.4     | lines are installed in index     |                                  | off bench run                  |
+| R15  | high     | With line k+1 read at the first pick | A starting queue reads its first | Bench run test=workload,         | pass: 900.1 M/s in all,        |
+|      |          | of line k, one queue never has two   | two lines, line k+2 is read at   | checking each channel's rate     | slowest channel 27.8 M/s. RTL  |
+|      |          | reads outstanding. At 422 ns a line, | the third pick of line k, and    | against 24.4 M/s.                | 5083578, sign-off bench run    |
+|      |          | a queue gets 19 M/s against 24.4     | lines are installed in index     |                                  |                                |
 |      |          | M/s, and the block 606 M/s against   | order. Sixteen row buffers hold  |                                  |                                |
 |      |          | 781 M/s, with tracker entries free.  | rows that arrive before their    |                                  |                                |
-|      |          |                                      | row drains.                      |                                  |                                |
+|      |          |                                      | row drains, and the last issue-  |                                  |                                |
+|      |          |                                      | queue place is kept for a queue  |                                  |                                |
+|      |          |                                      | with no line in flight.          |                                  |                                |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
