@@ -97,12 +97,12 @@ records.
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
 | R9   | medium   | The stage budget of about 1,020 ps   | Budgets are restated per kind of | Placed and routed timing at SS   | pass at sign-off in run 11:    |
 |      |          | ignores skew, clock OCV, clock-to-   | stage. Registers that drive      | with scan, clock gates, OCV and  | func setup +27.9 ps at SS,     |
-|      |          | output and setup. About 800 ps       | macro inputs sit beside the      | uncertainty; hold at FF after    | hold +6.9 ps at FF and +6.6 ps |
-|      |          | remain, 670 ps after a macro read.   | pins. The macro clocks are       | the clock tree (run records).    | in shift. Hold repair put 104  |
-|      |          | The macros' 50 ps hold exceeds a     | placed early or the hold cells   |                                  | cells before macro inputs, and |
-|      |          | flop's clock-to-output at FF, so     | are counted.                     |                                  | 121 buffers stand there in     |
-|      |          | 1,784 macro inputs need delay cells  |                                  |                                  | all, not 1,784 (3,466 hold     |
-|      |          | that the estimate left out.          |                                  |                                  | cells in the block)            |
+|      |          | output and setup. About 800 ps       | macro inputs sit beside the      | uncertainty; hold at FF after    | hold +6.1 ps at FF (capture).  |
+|      |          | remain, 670 ps after a macro read.   | pins. The macro clocks are       | the clock tree (run records).    | Hold repair put 104 cells      |
+|      |          | The macros' 50 ps hold exceeds a     | placed early or the hold cells   |                                  | before macro inputs, and 121   |
+|      |          | flop's clock-to-output at FF, so     | are counted.                     |                                  | buffers stand there in all,    |
+|      |          | 1,784 macro inputs need delay cells  |                                  |                                  | not 1,784 (3,466 hold cells in |
+|      |          | that the estimate left out.          |                                  |                                  | the block)                     |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
 | R10  | high     | An idle queue is notified with tail  | Each tracked line records its    | Bench run test=fetch, part       | pass. RTL 5083578, sign-off    |
 |      |          | 1, and line 0 is read while slots 1  | valid count from the tail at     | partial line: one descriptor     | bench run                      |

@@ -6,25 +6,43 @@
 Run table
 =========
 
-Each row is one run that decided something. Setup slack is at SS (0.63 V,
-100 C) with scan flops, clock gates, 5% OCV and the setup uncertainty in,
-from the flow's own timing after the stage named; hold is at FF after the
-clock tree. A dash means that the run did not give the figure. The records
-named in the last column give the paths, causes and fixes.
+Each row is one run that decided something. Setup slack (WNS) is that of
+clk_core at SS (0.63 V, 100 C) with scan flops, clock gates, 5% OCV and the
+setup uncertainty in, and hold is the worst at FF, both from the stage named.
+Overflow is that of global routing, in tracks over the adjusted capacity, and
+utilization counts cells, taps and macros over the core. A dash means that
+the run did not give the figure. The records named in the last column give
+the paths, causes and fixes.
 
-===  =========  ===================  ==========  ==========  ========  ========  =====  =========  ========================
-Run  RTL        Stage reached        WNS core    TNS core    WNS mem   Hold FF   DRC    Cells      Record
-===  =========  ===================  ==========  ==========  ========  ========  =====  =========  ========================
-1    7e82c68    placement            -152 ps     -163.6 ns   +156 ps   --        --     138,810    first_synthesis.rst
-2    0033952+   synthesis (sizing)   --          --          --        --        --     123,872 +  sizing.rst
-                                                                                        to 139,342
-3    0033952    whole sign-off       +30.1 ps    0           --        +6.4 ps   0      129,405    signoff_first.rst
-                (no verdict)
-4    942000d    bench (sign-off)     --          --          --        --        --     --         bench_rtl_942000d.rst
-5    942000d    detailed routing,    +20.3 ps    0           +19.1 ps  +10.1 ps  0      136,633    route_rtl_942000d.rst
+===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
+Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DRC   Cells    Util.  Record
+===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
+1    7e82c68    placement             -152 ps   -163.6ns  --        --        --    138,810  --     first_synthesis.rst
+2    0033952+   synthesis (sizing)    --        --        --        --        --    123,872  --     sizing.rst
+                                                                                    to
+                                                                                    139,342
+3    0033952    whole sign-off,       +30.1 ps  0         +6.4 ps   --        0     129,405  53.7%  signoff_first.rst
+                stopped
+4    942000d    bench (sign-off)      --        --        --        --        --    --       --     bench_rtl_942000d.rst
+5    942000d    detailed routing,     +20.3 ps  0         +10.1 ps  993       0     136,633  53.7%  route_rtl_942000d.rst
                 GDS
-===  =========  ===================  ==========  ==========  ========  ========  =====  =========  ========================
+6    942000d    detailed routing,     +35.8 ps  0         +3.0 ps   --        0     136,633  54.1%  clock_trees.rst
+                sign-off timing
+7    942000d    grid, power, IR,      --        --        --        --        56    136,633  --     power_ir.rst
+                layout checks
+8    942000d    OCC pulse check       --        --        --        --        --    --       --     occ_sim.rst
+9    3eb1ca1    bench                 --        --        --        --        --    136,989  --     fetch_fairness.rst
+10   c05afa4    whole sign-off,       +45.0 ps  0         +2.3 ps   380       --    135,362  52.2%  signoff_rtl_c05afa4.rst
+                stopped
+11   c05afa4    whole sign-off,       +27.9 ps  0         +6.1 ps   945       0     137,930  52.5%  signoff_rtl_c05afa4.rst
+                stopped
+===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
-Global routing in run 5 ended 993 tracks over the adjusted capacity on 974
-gcell edges, with no edge short of real tracks, and detailed routing closed
-with no violation.
+Cells are those of synthesis. Runs 6, 10 and 11 give setup and hold from
+sign-off's timing of every mode, and runs 1 and 5 from the flow's own timing
+after placement and global routing. Runs 10 and 11 give the utilization of the
+placed design. The DRC count of run 7 is that of the kit's deck at sign-off
+(rule V1.S.2), and that of run 11 the deck's on the same routed DEF in a run
+of its own; the other DRC figures are the router's. Runs 10 and 11 were
+stopped before their verdicts, run 11 with six checks still running
+(signoff_rtl_c05afa4.rst).
