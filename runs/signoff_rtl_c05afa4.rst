@@ -69,21 +69,20 @@ coverage     pass    3 of 3 items passed, 3913 s
 bench        pass    18 of 18 items passed, 3982 s
 ir           pass    2 of 2 items passed, 5169 s
 routing      pass    5 of 5 items passed, 5721 s
+gatesim      fail    22 of 24 items passed, 6443 s
 ===========  ======  ========================================================
 
 The run was stopped at 110 minutes, before its verdict, to land the work. Six
-checks had not reported, with the partial figures below.
+checks had not reported, and goals and record come after them. Their figures
+from other runs are given below.
 
 ===========  ============================================================
 Check        State when stopped
 ===========  ============================================================
-gatesim      47 of 48 runs passed on the routed netlist and 43 of 44 on the
-             synthesized one; test=shaping fails from the random start of
-             seed 3 on both (listed in ``tb/pending``)
 drc          still running; the kit's deck passed on the same routed DEF,
              byte for byte, in a run of its own (143 of 714 windows,
              1,547 s, no judged marker)
-mutants      13 of 50 mutants simulated; the whole check passed on the same
+mutants      14 of 50 mutants simulated; the whole check passed on the same
              RTL and bench in CI of commit 8d36739 (26 of 30 and 18 of 20)
 clocks       still running in the timing audit of func at SS
 sdc          still running; passed on the placed DEF in the early run of
@@ -95,8 +94,10 @@ goals        not reached; bench_grant_mps was 900 and the macro area
 record       not reached; ``runs/signoff.csv`` is not yet written
 ===========  ============================================================
 
-The gate-level failure is the shortfall that the RTL shows from the same
-start (run 9): 11,008 bytes in 12,800 cycles against the model's least of
+The two failing items of gatesim are test=shaping from the random start of
+seed 3, on the synthesized and on the routed netlist, now listed in
+``tb/pending``. It is the shortfall that the RTL shows from the same start
+(run 9): 11,008 bytes in 12,800 cycles against the model's least of
 11,136.
 
 .. code-block:: text

@@ -39,7 +39,7 @@ floorplan check only.
 | Sustained grant rate (`bench_grant_mps`) | at least 781 M/s | 900 M/s | 11 |
 | Rate of each 100 Gb/s channel in the workload | at least 24.4 M/s | 27.8 M/s, slowest channel | 9 |
 | Testbench runs on the RTL | 12 of 12 pass | 12 of 12 | 11 |
-| Testbench on the synthesized and routed netlists | every run, four starts each | 47 of 48 routed, 43 of 44 synthesized; test=shaping fails from seed 3 (missed) | 11 |
+| Testbench on the synthesized and routed netlists | every run from four starts | 22 of 24 items; test=shaping fails from seed 3 on both netlists (missed) | 11 |
 | Line and branch coverage | at least 90% each | 100% and 99.8% | 11 |
 | Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | CI of 8d36739 |
 | Standard cells at synthesis | about 50,000 (bar 150,000) | 137,930 | 11 |
@@ -76,8 +76,8 @@ mode, scan in 16 chains, the power grid fed from bump pads, the hand-off views
 Open:
 
 - Run 11 was stopped after 110 minutes to land this work, before its verdict.
-  drc, gatesim, mutants and the timing audits (clocks, sdc, constrained,
-  exceptions) had not reported, and `runs/signoff.csv` is not yet recorded.
+  drc, mutants and the timing audits (clocks, sdc, constrained, exceptions)
+  had not reported, and `runs/signoff.csv` is not yet recorded.
   Their figures in the table come from runs of their own on the same layout,
   RTL and bench (`runs/signoff_rtl_c05afa4.rst`). The clocks check has no
   figure on the routed layout.
