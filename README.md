@@ -13,9 +13,9 @@ register stages. It has four clocks, two of them through on-block clock
 controllers, and three modes (func, shift, capture).
 
 **This design is not signed off.** The whole sign-off of the frozen RTL (run
-11) passed every check that reported, but it was stopped before its verdict
-with six checks still running, and the gate-level runs fail one bench run from
-one random start. The open items are listed below and in `tb/pending`.
+11) was stopped before its verdict with six checks still running. Of the
+checks that reported, all passed but the gate-level bench, which fails one run
+from one random start. The open items are listed below and in `tb/pending`.
 
 ![Routed layout, coloured by unit](doc/images/layout.png)
 
