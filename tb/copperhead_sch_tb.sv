@@ -380,7 +380,7 @@ module copperhead_sch_tb;
   end
 
   // =========================================================================
-  // Bench helpers
+  // Bench tasks
   // =========================================================================
 
   function automatic longint now_cycle();
@@ -510,7 +510,7 @@ module copperhead_sch_tb;
   endtask
 
   // -------------------------------------------------------------------------
-  // Traffic helpers
+  // Traffic tasks
   // -------------------------------------------------------------------------
 
   // The writer's queue empties at the edge that transfers the last
@@ -1379,7 +1379,7 @@ module copperhead_sch_tb;
   endtask
 
   // =========================================================================
-  // Reset helpers
+  // Reset tasks
   // =========================================================================
 
   int reset_queues [$];
