@@ -87,8 +87,29 @@ not at all, and its 7 mW enters through a few V4 and V5 cuts. The 256x256
 banks dropped only 6 mV. Layout B gives each register file its own dense
 grid up to M7.
 
-The same run on layout B had passed the grid check (7 of 7, 237 s) and was
-still simulating when this record was committed.
+On layout B the same run passed, at 120.6 mW. The worst point of both rails
+moved from the register files to the north edge of the core, 18 um beyond
+the last row of bumps. Sign-off's figures on both layouts are given below.
+
+======  ==========  =====================  =====================  ======
+Layout  Power       VDD drop               VSS drop               Result
+======  ==========  =====================  =====================  ======
+A       121.1 mW    22.6 mV, 3.22%         22.7 mV, 3.24%         fail
+B       120.6 mW    12.1 mV, 1.73%         12.8 mV, 1.83%         pass
+======  ==========  =====================  =====================  ======
+
+.. code-block:: text
+
+   PASS  power        6 of 6 items passed, 1544 s
+   PASS  ir           2 of 2 items passed, 1811 s
+         note: static, with ideal supplies: VDD at the 120 points of
+         power.sources; VSS at the 120 points of power.sources
+   drop/VDD pass 1.7329 % (at most 3), 12.1 mV at clkbuf_leaf_741__029523_ (189.702, 202.23)
+   drop/VSS pass 1.833 % (at most 3), 12.8 mV at clkbuf_leaf_742__029523_ (189.702, 201.96)
+
+Power on layout B splits into 32.0 mW sequential, 9.7 mW combinational,
+13.8 mW clock and 65.1 mW macros (internal 72.0, switching 17.2 and leakage
+1.4 mW), over the run's 29.7 us.
 
 4 Flow estimate with the workload
 =================================
@@ -142,7 +163,9 @@ On layout B, whose own workload run gave 58.9 mW of cell power, the register
 files drop 10.8 mV at most, and the worst point of both rails lies at the
 north edge of the core (y = 202 um), 18 um beyond the last row of bumps. The
 denser grid over the register files took the drop from 3.7% to 1.7% and
-1.8%, which leaves room for about 1.6 times the estimated power.
+1.8%, which leaves room for about 1.6 times the estimated power. The
+estimate lies within 0.05 points of sign-off's figure for the random run on
+the same layout, at about the same power.
 
 .. code-block:: text
 
@@ -198,11 +221,16 @@ count. The fault lies in synthesis or detailed routing, not in the grid,
 fill or GDS steps. Taking ``FAx1*`` out of the cells that synthesis may use,
 or keeping the router from a second cut on the pair, would clear it.
 
+On layout B, the kit's KLayout deck was run by hand on a 28 x 43 um cut of
+the GDS around one register file and its grid (x 112 to 140 um, y 164 to
+207 um), which is not sign-off's check. Away from the cut's edges it found
+only four V1.S.2 markers at full adders and the stock rules' markers.
+
 6 Not run
 =========
 
 Sign-off's power and ir checks gave no figure with the workload, which
-fails on the final netlist. The layout checks ran on layout A only: the
-denser grid over the register files of layout B has not been through drc,
-lvs, macros or routing. Current density was not judged, and the bumps' own
+fails on the final netlist. Sign-off's layout checks ran on layout A only:
+the denser grid over the register files of layout B has not been through
+sign-off's drc, lvs, macros or routing. Current density was not judged, and the bumps' own
 resistance and the chip grid's drop lie outside this analysis.
