@@ -14,16 +14,16 @@ the scripts of run 5, differing only in the grid. Synthesis gave the same
 136,633 cells, and detailed routing ended with no violation on both. Their
 grids are given below.
 
-======  ======  ==========================================================
-Layout  Commit  Grid
-======  ======  ==========================================================
-A       81bf71c M1 and M2 rails, M5 and M6 stripes at 5.4 um, M7 straps at
-                21.6 um, and 1.6 um M8 and M9 straps at 8 um; supply pins
-                are the M9 strap pieces under 20 VDD and 20 VSS bump pads
-                in a 40 um checkerboard
-B       5a400be as A, and over each register file M5 at 1.08 um, M6 at
-                2.16 um and M7 at 4.32 um
-======  ======  ==========================================================
+======  =======  =========================================================
+Layout  Commit   Grid
+======  =======  =========================================================
+A       81bf71c  M1 and M2 rails, M5 and M6 stripes at 5.4 um, M7 straps
+                 at 21.6 um, and 1.6 um M8 and M9 straps at 8 um, with the
+                 supply pins on the M9 straps under 20 VDD and 20 VSS bump
+                 pads in a 40 um checkerboard
+B       5a400be  as A, and over each register file M5 at 1.08 um, M6 at
+                 2.16 um and M7 at 4.32 um
+======  =======  =========================================================
 
 The integration notes (section 9, Power) give the grid, the bump array and
 its derivation. The floorplan stage writes each pad's pins into the DEF and
