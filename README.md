@@ -62,8 +62,8 @@ floorplan check only.
 RTL freeze is declared at commit c05afa4 (specification, section 14): from
 there on an RTL change needs a reason from a report, a review or a failing
 test. The outline is fixed at a 330.05 x 205.20 um core (334.37 x 209.52 um
-die), 52.2% of the placed design. A 1.6:1 core of 329.80 x 206.12 um (die
-334.12 x 210.44 um) would hold it at exactly 52%.
+die), which the placed design of run 11 fills to 52.5%. A 1.6:1 core of
+330.90 x 206.81 um (die 335.22 x 211.13 um) would hold it at exactly 52%.
 
 Closed: the specification and interface specification, the review table
 (`doc/design_review.rst`, every finding with its covering run and result),
