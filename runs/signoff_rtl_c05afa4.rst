@@ -72,7 +72,7 @@ routing      pass    5 of 5 items passed, 5721 s
 gatesim      fail    22 of 24 items passed, 6443 s
 ===========  ======  ========================================================
 
-The run was stopped at 110 minutes, before its verdict, to land the work. Six
+The run was stopped at 133 minutes, before its verdict, to land the work. Six
 checks had not reported, and goals and record come after them. Their figures
 from other runs are given below.
 
@@ -82,7 +82,7 @@ Check        State when stopped
 drc          still running; the kit's deck passed on the same routed DEF,
              byte for byte, in a run of its own (143 of 714 windows,
              1,547 s, no judged marker)
-mutants      14 of 50 mutants simulated; the whole check passed on the same
+mutants      32 of 50 mutants simulated; the whole check passed on the same
              RTL and bench in CI of commit 8d36739 (26 of 30 and 18 of 20)
 clocks       still running in the timing audit of func at SS
 sdc          still running; passed on the placed DEF in the early run of

@@ -75,7 +75,7 @@ mode, scan in 16 chains, the power grid fed from bump pads, the hand-off views
 
 Open:
 
-- Run 11 was stopped after 110 minutes to land this work, before its verdict.
+- Run 11 was stopped after 133 minutes to land this work, before its verdict.
   drc, mutants and the timing audits (clocks, sdc, constrained, exceptions)
   had not reported, and `runs/signoff.csv` is not yet recorded.
   Their figures in the table come from runs of their own on the same layout,
