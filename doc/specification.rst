@@ -287,9 +287,10 @@ and the tail from a P2 word of the queue, either that of the queue's last pick
 or that of a probe slot (section 6.4). Per-queue flags in flops (cache valid,
 lines in flight, backlog) select the queues that need a read, and keep that
 work pending while the tracker is full. No notification is lost. The last
-free place of the issue queue in front of the tracker is kept for a queue
-with no line in flight, so that while the tracker is full, queues picked
-often cannot hold out a queue that is picked rarely.
+free place of the issue queue in front of the tracker is kept for the probe
+that restarts an empty queue (section 6.4), so that while the tracker is
+full, queues picked often cannot hold out a queue that is picked rarely: a
+pick needs two free places, and the probe one.
 
 6.2 Two lines in flight
 -----------------------
@@ -925,7 +926,16 @@ is fixed.
 
 The RTL is frozen at commit c05afa4. From there on an RTL change needs a reason
 from a sign-off report, a review or a failing test, and the run record that
-gives it.
+gives it. The changes since the freeze are these.
+
+==========================  ==============================================  ==================
+Change                      Reason                                          Run record
+==========================  ==============================================  ==================
+Last issue place kept for   Gate-level run test=shaping from the random     Run 12 of the run
+the probe of an empty       start of seed 3 granted its shaped class        records
+queue (section 6.1)         11,008 bytes against the model's least 11,136
+                            (whole sign-off, run 11)
+==========================  ==============================================  ==================
 
 The outline was fixed at freeze. A first placement of the frozen logic in the
 outline sized from the synthesized area (326.16 x 203.04 um core) held 35,430

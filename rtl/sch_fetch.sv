@@ -175,13 +175,18 @@ module sch_fetch
   // room in the issue queue, counting the push of the previous evaluation
   assign issue_room = 3'(ISSUE_DEPTH) - issue_stored - {1'b0, pending_push};
 
-  // A queue that already tracks a line leaves the last place of the issue
-  // queue to one that tracks none. With the tracker full, queues picked often
-  // otherwise took every free place, and rarely picked ones ran dry.
+  // Only the probe that restarts an empty queue may take the last free place
+  // of the issue queue. Picks evaluate some queue in nearly every cycle, and
+  // while the tracker was full they took each freed place, so that an empty
+  // queue waited for microseconds; probes of empty queues come every few
+  // tens of cycles and now find that place.
+  logic [2:0] room_one;
+
+  assign room_one  = restart ? 3'd1 : 3'd2;
   assign issue_one = active && (ahead_one != 16'd0) && near_one && (p4_lines != 2'd2) &&
-                     (issue_room >= ((p4_lines == 2'd0) ? 3'd1 : 3'd2));
+                     (issue_room >= room_one);
   assign issue_two = issue_one && full_one && (ahead_two != 16'd0) && near_two &&
-                     (p4_lines == 2'd0) && (issue_room >= 3'd2);
+                     (p4_lines == 2'd0) && (issue_room >= room_one + 3'd1);
 
   // new fetch index less the grant index
   always_comb begin
