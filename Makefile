@@ -323,12 +323,23 @@ SIGNOFF_JOBS  ?= 4
 
 .PHONY: signoff signoff-run
 signoff: $(BUILD)/layout/route.gds
-	$(MAKE) -k signoff-run scan-sim occ-sim occ-sim-timed clock-check layout-figures reset-xcheck
+	$(MAKE) -k signoff-run scan-sim occ-sim occ-sim-timed clock-check layout-figures reset-xcheck bench-sweep
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
 signoff-run: $(BUILD)/layout/route.gds
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# ---------------------------------------------------------------------------
+# The RTL bench from many random starts
+# ---------------------------------------------------------------------------
+
+# Every bench run from zeros, all ones and STARTS random starts (about four
+# minutes for 20 on six cores). Misses stand in tests/bench_sweep/listed.
+STARTS ?= 20
+.PHONY: bench-sweep
+bench-sweep:
+	SWEEP_JOBS=$(THREADS) tests/bench_sweep/run.sh $(STARTS)
 
 # ---------------------------------------------------------------------------
 # Four-state reset run
@@ -361,6 +372,7 @@ ci-checks: $(BUILD)/layout/place.def
 	time $(MAKE) check-floorplan
 	time $(MAKE) equiv
 	time $(MAKE) reset-xcheck
+	time $(MAKE) bench-sweep STARTS=10 THREADS=4
 
 clean:
 	rm -rf $(BUILD)

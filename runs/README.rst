@@ -36,6 +36,8 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
                 stopped
 11   c05afa4    whole sign-off,       +27.9 ps  0         +6.1 ps   945       0     137,930  52.5%  signoff_rtl_c05afa4.rst
                 stopped
+12   68b7294    bench, from 62        --        --        --        --        --    --       --     issue_place.rst
+                starts each
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
 Cells are those of synthesis. Runs 6, 10 and 11 give setup and hold from

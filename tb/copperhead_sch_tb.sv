@@ -929,18 +929,43 @@ module copperhead_sch_tb;
   // Run drr: class and queue shares against the model
   // =========================================================================
 
+  function automatic bit all_granted(input bit by_queue, input int channel, input int klass);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      if (by_queue ? (u_scoreboard.grants_of_queue[queue_of(channel, klass, i)] == 0)
+                   : (u_scoreboard.bytes_of_class[channel * 4 + i] == 0)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   task automatic drr_measure(input int base, input bit by_queue, input int channel, input int klass,
                              output longint measured [4]);
     longint skip;
     longint window;
     longint start [4];
+    longint first;
+    int     waited;
     skip    = longint'(drr_table[base + 2]);
     window  = longint'(drr_table[base + 3]);
-    wait_grants_of_channel(channel, skip, 20000, "drr warm-up");
+    // The warm-up counts from the first grant of the last of the four queues
+    // or classes: before it, the model's premise of four backlogged queues
+    // does not hold. From seed 14, the window began with one queue still
+    // waiting for its first line.
+    waited = 0;
+    while (!all_granted(by_queue, channel, klass)) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("drr warm-up: not every %s of channel %0d was granted", by_queue ? "queue" : "class", channel));
+        return;
+      end
+    end
+    first = u_scoreboard.grants_of_channel[channel];
+    wait_grants_of_channel(channel, first + skip, 20000, "drr warm-up");
     /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++) start[i] = by_queue ? u_scoreboard.bytes_of_queue[queue_of(channel, klass, i)]
                                                     : u_scoreboard.bytes_of_class[channel * 4 + i];
-    wait_grants_of_channel(channel, skip + window, 40000, "drr window");
+    wait_grants_of_channel(channel, first + skip + window, 40000, "drr window");
     /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++) measured[i] = (by_queue ? u_scoreboard.bytes_of_queue[queue_of(channel, klass, i)]
                                                         : u_scoreboard.bytes_of_class[channel * 4 + i]) - start[i];
@@ -1582,6 +1607,9 @@ module copperhead_sch_tb;
         return;
       end
     end
+    // The rest of the line is held back until the reset: with gaps drawn at
+    // random, the line ended within 10 ns from about one seed in a hundred.
+    u_memory.rsp_gap_percent = 100;
     #(10.0);
     if (!(u_memory.sending && u_memory.queue_of_tag[u_memory.current_tag] == 9'(victim)))
       fail("dropped line: its response ended before the mem reset");

@@ -48,3 +48,8 @@ SIM_RUN      = $(SIM) sim -f
 # with the bench's top, then -f LIST
 SIM_FOUR_STATE := $(SIM) sim --seed 1 --threads 2 --top
 export SIM_FOUR_STATE
+
+# Two-state runs of the RTL bench from many random starts, as sign-off's
+# simulator gives them, for tests/bench_sweep/run.sh
+SIM_TWO_STATE := verilator
+export SIM_TWO_STATE
