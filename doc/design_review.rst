@@ -26,8 +26,8 @@ records.
 +======+==========+======================================+==================================+==================================+================================+
 | R1   | high     | A queue holds a full line in two     | As built, the state word holds   | Bench run test=fetch: one queue  | pass: every descriptor granted |
 |      |          | rows. Granting descriptor 3 reads    | no length. A queue is eligible   | drained through both rows and    | once and in order. RTL         |
-|      |          | row 0 only, so the length of         | while its head cache holds a     | two refills (one-line ring, then | 5083578, sign-off bench run    |
-|      |          | descriptor 4 is unknown and the      | descriptor, and the length read  | the model's 56-descriptor        |                                |
+|      |          | row 0 only, so the length of         | while its head cache holds a     | two refills (one-line ring, then | 68b7294, sign-off bench run of |
+|      |          | descriptor 4 is unknown and the      | descriptor, and the length read  | the model's 56-descriptor        | run 13                         |
 |      |          | queue turns ineligible. No refill    | at P4 is charged to the deficit  | order), the scoreboard checking  |                                |
 |      |          | starts, because the cache is not     | at P5, so no length from an      | every descriptor once and in     |                                |
 |      |          | empty, and descriptors 4 to 7 are    | unread row is needed.            | order.                           |                                |
@@ -38,13 +38,13 @@ records.
 |      |          | P5, so P0 picks the channel in four  | flight, with registered "at      | channel 7; an assertion in every | CHANNEL_CREDIT reads the       |
 |      |          | consecutive cycles and four bursts   | least one" and "at least two"    | run that a channel's grants      | returned count once the        |
 |      |          | leave on one credit. An unsigned     | flags. A void pick returns its   | never exceed the credits         | returns have settled. RTL      |
-|      |          | counter then wraps. Channel and      | reservation at P5. Counters      | returned.                        | 5083578, sign-off bench run    |
-|      |          | class tokens overshoot in the same   | saturate.                        |                                  |                                |
+|      |          | counter then wraps. Channel and      | reservation at P5. Counters      | returned.                        | 68b7294, sign-off bench run of |
+|      |          | class tokens overshoot in the same   | saturate.                        |                                  | run 13                         |
 |      |          | way.                                 |                                  |                                  |                                |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
 | R3   | high     | Each class has one backlogged queue  | The state read port serves P2    | Bench run test=workload (one     | pass: 900.1 M/s, and the same- |
-|      |          | and one notification arrives per     | alone. The notification carries  | notification per burst); bench   | bank part passes. RTL 5083578, |
-|      |          | burst. Enqueue and refill reads take | the new tail, and enqueue and    | run test=fetch, part same bank:  | sign-off bench run             |
+|      |          | and one notification arrives per     | alone. The notification carries  | notification per burst); bench   | bank part passes. RTL 68b7294, |
+|      |          | burst. Enqueue and refill reads take | the new tail, and enqueue and    | run test=fetch, part same bank:  | sign-off bench run of run 13   |
 |      |          | the state read port and void a       | refill write only the fields     | one queue and its three bank     |                                |
 |      |          | quarter of the picks, 702 M/s.       | they own. Each bank has a write  | mates notified every cycle while |                                |
 |      |          | Occupancy has two read-modify-write  | queue, P5 first, coalesced by    | granted.                         |                                |
@@ -53,30 +53,35 @@ records.
 |      |          | writes to one bank in a cycle have   |                                  |                                  |                                |
 |      |          | no arbiter.                          |                                  |                                  |                                |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
-| R4   | high     | Every class uses queue index 0, so   | Queue j of class (c, k) uses     | Bench run test=banks: queue      | pass, 800.1 M/s. RTL 5083578,  |
-|      |          | all traffic falls on bank 0. The     | state bank (j + c + k) mod 4,    | index 0 in all 128 classes at    | sign-off bench run             |
+| R4   | high     | Every class uses queue index 0, so   | Queue j of class (c, k) uses     | Bench run test=banks: queue      | pass, 804.8 M/s. RTL 68b7294,  |
+|      |          | all traffic falls on bank 0. The     | state bank (j + c + k) mod 4,    | index 0 in all 128 classes at    | sign-off bench run of run 13   |
 |      |          | head-cache bank needs 10 accesses    | and row h of its line uses head- | 400 ns.                          |                                |
 |      |          | per 8 grants, a 720 M/s cap, and one | cache bank (j + c + k + h) mod   |                                  |                                |
 |      |          | state bank takes every update.       | 4.                               |                                  |                                |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
 | R5   | high     | 32 channels have one backlogged      | Up to two lines in flight per    | Bench run test=workload: one     | pass: 900.1 M/s in all,        |
 |      |          | queue each. A queue refilled only    | queue. A row that returns before | backlogged queue per channel at  | slowest channel 27.8 M/s. RTL  |
-|      |          | when empty gets one line per 400 ns  | its row drains waits in a row    | 400 ns, per-channel and total    | 5083578, sign-off bench run    |
-|      |          | plus its drain time, 17.7 M/s        | buffer, or the line is read      | rates.                           |                                |
+|      |          | when empty gets one line per 400 ns  | its row drains waits in a row    | 400 ns, per-channel and total    | 68b7294, sign-off bench run of |
+|      |          | plus its drain time, 17.7 M/s        | buffer, or the line is read      | rates.                           | run 13                         |
 |      |          | against 24.4 M/s per channel, 565    | again.                           |                                  |                                |
 |      |          | M/s in all, with most tracker        |                                  |                                  |                                |
 |      |          | entries idle.                        |                                  |                                  |                                |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
-| R6   | high     | At one grant per cycle, P5 debits of | The refill walk alone uses the   | Bench run test=shaping: three    | pass: 12,288, 6,144 and 25,600 |
+| R6   | high     | At one grant per cycle, P5 debits of | The refill walk alone uses the   | Bench run test=shaping: three    | pass: 12,800, 6,144 and 25,600 |
 |      |          | the class buckets as read-modify-    | bank. Debits are kept in flops   | shaped cases at full grant rate, | bytes in 12,800 cycles, within |
-|      |          | writes keep both ports of the class- | that the walk folds in, now the  | totals and sliding windows       | bounds. RTL 5083578, sign-off  |
-|      |          | bucket bank busy. The refill walk    | signed balance of R14.           | against the model's bounds.      | bench run                      |
-|      |          | never runs, the buckets drain and    |                                  |                                  |                                |
-|      |          | grants stop.                         |                                  |                                  |                                |
+|      |          | writes keep both ports of the class- | that the walk folds in, now the  | totals and sliding windows       | bounds. RTL 68b7294, sign-off  |
+|      |          | bucket bank busy. The refill walk    | signed balance of R14.           | against the model's bounds.      | bench run of run 13. From 62   |
+|      |          | never runs, the buckets drain and    |                                  |                                  | starts each (zeros, all ones,  |
+|      |          | grants stop.                         |                                  |                                  | 60 random), 744 of 744 bench   |
+|      |          |                                      |                                  |                                  | runs pass and the first case   |
+|      |          |                                      |                                  |                                  | grants at least 11,776 bytes   |
+|      |          |                                      |                                  |                                  | (run 12); the frozen RTL       |
+|      |          |                                      |                                  |                                  | granted 11,008 from one start  |
+|      |          |                                      |                                  |                                  | (run 11)                       |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
-| R7   | high     | rst_mem_n alone with both FIFO       | A reset clears both halves of    | Bench runs test=reset_core,      | pass. RTL 5083578, sign-off    |
-|      |          | pointers at 13: the mem side         | every crossing, with a reset-    | test=reset_mem,                  | bench run; reset run pass      |
-|      |          | restarts at 0 and the core side      | done handshake, and each reset   | test=reset_mixed; four-state     |                                |
+| R7   | high     | rst_mem_n alone with both FIFO       | A reset clears both halves of    | Bench runs test=reset_core,      | pass. RTL 68b7294, sign-off    |
+|      |          | pointers at 13: the mem side         | every crossing, with a reset-    | test=reset_mem,                  | bench run of run 13; reset run |
+|      |          | restarts at 0 and the core side      | done handshake, and each reset   | test=reset_mixed; four-state     | pass                           |
 |      |          | reads three stale beats. After       | has a derived minimum length.    | reset run of the control outputs |                                |
 |      |          | rst_core_n alone, tag 0 is reused    | The mem side records tags        | (make reset-xcheck).             |                                |
 |      |          | while the old tag 0 is outstanding.  | outstanding at a core reset and  |                                  |                                |
@@ -86,26 +91,26 @@ records.
 |      |          |                                      | by the raw reset.                |                                  |                                |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
 | R8   | medium   | Entering shift from func, scan_en    | The switch select changes only   | Gate-level OCC simulation of the | pass on the routed netlist of  |
-|      |          | rises 300 ps into a 555 ps high      | after the ICG has been shut for  | routed netlist (make occ-sim,    | run 11: exactly two pulses per |
-|      |          | phase of clk_core while the ICG is   | a full source cycle, and the     | zero delay, and make occ-sim-    | trigger at each OCC, one       |
-|      |          | open, and the switch cuts a runt.    | clk_fab switch is gated in the   | timed, slow-corner SDF of the    | clk_scan pulse at the fab      |
-|      |          | The clk_fab test switch changes a    | same way. The tester sequence    | extracted layout): 250 trials of | switch, no phase shorter than  |
-|      |          | free-running clock with no gate.     | keeps clk_scan low around every  | random phase offsets per         | half the period, in both runs  |
-|      |          |                                      | scan_en edge.                    | scenario for entering shift,     |                                |
-|      |          |                                      |                                  | capture, repeated capture and    |                                |
+|      |          | rises 300 ps into a 555 ps high      | after the ICG has been shut for  | routed netlist (make occ-sim,    | run 13 (own check, run on a    |
+|      |          | phase of clk_core while the ICG is   | a full source cycle, and the     | zero delay, and make occ-sim-    | copy of the same build):       |
+|      |          | open, and the switch cuts a runt.    | clk_fab switch is gated in the   | timed, slow-corner SDF of the    | exactly two pulses per trigger |
+|      |          | The clk_fab test switch changes a    | same way. The tester sequence    | extracted layout): 250 trials of | at each OCC, one clk_scan      |
+|      |          | free-running clock with no gate.     | keeps clk_scan low around every  | random phase offsets per         | pulse at the fab switch, no    |
+|      |          |                                      | scan_en edge.                    | scenario for entering shift,     | phase shorter than half the    |
+|      |          |                                      |                                  | capture, repeated capture and    | period, in both runs           |
 |      |          |                                      |                                  | leaving shift.                   |                                |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
-| R9   | medium   | The stage budget of about 1,020 ps   | Budgets are restated per kind of | Placed and routed timing at SS   | pass at sign-off in run 11:    |
-|      |          | ignores skew, clock OCV, clock-to-   | stage. Registers that drive      | with scan, clock gates, OCV and  | func setup +27.9 ps at SS,     |
-|      |          | output and setup. About 800 ps       | macro inputs sit beside the      | uncertainty; hold at FF after    | hold +6.1 ps at FF (capture).  |
-|      |          | remain, 670 ps after a macro read.   | pins. The macro clocks are       | the clock tree (run records).    | Hold repair put 104 cells      |
-|      |          | The macros' 50 ps hold exceeds a     | placed early or the hold cells   |                                  | before macro inputs, and 121   |
-|      |          | flop's clock-to-output at FF, so     | are counted.                     |                                  | buffers stand there in all,    |
-|      |          | 1,784 macro inputs need delay cells  |                                  |                                  | not 1,784 (3,466 hold cells in |
-|      |          | that the estimate left out.          |                                  |                                  | the block)                     |
+| R9   | medium   | The stage budget of about 1,020 ps   | Budgets are restated per kind of | Placed and routed timing at SS   | pass at sign-off in run 13:    |
+|      |          | ignores skew, clock OCV, clock-to-   | stage. Registers that drive      | with scan, clock gates, OCV and  | setup +31.3 ps at SS           |
+|      |          | output and setup. About 800 ps       | macro inputs sit beside the      | uncertainty; hold at FF after    | (capture), hold +6.6 ps at FF  |
+|      |          | remain, 670 ps after a macro read.   | pins. The macro clocks are       | the clock tree (run records).    | in every mode. Hold repair put |
+|      |          | The macros' 50 ps hold exceeds a     | placed early or the hold cells   |                                  | 123 cells before macro inputs, |
+|      |          | flop's clock-to-output at FF, so     | are counted.                     |                                  | and 142 buffers stand there in |
+|      |          | 1,784 macro inputs need delay cells  |                                  |                                  | all, not 1,784 (3,541 hold     |
+|      |          | that the estimate left out.          |                                  |                                  | cells in the block)            |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
-| R10  | high     | An idle queue is notified with tail  | Each tracked line records its    | Bench run test=fetch, part       | pass. RTL 5083578, sign-off    |
-|      |          | 1, and line 0 is read while slots 1  | valid count from the tail at     | partial line: one descriptor     | bench run                      |
+| R10  | high     | An idle queue is notified with tail  | Each tracked line records its    | Bench run test=fetch, part       | pass. RTL 68b7294, sign-off    |
+|      |          | 1, and line 0 is read while slots 1  | valid count from the tail at     | partial line: one descriptor     | bench run of run 13            |
 |      |          | to 7 hold old contents. The writer   | issue, and only those            | notified to an idle queue, the   |                                |
 |      |          | then adds descriptor 1. With the     | descriptors are granted. If the  | ring slot rewritten after the    |                                |
 |      |          | fetch index at 8, descriptor 1 comes | tail moves inside the line, it   | read, then the next notified.    |                                |
@@ -114,8 +119,8 @@ records.
 |      |          | bench that fills the rings first     | not yet granted.                 |                                  |                                |
 |      |          | cannot see it.                       |                                  |                                  |                                |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
-| R11  | high     | An idle queue with fetch index 10 is | Refill inserts a read-only probe | Bench run test=fetch, part many  | pass. RTL 5083578, sign-off    |
-|      |          | notified with tail 14, but the       | slot into the pick pipeline      | idle: 200 idle queues notified   | bench run                      |
+| R11  | high     | An idle queue with fetch index 10 is | Refill inserts a read-only probe | Bench run test=fetch, part many  | pass. RTL 68b7294, sign-off    |
+|      |          | notified with tail 14, but the       | slot into the pick pipeline      | idle: 200 idle queues notified   | bench run of run 13            |
 |      |          | notification lacks the fetch index   | after a bounded wait and takes   | back to back at 400 ns.          |                                |
 |      |          | and only picks read the state bank.  | both indexes from its P2 word.   |                                  |                                |
 |      |          | With 100 idle queues notified in a   | Per-queue flags keep the work    |                                  |                                |
@@ -125,8 +130,8 @@ records.
 |      |          | meets a full tracker has the same    |                                  |                                  |                                |
 |      |          | fault.                               |                                  |                                  |                                |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
-| R12  | high     | rst_mem_n alone while the controller | Interface rule: rst_mem_n also   | Bench run test=reset_mem:        | pass. RTL 5083578, sign-off    |
-|      |          | owes tag 5. The block reads the line | resets the CXL controller's read | rst_mem_n with a read            | bench run                      |
+| R12  | high     | rst_mem_n alone while the controller | Interface rule: rst_mem_n also   | Bench run test=reset_mem:        | pass. RTL 68b7294, sign-off    |
+|      |          | owes tag 5. The block reads the line | resets the CXL controller's read | rst_mem_n with a read            | bench run of run 13            |
 |      |          | again with tag 5, the old response   | port, which discards every       | outstanding and after one, two   |                                |
 |      |          | completes it, tag 5 goes to another  | outstanding read and remaining   | and three beats, with a memory   |                                |
 |      |          | queue, and the second response fills | beat. The integration notes      | model that follows the interface |                                |
@@ -136,8 +141,8 @@ records.
 |      |          | port has no beat number.             |                                  |                                  |                                |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
 | R13  | high     | Four channels lose credit while      | A drop frees its tracker entry,  | Bench run test=blocked: four     | pass, 876.9 M/s, slowest       |
-|      |          | their 64 queues each have a partly   | and the line is read again only  | channels with partly drained     | channel 27.3 M/s. RTL 5083578, |
-|      |          | drained line. Returned rows cannot   | after the queue's current line   | lines and no credit, 28 active   | sign-off bench run             |
+|      |          | their 64 queues each have a partly   | and the line is read again only  | channels with partly drained     | channel 27.3 M/s. RTL 68b7294, |
+|      |          | drained line. Returned rows cannot   | after the queue's current line   | lines and no credit, 28 active   | sign-off bench run of run 13   |
 |      |          | be written, and dropped lines are    | has drained. Rows of blocked     | channels measured against 683.6  |                                |
 |      |          | read again until credit returns. If  | channels give up their row       | M/s.                             |                                |
 |      |          | a re-read keeps its entry, these     | buffers.                         |                                  |                                |
@@ -147,8 +152,8 @@ records.
 |      |          | 683 M/s.                             |                                  |                                  |                                |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
 | R14  | high     | A class shaped to 1 Gb/s with four   | Each class keeps a signed        | Bench run test=shaping, case 1:  | pass, 6,144 bytes within 4,288 |
-|      |          | backlogged queues earns one burst    | balance in flops, loaded by the  | one shaped class with four       | to 8,000. RTL 5083578, sign-   |
-|      |          | per 29 walks. Found ready at a       | walk, debited at the pick before | backlogged queues on an          | off bench run                  |
+|      |          | backlogged queues earns one burst    | balance in flops, loaded by the  | one shaped class with four       | to 8,000. RTL 68b7294, sign-   |
+|      |          | per 29 walks. Found ready at a       | walk, debited at the pick before | backlogged queues on an          | off bench run of run 13        |
 |      |          | visit, it can be picked every six    | busy clears, and gating          | otherwise idle channel, against  |                                |
 |      |          | cycles, 21 bursts, before the next   | readiness. Debt is carried back  | rate times time plus burst and   |                                |
 |      |          | visit, whose debit saturates at zero | to the bucket.                   | one maximum length.              |                                |
@@ -157,8 +162,8 @@ records.
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
 | R15  | high     | With line k+1 read at the first pick | A starting queue reads its first | Bench run test=workload,         | pass: 900.1 M/s in all,        |
 |      |          | of line k, one queue never has two   | two lines, line k+2 is read at   | checking each channel's rate     | slowest channel 27.8 M/s. RTL  |
-|      |          | reads outstanding. At 422 ns a line, | the third pick of line k, and    | against 24.4 M/s.                | 5083578, sign-off bench run    |
-|      |          | a queue gets 19 M/s against 24.4     | lines are installed in index     |                                  |                                |
+|      |          | reads outstanding. At 422 ns a line, | the third pick of line k, and    | against 24.4 M/s.                | 68b7294, sign-off bench run of |
+|      |          | a queue gets 19 M/s against 24.4     | lines are installed in index     |                                  | run 13                         |
 |      |          | M/s, and the block 606 M/s against   | order. Sixteen row buffers hold  |                                  |                                |
 |      |          | 781 M/s, with tracker entries free.  | rows that arrive before their    |                                  |                                |
 |      |          |                                      | row drains, and the last issue-  |                                  |                                |

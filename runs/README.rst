@@ -38,13 +38,16 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
                 stopped
 12   68b7294    bench, from 62        --        --        --        --        --    --       --     issue_place.rst
                 starts each
+13   68b7294    whole sign-off,       +31.3 ps  0         +6.6 ps   944       0     137,048  52.5%  signoff_rtl_68b7294.rst
+                verdict
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
-Cells are those of synthesis. Runs 6, 10 and 11 give setup and hold from
+Cells are those of synthesis. Runs 6, 10, 11 and 13 give setup and hold from
 sign-off's timing of every mode, and runs 1 and 5 from the flow's own timing
-after placement and global routing. Runs 10 and 11 give the utilization of the
-placed design. The DRC count of run 7 is that of the kit's deck at sign-off
-(rule V1.S.2), and that of run 11 the deck's on the same routed DEF in a run
-of its own; the other DRC figures are the router's. Runs 10 and 11 were
-stopped before their verdicts, run 11 with six checks still running
-(signoff_rtl_c05afa4.rst).
+after placement and global routing. Runs 10, 11 and 13 give the utilization
+of the placed design. The DRC count of run 7 is that of the kit's deck at
+sign-off (rule V1.S.2), that of run 11 the deck's on the same routed DEF in a
+run of its own, and that of run 13 the deck's in the whole run; the other DRC
+figures are the router's. Runs 10 and 11 were stopped before their verdicts,
+run 11 with six checks still running (signoff_rtl_c05afa4.rst). Run 13
+reached its verdict (signoff_rtl_68b7294.rst).

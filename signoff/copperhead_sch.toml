@@ -5,8 +5,12 @@
 include = "signoff/copperhead_sch.limits.toml"
 design = "design.json"
 
-# Every tool's time-out is doubled: the level holds about 126,000 cells
-patience = 2
+# Every tool's time-out is multiplied by five. The level holds about 137,000
+# cells and 1,709 port bits, and a whole run's timing audit searches from
+# each bit: at two, the audit of func at SS stopped at its 120-minute
+# time-out with 2,603 of its 3,398 port searches done (run 13), and that of
+# capture went slower still beside other runs.
+patience = 5
 
 # The whole run judges the routed layout. The early run of CI takes the
 # placed DEF on its command line instead.

@@ -12,95 +12,119 @@ held in nine SRAM macros, and grants one burst descriptor per `clk_core` cycle
 register stages. It has four clocks, two of them through on-block clock
 controllers, and three modes (func, shift, capture).
 
-**This design is not signed off.** The whole sign-off of the frozen RTL (run
-11) was stopped before its verdict with six checks still running. Of the
-checks that reported, all passed but the gate-level bench, which fails one run
-from one random start. The open items are listed below and in `tb/pending`.
+**This design is not signed off.** The whole sign-off of commit cace920 (run
+13, `make signoff` on a clean checkout) was still running when this README
+was written: every check that had reported passed, in every mode (func,
+shift, capture) at SS, TT and FF, and the project's own checks passed on a
+copy of the same build. The timing audit of func at SS, which the checks
+clocks, sdc, constrained and exceptions read, stopped at its 120-minute
+time-out (patience 2), so those four checks have no figure on the routed
+layout and stand in `tb/pending`, and the verdict can't be a pass. Patience is
+5 from the commit after cace920 on.
 
 ![Routed layout, coloured by unit](doc/images/layout.png)
 
-The picture shows the routed layout of the frozen RTL (334.4 x 209.5 um die):
+The picture shows the routed layout of run 13 (334.4 x 209.5 um die):
 the four head-cache banks across the middle, the five register files on the
 north edge, fetch (orange) to the west, enqueue (magenta) to the north-east
 and south, and the shaper and class stage (blues) to the east. It is drawn
-by `scripts/layout_picture.py` from the routed DEF.
+by `scripts/layout_picture.py` from the routed DEF of that run.
 
 ## Targets and results
 
 The table compares the specification's targets with the measured figures.
-The last column names the run in `runs/`. Run 11 is the whole sign-off of
-commit ac9f622 on the frozen RTL c05afa4 (`make signoff` on a clean
-checkout), and the figures of this README come from it unless a row names
-another run. Later commits changed documents, the open items and the
-floorplan check only.
+The last column names the run in `runs/`. Run 13 is the whole sign-off of
+commit cace920 (RTL 68b7294, `make signoff` on a clean checkout), and the
+figures of this README come from it unless a row names another run. Later
+commits changed documents and records only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained grant rate (`bench_grant_mps`) | at least 781 M/s | 900 M/s | 11 |
-| Rate of each 100 Gb/s channel in the workload | at least 24.4 M/s | 27.8 M/s, slowest channel | 9 |
-| Testbench runs on the RTL | 12 of 12 pass | 12 of 12 | 11 |
-| Testbench on the synthesized and routed netlists | every run from four starts | 22 of 24 items; test=shaping fails from seed 3 on both netlists (missed) | 11 |
-| Line and branch coverage | at least 90% each | 100% and 99.8% | 11 |
-| Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | CI of 8d36739 |
-| Standard cells at synthesis | about 50,000 (bar 150,000) | 137,930 | 11 |
-| Setup at SS, every mode | met | +27.9 ps (func and capture) | 11 |
-| Hold at SS and FF, every mode | met | +6.1 ps (capture, FF) | 11 |
-| Slew, capacitance, fanout | within limits | no miss | 11 |
-| Clock insertion, port through OCC to flop | at most 420 ps | 311.7 ps (core, SS) | 11 |
-| Clock skew per domain | at most 80 ps | 37.6 ps | 11 |
-| SLVT share of cells | at most 35% | 5.1% | 11 |
-| Static IR drop per rail | at most 3% | 2.22% VDD, 1.85% VSS | 11 |
-| OCC pulses per capture trigger, runts | exactly two, none | two, none (zero delay and SDF) | 11 |
-| DRC | no error class beyond a stock block's | no judged marker, on the same routed DEF in a run of its own | 11 |
-| LVS | every pin on its net | pass (metal traced, macros as black boxes) | 11 |
-| Equivalence, RTL and netlists | proved | pass | 11 |
-| Utilization at RTL freeze | 52% | 52.5% placed | 11 |
-| Macro area | 12,500 to 12,650 um2 | 12,576 um2 | 11 |
+| Sustained grant rate (`bench_grant_mps`) | at least 781 M/s | 900.1 M/s | 13 |
+| Rate of each 100 Gb/s channel in the workload | at least 24.4 M/s | 27.8 M/s, slowest channel (25.1 M/s at worst over 62 starts, run 12) | 13 |
+| Testbench runs on the RTL | 12 of 12 pass | 12 of 12; 744 of 744 from 62 starts each (run 12) | 13 |
+| Testbench on the synthesized and routed netlists | every run from four starts | 24 of 24 items | 13 |
+| Line and branch coverage | at least 90% each | 100% of 1,080 lines and 100% of 506 branches | CI of cace920 |
+| Mutants caught, all modules and control logic | 85% of 30 and 70% of 20 | 26 of 30 and 16 of 20 | 13 |
+| Standard cells at synthesis | about 50,000 (bar 150,000) | 137,048 | 13 |
+| Setup at SS, every mode | met | +31.3 ps (capture), +32.0 ps (func) | 13 |
+| Hold at SS and FF, every mode | met | +6.6 ps (FF, every mode) | 13 |
+| Slew, capacitance, fanout | within limits | no miss | 13 |
+| Clock insertion, port through OCC to flop | at most 420 ps | 314.9 ps (core, SS) | 13 |
+| Clock skew per domain | at most 80 ps | 34.5 ps | 13 |
+| SLVT share of cells | at most 35% | 6.3% of routed cells | 13 |
+| Static IR drop per rail | at most 3% | 2.59% VDD, 1.83% VSS | 13 |
+| OCC pulses per capture trigger, runts | exactly two, none | two, none (zero delay and SDF) | 13 |
+| Scan chains flushed on the routed netlist | no mismatch | 16 chains of 95 to 2,026 flops, no mismatch | 13 |
+| DRC | no error class beyond a stock block's | pass (143 of 714 windows) | 13 |
+| LVS | every pin on its net | pass (metal traced, macros as black boxes) | 13 |
+| Equivalence, RTL and netlists | proved | pass | 13 |
+| Utilization at RTL freeze | 52% | 52.5% placed (run 11) | 11 |
+| Macro area | 12,500 to 12,650 um2 | 12,576 um2 | 13 |
 
 ## What is closed and what is open
 
 RTL freeze is declared at commit c05afa4 (specification, section 14): from
 there on an RTL change needs a reason from a report, a review or a failing
-test. The outline is fixed at a 330.05 x 205.20 um core (334.37 x 209.52 um
-die), which the placed design of run 11 fills to 52.5%. A 1.6:1 core of
-330.90 x 206.81 um (die 335.22 x 211.13 um) would hold it at exactly 52%.
+test. One change has been made since, for the gate-level miss of test=shaping
+in run 11 (run 12 and section 14 of the specification). The outline is fixed
+at a 330.05 x 205.20 um core (334.37 x 209.52 um die), which the placed
+design of run 11 filled to 52.5%. A 1.6:1 core of 330.90 x 206.81 um (die
+335.22 x 211.13 um) would hold it at exactly 52%.
 
 Closed: the specification and interface specification, the review table
 (`doc/design_review.rst`, every finding with its covering run and result),
 integration notes, the Python reference model, the RTL, the self-checking
-testbench (twelve runs, 100% of lines and 99.8% of branches), constraints for
-each mode, the flow from synthesis to GDS with clock trees built for every
-mode, scan in 16 chains, the power grid fed from bump pads, the hand-off views
-(`make views`), and CI with coverage and mutants.
+testbench (twelve runs, and a sweep of them over many random starts), the
+constraints of each mode, the flow from synthesis to GDS with clock trees
+built for every mode, scan in 16 chains, the power grid fed from bump pads,
+the hand-off views (`make views`), and CI with coverage, mutants and the
+sweep.
 
 Open:
 
-- Run 11 was stopped after 133 minutes to land this work, before its verdict.
-  drc, mutants and the timing audits (clocks, sdc, constrained, exceptions)
-  had not reported, and `runs/signoff.csv` is not yet recorded.
-  Their figures in the table come from runs of their own on the same layout,
-  RTL and bench (`runs/signoff_rtl_c05afa4.rst`). The clocks check has no
-  figure on the routed layout.
-- The gate-level bench fails test=shaping from the random start of seed 3 on
-  both netlists: the first shaped case passes 11,008 bytes in 12,800 cycles
-  against the least 11,136, after a line dropped under a full tracker. The
-  RTL fails from the same start (`runs/fetch_fairness.rst`).
-- The block holds about 138,000 cells at synthesis, 2.8 times the plan's
+- The whole sign-off of run 13 (`runs/signoff_rtl_68b7294.rst`) has no
+  figure for the checks clocks, sdc, constrained and exceptions: the timing
+  audit that they read searches from each of the 1,709 port bits, before and
+  after the exceptions, and that of func at SS stopped at its 120-minute
+  time-out with 2,603 of 3,398 searches done. They stand in `tb/pending`.
+  Patience is now 5, so a whole run takes about four hours; on the placed DEF
+  (CI's early run, where a bus is searched once) the three SDC checks pass.
+
+- The block holds about 137,000 cells at synthesis, 2.7 times the plan's
   50,000 and within the bar of 150,000 (`runs/sizing.rst`).
-- Hold at FF has little margin at sign-off: +6.1 ps in capture, +6.6 ps in
-  shift and +6.9 ps in func.
+- Hold at FF has little margin at sign-off: +6.6 ps in every mode.
+- The workload's slowest channel has 0.7 M/s of margin at worst over 62
+  random starts (25.1 M/s from start 52 against 24.4 M/s; the frozen RTL gives
+  the same).
+- A line that restarts an empty queue can still be dropped for want of a row
+  buffer (specification, section 6.5); keeping buffers for such lines cost
+  more drops elsewhere and was rejected (run 12).
 - A class bucket that passed nothing for 4,096 cycles was seen once in a
-  trial bench run (seed 2 with random start values) and is not explained.
-- Six mutants survive the bench: a bit of a channel's picks in flight, the
-  capture gate of the core OCC and two of the fab clock switch's test paths,
-  which no functional run reaches, a stale-tag bit of the CXL port, and one
-  class's unshaped flag.
+  trial bench run (seed 2 with random start values) and is not explained; the
+  sweeps of run 12 did not show it again.
+- Eight mutants survive the bench. Over all modules: a bit of channel 8's
+  count of picks in flight, toggled each cycle (in a scratch run a lone
+  channel was picked about one cycle in three, so tokens on alternate cycles
+  do not show); the capture gate of the core OCC and two of the fab clock
+  switch's test paths, which no functional run reaches (the gate-level OCC
+  check covers them). In control logic: a stale-tag bit of the CXL port (in
+  scratch runs with 40 reads outstanding at a core reset and responses slower
+  than the core's restart, no new read of a tag above 31 reached the port
+  while its old response was due: tags are taken lowest first and requests
+  leave in order); class 19's retire strobe held on while its class number
+  stays on the bus (its share in test=drr moved by 2.3%, inside the DRR bound
+  of one quantum and one burst); the class pointers' reset value; and one
+  class's unshaped flag at reset. The retire strobe and the pointers were
+  caught on the frozen RTL (CI of 8d36739, by test=drr and test=shaping) and
+  survive since the issue-place change. The check passes with 26 of 30 and
+  16 of 20.
 - The mutants check simulates a netlist that it writes, in which a
   part-select with a negative base reads as base 0. The register writes with a
   computed base are written with constant bases (same logic), so that the
   check runs; the fault of the check's simulator itself is not mended here.
-- CI takes about 30 minutes, above the 20 minutes aimed at, because of the
-  mutants check.
+- CI takes about 33 minutes, above the 20 minutes aimed at, because of
+  the mutants check.
 - The SRAM macros have typical-only timing views and no layout. Paths through
   them, their power and the drop near them are estimates, and DRC and LVS take
   them as black boxes.
@@ -113,15 +137,18 @@ The test command, which CI runs, is:
 
 It runs the sign-off checks of the design, bench, coverage and mutants, the
 flow through placement with its checks, the equivalence proof of the placed
-netlist, the early sign-off of the placed DEF and the four-state reset run.
-It takes about 30 minutes on this machine (28.5 minutes for commit 8d36739).
+netlist, the early sign-off of the placed DEF, the four-state reset run and
+the bench sweep from 10 random starts. It takes about 33 minutes on this
+machine (33.2 minutes for commit cace920).
 
 `make` rebuilds every result from synthesis to GDS from committed files (about
 ten minutes on six threads, and the same layout for any thread count), `make
 views` writes the hand-off views, and `make signoff` runs the whole sign-off
 and the project's own checks: scan flush, OCC pulse check in zero delay and
-with SDF delays, clock skew and insertion, layout figures and the four-state
-reset run. Give it `SIGNOFF_FLAGS=--record` after a change that moves the main
+with SDF delays, clock skew and insertion, layout figures, the four-state
+reset run and the bench sweep from 20 random starts. `make bench-sweep
+STARTS=N` runs every bench test from zeros, all ones and N random starts on
+the RTL (`tests/bench_sweep/`). Give it `SIGNOFF_FLAGS=--record` after a change that moves the main
 figures, and commit `runs/signoff.csv`. `build/` is a link to a folder outside
 the checkout.
 
@@ -138,7 +165,7 @@ module and Python 3 with NumPy, with the ASAP7 platform in
 | `rtl/` | SystemVerilog, one module per file, top `copperhead_sch` |
 | `tb/` | testbench, its units, macro and cell models, open items (`tb/pending`) |
 | `model/` | Python reference model and the writer of `tests/cases/` |
-| `tests/` | expected results, four-state reset run, OCC pulse check |
+| `tests/` | expected results, four-state reset run, OCC pulse check, bench sweep |
 | `constraints/` | SDC for func, shift and capture |
 | `flow/` | one Tcl script per layout stage, hand-off views |
 | `scripts/` | own checks and figures |
