@@ -65,6 +65,15 @@ ir           pass    2 of 2 items passed, 3501 s
 routing      pass    5 of 5 items passed, 4654 s
 drc          pass    3 of 3 items passed, 5044 s
 mutants      pass    2 of 2 items passed, 6128 s
+sdc          error   0 of 1 items passed, 15681 s
+exceptions   error   0 of 1 items passed, 15681 s
+clocks       error   0 of 1 items passed, 15681 s
+constrained  error   0 of 1 items passed, 15681 s
+levels       n/a     no macro is a hardened block with a gds and no netlist
+goals        pass    3 of 3 items passed, 0 s
+faults       n/a     no [[fault]] is listed for this run
+record       n/a     10 figures were written to runs/signoff.csv, not
+                     compared
 ===========  ======  ========================================================
 
 The timing audits, which the checks clocks, sdc, constrained and exceptions
@@ -72,15 +81,25 @@ read, run once a mode at SS. That of shift ended. That of func stopped at its
 time-out of 120 minutes (60 minutes at patience 2), at 04:55, with 2,603 of
 its 3,398 port searches done: a whole run searches from each of the 1,709
 port bits before and after the exceptions. That of capture started at 04:37
-and had done 967 of its searches after an hour, beside the CI run of the same
-commit; at its time-out it can't have ended either. The four checks therefore
-have no figure on the routed layout, and stand in ``tb/pending``. On the
-placed DEF of the same commit, in CI's early run (where the bits of a bus are
-searched once), sdc passed 35 of 35 items, constrained 26 of 26 and
-exceptions 3 of 3. Patience is 5 from the next commit on.
+and stopped at its time-out as well, at 06:37, with 2,315 of 3,398 searches
+done, beside the CI run of the same commit. The four checks reported an error
+once the last audit had ended, 15,681 s into the run, naming the time-out of
+the func audit. They therefore have no figure on the routed
+layout, and stand in ``tb/pending``. On the placed DEF of the same commit, in
+CI's early run (where the bits of a bus are searched once), sdc passed 35 of
+35 items, constrained 26 of 26 and exceptions 3 of 3. A scratch session on the
+routed layout (func, SS, not committed) took 3.3 to 5.5 s for each port
+search, also with the port budgets written without reference pins.
+Patience is 5 from the next commit on.
 
-The verdict was not yet given when this record was first written (05:50 UTC),
-with the audit of capture still running.
+The run ended in its verdict at 06:41 UTC. goals passed (3 of 3), and record
+wrote ten figures to ``runs/signoff.csv`` (committed).
+
+.. code-block:: text
+
+   ERROR clocks       0 of 1 items passed, 15681 s
+           error run: openroad had not finished after 120 minutes (patience = 3 triples every time-out); see .../timing/func/SS/audit.log
+   SIGNOFF FAIL copperhead_sch (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The mutants check drew the same 50 mutants as in CI of 8d36739 (only line
 numbers of ``sch_fetch`` moved). It caught 26 of 30 over all modules (one by a

@@ -13,14 +13,13 @@ register stages. It has four clocks, two of them through on-block clock
 controllers, and three modes (func, shift, capture).
 
 **This design is not signed off.** The whole sign-off of commit cace920 (run
-13, `make signoff` on a clean checkout) was still running when this README
-was written: every check that had reported passed, in every mode (func,
-shift, capture) at SS, TT and FF, and the project's own checks passed on a
-copy of the same build. The timing audit of func at SS, which the checks
-clocks, sdc, constrained and exceptions read, stopped at its 120-minute
-time-out (patience 2), so those four checks have no figure on the routed
-layout and stand in `tb/pending`, and the verdict can't be a pass. Patience is
-5 from the commit after cace920 on.
+13, `make signoff` on a clean checkout) ended in SIGNOFF FAIL: 24 checks
+passed, in every mode (func, shift, capture) at SS, TT and FF, gate-level
+bench included, and clocks, sdc, constrained and exceptions failed for want
+of a figure. The timing audits of func and capture at SS, which those four
+read, stopped at their 120-minute time-outs (patience 2). The four stand in
+`tb/pending`; patience is 5 from the commit after cace920 on. The project's
+own checks passed on the same build.
 
 ![Routed layout, coloured by unit](doc/images/layout.png)
 
@@ -85,11 +84,12 @@ Open:
 
 - The whole sign-off of run 13 (`runs/signoff_rtl_68b7294.rst`) has no
   figure for the checks clocks, sdc, constrained and exceptions: the timing
-  audit that they read searches from each of the 1,709 port bits, before and
-  after the exceptions, and that of func at SS stopped at its 120-minute
-  time-out with 2,603 of 3,398 searches done. They stand in `tb/pending`.
-  Patience is now 5, so a whole run takes about four hours; on the placed DEF
-  (CI's early run, where a bus is searched once) the three SDC checks pass.
+  audits that they read search from each of the 1,709 port bits, before and
+  after the exceptions, at 3 to 5 s a search, and those of func and capture
+  at SS stopped at their 120-minute time-outs with 2,603 and 2,315 of 3,398
+  searches done. They stand in `tb/pending`. Patience is now 5, so a whole
+  run takes about five hours; on the placed DEF (CI's early run, where a bus
+  is searched once) the three SDC checks pass.
 
 - The block holds about 137,000 cells at synthesis, 2.7 times the plan's
   50,000 and within the bar of 150,000 (`runs/sizing.rst`).
@@ -146,11 +146,13 @@ ten minutes on six threads, and the same layout for any thread count), `make
 views` writes the hand-off views, and `make signoff` runs the whole sign-off
 and the project's own checks: scan flush, OCC pulse check in zero delay and
 with SDF delays, clock skew and insertion, layout figures, the four-state
-reset run and the bench sweep from 20 random starts. `make bench-sweep
-STARTS=N` runs every bench test from zeros, all ones and N random starts on
-the RTL (`tests/bench_sweep/`). Give it `SIGNOFF_FLAGS=--record` after a change that moves the main
-figures, and commit `runs/signoff.csv`. `build/` is a link to a folder outside
-the checkout.
+reset run and the bench sweep from 20 random starts. Run 13 took 4.5 hours
+to its verdict at patience 2 with six jobs; at patience 5 the timing audits
+alone may take about four hours, so run it alone. Give it
+`SIGNOFF_FLAGS=--record` after a change that moves the main figures, and
+commit `runs/signoff.csv`. `make bench-sweep STARTS=N` runs every bench test
+from zeros, all ones and N random starts on the RTL (`tests/bench_sweep/`).
+`build/` is a link to a folder outside the checkout.
 
 The project needs the `signoff` command (the project's sign-off; only SIGNOFF
 PASS counts as signed off), the synthesis, layout, simulation and equivalence
