@@ -160,7 +160,7 @@ and the activity has no cell delays.
 ============
 
 ``make signoff`` runs the own checks after the sign-off command. They were
-also run on a copy of the same build (the same routed netlist, DEF and
+first run on a copy of the same build (the same routed netlist, DEF and
 database) while the sign-off command was still running, with ``make -k
 scan-sim occ-sim occ-sim-timed clock-check layout-figures reset-xcheck
 bench-sweep THREADS=4``, and all passed, as below.
@@ -188,7 +188,10 @@ bench-sweep     pass    264 of 264 runs (12 tests, zeros, ones and 20
    clock check: shift    fab  SS clk_scan skew   12.1 ps  insertion  275.0 to  287.1 ps  pass
    clock check: capture  core SS clk_core skew   34.5 ps  insertion  280.4 to  314.9 ps  pass
 
-In the run itself the own checks follow the verdict.
+In the run itself the own checks followed the verdict, and each passed again
+with the same figures (scan flush, both OCC runs, clock check in every mode,
+6.3% SLVT, reset run, and the sweep with 264 of 264 runs). ``make signoff``
+ended after 283 minutes with exit 2, from the sign-off command's FAIL alone.
 
 6 Open and unchecked
 ====================

@@ -19,7 +19,7 @@ bench included, and clocks, sdc, constrained and exceptions failed for want
 of a figure. The timing audits of func and capture at SS, which those four
 read, stopped at their 120-minute time-outs (patience 2). The four stand in
 `tb/pending`; patience is 5 from the commit after cace920 on. The project's
-own checks passed on the same build.
+own checks, run by the same `make signoff`, all passed.
 
 ![Routed layout, coloured by unit](doc/images/layout.png)
 
