@@ -35,7 +35,8 @@ The table compares the specification's targets with the measured figures.
 The last column names the run in `runs/`. Run 13 is the whole sign-off of
 commit cace920 (RTL 68b7294, `make signoff` on a clean checkout), and the
 figures of this README come from it unless a row names another run. Later
-commits changed documents and records only.
+commits changed documents, records, the open items and the sign-off's
+patience only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
