@@ -20,11 +20,13 @@ proc snap {value grid} {
 # Outline
 # ---------------------------------------------------------------------------
 
-# The outline was fixed at RTL freeze: the placed design of that RTL held
-# 35,430 um2 of cells, taps and macros, which fill 52% of a 1.6:1 core of
-# 330.18 x 206.36 um. The core below is that one on the site and row grid.
-set core_width   330.048
-set core_height  205.20
+# The outline is that of RTL freeze (specification, section 14): the
+# placed design of the frozen RTL holds 35,585 um2 of cells, taps and
+# macros, which fill 52% of a 1.6:1 core of 330.90 x 206.81 um. The core
+# below is that one on the grid: 766 macro steps of 0.432 um across and 766
+# rows of 0.27 um up, 1.600:1 and 52.0%, in a die of 335.23 x 211.14 um.
+set core_width   330.912
+set core_height  206.82
 set margin       2.16
 
 set cell_area 0.0

@@ -27,11 +27,13 @@ proc um {value} {
 # Targets
 # ---------------------------------------------------------------------------
 
-set utilization_range {0.47 0.57}
+set core_size         {330.90 206.81}
+set core_tolerance    0.5
+set utilization_range {0.51 0.53}
 set halo_x            5.4
 set halo_y            2.16
 set least_channel     15.0
-set aspect_range      {1.55 1.65}
+set aspect_range      {1.59 1.61}
 set macro_orients     {R0 MY}
 set chain_count       16
 set top_layer         M7
@@ -50,6 +52,12 @@ set pin_edges {
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set aspect [expr {$core_width / $core_height}]
+foreach size [list $core_width $core_height] target $core_size {
+    if {abs($size - $target) > $core_tolerance} {
+        fail [format "core is %.2f x %.2f um, not %.2f x %.2f um" $core_width $core_height {*}$core_size]
+        break
+    }
+}
 if {$aspect < [lindex $aspect_range 0] || $aspect > [lindex $aspect_range 1]} {
     fail [format "outline is %.2f:1" $aspect]
 }
