@@ -23,6 +23,7 @@ BUILD         := build/flow
 RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC      := constraints/copperhead_sch_func.sdc
 SDC_SHIFT     := constraints/copperhead_sch_shift.sdc
+SDC_CAPTURE   := constraints/copperhead_sch_capture.sdc
 SDC_ALL       := $(wildcard constraints/*.sdc)
 
 # ---------------------------------------------------------------------------
@@ -65,7 +66,7 @@ define stamp
 endef
 
 .PHONY: FORCE all
-all: $(BUILD)/layout/route.gds
+all: $(BUILD)/layout/eco.gds
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -179,13 +180,42 @@ $(BUILD)/layout/route.def: $(BUILD)/stamps/route
 	@grep -E '^route:' $(@D)/route.log
 
 # ---------------------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------------------
+
+# Setup, hold, slew and capacitance are repaired on the extracted wires at SS
+# and FF, one mode a session, with incremental routing of what changed. A
+# mode without a miss leaves the database as it is.
+.PHONY: eco
+eco: $(BUILD)/layout/eco.def
+
+ECO_ENV = ECO_OUT_DIR=$(BUILD)/layout ECO_SPEF=$(BUILD)/layout/eco.spef
+
+$(BUILD)/stamps/eco: $(BUILD)/layout/route.def $(SDC_ALL) flow/load.tcl flow/eco.tcl \
+    flow/macro_buffers.tcl FORCE
+	$(stamp)
+
+$(BUILD)/layout/eco.def: $(BUILD)/stamps/eco
+	$(LAYOUT_ENV) $(ECO_ENV) ECO_MODE=func ECO_SDC=$(SDC_FUNC) \
+	  ECO_IN=$(@D)/route.odb ECO_GUIDES=$(@D)/global_route.guide ECO_OUT=$(@D)/eco_func.odb \
+	  $(PNR_RUN) flow/eco.tcl > $(@D)/eco_func.log 2>&1 || { tail -20 $(@D)/eco_func.log; exit 1; }
+	$(LAYOUT_ENV) $(ECO_ENV) ECO_MODE=shift ECO_SDC=$(SDC_SHIFT) \
+	  ECO_IN=$(@D)/eco_func.odb ECO_GUIDES=$(@D)/eco_func.guide ECO_OUT=$(@D)/eco_shift.odb \
+	  $(PNR_RUN) flow/eco.tcl > $(@D)/eco_shift.log 2>&1 || { tail -20 $(@D)/eco_shift.log; exit 1; }
+	$(LAYOUT_ENV) $(ECO_ENV) ECO_MODE=capture ECO_SDC=$(SDC_CAPTURE) \
+	  ECO_IN=$(@D)/eco_shift.odb ECO_GUIDES=$(@D)/eco_shift.guide ECO_OUT=$(@D)/eco.odb \
+	  ECO_DEF=$@ ECO_VERILOG=$(@D)/eco.v \
+	  $(PNR_RUN) flow/eco.tcl > $(@D)/eco_capture.log 2>&1 || { tail -20 $(@D)/eco_capture.log; exit 1; }
+	@grep -hE '^eco:' $(@D)/eco_func.log $(@D)/eco_shift.log $(@D)/eco_capture.log
+
+# ---------------------------------------------------------------------------
 # GDS
 # ---------------------------------------------------------------------------
 
 .PHONY: gds
-gds: $(BUILD)/layout/route.gds
+gds: $(BUILD)/layout/eco.gds
 
-$(BUILD)/layout/route.gds: $(BUILD)/layout/route.def flow/write_gds.py
+$(BUILD)/layout/eco.gds: $(BUILD)/layout/eco.def flow/write_gds.py
 	$(PYTHON_EXE) flow/write_gds.py $< $@ > $(@D)/gds.log 2>&1 \
 	  || { tail -20 $(@D)/gds.log; exit 1; }
 	@grep -E '^write_gds' $(@D)/gds.log
@@ -235,9 +265,9 @@ early: $(BUILD)/layout/place.def
 # ---------------------------------------------------------------------------
 
 .PHONY: scan-sim
-SCAN_NETLIST ?= $(BUILD)/layout/route.v
+SCAN_NETLIST ?= $(BUILD)/layout/eco.v
 
-scan-sim: $(BUILD)/layout/route.def
+scan-sim: $(BUILD)/layout/eco.def
 	@mkdir -p $(BUILD)/scan_sim
 	python3 scripts/scan_sim.py $(SCAN_NETLIST) $(BUILD)/layout/place.log $(BUILD)/scan_sim
 	$(SIM_SCAN) $(BUILD)/scan_sim/files.f > $(BUILD)/scan_sim/sim.log 2>&1 \
@@ -248,12 +278,12 @@ scan-sim: $(BUILD)/layout/route.def
 # Pulses at the outputs of both OCCs and the fab switch over random clock
 # phases and tester timing, zero delay
 .PHONY: occ-sim
-OCC_NETLIST   ?= $(BUILD)/layout/route.v
+OCC_NETLIST   ?= $(BUILD)/layout/eco.v
 OCC_SEED      ?= 1
 OCC_TRIALS    ?= 250
 OCC_DIR       := $(BUILD)/occ_sim
 
-occ-sim: $(BUILD)/layout/route.def
+occ-sim: $(BUILD)/layout/eco.def
 	@mkdir -p $(OCC_DIR)
 	rm -f $(OCC_DIR)/edges.txt
 	python3 tests/occ_sim/prepare.py $(OCC_NETLIST) $(OCC_DIR)
@@ -268,10 +298,10 @@ occ-sim: $(BUILD)/layout/route.def
 # The same check with the slow-corner SDF of the routed layout, about ten
 # minutes
 .PHONY: occ-sim-timed
-OCC_LAYOUT    ?= $(BUILD)/layout/route.odb
+OCC_LAYOUT    ?= $(BUILD)/layout/eco.odb
 OCC_TIMED_DIR := $(BUILD)/occ_sim_timed
 
-occ-sim-timed: $(BUILD)/layout/route.def
+occ-sim-timed: $(BUILD)/layout/eco.def
 	@mkdir -p $(OCC_TIMED_DIR)
 	rm -f $(OCC_TIMED_DIR)/edges.txt $(OCC_TIMED_DIR)/layout.spef $(OCC_TIMED_DIR)/layout.sdf
 	LAYOUT=$(OCC_LAYOUT) SPEF=$(OCC_TIMED_DIR)/layout.spef SDF=$(OCC_TIMED_DIR)/layout.sdf \
@@ -289,10 +319,10 @@ occ-sim-timed: $(BUILD)/layout/route.def
 # Skew of each tree and insertion from each clock port to every flop, on the
 # extracted layout at SS and FF in every mode. All modes run before the verdict.
 .PHONY: clock-check layout-figures
-CLOCK_LAYOUT  ?= $(BUILD)/layout/route.odb
+CLOCK_LAYOUT  ?= $(BUILD)/layout/eco.odb
 CLOCK_DIR     := $(BUILD)/clock_check
 
-clock-check: $(BUILD)/layout/route.def
+clock-check: $(BUILD)/layout/eco.def
 	@mkdir -p $(CLOCK_DIR)
 	rm -f $(CLOCK_DIR)/layout.spef
 	@failed=0; for mode in func shift capture; do \
@@ -303,9 +333,9 @@ clock-check: $(BUILD)/layout/route.def
 	done; exit $$failed
 
 # SLVT share of the logic cells and utilization of the core
-FIGURES_LAYOUT ?= $(BUILD)/layout/route.odb
+FIGURES_LAYOUT ?= $(BUILD)/layout/eco.odb
 
-layout-figures: $(BUILD)/layout/route.def
+layout-figures: $(BUILD)/layout/eco.def
 	LAYOUT=$(FIGURES_LAYOUT) MAX_SLVT_PCT=35 \
 	  $(PNR_RUN) scripts/layout_figures.tcl > $(BUILD)/layout/figures.log 2>&1 \
 	  || { grep -E 'layout figures|Error' $(BUILD)/layout/figures.log; exit 1; }
@@ -322,12 +352,12 @@ SIGNOFF_OUT   ?= $(BUILD)/signoff
 SIGNOFF_JOBS  ?= 4
 
 .PHONY: signoff signoff-run
-signoff: $(BUILD)/layout/route.gds
+signoff: $(BUILD)/layout/eco.gds
 	$(MAKE) -k signoff-run scan-sim occ-sim occ-sim-timed clock-check layout-figures reset-xcheck bench-sweep
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
-signoff-run: $(BUILD)/layout/route.gds
+signoff-run: $(BUILD)/layout/eco.gds
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # ---------------------------------------------------------------------------

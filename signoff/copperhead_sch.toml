@@ -12,12 +12,12 @@ design = "design.json"
 # capture went slower still beside other runs.
 patience = 5
 
-# The whole run judges the routed layout. The early run of CI takes the
-# placed DEF on its command line instead.
+# The whole run judges the routed layout after the ECO stage. The early run
+# of CI takes the placed DEF on its command line instead.
 [files]
 synth = "build/flow/synth/synth.v"
-def = "build/flow/layout/route.def"
-gds = "build/flow/layout/route.gds"
+def = "build/flow/layout/eco.def"
+gds = "build/flow/layout/eco.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
