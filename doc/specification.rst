@@ -942,7 +942,10 @@ outline sized from the synthesized area (326.16 x 203.04 um core) held 35,430
 um2 of cells, taps and macros, 53.5%, and the fixed core was sized from it.
 Synthesis has since been kept from the full adder ``FAx1`` (its vias break a
 spacing rule), which takes more area. The placement of the whole sign-off run
-on the frozen RTL (run 11 of the run records) gives the figures below.
+on the frozen RTL (run 11 of the run records) held 35,585 um2, and the core is
+sized from that figure at exactly 52% and 1.6:1, then put on the grid: 766
+macro steps of 0.432 um across and 766 rows of 0.27 um up. The table gives
+the figures.
 
 ===============================================  ==========================
 Item                                             Value
@@ -950,9 +953,9 @@ Item                                             Value
 Standard cells placed, without fill and taps     22,761 um2
 Taps                                             248 um2
 Macros                                           12,576 um2
-Placed utilization of the fixed core             52.5%
 Core for exactly 52% at 1.6:1                    330.90 x 206.81 um
 Die for exactly 52%, with 2.16 um margins        335.22 x 211.13 um
-Core as built, on the site and row grid          330.048 x 205.20 um
-Die as built                                     334.368 x 209.52 um
+Core as built, on the site and row grid          330.912 x 206.82 um
+Die as built                                     335.232 x 211.14 um
+Die area as built                                70,780 um2
 ===============================================  ==========================
