@@ -560,7 +560,7 @@ queue's word after the grant. The rules are listed below.
    queue caches at most four descriptors, so the row it replaces has been
    granted.
 6. A line whose row finds no free row buffer is dropped, and so is a row that
-   has waited 15 ticks while at most one buffer is free. A drop sets dropped
+   has waited 8 ticks while at most one buffer is free. A drop sets dropped
    and pending. The queue's other lines are thrown away as they arrive, and
    the queue is read again from its grant index once it is idle.
 7. While ``mem_link_up`` is low a half-received row is thrown away and every

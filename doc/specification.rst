@@ -335,7 +335,10 @@ entry, and the line is read again only after the queue's current line has
 drained. A row buffer held for a channel that has no credit or no channel
 tokens is given up when another line needs it, and its line is dropped
 under the same rule. Queues of blocked channels therefore
-cannot hold the tracker or the row buffers against the other channels.
+cannot hold the tracker or the row buffers against the other channels. A
+row that has waited long for its head-cache row is given up in the same way,
+so that queues held back by their class buckets cannot keep every row buffer
+while a restarted queue loses each line that it reads.
 
 6.6 Reads across a reset
 ------------------------
@@ -935,6 +938,11 @@ Last issue place kept for   Gate-level run test=shaping from the random     Run 
 the probe of an empty       start of seed 3 granted its shaped class        records
 queue (section 6.1)         11,008 bytes against the model's least 11,136
                             (whole sign-off, run 11)
+A waiting row given up      RTL bench test=shaping from the random start    Run 14 of the run
+after 8 ticks, not 15       of seed 1: class 37, backlogged and with        records
+(section 6.5)               tokens, passed no byte in the 4,096-cycle
+                            window of every class bucket (and from
+                            seed 2 on c05afa4)
 ==========================  ==============================================  ==================
 
 The outline was fixed at freeze. A first placement of the frozen logic in the

@@ -28,8 +28,11 @@ package sch_pkg;
   // share seldom wait over 100 cycles, and must not mark it.
   localparam int SLOW_AGE = 4;
 
-  // Rows that wait this many ticks of 64 cycles in a row buffer are given up.
-  localparam int BUFFER_AGE_LIMIT = 15;
+  // Rows that wait this many ticks of 64 cycles in a row buffer are given up
+  // while at most one buffer is free. Rows of queues whose class has no
+  // tokens can wait thousands of cycles. At 15 ticks they kept every buffer
+  // full, and a restarted queue lost each line it read for over 4,096 cycles.
+  localparam int BUFFER_AGE_LIMIT = 8;
 
   // ---------------------------------------------------------------------------
   // Queue-state word (one per queue, 64 bits)
