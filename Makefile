@@ -334,8 +334,9 @@ signoff-run: $(BUILD)/layout/route.gds
 # The RTL bench from many random starts
 # ---------------------------------------------------------------------------
 
-# Every bench run from zeros, all ones and STARTS random starts (about four
-# minutes for 20 on six cores). Misses stand in tests/bench_sweep/listed.
+# Every bench run from zeros, all ones and STARTS random starts, and the runs
+# of tests/bench_sweep/cases (about four minutes for 20 on six cores). Misses
+# stand in tests/bench_sweep/listed.
 STARTS ?= 20
 .PHONY: bench-sweep
 bench-sweep:

@@ -1256,7 +1256,7 @@ module copperhead_sch_tb;
 
   // Every class bucket is shaped with one backlogged queue per class, and
   // then every channel bucket below the sum of its four classes. Each bucket
-  // must hold its own bound.
+  // must hold its own bound and pass at least half its rate.
   localparam int EVERY_CLASS_RATE   = 64;
   localparam int EVERY_CHANNEL_RATE = 128;
   localparam int EVERY_BURST        = 32'h400;
@@ -1264,6 +1264,7 @@ module copperhead_sch_tb;
 
   task automatic shaping_every_bucket();
     longint start_bytes [32];
+    longint class_start [128];
     longint least;
     longint measured;
     reg_write(CLASS_BURST, EVERY_BURST);
@@ -1280,12 +1281,21 @@ module copperhead_sch_tb;
     core_cycles(600);
     u_scoreboard.clear_log();
     /*verilator unroll_disable*/
-    for (int row = 0; row < 128; row++) u_scoreboard.watch_class[row] = 1'b1;
+    for (int row = 0; row < 128; row++) begin
+      u_scoreboard.watch_class[row] = 1'b1;
+      class_start[row] = u_scoreboard.bytes_of_class[row];
+    end
     core_cycles(EVERY_WINDOW);
+    least = EVERY_CLASS_RATE * EVERY_WINDOW / 128 / 2;
     /*verilator unroll_disable*/
-    for (int row = 0; row < 128; row++)
+    for (int row = 0; row < 128; row++) begin
+      measured = u_scoreboard.bytes_of_class[row] - class_start[row];
+      if (measured < least)
+        fail($sformatf("every class bucket: class %0d passed %0d bytes in %0d cycles, below %0d", row, measured,
+                       EVERY_WINDOW, least));
       u_scoreboard.check_windows(row / 4, row % 4, EVERY_CLASS_RATE, EVERY_BURST, 512,
                                  $sformatf("every class bucket, class %0d", row));
+    end
 
     // channel buckets, which the four classes keep busy, so each passes at
     // least half its rate

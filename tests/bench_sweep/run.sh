@@ -11,15 +11,17 @@
 # on the netlists; this sweep looks for rarer misses on the RTL. A run passes
 # when its last line (before the simulator's report) is BENCH PASS and no
 # line holds BENCH FAIL or %Error.
-# The misses listed in tests/bench_sweep/listed (TEST START reason) are
-# reported as listed; any other miss, or a listed one that now passes,
-# fails the sweep.
+# The runs in tests/bench_sweep/cases (TEST START reason) are added to these
+# whatever N is. The misses listed in tests/bench_sweep/listed (TEST START
+# reason) are reported as listed; any other miss, or a listed one that now
+# passes, fails the sweep.
 
 set -u
 starts=${1:-20}
 rtl=${2:-rtl}
 work=build/bench_sweep
 listed=tests/bench_sweep/listed
+cases=tests/bench_sweep/cases
 jobs=${SWEEP_JOBS:-6}
 verilator=${SIM_TWO_STATE:-verilator}
 
@@ -28,6 +30,7 @@ fail() { echo "bench_sweep: FAIL ($1)"; exit 1; }
 command -v "$verilator" > /dev/null || fail "$verilator not found"
 command -v python3 > /dev/null || fail "python3 not found"
 [ -f "$listed" ] || fail "$listed is missing"
+[ -f "$cases" ] || fail "$cases is missing"
 rm -rf "$work"
 mkdir -p "$work/runs"
 
@@ -48,6 +51,21 @@ print('tests="%s"' % ' '.join(tests))
 print('period=%s' % period)
 PY
 . "$work/setup.sh"
+
+# Run list: every test from each start, and the added cases
+for test in $tests; do
+    for start in zeros ones $(seq 1 "$starts"); do echo "$test $start"; done
+done > "$work/list.txt"
+while read -r test start reason; do
+    case $test in ''|'#'*) continue ;; esac
+    echo " $tests " | grep -q " $test " || fail "$cases names test=$test, which design.json does not run"
+    case $start in
+        zeros|ones|[1-9]|[1-9][0-9]|[1-9][0-9][0-9]) ;;
+        *) fail "$cases gives start '$start' for test=$test" ;;
+    esac
+    echo "$test $start" >> "$work/list.txt"
+done < "$cases"
+sort -u "$work/list.txt" -o "$work/list.txt"
 
 # Build: the cells that the RTL instantiates come from tb/cells
 echo "bench_sweep: building the bench of $rtl"
@@ -81,11 +99,9 @@ one_run() {
 }
 export -f one_run
 export work period
-for test in $tests; do
-    for start in zeros ones $(seq 1 "$starts"); do echo "$test $start"; done
-done | xargs -P "$jobs" -n 2 bash -c 'one_run "$0" "$1"' | sort > "$work/results.txt"
+xargs -P "$jobs" -n 2 bash -c 'one_run "$0" "$1"' < "$work/list.txt" | sort > "$work/results.txt"
 
-expected=$(( $(echo $tests | wc -w) * (starts + 2) ))
+expected=$(wc -l < "$work/list.txt")
 got=$(wc -l < "$work/results.txt")
 [ "$got" -eq "$expected" ] || fail "$got results for $expected runs"
 
@@ -110,6 +126,6 @@ while read -r test start verdict rest; do
 done < "$work/results.txt"
 
 passed=$(grep -c ' pass$' "$work/results.txt")
-echo "bench_sweep: $passed of $got runs passed ($(echo $tests | wc -w) tests, zeros, ones and $starts random starts)"
+echo "bench_sweep: $passed of $got runs passed ($(echo $tests | wc -w) tests, zeros, ones and $starts random starts, and $cases)"
 [ $status -eq 0 ] || fail "see the lines above; logs in $work/runs"
 echo "bench_sweep: PASS"
