@@ -40,6 +40,8 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
                 starts each
 13   68b7294    whole sign-off,       +31.3 ps  0         +6.6 ps   944       0     137,048  52.5%  signoff_rtl_68b7294.rst
                 verdict
+14   d7ea47b    bench, from 42        --        --        --        --        --    --       --     bench_stall.rst
+                starts each
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
 Cells are those of synthesis. Runs 6, 10, 11 and 13 give setup and hold from

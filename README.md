@@ -36,13 +36,14 @@ The last column names the run in `runs/`. Run 13 is the whole sign-off of
 commit cace920 (RTL 68b7294, `make signoff` on a clean checkout), and the
 figures of this README come from it unless a row names another run. Later
 commits changed documents, records, the open items and the sign-off's
-patience only.
+patience, and the row-buffer age limit of run 14, which no whole sign-off
+has run yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained grant rate (`bench_grant_mps`) | at least 781 M/s | 900.1 M/s | 13 |
 | Rate of each 100 Gb/s channel in the workload | at least 24.4 M/s | 27.8 M/s, slowest channel (25.1 M/s at worst over 62 starts, run 12) | 13 |
-| Testbench runs on the RTL | 12 of 12 pass | 12 of 12; 744 of 744 from 62 starts each (run 12) | 13 |
+| Testbench runs on the RTL | 12 of 12 pass | 12 of 12; 744 of 744 from 62 starts each (run 12); 504 of 504 from 42 starts each with the class check (run 14) | 13 |
 | Testbench on the synthesized and routed netlists | every run from four starts | 24 of 24 items | 13 |
 | Line and branch coverage | at least 90% each | 100% of 1,080 lines and 100% of 506 branches | CI of cace920 |
 | Mutants caught, all modules and control logic | 85% of 30 and 70% of 20 | 26 of 30 and 16 of 20 | 13 |
@@ -66,8 +67,10 @@ patience only.
 
 RTL freeze is declared at commit c05afa4 (specification, section 14): from
 there on an RTL change needs a reason from a report, a review or a failing
-test. One change has been made since, for the gate-level miss of test=shaping
-in run 11 (run 12 and section 14 of the specification). The outline is fixed
+test. Two changes have been made since (section 14 of the specification):
+the last issue place, for the gate-level miss of test=shaping in run 11
+(run 12), and the row-buffer age limit, for a class of test=shaping that
+passed nothing for 4,096 cycles (run 14). The outline is fixed
 at a 330.05 x 205.20 um core (334.37 x 209.52 um die), which the placed
 design of run 11 filled to 52.5%. A 1.6:1 core of 330.90 x 206.81 um (die
 335.22 x 211.13 um) would hold it at exactly 52%.
@@ -100,10 +103,12 @@ Open:
   the same).
 - A line that restarts an empty queue can still be dropped for want of a row
   buffer (specification, section 6.5); keeping buffers for such lines cost
-  more drops elsewhere and was rejected (run 12).
-- A class bucket that passed nothing for 4,096 cycles was seen once in a
-  trial bench run (seed 2 with random start values) and is not explained; the
-  sweeps of run 12 did not show it again.
+  more drops elsewhere and was rejected (run 12). Such drops starved a class
+  of test=shaping for 4,096 cycles until waiting rows were given up sooner
+  (run 14).
+- The row-buffer age limit of 8 ticks (run 14) has been run on the RTL
+  bench, its sweep and sign-off's bench only; no gate-level run, synthesis,
+  layout or whole sign-off has been made of it.
 - Eight mutants survive the bench. Over all modules: a bit of channel 8's
   count of picks in flight, toggled each cycle (in a scratch run a lone
   channel was picked about one cycle in three, so tokens on alternate cycles
