@@ -345,15 +345,19 @@ layout-figures: $(BUILD)/layout/eco.def
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The whole run judges the routed layout and its GDS, and the own checks
-# follow. Every step runs, also after another has failed, so that one run
-# reports them all.
+# The whole run judges the routed layout and its GDS, and the own checks run
+# beside it, one after another. Every step runs, also after another has
+# failed, so that one run reports them all. The timing audits take longest,
+# and start once all nine timing sessions have ended.
 SIGNOFF_OUT   ?= $(BUILD)/signoff
-SIGNOFF_JOBS  ?= 4
+SIGNOFF_JOBS  ?= 10
 
-.PHONY: signoff signoff-run
+.PHONY: signoff signoff-run own-checks
 signoff: $(BUILD)/layout/eco.gds
-	$(MAKE) -k signoff-run scan-sim occ-sim occ-sim-timed clock-check layout-figures reset-xcheck bench-sweep
+	$(MAKE) -k -j2 --output-sync=target signoff-run own-checks
+
+own-checks: $(BUILD)/layout/eco.gds
+	$(MAKE) -k scan-sim occ-sim occ-sim-timed clock-check layout-figures reset-xcheck bench-sweep
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
