@@ -194,16 +194,19 @@ $(BUILD)/layout/route.gds: $(BUILD)/layout/route.def flow/write_gds.py
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# GDS, abstract, netlist, parasitics, the constraints of each mode as read,
-# and a timing model at each corner, each corner in a session of its own
+# GDS, abstract, netlists, parasitics, the constraints of each mode as read,
+# and a timing model at each corner, each corner in a session of its own.
+# The views take the layout of VIEW_STAGE, the last stage that changes it.
 .PHONY: views
+VIEW_STAGE    ?= eco
+VIEW_LAYOUT   := $(BUILD)/layout/$(VIEW_STAGE)
 VIEWS         := $(BUILD)/views
-VIEW_RUN       = $(LAYOUT_ENV) VIEWS=$(VIEWS) $(PNR_RUN) flow/write_views.tcl
+VIEW_RUN       = $(LAYOUT_ENV) LAYOUT=$(VIEW_LAYOUT).odb VIEWS=$(VIEWS) $(PNR_RUN) flow/write_views.tcl
 
-views: $(BUILD)/layout/route.gds flow/write_views.tcl
+views: $(VIEW_LAYOUT).gds $(VIEW_LAYOUT).odb flow/write_views.tcl
 	rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)
-	cp $(BUILD)/layout/route.gds $(VIEWS)/$(TOP).gds
+	cp $(VIEW_LAYOUT).gds $(VIEWS)/$(TOP).gds
 	VIEW=abstract $(VIEW_RUN) > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
 	@for mode in func shift capture; do \
 	  VIEW=sdc MODE=$$mode $(VIEW_RUN) > $(VIEWS)/$$mode.log 2>&1 || { tail -20 $(VIEWS)/$$mode.log; exit 1; }; \
