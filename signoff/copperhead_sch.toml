@@ -20,6 +20,20 @@ def = "build/flow/layout/route.def"
 gds = "build/flow/layout/route.gds"
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# The committed abstract and timing models must equal those that make views
+# writes from the layout judged here (views/README.rst).
+[[rebuilt]]
+committed = "views/copperhead_sch.lef"
+built = "build/flow/views/copperhead_sch.lef"
+
+[[rebuilt]]
+committed = "views/copperhead_sch_*.lib"
+built = "build/flow/views/copperhead_sch_*.lib"
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 
