@@ -216,6 +216,72 @@ views: $(VIEW_LAYOUT).gds $(VIEW_LAYOUT).odb flow/write_views.tcl
 	done
 	@grep -h -E '^views:' $(VIEWS)/*.log
 
+# Each view read back in a session of its own, as the chip reads it: the
+# files and their formats, and the GDS in KLayout against the abstract. The
+# abstract with each corner's model under the func constraints in the open
+# timer, against the routed block's own timing at that corner: an arc may
+# differ by 2 ps, under a third of the hold margin at FF, since the model's
+# tables are read at other slews and loads than the block's paths. The
+# netlists, parasitics and each mode's constraints in the open timer at SS,
+# against the layout's DEF in the same timer: the same instances, and each
+# clock's worst slack within 1 ps. The whole check takes about 25 minutes.
+.PHONY: views-check
+VIEWS_CHECKED  ?= $(VIEWS)
+VIEW_TIMER     ?= openroad -exit
+VIEW_TOLERANCE ?= 2.0
+VIEW_CHECK     ?= $(BUILD)/views_check
+VIEW_ARCS      := {pt_in[0]} setup clk_core  {pt_in[0]} hold clk_core \
+                  enq_valid setup clk_core  enq_valid hold clk_core \
+                  gnt_ready setup clk_core  gnt_ready hold clk_core \
+                  {scan_in[0]} setup clk_core  {scan_in[0]} hold clk_core \
+                  cxl_rsp_valid setup clk_mem  cxl_rsp_valid hold clk_mem \
+                  cxl_req_ready setup clk_mem  cxl_req_ready hold clk_mem \
+                  ahb_hwrite setup clk_fab  ahb_hwrite hold clk_fab \
+                  {ahb_haddr[4]} setup clk_fab  {ahb_haddr[4]} hold clk_fab \
+                  {pt_out[575]} out_max clk_core  {pt_out[575]} out_min clk_core \
+                  gnt_valid out_max clk_core  gnt_valid out_min clk_core \
+                  enq_ready out_max clk_core  enq_ready out_min clk_core \
+                  crd_ready out_max clk_core  crd_ready out_min clk_core \
+                  cxl_req_valid out_max clk_mem  cxl_req_valid out_min clk_mem \
+                  cxl_rsp_ready out_max clk_mem  cxl_rsp_ready out_min clk_mem \
+                  {ahb_hrdata[0]} out_max clk_fab  {ahb_hrdata[0]} out_min clk_fab \
+                  ahb_hreadyout out_max clk_fab  ahb_hreadyout out_min clk_fab
+VIEW_CHECK_RUN  = VIEWS=$(VIEWS_CHECKED) LAYOUT=$(VIEW_LAYOUT).odb LAYOUT_DEF=$(VIEW_LAYOUT).def
+
+views-check:
+	rm -rf $(VIEW_CHECK)
+	@mkdir -p $(VIEW_CHECK)
+	$(PYTHON_EXE) scripts/check_views.py files $(VIEWS_CHECKED)
+	$(PYTHON_EXE) scripts/check_views.py gds $(VIEWS_CHECKED)
+	$(PYTHON_EXE) scripts/check_views.py wrapper $(VIEWS_CHECKED)/$(TOP).lef $(VIEW_CHECK)/views_top.v
+	@for corner in slow fast; do \
+	  for side in block model; do \
+	    run='$(PNR_RUN)'; [ $$side = model ] && run='$(VIEW_TIMER)'; \
+	    $(VIEW_CHECK_RUN) SIDE=$$side CORNERS=$$corner SDC=$(VIEWS_CHECKED)/$(TOP)_func.sdc \
+	      LIBERTY=$(VIEWS_CHECKED)/$(TOP)_$$corner.lib WRAPPER=$(VIEW_CHECK)/views_top.v \
+	      ARCS='$(VIEW_ARCS)' OUT=$(VIEW_CHECK)/arcs_$${side}_$$corner.txt \
+	      $$run scripts/view_arcs.tcl > $(VIEW_CHECK)/arcs_$${side}_$$corner.log 2>&1 \
+	      || { tail -20 $(VIEW_CHECK)/arcs_$${side}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	$(PYTHON_EXE) scripts/check_views.py compare $(VIEW_TOLERANCE) \
+	  $(foreach corner,slow fast,$(VIEW_CHECK)/arcs_block_$(corner).txt $(VIEW_CHECK)/arcs_model_$(corner).txt) \
+	  | tee $(VIEW_CHECK)/arcs.log
+	@for mode in func shift capture; do \
+	  for side in block netlist; do \
+	    $(VIEW_CHECK_RUN) SIDE=$$side MODE=$$mode CORNERS=slow OUT=$(VIEW_CHECK)/timing_$${side}_$$mode.txt \
+	      $(VIEW_TIMER) scripts/view_timing.tcl > $(VIEW_CHECK)/timing_$${side}_$$mode.log 2>&1 \
+	      || { tail -20 $(VIEW_CHECK)/timing_$${side}_$$mode.log; exit 1; }; \
+	  done; \
+	done
+	$(VIEW_CHECK_RUN) SIDE=physical CORNERS=slow OUT=$(VIEW_CHECK)/timing_physical.txt \
+	  $(VIEW_TIMER) scripts/view_timing.tcl > $(VIEW_CHECK)/timing_physical.log 2>&1 \
+	  || { tail -20 $(VIEW_CHECK)/timing_physical.log; exit 1; }
+	$(PYTHON_EXE) scripts/check_views.py timing $(VIEW_CHECK)/timing_physical.txt \
+	  $(foreach mode,func shift capture,$(VIEW_CHECK)/timing_block_$(mode).txt $(VIEW_CHECK)/timing_netlist_$(mode).txt) \
+	  | tee $(VIEW_CHECK)/timing.log
+	@echo "VIEWS CHECK PASS"
+
 # ---------------------------------------------------------------------------
 # Checks on the placed design
 # ---------------------------------------------------------------------------
@@ -320,17 +386,19 @@ layout-figures: $(BUILD)/layout/route.def
 
 # The whole run judges the routed layout and its GDS, and the own checks
 # follow. Every step runs, also after another has failed, so that one run
-# reports them all.
+# reports them all. The views are built first, since sign-off compares the
+# committed abstract and timing models with them.
 SIGNOFF_OUT   ?= $(BUILD)/signoff
 SIGNOFF_JOBS  ?= 4
 
 .PHONY: signoff signoff-run
 signoff: $(BUILD)/layout/route.gds
-	$(MAKE) -k signoff-run scan-sim occ-sim occ-sim-timed clock-check layout-figures reset-xcheck bench-sweep
+	$(MAKE) -k signoff-run scan-sim occ-sim occ-sim-timed clock-check layout-figures reset-xcheck \
+	  bench-sweep views-check
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
-signoff-run: $(BUILD)/layout/route.gds
+signoff-run: $(BUILD)/layout/route.gds views
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # ---------------------------------------------------------------------------
