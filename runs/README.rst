@@ -40,6 +40,8 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
                 starts each
 13   68b7294    whole sign-off,       +31.3 ps  0         +6.6 ps   944       0     137,048  52.5%  signoff_rtl_68b7294.rst
                 verdict
+14   68b7294    views of run 13's     +33.8 ps  --        --        --        --    --       --     views.rst
+                layout, read-back
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
 Cells are those of synthesis. Runs 6, 10, 11 and 13 give setup and hold from
@@ -50,4 +52,6 @@ sign-off (rule V1.S.2), that of run 11 the deck's on the same routed DEF in a
 run of its own, and that of run 13 the deck's in the whole run; the other DRC
 figures are the router's. Runs 10 and 11 were stopped before their verdicts,
 run 11 with six checks still running (signoff_rtl_c05afa4.rst). Run 13
-reached its verdict (signoff_rtl_68b7294.rst).
+reached its verdict (signoff_rtl_68b7294.rst). Run 14 gives setup from the
+open timer on the views that it built from the layout of run 13 (netlist,
+SPEF and the SDC view of func).
