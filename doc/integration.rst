@@ -9,15 +9,109 @@ Copperhead-SCH integration notes
 1 The block
 ===========
 
-``copperhead_sch`` is one flat level in ASAP7, with nine SRAM macros inside and
-signals on M1 to M7. Its outline is a rectangle 1.6 times as wide as it is
-tall. The size is fixed at RTL freeze, and the first estimate of the core is
-about 255 x 160 um. The design is given in the Copperhead-SCH specification,
-and the ports, fields and registers in the Copperhead-SCH interface
-specification. These notes give what the chip must provide and constrain.
+``copperhead_sch`` is one flat level in ASAP7, with nine SRAM macros inside,
+signals on M1 to M7 and its supply pins on M9. The design is given in the
+Copperhead-SCH specification, and the ports, fields and registers in the
+Copperhead-SCH interface specification. These notes give what the chip must
+provide and constrain, and what the hand-off views hold.
 
-2 Clocks
+**The block is not signed off.** The figures below come from the routed
+layout of run 13 (RTL 68b7294, commit cace920) and from the views that run 14
+built from it. Run 13 is the whole sign-off of that commit, whose verdict was
+a fail on four timing audits that did not finish (section 13). Each figure
+names its run, and the runs are listed in the run table (``runs/``).
+
+1.1 Outline
+-----------
+
+The outline is a rectangle, with the core 2.16 um inside the die on every
+side. The outline of run 13 is read from the abstract and the routed DEF by
+``scripts/pin_table.py``, and is given below with the outline that the next
+layout run takes.
+
+=================  =====================  =====================  =========
+Outline            Die                    Core                   Run
+=================  =====================  =====================  =========
+current            334.368 x 209.520 um   330.048 x 205.200 um   13
+next layout run    about 335.23 x 211.14  330.912 x 206.820 um   planned
+=================  =====================  =====================  =========
+
+The next outline keeps the aspect ratio of 1.6 and holds the placed design at
+52% utilization. It moves every pin and the east and north edges, so the
+positions of section 2 and the views of section 11 are replaced by those of
+that run, as ``scripts/pin_table.py`` prints them from its abstract.
+
+2 Pins
+======
+
+2.1 Edges and layers
+--------------------
+
+Every port belongs to one interface, which fixes its edge. Pins on the west
+and east edges are on M4, and pins on the north and south edges on M5. Each
+pin is a 0.024 x 0.084 um shape at the die edge. Pins stand at least two
+tracks (0.096 um) apart and at least 4 um from a corner. The south edge is
+split by the floorplan script into three regions, each given as a share of the
+core width and measured from the die's west edge. The placement is given
+below.
+
+=============  ===================================  ======  =====  ========================
+Edge           Interfaces                           Layer   Pins   Span in run 13
+=============  ===================================  ======  =====  ========================
+West           pass-through in                      M4      576    y 4.04 to 205.45 um
+East           pass-through out                     M4      576    y 4.04 to 205.45 um
+North          enqueue, grant, credits              M5      163    x 115.69 to 220.04 um
+South, west    CXL.mem request and response         M5      267    x 0 to 0.42 of the core
+                                                                   width (31.50 to 118.28)
+South, middle  clocks, resets, ``test_mode``,       M5      41     x 0.42 to 0.62 of the
+               ``scan_en``, scan chains                            core width (138.64 to
+                                                                   201.80)
+South, east    AHB-Lite                             M5      86     x 0.62 of the core width
+                                                                   to the corner (204.68 to
+                                                                   330.16)
+=============  ===================================  ======  =====  ========================
+
+The spans are the centers of the first and last pin of each region in run
+13, measured from the die's origin. The unread ``ahb_htrans[0]`` stands
+apart from the other AHB pins, at x 330.16 um.
+
+2.2 Order
+---------
+
+Within its region, each pin is placed where its wire to the logic is
+shortest, not in bit order, and no bus of run 13 is in ascending or
+descending bit order along its edge. The positions of each bit are therefore taken from the
+abstract, and the chip routes each bus to them. The ranges of the larger
+buses in run 13 are given below, from ``scripts/pin_table.py``.
+
+=================  ======  ======  =====  ==========================
+Port               Dir     Edge    Bits   Range along the edge (um)
+=================  ======  ======  =====  ==========================
+``pt_in``          in      west    576    4.04 to 205.45
+``pt_out``         out     east    576    4.04 to 205.45
+``enq_data``       in      north   48     115.69 to 220.04
+``gnt_data``       out     north   96     128.27 to 169.74
+``crd_count``      in      north   8      137.68 to 143.34
+``crd_channel``    in      north   5      140.84 to 143.15
+``cxl_rsp_data``   in      south   128    31.50 to 68.08
+``cxl_req_data``   out     south   128    46.28 to 118.28
+``cxl_rsp_tag``    in      south   7      49.93 to 54.64
+``scan_in``        in      south   16     138.83 to 201.80
+``scan_out``       out     south   16     150.44 to 153.52
+``ahb_haddr``      in      south   12     204.68 to 209.87
+``ahb_hrdata``     out     south   32     205.64 to 208.62
+``ahb_hwdata``     in      south   32     209.39 to 212.65
+=================  ======  ======  =====  ==========================
+
+The clock pins of run 13 stand together in the middle of the south edge
+(``clk_mem`` 138.64, ``clk_core`` 139.98, ``clk_scan`` 140.94 and ``clk_fab``
+142.38 um), next to the OCCs and the fab clock switch.
+
+3 Clocks
 ========
+
+3.1 Sources
+-----------
 
 The four clocks are asynchronous to each other, and the chip must treat them
 as separate clock groups. Their sources are given below.
@@ -33,15 +127,75 @@ Port           Period     Source at the chip            Use in the block
                                                         ``clk_fab`` flops
 =============  =========  ============================  ==============================
 
-``clk_core`` and ``clk_mem`` pass an on-block clock controller (OCC), and
-``clk_fab`` a glitch-free test clock switch. Inside the block, skew is at most
-80 ps per domain and the insertion delay is at most 420 ps from the clock pin
-to every flop, in every mode. The Liberty views carry the insertion delay. The
-port budgets of section 6 are taken against the mean clock arrival at the
-block's flops, so the chip balances its clock tree to those flops, not to the
-clock pin.
+3.2 OCCs and the fab clock switch
+---------------------------------
 
-3 Resets
+``clk_core`` and ``clk_mem`` each pass an on-block clock controller (OCC),
+which is a clock gate on the source clock followed by a glitch-free switch to
+``clk_scan``. ``clk_fab`` passes a test clock switch of the same form, which
+gives no pulses of its own in capture. In the functional mode each passes its
+source clock, and in shift every flop runs on ``clk_scan``. In capture each
+OCC gives exactly two pulses of its source clock at the full rate, four
+source cycles after the falling edge of ``scan_en`` has been synchronized,
+and the ``clk_fab`` flops capture on one ``clk_scan`` pulse. The control flops of the OCCs and the
+switch run on the raw source clocks in every mode, so the chip keeps
+``clk_core``, ``clk_mem`` and ``clk_fab`` running whenever ``test_mode`` or
+``scan_en`` changes. Runs 8 and 13 checked the pulses on the routed netlist,
+without delays and with the slow-corner delays of the layout.
+
+3.3 Tester sequence
+-------------------
+
+The chip's test controller must drive the sequence of the specification
+(section 9.4). A switch settles within five source cycles after ``scan_en``
+rises, 12.5 ns for ``clk_fab``, and a capture ends within nine source cycles
+after ``scan_en`` falls, 10.0 ns for ``clk_core``. The steps are given below.
+
+====  ==================================================  ========================
+Step  Action                                              Wait after it
+====  ==================================================  ========================
+1     raise ``test_mode`` and ``scan_en`` together,       12.5 ns
+      with ``clk_scan`` low
+2     shift one bit per ``clk_scan`` pulse, with the      until ``clk_scan`` is low
+      three resets held high
+3     lower ``scan_en`` with ``clk_scan`` low, and each   10.0 ns
+      OCC gives its two pulses
+4     pulse ``clk_scan`` once for the ``clk_fab`` flops   until ``clk_scan`` is low
+5     raise ``scan_en`` with ``clk_scan`` low             12.5 ns, then step 2
+6     leave test mode: with ``scan_en`` high and          12.5 ns, then assert all
+      ``clk_scan`` low, lower ``test_mode`` and           three resets
+      ``scan_en`` together
+====  ==================================================  ========================
+
+``clk_scan`` is low around every edge of ``scan_en``. In the functional mode
+``test_mode``, ``scan_en`` and ``clk_scan`` are held low. The 16 scan chains
+run from ``scan_in[15:0]`` to ``scan_out[15:0]``: chains 0 to 12 hold
+``clk_core`` flops, 13 and 14 ``clk_mem`` flops and 15 the ``clk_fab`` flops.
+In run 13 they held 95 to 2,026 flops each. In test mode the reset
+synchronizers are bypassed, and the reset pins reach the logic directly.
+
+3.4 Insertion delay
+-------------------
+
+Inside the block, skew is at most 80 ps per domain and the insertion delay at
+most 420 ps from the clock pin to every flop, in every mode. The port budgets
+of section 5 are taken against the mean clock arrival at the block's flops, so
+the chip balances its clock tree to those flops, not to the clock pin. The
+insertion delays that the timing models give at the clock pins (5% derate in,
+input slew 0, rising edge) are given below.
+
+=============  ===================  ===================  =====
+Clock          SS, early to late    FF, early to late    Run
+=============  ===================  ===================  =====
+``clk_core``   270.5 to 314.6 ps    179.6 to 215.1 ps    14
+``clk_mem``    186.2 to 215.0 ps    127.1 to 146.8 ps    14
+``clk_fab``    115.7 to 134.3 ps    78.3 to 91.6 ps      14
+=============  ===================  ===================  =====
+
+The clock check of run 13 measured 281.3 to 314.9 ps from ``clk_core`` to its
+flops at SS, with 34.5 ps of skew at most in any domain.
+
+4 Resets
 ========
 
 The three resets are active low. Each may come from any source, is asserted
@@ -66,8 +220,11 @@ The chip must follow these rules:
 * The resets may be asserted and released alone or together, in any order.
 * All three resets are asserted after power-up and after leaving test mode,
   since scan leaves every flop in an arbitrary state.
+* The resets are held high while the chains shift.
 * A reset input is not timed as a synchronous signal. The block holds the path
-  from each reset pin to its synchronizer within 1.0 ns.
+  from each reset pin to its synchronizer and to the gates on each port's
+  valid and ready within 1.0 ns, and the chip's path from its reset source to
+  the pin is not timed against any clock.
 
 After ``rst_core_n`` is released, ``enq_ready`` stays low for at most 160
 ``clk_core`` cycles while the state banks are cleared, and software must write
@@ -77,7 +234,65 @@ AHB slave, an access to the core registers gets the ERROR response. After
 accepts a transfer while the logic behind it is in reset, and every crossing
 comes up by itself once the reset-done handshake has completed.
 
-4 CXL controller
+5 Port budgets
+==============
+
+5.1 Func and capture
+--------------------
+
+The external delays that the block assumes in the functional mode are given
+below, against the clock of the interface. Each is the neighbor's share of
+the cycle: its clock-to-output and wire for an input, and its wire and setup
+for an output. Every minimum external delay is 0. An input may therefore
+change as soon as the clock edge has reached the block's flops, and the
+block's outputs change no earlier than that edge, which is all that the
+neighbor's hold may rely on.
+
+===================  ======  ========  ==========  ===========  =====
+Interface            Edge    Clock     Input       Output       Pins
+===================  ======  ========  ==========  ===========  =====
+pass-through in      west    core      555 ps      (none)       576
+pass-through out     east    core      (none)      555 ps       576
+enqueue              north   core      500 ps      500 ps       50
+grant                north   core      444 ps      444 ps       98
+credits              north   core      444 ps      444 ps       15
+CXL.mem request      south   mem       500 ps      450 ps       130
+CXL.mem response     south   mem       500 ps      450 ps       137
+AHB-Lite             south   fab       1,000 ps    1,000 ps     86
+scan, chains 0-12    south   core      333.3 ps    333.3 ps     26
+scan, chains 13, 14  south   mem       300 ps      300 ps       4
+scan, chain 15       south   fab       750 ps      750 ps       2
+===================  ======  ========  ==========  ===========  =====
+
+The scan ports take 30% of their chain's clock, the tester's budget. In
+capture the budgets are the same, except that the AHB ports and chain 15 are
+timed against ``clk_scan``, which then clocks the ``clk_fab`` flops: 1,000 ps
+for the AHB ports and 3,000 ps for chain 15. The pass-through bus takes
+exactly two ``clk_core`` cycles from ``pt_in`` to ``pt_out``, as the ingress
+writer and the buffer both assume.
+
+5.2 Shift
+---------
+
+In shift, ``test_mode`` and ``scan_en`` are high and the resets are held
+high. Every input and output takes 3,000 ps against ``clk_scan``, 30% of its
+period, and ``clk_core``, ``clk_mem`` and ``clk_fab`` clock only the control
+flops of the OCCs and the fab clock switch.
+
+5.3 Every mode
+--------------
+
+Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load, with
+5% on-chip variation on cells and wires (10% on the macros), 8 ps of hold
+uncertainty and a setup uncertainty of 3% of each period (33.4 ps on
+``clk_core``, 30 ps on ``clk_mem``, 75 ps on ``clk_fab`` and 300 ps on
+``clk_scan``). The reset pins are bounded to 1.0 ns and have no hold check.
+``ahb_hreadyout`` and ``ahb_hresp`` are not timed from ``rst_fab_n``, because
+``rst_fab_n`` is the AHB bus reset and holds the master in reset as well. The
+SDC of each mode (``constraints/``) holds these budgets, and the SDC views of
+section 11 hold them as read on the routed block.
+
+6 CXL controller
 ================
 
 The CXL.mem ports run on ``clk_mem`` and connect to the chiplet's CXL
@@ -105,77 +320,22 @@ read latency of about 400 ns. A longer latency lowers both the tracker limit
 and the per-queue limit in proportion, as the specification's sustained-rate
 derivation shows.
 
-5 Test
+7 Test
 ======
 
-The block has three modes: func (``test_mode`` and ``scan_en`` low), shift and
-at-speed capture. In test mode, each OCC gives exactly two pulses at the full
-rate of its own clock per capture trigger, and the ``clk_fab`` flops capture on
-one ``clk_scan`` pulse. The 16 scan chains run from ``scan_in[15:0]`` to
-``scan_out[15:0]``, each within one clock domain.
+The block has three modes, which the table gives.
 
-The chip's test controller must follow the tester sequence of the
-specification (section 9.4). In short, ``test_mode`` and ``scan_en`` rise
-together with ``clk_scan`` low, ``clk_scan`` is low around every edge of
-``scan_en``, the falling edge of ``scan_en`` triggers the capture, and the
-resets are held high while the chains shift. In the functional mode
-``test_mode``, ``scan_en`` and ``clk_scan`` are held low.
+=========  ==============  ===========  ====================================
+Mode       ``test_mode``   ``scan_en``  Flops clocked by
+=========  ==============  ===========  ====================================
+func       0               0            their own clocks
+shift      1               1            ``clk_scan``
+capture    1               0            two source pulses from each OCC, one
+                                        ``clk_scan`` pulse for the fab flops
+=========  ==============  ===========  ====================================
 
-6 Pins and port budgets
-=======================
-
-Every port belongs to one interface, which fixes its edge and its budget. The
-external delays that the block assumes are given below, against the clock of
-the interface. The chip keeps each neighbor's part of the path within them.
-
-=================  ======  ========  ==========  ===========  =====
-Interface          Edge    Clock     Input       Output       Pins
-=================  ======  ========  ==========  ===========  =====
-pass-through in    west    core      555 ps      (none)       576
-pass-through out   east    core      (none)      555 ps       576
-enqueue            north   core      500 ps      500 ps       50
-grant              north   core      444 ps      444 ps       98
-credits            north   core      444 ps      444 ps       15
-CXL.mem request    south   mem       500 ps      450 ps       130
-CXL.mem response   south   mem       500 ps      450 ps       137
-AHB-Lite           south   fab       1,000 ps    1,000 ps     86
-test ports         south   scan      3,000 ps    3,000 ps     34
-clocks, resets     south   (none)    (none)      (none)       7
-=================  ======  ========  ==========  ===========  =====
-
-The pass-through bus takes exactly two ``clk_core`` cycles from ``pt_in`` to
-``pt_out``, as the ingress writer and the buffer both assume. Every port is
-timed with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load. The positions and
-layers of the pins are given in the LEF view.
-
-7 Hand-off views
-================
-
-``make views`` builds every view from a clean checkout and the installed tools,
-into ``build/flow/views``. The views are listed below.
-
-==================  ============================================================
-View                Contents
-==================  ============================================================
-GDS                 the routed block with the cells' layouts merged; the macros
-                    stay empty cells, since the kit has no layout for them
-LEF                 the abstract: outline, pins, obstructions and supply pins
-Liberty             timing models at SS (0.63 V, 100 C) and FF, each written in
-                    a session that loads its own corner alone
-netlist             the routed Verilog netlist, with scan, without fill and taps
-SPEF                parasitics from the kit's one set of extraction rules,
-                    which serves both corners
-SDC                 one file per mode (func, shift, capture), as read by the
-                    timer on the routed block, with the port budgets resolved
-==================  ============================================================
-
-The timing models leave the port budget's driving cell out of every arc,
-since the parent drives the ports with its own cells.
-
-The macros' own Liberty views have one typical corner only, so every arc of
-the block's Liberty views that passes through a macro is an estimate. The
-views come from the signed-off database. Until the block is signed off, the
-README names the database that they come from and the targets still open.
+The sequence between them is that of section 3.3. Clock gates take their test
+enable from ``scan_en``. No chain ends on a synchronizer's first stage.
 
 8 What the chip must constrain
 ==============================
@@ -186,17 +346,16 @@ The chip-level constraints must cover the points below.
   ``clk_scan`` only in shift and capture.
 * ``test_mode`` and ``scan_en`` held low in the functional mode, and set for
   shift and capture as in the block's SDC of each mode.
-* The external delays of section 6 at every neighbor, with the pass-through
+* The external delays of section 5 at every neighbor, with the pass-through
   taking exactly two cycles.
 * Hold at SS and FF on every path into and out of the block.
 * The clock tree balanced to the block's flops through its insertion delay.
 * The reset sources, which are asynchronous, with the minimum lengths of
-  section 3.
+  section 4.
 * No chip routing over the block on M1 to M9, other than the supply bumps
   of section 9.2 landing on their pads.
-* The drop of the chip grid to the block's supply pins. The block's own static
-  IR drop is at most 3% per rail, measured from those pins, and the two drops
-  add, so the chip grid's share is budgeted separately.
+* The drop of the chip grid to the block's supply pins, budgeted apart from
+  the block's own 3% (section 9.3).
 
 9 Power
 =======
@@ -226,38 +385,185 @@ M5 stripes at a 1.08 um pitch, M6 stripes at 2.16 um and M7 straps at
 4.32 um, since each of these macros draws its current through a footprint
 only 8.4 um wide.
 
-9.2 Supply pins and feed points
--------------------------------
+9.2 Bumps, supply pins and feed points
+--------------------------------------
 
 The block assumes that the chip feeds it through micro-bumps on a 40 um
-square pitch, a usual pitch for the bump field of a chiplet. Over the block
-every bump is a supply bump, and VDD and VSS alternate as a checkerboard, so
-each rail has one bump per 3,200 um2, with bumps of one rail 57 um apart on
-the diagonal. The first bump, a VDD bump, stands 25 um and 24 um from the
-block's origin, and the array holds 8 columns and 5 rows, 20 bumps of each
-rail on the 330 x 207 um die. The chip must place the block so that its bump
-grid falls on these points. At the block's estimated 124 mW, macros
-included, each VDD bump carries about 8.9 mA.
+square pitch, with VDD and VSS alternating as a checkerboard. The first bump,
+a VDD bump, stands 25 um and 24 um from the block's origin, and the array
+holds 8 columns and 5 rows, 20 bumps of each rail. It keeps that size on the
+next outline, whose core still ends before the ninth column and the sixth
+row. The chip must place the block so that its bump grid falls on these
+points. At the block's 123 mW of run 13 (macros included, at the power
+corner TT, 0.7 V), each VDD bump carries about 8.8 mA.
 
 Each bump's pad opening is 16 um wide. The M9 straps are laid out so that
 every pad lies centered over four of them, and covers two straps of its own
 net (2 um and 6 um from the pad's center) along 16 um of their length. These
-pieces of M9 strap are the block's supply pins in the DEF and LEF views, and
-nothing else of the grid is a pin. The chip's pad-to-M9 vias land on them
-only.
+pieces of M9 strap are the block's supply pins in the DEF and LEF views (40
+shapes for each rail), and nothing else of the grid is a pin. The chip's
+pad-to-M9 vias land on them only.
 
-The static drop is computed from these pins. Sign-off feeds each rail at
-three points along each strap under each pad (at the pad's center and 6 um
-above and below it), 120 points for each rail, which stand for the via array
-under the pad. A single point for each bump would add the spreading
+Sign-off feeds each rail at three points along each strap under each pad (at
+the pad's center and 6 um above and below it), 120 points for each rail,
+which stand for the via array under the pad (``[power]`` in the sign-off
+configuration). A single point for each bump would add the spreading
 resistance of the thin M9 straps, which the pad does not have.
 
 9.3 Drop budget
 ---------------
 
 The block's own static IR drop is at most 3% of the supply on each rail,
-measured from the pins of section 9.2. For the analysis each 256x256 macro
-draws 5 mW and each 128x64 macro 2 mW, 30 mW for the nine macros. The cell
-power comes from the sustained workload's activity on the final netlist,
-taken over its measurement window, and is given in the power and IR run
-record with the drop that it causes.
+measured from the pins of section 9.2. The drop of the chip's grid from its
+supply to those pins comes on top, and is budgeted by the chip. For the
+analysis each 256x256 macro draws 5 mW and each 128x64 macro 2 mW, 30 mW for
+the nine macros, and the cell power comes from the sustained workload's
+activity on the routed netlist. The figures of run 13 are given below.
+
+=========  ==========  ==========  ===========  =====
+Rail       Drop        Worst       Limit        Run
+=========  ==========  ==========  ===========  =====
+VDD        2.59%       18.1 mV     3%           13
+VSS        1.83%       12.8 mV     3%           13
+=========  ==========  ==========  ===========  =====
+
+The worst VDD point lies at the clock leaf buffers beside the register files
+on the north edge (x 135 um, y 204 um in run 13).
+
+10 Estimates resting on the SRAM views
+======================================
+
+The nine SRAM macros have timing views at one typical corner only, and no
+layout. The figures below therefore rest on those views and are estimates.
+
+* Every path into or out of a macro, at SS and at FF alike. The block's SDC
+  derates the macros' delays by 10% early and late to cover the missing
+  corners, and the timing models of the block carry that derate wherever a
+  port's arc or the minimum period passes a macro.
+* The macros' power (5 mW for each 256x256 and 2 mW for each 128x64 macro)
+  and the static drop near them.
+* DRC and LVS, which take the macros as black boxes.
+* The GDS view, in which the macros are empty cells. The chip's GDS merge has
+  no layout to put in them.
+
+11 Hand-off views
+=================
+
+11.1 The views
+--------------
+
+``make views`` builds every view into ``build/flow/views`` from the layout
+of the last stage that changes it (``VIEW_STAGE``, ``eco`` by default). The
+abstract and the two timing models are also committed in ``views/``. The
+views are listed below with the mode and corner that each holds.
+
+=========================================  ======================================  =====================
+View                                       Contents                                Mode, corner
+=========================================  ======================================  =====================
+``copperhead_sch.gds``                     the routed block with the cells'        every mode
+                                           layouts merged, macros as empty cells
+``copperhead_sch.lef`` (committed)         abstract: outline, pins, supply pins,   every mode
+                                           obstructions on every layer
+``copperhead_sch_slow.lib`` (committed)    timing model                            func, SS (0.63 V,
+                                                                                   100 C)
+``copperhead_sch_fast.lib`` (committed)    timing model                            func, FF (0.77 V,
+                                                                                   0 C)
+``copperhead_sch.v``                       routed netlist with scan, without       every mode
+                                           fill, decap and taps
+``copperhead_sch_physical.v``              routed netlist with every instance      every mode
+                                           and the supply nets, for LVS
+``copperhead_sch.spef``                    parasitics from the kit's one set of    SS and FF
+                                           extraction rules
+``copperhead_sch_func.sdc``, ``_shift``,   constraints of each mode as read on     one mode each, both
+``_capture``                               the routed block                        corners
+=========================================  ======================================  =====================
+
+Each timing model is written in a session that loads its own corner alone,
+since with both corners loaded the fast model took the slow clock-to-output
+delays. The SDC views hold the port budgets with their reference to the mean
+clock arrival resolved to one register clock pin, and the port drivers
+without a library name, so that they serve at SS and at FF. The abstract's
+obstructions cover the whole outline on every layer, M9 included, in keeping
+with section 8.
+
+11.2 What the timing models hold
+--------------------------------
+
+Each timing model holds setup and hold arcs of every input and clock-to-output
+arcs of every output against the clock of its interface in the functional
+mode, with the block's clock insertion delay inside every arc and in its
+clock-tree groups. The models leave the port budget's driving cell out of
+every arc, so that the chip's own driver at each port, the clock pins
+included, is not counted twice. Early delays stand in the groups marked with
+an ``sdf_cond`` and late delays in the others.
+
+Beside the clocked arcs, the models hold combinational arcs from each reset
+pin to the outputs that it gates: ``enq_ready``, ``gnt_valid`` and
+``crd_ready`` from ``rst_core_n``, ``cxl_req_valid`` and ``cxl_rsp_ready``
+from ``rst_mem_n``, and ``ahb_hreadyout`` and ``ahb_hresp`` from
+``rst_fab_n``.
+
+The models differ from the block's own timing in two ways. They hold the
+functional mode only, so shift and capture at the chip are timed flat, with
+the netlist, SPEF and SDC view of the mode. They leave out the exceptions
+that name an end point, so the path from ``rst_fab_n`` to ``ahb_hreadyout``
+and ``ahb_hresp``, which the block does not time, is a timed arc in the
+models and is tighter there than in the block.
+
+11.3 Read-back
+--------------
+
+``make views-check`` reads every view back in a session of its own, as the
+chip reads it, and fails on a missing view or a figure out of tolerance. It
+reads the GDS into KLayout and compares its outline and pin labels with the
+abstract. It reads the abstract and each timing model with the SDC view of
+func into the open timer (OpenROAD) and compares 32 port arcs at each corner
+with the routed block's own timing under the same constraints, with a
+tolerance of 2 ps. It reads both netlists, the SPEF and the SDC view of each
+mode into the open timer at SS, and compares the instance counts and each
+clock's worst slack with the layout's DEF in the same timer, within 1 ps.
+In run 14 every view was present, with the results given below.
+
+=========================================  ===================================  =====
+Read-back                                  Result                               Run
+=========================================  ===================================  =====
+GDS against the abstract                   one top cell, 334.368 x 209.520 um,  14
+                                           1,711 pin labels on their shapes
+port arcs, SS and FF, 64 in all            largest difference 0.84 ps           14
+netlist instances                          158,494 logical, 372,651 physical,   14
+                                           as the layout
+worst slack per clock and mode, SS         equal on netlist and layout, func    14
+                                           clk_core +33.84 ps setup
+=========================================  ===================================  =====
+
+The run record of run 14 gives every arc and slack compared.
+
+12 Integration order
+====================
+
+The views of run 14 come from the routed layout of run 13, which is not
+signed off, and the next layout run changes the outline. The chip may use
+them for floorplanning and early timing. The views for hand-off are those
+that ``make views`` writes from the final signed-off layout, which are then
+committed in place of those of run 14 (``views/README.rst``), and the
+sign-off check ``rebuilt`` proves in each whole run that the committed ones
+equal those built from the checkout.
+
+13 Open items
+=============
+
+The open items that concern the chip are listed below. The README lists
+every open item of the block.
+
+* The whole sign-off of run 13 ended in a fail: the timing audits that the
+  checks clocks, sdc, constrained and exceptions read did not finish within
+  their time-outs on the routed layout. On the placed layout, in CI's early
+  run of the same commit, those checks passed.
+* Hold at FF has 6.6 ps of margin in every mode (run 13).
+* The outline grows to a die of about 335.23 x 211.14 um in the next layout
+  run, which moves every pin (section 1.1). A stage for late changes after
+  detailed routing is being added to the flow, and the views will be written
+  from its layout.
+* The SRAM macros have typical-only views and no layout (section 10).
+* The block holds about 137,000 cells at synthesis, 2.7 times the plan's
+  50,000, within the bar of 150,000.
