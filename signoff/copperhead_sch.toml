@@ -20,6 +20,20 @@ def = "build/flow/layout/eco.def"
 gds = "build/flow/layout/eco.gds"
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# The committed abstract and timing models must equal those that make views
+# writes from the layout judged here (views/README.rst).
+[[rebuilt]]
+committed = "views/copperhead_sch.lef"
+built = "build/flow/views/copperhead_sch.lef"
+
+[[rebuilt]]
+committed = "views/copperhead_sch_*.lib"
+built = "build/flow/views/copperhead_sch_*.lib"
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 
