@@ -227,8 +227,11 @@ equiv: $(BUILD)/layout/place.def
 	$(SYNTH_REF) -o $(BUILD)/equiv/in/ref.v $(RTL_FILES) > $(BUILD)/equiv/ref.log 2>&1
 	tools/equiv.sh $(BUILD)/equiv $(BUILD)/layout/place.v $(BUILD)/synth/stages
 
+# Nine jobs give each mode and corner its own timing session. With eight,
+# the ninth session waits for another to end, and the audits of the three
+# modes wait for all nine.
 early: $(BUILD)/layout/place.def
-	signoff run signoff/$(TOP).toml --early $(BUILD)/layout/place.def --out $(BUILD)/early -j 8
+	signoff run signoff/$(TOP).toml --early $(BUILD)/layout/place.def --out $(BUILD)/early -j 9
 
 # ---------------------------------------------------------------------------
 # Checks on the routed design
