@@ -356,17 +356,28 @@ reset-xcheck:
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-# The bench, its coverage and the mutants run beside the flow, and the
-# early sign-off (about 12 minutes) beside the other checks of the placed
-# design. Every step runs, also after another has failed, so that one CI
-# run reports them all.
-.PHONY: ci test ci-bench ci-early ci-checks clean
+# Five parts run side by side, and every step runs also after another has
+# failed, so that one CI run reports them all. The mutants check is the
+# longest part, so it has a sign-off run of its own with the most jobs. The
+# RTL runs need no layout and start beside synthesis. The early sign-off
+# follows placement beside the other checks of the placed design.
+CI_JOBS_MUTANTS := 12
+CI_JOBS_BENCH   := 3
+
+.PHONY: ci test ci-mutants ci-bench ci-rtl ci-early ci-checks clean
 ci test:
-	$(MAKE) -k -j3 --output-sync=target ci-bench ci-early ci-checks
+	$(MAKE) -k -j5 --output-sync=target ci-mutants ci-bench ci-rtl ci-early ci-checks
 	@echo "CI PASS"
 
+ci-mutants:
+	time signoff run signoff/$(TOP).toml --only mutants --out $(BUILD)/mutants -j $(CI_JOBS_MUTANTS)
+
 ci-bench:
-	time signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/bench -j 4
+	time signoff run signoff/$(TOP).toml --only lock,design,bench,coverage --out $(BUILD)/bench -j $(CI_JOBS_BENCH)
+
+ci-rtl:
+	time $(MAKE) reset-xcheck
+	time $(MAKE) bench-sweep STARTS=10 THREADS=4
 
 ci-early: $(BUILD)/layout/place.def
 	time $(MAKE) early
@@ -374,8 +385,6 @@ ci-early: $(BUILD)/layout/place.def
 ci-checks: $(BUILD)/layout/place.def
 	time $(MAKE) check-floorplan
 	time $(MAKE) equiv
-	time $(MAKE) reset-xcheck
-	time $(MAKE) bench-sweep STARTS=10 THREADS=4
 
 clean:
 	rm -rf $(BUILD)
