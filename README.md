@@ -124,8 +124,9 @@ Open:
   part-select with a negative base reads as base 0. The register writes with a
   computed base are written with constant bases (same logic), so that the
   check runs; the fault of the check's simulator itself is not mended here.
-- CI takes about 33 minutes, above the 20 minutes aimed at, because of
-  the mutants check.
+- CI takes about 21 minutes, above the 20 minutes aimed at. The mutants
+  check (21.2 minutes at 12 jobs) and the early sign-off after placement
+  (15.6 minutes, mostly the audit of each mode) are the longest parts.
 - The SRAM macros have typical-only timing views and no layout. Paths through
   them, their power and the drop near them are estimates, and DRC and LVS take
   them as black boxes.
@@ -139,8 +140,11 @@ The test command, which CI runs, is:
 It runs the sign-off checks of the design, bench, coverage and mutants, the
 flow through placement with its checks, the equivalence proof of the placed
 netlist, the early sign-off of the placed DEF, the four-state reset run and
-the bench sweep from 10 random starts. It takes about 33 minutes on this
-machine (33.2 minutes for commit cace920).
+the bench sweep from 10 random starts. The mutants check has a sign-off run
+of its own with 12 jobs, beside the flow and the other checks. CI of commit
+8bd02b0, from a clean clone, took 21.3 minutes on this machine while other
+runs shared it (load of 7 to 10 before the start), against 33.2 minutes for
+commit cace920 with every check of the sources in one run.
 
 `make` rebuilds every result from synthesis to GDS from committed files (about
 ten minutes on six threads, and the same layout for any thread count), `make
