@@ -326,8 +326,11 @@ equiv: $(BUILD)/layout/place.def
 	$(SYNTH_REF) -o $(BUILD)/equiv/in/ref.v $(RTL_FILES) > $(BUILD)/equiv/ref.log 2>&1
 	tools/equiv.sh $(BUILD)/equiv $(BUILD)/layout/place.v $(BUILD)/synth/stages
 
+# Nine jobs give each mode and corner its own timing session. With eight,
+# the ninth session waits for another to end, and the audits of the three
+# modes wait for all nine.
 early: $(BUILD)/layout/place.def
-	signoff run signoff/$(TOP).toml --early $(BUILD)/layout/place.def --out $(BUILD)/early -j 8
+	signoff run signoff/$(TOP).toml --early $(BUILD)/layout/place.def --out $(BUILD)/early -j 9
 
 # ---------------------------------------------------------------------------
 # Checks on the routed design
@@ -461,17 +464,28 @@ reset-xcheck:
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-# The bench, its coverage and the mutants run beside the flow, and the
-# early sign-off (about 12 minutes) beside the other checks of the placed
-# design. Every step runs, also after another has failed, so that one CI
-# run reports them all.
-.PHONY: ci test ci-bench ci-early ci-checks clean
+# Five parts run side by side, and every step runs also after another has
+# failed, so that one CI run reports them all. The mutants check is the
+# longest part, so it has a sign-off run of its own with the most jobs. The
+# RTL runs need no layout and start beside synthesis. The early sign-off
+# follows placement beside the other checks of the placed design.
+CI_JOBS_MUTANTS := 12
+CI_JOBS_BENCH   := 3
+
+.PHONY: ci test ci-mutants ci-bench ci-rtl ci-early ci-checks clean
 ci test:
-	$(MAKE) -k -j3 --output-sync=target ci-bench ci-early ci-checks
+	$(MAKE) -k -j5 --output-sync=target ci-mutants ci-bench ci-rtl ci-early ci-checks
 	@echo "CI PASS"
 
+ci-mutants:
+	time signoff run signoff/$(TOP).toml --only mutants --out $(BUILD)/mutants -j $(CI_JOBS_MUTANTS)
+
 ci-bench:
-	time signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/bench -j 4
+	time signoff run signoff/$(TOP).toml --only lock,design,bench,coverage --out $(BUILD)/bench -j $(CI_JOBS_BENCH)
+
+ci-rtl:
+	time $(MAKE) reset-xcheck
+	time $(MAKE) bench-sweep STARTS=10 THREADS=4
 
 ci-early: $(BUILD)/layout/place.def
 	time $(MAKE) early
@@ -479,8 +493,6 @@ ci-early: $(BUILD)/layout/place.def
 ci-checks: $(BUILD)/layout/place.def
 	time $(MAKE) check-floorplan
 	time $(MAKE) equiv
-	time $(MAKE) reset-xcheck
-	time $(MAKE) bench-sweep STARTS=10 THREADS=4
 
 clean:
 	rm -rf $(BUILD)
