@@ -70,4 +70,25 @@ was. Each round's detailed routing ended with no violation.
 4 IR drop and DRC
 =================
 
-IRDROP_PLACEHOLDER
+Sign-off ran its ir and drc checks alone on the layout of fc7ea48
+(``signoff run ... --only ir,drc`` with two jobs). Both passed. The grid is
+fed at the same 120 points a rail under the bump pads as in run 13.
+
+=========  ==========  ==========  ==========  ==========
+Rail       Run 13      fc7ea48     Worst       Limit
+=========  ==========  ==========  ==========  ==========
+VDD        2.59%       2.29%       16.0 mV     3%
+VSS        1.83%       2.36%       16.5 mV     3%
+=========  ==========  ==========  ==========  ==========
+
+The drop on VSS rose with the new placement, and that on VDD fell. The deck
+ran on 150 of the die's 748 windows and found no violation outside the 15
+rules that stock blocks break too (109,049 markers there, not judged).
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 2035 s
+   PASS  drc          3 of 3 items passed, 3994 s
+
+LVS, routing and the timing of this layout at sign-off were not run here;
+the whole run of the final commit gives them.
