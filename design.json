@@ -99,7 +99,8 @@
       "+test=reset_mixed",
       "+test=registers",
       "+test=workload",
-      "+test=random"
+      "+test=random",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -69,7 +69,16 @@ module copperhead_sch_tb;
 
   always #0.5  clk_mem  = ~clk_mem;
   always #1.25 clk_fab  = ~clk_fab;
-  always #5.0  clk_scan = ~clk_scan;
+
+  // The test-mode run stops clk_scan low and then pulses it as the tester does
+  bit scan_free;
+
+  initial scan_free = 1'b1;
+
+  always begin
+    #5.0;
+    if (scan_free) clk_scan = ~clk_scan;
+  end
 
   // =========================================================================
   // Resets and ports
@@ -275,6 +284,8 @@ module copperhead_sch_tb;
   bit core_seen_reset;
   bit mem_seen_reset;
   bit fab_seen_reset;
+  bit test_active;
+  bit stamping;
   int core_up_edges;
   int gnt_ready_percent;
 
@@ -282,6 +293,8 @@ module copperhead_sch_tb;
     core_seen_reset   = 1'b0;
     mem_seen_reset    = 1'b0;
     fab_seen_reset    = 1'b0;
+    test_active       = 1'b0;
+    stamping          = 1'b0;
     core_up_edges     = 0;
     gnt_ready_percent = 100;
   end
@@ -293,7 +306,7 @@ module copperhead_sch_tb;
       if (enq_ready !== 1'b0) fail("enq_ready not low during rst_core_n");
       if (gnt_valid !== 1'b0) fail("gnt_valid not low during rst_core_n");
       if (crd_ready !== 1'b0) fail("crd_ready not low during rst_core_n");
-    end else if (core_seen_reset) begin
+    end else if (core_seen_reset && !test_active) begin
       core_up_edges++;
       if (core_up_edges > READY_CYCLES && crd_ready !== 1'b1) fail("crd_ready low while the core is out of reset");
       if (core_up_edges > 1 && $isunknown({enq_ready, gnt_valid, crd_ready})) fail("core handshake output unknown");
@@ -306,7 +319,7 @@ module copperhead_sch_tb;
       mem_seen_reset = 1'b1;
       if (cxl_req_valid !== 1'b0) fail("cxl_req_valid not low during rst_mem_n");
       if (cxl_rsp_ready !== 1'b0) fail("cxl_rsp_ready not low during rst_mem_n");
-    end else if (mem_seen_reset && $isunknown({cxl_req_valid, cxl_rsp_ready})) begin
+    end else if (mem_seen_reset && !test_active && $isunknown({cxl_req_valid, cxl_rsp_ready})) begin
       fail("CXL handshake output unknown");
     end
   end
@@ -322,7 +335,7 @@ module copperhead_sch_tb;
       ahb_data_phase = 1'b0;
       if (ahb_hreadyout !== 1'b1) fail("ahb_hreadyout not high during rst_fab_n");
       if (ahb_hresp !== 1'b0) fail("ahb_hresp not low during rst_fab_n");
-    end else if (fab_seen_reset) begin
+    end else if (fab_seen_reset && !test_active) begin
       if (!ahb_data_phase && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) fail("AHB slave not idle between transfers");
       if (ahb_data_phase && ahb_hreadyout === 1'b1) ahb_data_phase = 1'b0;
       if (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1) ahb_data_phase = 1'b1;
@@ -366,7 +379,8 @@ module copperhead_sch_tb;
 
   always @(posedge clk_core) begin
     logic [575:0] value;
-    if (core_seen_reset) pt_edges++;
+    if (test_active) pt_edges = 0;
+    else if (core_seen_reset) pt_edges++;
     if (pt_edges >= 16) begin
       if (pt_out !== pt_launched[2]) fail($sformatf("pt_out is not pt_in of two edges before (bits %h)", pt_out ^ pt_launched[2]));
       pt_checked++;
@@ -376,7 +390,7 @@ module copperhead_sch_tb;
     pt_launched[2] = pt_launched[1];
     pt_launched[1] = pt_launched[0];
     pt_launched[0] = value;
-    pt_in <= #(DRIVE_DELAY) value;
+    if (!stamping) pt_in <= #(DRIVE_DELAY) value;
   end
 
   // =========================================================================
@@ -1940,6 +1954,283 @@ module copperhead_sch_tb;
 
 
   // =========================================================================
+  // Run test_mode: tester sequence, OCC pulses and the return to func
+  // =========================================================================
+
+  // Waits of the tester sequence (specification, section 9.4)
+  localparam realtime SWITCH_WAIT   = 12.5;
+  localparam realtime CAPTURE_WAIT  = 10.0;
+  localparam int      CAPTURE_EDGES = 9;
+  localparam int      SHIFT_PULSES  = 16;
+
+  localparam logic [63:0] STAMP_MARK = 64'h5CA7_0CC0_0000_57A3;
+
+  // While stamping, pt_in carries the time of the last clk_core or clk_scan
+  // rising edge, so pt_out tells when its two register stages were clocked.
+  always @(posedge clk_core) if (stamping) pt_in <= #(0.05) stamp_of($realtime);
+  always @(posedge clk_scan) if (stamping) pt_in <= #(0.05) stamp_of($realtime);
+
+  function automatic logic [575:0] stamp_of(input realtime edge_time);
+    logic [575:0] value;
+    /*verilator unroll_disable*/
+    for (int w = 0; w < 18; w++) value[32*w +: 32] = $urandom();
+    value[63:0]   = STAMP_MARK;
+    value[127:64] = 64'($rtoi(edge_time * 1000.0 + 0.5));
+    return value;
+  endfunction
+
+  function automatic bit stamped(input logic [575:0] value, input realtime edge_time);
+    return value[63:0] === STAMP_MARK && value[127:64] === 64'($rtoi(edge_time * 1000.0 + 0.5));
+  endfunction
+
+  // Rising edges of the clocks and changes of outputs driven by flops of each domain
+  bit      edge_watch;
+  realtime core_rises [$];
+  realtime mem_rises [$];
+  realtime fab_rises [$];
+  realtime scan_rises [$];
+  realtime pt_changes [$];
+  realtime request_changes [$];
+  realtime ahb_changes [$];
+
+  initial edge_watch = 1'b0;
+
+  always @(posedge clk_core) if (edge_watch) core_rises.push_back($realtime);
+  always @(posedge clk_mem)  if (edge_watch) mem_rises.push_back($realtime);
+  always @(posedge clk_fab)  if (edge_watch) fab_rises.push_back($realtime);
+  always @(posedge clk_scan) if (edge_watch) scan_rises.push_back($realtime);
+  always @(pt_out)           if (edge_watch) pt_changes.push_back($realtime);
+  always @(cxl_req_data)     if (edge_watch) request_changes.push_back($realtime);
+  always @({ahb_hreadyout, ahb_hresp, ahb_hrdata}) if (edge_watch) ahb_changes.push_back($realtime);
+
+  function automatic bit listed(input realtime when, input realtime list [$]);
+    /*verilator unroll_disable*/
+    foreach (list[i]) if (list[i] == when) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Every change must fall on a rising edge of the domain's own clock or of clk_scan.
+  function automatic void check_edges(input string label, input realtime changes [$], input realtime own [$]);
+    /*verilator unroll_disable*/
+    foreach (changes[i]) begin
+      if (!listed(changes[i], own) && !listed(changes[i], scan_rises)) begin
+        fail($sformatf("%s changed at %0.3f ns, on no rising edge of its clock or of clk_scan", label, changes[i]));
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void since(input realtime from, input realtime list [$], output realtime picked [$]);
+    picked = {};
+    /*verilator unroll_disable*/
+    foreach (list[i]) if (list[i] > from) picked.push_back(list[i]);
+  endfunction
+
+  // Capture: exactly two changes, on consecutive rising edges of the source,
+  // the second no later than its edge CAPTURE_EDGES after scan_en fell.
+  task automatic check_two_pulses(input string label, input realtime from, input realtime changes [$],
+                                  input realtime rises [$], input realtime period, output realtime second);
+    realtime seen [$];
+    realtime edges [$];
+    int      first_edge;
+    second = 0.0;
+    since(from, changes, seen);
+    since(from, rises, edges);
+    first_edge = -1;
+    /*verilator unroll_disable*/
+    foreach (edges[i]) if (seen.size() != 0 && edges[i] == seen[0]) first_edge = i;
+    if (seen.size() != 2) begin
+      fail($sformatf("%s: %0d clock edges in the capture, not two", label, seen.size()));
+    end else if (first_edge < 0 || first_edge + 1 >= edges.size() || edges[first_edge + 1] != seen[1]) begin
+      fail($sformatf("%s: capture edges at %0.3f and %0.3f ns are not consecutive source edges", label, seen[0], seen[1]));
+    end else if (seen[1] - seen[0] > period + 0.002 || seen[1] - seen[0] < period - 0.002) begin
+      fail($sformatf("%s: capture edges %0.3f ns apart, not at full rate", label, seen[1] - seen[0]));
+    end else if (first_edge + 2 > CAPTURE_EDGES) begin
+      fail($sformatf("%s: second capture pulse at source edge %0d after scan_en fell, beyond %0d", label,
+                     first_edge + 2, CAPTURE_EDGES));
+    end else begin
+      second = seen[1];
+    end
+  endtask
+
+  task automatic scan_pulse();
+    scan_in  = 16'($urandom());
+    #(5.0);
+    clk_scan = 1'b1;
+    #(5.0);
+    clk_scan = 1'b0;
+  endtask
+
+  task automatic run_test_mode();
+    realtime     from;
+    realtime     second;
+    realtime     seen [$];
+    realtime     shifted [$];
+    logic [31:0] sequence_before;
+    int          pulses_seen;
+    watchdog_ns = 30_000.0;
+
+    // six line reads wait at the CXL port, to count the pulses of the mem OCC
+    enable();
+    set_ring(RING_BASE_VALUE, 5);
+    u_memory.check_address = 1'b1;
+    u_memory.tester_hold   = 1'b1;
+    u_memory.tester_ready  = 1'b0;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 6; c++) u_writer.add(queue_of(c, 0, 0), 8);
+    core_cycles(400);
+    if (cxl_req_valid !== 1'b1 || u_writer.queued() != 0) fail("test mode: no line read waits at the CXL port");
+    sequence_before = cxl_req_data[127:96];
+
+    // the bench's port checks stop, and clk_scan is taken over low
+    gnt_ready_percent     = 0;
+    u_scoreboard.paused   = 1'b1;
+    test_active           = 1'b1;
+    stamping              = 1'b1;
+    edge_watch            = 1'b1;
+    @(negedge clk_scan);
+    scan_free = 1'b0;
+    #(7.3);
+
+    // step 1: enter with clk_scan low; the OCC gates shut within five source cycles
+    from      = $realtime;
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+    #(SWITCH_WAIT);
+    since(from + 6.0 * core_period_ns, pt_changes, seen);
+    if (seen.size() != 0) fail($sformatf("test mode entry: core flops clocked %0.3f ns after test_mode rose", seen[0]));
+    since(from + 6.0, request_changes, seen);
+    if (seen.size() != 0) fail($sformatf("test mode entry: mem flops clocked %0.3f ns after test_mode rose", seen[0]));
+    u_memory.tester_ready = 1'b1;
+    u_ahb.hold_refused(1'b1);
+    #(3.0);
+
+    // step 3 without a shift: capture from the functional state
+    from    = $realtime;
+    scan_en = 1'b0;
+    #(CAPTURE_WAIT);
+    check_two_pulses("core OCC, first capture", from, pt_changes, core_rises, core_period_ns, second);
+    if (second != 0.0 && !stamped(pt_out, second - 2.0 * core_period_ns))
+      fail($sformatf("core OCC, first capture: pt_out holds %h %0d, not pt_in of the first pulse (%0.3f ns)",
+                     pt_out[63:0], pt_out[127:64], second - 2.0 * core_period_ns));
+    check_two_pulses("mem OCC, first capture", from, request_changes, mem_rises, 1.0, second);
+    if (cxl_req_data[127:96] !== sequence_before + 32'd2)
+      fail($sformatf("mem OCC, first capture: request sequence moved from %0d to %0d, not by two", sequence_before,
+                     cxl_req_data[127:96]));
+    since(from, ahb_changes, seen);
+    if (seen.size() != 0) fail($sformatf("first capture: fab flops clocked at %0.3f ns without clk_scan", seen[0]));
+
+    // step 4: one clk_scan pulse for the fab flops only
+    from = $realtime;
+    scan_pulse();
+    since(from, ahb_changes, seen);
+    if (seen.size() == 0 || seen[0] != scan_rises[$] || seen[$] != scan_rises[$] ||
+        ahb_hresp !== 1'b1 || ahb_hreadyout !== 1'b0)
+      fail("first capture: the fab flops did not take the refused transfer at the clk_scan pulse alone");
+    since(from, pt_changes, seen);
+    if (seen.size() != 0) fail("first capture: the clk_scan pulse for clk_fab reached core flops");
+    since(from, request_changes, seen);
+    if (seen.size() != 0) fail("first capture: the clk_scan pulse for clk_fab reached mem flops");
+
+    // steps 5 and 2: shift, every core flop on clk_scan
+    scan_en = 1'b1;
+    #(SWITCH_WAIT);
+    from = $realtime;
+    repeat (SHIFT_PULSES) scan_pulse();
+    since(from, pt_changes, shifted);
+    pulses_seen = 0;
+    /*verilator unroll_disable*/
+    foreach (scan_rises[i]) if (scan_rises[i] > from && listed(scan_rises[i], shifted)) pulses_seen++;
+    if (pulses_seen < SHIFT_PULSES / 2)
+      fail($sformatf("shift: core flops clocked by %0d of %0d clk_scan pulses", pulses_seen, SHIFT_PULSES));
+
+    // step 3 after a shift: the second stage holds the first pulse's sample
+    from    = $realtime;
+    scan_en = 1'b0;
+    #(CAPTURE_WAIT);
+    since(from, pt_changes, seen);
+    if (seen.size() == 0 || seen.size() > 2) begin
+      fail($sformatf("core OCC, capture after shift: %0d pass-through changes", seen.size()));
+    end else begin
+      second = seen[$];
+      if (!stamped(pt_out, second - 2.0 * core_period_ns) ||
+          (seen.size() == 2 && seen[0] != second - core_period_ns))
+        fail("core OCC, capture after shift: no pulse one full period before the last");
+    end
+    scan_pulse();
+
+    // steps 5 and 6: leave with clk_scan low; func clocks resume
+    u_ahb.hold_refused(1'b0);
+    scan_en = 1'b1;
+    #(SWITCH_WAIT);
+    from      = $realtime;
+    test_mode = 1'b0;
+    scan_en   = 1'b0;
+    #(SWITCH_WAIT);
+    core_cycles(40);
+    since(from + SWITCH_WAIT, pt_changes, seen);
+    if (seen.size() < 30) fail($sformatf("func after test mode: %0d core edges in 40 cycles", seen.size()));
+    /*verilator unroll_disable*/
+    for (int i = 1; i < seen.size(); i++) begin
+      if (seen[i] - seen[i - 1] > core_period_ns + 0.002 || seen[i] - seen[i - 1] < core_period_ns - 0.002) begin
+        fail($sformatf("func after test mode: core edges %0.3f ns apart at %0.3f ns", seen[i] - seen[i - 1], seen[i]));
+        break;
+      end
+    end
+    edge_watch = 1'b0;
+    check_edges("pt_out", pt_changes, core_rises);
+    check_edges("cxl_req_data", request_changes, mem_rises);
+    check_edges("AHB outputs", ahb_changes, fab_rises);
+    stamping  = 1'b0;
+    scan_free = 1'b1;
+
+    // all resets after test mode, then traffic again
+    off_edge();
+    rst_core_n = 1'b0;
+    rst_mem_n  = 1'b0;
+    rst_fab_n  = 1'b0;
+    ring_after_reset();
+    u_memory.tester_hold = 1'b0;
+    #(RESET_MIN_NS);
+    test_active         = 1'b0;
+    u_scoreboard.paused = 1'b0;
+    gnt_ready_percent   = 100;
+    rst_fab_n = 1'b1;
+    off_edge();
+    rst_mem_n = 1'b1;
+    off_edge();
+    rst_core_n = 1'b1;
+    wait_init("after test mode");
+    enable_after_core_reset("after test mode");
+    fab_release_hold();
+    start_traffic(5);
+    memory_latency(40.0, 20.0);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 32; c++) u_writer.add(queue_of(c, c % 4, 0), 6);
+    credit_windows(64, 0, 31);
+    drain(8000, "after test mode");
+  endtask
+
+  // The release synchronizer holds the slave in reset for two clk_fab edges
+  // after rst_fab_n rises, so a write sampled at the second edge is refused.
+  task automatic fab_release_hold();
+    logic [31:0] previous;
+    logic [31:0] data;
+    int          status;
+    reg_read(QUEUE_QUANTUM + 12'hC, previous);
+    @(posedge clk_fab);
+    #(0.4);
+    rst_fab_n = 1'b0;
+    #(16.0 * 2.5);
+    rst_fab_n = 1'b1;
+    u_ahb.write(QUEUE_QUANTUM + 12'hC, previous ^ 32'h0000_0A5A, status);
+    if (status == OKAY) fail("fab release: a write at the second clk_fab edge after release ended OKAY");
+    reg_read(QUEUE_QUANTUM + 12'hC, data);
+    if (data !== previous) fail($sformatf("fab release: a write at the second clk_fab edge took effect (%h)", data));
+  endtask
+
+
+  // =========================================================================
   // Run selection
   // =========================================================================
 
@@ -1975,6 +2266,7 @@ module copperhead_sch_tb;
   initial begin wait (run_started); if (test_name == "registers")   begin run_known = 1'b1; run_registers();   finish_run(); end end
   initial begin wait (run_started); if (test_name == "workload")    begin run_known = 1'b1; run_workload();    finish_run(); end end
   initial begin wait (run_started); if (test_name == "random")      begin run_known = 1'b1; run_random();      finish_run(); end end
+  initial begin wait (run_started); if (test_name == "test_mode")   begin run_known = 1'b1; run_test_mode();   finish_run(); end end
 
   task automatic finish_run();
     core_cycles(20);

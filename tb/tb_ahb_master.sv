@@ -175,6 +175,15 @@ module tb_ahb_master (
     busy   = 1'b0;
   endtask
 
+  // A refused address phase (byte size) left on the bus, for the clock checks of test mode
+  task automatic hold_refused(input bit on);
+    hsel   = on;
+    haddr  = '0;
+    htrans = on ? NONSEQ : IDLE;
+    hwrite = 1'b0;
+    hsize  = on ? 3'b000 : 3'b010;
+  endtask
+
   task automatic read(input logic [11:0] address, output logic [31:0] data, output int status);
     call(1'b0, address, 3'b010, '0, 1'b1, NONSEQ, data, status);
   endtask

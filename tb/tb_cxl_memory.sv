@@ -31,6 +31,10 @@ module tb_cxl_memory (
   int          ring_log2;
   bit          check_address;
 
+  // In test mode the bench drives req_ready itself and no request is taken
+  bit          tester_hold;
+  bit          tester_ready;
+
   // -------------------------------------------------------------------------
   // Storage and reads in flight
   // -------------------------------------------------------------------------
@@ -60,6 +64,8 @@ module tb_cxl_memory (
     ring_base         = '0;
     ring_log2         = 3;
     check_address     = 1'b0;
+    tester_hold       = 1'b0;
+    tester_ready      = 1'b0;
     requests          = 0;
     responses         = 0;
     errors            = 0;
@@ -173,7 +179,7 @@ module tb_cxl_memory (
       rsp_data  <= #(DRIVE_DELAY) '0;
       rsp_tag   <= #(DRIVE_DELAY) '0;
     end else begin
-      if (req_valid === 1'b1 && req_ready) take_request();
+      if (req_valid === 1'b1 && req_ready && !tester_hold) take_request();
 
       if (rsp_valid && rsp_ready === 1'b1) begin
         beat++;
@@ -195,7 +201,7 @@ module tb_cxl_memory (
         rsp_data  <= #(DRIVE_DELAY) line_of[current_tag][128*(beat % 4) +: 128];
       end
 
-      req_ready <= #(DRIVE_DELAY) ($urandom_range(99) >= req_stall_percent);
+      req_ready <= #(DRIVE_DELAY) tester_hold ? tester_ready : ($urandom_range(99) >= req_stall_percent);
     end
   end
 

@@ -48,6 +48,9 @@ module tb_grant_scoreboard (
   int           errors;
   int           resets;
 
+  // set in test mode, where the grant port is not in use
+  bit           paused;
+
   // grant log of watched channels and classes, for window bounds
   bit           watch_channel [32];
   bit           watch_class [128];
@@ -62,6 +65,7 @@ module tb_grant_scoreboard (
     errors = 0;
     resets = 0;
     cycle  = 0;
+    paused = 1'b0;
     /*verilator unroll_disable*/
     for (int c = 0; c < 32; c++) watch_channel[c] = 1'b0;
     /*verilator unroll_disable*/
@@ -155,7 +159,7 @@ module tb_grant_scoreboard (
 
   always @(posedge clk) begin
     cycle++;
-    if (rst_n) begin
+    if (rst_n && !paused) begin
       check_hold();
       if (gnt_valid === 1'b1 && gnt_ready === 1'b1) check_grant();
       if (crd_valid === 1'b1 && crd_ready === 1'b1) take_credit();
