@@ -100,7 +100,8 @@
       "+test=registers",
       "+test=workload",
       "+test=random",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=grant_order"
     ]
   },
   "spec": "doc/specification.rst",

@@ -170,6 +170,29 @@ def drr_grants(quanta, lengths, grants):
     return order
 
 
+def class_round_order(quanta, lengths, grants, pointer=0):
+    """Class picks of one channel whose classes all stay backlogged, as the
+    class stage makes them (interface specification, section 14.7): a class is
+    served in the current round while its deficit is positive, in order from
+    the class pointer, and a new round, in which every class gains its
+    quantum, starts only when no class has a positive deficit."""
+    classes = len(quanta)
+    if min(quanta) <= 0:
+        raise ValueError("every quantum must be positive")
+    deficit = [0] * classes
+    order = []
+    while len(order) < grants:
+        served = [k for k in ((pointer + i) % classes for i in range(classes)) if deficit[k] > 0]
+        if not served:
+            deficit = [d + q for d, q in zip(deficit, quanta)]
+            continue
+        chosen = served[0]
+        order.append(chosen)
+        deficit[chosen] -= lengths[chosen]
+        pointer = (chosen + 1) % classes
+    return order
+
+
 def drr_bytes(quanta, lengths, grants, skip=0):
     order = drr_grants(quanta, lengths, skip + grants)[skip:]
     total = [0] * len(quanta)

@@ -120,6 +120,30 @@ def drr(folder):
 
 
 # ---------------------------------------------------------------------------
+# Class order after a core reset
+# ---------------------------------------------------------------------------
+
+def grant_order(folder):
+    # quanta at their reset value, so that the first picks after a reset need
+    # no register write; unequal lengths keep deficits apart from zero
+    quanta = [0x200] * 4
+    lengths = [512, 384, 640, 256]
+    grants = 40
+    order = model.class_round_order(quanta, lengths, grants)
+    assert order != model.class_round_order(quanta, lengths, grants, pointer=3)
+    assert order[:4] == [0, 1, 2, 3] and order != [k % 4 for k in range(grants)]
+    rows = [(grants, "grants compared in each channel")]
+    for k in range(4):
+        rows.append((quanta[k], f"quantum {k}"))
+    for k in range(4):
+        rows.append((lengths[k], f"length {k}"))
+    for n, klass in enumerate(order):
+        rows.append((klass, f"class of grant {n}"))
+    write(folder, "grant_order.memh", rows, 32,
+          ["count, quanta[4], lengths[4], then the class of each grant of one channel from class pointer 0"])
+
+
+# ---------------------------------------------------------------------------
 # Shaping
 # ---------------------------------------------------------------------------
 
@@ -190,6 +214,7 @@ def main():
     fetch_order(args.folder)
     credits(args.folder)
     drr(args.folder)
+    grant_order(args.folder)
     shaping(args.folder)
     workload(args.folder)
 

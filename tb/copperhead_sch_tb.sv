@@ -609,6 +609,7 @@ module copperhead_sch_tb;
   logic [31:0]  drr_table [32];
   logic [31:0]  shaping_table [24];
   logic [31:0]  workload_table [16];
+  logic [31:0]  order_table [64];
 
   task automatic load_cases();
     $readmemh("tests/cases/registers.memh", register_table);
@@ -618,6 +619,7 @@ module copperhead_sch_tb;
     $readmemh("tests/cases/drr.memh", drr_table);
     $readmemh("tests/cases/shaping.memh", shaping_table);
     $readmemh("tests/cases/workload.memh", workload_table);
+    $readmemh("tests/cases/grant_order.memh", order_table);
     if (register_table[0][31:0] !== 32'hA5C3_5A3C || workload_table[0] !== 32'd400)
       fail("tests/cases could not be read");
   endtask
@@ -2231,6 +2233,140 @@ module copperhead_sch_tb;
 
 
   // =========================================================================
+  // Run grant_order: class order of each channel from reset, against the model
+  // =========================================================================
+
+  // Each watched channel's grants are compared in order with the model's
+  // class sequence from class pointer 0.
+  bit order_watch [32];
+  int order_seen [32];
+  int order_misses;
+
+  initial begin
+    order_misses = 0;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 32; c++) begin
+      order_watch[c] = 1'b0;
+      order_seen[c]  = 0;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    int channel;
+    int klass;
+    if (rst_core_n && gnt_valid === 1'b1 && gnt_ready === 1'b1) begin
+      channel = int'(gnt_data[72:68]);
+      klass   = int'(gnt_data[67:66]);
+      if (order_watch[channel] && order_seen[channel] < int'(order_table[0])) begin
+        if (klass != int'(order_table[9 + order_seen[channel]])) begin
+          fail($sformatf("grant order: grant %0d of channel %0d is class %0d, model gives class %0d",
+                         order_seen[channel], channel, klass, order_table[9 + order_seen[channel]]));
+          order_misses++;
+          order_watch[channel] = 1'b0;
+        end
+        order_seen[channel]++;
+      end
+    end
+  end
+
+  task automatic order_queues(input int channel, input int count);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) begin
+      u_writer.length_of[queue_of(channel, k, 0)] = int'(order_table[5 + k]);
+      if (count > 0) u_writer.add(queue_of(channel, k, 0), count);
+      else u_writer.keep_backlog(queue_of(channel, k, 0), 24);
+    end
+  endtask
+
+  task automatic collect_order(input int channel, input string label);
+    int waited;
+    waited = 0;
+    while (order_watch[channel] && order_seen[channel] < int'(order_table[0])) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("%s: channel %0d reached %0d grants of %0d", label, channel, order_seen[channel], order_table[0]));
+        return;
+      end
+    end
+  endtask
+
+  // A lone class right after a core reset, picked before the shaper has
+  // visited its row, must be granted again six cycles later (recurrence of
+  // section 4.2). The shaper visits row k about k cycles after the reset
+  // walk and the first line arrives some 70 cycles after it, so the classes
+  // are taken from the upper rows.
+  localparam int RESET_CLASSES [4] = '{97, 104, 118, 127};
+  localparam int RECURRENCE      = 6;
+
+  task automatic reset_class_recurrence(input int row);
+    int     queue;
+    longint last_cycle;
+    longint granted;
+    queue = queue_of(row / 4, row % 4, 0);
+    off_edge();
+    rst_core_n = 1'b0;
+    ring_after_reset();
+    #(RESET_MIN_NS);
+    rst_core_n = 1'b1;
+    u_credits.give(row / 4, 16);
+    u_writer.length_of[queue] = 512;
+    u_writer.add(queue, 8);
+    wait_init("class after reset");
+    enable();
+    granted = u_scoreboard.grants_of_queue[queue];
+    wait_grants_of_channel(row / 4, 1, 2000, "class after reset");
+    last_cycle = u_scoreboard.last_grant_cycle;
+    /*verilator unroll_disable*/
+    for (int n = 2; n <= 8; n++) begin
+      wait_grants_of_channel(row / 4, n, 2000, "class after reset");
+      if (u_scoreboard.last_grant_cycle - last_cycle != RECURRENCE) begin
+        fail($sformatf("class %0d after reset: grants %0d and %0d are %0d cycles apart, not %0d", row, n - 1, n,
+                       u_scoreboard.last_grant_cycle - last_cycle, RECURRENCE));
+        break;
+      end
+      last_cycle = u_scoreboard.last_grant_cycle;
+    end
+    drain(2000, "class after reset");
+  endtask
+
+  localparam int ORDER_CHANNELS [3] = '{4, 29, 0};
+
+  task automatic run_grant_order();
+    watchdog_ns = 40_000.0;
+    if (order_table[0] > 55 || order_table[1] !== 32'h200) fail("grant_order.memh does not fit the bench");
+    memory_latency(10.0, 0.0);
+    /*verilator unroll_disable*/
+    foreach (RESET_CLASSES[i]) reset_class_recurrence(RESET_CLASSES[i]);
+
+    // from here no channel has been picked since the reset, so every class
+    // pointer is at its reset value
+    off_edge();
+    rst_core_n = 1'b0;
+    ring_after_reset();
+    #(RESET_MIN_NS);
+    rst_core_n = 1'b1;
+    wait_init("grant order");
+    start_traffic(5);
+    memory_latency(40.0, 20.0);
+
+    // channels alone, all four classes filled before the first credit
+    /*verilator unroll_disable*/
+    foreach (ORDER_CHANNELS[i]) begin
+      order_queues(ORDER_CHANNELS[i], 0);
+      order_watch[ORDER_CHANNELS[i]] = 1'b1;
+      core_cycles(1500);
+      credit_windows(64, ORDER_CHANNELS[i], ORDER_CHANNELS[i]);
+      collect_order(ORDER_CHANNELS[i], "grant order");
+      u_writer.stop_backlog();
+      drain(8000, "grant order");
+      credit_windows(0, ORDER_CHANNELS[i], ORDER_CHANNELS[i]);
+    end
+    note($sformatf("grant order: %0d channels compared over %0d grants, %0d differ", $size(ORDER_CHANNELS),
+                   order_table[0], order_misses));
+  endtask
+
+  // =========================================================================
   // Run selection
   // =========================================================================
 
@@ -2267,6 +2403,7 @@ module copperhead_sch_tb;
   initial begin wait (run_started); if (test_name == "workload")    begin run_known = 1'b1; run_workload();    finish_run(); end end
   initial begin wait (run_started); if (test_name == "random")      begin run_known = 1'b1; run_random();      finish_run(); end end
   initial begin wait (run_started); if (test_name == "test_mode")   begin run_known = 1'b1; run_test_mode();   finish_run(); end end
+  initial begin wait (run_started); if (test_name == "grant_order") begin run_known = 1'b1; run_grant_order(); finish_run(); end end
 
   task automatic finish_run();
     core_cycles(20);
