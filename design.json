@@ -101,7 +101,9 @@
       "+test=workload",
       "+test=random",
       "+test=test_mode",
-      "+test=grant_order"
+      "+test=grant_order",
+      "+test=in_flight",
+      "+test=stale_tags"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2367,6 +2367,102 @@ module copperhead_sch_tb;
   endtask
 
   // =========================================================================
+  // Run in_flight: channel token reservations of picks in flight
+  // =========================================================================
+
+  // A shaped channel whose bucket stays at five maximum lengths holds tokens
+  // for more picks than a lone channel can have in flight, so it must pass
+  // as many grants as the same channel unshaped.
+  localparam int IN_FLIGHT_CHANNELS [2] = '{8, 27};
+  localparam int IN_FLIGHT_BURST        = 5 * 65536;
+  localparam int IN_FLIGHT_WINDOW       = 3000;
+
+  task automatic lone_channel_grants(input int channel, input bit shaped, output longint granted);
+    longint start;
+    reg_write(CHANNEL_RATE + 12'(4 * channel), shaped ? 32'hFFFF : 32'h0);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) begin
+      /*verilator unroll_disable*/
+      for (int j = 0; j < 2; j++) begin
+        u_writer.length_of[queue_of(channel, k, j)] = 512;
+        u_writer.keep_backlog(queue_of(channel, k, j), 24);
+      end
+    end
+    credit_windows(64, channel, channel);
+    core_cycles(800);
+    start = u_scoreboard.grants_of_channel[channel];
+    core_cycles(IN_FLIGHT_WINDOW);
+    granted = u_scoreboard.grants_of_channel[channel] - start;
+    u_writer.stop_backlog();
+    drain(8000, "in flight");
+  endtask
+
+  task automatic run_in_flight();
+    longint unshaped;
+    longint shaped;
+    watchdog_ns = 40_000.0;
+    start_traffic(5);
+    memory_latency(40.0, 20.0);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) begin
+      reg_write(CLASS_QUANTUM + 12'(4 * k), 32'hFFFF);
+      reg_write(QUEUE_QUANTUM + 12'(4 * k), 32'hFFFF);
+    end
+    reg_write(CHANNEL_BURST, IN_FLIGHT_BURST);
+    /*verilator unroll_disable*/
+    foreach (IN_FLIGHT_CHANNELS[i]) begin
+      lone_channel_grants(IN_FLIGHT_CHANNELS[i], 1'b0, unshaped);
+      lone_channel_grants(IN_FLIGHT_CHANNELS[i], 1'b1, shaped);
+      note($sformatf("channel %0d alone: %0d grants unshaped, %0d shaped with a bucket of %0d bytes in %0d cycles",
+                     IN_FLIGHT_CHANNELS[i], unshaped, shaped, IN_FLIGHT_BURST, IN_FLIGHT_WINDOW));
+      if (shaped * 100 < unshaped * 95)
+        fail($sformatf("channel %0d: %0d grants shaped against %0d unshaped, with tokens for every pick in flight",
+                       IN_FLIGHT_CHANNELS[i], shaped, unshaped));
+    end
+  endtask
+
+  // =========================================================================
+  // Run stale_tags: a tag is not reused before its read from before a core reset ends
+  // =========================================================================
+
+  // 48 reads are outstanding at a core reset, those of tags 32 and above
+  // far slower than the rest. After the reset the core takes tags from 0
+  // again, so the new read of tag 32 reaches the port while its old read is
+  // still due; the memory model fails any request for a busy tag.
+  localparam int  STALE_READS   = 48;
+  localparam int  STALE_SLOW    = 32;
+  localparam real STALE_SLOW_NS = 3000.0;
+
+  task automatic run_stale_tags();
+    longint requests_before;
+    watchdog_ns = 30_000.0;
+    enable();
+    u_memory.check_address = 1'b1;
+    memory_latency(1000.0, 0.0);
+    u_memory.slow_tag_from = STALE_SLOW;
+    u_memory.slow_tag_ns   = STALE_SLOW_NS;
+    /*verilator unroll_disable*/
+    for (int q = 0; q < STALE_READS; q++) u_writer.add(queue_of(q % 32, q / 32, 1), 8);
+    wait_reads_outstanding(STALE_READS, "stale tags");
+    u_memory.slow_tag_ns = 0.0;
+    off_edge();
+    rst_core_n = 1'b0;
+    ring_after_reset();
+    #(RESET_MIN_NS);
+    rst_core_n = 1'b1;
+    wait_init("stale tags");
+    enable_after_core_reset("stale tags");
+    requests_before = longint'(u_memory.requests);
+    /*verilator unroll_disable*/
+    for (int q = 0; q < 40; q++) u_writer.add(queue_of(q % 32, 2 + q / 32, 2), 8);
+    credit_windows(64, 0, 31);
+    drain(8000, "stale tags, after the reset");
+    if (u_memory.requests - requests_before < 40)
+      fail($sformatf("stale tags: %0d reads after the reset, not 40", u_memory.requests - requests_before));
+    if (u_memory.outstanding != 0) fail("stale tags: reads from before the reset still outstanding");
+  endtask
+
+  // =========================================================================
   // Run selection
   // =========================================================================
 
@@ -2404,6 +2500,8 @@ module copperhead_sch_tb;
   initial begin wait (run_started); if (test_name == "random")      begin run_known = 1'b1; run_random();      finish_run(); end end
   initial begin wait (run_started); if (test_name == "test_mode")   begin run_known = 1'b1; run_test_mode();   finish_run(); end end
   initial begin wait (run_started); if (test_name == "grant_order") begin run_known = 1'b1; run_grant_order(); finish_run(); end end
+  initial begin wait (run_started); if (test_name == "in_flight")   begin run_known = 1'b1; run_in_flight();   finish_run(); end end
+  initial begin wait (run_started); if (test_name == "stale_tags")  begin run_known = 1'b1; run_stale_tags();  finish_run(); end end
 
   task automatic finish_run();
     core_cycles(20);

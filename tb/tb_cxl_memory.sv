@@ -30,6 +30,8 @@ module tb_cxl_memory (
   logic [63:0] ring_base;
   int          ring_log2;
   bit          check_address;
+  int          slow_tag_from;
+  real         slow_tag_ns;
 
   // In test mode the bench drives req_ready itself and no request is taken
   bit          tester_hold;
@@ -64,6 +66,8 @@ module tb_cxl_memory (
     ring_base         = '0;
     ring_log2         = 3;
     check_address     = 1'b0;
+    slow_tag_from     = 128;
+    slow_tag_ns       = 0.0;
     tester_hold       = 1'b0;
     tester_ready      = 1'b0;
     requests          = 0;
@@ -144,7 +148,8 @@ module tb_cxl_memory (
     tag_busy[tag]        = 1'b1;
     line_of[tag]         = read_line(address);
     queue_of_tag[tag]    = queue;
-    due[tag]             = $realtime + latency_ns + jitter_ns * real'($urandom_range(1000)) / 1000.0;
+    due[tag]             = $realtime + latency_ns + jitter_ns * real'($urandom_range(1000)) / 1000.0 +
+                           (int'(tag) >= slow_tag_from ? slow_tag_ns : 0.0);
     requests++;
     requests_of_queue[queue]++;
     outstanding++;
