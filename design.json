@@ -89,21 +89,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=fetch",
-      "+test=credits",
-      "+test=drr",
+      "+test=credits,in_flight",
+      "+test=drr,grant_order",
       "+test=shaping",
       "+test=blocked",
       "+test=banks",
-      "+test=reset_core",
+      "+test=reset_core,stale_tags",
       "+test=reset_mem",
-      "+test=reset_mixed",
+      "+test=reset_mixed,test_mode",
       "+test=registers",
       "+test=workload",
-      "+test=random",
-      "+test=test_mode",
-      "+test=grant_order",
-      "+test=in_flight",
-      "+test=stale_tags"
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1955,6 +1955,23 @@ module copperhead_sch_tb;
   endtask
 
 
+  // A test that follows another in one run starts with the bench units idle
+  // and no read outstanding.
+  task automatic quiet_start(input string label);
+    int waited;
+    u_writer.stop_backlog();
+    u_credits.stop_all();
+    waited = 0;
+    while (u_credits.queued() != 0 || u_writer.queued() != 0 || u_memory.outstanding != 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("%s: the bench did not come to rest", label));
+        return;
+      end
+    end
+  endtask
+
   // =========================================================================
   // Run test_mode: tester sequence, OCC pulses and the return to func
   // =========================================================================
@@ -2071,6 +2088,7 @@ module copperhead_sch_tb;
     logic [31:0] sequence_before;
     int          pulses_seen;
     watchdog_ns = 30_000.0;
+    quiet_start("test mode");
 
     // six line reads wait at the CXL port, to count the pulses of the mem OCC
     enable();
@@ -2156,8 +2174,9 @@ module copperhead_sch_tb;
     end else begin
       second = seen[$];
       if (!stamped(pt_out, second - 2.0 * core_period_ns) ||
-          (seen.size() == 2 && seen[0] != second - core_period_ns))
-        fail("core OCC, capture after shift: no pulse one full period before the last");
+          (seen.size() == 2 && (seen[0] > second - core_period_ns + 0.002 || seen[0] < second - core_period_ns - 0.002)))
+        fail($sformatf("core OCC, capture after shift: no pulse one full period before the last (%0d changes, last at %0.3f ns, pt_out stamp %h %0d)",
+                       seen.size(), second, pt_out[63:0], pt_out[127:64]));
     end
     scan_pulse();
 
@@ -2334,6 +2353,7 @@ module copperhead_sch_tb;
 
   task automatic run_grant_order();
     watchdog_ns = 40_000.0;
+    quiet_start("grant order");
     if (order_table[0] > 55 || order_table[1] !== 32'h200) fail("grant_order.memh does not fit the bench");
     memory_latency(10.0, 0.0);
     /*verilator unroll_disable*/
@@ -2401,6 +2421,7 @@ module copperhead_sch_tb;
     longint unshaped;
     longint shaped;
     watchdog_ns = 40_000.0;
+    quiet_start("in flight");
     start_traffic(5);
     memory_latency(40.0, 20.0);
     /*verilator unroll_disable*/
@@ -2436,6 +2457,7 @@ module copperhead_sch_tb;
   task automatic run_stale_tags();
     longint requests_before;
     watchdog_ns = 30_000.0;
+    quiet_start("stale tags");
     enable();
     u_memory.check_address = 1'b1;
     memory_latency(1000.0, 0.0);
@@ -2466,42 +2488,88 @@ module copperhead_sch_tb;
   // Run selection
   // =========================================================================
 
+  // A run names one test, or several separated by commas, which then follow
+  // each other in one simulation.
   realtime watchdog_ns;
+  realtime step_start;
   bit      run_started;
-  bit      run_known;
+  string   steps [$];
+  int      step_index;
+  int      steps_known;
+  bit      step_done;
+
+  function automatic void split_steps(input string names);
+    int first;
+    first = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        steps.push_back(names.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  // Position of a test in the run, or -1
+  function automatic int step_of(input string name);
+    /*verilator unroll_disable*/
+    foreach (steps[i]) begin
+      if (steps[i] == name) begin
+        steps_known++;
+        return i;
+      end
+    end
+    return -1;
+  endfunction
 
   initial begin
     run_started = 1'b0;
-    run_known   = 1'b0;
+    step_index  = -1;
+    steps_known = 0;
+    step_done   = 1'b0;
+    step_start  = 0.0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "fetch";
+    split_steps(test_name);
     watchdog_ns = 400_000.0;
     load_cases();
     power_on();
     run_started = 1'b1;
     #1;
-    if (!run_known) begin
+    if (steps_known != steps.size()) begin
       fail($sformatf("no run named %s", test_name));
       finish_run();
     end
+    /*verilator unroll_disable*/
+    foreach (steps[i]) begin
+      step_done  = 1'b0;
+      step_start = $realtime;
+      step_index = i;
+      wait (step_done);
+    end
+    finish_run();
   end
 
-  // One process per run keeps each one's code apart for the compiler.
-  initial begin wait (run_started); if (test_name == "fetch")       begin run_known = 1'b1; run_fetch();       finish_run(); end end
-  initial begin wait (run_started); if (test_name == "credits")     begin run_known = 1'b1; run_credits();     finish_run(); end end
-  initial begin wait (run_started); if (test_name == "drr")         begin run_known = 1'b1; run_drr();         finish_run(); end end
-  initial begin wait (run_started); if (test_name == "shaping")     begin run_known = 1'b1; run_shaping();     finish_run(); end end
-  initial begin wait (run_started); if (test_name == "blocked")     begin run_known = 1'b1; run_blocked();     finish_run(); end end
-  initial begin wait (run_started); if (test_name == "banks")       begin run_known = 1'b1; run_banks();       finish_run(); end end
-  initial begin wait (run_started); if (test_name == "reset_core")  begin run_known = 1'b1; run_reset_core();  finish_run(); end end
-  initial begin wait (run_started); if (test_name == "reset_mem")   begin run_known = 1'b1; run_reset_mem();   finish_run(); end end
-  initial begin wait (run_started); if (test_name == "reset_mixed") begin run_known = 1'b1; run_reset_mixed(); finish_run(); end end
-  initial begin wait (run_started); if (test_name == "registers")   begin run_known = 1'b1; run_registers();   finish_run(); end end
-  initial begin wait (run_started); if (test_name == "workload")    begin run_known = 1'b1; run_workload();    finish_run(); end end
-  initial begin wait (run_started); if (test_name == "random")      begin run_known = 1'b1; run_random();      finish_run(); end end
-  initial begin wait (run_started); if (test_name == "test_mode")   begin run_known = 1'b1; run_test_mode();   finish_run(); end end
-  initial begin wait (run_started); if (test_name == "grant_order") begin run_known = 1'b1; run_grant_order(); finish_run(); end end
-  initial begin wait (run_started); if (test_name == "in_flight")   begin run_known = 1'b1; run_in_flight();   finish_run(); end end
-  initial begin wait (run_started); if (test_name == "stale_tags")  begin run_known = 1'b1; run_stale_tags();  finish_run(); end end
+  task automatic end_step();
+    step_done = 1'b1;
+  endtask
+
+  // One process per test keeps each one's code apart for the compiler.
+  initial begin int n; wait (run_started); n = step_of("fetch");       if (n >= 0) begin wait (step_index == n); run_fetch();       end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("credits");     if (n >= 0) begin wait (step_index == n); run_credits();     end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("drr");         if (n >= 0) begin wait (step_index == n); run_drr();         end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("shaping");     if (n >= 0) begin wait (step_index == n); run_shaping();     end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("blocked");     if (n >= 0) begin wait (step_index == n); run_blocked();     end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("banks");       if (n >= 0) begin wait (step_index == n); run_banks();       end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("reset_core");  if (n >= 0) begin wait (step_index == n); run_reset_core();  end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("reset_mem");   if (n >= 0) begin wait (step_index == n); run_reset_mem();   end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("reset_mixed"); if (n >= 0) begin wait (step_index == n); run_reset_mixed(); end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("registers");   if (n >= 0) begin wait (step_index == n); run_registers();   end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("workload");    if (n >= 0) begin wait (step_index == n); run_workload();    end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("random");      if (n >= 0) begin wait (step_index == n); run_random();      end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("test_mode");   if (n >= 0) begin wait (step_index == n); run_test_mode();   end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("grant_order"); if (n >= 0) begin wait (step_index == n); run_grant_order(); end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("in_flight");   if (n >= 0) begin wait (step_index == n); run_in_flight();   end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("stale_tags");  if (n >= 0) begin wait (step_index == n); run_stale_tags();  end_step(); end end
 
   task automatic finish_run();
     core_cycles(20);
@@ -2519,7 +2587,7 @@ module copperhead_sch_tb;
 
   initial begin
     #1;
-    while ($realtime < watchdog_ns) #(1000.0);
+    while ($realtime - step_start < watchdog_ns) #(1000.0);
     fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
     $display("BENCH FAIL %s: watchdog", test_name);
     $finish;
