@@ -2393,9 +2393,9 @@ module copperhead_sch_tb;
   // A shaped channel whose bucket stays at five maximum lengths holds tokens
   // for more picks than a lone channel can have in flight, so it must pass
   // as many grants as the same channel unshaped.
-  localparam int IN_FLIGHT_CHANNELS [2] = '{8, 27};
+  localparam int IN_FLIGHT_CHANNELS [3] = '{16, 8, 27};
   localparam int IN_FLIGHT_BURST        = 5 * 65536;
-  localparam int IN_FLIGHT_WINDOW       = 3000;
+  localparam int IN_FLIGHT_WINDOW       = 2000;
 
   task automatic lone_channel_grants(input int channel, input bit shaped, output longint granted);
     longint start;
@@ -2409,7 +2409,7 @@ module copperhead_sch_tb;
       end
     end
     credit_windows(64, channel, channel);
-    core_cycles(800);
+    core_cycles(600);
     start = u_scoreboard.grants_of_channel[channel];
     core_cycles(IN_FLIGHT_WINDOW);
     granted = u_scoreboard.grants_of_channel[channel] - start;
