@@ -18,8 +18,9 @@ without one.
 
 The table gives each fault with its failing case, severity and fix, and the
 test or run that covers it. Bench runs are named by their plusargs
-(test=NAME). A result is entered only from a run that is kept in the run
-records.
+(test=NAME). Since commit eb52025 a run may name a second test after a comma
+(test=credits,in_flight), and the rows name the test. A result is entered
+only from a run that is kept in the run records.
 
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
 | ID   | Severity | Failing case                         | Fix, or reason for none          | Covering test or run             | Result                         |
