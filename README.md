@@ -126,9 +126,11 @@ Open:
   channel unshaped (zeros, ones, seeds 1 to 6). The unshaped flag at reset is
   seen only in class rows above about 70, because the shaper visits the lower
   rows before the first line can arrive. The pulses of the mem OCC are
-  counted only in the capture that follows no shift. test_mode has not been
-  run on the synthesized or routed netlists; after a shift there it relies
-  on scan data moving pt_out on half the shift pulses.
+  counted only in the capture that follows no shift, and on a netlist with
+  scan chains not even there, because the source edges left in step 1 of the
+  tester sequence shift the flops. reset_mixed,test_mode passed on the routed
+  netlist of run 13 (same RTL) from all ones and seeds 1 and 2 in a trial
+  outside the sign-off; the synthesized netlist was not tried.
 - The mutants check simulates a netlist that it writes, in which a
   part-select with a negative base reads as base 0. The register writes with a
   computed base are written with constant bases (same logic), so that the
