@@ -69,7 +69,16 @@ module copperhead_sch_tb;
 
   always #0.5  clk_mem  = ~clk_mem;
   always #1.25 clk_fab  = ~clk_fab;
-  always #5.0  clk_scan = ~clk_scan;
+
+  // The test-mode run stops clk_scan low and then pulses it as the tester does
+  bit scan_free;
+
+  initial scan_free = 1'b1;
+
+  always begin
+    #5.0;
+    if (scan_free) clk_scan = ~clk_scan;
+  end
 
   // =========================================================================
   // Resets and ports
@@ -275,6 +284,8 @@ module copperhead_sch_tb;
   bit core_seen_reset;
   bit mem_seen_reset;
   bit fab_seen_reset;
+  bit test_active;
+  bit stamping;
   int core_up_edges;
   int gnt_ready_percent;
 
@@ -282,6 +293,8 @@ module copperhead_sch_tb;
     core_seen_reset   = 1'b0;
     mem_seen_reset    = 1'b0;
     fab_seen_reset    = 1'b0;
+    test_active       = 1'b0;
+    stamping          = 1'b0;
     core_up_edges     = 0;
     gnt_ready_percent = 100;
   end
@@ -293,7 +306,7 @@ module copperhead_sch_tb;
       if (enq_ready !== 1'b0) fail("enq_ready not low during rst_core_n");
       if (gnt_valid !== 1'b0) fail("gnt_valid not low during rst_core_n");
       if (crd_ready !== 1'b0) fail("crd_ready not low during rst_core_n");
-    end else if (core_seen_reset) begin
+    end else if (core_seen_reset && !test_active) begin
       core_up_edges++;
       if (core_up_edges > READY_CYCLES && crd_ready !== 1'b1) fail("crd_ready low while the core is out of reset");
       if (core_up_edges > 1 && $isunknown({enq_ready, gnt_valid, crd_ready})) fail("core handshake output unknown");
@@ -306,7 +319,7 @@ module copperhead_sch_tb;
       mem_seen_reset = 1'b1;
       if (cxl_req_valid !== 1'b0) fail("cxl_req_valid not low during rst_mem_n");
       if (cxl_rsp_ready !== 1'b0) fail("cxl_rsp_ready not low during rst_mem_n");
-    end else if (mem_seen_reset && $isunknown({cxl_req_valid, cxl_rsp_ready})) begin
+    end else if (mem_seen_reset && !test_active && $isunknown({cxl_req_valid, cxl_rsp_ready})) begin
       fail("CXL handshake output unknown");
     end
   end
@@ -322,7 +335,7 @@ module copperhead_sch_tb;
       ahb_data_phase = 1'b0;
       if (ahb_hreadyout !== 1'b1) fail("ahb_hreadyout not high during rst_fab_n");
       if (ahb_hresp !== 1'b0) fail("ahb_hresp not low during rst_fab_n");
-    end else if (fab_seen_reset) begin
+    end else if (fab_seen_reset && !test_active) begin
       if (!ahb_data_phase && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) fail("AHB slave not idle between transfers");
       if (ahb_data_phase && ahb_hreadyout === 1'b1) ahb_data_phase = 1'b0;
       if (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1) ahb_data_phase = 1'b1;
@@ -366,7 +379,8 @@ module copperhead_sch_tb;
 
   always @(posedge clk_core) begin
     logic [575:0] value;
-    if (core_seen_reset) pt_edges++;
+    if (test_active) pt_edges = 0;
+    else if (core_seen_reset) pt_edges++;
     if (pt_edges >= 16) begin
       if (pt_out !== pt_launched[2]) fail($sformatf("pt_out is not pt_in of two edges before (bits %h)", pt_out ^ pt_launched[2]));
       pt_checked++;
@@ -376,7 +390,7 @@ module copperhead_sch_tb;
     pt_launched[2] = pt_launched[1];
     pt_launched[1] = pt_launched[0];
     pt_launched[0] = value;
-    pt_in <= #(DRIVE_DELAY) value;
+    if (!stamping) pt_in <= #(DRIVE_DELAY) value;
   end
 
   // =========================================================================
@@ -595,6 +609,7 @@ module copperhead_sch_tb;
   logic [31:0]  drr_table [32];
   logic [31:0]  shaping_table [24];
   logic [31:0]  workload_table [16];
+  logic [31:0]  order_table [64];
 
   task automatic load_cases();
     $readmemh("tests/cases/registers.memh", register_table);
@@ -604,6 +619,7 @@ module copperhead_sch_tb;
     $readmemh("tests/cases/drr.memh", drr_table);
     $readmemh("tests/cases/shaping.memh", shaping_table);
     $readmemh("tests/cases/workload.memh", workload_table);
+    $readmemh("tests/cases/grant_order.memh", order_table);
     if (register_table[0][31:0] !== 32'hA5C3_5A3C || workload_table[0] !== 32'd400)
       fail("tests/cases could not be read");
   endtask
@@ -1949,42 +1965,636 @@ module copperhead_sch_tb;
   endtask
 
 
+  // A test that follows another in one run starts with the bench units idle
+  // and no read outstanding.
+  task automatic quiet_start(input string label);
+    int waited;
+    u_writer.stop_backlog();
+    u_credits.stop_all();
+    waited = 0;
+    while (u_credits.queued() != 0 || u_writer.queued() != 0 || u_memory.outstanding != 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("%s: the bench did not come to rest", label));
+        return;
+      end
+    end
+  endtask
+
+  // =========================================================================
+  // Run test_mode: tester sequence, OCC pulses and the return to func
+  // =========================================================================
+
+  // Waits of the tester sequence (specification, section 9.4)
+  localparam realtime SWITCH_WAIT   = 12.5;
+  localparam realtime CAPTURE_WAIT  = 10.0;
+  localparam int      CAPTURE_EDGES = 9;
+  localparam int      SHIFT_PULSES  = 16;
+
+  localparam logic [63:0] STAMP_MARK = 64'h5CA7_0CC0_0000_57A3;
+
+  // While stamping, pt_in carries the time of the last clk_core or clk_scan
+  // rising edge, so pt_out tells when its two register stages were clocked.
+  always @(posedge clk_core) if (stamping) pt_in <= #(0.05) stamp_of($realtime);
+  always @(posedge clk_scan) if (stamping) pt_in <= #(0.05) stamp_of($realtime);
+
+  function automatic logic [575:0] stamp_of(input realtime edge_time);
+    logic [575:0] value;
+    /*verilator unroll_disable*/
+    for (int w = 0; w < 18; w++) value[32*w +: 32] = $urandom();
+    value[63:0]   = STAMP_MARK;
+    value[127:64] = 64'($rtoi(edge_time * 1000.0 + 0.5));
+    return value;
+  endfunction
+
+  function automatic bit stamped(input logic [575:0] value, input realtime edge_time);
+    return value[63:0] === STAMP_MARK && value[127:64] === 64'($rtoi(edge_time * 1000.0 + 0.5));
+  endfunction
+
+  // Rising edges of the clocks and changes of outputs driven by flops of each domain
+  bit      edge_watch;
+  realtime core_rises [$];
+  realtime mem_rises [$];
+  realtime fab_rises [$];
+  realtime scan_rises [$];
+  realtime pt_changes [$];
+  realtime request_changes [$];
+  realtime ahb_changes [$];
+
+  initial edge_watch = 1'b0;
+
+  always @(posedge clk_core) if (edge_watch) core_rises.push_back($realtime);
+  always @(posedge clk_mem)  if (edge_watch) mem_rises.push_back($realtime);
+  always @(posedge clk_fab)  if (edge_watch) fab_rises.push_back($realtime);
+  always @(posedge clk_scan) if (edge_watch) scan_rises.push_back($realtime);
+  always @(pt_out)           if (edge_watch) pt_changes.push_back($realtime);
+  always @(cxl_req_data)     if (edge_watch) request_changes.push_back($realtime);
+  always @({ahb_hreadyout, ahb_hresp, ahb_hrdata}) if (edge_watch) ahb_changes.push_back($realtime);
+
+  function automatic bit listed(input realtime when, input realtime list [$]);
+    /*verilator unroll_disable*/
+    foreach (list[i]) if (list[i] == when) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Every change must fall on a rising edge of the domain's own clock or of clk_scan.
+  function automatic void check_edges(input string label, input realtime changes [$], input realtime own [$]);
+    /*verilator unroll_disable*/
+    foreach (changes[i]) begin
+      if (!listed(changes[i], own) && !listed(changes[i], scan_rises)) begin
+        fail($sformatf("%s changed at %0.3f ns, on no rising edge of its clock or of clk_scan", label, changes[i]));
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void since(input realtime from, input realtime list [$], output realtime picked [$]);
+    picked = {};
+    /*verilator unroll_disable*/
+    foreach (list[i]) if (list[i] > from) picked.push_back(list[i]);
+  endfunction
+
+  // Capture: exactly two changes, on consecutive rising edges of the source,
+  // the second no later than its edge CAPTURE_EDGES after scan_en fell.
+  task automatic check_two_pulses(input string label, input realtime from, input realtime changes [$],
+                                  input realtime rises [$], input realtime period, output realtime second);
+    realtime seen [$];
+    realtime edges [$];
+    int      first_edge;
+    second = 0.0;
+    since(from, changes, seen);
+    since(from, rises, edges);
+    first_edge = -1;
+    /*verilator unroll_disable*/
+    foreach (edges[i]) if (seen.size() != 0 && edges[i] == seen[0]) first_edge = i;
+    if (seen.size() != 2) begin
+      fail($sformatf("%s: %0d clock edges in the capture, not two", label, seen.size()));
+    end else if (first_edge < 0 || first_edge + 1 >= edges.size() || edges[first_edge + 1] != seen[1]) begin
+      fail($sformatf("%s: capture edges at %0.3f and %0.3f ns are not consecutive source edges", label, seen[0], seen[1]));
+    end else if (seen[1] - seen[0] > period + 0.002 || seen[1] - seen[0] < period - 0.002) begin
+      fail($sformatf("%s: capture edges %0.3f ns apart, not at full rate", label, seen[1] - seen[0]));
+    end else if (first_edge + 2 > CAPTURE_EDGES) begin
+      fail($sformatf("%s: second capture pulse at source edge %0d after scan_en fell, beyond %0d", label,
+                     first_edge + 2, CAPTURE_EDGES));
+    end else begin
+      second = seen[1];
+    end
+  endtask
+
+  task automatic scan_pulse();
+    scan_in  = 16'($urandom());
+    #(5.0);
+    clk_scan = 1'b1;
+    #(5.0);
+    clk_scan = 1'b0;
+  endtask
+
+  task automatic run_test_mode();
+    realtime     from;
+    realtime     second;
+    realtime     seen [$];
+    realtime     shifted [$];
+    logic [31:0] sequence_before;
+    int          pulses_seen;
+    bit          request_kept;
+    bit          slave_kept;
+    watchdog_ns = 30_000.0;
+    quiet_start("test mode");
+
+    // six line reads wait at the CXL port, to count the pulses of the mem OCC
+    enable();
+    set_ring(RING_BASE_VALUE, 5);
+    u_memory.check_address = 1'b1;
+    u_memory.tester_hold   = 1'b1;
+    u_memory.tester_ready  = 1'b0;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 6; c++) u_writer.add(queue_of(c, 0, 0), 8);
+    core_cycles(400);
+    if (cxl_req_valid !== 1'b1 || u_writer.queued() != 0) fail("test mode: no line read waits at the CXL port");
+    sequence_before = cxl_req_data[127:96];
+
+    // the bench's port checks stop, and clk_scan is taken over low
+    gnt_ready_percent     = 0;
+    u_scoreboard.paused   = 1'b1;
+    test_active           = 1'b1;
+    stamping              = 1'b1;
+    edge_watch            = 1'b1;
+    @(negedge clk_scan);
+    scan_free = 1'b0;
+    #(7.3);
+
+    // step 1: enter with clk_scan low; the OCC gates shut within five source cycles
+    from      = $realtime;
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+    #(SWITCH_WAIT);
+    since(from + 6.0 * core_period_ns, pt_changes, seen);
+    if (seen.size() != 0) fail($sformatf("test mode entry: core flops clocked %0.3f ns after test_mode rose", seen[0]));
+    since(from + 6.0, request_changes, seen);
+    if (seen.size() != 0) fail($sformatf("test mode entry: mem flops clocked %0.3f ns after test_mode rose", seen[0]));
+    since(from, request_changes, seen);
+    request_kept = seen.size() == 0;
+    since(from, ahb_changes, seen);
+    slave_kept = seen.size() == 0;
+    u_memory.tester_ready = 1'b1;
+    u_ahb.hold_refused(1'b1);
+    #(3.0);
+
+    // step 3 without a shift: capture from the functional state
+    from    = $realtime;
+    scan_en = 1'b0;
+    #(CAPTURE_WAIT);
+    check_two_pulses("core OCC, first capture", from, pt_changes, core_rises, core_period_ns, second);
+    if (second != 0.0 && !stamped(pt_out, second - 2.0 * core_period_ns))
+      fail($sformatf("core OCC, first capture: pt_out holds %h %0d, not pt_in of the first pulse (%0.3f ns)",
+                     pt_out[63:0], pt_out[127:64], second - 2.0 * core_period_ns));
+    // With scan chains, the source edges left in step 1 shift the flops
+    // while scan_en is high. The request and the slave are then judged only
+    // by when they change.
+    if (request_kept) begin
+      check_two_pulses("mem OCC, first capture", from, request_changes, mem_rises, 1.0, second);
+      if (cxl_req_data[127:96] !== sequence_before + 32'd2)
+        fail($sformatf("mem OCC, first capture: request sequence moved from %0d to %0d, not by two", sequence_before,
+                       cxl_req_data[127:96]));
+    end else begin
+      since(from, request_changes, seen);
+      if (seen.size() > 2 || (seen.size() == 2 && (seen[1] - seen[0] > 1.002 || seen[1] - seen[0] < 0.998)))
+        fail($sformatf("mem OCC, first capture: %0d changes of the request, not two pulses at full rate", seen.size()));
+    end
+    since(from, ahb_changes, seen);
+    if (seen.size() != 0) fail($sformatf("first capture: fab flops clocked at %0.3f ns without clk_scan", seen[0]));
+
+    // step 4: one clk_scan pulse for the fab flops only
+    from = $realtime;
+    scan_pulse();
+    since(from, ahb_changes, seen);
+    if ((slave_kept && (seen.size() == 0 || ahb_hresp !== 1'b1 || ahb_hreadyout !== 1'b0)) ||
+        (seen.size() != 0 && (seen[0] != scan_rises[$] || seen[$] != scan_rises[$])))
+      fail("first capture: the fab flops did not take the refused transfer at the clk_scan pulse alone");
+    since(from, pt_changes, seen);
+    if (seen.size() != 0) fail("first capture: the clk_scan pulse for clk_fab reached core flops");
+    since(from, request_changes, seen);
+    if (seen.size() != 0) fail("first capture: the clk_scan pulse for clk_fab reached mem flops");
+
+    // steps 5 and 2: shift, every core flop on clk_scan
+    scan_en = 1'b1;
+    #(SWITCH_WAIT);
+    from = $realtime;
+    repeat (SHIFT_PULSES) scan_pulse();
+    since(from, pt_changes, shifted);
+    pulses_seen = 0;
+    /*verilator unroll_disable*/
+    foreach (scan_rises[i]) if (scan_rises[i] > from && listed(scan_rises[i], shifted)) pulses_seen++;
+    if (pulses_seen < SHIFT_PULSES / 2)
+      fail($sformatf("shift: core flops clocked by %0d of %0d clk_scan pulses", pulses_seen, SHIFT_PULSES));
+
+    // step 3 after a shift: the second stage holds the first pulse's sample
+    from    = $realtime;
+    scan_en = 1'b0;
+    #(CAPTURE_WAIT);
+    since(from, pt_changes, seen);
+    if (seen.size() == 0 || seen.size() > 2) begin
+      fail($sformatf("core OCC, capture after shift: %0d pass-through changes", seen.size()));
+    end else begin
+      second = seen[$];
+      if (!stamped(pt_out, second - 2.0 * core_period_ns) ||
+          (seen.size() == 2 && (seen[0] > second - core_period_ns + 0.002 || seen[0] < second - core_period_ns - 0.002)))
+        fail($sformatf("core OCC, capture after shift: no pulse one full period before the last (%0d changes, last at %0.3f ns, pt_out stamp %h %0d)",
+                       seen.size(), second, pt_out[63:0], pt_out[127:64]));
+    end
+    scan_pulse();
+
+    // steps 5 and 6: leave with clk_scan low; func clocks resume
+    u_ahb.hold_refused(1'b0);
+    scan_en = 1'b1;
+    #(SWITCH_WAIT);
+    from      = $realtime;
+    test_mode = 1'b0;
+    scan_en   = 1'b0;
+    #(SWITCH_WAIT);
+    core_cycles(40);
+    since(from + SWITCH_WAIT, pt_changes, seen);
+    if (seen.size() < 30) fail($sformatf("func after test mode: %0d core edges in 40 cycles", seen.size()));
+    /*verilator unroll_disable*/
+    for (int i = 1; i < seen.size(); i++) begin
+      if (seen[i] - seen[i - 1] > core_period_ns + 0.002 || seen[i] - seen[i - 1] < core_period_ns - 0.002) begin
+        fail($sformatf("func after test mode: core edges %0.3f ns apart at %0.3f ns", seen[i] - seen[i - 1], seen[i]));
+        break;
+      end
+    end
+    edge_watch = 1'b0;
+    check_edges("pt_out", pt_changes, core_rises);
+    check_edges("cxl_req_data", request_changes, mem_rises);
+    check_edges("AHB outputs", ahb_changes, fab_rises);
+    stamping  = 1'b0;
+    scan_free = 1'b1;
+
+    // all resets after test mode, then traffic again
+    off_edge();
+    rst_core_n = 1'b0;
+    rst_mem_n  = 1'b0;
+    rst_fab_n  = 1'b0;
+    ring_after_reset();
+    u_memory.tester_hold = 1'b0;
+    #(RESET_MIN_NS);
+    test_active         = 1'b0;
+    u_scoreboard.paused = 1'b0;
+    gnt_ready_percent   = 100;
+    rst_fab_n = 1'b1;
+    off_edge();
+    rst_mem_n = 1'b1;
+    off_edge();
+    rst_core_n = 1'b1;
+    wait_init("after test mode");
+    enable_after_core_reset("after test mode");
+    fab_release_hold();
+    start_traffic(5);
+    memory_latency(40.0, 20.0);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 32; c++) u_writer.add(queue_of(c, c % 4, 0), 6);
+    credit_windows(64, 0, 31);
+    drain(8000, "after test mode");
+  endtask
+
+  // The release synchronizer holds the slave in reset for two clk_fab edges
+  // after rst_fab_n rises, so a write sampled at the second edge is refused.
+  task automatic fab_release_hold();
+    logic [31:0] previous;
+    logic [31:0] data;
+    int          status;
+    reg_read(QUEUE_QUANTUM + 12'hC, previous);
+    @(posedge clk_fab);
+    #(0.4);
+    rst_fab_n = 1'b0;
+    #(16.0 * 2.5);
+    rst_fab_n = 1'b1;
+    u_ahb.write(QUEUE_QUANTUM + 12'hC, previous ^ 32'h0000_0A5A, status);
+    if (status == OKAY) fail("fab release: a write at the second clk_fab edge after release ended OKAY");
+    reg_read(QUEUE_QUANTUM + 12'hC, data);
+    if (data !== previous) fail($sformatf("fab release: a write at the second clk_fab edge took effect (%h)", data));
+  endtask
+
+
+  // =========================================================================
+  // Run grant_order: class order of each channel from reset, against the model
+  // =========================================================================
+
+  // Each watched channel's grants are compared in order with the model's
+  // class sequence from class pointer 0.
+  bit order_watch [32];
+  int order_seen [32];
+  int order_misses;
+
+  initial begin
+    order_misses = 0;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 32; c++) begin
+      order_watch[c] = 1'b0;
+      order_seen[c]  = 0;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    int channel;
+    int klass;
+    if (rst_core_n && gnt_valid === 1'b1 && gnt_ready === 1'b1) begin
+      channel = int'(gnt_data[72:68]);
+      klass   = int'(gnt_data[67:66]);
+      if (order_watch[channel] && order_seen[channel] < int'(order_table[0])) begin
+        if (klass != int'(order_table[9 + order_seen[channel]])) begin
+          fail($sformatf("grant order: grant %0d of channel %0d is class %0d, model gives class %0d",
+                         order_seen[channel], channel, klass, order_table[9 + order_seen[channel]]));
+          order_misses++;
+          order_watch[channel] = 1'b0;
+        end
+        order_seen[channel]++;
+      end
+    end
+  end
+
+  task automatic order_queues(input int channel, input int count);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) begin
+      u_writer.length_of[queue_of(channel, k, 0)] = int'(order_table[5 + k]);
+      if (count > 0) u_writer.add(queue_of(channel, k, 0), count);
+      else u_writer.keep_backlog(queue_of(channel, k, 0), 24);
+    end
+  endtask
+
+  task automatic collect_order(input int channel, input string label);
+    int waited;
+    waited = 0;
+    while (order_watch[channel] && order_seen[channel] < int'(order_table[0])) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("%s: channel %0d reached %0d grants of %0d", label, channel, order_seen[channel], order_table[0]));
+        return;
+      end
+    end
+  endtask
+
+  // A lone class right after a core reset, picked before the shaper has
+  // visited its row, must be granted again six cycles later (recurrence of
+  // section 4.2). The shaper visits row k about k cycles after the reset
+  // walk and the first line arrives some 70 cycles after it, so the classes
+  // are taken from the upper rows.
+  localparam int RESET_CLASSES [4] = '{97, 104, 118, 127};
+  localparam int RECURRENCE      = 6;
+
+  task automatic reset_class_recurrence(input int row);
+    int     queue;
+    longint last_cycle;
+    longint granted;
+    queue = queue_of(row / 4, row % 4, 0);
+    off_edge();
+    rst_core_n = 1'b0;
+    ring_after_reset();
+    #(RESET_MIN_NS);
+    rst_core_n = 1'b1;
+    u_credits.give(row / 4, 16);
+    u_writer.length_of[queue] = 512;
+    u_writer.add(queue, 8);
+    wait_init("class after reset");
+    enable();
+    granted = u_scoreboard.grants_of_queue[queue];
+    wait_grants_of_channel(row / 4, 1, 2000, "class after reset");
+    last_cycle = u_scoreboard.last_grant_cycle;
+    /*verilator unroll_disable*/
+    for (int n = 2; n <= 8; n++) begin
+      wait_grants_of_channel(row / 4, n, 2000, "class after reset");
+      if (u_scoreboard.last_grant_cycle - last_cycle != RECURRENCE) begin
+        fail($sformatf("class %0d after reset: grants %0d and %0d are %0d cycles apart, not %0d", row, n - 1, n,
+                       u_scoreboard.last_grant_cycle - last_cycle, RECURRENCE));
+        break;
+      end
+      last_cycle = u_scoreboard.last_grant_cycle;
+    end
+    drain(2000, "class after reset");
+  endtask
+
+  localparam int ORDER_CHANNELS [3] = '{4, 29, 0};
+
+  task automatic run_grant_order();
+    watchdog_ns = 40_000.0;
+    quiet_start("grant order");
+    if (order_table[0] > 55 || order_table[1] !== 32'h200) fail("grant_order.memh does not fit the bench");
+    memory_latency(10.0, 0.0);
+    /*verilator unroll_disable*/
+    foreach (RESET_CLASSES[i]) reset_class_recurrence(RESET_CLASSES[i]);
+
+    // from here no channel has been picked since the reset, so every class
+    // pointer is at its reset value
+    off_edge();
+    rst_core_n = 1'b0;
+    ring_after_reset();
+    #(RESET_MIN_NS);
+    rst_core_n = 1'b1;
+    wait_init("grant order");
+    start_traffic(5);
+    memory_latency(40.0, 20.0);
+
+    // channels alone, all four classes filled before the first credit
+    /*verilator unroll_disable*/
+    foreach (ORDER_CHANNELS[i]) begin
+      order_queues(ORDER_CHANNELS[i], 0);
+      order_watch[ORDER_CHANNELS[i]] = 1'b1;
+      core_cycles(1500);
+      credit_windows(64, ORDER_CHANNELS[i], ORDER_CHANNELS[i]);
+      collect_order(ORDER_CHANNELS[i], "grant order");
+      u_writer.stop_backlog();
+      drain(8000, "grant order");
+      credit_windows(0, ORDER_CHANNELS[i], ORDER_CHANNELS[i]);
+    end
+    note($sformatf("grant order: %0d channels compared over %0d grants, %0d differ", $size(ORDER_CHANNELS),
+                   order_table[0], order_misses));
+  endtask
+
+  // =========================================================================
+  // Run in_flight: channel token reservations of picks in flight
+  // =========================================================================
+
+  // A shaped channel whose bucket stays at five maximum lengths holds tokens
+  // for more picks than a lone channel can have in flight, so it must pass
+  // as many grants as the same channel unshaped.
+  localparam int IN_FLIGHT_CHANNELS [3] = '{16, 8, 27};
+  localparam int IN_FLIGHT_BURST        = 5 * 65536;
+  localparam int IN_FLIGHT_WINDOW       = 2000;
+
+  task automatic lone_channel_grants(input int channel, input bit shaped, output longint granted);
+    longint start;
+    reg_write(CHANNEL_RATE + 12'(4 * channel), shaped ? 32'hFFFF : 32'h0);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) begin
+      /*verilator unroll_disable*/
+      for (int j = 0; j < 2; j++) begin
+        u_writer.length_of[queue_of(channel, k, j)] = 512;
+        u_writer.keep_backlog(queue_of(channel, k, j), 24);
+      end
+    end
+    credit_windows(64, channel, channel);
+    core_cycles(600);
+    start = u_scoreboard.grants_of_channel[channel];
+    core_cycles(IN_FLIGHT_WINDOW);
+    granted = u_scoreboard.grants_of_channel[channel] - start;
+    u_writer.stop_backlog();
+    drain(8000, "in flight");
+  endtask
+
+  task automatic run_in_flight();
+    longint unshaped;
+    longint shaped;
+    watchdog_ns = 40_000.0;
+    quiet_start("in flight");
+    start_traffic(5);
+    memory_latency(40.0, 20.0);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) begin
+      reg_write(CLASS_QUANTUM + 12'(4 * k), 32'hFFFF);
+      reg_write(QUEUE_QUANTUM + 12'(4 * k), 32'hFFFF);
+    end
+    reg_write(CHANNEL_BURST, IN_FLIGHT_BURST);
+    /*verilator unroll_disable*/
+    foreach (IN_FLIGHT_CHANNELS[i]) begin
+      lone_channel_grants(IN_FLIGHT_CHANNELS[i], 1'b0, unshaped);
+      lone_channel_grants(IN_FLIGHT_CHANNELS[i], 1'b1, shaped);
+      note($sformatf("channel %0d alone: %0d grants unshaped, %0d shaped with a bucket of %0d bytes in %0d cycles",
+                     IN_FLIGHT_CHANNELS[i], unshaped, shaped, IN_FLIGHT_BURST, IN_FLIGHT_WINDOW));
+      if (shaped * 100 < unshaped * 95)
+        fail($sformatf("channel %0d: %0d grants shaped against %0d unshaped, with tokens for every pick in flight",
+                       IN_FLIGHT_CHANNELS[i], shaped, unshaped));
+    end
+  endtask
+
+  // =========================================================================
+  // Run stale_tags: a tag is not reused before its read from before a core reset ends
+  // =========================================================================
+
+  // 48 reads are outstanding at a core reset, those of tags 32 and above
+  // far slower than the rest. After the reset the core takes tags from 0
+  // again, so the new read of tag 32 reaches the port while its old read is
+  // still due; the memory model fails any request for a busy tag.
+  localparam int  STALE_READS   = 48;
+  localparam int  STALE_SLOW    = 32;
+  localparam real STALE_SLOW_NS = 3000.0;
+
+  task automatic run_stale_tags();
+    longint requests_before;
+    watchdog_ns = 30_000.0;
+    quiet_start("stale tags");
+    enable();
+    u_memory.check_address = 1'b1;
+    memory_latency(1000.0, 0.0);
+    u_memory.slow_tag_from = STALE_SLOW;
+    u_memory.slow_tag_ns   = STALE_SLOW_NS;
+    /*verilator unroll_disable*/
+    for (int q = 0; q < STALE_READS; q++) u_writer.add(queue_of(q % 32, q / 32, 1), 8);
+    wait_reads_outstanding(STALE_READS, "stale tags");
+    u_memory.slow_tag_ns = 0.0;
+    off_edge();
+    rst_core_n = 1'b0;
+    ring_after_reset();
+    #(RESET_MIN_NS);
+    rst_core_n = 1'b1;
+    wait_init("stale tags");
+    enable_after_core_reset("stale tags");
+    requests_before = longint'(u_memory.requests);
+    /*verilator unroll_disable*/
+    for (int q = 0; q < 40; q++) u_writer.add(queue_of(q % 32, 2 + q / 32, 2), 8);
+    credit_windows(64, 0, 31);
+    drain(8000, "stale tags, after the reset");
+    if (u_memory.requests - requests_before < 40)
+      fail($sformatf("stale tags: %0d reads after the reset, not 40", u_memory.requests - requests_before));
+    if (u_memory.outstanding != 0) fail("stale tags: reads from before the reset still outstanding");
+  endtask
+
   // =========================================================================
   // Run selection
   // =========================================================================
 
+  // A run names one test, or several separated by commas, which then follow
+  // each other in one simulation.
   realtime watchdog_ns;
+  realtime step_start;
   bit      run_started;
-  bit      run_known;
+  string   steps [$];
+  int      step_index;
+  int      steps_known;
+  bit      step_done;
+
+  function automatic void split_steps(input string names);
+    int first;
+    first = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        steps.push_back(names.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  // Position of a test in the run, or -1
+  function automatic int step_of(input string name);
+    /*verilator unroll_disable*/
+    foreach (steps[i]) begin
+      if (steps[i] == name) begin
+        steps_known++;
+        return i;
+      end
+    end
+    return -1;
+  endfunction
 
   initial begin
     run_started = 1'b0;
-    run_known   = 1'b0;
+    step_index  = -1;
+    steps_known = 0;
+    step_done   = 1'b0;
+    step_start  = 0.0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "fetch";
+    split_steps(test_name);
     watchdog_ns = 400_000.0;
     load_cases();
     power_on();
     run_started = 1'b1;
     #1;
-    if (!run_known) begin
+    if (steps_known != steps.size()) begin
       fail($sformatf("no run named %s", test_name));
       finish_run();
     end
+    /*verilator unroll_disable*/
+    foreach (steps[i]) begin
+      step_done  = 1'b0;
+      step_start = $realtime;
+      step_index = i;
+      wait (step_done);
+    end
+    finish_run();
   end
 
-  // One process per run keeps each one's code apart for the compiler.
-  initial begin wait (run_started); if (test_name == "fetch")       begin run_known = 1'b1; run_fetch();       finish_run(); end end
-  initial begin wait (run_started); if (test_name == "credits")     begin run_known = 1'b1; run_credits();     finish_run(); end end
-  initial begin wait (run_started); if (test_name == "drr")         begin run_known = 1'b1; run_drr();         finish_run(); end end
-  initial begin wait (run_started); if (test_name == "shaping")     begin run_known = 1'b1; run_shaping();     finish_run(); end end
-  initial begin wait (run_started); if (test_name == "blocked")     begin run_known = 1'b1; run_blocked();     finish_run(); end end
-  initial begin wait (run_started); if (test_name == "banks")       begin run_known = 1'b1; run_banks();       finish_run(); end end
-  initial begin wait (run_started); if (test_name == "reset_core")  begin run_known = 1'b1; run_reset_core();  finish_run(); end end
-  initial begin wait (run_started); if (test_name == "reset_mem")   begin run_known = 1'b1; run_reset_mem();   finish_run(); end end
-  initial begin wait (run_started); if (test_name == "reset_mixed") begin run_known = 1'b1; run_reset_mixed(); finish_run(); end end
-  initial begin wait (run_started); if (test_name == "registers")   begin run_known = 1'b1; run_registers();   finish_run(); end end
-  initial begin wait (run_started); if (test_name == "workload")    begin run_known = 1'b1; run_workload();    finish_run(); end end
-  initial begin wait (run_started); if (test_name == "random")      begin run_known = 1'b1; run_random();      finish_run(); end end
+  task automatic end_step();
+    step_done = 1'b1;
+  endtask
+
+  // One process per test keeps each one's code apart for the compiler.
+  initial begin int n; wait (run_started); n = step_of("fetch");       if (n >= 0) begin wait (step_index == n); run_fetch();       end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("credits");     if (n >= 0) begin wait (step_index == n); run_credits();     end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("drr");         if (n >= 0) begin wait (step_index == n); run_drr();         end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("shaping");     if (n >= 0) begin wait (step_index == n); run_shaping();     end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("blocked");     if (n >= 0) begin wait (step_index == n); run_blocked();     end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("banks");       if (n >= 0) begin wait (step_index == n); run_banks();       end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("reset_core");  if (n >= 0) begin wait (step_index == n); run_reset_core();  end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("reset_mem");   if (n >= 0) begin wait (step_index == n); run_reset_mem();   end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("reset_mixed"); if (n >= 0) begin wait (step_index == n); run_reset_mixed(); end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("registers");   if (n >= 0) begin wait (step_index == n); run_registers();   end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("workload");    if (n >= 0) begin wait (step_index == n); run_workload();    end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("random");      if (n >= 0) begin wait (step_index == n); run_random();      end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("test_mode");   if (n >= 0) begin wait (step_index == n); run_test_mode();   end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("grant_order"); if (n >= 0) begin wait (step_index == n); run_grant_order(); end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("in_flight");   if (n >= 0) begin wait (step_index == n); run_in_flight();   end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("stale_tags");  if (n >= 0) begin wait (step_index == n); run_stale_tags();  end_step(); end end
 
   task automatic finish_run();
     core_cycles(20);
@@ -2002,7 +2612,7 @@ module copperhead_sch_tb;
 
   initial begin
     #1;
-    while ($realtime < watchdog_ns) #(1000.0);
+    while ($realtime - step_start < watchdog_ns) #(1000.0);
     fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
     $display("BENCH FAIL %s: watchdog", test_name);
     $finish;
