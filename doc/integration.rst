@@ -15,31 +15,32 @@ Copperhead-SCH specification, and the ports, fields and registers in the
 Copperhead-SCH interface specification. These notes give what the chip must
 provide and constrain, and what the hand-off views hold.
 
-**The block is not signed off.** The figures below come from the routed
-layout of run 13 (RTL 68b7294, commit cace920) and from the views that run 17
-built from it. Run 13 is the whole sign-off of that commit, whose verdict was
-a fail on four timing audits that did not finish (section 13). Each figure
+**The block is not signed off.** The outline, the pins and the hand-off
+views come from run 15, the layout of commit fc7ea48 (RTL d7ea47b) after the
+ECO stage. No whole sign-off has run on that layout yet. The clock, power, IR
+drop and timing figures come from the routed layout of run 13 (RTL 68b7294,
+commit cace920) on the earlier outline, and from the views that run 17 built
+from it. Run 13 is the whole sign-off of that commit, whose verdict was a
+fail on four timing audits that did not finish (section 13). Each figure
 names its run, and the runs are listed in the run table (``runs/``).
 
 1.1 Outline
 -----------
 
-The outline is a rectangle, with the core 2.16 um inside the die on every
-side. The outline of run 13 is read from the abstract and the routed DEF by
-``scripts/pin_table.py``, and is given below with the outline that the next
-layout run takes.
+The outline is a rectangle 1.6 times as wide as it is tall, with the core
+2.16 um inside the die on every side. It is the outline fixed at RTL freeze,
+which sizes the core for 52% utilization (Copperhead-SCH specification,
+section 14). The placed design of run 15 fills 52.2% of the core. The
+outline below is read by ``scripts/pin_table.py`` from the abstract and the
+DEF of run 15 (commit fc7ea48, after the ECO stage).
 
-=================  =====================  =====================  =========
-Outline            Die                    Core                   Run
-=================  =====================  =====================  =========
-current            334.368 x 209.520 um   330.048 x 205.200 um   13
-next layout run    about 335.23 x 211.14  330.912 x 206.820 um   planned
-=================  =====================  =====================  =========
-
-The next outline keeps the aspect ratio of 1.6 and holds the placed design at
-52% utilization. It moves every pin and the east and north edges, so the
-positions of section 2 and the views of section 11 are replaced by those of
-that run, as ``scripts/pin_table.py`` prints them from its abstract.
+==========  =========================  =====
+Item        Value                      Run
+==========  =========================  =====
+Die         335.232 x 211.140 um       15
+Core        330.912 x 206.820 um,      15
+            from (2.160, 2.160) um
+==========  =========================  =====
 
 2 Pins
 ======
@@ -56,56 +57,57 @@ core width and measured from the die's west edge. The placement is given
 below.
 
 =============  ===================================  ======  =====  ========================
-Edge           Interfaces                           Layer   Pins   Span in run 13
+Edge           Interfaces                           Layer   Pins   Span in run 15
 =============  ===================================  ======  =====  ========================
-West           pass-through in                      M4      576    y 4.04 to 205.45 um
-East           pass-through out                     M4      576    y 4.04 to 205.45 um
-North          enqueue, grant, credits              M5      163    x 115.69 to 220.04 um
+West           pass-through in                      M4      576    y 4.04 to 207.08 um
+East           pass-through out                     M4      576    y 4.04 to 207.08 um
+North          enqueue, grant, credits              M5      163    x 138.35 to 286.76 um
 South, west    CXL.mem request and response         M5      267    x 0 to 0.42 of the core
-                                                                   width (31.50 to 118.28)
+                                                                   width (19.12 to 112.04)
 South, middle  clocks, resets, ``test_mode``,       M5      41     x 0.42 to 0.62 of the
-               ``scan_en``, scan chains                            core width (138.64 to
-                                                                   201.80)
+               ``scan_en``, scan chains                            core width (139.02 to
+                                                                   205.16)
 South, east    AHB-Lite                             M5      86     x 0.62 of the core width
-                                                                   to the corner (204.68 to
-                                                                   330.16)
+                                                                   to the corner (205.26 to
+                                                                   268.81)
 =============  ===================================  ======  =====  ========================
 
 The spans are the centers of the first and last pin of each region in run
-13, measured from the die's origin. The unread ``ahb_htrans[0]`` stands
-apart from the other AHB pins, at x 330.16 um.
+15, measured from the die's origin.
 
 2.2 Order
 ---------
 
 Within its region, each pin is placed where its wire to the logic is
-shortest, not in bit order, and no bus of run 13 is in ascending or
-descending bit order along its edge. The positions of each bit are therefore taken from the
-abstract, and the chip routes each bus to them. The ranges of the larger
-buses in run 13 are given below, from ``scripts/pin_table.py``.
+shortest, not in bit order. In run 15 only ``ahb_htrans`` (two bits) and
+``ahb_hsize`` (three bits) lie in ascending bit order along their edge, and
+every wider bus is in mixed order. The positions of each bit are therefore
+taken from the abstract, and the chip routes each bus to them. The ranges of
+the larger buses in run 15 are given below, from ``scripts/pin_table.py``.
 
 =================  ======  ======  =====  ==========================
 Port               Dir     Edge    Bits   Range along the edge (um)
 =================  ======  ======  =====  ==========================
-``pt_in``          in      west    576    4.04 to 205.45
-``pt_out``         out     east    576    4.04 to 205.45
-``enq_data``       in      north   48     115.69 to 220.04
-``gnt_data``       out     north   96     128.27 to 169.74
-``crd_count``      in      north   8      137.68 to 143.34
-``crd_channel``    in      north   5      140.84 to 143.15
-``cxl_rsp_data``   in      south   128    31.50 to 68.08
-``cxl_req_data``   out     south   128    46.28 to 118.28
-``cxl_rsp_tag``    in      south   7      49.93 to 54.64
-``scan_in``        in      south   16     138.83 to 201.80
-``scan_out``       out     south   16     150.44 to 153.52
-``ahb_haddr``      in      south   12     204.68 to 209.87
-``ahb_hrdata``     out     south   32     205.64 to 208.62
-``ahb_hwdata``     in      south   32     209.39 to 212.65
+``pt_in``          in      west    576    4.04 to 207.08
+``pt_out``         out     east    576    4.04 to 207.08
+``enq_data``       in      north   48     168.59 to 266.03
+``gnt_data``       out     north   96     138.35 to 237.04
+``crd_count``      in      north   8      283.31 to 286.76
+``crd_channel``    in      north   5      281.20 to 282.35
+``cxl_rsp_data``   in      south   128    19.12 to 41.58
+``cxl_req_data``   out     south   128    43.69 to 112.04
+``cxl_rsp_tag``    in      south   7      39.37 to 41.20
+``scan_in``        in      south   16     139.60 to 205.07
+``scan_out``       out     south   16     200.46 to 203.82
+``ahb_haddr``      in      south   12     251.34 to 265.55
+``ahb_hrdata``     out     south   32     207.47 to 263.15
+``ahb_hwdata``     in      south   32     205.26 to 268.81
 =================  ======  ======  =====  ==========================
 
-The clock pins of run 13 stand together in the middle of the south edge
-(``clk_mem`` 138.64, ``clk_core`` 139.98, ``clk_scan`` 140.94 and ``clk_fab``
-142.38 um), next to the OCCs and the fab clock switch.
+The clock pins of run 15 stand together in the middle of the south edge at
+the least spacing (``clk_core`` 139.02, ``clk_fab`` 139.12, ``clk_mem``
+139.21 and ``clk_scan`` 139.31 um), next to the OCCs and the fab clock
+switch.
 
 3 Clocks
 ========
@@ -181,15 +183,17 @@ Inside the block, skew is at most 80 ps per domain and the insertion delay at
 most 420 ps from the clock pin to every flop, in every mode. The port budgets
 of section 5 are taken against the mean clock arrival at the block's flops, so
 the chip balances its clock tree to those flops, not to the clock pin. The
-insertion delays that the timing models give at the clock pins (5% derate in,
-input slew 0, rising edge) are given below.
+insertion delays that the timing models of run 17 give at the clock pins (5%
+derate in, input slew 0, rising edge) are given below. Those models were
+built on the layout of run 13. The models now committed come from run 15 and
+have not been read for this table.
 
 =============  ===================  ===================  =====
 Clock          SS, early to late    FF, early to late    Run
 =============  ===================  ===================  =====
-``clk_core``   270.5 to 314.6 ps    179.6 to 215.1 ps    14
-``clk_mem``    186.2 to 215.0 ps    127.1 to 146.8 ps    14
-``clk_fab``    115.7 to 134.3 ps    78.3 to 91.6 ps      14
+``clk_core``   270.5 to 314.6 ps    179.6 to 215.1 ps    17
+``clk_mem``    186.2 to 215.0 ps    127.1 to 146.8 ps    17
+``clk_fab``    115.7 to 134.3 ps    78.3 to 91.6 ps      17
 =============  ===================  ===================  =====
 
 The clock check of run 13 measured 281.3 to 314.9 ps from ``clk_core`` to its
@@ -391,9 +395,9 @@ only 8.4 um wide.
 The block assumes that the chip feeds it through micro-bumps on a 40 um
 square pitch, with VDD and VSS alternating as a checkerboard. The first bump,
 a VDD bump, stands 25 um and 24 um from the block's origin, and the array
-holds 8 columns and 5 rows, 20 bumps of each rail. It keeps that size on the
-next outline, whose core still ends before the ninth column and the sixth
-row. The chip must place the block so that its bump grid falls on these
+holds 8 columns and 5 rows, 20 bumps of each rail. On the outline of run 15
+the core ends at x 333.07 and y 208.98 um, before the ninth column and the
+sixth row. The chip must place the block so that its bump grid falls on these
 points. At the block's 123 mW of run 13 (macros included, at the power
 corner TT, 0.7 V), each VDD bump carries about 8.8 mA.
 
@@ -454,8 +458,10 @@ layout. The figures below therefore rest on those views and are estimates.
 
 ``make views`` builds every view into ``build/flow/views`` from the layout
 of the last stage that changes it (``VIEW_STAGE``, ``eco`` by default). The
-abstract and the two timing models are also committed in ``views/``. The
-views are listed below with the mode and corner that each holds.
+abstract and the two timing models are also committed in ``views/``. Those
+now committed were written by ``make views`` from the layout of run 15
+(commit fc7ea48) after the ECO stage. The views are listed below with the
+mode and corner that each holds.
 
 =========================================  ======================================  =====================
 View                                       Contents                                Mode, corner
@@ -522,17 +528,18 @@ with the routed block's own timing under the same constraints, with a
 tolerance of 2 ps. It reads both netlists, the SPEF and the SDC view of each
 mode into the open timer at SS, and compares the instance counts and each
 clock's worst slack with the layout's DEF in the same timer, within 1 ps.
-In run 17 every view was present, with the results given below.
+Run 17 read back the views of run 13's layout, on the earlier outline. Every
+view was present, with the results given below.
 
 =========================================  ===================================  =====
 Read-back                                  Result                               Run
 =========================================  ===================================  =====
-GDS against the abstract                   one top cell, 334.368 x 209.520 um,  14
+GDS against the abstract                   one top cell, 334.368 x 209.520 um,  17
                                            1,711 pin labels on their shapes
-port arcs, SS and FF, 64 in all            largest difference 0.84 ps           14
-netlist instances                          158,494 logical, 372,651 physical,   14
+port arcs, SS and FF, 64 in all            largest difference 0.84 ps           17
+netlist instances                          158,494 logical, 372,651 physical,   17
                                            as the layout
-worst slack per clock and mode, SS         equal on netlist and layout, func    14
+worst slack per clock and mode, SS         equal on netlist and layout, func    17
                                            clk_core +33.84 ps setup
 =========================================  ===================================  =====
 
@@ -541,13 +548,15 @@ The run record of run 17 gives every arc and slack compared.
 12 Integration order
 ====================
 
-The views of run 17 come from the routed layout of run 13, which is not
-signed off, and the next layout run changes the outline. The chip may use
-them for floorplanning and early timing. The views for hand-off are those
-that ``make views`` writes from the final signed-off layout, which are then
-committed in place of those of run 17 (``views/README.rst``), and the
-sign-off check ``rebuilt`` proves in each whole run that the committed ones
-equal those built from the checkout.
+The committed views come from the layout of run 15 after the ECO stage, on
+the outline fixed at RTL freeze, so the outline and pin positions of section
+2 are those that the chip floorplans to. That layout has not been through a
+whole sign-off, so the chip may use its views for floorplanning and early
+timing only. The views for hand-off are those that ``make views`` writes
+from the final signed-off layout, which are then committed in place of those
+of run 15 (``views/README.rst``), and the sign-off check ``rebuilt`` proves
+in each whole run that the committed ones equal those built from the
+checkout.
 
 13 Open items
 =============
@@ -560,10 +569,11 @@ every open item of the block.
   their time-outs on the routed layout. On the placed layout, in CI's early
   run of the same commit, those checks passed.
 * Hold at FF has 6.6 ps of margin in every mode (run 13).
-* The outline grows to a die of about 335.23 x 211.14 um in the next layout
-  run, which moves every pin (section 1.1). A stage for late changes after
-  detailed routing is being added to the flow, and the views will be written
-  from its layout.
+* No whole sign-off has run on the layout of run 15, from which the views
+  and the pin positions come. Its hold margins, IR drop and the other
+  sign-off figures will come from a later whole sign-off, and until then the
+  figures of runs 13 and 17 given here stand for the block.
 * The SRAM macros have typical-only views and no layout (section 10).
-* The block holds about 137,000 cells at synthesis, 2.7 times the plan's
-  50,000, within the bar of 150,000.
+* The block holds about 137,000 cells at synthesis (137,048 in run 13 and
+  137,536 in run 15), 2.7 times the plan's 50,000, within the bar of
+  150,000.
