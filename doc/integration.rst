@@ -528,31 +528,35 @@ with the routed block's own timing under the same constraints, with a
 tolerance of 2 ps. It reads both netlists, the SPEF and the SDC view of each
 mode into the open timer at SS, and compares the instance counts and each
 clock's worst slack with the layout's DEF in the same timer, within 1 ps.
-Run 17 read back the views of run 13's layout, on the earlier outline. Every
-view was present, with the results given below.
+Run 17 read back the views of run 13's layout, on the earlier outline. The
+same check was then run on the views of run 15, from which the committed
+files come. Every view was present both times, with the results given below.
 
-=========================================  ===================================  =====
-Read-back                                  Result                               Run
-=========================================  ===================================  =====
-GDS against the abstract                   one top cell, 334.368 x 209.520 um,  17
-                                           1,711 pin labels on their shapes
-port arcs, SS and FF, 64 in all            largest difference 0.84 ps           17
-netlist instances                          158,494 logical, 372,651 physical,   17
-                                           as the layout
-worst slack per clock and mode, SS         equal on netlist and layout, func    17
-                                           clk_core +33.84 ps setup
-=========================================  ===================================  =====
+==================================  ==============================  ==============================
+Read-back                           Views of run 13 (run 17)        Views of run 15
+==================================  ==============================  ==============================
+GDS against the abstract            one top cell, 334.368 x         one top cell, 335.232 x
+                                    209.520 um, 1,711 pin labels    211.140 um, 1,711 pin labels
+                                    on their shapes                 on their shapes
+port arcs, SS and FF, 64 in all     largest difference 0.84 ps      largest difference 0.73 ps
+netlist instances                   158,494 logical, 372,651        161,518 logical, 384,746
+                                    physical, as the layout         physical, as the layout
+worst slack per clock and mode, SS  equal on netlist and layout,    equal on netlist and layout,
+                                    func clk_core +33.84 ps setup   func clk_core +60.18 ps setup
+==================================  ==============================  ==============================
 
-The run record of run 17 gives every arc and slack compared.
+The slacks of the last row are the open timer's on the SPEF view, not
+sign-off's. The run record of run 17 gives every arc and slack compared, and
+the slacks of the second read-back in a section of its own.
 
 12 Integration order
 ====================
 
 The committed views come from the layout of run 15 after the ECO stage, on
 the outline fixed at RTL freeze, so the outline and pin positions of section
-2 are those that the chip floorplans to. That layout has not been through a
-whole sign-off, so the chip may use its views for floorplanning and early
-timing only. The views for hand-off are those that ``make views`` writes
+2 are those that the chip floorplans to. The views pass the read-back of
+section 11.3, but the layout has not been through a whole sign-off, so the
+chip may use its views for floorplanning and early timing only. The views for hand-off are those that ``make views`` writes
 from the final signed-off layout, which are then committed in place of those
 of run 15 (``views/README.rst``), and the sign-off check ``rebuilt`` proves
 in each whole run that the committed ones equal those built from the

@@ -241,3 +241,53 @@ compared with the abstract only, not checked for DRC or LVS here. The views
 come from the layout of run 13, which is not signed off, and the next layout
 run changes the outline, so every figure above will be replaced when the
 views are written from the final layout.
+
+9 Read-back on the views of run 15
+==================================
+
+The views now committed come from the layout of run 15 (commit fc7ea48,
+after the ECO stage, on the outline of RTL freeze), and the read-back was
+repeated on them without a change to the check. The abstract and both models
+in the views folder read were the committed files, byte for byte. The build
+folder (``$RUN15`` below) held links to that layout and its views, and the
+target ran on one core:
+
+.. code-block:: text
+
+   make views-check THREADS=1 BUILD=$RUN15 VIEWS_CHECKED=$RUN15/views    21 minutes
+
+Every step passed:
+
+.. code-block:: text
+
+   views check: 10 views present in .../views
+   views check: GDS top copperhead_sch, 335.232 x 211.140 um as the LEF, 1711 pins labelled on their LEF shapes, 316 cells
+   views check: slow  crd_ready              out_max block    -83.87 ps  model    -84.60 ps  difference   -0.73 ps  pass
+   views check: 64 arcs, largest difference 0.73 ps, tolerance 2.0 ps, 0 beyond
+   VIEWS CHECK PASS
+
+The 64 arcs lie within 0.73 ps of the block's own timing, the largest being
+the clock-to-output of ``crd_ready`` at SS. The netlists, SPEF and SDC views
+gave the figures below at SS in OpenROAD, the same on the netlist and on the
+layout's DEF in every mode.
+
+==================================  ===========  ===========  ===========
+Figure                              func         shift        capture
+==================================  ===========  ===========  ===========
+instances, layout and physical      384,746      384,746      384,746
+instances, logical netlist          161,518      161,518      161,518
+drivers without parasitics          64           64           64
+clk_core setup, hold                +60.18,      +329.53,     +60.18,
+                                    +30.65 ps    +47.33 ps    +30.65 ps
+clk_mem setup, hold                 +37.76,      +261.68,     +37.03,
+                                    +46.59 ps    +55.07 ps    +46.59 ps
+clk_fab setup, hold                 +871.20,     +1,030.17,   +1,030.17,
+                                    +50.62 ps    +71.75 ps    +71.75 ps
+clk_scan setup, hold                (none)       +6,134.36,   +6,442.26,
+                                                 +30.65 ps    +50.62 ps
+==================================  ===========  ===========  ===========
+
+These slacks are the open timer's on the SPEF view, not sign-off's, and no
+whole sign-off has run on this layout. What section 8 lists as not checked
+holds here as well, and the 64 drivers without parasitics were counted, not
+named again.
