@@ -2417,7 +2417,9 @@ module copperhead_sch_tb;
 
   // A shaped channel whose bucket stays at five maximum lengths holds tokens
   // for more picks than a lone channel can have in flight, so it must pass
-  // as many grants as the same channel unshaped.
+  // as many grants as the same channel unshaped. The memory answers without
+  // jitter, since random latencies alone moved the grant count of a lone
+  // channel by up to 7% between two windows.
   localparam int IN_FLIGHT_CHANNELS [3] = '{16, 8, 27};
   localparam int IN_FLIGHT_BURST        = 5 * 65536;
   localparam int IN_FLIGHT_WINDOW       = 2000;
@@ -2448,7 +2450,7 @@ module copperhead_sch_tb;
     watchdog_ns = 40_000.0;
     quiet_start("in flight");
     start_traffic(5);
-    memory_latency(40.0, 20.0);
+    memory_latency(40.0, 0.0);
     /*verilator unroll_disable*/
     for (int k = 0; k < 4; k++) begin
       reg_write(CLASS_QUANTUM + 12'(4 * k), 32'hFFFF);
