@@ -45,8 +45,9 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
 15   68b7294,   outline at 52%,       +13.4 ps  0         +14.2 ps  834       0     137,048  51.9%  outline_eco.rst
      d7ea47b    ECO stage                                           176             137,536  52.2%
 16   68b7294    timing audits         --        --        --        --        --    --       --     timing_audits.rst
-17   68b7294    views of run 13's     +33.8 ps  --        --        --        --    --       --     views.rst
-                layout, read-back
+17   68b7294,   views and their       +33.8 ps  --        --        --        --    --       --     views.rst
+     d7ea47b    read-back, layouts
+                of runs 13 and 15
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
 Cells are those of synthesis. Runs 6, 10, 11 and 13 give setup and hold from
@@ -57,6 +58,8 @@ sign-off (rule V1.S.2), that of run 11 the deck's on the same routed DEF in a
 run of its own, and that of run 13 the deck's in the whole run; the other DRC
 figures are the router's. Runs 10 and 11 were stopped before their verdicts,
 run 11 with six checks still running (signoff_rtl_c05afa4.rst). Run 13
-reached its verdict (signoff_rtl_68b7294.rst). Run 14 gives setup from the
-open timer on the views that it built from the layout of run 13 (netlist,
-SPEF and the SDC view of func).
+reached its verdict (signoff_rtl_68b7294.rst). Run 15 gives setup and hold
+from sign-off's timing sessions of its first layout (those of run 16), and
+the flow's overflow and utilization of both its layouts. Run 17 gives setup
+from the open timer on the views that it built from the layout of run 13
+(netlist, SPEF and the SDC view of func).
