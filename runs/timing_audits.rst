@@ -92,8 +92,8 @@ for the registers on port paths.
 ========================
 
 ``make signoff`` gives the sign-off run ten jobs, so that five timing
-sessions run at once and the audits start about 35 minutes in, and runs the
-own checks beside it. The three audits then take two to two and a half
-hours side by side, within the machine's 47 GB beside the other checks.
-The whole run (run 18) was started first in its session and alone, without
-other runs beside it.
+sessions can run at once and the audits start after about 35 minutes, and
+runs the own checks beside it. From the figures above, the three audits
+then take two to two and a half hours side by side, within the machine's
+47 GB beside the other checks. The whole run of the final commit (run 18)
+was started once this run had been stopped, with no other run beside it.
