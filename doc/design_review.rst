@@ -20,7 +20,10 @@ The table gives each fault with its failing case, severity and fix, and the
 test or run that covers it. Bench runs are named by their plusargs
 (test=NAME). Since commit eb52025 a run may name a second test after a comma
 (test=credits,in_flight), and the rows name the test. A result is entered
-only from a run that is kept in the run records.
+only from a run that is kept in the run records. Run 18, the whole sign-off
+of commit 51e83b5 (RTL d7ea47b), ran every bench run, gate-level run and
+layout check that the rows name again, and it ended in SIGNOFF PASS; the
+figures in the rows are those of the runs that they name.
 
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
 | ID   | Severity | Failing case                         | Fix, or reason for none          | Covering test or run             | Result                         |

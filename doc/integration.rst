@@ -15,14 +15,15 @@ Copperhead-SCH specification, and the ports, fields and registers in the
 Copperhead-SCH interface specification. These notes give what the chip must
 provide and constrain, and what the hand-off views hold.
 
-**The block is not signed off.** The outline, the pins and the hand-off
-views come from run 15, the layout of commit fc7ea48 (RTL d7ea47b) after the
-ECO stage. No whole sign-off has run on that layout yet. The clock, power, IR
-drop and timing figures come from the routed layout of run 13 (RTL 68b7294,
-commit cace920) on the earlier outline, and from the views that run 17 built
-from it. Run 13 is the whole sign-off of that commit, whose verdict was a
-fail on four timing audits that did not finish (section 13). Each figure
-names its run, and the runs are listed in the run table (``runs/``).
+**The block is signed off.** The whole sign-off of commit 51e83b5 (run 18,
+RTL d7ea47b) ended in SIGNOFF PASS on the layout of run 15 (the same routed
+DEF), from which the outline, the pins and the hand-off views come. In run
+18, setup at SS was +39.8 ps at worst (capture), hold at FF +14.0 ps in
+every mode, the drop 2.29% on VDD and 2.36% on VSS, and the clock check
+gave 39.3 ps of skew and 311.5 ps of insertion at most. Where a section
+below still gives a figure of runs 13 or 17 (the earlier outline), it says
+so. Each figure names its run, and the runs are listed in the run table
+(``runs/``).
 
 1.1 Outline
 -----------
@@ -554,13 +555,10 @@ the slacks of the second read-back in a section of its own.
 
 The committed views come from the layout of run 15 after the ECO stage, on
 the outline fixed at RTL freeze, so the outline and pin positions of section
-2 are those that the chip floorplans to. The views pass the read-back of
-section 11.3, but the layout has not been through a whole sign-off, so the
-chip may use its views for floorplanning and early timing only. The views for hand-off are those that ``make views`` writes
-from the final signed-off layout, which are then committed in place of those
-of run 15 (``views/README.rst``), and the sign-off check ``rebuilt`` proves
-in each whole run that the committed ones equal those built from the
-checkout.
+2 are those that the chip floorplans to. They pass the read-back of section
+11.3, and run 18, whose routed DEF is that of run 15, proved with its check
+``rebuilt`` that the committed abstract and models equal those that ``make
+views`` built from its checkout. They are the views for hand-off.
 
 13 Open items
 =============
@@ -568,15 +566,9 @@ checkout.
 The open items that concern the chip are listed below. The README lists
 every open item of the block.
 
-* The whole sign-off of run 13 ended in a fail: the timing audits that the
-  checks clocks, sdc, constrained and exceptions read did not finish within
-  their time-outs on the routed layout. On the placed layout, in CI's early
-  run of the same commit, those checks passed.
-* Hold at FF has 6.6 ps of margin in every mode (run 13).
-* No whole sign-off has run on the layout of run 15, from which the views
-  and the pin positions come. Its hold margins, IR drop and the other
-  sign-off figures will come from a later whole sign-off, and until then the
-  figures of runs 13 and 17 given here stand for the block.
+* The clock and power figures of sections 3 and 9 that name run 13 come
+  from the earlier outline; run 18 gives those of the final layout in its
+  run record (``runs/signoff_rtl_d7ea47b.rst``).
 * The SRAM macros have typical-only views and no layout (section 10).
 * The block holds about 137,000 cells at synthesis (137,048 in run 13 and
   137,536 in run 15), 2.7 times the plan's 50,000, within the bar of

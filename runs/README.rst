@@ -48,15 +48,18 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
 17   68b7294,   views and their       +33.8 ps  --        --        --        --    --       --     views.rst
      d7ea47b    read-back, layouts
                 of runs 13 and 15
+18   d7ea47b    whole sign-off,       +39.8 ps  0         +14.0 ps  176       0     137,536  52.2%  signoff_rtl_d7ea47b.rst
+                verdict
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
-Cells are those of synthesis. Runs 6, 10, 11 and 13 give setup and hold from
-sign-off's timing of every mode, and runs 1 and 5 from the flow's own timing
-after placement and global routing. Runs 10, 11 and 13 give the utilization
-of the placed design. The DRC count of run 7 is that of the kit's deck at
-sign-off (rule V1.S.2), that of run 11 the deck's on the same routed DEF in a
-run of its own, and that of run 13 the deck's in the whole run; the other DRC
-figures are the router's. Runs 10 and 11 were stopped before their verdicts,
+Cells are those of synthesis. Runs 6, 10, 11, 13 and 18 give setup and hold
+from sign-off's timing of every mode, and runs 1 and 5 from the flow's own
+timing after placement and global routing. Runs 10, 11, 13 and 18 give the
+utilization of the placed design (run 18 from the same layout in run 15).
+The DRC count of run 7 is that of the kit's deck at sign-off (rule V1.S.2),
+that of run 11 the deck's on the same routed DEF in a run of its own, and
+those of runs 13 and 18 the deck's in the whole run; the other DRC figures
+are the router's. Runs 10 and 11 were stopped before their verdicts,
 run 11 with six checks still running (signoff_rtl_c05afa4.rst). Run 13
 reached its verdict (signoff_rtl_68b7294.rst). Run 15 gives setup and hold
 from sign-off's timing sessions of its first layout (those of run 16), and
