@@ -174,7 +174,7 @@ Step  Action                                              Wait after it
 ``test_mode``, ``scan_en`` and ``clk_scan`` are held low. The 16 scan chains
 run from ``scan_in[15:0]`` to ``scan_out[15:0]``: chains 0 to 12 hold
 ``clk_core`` flops, 13 and 14 ``clk_mem`` flops and 15 the ``clk_fab`` flops.
-In run 13 they held 95 to 2,026 flops each. In test mode the reset
+In run 18 they held 95 to 2,026 flops each. In test mode the reset
 synchronizers are bypassed, and the reset pins reach the logic directly.
 
 3.4 Insertion delay
@@ -197,8 +197,8 @@ Clock          SS, early to late    FF, early to late    Run
 ``clk_fab``    115.7 to 134.3 ps    78.3 to 91.6 ps      17
 =============  ===================  ===================  =====
 
-The clock check of run 13 measured 281.3 to 314.9 ps from ``clk_core`` to its
-flops at SS, with 34.5 ps of skew at most in any domain.
+The clock check of run 18 measured 273.0 to 311.5 ps from ``clk_core`` to its
+flops at SS, with 39.3 ps of skew at most in any domain.
 
 4 Resets
 ========
@@ -399,8 +399,8 @@ a VDD bump, stands 25 um and 24 um from the block's origin, and the array
 holds 8 columns and 5 rows, 20 bumps of each rail. On the outline of run 15
 the core ends at x 333.07 and y 208.98 um, before the ninth column and the
 sixth row. The chip must place the block so that its bump grid falls on these
-points. At the block's 123 mW of run 13 (macros included, at the power
-corner TT, 0.7 V), each VDD bump carries about 8.8 mA.
+points. At the block's 124.0 mW of run 18 (macros included, at the power
+corner TT, 0.7 V), each VDD bump carries about 8.9 mA.
 
 Each bump's pad opening is 16 um wide. The M9 straps are laid out so that
 every pad lies centered over four of them, and covers two straps of its own
@@ -423,17 +423,19 @@ measured from the pins of section 9.2. The drop of the chip's grid from its
 supply to those pins comes on top, and is budgeted by the chip. For the
 analysis each 256x256 macro draws 5 mW and each 128x64 macro 2 mW, 30 mW for
 the nine macros, and the cell power comes from the sustained workload's
-activity on the routed netlist. The figures of run 13 are given below.
+activity on the routed netlist. The figures of run 18 are given below.
 
 =========  ==========  ==========  ===========  =====
 Rail       Drop        Worst       Limit        Run
 =========  ==========  ==========  ===========  =====
-VDD        2.59%       18.1 mV     3%           13
-VSS        1.83%       12.8 mV     3%           13
+VDD        2.29%       16.0 mV     3%           18
+VSS        2.36%       16.5 mV     3%           18
 =========  ==========  ==========  ===========  =====
 
-The worst VDD point lies at the clock leaf buffers beside the register files
-on the north edge (x 135 um, y 204 um in run 13).
+The worst VDD point lies at a clock leaf buffer beside the register files on
+the north edge (x 135 um, y 207 um), and the worst VSS point at a clock
+buffer of ``clk_core`` north of the head-cache banks (x 200 um, y 193 um),
+both in run 18.
 
 10 Estimates resting on the SRAM views
 ======================================
@@ -566,10 +568,9 @@ views`` built from its checkout. They are the views for hand-off.
 The open items that concern the chip are listed below. The README lists
 every open item of the block.
 
-* The clock and power figures of sections 3 and 9 that name run 13 come
-  from the earlier outline; run 18 gives those of the final layout in its
-  run record (``runs/signoff_rtl_d7ea47b.rst``).
+* The insertion delays that the timing models give at the clock pins
+  (section 3) were read from the models of run 17, on the earlier outline,
+  and not again from the committed ones.
 * The SRAM macros have typical-only views and no layout (section 10).
-* The block holds about 137,000 cells at synthesis (137,048 in run 13 and
-  137,536 in run 15), 2.7 times the plan's 50,000, within the bar of
-  150,000.
+* The block holds 137,536 cells at synthesis (run 18), 2.75 times the
+  plan's 50,000, within the bar of 150,000.
