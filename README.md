@@ -112,9 +112,6 @@ Open:
   part-select with a negative base reads as base 0. The register writes with a
   computed base are written with constant bases (same logic), so that the
   check runs; the fault of the check's simulator itself is not mended here.
-- CI takes about 21 minutes, above the 20 minutes aimed at. The mutants
-  check (21.2 minutes at 12 jobs) and the early sign-off after placement
-  (15.6 minutes, mostly the audit of each mode) are the longest parts.
 - The timing models cover func only, so shift and capture at chip level are
   timed flat with the netlist; the read-back compares 16 of the 1,709 ports
   arc by arc (`runs/views.rst`).
@@ -133,9 +130,9 @@ flow through placement with its checks, the equivalence proof of the placed
 netlist, the early sign-off of the placed DEF, the four-state reset run and
 the bench sweep from 10 random starts. The mutants check has a sign-off run
 of its own with 12 jobs, beside the flow and the other checks. CI of commit
-6052734, from a clean clone with an empty HOME, took 16.1 minutes at the
-lowest priority beside the three timing audits of run 18; CI of commit
-8bd02b0 took 21.3 minutes beside other runs, against 33.2 minutes for
+3097740, from a clean clone with an empty HOME and alone on the machine,
+took 14.7 minutes; that of commit 6052734 took 16.1 minutes at the lowest
+priority beside the three timing audits of run 18, against 33.2 minutes for
 commit cace920 with every check of the sources in one run.
 
 `make` rebuilds every result from synthesis to GDS from committed files
