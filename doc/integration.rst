@@ -184,18 +184,21 @@ Inside the block, skew is at most 80 ps per domain and the insertion delay at
 most 420 ps from the clock pin to every flop, in every mode. The port budgets
 of section 5 are taken against the mean clock arrival at the block's flops, so
 the chip balances its clock tree to those flops, not to the clock pin. The
-insertion delays that the timing models of run 17 give at the clock pins (5%
-derate in, input slew 0, rising edge) are given below. Those models were
-built on the layout of run 13. The models now committed come from run 15 and
-have not been read for this table.
+insertion delays below are those of the committed timing models
+(``views/copperhead_sch_slow.lib`` and ``_fast.lib``, built from the layout of
+run 15 and proved equal to the views of run 18): the ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs of each clock pin, rising edge, at the first
+point of their slew index (0 ps). At the last point of that index (319 ps)
+rising edges are 15 to 33 ps longer. At a slew of 0 ps, falling edges are
+8 to 34 ps longer at SS, and -1 to +13 ps at FF.
 
-=============  ===================  ===================  =====
-Clock          SS, early to late    FF, early to late    Run
-=============  ===================  ===================  =====
-``clk_core``   270.5 to 314.6 ps    179.6 to 215.1 ps    17
-``clk_mem``    186.2 to 215.0 ps    127.1 to 146.8 ps    17
-``clk_fab``    115.7 to 134.3 ps    78.3 to 91.6 ps      17
-=============  ===================  ===================  =====
+=============  ===================  ===================
+Clock          SS, early to late    FF, early to late
+=============  ===================  ===================
+``clk_core``   258.0 to 299.7 ps    175.6 to 207.3 ps
+``clk_mem``    194.1 to 226.1 ps    132.1 to 154.6 ps
+``clk_fab``    115.2 to 134.3 ps    76.1 to 91.7 ps
+=============  ===================  ===================
 
 The clock check of run 18 measured 273.0 to 311.5 ps from ``clk_core`` to its
 flops at SS, with 39.3 ps of skew at most in any domain.
@@ -568,9 +571,6 @@ views`` built from its checkout. They are the views for hand-off.
 The open items that concern the chip are listed below. The README lists
 every open item of the block.
 
-* The insertion delays that the timing models give at the clock pins
-  (section 3) were read from the models of run 17, on the earlier outline,
-  and not again from the committed ones.
 * The SRAM macros have typical-only views and no layout (section 10).
 * The block holds 137,536 cells at synthesis (run 18), 2.75 times the
   plan's 50,000, within the bar of 150,000.
