@@ -147,13 +147,13 @@ figures in the rows are those of the runs that they name.
 | R13  | high     | Four channels lose credit while      | A drop frees its tracker entry,  | Bench run test=blocked: four     | pass, 876.9 M/s, slowest       |
 |      |          | their 64 queues each have a partly   | and the line is read again only  | channels with partly drained     | channel 27.3 M/s. RTL 68b7294, |
 |      |          | drained line. Returned rows cannot   | after the queue's current line   | lines and no credit, 28 active   | sign-off bench run of run 13   |
-|      |          | be written, and dropped lines are    | has drained. Rows of blocked     | channels measured against 683.6  |                                |
-|      |          | read again until credit returns. If  | channels give up their row       | M/s.                             |                                |
-|      |          | a re-read keeps its entry, these     | buffers.                         |                                  |                                |
-|      |          | queues hold all 64 entries and 28    |                                  |                                  |                                |
-|      |          | channels stop. Shared fairly, the 28 |                                  |                                  |                                |
-|      |          | active queues get 370 M/s against    |                                  |                                  |                                |
-|      |          | 683 M/s.                             |                                  |                                  |                                |
+|      |          | be written, and dropped lines are    | has drained. Sixteen row buffers | channels measured against 683.6  |                                |
+|      |          | read again until credit returns. If  | hold waiting rows, and a row     | M/s.                             |                                |
+|      |          | a re-read keeps its entry, these     | that has waited 8 ticks is given |                                  |                                |
+|      |          | queues hold all 64 entries and 28    | up. The release of rows of       |                                  |                                |
+|      |          | channels stop. Shared fairly, the 28 | channels without credit          |                                  |                                |
+|      |          | active queues get 370 M/s against    | (specification, section 6.5) is  |                                  |                                |
+|      |          | 683 M/s.                             | not built (run 20).              |                                  |                                |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
 | R14  | high     | A class shaped to 1 Gb/s with four   | Each class keeps a signed        | Bench run test=shaping, case 1:  | pass, 6,144 bytes within 4,288 |
 |      |          | backlogged queues earns one burst    | balance in flops, loaded by the  | one shaped class with four       | to 8,000. RTL 68b7294, sign-   |

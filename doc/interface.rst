@@ -521,9 +521,11 @@ P5     grant pushed; state words, class deficit, balances, credits, backlog
 
 A class picked for the slot that entered P0 in cycle t can be picked again
 for the slot that enters P0 in cycle t+6. In the class stage a class is served in the current round while its deficit is
-positive. A new round, in which every ready class gains its quantum, starts
-only when no ready class of the channel has a positive deficit and none is
-in flight. In the queue stage the queue whose turn is running goes on while
+positive. A new round, in which every class of the channel gains its
+quantum, starts only when no ready class of the channel has a positive
+deficit and none is in flight. A class that is not ready at the round start
+is held to one quantum, so that a class that turns ready within the round
+(tokens back, head refilled) takes its turn in that round. In the queue stage the queue whose turn is running goes on while
 its deficit is positive. Each later queue in turn gains its quantum and is
 served if that makes the deficit positive. A class alone in its channel, or
 a queue alone in its class, is served even when its quantum leaves the

@@ -340,6 +340,14 @@ row that has waited long for its head-cache row is given up in the same way,
 so that queues held back by their class buckets cannot keep every row buffer
 while a restarted queue loses each line that it reads.
 
+The RTL of release 1.0 does not build the release of a row buffer held for a
+channel without credit or channel tokens. A waiting row is given up by its
+age alone (interface specification, section 14.8, rule 6). Run 20 of the run
+records found this. With every class of 32 channels filled before the first
+credit, most lines then found every buffer held by rows of channels without
+credit, and only 31 of 128 classes were ready at the first credit. Dropped
+lines are read again, so no descriptor is lost. This deviation is open.
+
 6.6 Reads across a reset
 ------------------------
 

@@ -2,9 +2,9 @@
 .. grant_order_32.rst: class order of 32 channels, shaped lone channel
 .. ==========================================================================
 
-======================================================================
-Bench: the class order of 32 backlogged channels, and a shaped channel
-======================================================================
+=========================================================================
+Run 20: the class order of 32 backlogged channels, and a shaped channel
+=========================================================================
 
 1 Observations
 ==============
@@ -209,7 +209,9 @@ picks of the 32-channel runs first differ from the RTL's 89 to 219 cycles
 after the first credit. Replayed by the RTL's rule, they all agree.
 In the lone-channel cycle model the text's rule moved the first windows by
 at most 4 grants. The text is behind the RTL and explains neither
-observation.
+observation. After this run section 14.7 was brought to the RTL's rule, and
+section 6.5 of the specification and row R13 of the review table were given
+the deviation of section 3, which stays open.
 
 6 Not checked
 =============
