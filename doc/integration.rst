@@ -15,9 +15,11 @@ Copperhead-SCH specification, and the ports, fields and registers in the
 Copperhead-SCH interface specification. These notes give what the chip must
 provide and constrain, and what the hand-off views hold.
 
-**The block is signed off.** The whole sign-off of commit 51e83b5 (run 18,
-RTL d7ea47b) ended in SIGNOFF PASS on the layout of run 15 (the same routed
-DEF), from which the outline, the pins and the hand-off views come. In run
+**These notes describe release 1.0 (commit 3c29800, RTL d7ea47b), which is
+signed off.** Its release run (run 19) ended in SIGNOFF PASS under the
+release bars, on the layout of runs 15 and 18 (the same routed DEF), from
+which the outline, the pins and the hand-off views come. Every figure of
+run 19 equals that of run 18, whose figures the sections below give. In run
 18, setup at SS was +39.8 ps at worst (capture), hold at FF +14.0 ps in
 every mode, the drop 2.29% on VDD and 2.36% on VSS, and the clock check
 gave 39.3 ps of skew and 311.5 ps of insertion at most. Where a section
@@ -563,7 +565,9 @@ the outline fixed at RTL freeze, so the outline and pin positions of section
 2 are those that the chip floorplans to. They pass the read-back of section
 11.3, and run 18, whose routed DEF is that of run 15, proved with its check
 ``rebuilt`` that the committed abstract and models equal those that ``make
-views`` built from its checkout. They are the views for hand-off.
+views`` built from its checkout. Run 19, the release run of release 1.0
+(commit 3c29800, tag ``v1.0``), did the same under the release bars. They
+are the views for hand-off.
 
 13 Open items
 =============
@@ -571,6 +575,12 @@ views`` built from its checkout. They are the views for hand-off.
 The open items that concern the chip are listed below. The README lists
 every open item of the block.
 
+* The block does not give up a row buffer held for a channel without credit
+  or channel tokens when another line needs it (specification, section
+  6.5). Waiting rows are given up by age alone. While many channels hold no
+  credit, lines of other queues are then dropped and read again, so classes
+  can take longer to become ready after credit returns (run 20). No
+  descriptor is lost.
 * The SRAM macros have typical-only views and no layout (section 10).
 * The block holds 137,536 cells at synthesis (run 18), 2.75 times the
   plan's 50,000, within the bar of 150,000.

@@ -50,9 +50,16 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
                 of runs 13 and 15
 18   d7ea47b    whole sign-off,       +39.8 ps  0         +14.0 ps  176       0     137,536  52.2%  signoff_rtl_d7ea47b.rst
                 verdict
+19   d7ea47b    release 1.0, whole    +39.8 ps  0         +14.0 ps  176       0     137,536  52.2%  release_1_0.rst
+                sign-off with the
+                release bars
+20   d7ea47b    bench, 32 channels    --        --        --        --        --    --       --     grant_order_32.rst
+                and shaped channel
+21   branch     bench, row buffers    --        --        --        --        --    --       --     rowbuf_release.rst
+     rowbuf     of stalled channels
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
-Cells are those of synthesis. Runs 6, 10, 11, 13 and 18 give setup and hold
+Cells are those of synthesis. Runs 6, 10, 11, 13, 18 and 19 give setup and hold
 from sign-off's timing of every mode, and runs 1 and 5 from the flow's own
 timing after placement and global routing. Runs 10, 11, 13 and 18 give the
 utilization of the placed design (run 18 from the same layout in run 15).
@@ -65,4 +72,8 @@ reached its verdict (signoff_rtl_68b7294.rst). Run 15 gives setup and hold
 from sign-off's timing sessions of its first layout (those of run 16), and
 the flow's overflow and utilization of both its layouts. Run 17 gives setup
 from the open timer on the views that it built from the layout of run 13
-(netlist, SPEF and the SDC view of func).
+(netlist, SPEF and the SDC view of func). Run 19 is the release run of
+release 1.0 (commit 3c29800). It rebuilt the layout of run 18 (same routed
+DEF), and every figure of its report equals that of run 18 but the RTL
+simulation time. Run 21 measured an RTL change that is not in release 1.0
+(branch ``rowbuf``).

@@ -12,17 +12,20 @@ held in nine SRAM macros, and grants one burst descriptor per `clk_core` cycle
 register stages. It has four clocks, two of them through on-block clock
 controllers, and three modes (func, shift, capture).
 
-**This design is signed off.** The whole sign-off of commit 51e83b5 (run
-18, `make signoff` on a clean checkout with an empty HOME) ended in SIGNOFF
-PASS: 29 checks passed, in every mode (func, shift, capture) at SS, TT and
-FF, and five had nothing to judge. The project's own checks, run by the same
-`make signoff`, all passed. Release 1.0 is not yet declared (see the open
-items).
+**Release 1.0 is commit 3c29800 (tag `v1.0`), and it is signed off.** Its
+whole sign-off (run 19, `make signoff` with `SIGNOFF_FLAGS=--release` on a
+clean checkout with an empty HOME) ended in SIGNOFF PASS under the release
+bars, with nothing open: 30 checks passed, in every mode (func, shift,
+capture) at SS, TT and FF, and four had nothing to judge. The same `make
+signoff` built the hand-off views from the released layout and ran the
+project's own checks, which all passed. One deviation from the specification
+is known and open (section 6.5, see the open items).
 
 ![Routed layout, coloured by unit](doc/images/layout.png)
 
-The picture shows the routed layout of run 18 (335.2 x 211.1 um die) after
-the ECO stage: the four head-cache banks across the middle, the five
+The picture shows the released layout (335.2 x 211.1 um die) after the ECO
+stage, drawn from the routed DEF of run 18, which run 19 built again with
+the same checksum: the four head-cache banks across the middle, the five
 register files on the north edge, fetch (orange) to the west, enqueue
 (magenta) to the north-east and south, and the shaper and class stage
 (blues) to the east and south-east. It is drawn by
@@ -31,35 +34,36 @@ register files on the north edge, fetch (orange) to the west, enqueue
 ## Targets and results
 
 The table compares the specification's targets with the measured figures.
-The last column names the run in `runs/`. Run 18 is the whole sign-off of
-commit 51e83b5 (RTL d7ea47b, `make signoff` on a clean checkout), and the
-figures of this README come from it unless a row names another run. Later
-commits changed documents and run records only.
+The last column names the run in `runs/`. Run 19 is the release run, the
+whole sign-off of commit 3c29800 (RTL d7ea47b, `make signoff` with the
+release bars on a clean checkout), and the figures of this README come from
+it unless a row names another run. Later commits changed documents and run
+records only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained grant rate (`bench_grant_mps`) | at least 781 M/s | 900.1 M/s | 18 |
-| Rate of each 100 Gb/s channel in the workload | at least 24.4 M/s | 27.8 M/s, slowest channel (25.9 M/s at worst over 42 starts, run 14) | 18 |
-| Testbench runs on the RTL | 12 of 12 pass | 12 of 12 (16 tests); 264 of 264 in the sweep from 20 starts | 18 |
-| Testbench on the synthesized and routed netlists | every run from four starts | 24 of 24 items (96 runs) | 18 |
-| Line and branch coverage | at least 90% each | 99.8% of lines and 99.8% of branches | 18 |
-| Mutants caught, all modules and control logic | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | 18 |
-| Standard cells at synthesis | about 50,000 (bar 150,000) | 137,536 | 18 |
-| Setup at SS, every mode | met | +39.8 ps (capture), +40.5 ps (func) | 18 |
-| Hold at SS and FF, every mode | met | +14.0 ps (FF, every mode) | 18 |
-| Slew, capacitance, fanout | within limits | no miss | 18 |
-| Clock insertion, port through OCC to flop | at most 420 ps | 311.5 ps (core, SS) | 18 |
-| Clock skew per domain | at most 80 ps | 39.3 ps | 18 |
-| SLVT share of cells | at most 35% | 11.8% of routed cells | 18 |
-| Static IR drop per rail | at most 3% | 2.29% VDD, 2.36% VSS | 18 |
-| OCC pulses per capture trigger, runts | exactly two, none | two, none (zero delay and SDF) | 18 |
-| Scan chains flushed on the routed netlist | no mismatch | 16 chains of 95 to 2,026 flops, no mismatch | 18 |
-| DRC | no error class beyond a stock block's | pass (150 of 748 windows) | 18 |
-| LVS | every pin on its net | pass (metal traced, macros as black boxes) | 18 |
-| Equivalence, RTL and netlists | proved | pass (scan_en at 0) | 18 |
-| Timing audits: constraints, exceptions, clocks | no miss | pass: sdc 35, constrained 26, exceptions 3, clocks 27 items; port skew 11.5 ps | 18 |
-| Outline at RTL freeze | 52%, die 70,450 to 71,100 um2 | 52.2% placed, 70,780 um2 | 15, 18 |
-| Macro area | 12,500 to 12,650 um2 | 12,576 um2 | 18 |
+| Sustained grant rate (`bench_grant_mps`) | at least 781 M/s | 900.1 M/s | 19 |
+| Rate of each 100 Gb/s channel in the workload | at least 24.4 M/s | 27.8 M/s, slowest channel (25.9 M/s at worst over 42 starts, run 14) | 19 |
+| Testbench runs on the RTL | 12 of 12 pass | 12 of 12 (16 tests); 264 of 264 in the sweep from 20 starts | 19 |
+| Testbench on the synthesized and routed netlists | every run from four starts | 24 of 24 items (96 runs) | 19 |
+| Line and branch coverage | at least 90% each | 99.8% of lines and 99.8% of branches | 19 |
+| Mutants caught, all modules and control logic | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | 19 |
+| Standard cells at synthesis | about 50,000 (bar 150,000) | 137,536 | 19 |
+| Setup at SS, every mode | met | +39.8 ps (capture), +40.5 ps (func) | 19 |
+| Hold at SS and FF, every mode | met | +14.0 ps (FF, every mode) | 19 |
+| Slew, capacitance, fanout | within limits | no miss | 19 |
+| Clock insertion, port through OCC to flop | at most 420 ps | 311.5 ps (core, SS) | 19 |
+| Clock skew per domain | at most 80 ps | 39.3 ps | 19 |
+| SLVT share of cells | at most 35% | 11.8% of routed cells | 19 |
+| Static IR drop per rail | at most 3% | 2.29% VDD, 2.36% VSS | 19 |
+| OCC pulses per capture trigger, runts | exactly two, none | two, none (zero delay and SDF) | 19 |
+| Scan chains flushed on the routed netlist | no mismatch | 16 chains of 95 to 2,026 flops, no mismatch | 19 |
+| DRC | no error class beyond a stock block's | pass (150 of 748 windows) | 19 |
+| LVS | every pin on its net | pass (metal traced, macros as black boxes) | 19 |
+| Equivalence, RTL and netlists | proved | pass (scan_en at 0) | 19 |
+| Timing audits: constraints, exceptions, clocks | no miss | pass: sdc 35, constrained 26, exceptions 3, clocks 27 items; port skew 11.5 ps | 19 |
+| Outline at RTL freeze | 52%, die 70,450 to 71,100 um2 | 52.2% placed, 70,780 um2 | 15, 19 |
+| Macro area | 12,500 to 12,650 um2 | 12,576 um2 | 19 |
 
 ## What is closed and what is open
 
@@ -82,13 +86,24 @@ over many random starts), the constraints of each mode, the flow from
 synthesis to GDS with clock trees built for every mode and the ECO stage,
 scan in 16 chains, the power grid fed from bump pads, the hand-off views
 (`make views`, with the abstract and timing models committed in `views/`
-and read back by `make views-check`), and CI with coverage, mutants and the
-sweep.
+and read back by `make views-check`), CI with coverage, mutants and the
+sweep, and release 1.0 (commit 3c29800, run 19). The views for hand-off are
+those that `make views` builds from a checkout of the release commit. The
+abstract and timing models in `views/` equal them byte for byte.
 
 Open:
 
-- Release 1.0 is not declared yet: it takes a whole run of the release commit
-  and `signoff run signoff/copperhead_sch.toml --release` with nothing open.
+- The RTL does not build one rule of the specification (section 6.5): a row
+  buffer held for a channel without credit or channel tokens is not given up
+  when another line needs it. A waiting row is given up by its age alone
+  (8 ticks). With every class of 32 channels filled before the first credit,
+  only 31 of 128 classes were ready at the first credit, since their lines
+  had found every buffer held by rows of channels without credit (run 20).
+  Dropped lines are read again, and the rate tests with blocked channels
+  pass (test=blocked, test=workload), but the deviation is open. A change
+  that builds the rule passed every RTL bench run and left all 128 classes
+  ready (run 21). It stands on branch `rowbuf` and has not been synthesized,
+  laid out or signed off, so it is not in release 1.0.
 - The block holds about 138,000 cells at synthesis, 2.75 times the plan's
   50,000 and within the bar of 150,000 (`runs/sizing.rst`).
 - The workload's slowest channel has 1.5 M/s of margin at worst over 42
@@ -98,12 +113,18 @@ Open:
   more drops elsewhere and was rejected (run 12). Giving up waiting rows
   sooner (run 14) shortens how long a row holds a buffer, not how often a
   line finds none.
-- Found while writing the tests for the mutants and not analysed further:
-  with all 32 channels backlogged, channel 0 granted class 1 where the
-  lone-channel order of the model gives class 3 (grant 3), and channels were
-  not granted in strict round robin (channel 14 after channel 11), so both
-  checks were left out. A shaped lone channel passed 0.2% to 6.8% more grants
-  than the same channel unshaped with a jittered memory. The unshaped flag at
+- With all 32 channels backlogged, the class order differs from the model's
+  lone-channel order and channels without a ready class are passed over in
+  the round robin, because classes whose lines were dropped are not ready
+  (run 20, the deviation above). The bench compares the class order channel
+  by channel alone. The count of grants of a lone channel in a window depends
+  on the class deficits at its start, so a channel's second window passes 2%
+  to 10% more grants than its first whether shaped or not (run 20), and with
+  a jittered memory after test=credits one second window passed 5.2% fewer.
+  The bench's check that shaping costs no grant (test=in_flight, shaped at
+  least 95% of unshaped) runs with a memory without jitter, and runs the
+  shaped window second, which by itself gains 2.1% to 4.8%, so it would
+  miss a loss of that size. The unshaped flag at
   reset is seen only in class rows above about 70, because the shaper visits
   the lower rows before the first line can arrive. The pulses of the mem OCC
   are counted only in the capture that follows no shift, and on a netlist
@@ -143,10 +164,10 @@ reads each of them back (about 25 minutes), and `make signoff` builds the
 views, runs the whole sign-off with ten jobs and, beside it, the project's
 own checks: scan flush, OCC pulse check in zero delay and with SDF delays,
 clock skew and insertion, layout figures, the four-state reset run, the
-bench sweep from 20 random starts and the views check. Run 18 took
-3.5 hours to its verdict at patience 5, most of it in the timing audits, which
-start once the nine timing sessions have ended: start it first and run it
-alone. Give it `SIGNOFF_FLAGS=--record` after a change that moves the main
+bench sweep from 20 random starts and the views check. The release run
+(run 19, `SIGNOFF_FLAGS=--release`) took 3 hours 39 minutes to its verdict
+at patience 5, most of it in the timing audits, which start once the nine
+timing sessions have ended: start it first and run it alone. Give it `SIGNOFF_FLAGS=--record` after a change that moves the main
 figures, and commit `runs/signoff.csv`. `make bench-sweep STARTS=N` runs
 every bench test from zeros, all ones and N random starts on the RTL
 (`tests/bench_sweep/`). `build/` is a link to a folder outside the
