@@ -18,8 +18,8 @@ clean checkout with an empty HOME) ended in SIGNOFF PASS under the release
 bars, with nothing open: 30 checks passed, in every mode (func, shift,
 capture) at SS, TT and FF, and four had nothing to judge. The same `make
 signoff` built the hand-off views from the released layout and ran the
-project's own checks, which all passed. One deviation from the specification
-is known and open (section 6.5, see the open items).
+project's own checks, which all passed. One deviation from section 6.5 of
+the specification is known and stays open, as the open items say.
 
 ![Routed layout, coloured by unit](doc/images/layout.png)
 
@@ -152,7 +152,7 @@ netlist, the early sign-off of the placed DEF, the four-state reset run and
 the bench sweep from 10 random starts. The mutants check has a sign-off run
 of its own with 12 jobs, beside the flow and the other checks. CI of commit
 3097740, from a clean clone with an empty HOME and alone on the machine,
-took 14.7 minutes; that of commit 6052734 took 16.1 minutes at the lowest
+took 14.7 minutes, and that of 5c6d1bb 13.0 minutes; that of commit 6052734 took 16.1 minutes at the lowest
 priority beside the three timing audits of run 18, against 33.2 minutes for
 commit cace920 with every check of the sources in one run.
 
