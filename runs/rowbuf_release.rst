@@ -140,11 +140,37 @@ multiplexer to the drop port. Counted in logic levels it is no deeper than
 the present path from the buffer under check through the 512-to-1 read of
 the dropped flags to that port. No timing was run.
 
-6 Not run
+6 Flow to GDS
+=============
+
+The flow was then run from synthesis through the ECO stage and GDS on a
+clean clone of branch ``rowbuf`` (``make THREADS=8``, 9 minutes), in a build
+folder of its own after the release run had ended. The table compares the
+flow's own figures with those of the same flow on the release commit (run
+19). These are the flow's timing and not sign-off's.
+
+=======================================  ===============  ===============
+Figure                                   Release 1.0      Branch rowbuf
+=======================================  ===============  ===============
+Synthesized cells                        137,536          138,741
+Registers                                28,246           28,310
+Setup at SS, func, after routing         +57.9 ps         +26.1 ps
+Setup at SS, func, after the ECO stage   +56.9 ps         +26.1 ps
+Hold at FF, func, after the ECO stage    +14.2 ps         +14.7 ps
+Router violations                        0                0
+=======================================  ===============  ===============
+
+The worst path after the ECO stage runs inside the shaper
+(``fold_row`` to ``bank_write_data``), not through the new logic, and the
+worst path into ``sch_fetch`` (from ``p4_valid`` of the queue stage to
+``commit_pending``) has +42.3 ps. The drop of 31 ps follows from a placement
+that the added logic moved, and was not analysed further.
+
+7 Not run
 =========
 
-Nothing was synthesized, and no layout, gate-level simulation or timing was
-run on this RTL. Of sign-off only the four checks above were run, and the
+No gate-level simulation, equivalence proof or sign-off timing was run on
+this RTL, and the layout of section 6 was not signed off. Of sign-off only the four checks above were run, and the
 mutants check was not. The grant order of the 32 channels after
 the first credit, the replays of run 20 and the shaped lone channel were not
 looked at again. Section 6.5 of the specification still states the

@@ -102,8 +102,9 @@ Open:
   Dropped lines are read again, and the rate tests with blocked channels
   pass (test=blocked, test=workload), but the deviation is open. A change
   that builds the rule passed every RTL bench run and left all 128 classes
-  ready (run 21). It stands on branch `rowbuf` and has not been synthesized,
-  laid out or signed off, so it is not in release 1.0.
+  ready (run 21). It stands on branch `rowbuf`. The flow took it to GDS
+  with +26.1 ps of setup in its own timing (against +56.9 ps for the
+  release), but it has not been signed off, so it is not in release 1.0.
 - The block holds about 138,000 cells at synthesis, 2.75 times the plan's
   50,000 and within the bar of 150,000 (`runs/sizing.rst`).
 - The workload's slowest channel has 1.5 M/s of margin at worst over 42
