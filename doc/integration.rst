@@ -582,5 +582,5 @@ every open item of the block.
   can take longer to become ready after credit returns (run 20). No
   descriptor is lost.
 * The SRAM macros have typical-only views and no layout (section 10).
-* The block holds 137,536 cells at synthesis (run 18), 2.75 times the
+* The block holds 137,527 standard cells at synthesis (run 18), 2.75 times the
   plan's 50,000, within the bar of 150,000.

@@ -43,14 +43,14 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
 14   d7ea47b    bench, from 42        --        --        --        --        --    --       --     bench_stall.rst
                 starts each
 15   68b7294,   outline at 52%,       +13.4 ps  0         +14.2 ps  834       0     137,048  51.9%  outline_eco.rst
-     d7ea47b    ECO stage                                           176             137,536  52.2%
+     d7ea47b    ECO stage                                           176             137,527  52.2%
 16   68b7294    timing audits         --        --        --        --        --    --       --     timing_audits.rst
 17   68b7294,   views and their       +33.8 ps  --        --        --        --    --       --     views.rst
      d7ea47b    read-back, layouts
                 of runs 13 and 15
-18   d7ea47b    whole sign-off,       +39.8 ps  0         +14.0 ps  176       0     137,536  52.2%  signoff_rtl_d7ea47b.rst
+18   d7ea47b    whole sign-off,       +39.8 ps  0         +14.0 ps  176       0     137,527  52.2%  signoff_rtl_d7ea47b.rst
                 verdict
-19   d7ea47b    release 1.0, whole    +39.8 ps  0         +14.0 ps  176       0     137,536  52.2%  release_1_0.rst
+19   d7ea47b    release 1.0, whole    +39.8 ps  0         +14.0 ps  176       0     137,527  52.2%  release_1_0.rst
                 sign-off with the
                 release bars
 20   d7ea47b    bench, 32 channels    --        --        --        --        --    --       --     grant_order_32.rst
@@ -59,7 +59,9 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
      rowbuf     of stalled channels
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
-Cells are those of synthesis. Runs 6, 10, 11, 13, 18 and 19 give setup and hold
+Cells are those of synthesis. Runs 15, 18 and 19 give the standard cells
+alone (137,527), where their records first gave 137,536 with the nine
+macros. The other rows are as their records give them. Runs 6, 10, 11, 13, 18 and 19 give setup and hold
 from sign-off's timing of every mode, and runs 1 and 5 from the flow's own
 timing after placement and global routing. Runs 10, 11, 13 and 18 give the
 utilization of the placed design (run 18 from the same layout in run 15).

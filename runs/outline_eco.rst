@@ -36,7 +36,7 @@ flow's own after the ECO stage otherwise.
 =================================  ==============  ==============  ==============
 Figure                             Run 13          29dfbea         fc7ea48
 =================================  ==============  ==============  ==============
-Synthesized cells                  137,048         137,048         137,536
+Synthesized cells                  137,048         137,048         137,527
 Core                               330.05 x        330.91 x        330.91 x
                                    205.20 um       206.82 um       206.82 um
 Placed utilization                 52.5%           51.9%           52.2%

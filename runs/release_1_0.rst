@@ -29,7 +29,7 @@ and timing models equal to them.
 ===========================  ================================================
 Figure                       Value
 ===========================  ================================================
-Synthesized cells            137,536, 10.1% SLVT
+Synthesized standard cells   137,527, 10.1% SLVT (and nine macros)
 Routed logic cells           161,509, 11.8% SLVT (limit 35%)
 Core, die                    330.91 x 206.82 um, 335.23 x 211.14 um
 Die area                     70,780 um2 (goal 70,450 to 71,100)

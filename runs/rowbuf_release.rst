@@ -152,7 +152,7 @@ flow's own figures with those of the same flow on the release commit (run
 =======================================  ===============  ===============
 Figure                                   Release 1.0      Branch rowbuf
 =======================================  ===============  ===============
-Synthesized cells                        137,536          138,741
+Synthesized standard cells               137,527          138,732
 Registers                                28,246           28,310
 Setup at SS, func, after routing         +57.9 ps         +26.1 ps
 Setup at SS, func, after the ECO stage   +56.9 ps         +26.1 ps

@@ -48,7 +48,7 @@ records only.
 | Testbench on the synthesized and routed netlists | every run from four starts | 24 of 24 items (96 runs) | 19 |
 | Line and branch coverage | at least 90% each | 99.8% of lines and 99.8% of branches | 19 |
 | Mutants caught, all modules and control logic | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | 19 |
-| Standard cells at synthesis | about 50,000 (bar 150,000) | 137,536 | 19 |
+| Standard cells at synthesis | about 50,000 (bar 150,000) | 137,527 | 19 |
 | Setup at SS, every mode | met | +39.8 ps (capture), +40.5 ps (func) | 19 |
 | Hold at SS and FF, every mode | met | +14.0 ps (FF, every mode) | 19 |
 | Slew, capacitance, fanout | within limits | no miss | 19 |
