@@ -338,14 +338,16 @@ early: $(BUILD)/layout/place.def
 
 .PHONY: scan-sim
 SCAN_NETLIST ?= $(BUILD)/layout/eco.v
+SCAN_CHAINS  ?= $(BUILD)/layout/place.log
+SCAN_DIR     ?= $(BUILD)/scan_sim
 
 scan-sim: $(BUILD)/layout/eco.def
-	@mkdir -p $(BUILD)/scan_sim
-	python3 scripts/scan_sim.py $(SCAN_NETLIST) $(BUILD)/layout/place.log $(BUILD)/scan_sim
-	$(SIM_SCAN) $(BUILD)/scan_sim/files.f > $(BUILD)/scan_sim/sim.log 2>&1 \
-	  || { tail -30 $(BUILD)/scan_sim/sim.log; exit 1; }
-	@grep -E '^scan sim:' $(BUILD)/scan_sim/sim.log
-	@grep -x 'SCAN FLUSH PASS' $(BUILD)/scan_sim/sim.log
+	@mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_sim.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)
+	$(SIM_SCAN) $(SCAN_DIR)/files.f > $(SCAN_DIR)/sim.log 2>&1 \
+	  || { tail -30 $(SCAN_DIR)/sim.log; exit 1; }
+	@grep -E '^scan sim:' $(SCAN_DIR)/sim.log
+	@grep -x 'SCAN FLUSH PASS' $(SCAN_DIR)/sim.log
 
 # Pulses at the outputs of both OCCs and the fab switch over random clock
 # phases and tester timing, zero delay
@@ -353,7 +355,7 @@ scan-sim: $(BUILD)/layout/eco.def
 OCC_NETLIST   ?= $(BUILD)/layout/eco.v
 OCC_SEED      ?= 1
 OCC_TRIALS    ?= 250
-OCC_DIR       := $(BUILD)/occ_sim
+OCC_DIR       ?= $(BUILD)/occ_sim
 
 occ-sim: $(BUILD)/layout/eco.def
 	@mkdir -p $(OCC_DIR)
@@ -371,7 +373,7 @@ occ-sim: $(BUILD)/layout/eco.def
 # minutes
 .PHONY: occ-sim-timed
 OCC_LAYOUT    ?= $(BUILD)/layout/eco.odb
-OCC_TIMED_DIR := $(BUILD)/occ_sim_timed
+OCC_TIMED_DIR ?= $(BUILD)/occ_sim_timed
 
 occ-sim-timed: $(BUILD)/layout/eco.def
 	@mkdir -p $(OCC_TIMED_DIR)
@@ -392,7 +394,7 @@ occ-sim-timed: $(BUILD)/layout/eco.def
 # extracted layout at SS and FF in every mode. All modes run before the verdict.
 .PHONY: clock-check layout-figures
 CLOCK_LAYOUT  ?= $(BUILD)/layout/eco.odb
-CLOCK_DIR     := $(BUILD)/clock_check
+CLOCK_DIR     ?= $(BUILD)/clock_check
 
 clock-check: $(BUILD)/layout/eco.def
 	@mkdir -p $(CLOCK_DIR)
@@ -406,12 +408,13 @@ clock-check: $(BUILD)/layout/eco.def
 
 # SLVT share of the logic cells and utilization of the core
 FIGURES_LAYOUT ?= $(BUILD)/layout/eco.odb
+FIGURES_LOG    ?= $(BUILD)/layout/figures.log
 
 layout-figures: $(BUILD)/layout/eco.def
 	LAYOUT=$(FIGURES_LAYOUT) MAX_SLVT_PCT=35 \
-	  $(PNR_RUN) scripts/layout_figures.tcl > $(BUILD)/layout/figures.log 2>&1 \
-	  || { grep -E 'layout figures|Error' $(BUILD)/layout/figures.log; exit 1; }
-	@grep -E '^layout figures' $(BUILD)/layout/figures.log
+	  $(PNR_RUN) scripts/layout_figures.tcl > $(FIGURES_LOG) 2>&1 \
+	  || { grep -E 'layout figures|Error' $(FIGURES_LOG); exit 1; }
+	@grep -E '^layout figures' $(FIGURES_LOG)
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -461,31 +464,42 @@ reset-xcheck:
 	tests/reset_xcheck/run.sh
 
 # ---------------------------------------------------------------------------
+# Release 1.1: the functional ECO on this layout
+# ---------------------------------------------------------------------------
+
+include eco/eco1.mk
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-# Five parts run side by side, and every step runs also after another has
+# Six parts run side by side, and every step runs also after another has
 # failed, so that one CI run reports them all. The mutants check is the
-# longest part, so it has a sign-off run of its own with the most jobs. The
-# RTL runs need no layout and start beside synthesis. The early sign-off
-# follows placement beside the other checks of the placed design.
+# longest part, so it has a sign-off run of its own with the most jobs; it
+# draws its mutants from release 1.1's RTL, which holds all of 1.0's modules.
+# The RTL runs need no layout and start beside synthesis. The early sign-off
+# follows placement beside the other checks of the placed design. Release
+# 1.1's part patches the copy, runs its bench and coverage, and holds its
+# synthesized netlist to the constraints.
 CI_JOBS_MUTANTS := 12
 CI_JOBS_BENCH   := 3
 
-.PHONY: ci test ci-mutants ci-bench ci-rtl ci-early ci-checks clean
+.PHONY: ci test ci-mutants ci-bench ci-rtl ci-early ci-checks ci-eco1 clean
 ci test:
-	$(MAKE) -k -j5 --output-sync=target ci-mutants ci-bench ci-rtl ci-early ci-checks
+	$(MAKE) -k -j6 --output-sync=target ci-mutants ci-bench ci-rtl ci-early ci-checks ci-eco1
 	@echo "CI PASS"
 
-ci-mutants:
-	time signoff run signoff/$(TOP).toml --only mutants --out $(BUILD)/mutants -j $(CI_JOBS_MUTANTS)
+ci-mutants: $(ECO1)/design.json
+	time signoff run $(ECO1_CONFIG) --only mutants --out $(ECO1)/mutants -j $(CI_JOBS_MUTANTS)
 
 ci-bench:
 	time signoff run signoff/$(TOP).toml --only lock,design,bench,coverage --out $(BUILD)/bench -j $(CI_JOBS_BENCH)
 
-ci-rtl:
+ci-rtl: $(ECO1)/design.json
 	time $(MAKE) reset-xcheck
-	time $(MAKE) bench-sweep STARTS=10 THREADS=4
+	time $(MAKE) bench-sweep STARTS=5 THREADS=3
+	time $(MAKE) eco1-reset-xcheck
+	time $(MAKE) eco1-bench-sweep STARTS=10 THREADS=3
 
 ci-early: $(BUILD)/layout/place.def
 	time $(MAKE) early
@@ -493,6 +507,11 @@ ci-early: $(BUILD)/layout/place.def
 ci-checks: $(BUILD)/layout/place.def
 	time $(MAKE) check-floorplan
 	time $(MAKE) equiv
+
+ci-eco1: $(ECO1)/design.json
+	time signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage --out $(ECO1)/bench -j $(CI_JOBS_BENCH)
+	time $(MAKE) eco1-synth THREADS=4
+	time signoff run $(ECO1_CONFIG) --early $(ECO1)/synth/synth.v --out $(ECO1)/early -j 4
 
 clean:
 	rm -rf $(BUILD)

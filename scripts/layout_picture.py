@@ -2,7 +2,10 @@
 # ===========================================================================
 # layout_picture.py: placement picture of a DEF, coloured by unit
 # ===========================================================================
-"""Usage: layout_picture.py DEF PNG [LEF ...]"""
+"""Usage: layout_picture.py [--mark CHANGE] DEF PNG [LEF ...]
+
+With --mark, the cells that a netlist change list adds (its cell and flop
+lines) are drawn over the rest as white squares."""
 
 import re
 import struct
@@ -33,6 +36,7 @@ UNITS = [
 ]
 OTHER = (90, 90, 90)
 MACRO = (255, 255, 255)
+MARK = (255, 255, 255)
 WIDTH = 900
 
 
@@ -82,7 +86,22 @@ def write_png(path, image):
         out.write(chunk(b"IEND", b""))
 
 
+def read_marked(path):
+    marked = set()
+    for line in open(path):
+        words = line.split()
+        if len(words) > 1 and words[0] in ("cell", "flop"):
+            marked.add(words[1].replace("\\", ""))
+    if not marked:
+        sys.exit("no added cell in " + path)
+    return marked
+
+
 def main():
+    marked = set()
+    if sys.argv[1:2] == ["--mark"]:
+        marked = read_marked(sys.argv[2])
+        del sys.argv[1:3]
     if len(sys.argv) < 4:
         sys.exit(__doc__)
     die, cells = read_def(sys.argv[1])
@@ -113,7 +132,24 @@ def main():
         left = int((x - die[0]) * scale)
         top = height - int((y - die[1] + macro_height) * scale)
         image[max(top, 0):height - int((y - die[1]) * scale), left:int((x - die[0] + width) * scale)] = MACRO
+    # Added cells on top, white squares edged in black
+    found = 0
+    for name, master, x, y, orient in cells:
+        if name in marked:
+            column = int((x - die[0]) * scale)
+            row = height - 1 - int((y - die[1]) * scale)
+            image[max(row - 2, 0):row + 3, max(column - 2, 0):column + 3] = (0, 0, 0)
+            found += 1
+    for name, master, x, y, orient in cells:
+        if name in marked:
+            column = int((x - die[0]) * scale)
+            row = height - 1 - int((y - die[1]) * scale)
+            image[max(row - 1, 0):row + 2, max(column - 1, 0):column + 2] = MARK
+    if len(marked) != found:
+        sys.exit(f"{len(marked) - found} of the {len(marked)} added cells are not in " + sys.argv[1])
     write_png(sys.argv[2], image)
+    if marked:
+        print(f"{found} added cells marked")
     print(f"{len(cells)} components, die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um, picture {WIDTH} x {height}")
 
 

@@ -1,0 +1,165 @@
+# ===========================================================================
+# eco1.mk: release 1.1, functional ECO on release 1.0's layout
+# ===========================================================================
+# Included by the Makefile. Release 1.0's sources and flow stay as they are:
+# the RTL and bench changes are patches applied to a copy, and the layout
+# change is a script on the database of 1.0's ECO stage.
+
+ECO1          := build/eco1
+ECO1_SRC      := $(ECO1)/src
+ECO1_LAYOUT   := $(ECO1)/layout
+ECO1_PATCHES  := eco/rtl.patch eco/bench.patch
+ECO1_RTL      := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+ECO1_COPIED   := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tests/*/* tests/*/*/* model/*.py))
+
+# ---------------------------------------------------------------------------
+# Patched copy of the sources
+# ---------------------------------------------------------------------------
+
+# The copy keeps the repository's layout, so that the bench sweep and the
+# reset check run inside it. build/eco1/design.json names the copy's files
+# from the repository root, for sign-off.
+.PHONY: eco1-src
+eco1-src: $(ECO1)/design.json
+
+$(ECO1)/stamps/src: $(ECO1_COPIED) $(ECO1_PATCHES) eco/design_json.py FORCE
+	$(stamp)
+
+$(ECO1)/design.json: $(ECO1)/stamps/src
+	rm -rf $(ECO1_SRC)
+	@mkdir -p $(ECO1_SRC)
+	@cp -r --parents $(filter-out FORCE,$(ECO1_COPIED)) $(ECO1_SRC)/
+	@for patch in $(ECO1_PATCHES); do \
+	  echo "eco1: applying $$patch"; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; \
+	done
+	python3 eco/design_json.py $(ECO1_SRC) > $@
+
+$(ECO1_RTL) $(ECO1_SRC)/design.json: $(ECO1)/design.json ;
+
+# ---------------------------------------------------------------------------
+# Synthesis of the copy and the netlist change
+# ---------------------------------------------------------------------------
+
+# The patched RTL goes through release 1.0's synthesis script unchanged. Its
+# netlist is the equivalence reference, and the change against 1.0's final
+# netlist is found at internal nets before any layout step.
+.PHONY: eco1-synth eco1-change
+eco1-synth: $(ECO1)/synth/synth.v
+eco1-change: $(ECO1)/change/change.txt
+
+$(ECO1)/stamps/synth: $(ECO1_RTL) $(SDC_ALL) tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(ECO1)/synth/synth.v: $(ECO1)/stamps/synth
+	@mkdir -p $(@D)
+	$(SYNTH_RUN) $(@D) $(SDC_FUNC) $(ECO1_RTL) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|^cells|^worst slack|^vt mix' $(@D)/synth.log
+
+$(ECO1)/stamps/change: $(ECO1)/synth/synth.v $(BUILD)/layout/eco.v eco/netlist_change.py FORCE
+	$(stamp)
+
+$(ECO1)/change/change.txt: $(ECO1)/stamps/change
+	@mkdir -p $(@D)
+	python3 eco/netlist_change.py --old $(BUILD)/layout/eco.v --new $(ECO1)/synth/synth.v \
+	  --liberty "$(SLOW_LIBS) $(MACRO_SLOW_LIBS)" --out $(@D) > $(@D)/change.log 2>&1 \
+	  || { tail -20 $(@D)/change.log; exit 1; }
+	@head -1 $(@D)/report.txt
+
+# ---------------------------------------------------------------------------
+# Layout change on 1.0's final database
+# ---------------------------------------------------------------------------
+
+# Cells out and in, placement of the new cells with every start cell held,
+# clock and scan of the new flops, incremental routing. Then setup, hold,
+# slew and capacitance are repaired in each mode as 1.0's ECO stage does,
+# without buffer removal and without moving a start cell.
+.PHONY: eco1 eco1-gds
+eco1: $(ECO1_LAYOUT)/final.def
+eco1-gds: $(ECO1_LAYOUT)/final.gds
+
+ECO1_ENV = $(LAYOUT_ENV) ECO1_OUT_DIR=$(ECO1_LAYOUT) ECO1_SPEF=$(ECO1_LAYOUT)/final.spef
+
+$(ECO1)/stamps/layout: $(ECO1)/change/change.txt $(BUILD)/layout/eco.def $(SDC_ALL) \
+    flow/load.tcl eco/layout.tcl eco/repair.tcl FORCE
+	$(stamp)
+
+$(ECO1_LAYOUT)/final.def: $(ECO1)/stamps/layout
+	@mkdir -p $(@D)
+	$(ECO1_ENV) ECO1_START=$(BUILD)/layout/eco.odb ECO1_GUIDES=$(BUILD)/layout/eco_capture.guide \
+	  ECO1_CHANGE=$(ECO1)/change/change.txt ECO1_OUT=$(@D)/spliced.odb \
+	  $(PNR_RUN) eco/layout.tcl > $(@D)/layout.log 2>&1 || { tail -20 $(@D)/layout.log; exit 1; }
+	@grep -E '^eco1:|^scan stitch:' $(@D)/layout.log
+	$(ECO1_ENV) ECO_MODE=func ECO_SDC=$(SDC_FUNC) ECO_IN=$(@D)/spliced.odb \
+	  ECO_GUIDES=$(@D)/spliced.guide ECO_OUT=$(@D)/repair_func.odb \
+	  $(PNR_RUN) eco/repair.tcl > $(@D)/repair_func.log 2>&1 || { tail -20 $(@D)/repair_func.log; exit 1; }
+	$(ECO1_ENV) ECO_MODE=shift ECO_SDC=$(SDC_SHIFT) ECO_IN=$(@D)/repair_func.odb \
+	  ECO_GUIDES=$(@D)/repair_func.guide ECO_OUT=$(@D)/repair_shift.odb \
+	  $(PNR_RUN) eco/repair.tcl > $(@D)/repair_shift.log 2>&1 || { tail -20 $(@D)/repair_shift.log; exit 1; }
+	$(ECO1_ENV) ECO_MODE=capture ECO_SDC=$(SDC_CAPTURE) ECO_IN=$(@D)/repair_shift.odb \
+	  ECO_GUIDES=$(@D)/repair_shift.guide ECO_OUT=$(@D)/final.odb \
+	  ECO_DEF=$@ ECO_VERILOG=$(@D)/final.v \
+	  $(PNR_RUN) eco/repair.tcl > $(@D)/repair_capture.log 2>&1 || { tail -20 $(@D)/repair_capture.log; exit 1; }
+	@grep -hE '^eco1:' $(@D)/repair_func.log $(@D)/repair_shift.log $(@D)/repair_capture.log
+
+$(ECO1_LAYOUT)/final.gds: $(ECO1_LAYOUT)/final.def flow/write_gds.py
+	$(PYTHON_EXE) flow/write_gds.py $< $@ > $(@D)/gds.log 2>&1 \
+	  || { tail -20 $(@D)/gds.log; exit 1; }
+	@grep -E '^write_gds' $(@D)/gds.log
+
+# ---------------------------------------------------------------------------
+# Views, own checks and sign-off of release 1.1
+# ---------------------------------------------------------------------------
+
+ECO1_CONFIG   := signoff/$(TOP)_eco1.toml
+ECO1_SIGNOFF  ?= $(ECO1)/signoff
+
+# 1.0's targets, pointed at the ECO layout and the patched copy
+ECO1_VIEWS    = VIEW_LAYOUT=$(ECO1_LAYOUT)/final VIEWS=$(ECO1)/views VIEW_CHECK=$(ECO1)/views_check
+ECO1_CHECKS   = SCAN_NETLIST=$(ECO1_LAYOUT)/final.v SCAN_CHAINS=$(ECO1_LAYOUT)/layout.log \
+                SCAN_DIR=$(ECO1)/scan_sim OCC_NETLIST=$(ECO1_LAYOUT)/final.v OCC_DIR=$(ECO1)/occ_sim \
+                OCC_LAYOUT=$(ECO1_LAYOUT)/final.odb OCC_TIMED_DIR=$(ECO1)/occ_sim_timed \
+                CLOCK_LAYOUT=$(ECO1_LAYOUT)/final.odb CLOCK_DIR=$(ECO1)/clock_check \
+                FIGURES_LAYOUT=$(ECO1_LAYOUT)/final.odb FIGURES_LOG=$(ECO1_LAYOUT)/figures.log
+
+.PHONY: eco1-abstract eco1-views eco1-views-check eco1-own-checks eco1-bench-sweep eco1-reset-xcheck \
+        eco1-signoff eco1-signoff-run eco1-layout-checks
+eco1-views: $(ECO1_LAYOUT)/final.gds
+	$(MAKE) views $(ECO1_VIEWS)
+
+eco1-views-check:
+	$(MAKE) views-check $(ECO1_VIEWS) VIEWS_CHECKED=$(ECO1)/views
+
+# The abstract of 1.1 against 1.0's committed one: equal pins and outline.
+# A copy with the first pin shape moved must fail the comparison.
+eco1-abstract: $(ECO1)/views/$(TOP).lef
+	python3 eco/compare_abstract.py views/$(TOP).lef $(ECO1)/views/$(TOP).lef | tee $(ECO1)/views/abstract.txt
+	sed '0,/RECT  /s/RECT  \([0-9.]*\) /RECT  9\1 /' $(ECO1)/views/$(TOP).lef > $(ECO1)/views/moved_pin.lef
+	! python3 eco/compare_abstract.py views/$(TOP).lef $(ECO1)/views/moved_pin.lef > $(ECO1)/views/moved_pin.txt
+	@grep -x 'ABSTRACT DIFFERS (1 faults)' $(ECO1)/views/moved_pin.txt
+
+$(ECO1)/views/$(TOP).lef:
+	$(MAKE) eco1-views
+
+eco1-layout-checks: $(ECO1_LAYOUT)/final.gds
+	$(MAKE) -k scan-sim occ-sim occ-sim-timed clock-check layout-figures $(ECO1_CHECKS)
+
+# The sweep and the reset check run inside the patched copy, on its RTL and bench
+eco1-bench-sweep: $(ECO1)/design.json
+	cd $(ECO1_SRC) && SWEEP_JOBS=$(THREADS) tests/bench_sweep/run.sh $(STARTS)
+
+eco1-reset-xcheck: $(ECO1)/design.json
+	cd $(ECO1_SRC) && tests/reset_xcheck/run.sh
+
+eco1-own-checks: $(ECO1_LAYOUT)/final.gds
+	$(MAKE) -k eco1-layout-checks eco1-reset-xcheck eco1-bench-sweep eco1-abstract eco1-views-check
+
+eco1-signoff: $(ECO1_LAYOUT)/final.gds
+	-$(MAKE) eco1-views
+	$(MAKE) -k -j2 --output-sync=target eco1-signoff-run eco1-own-checks
+
+eco1-signoff-run: $(ECO1_LAYOUT)/final.gds $(ECO1)/synth/synth.v
+	signoff run $(ECO1_CONFIG) --out $(ECO1_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+all: eco1-gds
