@@ -494,10 +494,16 @@ discard        1     line dropped: its rows are thrown away
 =============  ====  =================================================
 
 Sixteen row buffers each hold 256 bits of data with the tag, the row, the
-queue, the number of new descriptors and an age in units of 64 cycles. A
-response beat is registered on arrival, its tracker entry is read in the
-next cycle, and the row buffer is chosen and written in the cycle after.
-Entries are freed one at a time, one cycle after they are chosen.
+queue, the number of new descriptors and an age in units of 64 cycles. Each
+buffer also holds a waiting flag and a stall flag. The waiting flag is set
+when the install engine checks the row and finds its queue caching more than
+four descriptors, and cleared by a check that finds four or fewer. The stall
+flag is set when the queue's channel had no credit or no channel tokens for
+one more pick two cycles earlier, as the first credit and token flags of
+section 14.5 give it. A response beat is registered on arrival, its tracker
+entry is read in the next cycle, and the row buffer is chosen and written in
+the cycle after. Entries are freed one at a time, one cycle after they are
+chosen.
 
 14.7 Pick pipeline
 ------------------
@@ -561,10 +567,17 @@ queue's word after the grant. The rules are listed below.
 5. Rows are installed in line order and row order. A row is written when the
    queue caches at most four descriptors, so the row it replaces has been
    granted.
-6. A line whose row finds no free row buffer is dropped, and so is a row that
-   has waited 8 ticks while at most one buffer is free. A drop sets dropped
-   and pending. The queue's other lines are thrown away as they arrive, and
-   the queue is read again from its grant index once it is idle.
+6. A row whose first beat finds no free row buffer takes the buffer of a row
+   with its waiting and stall flags set, and that row's line is dropped. Of
+   such rows the one in the lowest buffer is taken, leaving out the buffer
+   under check and rows of the arriving line's own queue. Where no row
+   qualifies, the arriving line is dropped. A row that has waited 8 ticks
+   while at most one buffer is free is dropped as well, except in a cycle in
+   which a row finds no free buffer, so at most one drop is reported per
+   cycle. A drop sets dropped and pending on the queue of the line thrown
+   away. The queue's other lines are thrown away as they arrive, and the
+   queue is read again from its grant index once it is idle. Release 1.0
+   gives a waiting row up by its age alone.
 7. While ``mem_link_up`` is low a half-received row is thrown away and every
    sent read without all four beats is sent again after the link rises.
    Rows received before stay valid.

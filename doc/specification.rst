@@ -333,20 +333,19 @@ interface specification.
 A line that finds no free row buffer is dropped. A drop frees its tracker
 entry, and the line is read again only after the queue's current line has
 drained. A row buffer held for a channel that has no credit or no channel
-tokens is given up when another line needs it, and its line is dropped
-under the same rule. Queues of blocked channels therefore
-cannot hold the tracker or the row buffers against the other channels. A
-row that has waited long for its head-cache row is given up in the same way,
-so that queues held back by their class buckets cannot keep every row buffer
-while a restarted queue loses each line that it reads.
+tokens is given up when another line needs it, and its line is dropped under
+the same rule. A row is held for its channel when it waits for its queue to
+drain, since only grants of that channel drain the queue. Queues of blocked
+channels therefore cannot hold the tracker or the row buffers against the
+other channels. A row that has waited long for its head-cache row is given
+up in the same way, so that queues held back by their class buckets cannot
+keep every row buffer while a restarted queue loses each line that it reads.
 
-The RTL of release 1.0 does not build the release of a row buffer held for a
-channel without credit or channel tokens. A waiting row is given up by its
-age alone (interface specification, section 14.8, rule 6). Run 20 of the run
-records found this. With every class of 32 channels filled before the first
-credit, most lines then found every buffer held by rows of channels without
-credit, and only 31 of 128 classes were ready at the first credit. Dropped
-lines are read again, so no descriptor is lost. This deviation is open.
+A row that waits for an older line of its queue, or for the other row of its
+own line, waits for the memory and not for its channel, so it is not given up
+to another line. The rules as built are given in section 14.8 of the
+interface specification (rule 6). Release 1.0 gives a waiting row up by its
+age alone.
 
 6.6 Reads across a reset
 ------------------------
