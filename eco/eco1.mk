@@ -163,3 +163,14 @@ eco1-signoff-run: $(ECO1_LAYOUT)/final.gds $(ECO1)/synth/synth.v
 	signoff run $(ECO1_CONFIG) --out $(ECO1_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 all: eco1-gds
+
+# The patched bench on 1.0's RTL, from zeros, all ones and one random start:
+# the filled-class runs and the give-up clash must miss there, and only they.
+.PHONY: eco1-bench-on-1.0
+eco1-bench-on-1.0: $(ECO1)/design.json
+	cd $(ECO1_SRC) && status=0 && SWEEP_JOBS=$(THREADS) SWEEP_DEFINES=+define+RELEASE_1_0 \
+	  tests/bench_sweep/run.sh 1 $(CURDIR)/rtl > bench_on_1_0.log 2>&1 || status=$$?; \
+	  grep -E '^(MISS|bench_sweep)' bench_on_1_0.log; \
+	  [ $$status -eq 1 ] && grep -q -E '^MISS: reset_mem,filled_32 ' bench_on_1_0.log \
+	  && ! grep -E '^MISS' bench_on_1_0.log | grep -v -E 'filled_(8|16|32) |give_up_clash '
+	@echo "eco1: the new tests miss on 1.0's RTL, and every other run passes"

@@ -39,3 +39,19 @@ built = "build/eco1/views/copperhead_sch.lef"
 [[rebuilt]]
 committed = "views/release_1_1/copperhead_sch_*.lib"
 built = "build/eco1/views/copperhead_sch_*.lib"
+
+# ---------------------------------------------------------------------------
+# Planted faults of the new tests
+# ---------------------------------------------------------------------------
+
+# A shaped channel that loses about 2% of its grants must fail the in_flight
+# check, which allows 1% between the shaped and unshaped windows.
+[[fault]]
+patch = "eco/faults/shaped_loss.patch"
+fails = "bench"
+
+# An age give-up that no longer yields to an intake give-up discards a line
+# without marking its queue, which the drain of give_up_clash must see.
+[[fault]]
+patch = "eco/faults/give_up_clash.patch"
+fails = "bench"

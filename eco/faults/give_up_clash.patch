@@ -1,4 +1,4 @@
-deliberate design bug: the age give-up no longer yields to an intake give-up in the same cycle, so two drops can be reported in one cycle and one discarded line's queue is not marked dropped
+deliberate test bug (a design fault planted for the test): the age give-up no longer yields to an intake give-up in the same cycle, so two drops can be reported in one cycle and one discarded line's queue is not marked dropped
 --- a/build/eco1/src/rtl/sch_fetch.sv
 +++ b/build/eco1/src/rtl/sch_fetch.sv
 @@ -540,7 +540,8 @@
