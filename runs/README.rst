@@ -57,6 +57,9 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
                 and shaped channel
 21   branch     bench, row buffers    --        --        --        --        --    --       --     rowbuf_release.rst
      rowbuf     of stalled channels
+22   d7ea47b    bench of release 1.1  --        --        --        --        --    140,049  --     eco1_bench.rst
+     and eco/   on both RTLs
+     rtl.patch
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
 Cells are those of synthesis. Runs 15, 18 and 19 give the standard cells
