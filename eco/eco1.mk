@@ -57,15 +57,35 @@ $(ECO1)/synth/synth.v: $(ECO1)/stamps/synth
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|^cells|^worst slack|^vt mix' $(@D)/synth.log
 
-$(ECO1)/stamps/change: $(ECO1)/synth/synth.v $(BUILD)/layout/eco.v eco/netlist_change.py FORCE
+# Both RTLs synthesized once more with the signals that the change alters
+# kept as named nets (eco/mark_rtl.py): 1.0's copy shows which nets of the
+# final netlist carry them, and 1.1's gives their new logic.
+ECO1_MARKED_RTL = $(notdir $(RTL_FILES))
+
+$(ECO1)/stamps/marked: $(RTL_FILES) $(ECO1_RTL) eco/mark_rtl.py $(SDC_ALL) tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(ECO1)/marked/release_1_1/synth.v: $(ECO1)/stamps/marked
+	@mkdir -p $(ECO1)/marked
+	python3 eco/mark_rtl.py rtl $(ECO1)/marked/rtl_1_0 > $(ECO1)/marked/mark.log
+	python3 eco/mark_rtl.py $(ECO1_SRC)/rtl $(ECO1)/marked/rtl_1_1 >> $(ECO1)/marked/mark.log
+	$(SYNTH_RUN) $(ECO1)/marked/release_1_0 $(SDC_FUNC) $(addprefix $(ECO1)/marked/rtl_1_0/,$(ECO1_MARKED_RTL)) \
+	  > $(ECO1)/marked/release_1_0.log 2>&1 || { tail -20 $(ECO1)/marked/release_1_0.log; exit 1; }
+	$(SYNTH_RUN) $(@D) $(SDC_FUNC) $(addprefix $(ECO1)/marked/rtl_1_1/,$(ECO1_MARKED_RTL)) \
+	  > $(ECO1)/marked/release_1_1.log 2>&1 || { tail -20 $(ECO1)/marked/release_1_1.log; exit 1; }
+
+$(ECO1)/stamps/change: $(ECO1)/synth/synth.v $(ECO1)/marked/release_1_1/synth.v $(BUILD)/layout/eco.v \
+    eco/change_netlist.py FORCE
 	$(stamp)
 
 $(ECO1)/change/change.txt: $(ECO1)/stamps/change
 	@mkdir -p $(@D)
-	python3 eco/netlist_change.py --old $(BUILD)/layout/eco.v --new $(ECO1)/synth/synth.v \
+	python3 eco/change_netlist.py --old $(BUILD)/layout/eco.v --new $(ECO1)/synth/synth.v \
+	  --old-marked $(ECO1)/marked/release_1_0/synth.v --new-marked $(ECO1)/marked/release_1_1/synth.v \
 	  --liberty "$(SLOW_LIBS) $(MACRO_SLOW_LIBS)" --out $(@D) > $(@D)/change.log 2>&1 \
 	  || { tail -20 $(@D)/change.log; exit 1; }
 	@head -1 $(@D)/report.txt
+	@grep -x 'verification: EQUAL (every sink proved)' $(@D)/report.txt
 
 # ---------------------------------------------------------------------------
 # Layout change on 1.0's final database
