@@ -9,6 +9,7 @@ ECO1          := build/eco1
 ECO1_SRC      := $(ECO1)/src
 ECO1_LAYOUT   := $(ECO1)/layout
 ECO1_PATCHES  := eco/rtl.patch eco/bench.patch
+ECO1_CONFIG   := signoff/$(TOP)_eco1.toml
 ECO1_RTL      := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 ECO1_COPIED   := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tests/*/* tests/*/*/* model/*.py))
 
@@ -68,7 +69,7 @@ $(ECO1)/stamps/marked: $(RTL_FILES) $(ECO1_RTL) eco/mark_rtl.py $(SDC_ALL) tools
 $(ECO1)/marked/release_1_1/synth.v: $(ECO1)/stamps/marked
 	@mkdir -p $(ECO1)/marked
 	python3 eco/mark_rtl.py rtl $(ECO1)/marked/rtl_1_0 > $(ECO1)/marked/mark.log
-	python3 eco/mark_rtl.py $(ECO1_SRC)/rtl $(ECO1)/marked/rtl_1_1 >> $(ECO1)/marked/mark.log
+	python3 eco/mark_rtl.py $(ECO1_SRC)/rtl $(ECO1)/marked/rtl_1_1 --release-1-1 >> $(ECO1)/marked/mark.log
 	$(SYNTH_RUN) $(ECO1)/marked/release_1_0 $(SDC_FUNC) $(addprefix $(ECO1)/marked/rtl_1_0/,$(ECO1_MARKED_RTL)) \
 	  > $(ECO1)/marked/release_1_0.log 2>&1 || { tail -20 $(ECO1)/marked/release_1_0.log; exit 1; }
 	$(SYNTH_RUN) $(@D) $(SDC_FUNC) $(addprefix $(ECO1)/marked/rtl_1_1/,$(ECO1_MARKED_RTL)) \
@@ -86,6 +87,11 @@ $(ECO1)/change/change.txt: $(ECO1)/stamps/change
 	  || { tail -20 $(@D)/change.log; exit 1; }
 	@head -1 $(@D)/report.txt
 	@grep -x 'verification: EQUAL (every sink proved)' $(@D)/report.txt
+
+# The frozen table of 1.1's sign-off excuses exactly the removed cells
+.PHONY: eco1-frozen-list
+eco1-frozen-list: $(ECO1)/change/change.txt
+	python3 eco/frozen_except.py $< $(ECO1_CONFIG)
 
 # ---------------------------------------------------------------------------
 # Layout change on 1.0's final database
@@ -132,7 +138,6 @@ $(ECO1_LAYOUT)/final.gds: $(ECO1_LAYOUT)/final.def flow/write_gds.py
 # Views, own checks and sign-off of release 1.1
 # ---------------------------------------------------------------------------
 
-ECO1_CONFIG   := signoff/$(TOP)_eco1.toml
 ECO1_SIGNOFF  ?= $(ECO1)/signoff
 
 # 1.0's targets, pointed at the ECO layout and the patched copy
@@ -179,7 +184,7 @@ eco1-signoff: $(ECO1_LAYOUT)/final.gds
 	-$(MAKE) eco1-views
 	$(MAKE) -k -j2 --output-sync=target eco1-signoff-run eco1-own-checks
 
-eco1-signoff-run: $(ECO1_LAYOUT)/final.gds $(ECO1)/synth/synth.v
+eco1-signoff-run: $(ECO1_LAYOUT)/final.gds $(ECO1)/synth/synth.v eco1-frozen-list
 	signoff run $(ECO1_CONFIG) --out $(ECO1_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 all: eco1-gds

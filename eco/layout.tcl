@@ -202,7 +202,11 @@ foreach inst $added {
 }
 
 # Fill makes room, and every start cell is held while the new cells are
-# legalized near their estimates. Fill goes back into the gaps after routing.
+# spread from their estimates by the global placer and legalized. Left at
+# their estimates, the 2,000 new cells of the fetch unit piled up, and the
+# incremental route kept 3,251 tracks of overflow there. The padding keeps
+# a site free beside each new cell, for its pins. Fill goes back into the
+# gaps after routing.
 remove_fillers
 set held {}
 foreach inst [$block getInsts] {
@@ -211,7 +215,10 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
+global_placement -incremental -density 0.6
+set_placement_padding -instances $added -left 1 -right 1
 detailed_placement
+set_placement_padding -instances $added -left 0 -right 0
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }

@@ -1,11 +1,14 @@
 # ===========================================================================
 # mark_rtl.py: RTL copy with the changed signals kept as nets
 # ===========================================================================
-# Usage: python3 eco/mark_rtl.py RTL_FOLDER OUT_FOLDER
+# Usage: python3 eco/mark_rtl.py RTL_FOLDER OUT_FOLDER [--release-1-1]
 # Copies every .sv file and puts a keep attribute on the signals whose
 # expressions release 1.1 changes. Synthesized, the copy of 1.0 shows which
 # nets of 1.0's layout carry them, and the copy of 1.1 gives their new
-# logic. Each marked declaration must be found exactly once.
+# logic. In the copy of 1.1, each changed expression is also split into its
+# 1.0 part, kept as a net, and the term that 1.1 adds, so that the new logic
+# reuses 1.0's net and adds one gate level to it. The split copy has the
+# same function. Each edit must be found exactly once.
 
 import os
 import shutil
@@ -18,7 +21,22 @@ MARKS = [
     ("sch_core.sv", "  logic [8:0]   drop_queue;\n"),
 ]
 
+SPLITS = [
+    ("sch_fetch.sv",
+     "  assign drop_queue = beat_reclaim ? reclaim_queue :\n"
+     "                      (beat_no_room || beat_skip_drop) ? beat_queue : check_queue;\n",
+     "  (* keep *) logic [8:0] drop_queue_before;\n"
+     "  assign drop_queue_before = (beat_no_room || beat_skip_drop) ? beat_queue : check_queue;\n"
+     "  assign drop_queue = beat_reclaim ? reclaim_queue : drop_queue_before;\n"),
+    ("sch_fetch.sv",
+     "    assign open    = beat_start && beat_want && ((buffer_found && (buffer_id == BW'(b))) || reopen);\n",
+     "    (* keep *) logic open_before;\n"
+     "    assign open_before = beat_start && beat_want && buffer_found && (buffer_id == BW'(b));\n"
+     "    assign open    = open_before || (beat_start && beat_want && reopen);\n"),
+]
+
 source, target = sys.argv[1:3]
+release_1_1 = sys.argv[3:] == ["--release-1-1"]
 shutil.rmtree(target, ignore_errors=True)
 os.makedirs(target)
 for name in sorted(os.listdir(source)):
@@ -35,3 +53,12 @@ for name, line in MARKS:
     text = text.replace(line, indent + "(* keep *) " + line.lstrip())
     open(path, "w").write(text)
     print(f"mark_rtl: {name}: {line.strip()}")
+
+for name, before, after in SPLITS if release_1_1 else []:
+    path = os.path.join(target, name)
+    text = open(path).read()
+    count = text.count(before)
+    if count != 1:
+        sys.exit(f"mark_rtl: '{before.strip()}' found {count} times in {path}")
+    open(path, "w").write(text.replace(before, after))
+    print(f"mark_rtl: {name}: {before.strip().splitlines()[0]} split")

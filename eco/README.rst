@@ -1,0 +1,72 @@
+.. ==========================================================================
+.. README.rst: functional ECO of release 1.1
+.. ==========================================================================
+
+===========================
+Release 1.1, functional ECO
+===========================
+
+Release 1.1 changes release 1.0's signed-off layout by a functional ECO.
+Release 1.0's sources and flow are never edited, so ``make gds`` still
+builds 1.0's layout, and that layout is the start of 1.1. The files of this
+folder hold everything that 1.1 adds.
+
+=========================  =====================================================
+File                       Contents
+=========================  =====================================================
+``rtl.patch``              the RTL change (section 6.5 of the specification)
+``bench.patch``            the new bench tests and assertions
+``faults/``                planted faults that the new tests must catch
+``eco1.mk``                the make targets of 1.1, included by the Makefile
+``design_json.py``         the design description of the patched copy
+``mark_rtl.py``            RTL copies with the changed signals kept as nets
+``change_netlist.py``      the netlist change, found at internal nets and proved
+``frozen_except.py``       the removed cells in the frozen table of sign-off
+``layout.tcl``             the change spliced into 1.0's final database
+``repair.tcl``             repair of each mode with every start cell held
+``compare_abstract.py``    pins and outline of 1.1's abstract against 1.0's
+=========================  =====================================================
+
+1 Steps
+=======
+
+The steps run in this order, each on the results of the one before.
+
+====================  ==============================================================
+Target                Step
+====================  ==============================================================
+``eco1-src``          copies the sources to ``build/eco1/src`` and applies both
+                      patches
+``eco1-synth``        synthesizes the copy with 1.0's synthesis script, which gives
+                      the equivalence reference of 1.1
+``eco1-change``       finds the change between 1.0's final netlist and 1.1's
+                      synthesis, proves the changed netlist equal to the latter,
+                      and reports the cells added and removed
+``eco1``              removes and adds the cells on 1.0's final database, places
+                      the new ones near their pins with every start cell held,
+                      joins the new flops to their neighbours' clock leaves and to
+                      a scan chain, routes the touched nets and repairs each mode
+``eco1-gds``          writes the GDS
+``eco1-views``        writes the hand-off views of 1.1
+``eco1-own-checks``   the project's own checks on 1.1
+``eco1-signoff``      the views, the sign-off of ``signoff/copperhead_sch_eco1.toml``
+                      and the own checks
+====================  ==============================================================
+
+2 Finding the change
+====================
+
+Combinational cells have generated names, so 1.0's final netlist and 1.1's
+synthesis cannot be paired cell by cell, and replacing the logic cone of
+every register whose next state changes would replace thousands of cells.
+The change is therefore found at internal nets. Both RTLs are synthesized
+once more with the signals whose expressions 1.1 alters kept as named nets
+(``mark_rtl.py``). All four netlists are joined in one and-inverter graph,
+and SAT sweeping of it proves which nets are equal or complementary. The
+nets of 1.0's final netlist that carry a changed signal are found by its
+1.0 function, and the roots of their buffer and inverter trees are driven
+by its 1.1 function instead. Registers whose next state still differs are
+fixed at their data pins. The new logic is taken from 1.1's marked netlist,
+cut at nets proved equal to existing ones, and cells left without a load
+are removed. The changed netlist is then proved equal to 1.1's synthesis,
+sink by sink, and the step fails otherwise.
