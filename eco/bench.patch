@@ -1,6 +1,28 @@
+diff -ruN a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -92,12 +92,12 @@
+       "+test=credits,in_flight",
+       "+test=drr,grant_order",
+       "+test=shaping",
+-      "+test=blocked",
+-      "+test=banks",
+-      "+test=reset_core,stale_tags",
+-      "+test=reset_mem",
++      "+test=blocked,filled_8",
++      "+test=banks,filled_16",
++      "+test=reset_core,stale_tags,held_rows",
++      "+test=reset_mem,filled_32",
+       "+test=reset_mixed,test_mode",
+-      "+test=registers",
++      "+test=registers,give_up_clash",
+       "+test=workload",
+       "+test=random"
+     ]
+diff -ruN a/tb/copperhead_sch_tb.sv b/tb/copperhead_sch_tb.sv
 --- a/tb/copperhead_sch_tb.sv
 +++ b/tb/copperhead_sch_tb.sv
-@@ -394,6 +394,162 @@
+@@ -394,6 +394,183 @@
    end
  
    // =========================================================================
@@ -87,10 +109,31 @@
 +  function automatic int classes_ready(input int count);
 +    return $countones(dut.u_core.class_ready & ((128'(1) << count) - 128'(1)));
 +  endfunction
++
++  function automatic int buffers_held();
++    return $countones(dut.u_core.u_fetch.buffer_full);
++  endfunction
++
++  // release 1.0 keeps no stall flag
++  function automatic int buffers_stalled();
++`ifdef RELEASE_1_0
++    return 0;
++`else
++    return $countones(dut.u_core.u_fetch.buffer_full & dut.u_core.u_fetch.buffer_stalled);
++`endif
++  endfunction
 +`else
 +  localparam bit PROBES = 1'b0;
 +
 +  function automatic int classes_ready(input int count);
++    return -1;
++  endfunction
++
++  function automatic int buffers_held();
++    return -1;
++  endfunction
++
++  function automatic int buffers_stalled();
 +    return -1;
 +  endfunction
 +`endif
@@ -163,7 +206,79 @@
    // Bench tasks
    // =========================================================================
  
-@@ -2412,20 +2568,209 @@
+@@ -1805,6 +1982,28 @@
+            offset == CLASS_RATE + 12'h100 || offset == CLASS_RATE + 12'h1FC;
+   endfunction
+ 
++  // A class rate is read or written when the bucket walk reaches its row, so
++  // a list of class rates is read in walk order, each row at least WALK_GAP
++  // rows after the one before, rather than up to a whole walk apart.
++  localparam int WALK_GAP = 40;
++
++  task automatic class_rates_expect(input int rows [$], input logic [31:0] values [$], input string label);
++    int last;
++    int best;
++    last = -WALK_GAP;
++    while (rows.size() != 0) begin
++      best = 0;
++      /*verilator unroll_disable*/
++      foreach (rows[i]) begin
++        if ((rows[i] - last - WALK_GAP + 256) % 128 < (rows[best] - last - WALK_GAP + 256) % 128) best = i;
++      end
++      reg_expect(CLASS_RATE + 12'(4 * rows[best]), values[best], label);
++      last = rows[best];
++      rows.delete(best);
++      values.delete(best);
++    end
++  endtask
++
+   task automatic run_registers();
+     logic [127:0] entry;
+     logic [15:0]  flags;
+@@ -1815,6 +2014,8 @@
+     logic [31:0]  data;
+     int           status;
+     int           queue;
++    int           rate_rows [$];
++    logic [31:0]  rate_values [$];
+     watchdog_ns = 150_000.0;
+ 
+     // reset values
+@@ -1824,9 +2025,16 @@
+       flags = entry[127:112];
+       if (flags == 16'hFFFF) break;
+       if (flags[1]) continue;
+-      if (entry[107:96] >= CLASS_RATE && entry[103:96] % 16 != 0) continue;
++      if (entry[107:96] >= CLASS_RATE) begin
++        if (entry[103:96] % 16 == 0) begin
++          rate_rows.push_back(int'(entry[107:96] - CLASS_RATE) / 4);
++          rate_values.push_back(entry[95:64]);
++        end
++        continue;
++      end
+       reg_expect(entry[107:96], entry[95:64], "reset value");
+     end
++    class_rates_expect(rate_rows, rate_values, "reset value");
+ 
+     // read and write
+     /*verilator unroll_disable*/
+@@ -1914,8 +2122,14 @@
+     reg_expect(CONTROL, 32'h0, "CONTROL after core reset");
+     reg_expect(CHANNEL_CREDIT + 12'd8, 32'd0, "credits after core reset");
+     reg_expect(RING_BASE_HI, 32'h0, "ring base after core reset");
++    rate_rows   = {};
++    rate_values = {};
+     /*verilator unroll_disable*/
+-    for (int n = 0; n < 128; n += 9) reg_expect(CLASS_RATE + 12'(4 * n), 32'h0, "class rate after core reset");
++    for (int n = 0; n < 128; n += 9) begin
++      rate_rows.push_back(n);
++      rate_values.push_back(32'h0);
++    end
++    class_rates_expect(rate_rows, rate_values, "class rate after core reset");
+   endtask
+ 
+   // =========================================================================
+@@ -2412,20 +2626,360 @@
    endtask
  
    // =========================================================================
@@ -336,6 +451,157 @@
 +  endtask
 +
 +  // =========================================================================
++  // Run held_rows: rows held back by class buckets given up by age
++  // =========================================================================
++
++  // Queue 0 of class 0 on eight channels caches its first line while no
++  // channel has credit, and its class bucket is then set to one byte per 128
++  // cycles. Each queue gets 8 more descriptors and its channel credit, so its
++  // one grant reads the second line, whose two rows wait in row buffers for
++  // the class bucket. These 16 rows fill every buffer while their channels
++  // have credit and channel tokens, so no arriving line may take one, and
++  // queue 0 of channel 8 loses each line that it reads until the age limit
++  // gives a row up, about 8 ticks of 64 cycles after the buffers fill. Its
++  // 8 descriptors must be granted within HELD_LIMIT cycles of its
++  // notification, and it must have lost a line first.
++  // The classes lie 36 rows apart in the order of the bucket walk, so that a
++  // rate write is served about 36 cycles after the one before it, not a whole
++  // walk later.
++  localparam int HELD_CHANNELS [8] = '{0, 9, 18, 27, 4, 13, 22, 31};
++  localparam int HELD_OPEN         = 8;
++  localparam int HELD_LIMIT        = 1000;
++
++  task automatic run_held_rows();
++    int     open_queue;
++    int     queue;
++    longint start_reads [512];
++    longint start_age;
++    longint waited;
++    longint reads_before;
++    int     held;
++    int     stalled;
++    watchdog_ns = 20_000.0;
++    quiet_start("held rows");
++    off_edge();
++    rst_core_n = 1'b0;
++    ring_after_reset();
++    #(RESET_MIN_NS);
++    rst_core_n = 1'b1;
++    wait_init("held rows");
++    start_traffic(5);
++    memory_latency(40.0, 0.0);
++    u_memory.in_order          = 1'b0;
++    u_memory.req_stall_percent = 0;
++    u_memory.rsp_gap_percent   = 0;
++    gnt_ready_percent          = 100;
++    open_queue = queue_of(HELD_OPEN, 0, 0);
++    /*verilator unroll_disable*/
++    for (int q = 0; q < 512; q++) start_reads[q] = longint'(u_memory.requests_of_queue[q]);
++
++    // first lines, cached with no credit, then the class buckets
++    /*verilator unroll_disable*/
++    foreach (HELD_CHANNELS[i]) begin
++      u_writer.length_of[queue_of(HELD_CHANNELS[i], 0, 0)] = 512;
++      u_writer.add(queue_of(HELD_CHANNELS[i], 0, 0), 8);
++    end
++    /*verilator unroll_disable*/
++    foreach (HELD_CHANNELS[i]) reg_write(CLASS_RATE + 12'(16 * HELD_CHANNELS[i]), 32'h1);
++    waited = 0;
++    while (u_memory.outstanding != 0 || waited < 40) begin
++      @(posedge clk_core);
++      waited++;
++    end
++
++    // second lines, read by the one grant that each bucket allows
++    /*verilator unroll_disable*/
++    foreach (HELD_CHANNELS[i]) begin
++      u_writer.add(queue_of(HELD_CHANNELS[i], 0, 0), 8);
++      credit_windows(64, HELD_CHANNELS[i], HELD_CHANNELS[i]);
++    end
++    credit_windows(64, HELD_OPEN, HELD_OPEN);
++    waited = 0;
++    while (u_memory.outstanding != 0 || waited < 100) begin
++      @(posedge clk_core);
++      waited++;
++    end
++    core_cycles(20);
++    /*verilator unroll_disable*/
++    foreach (HELD_CHANNELS[i]) begin
++      queue = queue_of(HELD_CHANNELS[i], 0, 0);
++      if (u_scoreboard.grants_of_queue[queue] != 1 || u_memory.requests_of_queue[queue] - start_reads[queue] != 2)
++        fail($sformatf("held rows: queue %0d had %0d grants and %0d line reads, not 1 and 2", queue,
++                       u_scoreboard.grants_of_queue[queue], u_memory.requests_of_queue[queue] - start_reads[queue]));
++    end
++    held    = buffers_held();
++    stalled = buffers_stalled();
++    if (PROBES && (held != 16 || stalled != 0))
++      fail($sformatf("held rows: %0d row buffers full, %0d of them stalled, before the open queue", held, stalled));
++
++    // the open queue
++    start_age = drops_age;
++    u_writer.length_of[open_queue] = 512;
++    u_writer.add(open_queue, 8);
++    waited = 0;
++    while (u_scoreboard.grants_of_queue[open_queue] == 0 && waited < HELD_LIMIT) begin
++      @(posedge clk_core);
++      waited++;
++    end
++    reads_before = u_memory.requests_of_queue[open_queue] - start_reads[open_queue];
++    while (u_scoreboard.grants_of_queue[open_queue] < 8 && waited < HELD_LIMIT) begin
++      @(posedge clk_core);
++      waited++;
++    end
++    if (PROBES)
++      note($sformatf("held rows: open queue granted %0d of 8 after %0d cycles and %0d line reads; %0d buffers full, %0d stalled, %0d age give-ups",
++                     u_scoreboard.grants_of_queue[open_queue], waited, reads_before, held, stalled, drops_age - start_age));
++    else
++      note($sformatf("held rows: open queue granted %0d of 8 after %0d cycles and %0d line reads; buffers not counted without RTL_PROBES",
++                     u_scoreboard.grants_of_queue[open_queue], waited, reads_before));
++    if (u_scoreboard.grants_of_queue[open_queue] < 8)
++      fail($sformatf("held rows: queue %0d granted %0d of 8 descriptors in %0d cycles while rows held by class buckets filled the row buffers",
++                     open_queue, u_scoreboard.grants_of_queue[open_queue], HELD_LIMIT));
++    else if (reads_before < 2)
++      fail($sformatf("held rows: queue %0d lost no line before its first grant, so the row buffers were not full", open_queue));
++    if (PROBES && drops_age == start_age) fail("held rows: no row was given up by age");
++
++    /*verilator unroll_disable*/
++    foreach (HELD_CHANNELS[i]) reg_write(CLASS_RATE + 12'(16 * HELD_CHANNELS[i]), 32'h0);
++    drain(8000, "held rows");
++    /*verilator unroll_disable*/
++    foreach (HELD_CHANNELS[i]) credit_windows(0, HELD_CHANNELS[i], HELD_CHANNELS[i]);
++    credit_windows(0, HELD_OPEN, HELD_OPEN);
++  endtask
++
++  // A fab reset in the middle of a slow register read. Section 10.2 of the
++  // specification requires the next access to be served afresh; the RTL
++  // fails this (a listed miss, not one of design.json's runs).
++  task automatic run_fab_reset_read();
++    int          status;
++    int          first_status;
++    logic [31:0] data;
++    watchdog_ns = 40_000.0;
++    enable();
++    reg_write(CLASS_RATE + 12'(4 * 70), 32'h1234);
++    /*verilator unroll_disable*/
++    for (int k = 0; k < 12; k++) begin
++      fork
++        u_ahb.read(CLASS_RATE + 12'(4 * 70), data, status);
++        begin
++          fab_cycles(k + 1);
++          #0.4;
++          pulse_fab_reset(RESET_MIN_NS);
++        end
++      join
++      $display("k=%0d status %0d data %h at %0t", k, status, data, $realtime);
++      u_ahb.read(ID_ADDRESS, data, first_status);
++      $display("  first after: status %0d data %h waits %0d at %0t", first_status, data, u_ahb.last_waits, $realtime);
++      if (first_status == OKAY && data !== ID_VALUE) fail($sformatf("fab reset %0d during a class rate read: ID reads %h", k, data));
++      reg_expect(ID_ADDRESS, ID_VALUE, $sformatf("fab reset %0d: second access", k));
++      reg_expect(CLASS_RATE + 12'(4 * 70), 32'h1234, $sformatf("fab reset %0d: class rate", k));
++    end
++  endtask
++
++  // =========================================================================
    // Run in_flight: channel token reservations of picks in flight
    // =========================================================================
  
@@ -376,7 +642,7 @@
      reg_write(CHANNEL_RATE + 12'(4 * channel), shaped ? 32'hFFFF : 32'h0);
      /*verilator unroll_disable*/
      for (int k = 0; k < 4; k++) begin
-@@ -2442,31 +2787,33 @@
+@@ -2442,31 +2996,33 @@
      granted = u_scoreboard.grants_of_channel[channel] - start;
      u_writer.stop_backlog();
      drain(8000, "in flight");
@@ -425,7 +691,7 @@
    endtask
  
    // =========================================================================
-@@ -2597,10 +2944,17 @@
+@@ -2597,10 +3153,19 @@
    initial begin int n; wait (run_started); n = step_of("grant_order"); if (n >= 0) begin wait (step_index == n); run_grant_order(); end_step(); end end
    initial begin int n; wait (run_started); n = step_of("in_flight");   if (n >= 0) begin wait (step_index == n); run_in_flight();   end_step(); end end
    initial begin int n; wait (run_started); n = step_of("stale_tags");  if (n >= 0) begin wait (step_index == n); run_stale_tags();  end_step(); end end
@@ -433,6 +699,8 @@
 +  initial begin int n; wait (run_started); n = step_of("filled_16");   if (n >= 0) begin wait (step_index == n); run_filled(16);    end_step(); end end
 +  initial begin int n; wait (run_started); n = step_of("filled_32");   if (n >= 0) begin wait (step_index == n); run_filled(32);    end_step(); end end
 +  initial begin int n; wait (run_started); n = step_of("give_up_clash"); if (n >= 0) begin wait (step_index == n); run_give_up_clash(); end_step(); end end
++  initial begin int n; wait (run_started); n = step_of("fab_reset_read"); if (n >= 0) begin wait (step_index == n); run_fab_reset_read(); end_step(); end end
++  initial begin int n; wait (run_started); n = step_of("held_rows");   if (n >= 0) begin wait (step_index == n); run_held_rows();   end_step(); end end
  
    task automatic finish_run();
      core_cycles(20);
@@ -443,6 +711,7 @@
      if (all_errors() != 0) begin
        $display("BENCH FAIL %s: %0d errors", test_name, all_errors());
        $error("errors in run %s", test_name);
+diff -ruN a/tb/tb_cxl_memory.sv b/tb/tb_cxl_memory.sv
 --- a/tb/tb_cxl_memory.sv
 +++ b/tb/tb_cxl_memory.sv
 @@ -32,6 +32,8 @@
@@ -483,25 +752,23 @@
        sending     = 1'b1;
        beat        = 0;
      end
---- a/design.json
-+++ b/design.json
-@@ -92,12 +92,12 @@
-       "+test=credits,in_flight",
-       "+test=drr,grant_order",
-       "+test=shaping",
--      "+test=blocked",
--      "+test=banks",
-+      "+test=blocked,filled_8",
-+      "+test=banks,filled_16",
-       "+test=reset_core,stale_tags",
--      "+test=reset_mem",
-+      "+test=reset_mem,filled_32",
-       "+test=reset_mixed,test_mode",
--      "+test=registers",
-+      "+test=registers,give_up_clash",
-       "+test=workload",
-       "+test=random"
-     ]
+diff -ruN a/tests/bench_sweep/README.rst b/tests/bench_sweep/README.rst
+--- a/tests/bench_sweep/README.rst
++++ b/tests/bench_sweep/README.rst
+@@ -12,7 +12,11 @@
+ from three random starts; the sweep looks for rarer misses on the RTL. Run it as
+ ``make bench-sweep STARTS=N`` or ``tests/bench_sweep/run.sh N [RTL_FOLDER]``
+ from the repository root; RTL_FOLDER replaces ``rtl/`` in the file list. Logs
+-stand in ``build/bench_sweep/runs``.
++stand in ``build/bench_sweep/runs``. The bench is built with
++``+define+RTL_PROBES``, which adds the testbench's checks on internal signals
++of the fetch unit. These run on the RTL alone, since netlists keep no internal
++names. ``SWEEP_DEFINES`` adds defines, and ``+define+RELEASE_1_0`` leaves out
++the probe of the row-buffer release that the RTL of release 1.0 does not have.
+ 
+ A run passes when its last line before the simulator's report is BENCH PASS
+ and no line holds BENCH FAIL or %Error. A miss listed in ``listed`` (one row
+diff -ruN a/tests/bench_sweep/run.sh b/tests/bench_sweep/run.sh
 --- a/tests/bench_sweep/run.sh
 +++ b/tests/bench_sweep/run.sh
 @@ -24,6 +24,9 @@
@@ -523,18 +790,3 @@
      || { tail -20 "$work/build.log"; fail "the bench did not build"; }
  [ -x "$work/obj/bench" ] || fail "no bench was built"
  
---- a/tests/bench_sweep/README.rst
-+++ b/tests/bench_sweep/README.rst
-@@ -12,7 +12,11 @@
- from three random starts; the sweep looks for rarer misses on the RTL. Run it as
- ``make bench-sweep STARTS=N`` or ``tests/bench_sweep/run.sh N [RTL_FOLDER]``
- from the repository root; RTL_FOLDER replaces ``rtl/`` in the file list. Logs
--stand in ``build/bench_sweep/runs``.
-+stand in ``build/bench_sweep/runs``. The bench is built with
-+``+define+RTL_PROBES``, which adds the testbench's checks on internal signals
-+of the fetch unit. These run on the RTL alone, since netlists keep no internal
-+names. ``SWEEP_DEFINES`` adds defines, and ``+define+RELEASE_1_0`` leaves out
-+the probe of the row-buffer release that the RTL of release 1.0 does not have.
- 
- A run passes when its last line before the simulator's report is BENCH PASS
- and no line holds BENCH FAIL or %Error. A miss listed in ``listed`` (one row

@@ -178,7 +178,7 @@ eco1-reset-xcheck: $(ECO1)/design.json
 	cd $(ECO1_SRC) && tests/reset_xcheck/run.sh
 
 eco1-own-checks: $(ECO1_LAYOUT)/final.gds
-	$(MAKE) -k eco1-layout-checks eco1-reset-xcheck eco1-bench-sweep eco1-abstract eco1-views-check
+	$(MAKE) -k eco1-layout-checks eco1-reset-xcheck eco1-bench-sweep eco1-listed-misses eco1-abstract eco1-views-check
 
 eco1-signoff: $(ECO1_LAYOUT)/final.gds
 	-$(MAKE) eco1-views
@@ -199,3 +199,16 @@ eco1-bench-on-1.0: $(ECO1)/design.json
 	  [ $$status -eq 1 ] && grep -q -E '^MISS: reset_mem,filled_32 ' bench_on_1_0.log \
 	  && ! grep -E '^MISS' bench_on_1_0.log | grep -v -E 'filled_(8|16|32) |give_up_clash '
 	@echo "eco1: the new tests miss on 1.0's RTL, and every other run passes"
+
+# Listed misses: bench tests that fail on 1.1's RTL for a known fault and are
+# not among design.json's runs. Each must still fail. The bench is the one
+# that make eco1-bench-sweep built.
+.PHONY: eco1-listed-misses
+ECO1_BENCH := $(ECO1_SRC)/build/bench_sweep/obj/bench
+
+eco1-listed-misses:
+	@test -x $(ECO1_BENCH) || { echo "eco1: no bench at $(ECO1_BENCH); run make eco1-bench-sweep"; exit 1; }
+	cd $(ECO1_SRC) && ! build/bench_sweep/obj/bench +test=fab_reset_read +period_ns=1.111 \
+	  > build/fab_reset_read.log 2>&1 || { tail -5 build/fab_reset_read.log; exit 1; }
+	@grep -m1 'BENCH FAIL' $(ECO1_SRC)/build/fab_reset_read.log
+	@echo "eco1: listed miss fab_reset_read (a fab reset during a slow register read) still fails"

@@ -65,8 +65,13 @@ proc signature {inst} {
     list [[$inst getMaster] getName] [$inst getLocation] $pins
 }
 
+# Up to three rounds, each on the extracted wires of the one before: after
+# the splice, one round took func from -1,058 to -271 ps, and the new logic
+# of the fetch unit needs more sizing than one round gives.
+set rounds 3
+set guides $::env(ECO_GUIDES)
 set changed 0
-if {$needed} {
+for {set round 1} {$needed && $round <= $rounds} {incr round} {
     foreach inst [$block getInsts] {
         set was([$inst getName]) [signature $inst]
     }
@@ -74,7 +79,7 @@ if {$needed} {
     set macro_before [macro_input_buffers]
 
     remove_fillers
-    read_guides $::env(ECO_GUIDES)
+    read_guides $guides
     global_route -start_incremental
     # Buffers of the start layout stay, and no start cell moves, so that the
     # frozen placement holds: repair only adds cells and resizes in place.
@@ -114,7 +119,8 @@ if {$needed} {
         }
     }
     global_route -end_incremental -congestion_report_file $::env(ECO1_OUT_DIR)/repair_${mode}_congestion.rpt
-    write_guides $::env(ECO1_OUT_DIR)/repair_${mode}.guide
+    set guides $::env(ECO1_OUT_DIR)/repair_${mode}.guide
+    write_guides $guides
     detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
         -output_drc $::env(ECO1_OUT_DIR)/repair_${mode}_drc.rpt -verbose 1
 
@@ -129,12 +135,17 @@ if {$needed} {
     global_connect
     check_placement -verbose
 
-    puts "eco1: $mode cells added [expr {[llength [get_cells *]] - $cells_before}],\
+    puts "eco1: $mode round $round cells added [expr {[llength [get_cells *]] - $cells_before}],\
           [expr {[macro_input_buffers] - $macro_before}] of them before macro inputs,\
           [dict size $touched] nets routed again"
     extract
-    report after [misses]
-} else {
+    set after [misses]
+    report after $after
+    set gain [expr {[dict get $after setup] - [dict get $before setup]}]
+    set needed [expr {[dict get $after setup] < $setup_margin && $gain > 1.0}]
+    set before $after
+}
+if {$guides eq $::env(ECO_GUIDES)} {
     file copy -force $::env(ECO_GUIDES) $::env(ECO1_OUT_DIR)/repair_${mode}.guide
 }
 puts "eco1: $mode $changed cells new or changed"

@@ -46,6 +46,10 @@ Run                             New step
 ``test=registers,give_up_clash``  an intake give-up and an expired row in the
                                 same cycle, then a full drain
 ``test=credits,in_flight``      shaped at least 99% of unshaped (was 95%)
+``test=reset_core,stale_tags,   rows held by class buckets fill every row
+held_rows``                     buffer while their channels have credit, and
+                                a new queue must still be served, by the age
+                                give-up, within 1,000 cycles
 ==============================  ==============================================
 
 A filled test waits 1,500 cycles after filling and opens credit on every
@@ -84,7 +88,9 @@ the credit. 1.1 had 11 no-room drops, 181 releases and no age give-up.
 
 On 1.1 every run passed: the 12 runs from zeros, the bench sweep from 5
 random starts (84 of 84), and sign-off's design (14 of 14) and bench (18 of
-18) checks, with 900 M/s in the workload. The drop assertions fired in no
+18) checks, with 900 M/s in the workload. These figures are those of the
+bench before held_rows. With it, the 12 runs from zeros, the sweep from 5
+random starts (84 of 84) and the design and bench checks passed again. The drop assertions fired in no
 run. The give-up clash met its case 5 to 9 times a run. Over 20 starts the
 shaped in_flight windows passed 99.52% to 100.48% of the unshaped ones
 (mean 99.98%), so the bound of 99% sees a loss of 2%.
@@ -112,7 +118,46 @@ probes the assertions report two drops in one cycle and a line discarded
 with its queue not marked. Without them the drain finds 40 descriptors
 never granted.
 
-5 Two figures that run 21 left open
+5 Mutants
+=========
+
+Sign-off's mutants check of 1.1 (``signoff run
+signoff/copperhead_sch_eco1.toml --only mutants``) first caught 30 of 30
+and 19 of 20. The survivor stuck the condition of the age give-up (at most
+one free buffer) at 0, so that no waiting row was ever given up by age. In
+1.1 the intake give-up covers rows of stalled channels, and no run still
+needed the age rule with the sign-off seed. The step held_rows was added
+for it: with the condition stuck it fails from every one of 22 starts
+(``queue 128 granted 0 of 8 descriptors in 1000 cycles``), and on 1.1 it
+passes in 491 to 548 cycles. With it, the check caught 30 of 30 and 20 of
+20. To stay within sign-off's 40 seconds for all runs, the register step
+now reads its 47 class-rate checks in the order in which the bucket walk
+reaches them (the same registers and values), which saves 4.6 us of
+simulated time. The runs then took 40.1 to 41.1 s on a loaded machine.
+
+The configuration ``signoff/copperhead_sch_eco1_fetch.toml`` draws the
+mutants from the fetch unit, the core and the few units whose ports keep a
+kept module from being written out. Its first draw caught 25 of 30 and 17
+of 20, before held_rows. Three survivors lay in 1.1's new logic or next to
+it: the exclusion of the buffer under check stuck, the open enable of
+buffer 5 stuck, and the age give-up above. Whether the two first are
+caught with held_rows was not run again.
+
+6 A fault of the register bridge found here
+===========================================
+
+A test written for a mutant of the fab reset showed a fault of 1.0 and
+1.1 alike. When ``rst_fab_n`` is pulsed during a read of a class rate after
+its request has crossed to the core, the next register access completes
+with the old read's data (``register 000 reads 00001234, expected
+43534801``), against section 10.2 of the specification. The core half stays
+busy with the old access for up to 260 cycles and keeps no record that the
+request fell, and the next request rises while the acknowledge is still
+low. The test (``+test=fab_reset_read``) is in the bench patch, outside
+design.json's runs, and ``make eco1-listed-misses`` requires it to fail.
+The RTL is not changed here.
+
+7 Two figures that run 21 left open
 ===================================
 
 The 6 to 13 no-room drops with 32 channels that found no row to give up
@@ -137,7 +182,7 @@ that restart an empty queue. The releases only moved the timing. Over seeds
 1 to 20 the mean is 12,685 bytes on 1.0 and 12,659 on 1.1, lower on 6 seeds,
 equal on 7 and higher on 7, and the least is 640 bytes above the bound.
 
-6 Not run here
+8 Not run here
 ==============
 
 Gate-level runs, coverage and mutants of 1.1 run with its sign-off and are
