@@ -81,10 +81,11 @@ for {set round 1} {$needed && $round <= $rounds} {incr round} {
     remove_fillers
     read_guides $guides
     global_route -start_incremental
-    # Buffers of the start layout stay, and no start cell moves, so that the
-    # frozen placement holds: repair only adds cells and resizes in place.
+    # Buffers of the start layout stay, no start cell moves and no cone of
+    # logic is rebuilt, so that the frozen placement holds: repair only adds
+    # cells and resizes in place. With remapping on, a round removed 26 cells.
     repair_design
-    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_cell_moves
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_cell_moves -skip_remap
     repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -skip_cell_moves
 
     # Only new and resized cells move
