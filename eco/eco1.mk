@@ -60,10 +60,15 @@ $(ECO1)/synth/synth.v: $(ECO1)/stamps/synth
 
 # Both RTLs synthesized once more with the signals that the change alters
 # kept as named nets (eco/mark_rtl.py): 1.0's copy shows which nets of the
-# final netlist carry them, and 1.1's gives their new logic.
-ECO1_MARKED_RTL = $(notdir $(RTL_FILES))
+# final netlist carry them, and 1.1's gives their new logic. 1.1's copy is
+# mapped for a clk_core period of 700 ps, since its new logic goes into a
+# placed block where only it can be sized: mapped for 1,111 ps, the pick of
+# the row to give up missed setup by 149.5 ps after repair, and by 146.3 ps
+# mapped for 700 ps.
+ECO1_MARKED_RTL    = $(notdir $(RTL_FILES))
+ECO1_MARKED_PERIOD = 700.0
 
-$(ECO1)/stamps/marked: $(RTL_FILES) $(ECO1_RTL) eco/mark_rtl.py $(SDC_ALL) tools/synth.tcl tools/tools.mk FORCE
+$(ECO1)/stamps/marked: $(RTL_FILES) $(ECO1_RTL) eco/mark_rtl.py eco/eco1.mk $(SDC_ALL) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 
 $(ECO1)/marked/release_1_1/synth.v: $(ECO1)/stamps/marked
@@ -72,7 +77,10 @@ $(ECO1)/marked/release_1_1/synth.v: $(ECO1)/stamps/marked
 	python3 eco/mark_rtl.py $(ECO1_SRC)/rtl $(ECO1)/marked/rtl_1_1 --release-1-1 >> $(ECO1)/marked/mark.log
 	$(SYNTH_RUN) $(ECO1)/marked/release_1_0 $(SDC_FUNC) $(addprefix $(ECO1)/marked/rtl_1_0/,$(ECO1_MARKED_RTL)) \
 	  > $(ECO1)/marked/release_1_0.log 2>&1 || { tail -20 $(ECO1)/marked/release_1_0.log; exit 1; }
-	$(SYNTH_RUN) $(@D) $(SDC_FUNC) $(addprefix $(ECO1)/marked/rtl_1_1/,$(ECO1_MARKED_RTL)) \
+	sed 's/create_clock -name clk_core -period 1111.0 /create_clock -name clk_core -period $(ECO1_MARKED_PERIOD) /' \
+	  $(SDC_FUNC) > $(ECO1)/marked/release_1_1.sdc
+	grep -q -- '-period $(ECO1_MARKED_PERIOD) ' $(ECO1)/marked/release_1_1.sdc
+	$(SYNTH_RUN) $(@D) $(ECO1)/marked/release_1_1.sdc $(addprefix $(ECO1)/marked/rtl_1_1/,$(ECO1_MARKED_RTL)) \
 	  > $(ECO1)/marked/release_1_1.log 2>&1 || { tail -20 $(ECO1)/marked/release_1_1.log; exit 1; }
 
 $(ECO1)/stamps/change: $(ECO1)/synth/synth.v $(ECO1)/marked/release_1_1/synth.v $(BUILD)/layout/eco.v \

@@ -456,4 +456,13 @@ puts [format "eco1: spliced, func setup %.1f ps, hold %.1f ps, slew %d, cap %d" 
 report_checks -path_delay max -corner slow -through [get_pins -quiet -of_objects [get_cells eco1_*]] \
     -group_path_count 5 -format full_clock_expanded -digits 1 > $::env(ECO1_OUT_DIR)/spliced_paths.rpt
 
+# Names of the start cells, which the repair of each mode holds in place
+set names [open $::env(ECO1_OUT_DIR)/start_cells.txt w]
+foreach name [lsort [array names start]] {
+    if {[$block findInst $name] ne "NULL"} {
+        puts $names $name
+    }
+}
+close $names
+
 write_db $::env(ECO1_OUT)

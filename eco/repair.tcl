@@ -65,11 +65,17 @@ proc signature {inst} {
     list [[$inst getMaster] getName] [$inst getLocation] $pins
 }
 
-# Up to three rounds, each on the extracted wires of the one before: after
-# the splice, one round took func from -1,058 to -271 ps, and the new logic
-# of the fetch unit needs more sizing than one round gives.
-set rounds 3
+# Up to five rounds, each on the extracted wires of the one before, while
+# setup gains: after the splice, rounds took func from -1,448 to -291, -150
+# and -110 ps, since the new logic of the fetch unit needs more sizing than
+# one round gives.
+set rounds 5
 set guides $::env(ECO_GUIDES)
+set start_file [open $::env(ECO1_OUT_DIR)/start_cells.txt]
+while {[gets $start_file name] >= 0} {
+    set start_cell($name) 1
+}
+close $start_file
 set changed 0
 for {set round 1} {$needed && $round <= $rounds} {incr round} {
     foreach inst [$block getInsts] {
@@ -81,6 +87,18 @@ for {set round 1} {$needed && $round <= $rounds} {incr round} {
     remove_fillers
     read_guides $guides
     global_route -start_incremental
+
+    # The start cells of 1.0 are held from here on, so that repair resizes
+    # them only where they stay in place. Held after repair alone, 110 of
+    # them were shifted by the repair's own legalization.
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[info exists start_cell([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+
     # Buffers of the start layout stay, no start cell moves and no cone of
     # logic is rebuilt, so that the frozen placement holds: repair only adds
     # cells and resizes in place. With remapping on, a round removed 26 cells.
@@ -88,8 +106,7 @@ for {set round 1} {$needed && $round <= $rounds} {incr round} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_cell_moves -skip_remap
     repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -skip_cell_moves
 
-    # Only new and resized cells move
-    set held {}
+    # Only the cells that this round added move
     foreach inst [$block getInsts] {
         if {[info exists was([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
