@@ -12,15 +12,19 @@ Copperhead-SCH release notes
 A release is named by the commit of the repository from which ``make``
 builds it and by the run that signed it off. The table gives each release.
 
-=======  ===========  ===========================  ======================  ===========
-Release  Commit       Built by                     Sign-off                Status
-=======  ===========  ===========================  ======================  ===========
-1.0      3c29800      ``make`` (``make gds``)      run 19, SIGNOFF PASS    released
-1.1      RELEASE_11   ``make eco1-gds``            RUN_11                  STATUS_11
-=======  ===========  ===========================  ======================  ===========
+=======  ===========  ===========================  ==========================  ==============
+Release  Commit       Built by                     Sign-off                    Status
+=======  ===========  ===========================  ==========================  ==============
+1.0      3c29800      ``make gds``                 run 19, SIGNOFF PASS        released
+1.1      none yet     ``make eco1-gds``            not run, setup missed by    not signed off
+                                                   146.3 ps (run 23)
+=======  ===========  ===========================  ==========================  ==============
 
 Both releases build from every later commit: ``make gds`` gives 1.0's
 layout, which is also the start of 1.1, and ``make eco1-gds`` gives 1.1's.
+Release 1.1 gets a commit in this table once its whole sign-off with the
+release bars ends in SIGNOFF PASS. The figures of 1.1 below come from
+commit 3a378cf.
 The views of 1.0 are committed in ``views/`` and those of 1.1 in
 ``views/release_1_1/``.
 
@@ -47,12 +51,12 @@ and no cell of 1.0 moved.
 ==========================  ============================  =====================
 Item                        Release 1.1 against 1.0       Run
 ==========================  ============================  =====================
-Outline, pins, pin order    equal                         ECO_RUN
-Abstract (LEF)              ABSTRACT_DIFF                 ECO_RUN
-Timing models (Liberty)     ARCS_DIFF                     ECO_RUN
-Cells added, removed        CELLS_DIFF                    ECO_RUN
-Flops added                 64, in the fetch unit         ECO_RUN
-Scan chain CHAIN_N          CHAIN_OLD to CHAIN_NEW flops  ECO_RUN
+Outline, pins, pin order    equal                         24
+Abstract (LEF)              equal byte for byte           24
+Timing models (Liberty)     arcs rebuilt from the layout  24
+Cells added, removed        2,153 added, 472 removed      23
+Flops added                 64, in the fetch unit         23
+Scan chain 6                2,026 to 2,090 flops          23
 ==========================  ============================  =====================
 
 2.2 What the chip must do
@@ -61,9 +65,21 @@ Scan chain CHAIN_N          CHAIN_OLD to CHAIN_NEW flops  ECO_RUN
 * Take the new GDS, netlist, timing models and SPEF. The abstract keeps
   the pins and outline of 1.0, so the chip floorplan does not change.
 * Time the chip again with the new timing models at both corners.
-* Update the tester's length of scan chain CHAIN_N to CHAIN_NEW flops.
+* Update the tester's length of scan chain 6 to 2,090 flops.
   Every other chain keeps its length, and the test sequence is unchanged.
 * Run the chip's DRC and LVS again with the new GDS.
+
+Release 1.1 must not be taken before it is signed off: it misses setup at
+SS by 146.3 ps in the flow's own timing (run 23).
+
+2.3 Known faults
+----------------
+
+A fab reset (``rst_fab_n``) during a read of a class rate, once its request
+has crossed to the core, makes the next register access complete with the
+old read's data (section 10.2 of the specification; run 22). Both releases
+have it. The chip should not reset the fab domain alone while software
+accesses the block, or should repeat the first access after such a reset.
 
 3 Release 1.0
 =============
@@ -73,4 +89,5 @@ d7ea47b), signed off by run 19 under the release bars. It lacks the rule of
 section 2.1: a waiting row is given up by its age alone (8 ticks), so with
 many channels out of credit, lines of other channels are dropped and read
 again, and classes take longer to become ready when credit returns (run
-20). No descriptor is lost.
+20). No descriptor is lost. Its layout is shown in
+``doc/images/layout_release_1_0.png``.
