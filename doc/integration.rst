@@ -16,7 +16,8 @@ Copperhead-SCH interface specification. These notes give what the chip must
 provide and constrain, and what the hand-off views hold.
 
 **These notes describe release 1.0 (commit 3c29800, RTL d7ea47b), which is
-signed off.** Its release run (run 19) ended in SIGNOFF PASS under the
+signed off.** Release 1.1, a functional ECO of 1.0's layout, is not yet
+signed off, and section 14 gives what it changes for the chip. Its release run (run 19) ended in SIGNOFF PASS under the
 release bars, on the layout of runs 15 and 18 (the same routed DEF), from
 which the outline, the pins and the hand-off views come. Every figure of
 run 19 equals that of run 18, whose figures the sections below give. In run
@@ -566,7 +567,7 @@ the outline fixed at RTL freeze, so the outline and pin positions of section
 11.3, and run 18, whose routed DEF is that of run 15, proved with its check
 ``rebuilt`` that the committed abstract and models equal those that ``make
 views`` built from its checkout. Run 19, the release run of release 1.0
-(commit 3c29800, tag ``v1.0``), did the same under the release bars. They
+(commit 3c29800), did the same under the release bars. They
 are the views for hand-off.
 
 13 Open items
@@ -575,12 +576,49 @@ are the views for hand-off.
 The open items that concern the chip are listed below. The README lists
 every open item of the block.
 
-* The block does not give up a row buffer held for a channel without credit
-  or channel tokens when another line needs it (specification, section
-  6.5). Waiting rows are given up by age alone. While many channels hold no
-  credit, lines of other queues are then dropped and read again, so classes
-  can take longer to become ready after credit returns (run 20). No
-  descriptor is lost.
+* Release 1.0 does not give up a row buffer held for a channel without
+  credit or channel tokens when another line needs it (specification,
+  section 6.5). Waiting rows are given up by age alone. While many channels
+  hold no credit, lines of other queues are then dropped and read again, so
+  classes can take longer to become ready after credit returns (run 20). No
+  descriptor is lost. Release 1.1 builds the rule (section 14).
+* In both releases, a fab reset (``rst_fab_n``) during a read of a class
+  rate, once its request has crossed to the core, makes the next register
+  access complete with the old read's data (run 22). The chip should not
+  reset the fab domain alone while software accesses the block, or should
+  repeat the first access after such a reset.
 * The SRAM macros have typical-only views and no layout (section 10).
 * The block holds 137,527 standard cells at synthesis (run 18), 2.75 times the
   plan's 50,000, within the bar of 150,000.
+
+14 Release 1.1
+==============
+
+Release 1.1 is a functional ECO of release 1.0's layout. It builds the rule
+of section 6.5 of the specification that 1.0 lacks: a waiting row of a
+channel without credit or channel tokens is given up to a row that finds no
+free buffer. Ports, registers, fields and every other rule are those of 1.0.
+The release notes name both releases by commit and run.
+
+The table gives what changes for the chip.
+
+=================================  ==============================================  ===
+Item                               Release 1.1                                     Run
+=================================  ==============================================  ===
+Outline, pins, layers, pin order   as 1.0 (the abstract's pins and outline equal)  24
+Macro places, supply pins, bumps   as 1.0 (no start cell moved)                    24
+Netlist                            2,153 cells added (64 flops), 472 removed       23
+Scan chain 6                       2,090 flops (2,026 in 1.0), others as 1.0       23
+Timing models                      rebuilt from 1.1's layout                       24
+Setup at SS, func (flow's timing)  -146.3 ps                                       23
+=================================  ==============================================  ===
+
+The chip must take the new GDS, netlist, SPEF and timing models, time the
+chip again at both corners, and set the tester's length of chain 6 to 2,090
+flops. Every other chain keeps its length and order, and the test sequence
+of section 3.3 is unchanged. The floorplan of the chip does not change.
+Release 1.1 does not meet setup at SS by 146.3 ps in the flow's own
+timing, on the path from the arriving row's queue through the pick of the
+row to give up to the dropped and pending flags of the enqueue unit, so it
+is not signed off and must not be taped out as it stands.
+

@@ -950,7 +950,15 @@ after 8 ticks, not 15       of seed 1: class 37, backlogged and with        reco
 (section 6.5)               tokens, passed no byte in the 4,096-cycle
                             window of every class bucket (and from
                             seed 2 on c05afa4)
+Release 1.1: a waiting row  Run 20 found the rule of section 6.5 not        Runs 22 and 23 of
+of a stalled channel given  built: with 32 channels filled before the       the run records
+up to a row that finds no   first credit, 27 to 33 of 128 classes were
+free buffer (section 6.5)   ready at it
 ==========================  ==============================================  ==================
+
+Release 1.1 is made as a functional ECO of release 1.0's layout. Its RTL
+change is a patch applied to a copy of 1.0's RTL, which stays as it is, so
+that release 1.0 can still be built.
 
 The outline was fixed at freeze. A first placement of the frozen logic in the
 outline sized from the synthesized area (326.16 x 203.04 um core) held 35,430

@@ -60,6 +60,11 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
 22   d7ea47b    bench of release 1.1  --        --        --        --        --    140,049  --     eco1_bench.rst
      and eco/   on both RTLs
      rtl.patch
+23   d7ea47b    functional ECO of     -146 ps   --        +14.5 ps  --        0     140,049  53.3%  eco1_layout.rst
+     and eco/   1.0's layout, six
+     rtl.patch  attempts to GDS
+24   as run 23  own checks and part   --        --        --        --        --    --       --     eco1_checks.rst
+                of sign-off of 1.1
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
 Cells are those of synthesis. Runs 15, 18 and 19 give the standard cells

@@ -36,21 +36,21 @@ and renames nothing of 1.0.
 Sign-off allows at most 12 bench runs, and 1.0 has 12, so each new test is a
 second step of an existing run. The first step runs as before.
 
-==============================  ==============================================
-Run                             New step
-==============================  ==============================================
-``test=blocked,filled_8``       classes 0 to 3 of 8 channels filled before
-                                the first credit
-``test=banks,filled_16``        the same with 16 channels
-``test=reset_mem,filled_32``    the same with 32 channels
-``test=registers,give_up_clash``  an intake give-up and an expired row in the
-                                same cycle, then a full drain
-``test=credits,in_flight``      shaped at least 99% of unshaped (was 95%)
-``test=reset_core,stale_tags,   rows held by class buckets fill every row
-held_rows``                     buffer while their channels have credit, and
-                                a new queue must still be served, by the age
-                                give-up, within 1,000 cycles
-==============================  ==============================================
+========================================  ==============================================
+Run                                       New step
+========================================  ==============================================
+``test=blocked,filled_8``                 classes 0 to 3 of 8 channels filled before the
+                                          first credit
+``test=banks,filled_16``                  the same with 16 channels
+``test=reset_mem,filled_32``              the same with 32 channels
+``test=registers,give_up_clash``          an intake give-up and an expired row in the
+                                          same cycle, then a full drain
+``test=credits,in_flight``                shaped at least 99% of unshaped (was 95%)
+``test=reset_core,stale_tags,held_rows``  rows held by class buckets fill every row
+                                          buffer while their channels have credit, and a
+                                          new queue must still be served, by the age
+                                          give-up, within 1,000 cycles
+========================================  ==============================================
 
 A filled test waits 1,500 cycles after filling and opens credit on every
 filled channel. It fails unless every filled class is ready when the first

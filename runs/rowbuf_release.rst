@@ -15,7 +15,9 @@ that the RTL drops the arriving line instead, and that with every class of
 32 channels filled before the first credit most classes were not ready when
 it came. This run builds the rule in ``sch_fetch`` on the RTL of e379998 and
 measures it on the RTL bench. The change is kept on branch ``rowbuf``
-(commit 66b38e6) and is not part of release 1.0, whose RTL is d7ea47b.
+(commit 66b38e6) and is not part of release 1.0, whose RTL is d7ea47b. The branch was not kept in the repository, whose history is that
+of main alone. Release 1.1 builds the change again as a functional ECO
+(runs 22 and 23).
 
 The core now passes the credit and token flags of each channel (credit and
 channel tokens for one pick, as the channel arbiter reads them) to
