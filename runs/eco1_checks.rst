@@ -54,7 +54,9 @@ Four-state reset run            1,458 core samples, no unknown control output   
 Bench sweep, 5 random starts    84 of 84 runs                                     yes
 Listed miss fab_reset_read      still fails: register 000 reads 00001234          yes
 Sign-off frozen                 ports, pins, pin order, outline, placement: no    yes
-                                change; the 472 removed cells excused
+                                change; the 472 removed cells excused; 2,375
+                                cells added, 472 removed, none resized or
+                                moved, 6,616 nets routed again
 Sign-off equiv, rtl             started, not ended when recorded                  --
 Sign-off slack, electrical      started, not ended when recorded                  --
 ==============================  ================================================  ======

@@ -111,6 +111,32 @@ except = [
     "remap30263", "remap31275", "remap31280", "remap42041",
 ]
 
+# The ECO's own targets on the frozen figures. No start cell may move. The
+# change removes 472 cells and adds 2,153, and repair adds a few hundred
+# buffers; frozen measured 2,375 added, 472 removed, none resized and 6,616
+# nets routed again on the layout of run 23. The bounds leave about 5% over
+# those figures, and room for 100 cells resized in place, so that a larger
+# change is seen.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 500
+
+[[goal]]
+figure = "cells_added"
+max = 2500
+
+[[goal]]
+figure = "cells_resized"
+max = 100
+
+[[goal]]
+figure = "nets_rerouted"
+max = 7000
+
 # ---------------------------------------------------------------------------
 # Hand-off views of release 1.1
 # ---------------------------------------------------------------------------
