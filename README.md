@@ -56,7 +56,7 @@ row says sign-off. A dash means that the figure was not measured for 1.1.
 | Line and branch coverage | at least 90% each | 99.8% and 99.8% | 99.8% of lines and 99.8% of branches | 24 |
 | Mutants caught, all modules and control logic | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 22 |
 | Standard cells at synthesis | about 50,000 (bar 150,000) | 137,527 | 140,049 | 22 |
-| Cells added and removed by the ECO (own target) | few, no start cell moved | - | 2,153 added (64 flops), 472 removed, none moved | 23, 24 |
+| Cells added and removed by the ECO (own target) | few, no start cell moved | - | 2,153 added by the change (64 flops), 2,375 with repair, 472 removed, none moved or resized | 23, 24 |
 | Setup at SS, every mode | met | +39.8 ps (capture), +40.5 ps (func) | -146.3 ps (func, capture), +241.4 ps (shift) | 23 |
 | Hold at SS and FF, every mode | met | +14.0 ps (FF, every mode) | +14.5 ps (FF) | 23 |
 | Slew, capacitance, fanout | within limits | no miss | no miss | 23 |
