@@ -61,12 +61,31 @@ synthesis cannot be paired cell by cell, and replacing the logic cone of
 every register whose next state changes would replace thousands of cells.
 The change is therefore found at internal nets. Both RTLs are synthesized
 once more with the signals whose expressions 1.1 alters kept as named nets
-(``mark_rtl.py``). All four netlists are joined in one and-inverter graph,
+(``mark_rtl.py``). In 1.1's copy each changed expression is also split into
+its 1.0 part and the added term, and the pick of the row to give up is
+written as a one-hot select, so that the new logic is shallow and reuses
+1.0's nets. That copy is mapped for a 700 ps clock, since only its cells
+can be sized freely once they are in the placed block. All four netlists are joined in one and-inverter graph,
 and SAT sweeping of it proves which nets are equal or complementary. The
 nets of 1.0's final netlist that carry a changed signal are found by its
 1.0 function, and the roots of their buffer and inverter trees are driven
 by its 1.1 function instead. Registers whose next state still differs are
 fixed at their data pins. The new logic is taken from 1.1's marked netlist,
-cut at nets proved equal to existing ones, and cells left without a load
-are removed. The changed netlist is then proved equal to 1.1's synthesis,
+cut at nets proved equal to existing ones, where it reads the root of each
+buffer tree of 1.0 and not a leaf, and cells left without a load are
+removed. The changed netlist is then proved equal to 1.1's synthesis,
 sink by sink, and the step fails otherwise.
+
+3 Layout
+========
+
+The new cells start at the mean place of the cells on their nets and are
+spread by the global placer at a density of 0.6 while every start cell is
+locked, then legalized with a site free on each side. New flops take the
+clock and scan-enable nets of the nearest fetch flop, below the core OCC
+switch, and join the clk_core chain that passes nearest to them, ahead of
+the next flop's scan input. Every chain's length is printed after the
+stitch, for the scan flush. The nets whose pins changed are routed again
+incrementally. The repair of each mode holds 1.0's start cells from its
+first step, so that no start cell moves, takes out no buffer and rebuilds
+no logic cone, and runs up to five rounds while setup gains.
