@@ -620,5 +620,8 @@ of section 3.3 is unchanged. The floorplan of the chip does not change.
 Release 1.1 does not meet setup at SS by 146.3 ps in the flow's own
 timing, on the path from the arriving row's queue through the pick of the
 row to give up to the dropped and pending flags of the enqueue unit, so it
-is not signed off and must not be taped out as it stands.
+is not signed off and must not be taped out as it stands. Sign-off's
+equivalence checks of its layout also report the next states of the 16 new
+waiting flags of the row buffers as different, which the project's own
+proof does not find, and the cause is open (run 24).
 

@@ -70,7 +70,9 @@ Scan chain 6                2,026 to 2,090 flops          23
 * Run the chip's DRC and LVS again with the new GDS.
 
 Release 1.1 must not be taken before it is signed off: it misses setup at
-SS by 146.3 ps in the flow's own timing (run 23).
+SS by 146.3 ps in the flow's own timing (run 23), and sign-off's
+equivalence checks of its layout report 16 of the new flops as different
+(run 24).
 
 2.3 Known faults
 ----------------

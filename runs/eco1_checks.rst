@@ -57,9 +57,18 @@ Sign-off frozen                 ports, pins, pin order, outline, placement: no  
                                 change; the 472 removed cells excused; 2,375
                                 cells added, 472 removed, none resized or
                                 moved, 6,616 nets routed again
-Sign-off equiv, rtl             started, not ended when recorded                  --
+Sign-off equiv, rtl             ports, outputs, clocks, resets and macro inputs   no
+                                equal; the next states of the 16 new flops
+                                buffer_waiting reported different, with no
+                                counterexample written
+Own SAT proof of final.v        all 28,819 sinks equal to 1.1's synthesis         yes
 Sign-off slack, electrical      started, not ended when recorded                  --
 ==============================  ================================================  ======
+
+The two equivalence results disagree on the 16 waiting flags of the row
+buffers, and the cause was not found. The own proof reads the final
+netlist that the layout step writes, and sign-off reads the DEF. Until the
+difference is explained, the layout counts as not proved equivalent.
 
 3 Not run
 =========

@@ -22,8 +22,9 @@ needs it.
 is not signed off.** Its RTL, bench, netlist change and layout are built
 (runs 22 to 24), and its layout keeps 1.0's outline, pins and every start
 cell in place, but it misses setup at SS by 146.3 ps in the flow's own
-timing on the new pick of the row to give up. Its whole sign-off with the
-release bars has not been run. The figures of 1.1 below come from commit
+timing on the new pick of the row to give up, and sign-off's equivalence
+checks of its layout report 16 of the new flops as different. Its whole
+sign-off with the release bars has not been run. The figures of 1.1 below come from commit
 3a378cf.
 
 ![Routed layout of release 1.1, the cells of the ECO marked](doc/images/layout.png)
@@ -68,7 +69,7 @@ row says sign-off. A dash means that the figure was not measured for 1.1.
 | Scan chains flushed on the routed netlist | no mismatch | 16 chains of 95 to 2,026 flops, no mismatch | 16 chains of 95 to 2,090 flops, no mismatch | 24 |
 | DRC | no error class beyond a stock block's | pass (150 of 748 windows) | - | |
 | LVS | every pin on its net | pass | - | |
-| Equivalence, RTL and netlists | proved | pass (scan_en at 0) | netlist change proved equal to 1.1's synthesis at 28,787 sinks; sign-off's equiv and rtl of the layout were started and had not ended when these figures were taken | 23, 24 |
+| Equivalence, RTL and netlists | proved | pass (scan_en at 0) | netlist change proved equal to 1.1's synthesis at 28,787 sinks; own SAT proof of the final netlist: all 28,819 sinks equal; sign-off's equiv and rtl: fail, the 16 new flops buffer_waiting reported different, cause not found | 23, 24 |
 | Frozen layout against 1.0 (own target) | ports, pins, pin order, outline, placement | - | pass: no port, pin, pin order, outline or placement change; the 472 removed cells excused (sign-off frozen) | 24 |
 | Outline at RTL freeze | 52%, die 70,450 to 71,100 um2 | 52.2% placed, 70,780 um2 | the same die, 53.3% routed utilization | 24 |
 | Macro area | 12,500 to 12,650 um2 | 12,576 um2 | 12,576 um2 | 24 |
@@ -105,6 +106,14 @@ Open:
   Closing it needs the pick one cycle earlier in the RTL, or a layout not
   held to 1.0's placement. Sign-off's whole run of 1.1 is therefore not
   started, and 1.1 is not released. It stands in `signoff/pending`.
+- Sign-off's equivalence and RTL checks of 1.1's layout (run 24) report
+  the next states of the 16 new flops `buffer_waiting[0]` to `[15]` as
+  different from 1.1's synthesis and RTL, with no counterexample written.
+  The project's own SAT proof of the same final netlist against 1.1's
+  synthesis finds all 28,819 sinks equal, and the netlist change was proved
+  the same way. The cause was not found, so the layout counts as not proved
+  equivalent, and its gate-level runs were not made. Both stand in
+  `signoff/pending`.
 - A fab reset (`rst_fab_n`) during a class-rate read whose request has
   crossed to the core makes the next register access complete with the old
   read's data, in 1.0 and 1.1 alike (specification, section 10.2; run 22).
