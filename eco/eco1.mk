@@ -220,3 +220,12 @@ eco1-listed-misses:
 	  > build/fab_reset_read.log 2>&1 || { tail -5 build/fab_reset_read.log; exit 1; }
 	@grep -m1 'BENCH FAIL' $(ECO1_SRC)/build/fab_reset_read.log
 	@echo "eco1: listed miss fab_reset_read (a fab reset during a slow register read) still fails"
+
+# The layout's netlist of 1.1 proved against 1.1's RTL by the project's
+# equivalence job, as make equiv proves 1.0's placed netlist
+.PHONY: eco1-equiv
+eco1-equiv: $(ECO1_LAYOUT)/final.def
+	rm -rf $(ECO1)/equiv
+	mkdir -p $(ECO1)/equiv/in
+	$(SYNTH_REF) -o $(ECO1)/equiv/in/ref.v $(ECO1_RTL) > $(ECO1)/equiv/ref.log 2>&1
+	tools/equiv.sh $(ECO1)/equiv $(ECO1_LAYOUT)/final.v $(ECO1)/synth/stages

@@ -169,7 +169,9 @@ eight threads), and release 1.1 on top of it (`make eco1-gds`, about 18
 minutes more). `make views` and `make signoff` build the views and run the
 whole sign-off of 1.0, `make eco1-views` and `make eco1-signoff` those of
 1.1 (`signoff/copperhead_sch_eco1.toml`), and `make eco1-own-checks` the
-project's own checks on 1.1. `make eco1-bench-on-1.0` runs 1.1's bench on
+project's own checks on 1.1, and `make eco1-equiv` the project's
+equivalence job of 1.1's layout netlist against its RTL. `make
+eco1-bench-on-1.0` runs 1.1's bench on
 1.0's RTL, where the new tests must fail. Start a whole sign-off first and
 run it alone: 1.0's release run took 3 hours 39 minutes at patience 5.
 `build/` is a link to a folder outside the checkout.
