@@ -62,6 +62,8 @@ Sign-off equiv, rtl             ports, outputs, clocks, resets and macro inputs 
                                 buffer_waiting reported different, with no
                                 counterexample written
 Own SAT proof of final.v        all 28,819 sinks equal to 1.1's synthesis         yes
+make eco1-equiv (eqcheck)       inconclusive at its 1,200 s budget: no relation   no
+                                between the registers found, no point compared
 Sign-off slack, electrical      started, not ended when recorded                  --
 ==============================  ================================================  ======
 

@@ -69,7 +69,7 @@ row says sign-off. A dash means that the figure was not measured for 1.1.
 | Scan chains flushed on the routed netlist | no mismatch | 16 chains of 95 to 2,026 flops, no mismatch | 16 chains of 95 to 2,090 flops, no mismatch | 24 |
 | DRC | no error class beyond a stock block's | pass (150 of 748 windows) | - | |
 | LVS | every pin on its net | pass | - | |
-| Equivalence, RTL and netlists | proved | pass (scan_en at 0) | netlist change proved equal to 1.1's synthesis at 28,787 sinks; own SAT proof of the final netlist: all 28,819 sinks equal; sign-off's equiv and rtl: fail, the 16 new flops buffer_waiting reported different, cause not found | 23, 24 |
+| Equivalence, RTL and netlists | proved | pass (scan_en at 0) | netlist change proved equal to 1.1's synthesis at 28,787 sinks; own SAT proof of the final netlist: all 28,819 sinks equal; sign-off's equiv and rtl: fail, the 16 new flops buffer_waiting reported different, cause not found; the project's equivalence job: inconclusive at its budget | 23, 24 |
 | Frozen layout against 1.0 (own target) | ports, pins, pin order, outline, placement | - | pass: no port, pin, pin order, outline or placement change; the 472 removed cells excused (sign-off frozen) | 24 |
 | Outline at RTL freeze | 52%, die 70,450 to 71,100 um2 | 52.2% placed, 70,780 um2 | the same die, 53.3% routed utilization | 24 |
 | Macro area | 12,500 to 12,650 um2 | 12,576 um2 | 12,576 um2 | 24 |
