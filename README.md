@@ -119,9 +119,8 @@ Open:
   read's data, in 1.0 and 1.1 alike (specification, section 10.2; run 22).
   The failing test `+test=fab_reset_read` is kept as a listed miss (`make
   eco1-listed-misses`), and the RTL is not changed.
-- Gate-level runs, coverage with the final bench, IR drop, DRC, LVS and the
-  timing audits of 1.1 were not run, since they belong to its whole
-  sign-off.
+- Gate-level runs, IR drop, DRC, LVS, the timing audits and the views
+  read-back of 1.1 were not run, since they belong to its whole sign-off.
 - The block holds about 140,000 cells at synthesis, 2.8 times the plan's
   50,000 and within the bar of 150,000 (`runs/sizing.rst`).
 - The workload's slowest channel has 1.5 M/s of margin at worst over 42
@@ -141,7 +140,8 @@ Open:
   part-select with a negative base reads as base 0, and it cannot hold a
   module with an unpacked array port as written, so the draw that
   `signoff/copperhead_sch_eco1_fetch.toml` takes from the fetch unit also
-  draws from four other units.
+  draws from four other units. That draw caught 25 of 30 and 17 of 20,
+  under its bars, before the bench step held_rows, and was not run again.
 - The timing models cover func only, and the SRAM macros have typical-only
   timing views and no layout. Paths through them, their power and the drop
   near them are estimates, and DRC and LVS take them as black boxes.
