@@ -64,7 +64,11 @@ Sign-off equiv, rtl             ports, outputs, clocks, resets and macro inputs 
 Own SAT proof of final.v        all 28,819 sinks equal to 1.1's synthesis         yes
 make eco1-equiv (eqcheck)       inconclusive at its 1,200 s budget: no relation   no
                                 between the registers found, no point compared
-Sign-off slack, electrical      started, not ended when recorded                  --
+Sign-off timing, 9 sessions     setup at SS -125.5 ps in func and capture          no
+                                (``beat_queue`` to the pending flags), +266.3 ps
+                                in shift; hold at FF +3.7 ps in every mode; the
+                                slack and electrical verdicts had not been
+                                printed when recorded
 ==============================  ================================================  ======
 
 The two equivalence results disagree on the 16 waiting flags of the row

@@ -22,7 +22,7 @@ needs it.
 is not signed off.** Its RTL, bench, netlist change and layout are built
 (runs 22 to 24), and its layout keeps 1.0's outline, pins and every start
 cell in place, but it misses setup at SS by 146.3 ps in the flow's own
-timing on the new pick of the row to give up, and sign-off's equivalence
+timing (125.5 ps in sign-off's) on the new pick of the row to give up, and sign-off's equivalence
 checks of its layout report 16 of the new flops as different. Its whole
 sign-off with the release bars has not been run. The figures of 1.1 below come from commit
 3a378cf.
@@ -58,8 +58,8 @@ row says sign-off. A dash means that the figure was not measured for 1.1.
 | Mutants caught, all modules and control logic | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 22 |
 | Standard cells at synthesis | about 50,000 (bar 150,000) | 137,527 | 140,049 | 22 |
 | Cells added and removed by the ECO (own target) | few, no start cell moved | - | 2,153 added by the change (64 flops), 2,375 with repair, 472 removed, none moved or resized | 23, 24 |
-| Setup at SS, every mode | met | +39.8 ps (capture), +40.5 ps (func) | -146.3 ps (func, capture), +241.4 ps (shift) | 23 |
-| Hold at SS and FF, every mode | met | +14.0 ps (FF, every mode) | +14.5 ps (FF) | 23 |
+| Setup at SS, every mode | met | +39.8 ps (capture), +40.5 ps (func) | -146.3 ps (func, capture), +241.4 ps (shift); sign-off's timing: -125.5 ps (func, capture), +266.3 ps (shift) | 23, 24 |
+| Hold at SS and FF, every mode | met | +14.0 ps (FF, every mode) | +14.5 ps (FF); sign-off's timing: +3.7 ps (FF, every mode) | 23, 24 |
 | Slew, capacitance, fanout | within limits | no miss | no miss | 23 |
 | Clock insertion, port through OCC to flop | at most 420 ps | 311.5 ps (core, SS) | 311.8 ps (core, SS) | 24 |
 | Clock skew per domain | at most 80 ps | 39.3 ps | 39.3 ps | 24 |
