@@ -568,13 +568,14 @@ queue's word after the grant. The rules are listed below.
    queue caches at most four descriptors, so the row it replaces has been
    granted.
 6. A row whose first beat finds no free row buffer takes the buffer of a row
-   with its waiting and stall flags set, and that row's line is dropped. Of
-   such rows the one in the lowest buffer is taken, leaving out the buffer
-   under check and rows of the arriving line's own queue. Where no row
-   qualifies, the arriving line is dropped. A row that has waited 8 ticks
-   while at most one buffer is free is dropped as well, except in a cycle in
-   which a row finds no free buffer, so at most one drop is reported per
-   cycle. A drop sets dropped and pending on the queue of the line thrown
+   with its waiting and stall flags set, and that row's line is dropped. The
+   two lowest buffers with both flags set are picked in the cycle before
+   the beat. The first of them that still has both flags, is not under
+   check and holds no row of the arriving line's own queue is taken. Where
+   neither qualifies, the arriving line is dropped. A row that has waited 8
+   ticks while at most one buffer is free is dropped as well, except in a
+   cycle in which a row finds no free buffer, so at most one drop is
+   reported per cycle. A drop sets dropped and pending on the queue of the line thrown
    away. The queue's other lines are thrown away as they arrive, and the
    queue is read again from its grant index once it is idle. Release 1.0
    gives a waiting row up by its age alone.

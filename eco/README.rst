@@ -61,12 +61,15 @@ synthesis cannot be paired cell by cell, and replacing the logic cone of
 every register whose next state changes would replace thousands of cells.
 The change is therefore found at internal nets. Both RTLs are synthesized
 once more with the signals whose expressions 1.1 alters kept as named nets
-(``mark_rtl.py``). In 1.1's copy each changed expression is also split into
-its 1.0 part and the added term, and the pick of the row to give up is
-written as a one-hot select, so that the new logic is shallow and reuses
-1.0's nets. That copy is mapped for a 700 ps clock, since only its cells
-can be sized freely once they are in the placed block. All four netlists are joined in one and-inverter graph,
-and SAT sweeping of it proves which nets are equal or complementary. The
+(``mark_rtl.py``). In 1.1's copy the open of each row buffer is also split
+into its 1.0 part and the added term, so that the new logic reuses 1.0's
+nets, and the queue to drop and the lines to discard are chosen last by the
+dropped flag of the arriving row's queue, which settles last in the cycle.
+That copy is mapped for a 700 ps clock, since only its cells can be sized
+freely once they are in the placed block. All four netlists are joined in
+one and-inverter graph, and SAT sweeping of it proves which nets are equal
+or complementary, with the scan enable held low and test mode free, as
+sign-off's equivalence compares them. The
 nets of 1.0's final netlist that carry a changed signal are found by its
 1.0 function, and the roots of their buffer and inverter trees are driven
 by its 1.1 function instead. Registers whose next state still differs are
@@ -87,5 +90,6 @@ switch, and join the clk_core chain that passes nearest to them, ahead of
 the next flop's scan input. Every chain's length is printed after the
 stitch, for the scan flush. The nets whose pins changed are routed again
 incrementally. The repair of each mode holds 1.0's start cells from its
-first step, so that no start cell moves, takes out no buffer and rebuilds
-no logic cone, and runs up to five rounds while setup gains.
+first step, so that only new cells move, takes out no buffer and rebuilds
+no logic cone, and runs up to five rounds while setup gains. It prints how
+many start cells moved, which must be none.

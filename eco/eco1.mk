@@ -63,8 +63,8 @@ $(ECO1)/synth/synth.v: $(ECO1)/stamps/synth
 # final netlist carry them, and 1.1's gives their new logic. 1.1's copy is
 # mapped for a clk_core period of 700 ps, since its new logic goes into a
 # placed block where only it can be sized: mapped for 1,111 ps, the pick of
-# the row to give up missed setup by 149.5 ps after repair, and by 146.3 ps
-# mapped for 700 ps.
+# the row to give up of run 23 missed setup by 149.5 ps after repair, and by
+# 146.3 ps mapped for 700 ps.
 ECO1_MARKED_RTL    = $(notdir $(RTL_FILES))
 ECO1_MARKED_PERIOD = 700.0
 

@@ -5,12 +5,14 @@
 # Copies every .sv file and puts a keep attribute on the signals whose
 # expressions release 1.1 changes. Synthesized, the copy of 1.0 shows which
 # nets of 1.0's layout carry them, and the copy of 1.1 gives their new
-# logic. In the copy of 1.1, each changed expression is also split into its
-# 1.0 part, kept as a net, and the term that 1.1 adds, so that the new logic
-# reuses 1.0's net and adds one gate level to it, and the pick of the row to
-# give up is written as a one-hot select, which is shallower than a binary
-# index and a multiplexer. The edited copy has the same function, which the
-# netlist change proves. Each edit must be found exactly once.
+# logic. In the copy of 1.1, the open of a row buffer is split into its 1.0
+# part, kept as a net, and the term that 1.1 adds, so that the new logic
+# reuses 1.0's net. The dropped flag of the arriving row's queue is a lookup
+# of 512 flags that settles last in the cycle, so the queue to drop and the
+# lines to discard are written as a choice between two values that do not
+# depend on it, made by it at the end. The edited copy has the same
+# function, which the netlist change proves. Each edit must be found exactly
+# once.
 
 import os
 import shutil
@@ -25,49 +27,34 @@ MARKS = [
 
 SPLITS = [
     ("sch_fetch.sv",
-     "  always_comb begin\n"
-     "    reclaim_found  = 1'b0;\n"
-     "    reclaim_buffer = '0;\n"
-     "    for (int i = ROW_BUFFERS - 1; i >= 0; i--) begin\n"
-     "      if (reclaim_candidates[i]) begin\n"
-     "        reclaim_found  = 1'b1;\n"
-     "        reclaim_buffer = BW'(i);\n"
-     "      end\n"
-     "    end\n"
-     "  end\n"
-     "\n"
-     "  assign reclaim_tag   = buffer_tag[reclaim_buffer];\n"
-     "  assign reclaim_row   = buffer_row[reclaim_buffer];\n"
-     "  assign reclaim_queue = buffer_queue[reclaim_buffer];\n",
-     "  logic [ROW_BUFFERS-1:0] reclaim_lowest;\n"
-     "  always_comb begin\n"
-     "    reclaim_found  = |reclaim_candidates;\n"
-     "    reclaim_buffer = '0;\n"
-     "    reclaim_tag    = '0;\n"
-     "    reclaim_row    = 1'b0;\n"
-     "    reclaim_queue  = '0;\n"
-     "    for (int i = 0; i < ROW_BUFFERS; i++) begin\n"
-     "      reclaim_lowest[i] = reclaim_candidates[i] && !(|(reclaim_candidates & ((ROW_BUFFERS)'(1) << i) - 1'b1));\n"
-     "      reclaim_buffer    = reclaim_buffer | (reclaim_lowest[i] ? BW'(i) : '0);\n"
-     "      reclaim_tag       = reclaim_tag | (reclaim_lowest[i] ? buffer_tag[i] : '0);\n"
-     "      reclaim_row       = reclaim_row | (reclaim_lowest[i] && buffer_row[i]);\n"
-     "      reclaim_queue     = reclaim_queue | (reclaim_lowest[i] ? buffer_queue[i] : '0);\n"
-     "    end\n"
-     "  end\n"),
+     "  assign beat_reclaim   = beat_no_room && reclaim_found;\n",
+     "  logic beat_intake;\n"
+     "  logic beat_lost;\n"
+     "  logic beat_reclaim_early;\n"
+     "  assign beat_intake        = beat_start && beat_needed && !entry_discard[beat_tag];\n"
+     "  assign beat_lost          = dropped[beat_queue];\n"
+     "  assign beat_reclaim_early = beat_intake && !buffer_found && reclaim_found;\n"
+     "  assign beat_reclaim       = beat_reclaim_early && !beat_lost;\n"),
     ("sch_fetch.sv",
      "  assign drop_queue = beat_reclaim ? reclaim_queue :\n"
      "                      (beat_no_room || beat_skip_drop) ? beat_queue : check_queue;\n",
-     "  (* keep *) logic [8:0] drop_queue_before;\n"
-     "  assign drop_queue_before = (beat_no_room || beat_skip_drop) ? beat_queue : check_queue;\n"
-     "  assign drop_queue = beat_reclaim ? reclaim_queue : drop_queue_before;\n"),
+     "  logic [8:0] drop_queue_lost;\n"
+     "  logic [8:0] drop_queue_kept;\n"
+     "  assign drop_queue_lost = beat_intake ? beat_queue : check_queue;\n"
+     "  assign drop_queue_kept = (beat_intake && !buffer_found) ? (reclaim_found ? reclaim_queue : beat_queue)\n"
+     "                                                          : check_queue;\n"
+     "  assign drop_queue = beat_lost ? drop_queue_lost : drop_queue_kept;\n"),
+    ("sch_fetch.sv",
+     "    assign discard_set = (beat_here && ((beat_no_room && !reclaim_found) || beat_skip_drop)) ||\n"
+     "                         (beat_reclaim && reclaim_tag == TW'(e));\n",
+     "    assign discard_set = beat_lost ? (beat_here && beat_intake)\n"
+     "                                   : (beat_intake && !buffer_found &&\n"
+     "                                      (reclaim_found ? (reclaim_tag == TW'(e)) : beat_here));\n"),
     ("sch_fetch.sv",
      "    assign open    = beat_start && beat_want && ((buffer_found && (buffer_id == BW'(b))) || reopen);\n",
      "    (* keep *) logic open_before;\n"
      "    assign open_before = beat_start && beat_want && buffer_found && (buffer_id == BW'(b));\n"
      "    assign open    = open_before || (beat_start && beat_want && reopen);\n"),
-    ("sch_fetch.sv",
-     "    assign reopen  = beat_reclaim && (reclaim_buffer == BW'(b));\n",
-     "    assign reopen  = beat_reclaim && reclaim_lowest[b];\n"),
 ]
 
 source, target = sys.argv[1:3]

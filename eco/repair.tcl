@@ -73,7 +73,11 @@ set rounds 5
 set guides $::env(ECO_GUIDES)
 set start_file [open $::env(ECO1_OUT_DIR)/start_cells.txt]
 while {[gets $start_file name] >= 0} {
-    set start_cell($name) 1
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && ![string match {*FILLER*} [[$inst getMaster] getName]]
+        && ![string match {DECAP*} [[$inst getMaster] getName]]} {
+        set start_cell($name) [$inst getLocation]
+    }
 }
 close $start_file
 set changed 0
@@ -99,11 +103,12 @@ for {set round 1} {$needed && $round <= $rounds} {incr round} {
         }
     }
 
-    # Buffers of the start layout stay, no start cell moves and no cone of
-    # logic is rebuilt, so that the frozen placement holds: repair only adds
-    # cells and resizes in place. With remapping on, a round removed 26 cells.
+    # Buffers of the start layout stay and no cone of logic is rebuilt, so
+    # that the frozen placement holds: repair adds cells, resizes in place
+    # and moves only the new cells, which are not held. With remapping on, a
+    # round removed 26 cells.
     repair_design
-    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_cell_moves -skip_remap
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_remap
     repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -skip_cell_moves
 
     # Only the cells that this round added move
@@ -167,6 +172,19 @@ if {$guides eq $::env(ECO_GUIDES)} {
     file copy -force $::env(ECO_GUIDES) $::env(ECO1_OUT_DIR)/repair_${mode}.guide
 }
 puts "eco1: $mode $changed cells new or changed"
+
+# Fill is placed again in every round and is left out
+set moved 0
+set removed 0
+foreach name [array names start_cell] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        incr removed
+    } elseif {[$inst getLocation] ne $start_cell($name)} {
+        incr moved
+    }
+}
+puts "eco1: $mode start cells moved $moved, removed $removed"
 
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $::env(ECO1_OUT_DIR)/repair_${mode}_paths.rpt

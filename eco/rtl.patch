@@ -91,7 +91,7 @@
        if (select_found) begin
          select_id      <= select_next;
          select_pointer <= select_next + BW'(1);
-@@ -576,7 +591,44 @@
+@@ -576,7 +591,99 @@
  
    // drops: from the intake (no buffer) or from a buffer given up
    assign drop_valid = beat_no_room || beat_skip_drop || check_give_up;
@@ -103,41 +103,96 @@
 +  // Reclaim pick
 +  // ---------------------------------------------------------------------------
 +  // A row that finds no free buffer takes the lowest buffer whose row waits
-+  // for its queue to drain while its channel is stalled. The age give-up is
-+  // held off in that cycle by beat_no_room, so one drop is reported. Rows that
-+  // have not yet been found waiting are left alone, since a row that has just
-+  // arrived may be the first line of a queue that caches nothing.
++  // for its queue to drain while its channel is stalled, leaving out the
++  // buffer under check and rows of the arriving row's own queue. The two
++  // lowest such buffers are picked and registered in the cycle before, to
++  // keep the pick off the drop path, and the first of them that still
++  // qualifies is taken. The age give-up is held off in that cycle by
++  // beat_no_room, so one drop is reported. Rows that have not yet been found
++  // waiting are left alone, since a row that has just arrived may be the
++  // first line of a queue that caches nothing.
 +  logic [CHANNELS-1:0]    channel_stalled;
-+  logic [ROW_BUFFERS-1:0] reclaim_candidates;
++  logic [ROW_BUFFERS-1:0] reclaim_waiting;
++  logic [ROW_BUFFERS-1:0] reclaim_first;
++  logic [ROW_BUFFERS-1:0] reclaim_second;
++  logic [ROW_BUFFERS-1:0] first_pick;
++  logic [ROW_BUFFERS-1:0] second_pick;
++  logic [BW-1:0]          first_buffer,  second_buffer;
++  logic [TW-1:0]          first_tag,     second_tag;
++  logic                   first_row,     second_row;
++  logic [8:0]             first_queue,   second_queue;
++  logic                   first_ready,   second_ready;
++  logic [ROW_BUFFERS-1:0] reclaim_pick;
++
++  typedef struct packed {
++    logic [BW-1:0] buffer;
++    logic [TW-1:0] tag;
++    logic          row;
++    logic [8:0]    queue;
++  } pick_t;
++
++  pick_t next_first;
++  pick_t next_second;
 +
 +  always_ff @(posedge clk) begin
 +    channel_stalled <= channel_stall;
 +  end
 +
 +  for (genvar b = 0; b < ROW_BUFFERS; b++) begin : g_reclaim
-+    assign reclaim_candidates[b] = buffer_full[b] && buffer_waiting[b] && buffer_stalled[b] &&
-+                                   !(select_valid && select_id == BW'(b)) &&
-+                                   (buffer_queue[b] != beat_queue);
++    logic [ROW_BUFFERS-1:0] below;
++    assign below              = reclaim_waiting & (((ROW_BUFFERS)'(1) << b) - 1'b1);
++    assign reclaim_waiting[b] = buffer_full[b] && buffer_waiting[b] && buffer_stalled[b];
++    assign reclaim_first[b]   = reclaim_waiting[b] && below == '0;
++    assign reclaim_second[b]  = reclaim_waiting[b] && below != '0 && (below & (below - 1'b1)) == '0;
 +  end
 +
-+  always_comb begin
-+    reclaim_found  = 1'b0;
-+    reclaim_buffer = '0;
-+    for (int i = ROW_BUFFERS - 1; i >= 0; i--) begin
-+      if (reclaim_candidates[i]) begin
-+        reclaim_found  = 1'b1;
-+        reclaim_buffer = BW'(i);
-+      end
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      first_pick  <= '0;
++      second_pick <= '0;
++    end else begin
++      first_pick  <= reclaim_first;
++      second_pick <= reclaim_second;
 +    end
 +  end
 +
-+  assign reclaim_tag   = buffer_tag[reclaim_buffer];
-+  assign reclaim_row   = buffer_row[reclaim_buffer];
-+  assign reclaim_queue = buffer_queue[reclaim_buffer];
++  always_comb begin
++    next_first  = '{default: '0};
++    next_second = '{default: '0};
++    for (int i = 0; i < ROW_BUFFERS; i++) begin
++      next_first.buffer  |= reclaim_first[i] ? BW'(i) : '0;
++      next_first.tag     |= reclaim_first[i] ? buffer_tag[i] : '0;
++      next_first.row     |= reclaim_first[i] && buffer_row[i];
++      next_first.queue   |= reclaim_first[i] ? buffer_queue[i] : '0;
++      next_second.buffer |= reclaim_second[i] ? BW'(i) : '0;
++      next_second.tag    |= reclaim_second[i] ? buffer_tag[i] : '0;
++      next_second.row    |= reclaim_second[i] && buffer_row[i];
++      next_second.queue  |= reclaim_second[i] ? buffer_queue[i] : '0;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    {first_buffer, first_tag, first_row, first_queue}     <= next_first;
++    {second_buffer, second_tag, second_row, second_queue} <= next_second;
++  end
++
++  // A picked row keeps its tag, row and queue while it waits, since an open
++  // clears its waiting flag.
++  assign first_ready  = |(first_pick & reclaim_waiting) && !(select_valid && select_id == first_buffer) &&
++                        first_queue != beat_queue;
++  assign second_ready = |(second_pick & reclaim_waiting) && !(select_valid && select_id == second_buffer) &&
++                        second_queue != beat_queue;
++
++  assign reclaim_found  = first_ready || second_ready;
++  assign reclaim_pick   = first_ready ? first_pick : second_pick;
++  assign reclaim_buffer = first_ready ? first_buffer : second_buffer;
++  assign reclaim_tag    = first_ready ? first_tag : second_tag;
++  assign reclaim_row    = first_ready ? first_row : second_row;
++  assign reclaim_queue  = first_ready ? first_queue : second_queue;
  
    // ---------------------------------------------------------------------------
    // Buffer flops
-@@ -596,12 +648,26 @@
+@@ -596,12 +703,26 @@
      logic close;
      logic leave;
      logic abandon;
@@ -146,7 +201,7 @@
  
 -    assign open    = beat_start && beat_want && buffer_found && (buffer_id == BW'(b));
 +    assign open    = beat_start && beat_want && ((buffer_found && (buffer_id == BW'(b))) || reopen);
-+    assign reopen  = beat_reclaim && (reclaim_buffer == BW'(b));
++    assign reopen  = beat_reclaim && reclaim_pick[b];
      assign close   = beat_valid && beat_number[0] && capture && (capture_id == BW'(b));
      assign leave   = select_valid && (select_id == BW'(b)) && (check_discard || check_give_up || check_stage);
      // a row cut short by the link going down is thrown away
@@ -165,7 +220,7 @@
  
      always_ff @(posedge clk) begin
        if (!rst_n) begin
-@@ -675,7 +741,8 @@
+@@ -675,7 +796,8 @@
      assign sent_now  = fetch_req_valid && fetch_req_ready && (out_id == TW'(e));
      assign beat_here = beat_valid && (beat_tag == TW'(e));
      assign got_set   = beat_here && beat_number[0] && capture;
@@ -175,7 +230,7 @@
  
      always_comb begin
        done_set = '0;
-@@ -688,6 +755,9 @@
+@@ -688,6 +810,9 @@
        if (check_give_up && check_tag == TW'(e)) begin
          done_set[check_row] = 1'b1;
        end

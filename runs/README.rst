@@ -65,6 +65,9 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
      rtl.patch  attempts to GDS
 24   as run 23  own checks and part   --        --        --        --        --    --       --     eco1_checks.rst
                 of sign-off of 1.1
+25   d7ea47b    equivalence cause,    -43 ps    --        +14.5 ps  --        0     140,279  --     eco1_rework.rst
+     and eco/   pick registered, five
+     rtl.patch  layout attempts
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
 Cells are those of synthesis. Runs 15, 18 and 19 give the standard cells
