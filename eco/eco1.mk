@@ -87,6 +87,9 @@ $(ECO1)/stamps/change: $(ECO1)/synth/synth.v $(ECO1)/marked/release_1_1/synth.v 
     eco/change_netlist.py FORCE
 	$(stamp)
 
+# 1.0's ECO stage writes its netlist, database and guides beside its DEF
+$(BUILD)/layout/eco.v $(BUILD)/layout/eco.odb $(BUILD)/layout/eco_capture.guide: $(BUILD)/layout/eco.def ;
+
 $(ECO1)/change/change.txt: $(ECO1)/stamps/change
 	@mkdir -p $(@D)
 	python3 eco/change_netlist.py --old $(BUILD)/layout/eco.v --new $(ECO1)/synth/synth.v \
