@@ -188,8 +188,12 @@ eco1-bench-sweep: $(ECO1)/design.json
 eco1-reset-xcheck: $(ECO1)/design.json
 	cd $(ECO1_SRC) && tests/reset_xcheck/run.sh
 
+# The listed misses run the bench that the sweep builds, so they come after it
 eco1-own-checks: $(ECO1_LAYOUT)/final.gds
-	$(MAKE) -k eco1-layout-checks eco1-reset-xcheck eco1-bench-sweep eco1-listed-misses eco1-abstract eco1-views-check
+	status=0; \
+	  $(MAKE) -k eco1-layout-checks eco1-reset-xcheck eco1-bench-sweep eco1-abstract eco1-views-check || status=1; \
+	  $(MAKE) eco1-listed-misses || status=1; \
+	  exit $$status
 
 eco1-signoff: $(ECO1_LAYOUT)/final.gds
 	-$(MAKE) eco1-views
