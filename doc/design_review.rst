@@ -146,13 +146,13 @@ figures in the rows are those of the runs that they name.
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
 | R13  | high     | Four channels lose credit while      | A drop frees its tracker entry,  | Bench run test=blocked: four     | pass, 876.9 M/s, slowest       |
 |      |          | their 64 queues each have a partly   | and the line is read again only  | channels with partly drained     | channel 27.3 M/s. RTL 68b7294, |
-|      |          | drained line. Returned rows cannot   | after the queue's current line   | lines and no credit, 28 active   | sign-off bench run of run 13   |
+|      |          | drained line. Returned rows cannot   | after the queue's current line   | lines and no credit, 28 active   | sign-off bench run of run 13.  |
 |      |          | be written, and dropped lines are    | has drained. Sixteen row buffers | channels measured against 683.6  | Filled runs on 1.1: every      |
-|      |          | read again until credit returns. If  | hold waiting rows, and a row     | M/s. Bench runs                  | class ready (run 22); on 1.0:  |
-|      |          | a re-read keeps its entry, these     | that has waited 8 ticks is given | test=blocked,filled_8,           | 24 of 32, 26 of 64 and 33 of   |
-|      |          | queues hold all 64 entries and 28    | up. Release 1.1 also gives up a  | banks,filled_16 and              | 128, which fails (run 22).     |
-|      |          | channels stop. Shared fairly, the 28 | waiting row of a channel without | reset_mem,filled_32: classes 0   |                                |
-|      |          | active queues get 370 M/s against    | credit or channel tokens to a    | to 3 of 8, 16 and 32 channels    |                                |
+|      |          | read again until credit returns. If  | hold waiting rows, and a row     | M/s. Bench runs                  | class ready (runs 22 and 25,   |
+|      |          | a re-read keeps its entry, these     | that has waited 8 ticks is given | test=blocked,filled_8,           | the latter with the pick       |
+|      |          | queues hold all 64 entries and 28    | up. Release 1.1 also gives up a  | banks,filled_16 and              | registered a cycle early); on  |
+|      |          | channels stop. Shared fairly, the 28 | waiting row of a channel without | reset_mem,filled_32: classes 0   | 1.0: 24 of 32, 26 of 64 and 33 |
+|      |          | active queues get 370 M/s against    | credit or channel tokens to a    | to 3 of 8, 16 and 32 channels    | of 128, which fails (run 22).  |
 |      |          | 683 M/s.                             | row that finds no free buffer    | filled before the first credit,  |                                |
 |      |          |                                      | (specification, section 6.5).    | all ready at it.                 |                                |
 |      |          |                                      | Release 1.0 lacks this (run 20). |                                  |                                |
@@ -188,51 +188,57 @@ and the table gives the fix as built and the test or run that covers it.
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
 | ID   | Severity | Failing case                         | Fix, or reason for none          | Covering test or run             | Result                         |
 +======+==========+======================================+==================================+==================================+================================+
-| E1   | high     | All 16 row buffers are full. A line  | beat_no_room keeps its 1.0       | Bench assertions (every run      | pass: 5 to 9 clashes a run, no |
-|      |          | of queue B arrives and buffer 3      | meaning (no free buffer), and    | built with RTL_PROBES): at most  | assertion fired, sweep 84 of   |
-|      |          | (queue A, stalled, waiting)          | the age give-up, which yields to | one drop per cycle, and no       | 84 (run 22). The planted fault |
-|      |          | qualifies for give-up, while the     | it, so yields to an intake give- | tracker entry discarded without  | fails the run with probes (two |
-|      |          | install engine finds buffer 9 (queue | up in the same cycle. At most    | its queue marked dropped and     | drops in one cycle) and        |
-|      |          | C) at its age limit. Both give-ups   | one drop is reported per cycle.  | pending. Bench run               | without them (40 descriptors   |
-|      |          | want the one drop port, and one      |                                  | test=registers,give_up_clash: an | never granted), run 22. It is  |
-|      |          | queue's line is discarded without    |                                  | intake give-up beside an expired | a fault of 1.1's sign-off      |
-|      |          | its dropped and pending flags, so a  |                                  | row, then a drain checked by the | configuration, whose whole run |
-|      |          | later line is installed at the lost  |                                  | scoreboard. Planted fault        | has not been made.             |
-|      |          | line's addresses.                    |                                  | eco/faults/give_up_clash.patch.  |                                |
+| E1   | high     | All 16 row buffers are full. A line  | beat_no_room keeps its 1.0       | Bench assertions (every run      | pass: no assertion fired in    |
+|      |          | of queue B arrives and buffer 3      | meaning (no free buffer), and    | built with RTL_PROBES): at most  | the sweep of 264 runs from 20  |
+|      |          | (queue A, stalled, waiting)          | the age give-up, which yields to | one drop per cycle, and no       | starts on the RTL of run 25    |
+|      |          | qualifies for give-up, while the     | it, so yields to an intake give- | tracker entry discarded without  | (run 26), and 5 to 9 clashes a |
+|      |          | install engine finds buffer 9 (queue | up in the same cycle. At most    | its queue marked dropped and     | run in run 22. The planted     |
+|      |          | C) at its age limit. Both give-ups   | one drop is reported per cycle.  | pending. Bench run               | fault fails the run with       |
+|      |          | want the one drop port, and one      |                                  | test=registers,give_up_clash: an | probes (two drops in one       |
+|      |          | queue's line is discarded without    |                                  | intake give-up beside an expired | cycle) and without them (40    |
+|      |          | its dropped and pending flags, so a  |                                  | row, then a drain checked by the | descriptors never granted),    |
+|      |          | later line is installed at the lost  |                                  | scoreboard. Planted fault        | run 22. Sign-off's faults      |
+|      |          | line's addresses.                    |                                  | eco/faults/give_up_clash.patch.  | check of 1.1 has not been      |
+|      |          |                                      |                                  |                                  | reported by a whole run.       |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
-| E2   | high     | Registers are paired by name but     | The netlist change is found at   | make eco1-change: cells added    | pass: 2,153 cells added (64    |
-|      |          | combinational cells have generated   | internal nets matched by         | and removed, pins moved and nets | flops), 472 removed and 323    |
+| E2   | high     | Registers are paired by name but     | The netlist change is found at   | make eco1-change: cells added    | pass: 2,356 cells added (136   |
+|      |          | combinational cells have generated   | internal nets matched by         | and removed, pins moved and nets | flops), 489 removed and 323    |
 |      |          | names, so replacing whole register   | equivalence between 1.0's final  | substituted, and the proof that  | pins moved, where whole cones  |
 |      |          | cones would replace about 5,700      | netlist and the patched          | the changed netlist equals the   | would have replaced the next-  |
 |      |          | cells in the densest part of the     | synthesized one, and only the    | patched one.                     | state logic of 3,654 sinks.    |
 |      |          | floor.                               | changed nets are re-driven       |                                  | The changed netlist was proved |
-|      |          |                                      | (eco/netlist_change.py). The     |                                  | equal to 1.1's synthesis at    |
-|      |          |                                      | cells added and removed are      |                                  | all 28,787 sinks (run 23).     |
-|      |          |                                      | counted before any layout step.  |                                  |                                |
+|      |          |                                      | (eco/change_netlist.py). The     |                                  | equal to 1.1's synthesis at    |
+|      |          |                                      | cells added and removed are      |                                  | all 28,850 sinks with test     |
+|      |          |                                      | counted before any layout step.  |                                  | mode free, and sign-off's      |
+|      |          |                                      |                                  |                                  | equiv check proves the layout  |
+|      |          |                                      |                                  |                                  | equal to it (run 25).          |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
 | E3   | high     | The frozen check fails on any start  | The cells that the change        | Sign-off check frozen of 1.1     | pass: frozen against 1.0's     |
 |      |          | cell moved or removed, and 1.0's ECO | removes are named under the      | against 1.0's final DEF, with    | final DEF, ports, pins, pin    |
 |      |          | stage repairs with buffer removal    | frozen table's except, with the  | its figures.                     | order, outline and placement   |
-|      |          | allowed.                             | reason. The repair of 1.1 runs   |                                  | without change, the 472        |
-|      |          |                                      | without buffer removal and       |                                  | removed cells excused (run     |
-|      |          |                                      | without cell moves, and every    |                                  | 24). Repair without held start |
-|      |          |                                      | start cell is held while new     |                                  | cells had moved 126 of them    |
-|      |          |                                      | cells are legalized.             |                                  | (run 23).                      |
+|      |          | allowed.                             | reason. The repair of 1.1 runs   |                                  | without change, the 489        |
+|      |          |                                      | without buffer removal, every    |                                  | removed cells excused, none    |
+|      |          |                                      | start cell is held from its      |                                  | moved or resized (run 25).     |
+|      |          |                                      | first step, so that only new     |                                  | Repair without held start      |
+|      |          |                                      | cells move, and the repair       |                                  | cells had moved 126 of them    |
+|      |          |                                      | prints how many start cells      |                                  | (run 23).                      |
+|      |          |                                      | moved.                           |                                  |                                |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
-| E4   | medium   | Fetch sits near the OCCs, where the  | Each new flop takes the clock    | make eco1-layout-checks: clock   | pass: skew at most 39.3 ps and |
-|      |          | raw clk_core reaches only the OCC    | net of the nearest fetch flop, a | check in every mode at SS and    | insertion at most 311.8 ps in  |
+| E4   | medium   | Fetch sits near the OCCs, where the  | Each new flop takes the clock    | make eco1-layout-checks: clock   | pass: skew at most 39.2 ps and |
+|      |          | raw clk_core reaches only the OCC    | net of the nearest fetch flop, a | check in every mode at SS and    | insertion at most 311.7 ps in  |
 |      |          | control flops and clock gates. A new | leaf below the core OCC switch,  | FF, the scan flush, and sign-    | func, shift and capture at SS  |
 |      |          | flop on that raw net would get no    | and its scan enable net too      | off's clocks check.              | and FF, and the scan flush of  |
 |      |          | clk_scan in shift and a free-running | (eco/layout.tcl).                |                                  | every chain passes with the    |
 |      |          | clock in capture.                    |                                  |                                  | new flops on their neighbours' |
-|      |          |                                      |                                  |                                  | leaves (run 24). Sign-off's    |
-|      |          |                                      |                                  |                                  | clocks check of 1.1 was not    |
-|      |          |                                      |                                  |                                  | run.                           |
+|      |          |                                      |                                  |                                  | leaves (run 26). Sign-off's    |
+|      |          |                                      |                                  |                                  | clocks check of 1.1 has not    |
+|      |          |                                      |                                  |                                  | been reported by a whole run.  |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
 | E5   | medium   | The scan flush takes each chain's    | The ECO layout step traces all   | Scan flush of 1.1's netlist      | pass: all 16 chains flushed,   |
-|      |          | length from 1.0's placement log, so  | 16 chains after stitching and    | through all 16 chains (make      | chain 6 with 2,090 flops, no   |
-|      |          | the chain that gains the new flops   | prints their lengths, and the    | eco1-layout-checks).             | mismatch. Flushed with 1.0's   |
-|      |          | is flushed 64 shifts short.          | flush of 1.1 reads that record.  |                                  | lengths, chain 6 gave 127      |
+|      |          | length from 1.0's placement log, so  | 16 chains after stitching and    | through all 16 chains (make      | chain 7 with 2,162 flops, no   |
+|      |          | the chain that gains the new flops   | prints their lengths, and the    | eco1-layout-checks).             | mismatch (run 26). Flushed     |
+|      |          | is flushed short by their number.    | flush of 1.1 reads that record.  |                                  | with 1.0's lengths, the chain  |
+|      |          |                                      |                                  |                                  | 6 of run 23's layout gave 127  |
 |      |          |                                      |                                  |                                  | mismatches of 257 bits (run    |
 |      |          |                                      |                                  |                                  | 24).                           |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+

@@ -605,23 +605,20 @@ The table gives what changes for the chip.
 =================================  ==============================================  ===
 Item                               Release 1.1                                     Run
 =================================  ==============================================  ===
-Outline, pins, layers, pin order   as 1.0 (the abstract's pins and outline equal)  24
-Macro places, supply pins, bumps   as 1.0 (no start cell moved)                    24
-Netlist                            2,153 cells added (64 flops), 472 removed       23
-Scan chain 6                       2,090 flops (2,026 in 1.0), others as 1.0       23
-Timing models                      rebuilt from 1.1's layout                       24
-Setup at SS, func (flow's timing)  -146.3 ps                                       23
+Outline, pins, layers, pin order   as 1.0 (the abstract's pins and outline equal)  26
+Macro places, supply pins, bumps   as 1.0 (no start cell moved)                    26
+Netlist                            2,356 cells added (136 flops), 489 removed      25
+Scan chain 7                       2,162 flops (2,026 in 1.0), others as 1.0       25
+Timing models                      rebuilt from 1.1's layout                       25
+Setup at SS (sign-off's timing)    -30.9 ps                                        26
 =================================  ==============================================  ===
 
 The chip must take the new GDS, netlist, SPEF and timing models, time the
-chip again at both corners, and set the tester's length of chain 6 to 2,090
+chip again at both corners, and set the tester's length of chain 7 to 2,162
 flops. Every other chain keeps its length and order, and the test sequence
 of section 3.3 is unchanged. The floorplan of the chip does not change.
-Release 1.1 does not meet setup at SS by 146.3 ps in the flow's own
-timing, on the path from the arriving row's queue through the pick of the
-row to give up to the dropped and pending flags of the enqueue unit, so it
-is not signed off and must not be taped out as it stands. Sign-off's
-equivalence checks of its layout also report the next states of the 16 new
-waiting flags of the row buffers as different, which the project's own
-proof does not find, and the cause is open (run 24).
+Release 1.1 does not meet setup at SS by 30.9 ps in sign-off's timing, on
+the path from the install engine's check through 1.0's fan-out to the 64
+tracker entries into the new discard logic, so it is not signed off and
+must not be taped out as it stands (run 26).
 

@@ -16,15 +16,16 @@ builds it and by the run that signed it off. The table gives each release.
 Release  Commit       Built by                     Sign-off                    Status
 =======  ===========  ===========================  ==========================  ==============
 1.0      3c29800      ``make gds``                 run 19, SIGNOFF PASS        released
-1.1      none yet     ``make eco1-gds``            not run, setup missed by    not signed off
-                                                   146.3 ps (run 23)
+1.1      none yet     ``make eco1-gds``            run 26 on 060e4ae,          not signed off
+                                                   stopped, with setup
+                                                   missed by 30.9 ps
 =======  ===========  ===========================  ==========================  ==============
 
 Both releases build from every later commit: ``make gds`` gives 1.0's
 layout, which is also the start of 1.1, and ``make eco1-gds`` gives 1.1's.
 Release 1.1 gets a commit in this table once its whole sign-off with the
 release bars ends in SIGNOFF PASS. The figures of 1.1 below come from
-commit 3a378cf.
+runs 25 and 26 on commit 060e4ae.
 The views of 1.0 are committed in ``views/`` and those of 1.1 in
 ``views/release_1_1/``.
 
@@ -37,10 +38,12 @@ The views of 1.0 are committed in ``views/`` and those of 1.1 in
 Release 1.1 builds one rule of section 6.5 of the specification that 1.0
 lacks: a row buffer held by a waiting row of a channel without credit or
 channel tokens is given up to a row that finds no free buffer, and the
-given-up line is dropped and read again later. With every class of 32
+given-up line is dropped and read again later. The two lowest such rows
+are picked a cycle ahead, and the first that still qualifies is taken
+(interface specification, section 14.8, rule 6). With every class of 32
 channels filled before the first credit, 1.0 had 27 to 33 of 128 classes
-ready at the first credit and 1.1 has all 128 (run 22). No port, register,
-field or other rule changes.
+ready at the first credit and 1.1 has all 128 (runs 22 and 25). No port,
+register, field or other rule changes.
 
 The change is a functional ECO on 1.0's released layout. The RTL change is
 ``eco/rtl.patch``, applied to a copy of 1.0's sources, and the layout
@@ -51,12 +54,12 @@ and no cell of 1.0 moved.
 ==========================  ============================  =====================
 Item                        Release 1.1 against 1.0       Run
 ==========================  ============================  =====================
-Outline, pins, pin order    equal                         24
-Abstract (LEF)              equal byte for byte           24
-Timing models (Liberty)     arcs rebuilt from the layout  24
-Cells added, removed        2,153 added, 472 removed      23
-Flops added                 64, in the fetch unit         23
-Scan chain 6                2,026 to 2,090 flops          23
+Outline, pins, pin order    equal                         26
+Abstract (LEF)              equal byte for byte           26
+Timing models (Liberty)     arcs rebuilt from the layout  25
+Cells added, removed        2,356 added, 489 removed      25
+Flops added                 136, in the fetch unit        25
+Scan chain 7                2,026 to 2,162 flops          25
 ==========================  ============================  =====================
 
 2.2 What the chip must do
@@ -65,14 +68,12 @@ Scan chain 6                2,026 to 2,090 flops          23
 * Take the new GDS, netlist, timing models and SPEF. The abstract keeps
   the pins and outline of 1.0, so the chip floorplan does not change.
 * Time the chip again with the new timing models at both corners.
-* Update the tester's length of scan chain 6 to 2,090 flops.
+* Update the tester's length of scan chain 7 to 2,162 flops.
   Every other chain keeps its length, and the test sequence is unchanged.
 * Run the chip's DRC and LVS again with the new GDS.
 
 Release 1.1 must not be taken before it is signed off: it misses setup at
-SS by 146.3 ps in the flow's own timing (run 23), and sign-off's
-equivalence checks of its layout report 16 of the new flops as different
-(run 24).
+SS by 30.9 ps in sign-off's timing (run 26).
 
 2.3 Known faults
 ----------------

@@ -950,10 +950,11 @@ after 8 ticks, not 15       of seed 1: class 37, backlogged and with        reco
 (section 6.5)               tokens, passed no byte in the 4,096-cycle
                             window of every class bucket (and from
                             seed 2 on c05afa4)
-Release 1.1: a waiting row  Run 20 found the rule of section 6.5 not        Runs 22 and 23 of
-of a stalled channel given  built: with 32 channels filled before the       the run records
+Release 1.1: a waiting row  Run 20 found the rule of section 6.5 not        Runs 22, 23 and 25
+of a stalled channel given  built: with 32 channels filled before the       of the run records
 up to a row that finds no   first credit, 27 to 33 of 128 classes were
-free buffer (section 6.5)   ready at it
+free buffer (section 6.5)   ready at it. Run 25 picks the row a cycle
+                            early, off the drop path
 ==========================  ==============================================  ==================
 
 Release 1.1 is made as a functional ECO of release 1.0's layout. Its RTL

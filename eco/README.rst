@@ -82,7 +82,9 @@ sink by sink, and the step fails otherwise.
 3 Layout
 ========
 
-The new cells start at the mean place of the cells on their nets and are
+The new cells take the names of the change, with brackets escaped as in
+the start cells' names, so that a reader of the DEF pairs their pins with
+the SPEF. They start at the mean place of the cells on their nets and are
 spread by the global placer at a density of 0.6 while every start cell is
 locked, then legalized with a site free on each side. New flops take the
 clock and scan-enable nets of the nearest fetch flop, below the core OCC

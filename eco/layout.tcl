@@ -96,7 +96,9 @@ while {[gets $change line] >= 0} {
             if {$master eq "NULL"} {
                 error "eco1: no cell $master_name for $name"
             }
-            set inst [odb::dbInst_create $block $master $name]
+            # Escaped as the start cells' names are, so that a DEF reader
+            # pairs the new cells' pins with their SPEF names
+            set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
             foreach pin $pins {
                 lassign [split $pin =] pin_name net_name
                 if {$pin_name eq "CLOCK_LIKE"} {

@@ -68,6 +68,9 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
 25   d7ea47b    equivalence cause,    -43 ps    --        +14.5 ps  --        0     140,279  --     eco1_rework.rst
      and eco/   pick registered, five
      rtl.patch  layout attempts
+26   as run 25  whole sign-off of     -30.9 ps  --        +3.8 ps   --        0     140,279  53.4%  eco1_release.rst
+                1.1, release bars,
+                stopped
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
 Cells are those of synthesis. Runs 15, 18 and 19 give the standard cells

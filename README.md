@@ -19,18 +19,22 @@ channel without credit or channel tokens is not given up when another line
 needs it.
 
 **Release 1.1, which builds that rule as a functional ECO of 1.0's layout,
-is not signed off.** Its RTL, bench, netlist change and layout are built
-(runs 22 to 24), and its layout keeps 1.0's outline, pins and every start
-cell in place, but it misses setup at SS by 146.3 ps in the flow's own
-timing (125.5 ps in sign-off's) on the new pick of the row to give up, and sign-off's equivalence
-checks of its layout report 16 of the new flops as different. Its whole
-sign-off with the release bars has not been run. The figures of 1.1 below come from commit
-3a378cf.
+is not signed off.** Its whole sign-off with the release bars (run 26, on
+commit 060e4ae, from a clean clone) was stopped after 24 checks with a
+fail. Sign-off proves its layout equal to 1.1's synthesis and RTL, and its
+frozen, LVS, DRC, gate-level, crossings and mutants checks pass, with every
+start cell of 1.0 in place. Setup at SS misses by 30.9 ps on a path into
+the new discard logic of the tracker entries, and the parasitics, power
+and drop checks failed because the layout script wrote the new cells'
+names without escaping their brackets. The script is mended, and a partial sign-off of the mended layout (run 27)
+was running when this README was written.
+The figures of 1.1 below come from runs 25 and 26 on commit 060e4ae,
+unless the row names run 27.
 
 ![Routed layout of release 1.1, the cells of the ECO marked](doc/images/layout.png)
 
 The picture shows the layout of release 1.1 (335.2 x 211.1 um die), drawn
-by `scripts/layout_picture.py` from its final DEF (run 23), with the 2,153
+by `scripts/layout_picture.py` from its final DEF (run 25), with the 2,356
 cells that the ECO added marked in white. Every other cell stands where
 release 1.0 placed it: the four head-cache banks across the middle, the
 five register files on the north edge, fetch (orange) to the west, where
@@ -41,38 +45,39 @@ shaper and class stage (blues) to the east and south-east.
 
 The table compares the specification's targets with the measured figures
 of each release. Release 1.0's figures come from run 19, its release run
-(commit 3c29800, RTL d7ea47b). Release 1.1's come from runs 22 to 24 on
-commit 3a378cf, which ran the bench, the netlist change, the layout,
-the project's own checks and parts of sign-off, not the whole sign-off.
-Timing figures of 1.1 are the flow's own, on the extracted wires, unless the
-row says sign-off. A dash means that the figure was not measured for 1.1.
+(commit 3c29800, RTL d7ea47b). Release 1.1's come from runs 25 and 26 on
+commit 060e4ae: run 25 built its RTL and layout, and run 26 is its whole
+sign-off with the release bars and the project's own checks. Figures of
+runs 22 to 24 belong to the RTL and layout of 1.1 before run 25, and are
+marked so. Timing figures of 1.1 are sign-off's unless the row says flow.
 
 | Target | Limit | 1.0 (run 19) | 1.1 | Run |
 |---|---|---|---|---|
-| Sustained grant rate (`bench_grant_mps`) | at least 781 M/s | 900.1 M/s | 900 M/s | 22 |
-| Rate of each 100 Gb/s channel in the workload | at least 24.4 M/s | 27.8 M/s, slowest channel | 27.8 to 28.0 M/s, slowest channel over 7 starts | 22 |
-| Classes ready at the first credit, 32 channels filled | every filled class | 33 of 128 (run 22) | 128 of 128 | 22 |
-| Testbench runs on the RTL | 12 of 12 pass | 12 of 12; 264 of 264 in the sweep from 20 starts | 12 of 12; 84 of 84 in the sweep from 5 starts | 22, 24 |
-| Testbench on the synthesized and routed netlists | every run from four starts | 24 of 24 items (96 runs) | - | |
-| Line and branch coverage | at least 90% each | 99.8% and 99.8% | 99.8% of lines and 99.8% of branches | 24 |
-| Mutants caught, all modules and control logic | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 22 |
-| Standard cells at synthesis | about 50,000 (bar 150,000) | 137,527 | 140,049 | 22 |
-| Cells added and removed by the ECO (own target) | few, no start cell moved | - | 2,153 added by the change (64 flops), 2,375 with repair, 472 removed, none moved or resized | 23, 24 |
-| Setup at SS, every mode | met | +39.8 ps (capture), +40.5 ps (func) | -146.3 ps (func, capture), +241.4 ps (shift); sign-off's timing: -125.5 ps (func, capture), +266.3 ps (shift) | 23, 24 |
-| Hold at SS and FF, every mode | met | +14.0 ps (FF, every mode) | +14.5 ps (FF); sign-off's timing: +3.7 ps (FF, every mode) | 23, 24 |
-| Slew, capacitance, fanout | within limits | no miss | no miss | 23 |
-| Clock insertion, port through OCC to flop | at most 420 ps | 311.5 ps (core, SS) | 311.8 ps (core, SS) | 24 |
-| Clock skew per domain | at most 80 ps | 39.3 ps | 39.3 ps | 24 |
-| SLVT share of cells | at most 35% | 11.8% of routed cells | 11.7% of routed cells | 24 |
-| Static IR drop per rail | at most 3% | 2.29% VDD, 2.36% VSS | - | |
-| OCC pulses per capture trigger, runts | exactly two, none | two, none (zero delay and SDF) | two, none (zero delay and SDF) | 24 |
-| Scan chains flushed on the routed netlist | no mismatch | 16 chains of 95 to 2,026 flops, no mismatch | 16 chains of 95 to 2,090 flops, no mismatch | 24 |
-| DRC | no error class beyond a stock block's | pass (150 of 748 windows) | - | |
-| LVS | every pin on its net | pass | - | |
-| Equivalence, RTL and netlists | proved | pass (scan_en at 0) | netlist change proved equal to 1.1's synthesis at 28,787 sinks; own SAT proof of the final netlist: all 28,819 sinks equal; sign-off's equiv and rtl: fail, the 16 new flops buffer_waiting reported different, cause not found; the project's equivalence job: inconclusive at its budget | 23, 24 |
-| Frozen layout against 1.0 (own target) | ports, pins, pin order, outline, placement | - | pass: no port, pin, pin order, outline or placement change; the 472 removed cells excused (sign-off frozen) | 24 |
-| Outline at RTL freeze | 52%, die 70,450 to 71,100 um2 | 52.2% placed, 70,780 um2 | the same die, 53.3% routed utilization | 24 |
-| Macro area | 12,500 to 12,650 um2 | 12,576 um2 | 12,576 um2 | 24 |
+| Sustained grant rate (`bench_grant_mps`) | at least 781 M/s | 900.1 M/s | 900 M/s | 26 |
+| Rate of each 100 Gb/s channel in the workload | at least 24.4 M/s | 27.8 M/s, slowest channel | 27.8 to 28.0 M/s, slowest channel over 7 starts (RTL before run 25) | 22 |
+| Classes ready at the first credit, 32 channels filled | every filled class | 33 of 128 (run 22) | 128 of 128 from each of 7 starts | 25 |
+| Testbench runs on the RTL | 12 of 12 pass | 12 of 12; 264 of 264 in the sweep from 20 starts | 12 of 12; 264 of 264 in the sweep from 20 starts | 26 |
+| Testbench on the synthesized and routed netlists | every run from four starts | 24 of 24 items (96 runs) | 24 of 24 items | 26 |
+| Line and branch coverage | at least 90% each | 99.8% and 99.8% | 99.8% of lines (1,116 of 1,118) and 99.8% of branches (526 of 527) | 25, 26 |
+| Mutants caught, all modules and control logic | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 26 |
+| Standard cells at synthesis | about 50,000 (bar 150,000) | 137,527 | 140,279 | 25 |
+| Cells added and removed by the ECO (own target) | few, no start cell moved | - | 2,356 added by the change (136 flops), 2,626 with repair, 489 removed, none moved or resized | 25, 26 |
+| Setup at SS, every mode | met | +39.8 ps (capture), +40.5 ps (func) | -30.9 ps (func, capture; 99 endpoints), +332.2 ps (shift); flow: -42.8 ps | 25, 26 |
+| Hold at SS and FF, every mode | met | +14.0 ps (FF, every mode) | +3.8 ps (FF, func and capture), +14.5 ps (FF, shift); flow: +14.5 ps | 25, 26 |
+| Slew, capacitance, fanout | within limits | no miss | slew over the limit at 38 scan-enable pins of fetch flops (0.385 ns against 0.32 ns, SS); flow: no miss | 26 |
+| Parasitics of every loaded net | complete | complete | 354 nets at the new cells incomplete (their names, section below) | 26 |
+| Clock insertion, port through OCC to flop | at most 420 ps | 311.5 ps (core, SS) | 311.7 ps (core, SS) | 26 |
+| Clock skew per domain | at most 80 ps | 39.3 ps | 39.2 ps | 26 |
+| SLVT share of cells | at most 35% | 11.8% of routed cells | 11.8% of routed cells | 26 |
+| Static IR drop per rail | at most 3% | 2.29% VDD, 2.36% VSS | not reported: the parasitics did not fit the layout | 26 |
+| OCC pulses per capture trigger, runts | exactly two, none | two, none (zero delay and SDF) | two, none (zero delay and SDF) | 26 |
+| Scan chains flushed on the routed netlist | no mismatch | 16 chains of 95 to 2,026 flops, no mismatch | 16 chains of 95 to 2,162 flops, no mismatch | 26 |
+| DRC | no error class beyond a stock block's | pass (150 of 748 windows) | pass (150 of 748 windows) | 26 |
+| LVS | every pin on its net | pass | pass | 26 |
+| Equivalence, RTL and netlists | proved | pass (scan_en at 0) | sign-off's equiv and rtl: pass (scan_en at 0); the netlist change proved equal to 1.1's synthesis at 28,850 sinks | 25, 26 |
+| Frozen layout against 1.0 (own target) | ports, pins, pin order, outline, placement | - | pass: no port, pin, pin order, outline or placement change; the 489 removed cells excused | 26 |
+| Outline at RTL freeze | 52%, die 70,450 to 71,100 um2 | 52.2% placed, 70,780 um2 | the same die, 53.4% routed utilization | 26 |
+| Macro area | 12,500 to 12,650 um2 | 12,576 um2 | 12,576 um2 | 26 |
 
 ## What is closed and what is open
 
@@ -93,34 +98,42 @@ hand-off views, CI, and release 1.0 (commit 3c29800, run 19). For 1.1: the
 failing test first (it fails on 1.0's RTL and passes on 1.1's), the RTL
 patch, the netlist change found at internal nets and proved equal to 1.1's
 synthesis, the layout change with every start cell held, the frozen check
-against 1.0, the own checks on 1.1's layout and the views of 1.1.
+against 1.0, sign-off's equivalence of the layout (run 25: the earlier
+report of 16 flops came from the project's own proof, which held test mode
+low), the own checks on 1.1's layout and the views of 1.1.
 
 Open:
 
-- Release 1.1 misses setup at SS by 146.3 ps (flow's timing) on the path
-  from the arriving row's queue (`beat_queue`) through the compare with the
-  16 buffered rows, the pick of the row to give up and the drop queue into
-  the dropped and pending flags. Six layout attempts went from -1,058 ps
-  after the splice to -146.3 ps (run 23). With start cells free to move a
-  few sites, repair reached -109.5 ps, which the frozen placement forbids.
-  Closing it needs the pick one cycle earlier in the RTL, or a layout not
-  held to 1.0's placement. Sign-off's whole run of 1.1 is therefore not
-  started, and 1.1 is not released. It stands in `signoff/pending`.
-- Sign-off's equivalence and RTL checks of 1.1's layout (run 24) report
-  the next states of the 16 new flops `buffer_waiting[0]` to `[15]` as
-  different from 1.1's synthesis and RTL, with no counterexample written.
-  The project's own SAT proof of the same final netlist against 1.1's
-  synthesis finds all 28,819 sinks equal, and the netlist change was proved
-  the same way. The cause was not found, so the layout counts as not proved
-  equivalent, and its gate-level runs were not made. Both stand in
-  `signoff/pending`.
+- Release 1.1 misses setup at SS by 30.9 ps in sign-off's timing (run 26;
+  -42.8 ps in the flow's). The worst path runs from the install engine's
+  check through 1.0's fan-out to the 64 tracker entries into the new
+  discard logic in front of their discard flags. Eleven layout attempts
+  went from -1,058 ps after the first splice to -42.8 ps. The last three
+  register the pick of the row to give up a cycle early in the RTL (run
+  25), which took the pick off the path. The rest of the path runs through
+  start cells, which the ECO may not move. It stands in `signoff/pending`,
+  so the release run fails, and 1.1 is not released.
+- Run 26, the whole sign-off of 1.1 with the release bars, was stopped
+  after 24 of its checks had reported, since its verdict was a fail and
+  its layout had the naming fault below. The timing audits, routing,
+  clocks, goals, faults, levels and record of 1.1 have not been reported
+  by a whole run.
+- The new cells' names were written unescaped into the DEF, so that a
+  reader of the DEF and the SPEF did not pair their pins: sign-off found
+  354 nets with partial parasitics, and its power and drop checks could
+  not run (run 26). The project's read-back of 1.1's views failed for the
+  same reason (hold of 13.0 ps from the DEF, 33.2 ps from the views'
+  netlist). Sign-off also found slew over its limit at 38 scan-enable pins
+  of fetch flops, which the flow's repair did not see. The layout script
+  now escapes the names, and the project's read-back of the mended
+  layout's views passes. A partial sign-off of the mended layout (run 27)
+  was running at this commit, so whether it clears the parasitics, power,
+  drop and slew items is not yet known.
 - A fab reset (`rst_fab_n`) during a class-rate read whose request has
   crossed to the core makes the next register access complete with the old
   read's data, in 1.0 and 1.1 alike (specification, section 10.2; run 22).
   The failing test `+test=fab_reset_read` is kept as a listed miss (`make
   eco1-listed-misses`), and the RTL is not changed.
-- Gate-level runs, IR drop, DRC, LVS, the timing audits and the views
-  read-back of 1.1 were not run, since they belong to its whole sign-off.
 - The block holds about 140,000 cells at synthesis, 2.8 times the plan's
   50,000 and within the bar of 150,000 (`runs/sizing.rst`).
 - The workload's slowest channel has 1.5 M/s of margin at worst over 42
@@ -140,8 +153,12 @@ Open:
   part-select with a negative base reads as base 0, and it cannot hold a
   module with an unpacked array port as written, so the draw that
   `signoff/copperhead_sch_eco1_fetch.toml` takes from the fetch unit also
-  draws from four other units. That draw caught 25 of 30 and 17 of 20,
-  under its bars, before the bench step held_rows, and was not run again.
+  draws from four other units. On the RTL of run 25 that draw caught 25
+  of 30, under its bar of 85%, and 17 of 20. Two survivors are in the new
+  logic: a stuck bit of the mask that finds the lowest waiting row (two
+  rows would then be picked at once) and the open of one row buffer held
+  high. The bench tells neither from the design, and neither has a better
+  test yet.
 - The timing models cover func only, and the SRAM macros have typical-only
   timing views and no layout. Paths through them, their power and the drop
   near them are estimates, and DRC and LVS take them as black boxes.
