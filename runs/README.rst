@@ -71,6 +71,8 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
 26   as run 25  whole sign-off of     -30.9 ps  --        +3.8 ps   --        0     140,279  53.4%  eco1_release.rst
                 1.1, release bars,
                 stopped
+27   as run 25  sign-off checks of    -31.1 ps  --        --        --        --    140,279  --     eco1_mended.rst
+                the mended layout
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
 Cells are those of synthesis. Runs 15, 18 and 19 give the standard cells

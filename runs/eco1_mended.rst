@@ -1,0 +1,54 @@
+.. ==========================================================================
+.. eco1_mended.rst: sign-off checks of 1.1's layout with escaped names
+.. ==========================================================================
+
+============================================================
+Run 27: the layout of 1.1 with the new cells' names escaped
+============================================================
+
+1 What ran
+==========
+
+``eco/layout.tcl`` of commit a321527 escapes the brackets of the new cells'
+names. ``make eco1-gds THREADS=4`` rebuilt 1.1's layout from it in the
+repository's build, and gave the figures of attempt 11 of run 25 in every
+mode (setup at SS -42.7 ps in func and -42.8 ps in capture, hold at FF
++14.5 ps, no start cell moved). ``make eco1-views`` and ``make
+eco1-views-check`` then built and read back its views, and sign-off ran
+the checks that run 26 failed or did not report, in a run of their own:
+``signoff run signoff/copperhead_sch_eco1.toml --only
+parasitics,electrical,ir,power,slack,clocks,routing,frozen,equiv,goals,faults``.
+This is not a release run, so pending rows stand as open.
+
+2 Results
+=========
+
+The views of the mended layout equal the committed ones (abstract and both
+timing models, byte for byte), and the project's read-back passes: hold of
+clk_core is 33.20 ps at SS from the DEF and from the views' netlist in
+func, shift and capture.
+
+=============  ======  =====================================================
+Check          Status  Result
+=============  ======  =====================================================
+equiv          pass    6 of 6 items
+frozen         pass    489 removed cells excused
+parasitics     pass    3 of 3 items: every loaded net has its parasitics
+electrical     fail    slew over 0.32 ns at 38 scan-enable pins at SS (worst
+                       0.622 ns at the new ``channel_stalled`` flops), 20
+                       at FF, in every mode
+slack          open    setup at SS -31.1 ps in func and capture, 118 of
+                       58,448 endpoints (pending row)
+power, ir     --      not reported when this record was written
+clocks        --      not reported when this record was written
+routing       --      not reported when this record was written
+goals         --      not reported when this record was written
+faults        --      not reported when this record was written
+=============  ======  =====================================================
+
+With complete parasitics the slew misses sit at the new flops' scan-enable
+pins. Each mode's constraints hold ``scan_en`` constant, so the flow's
+repair never checks the slew of the scan-enable nets, and the new flops
+took the scan-enable net of their nearest fetch flop. ``eco/repair.tcl``
+now repairs with ``scan_en`` free before each round's timing repair. Its
+layout had not been built when this record was written.

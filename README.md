@@ -26,8 +26,9 @@ frozen, LVS, DRC, gate-level, crossings and mutants checks pass, with every
 start cell of 1.0 in place. Setup at SS misses by 30.9 ps on a path into
 the new discard logic of the tracker entries, and the parasitics, power
 and drop checks failed because the layout script wrote the new cells'
-names without escaping their brackets. The script is mended, and a partial sign-off of the mended layout (run 27)
-was running when this README was written.
+names without escaping their brackets. The script is mended, and on
+the mended layout sign-off's parasitics pass (run 27), while slew misses
+remain at the new flops' scan-enable pins.
 The figures of 1.1 below come from runs 25 and 26 on commit 060e4ae,
 unless the row names run 27.
 
@@ -125,10 +126,12 @@ Open:
   same reason (hold of 13.0 ps from the DEF, 33.2 ps from the views'
   netlist). Sign-off also found slew over its limit at 38 scan-enable pins
   of fetch flops, which the flow's repair did not see. The layout script
-  now escapes the names, and the project's read-back of the mended
-  layout's views passes. A partial sign-off of the mended layout (run 27)
-  was running at this commit, so whether it clears the parasitics, power,
-  drop and slew items is not yet known.
+  now escapes the names. On the mended layout sign-off's parasitics pass
+  and the project's read-back of the views passes (run 27), but the slew
+  misses remain, now at 38 scan-enable pins of the new flops (0.622 ns at
+  SS): every mode's constraints hold scan_en constant, so the flow's
+  repair never checked the scan-enable nets that the new flops joined.
+  Power and drop of the mended layout were not yet reported.
 - A fab reset (`rst_fab_n`) during a class-rate read whose request has
   crossed to the core makes the next register access complete with the old
   read's data, in 1.0 and 1.1 alike (specification, section 10.2; run 22).
