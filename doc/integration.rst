@@ -610,15 +610,15 @@ Macro places, supply pins, bumps   as 1.0 (no start cell moved)                 
 Netlist                            2,356 cells added (136 flops), 489 removed      25
 Scan chain 7                       2,162 flops (2,026 in 1.0), others as 1.0       25
 Timing models                      rebuilt from 1.1's layout                       25
-Setup at SS (sign-off's timing)    -30.9 ps                                        26
+Setup at SS (sign-off's timing)    -35.9 ps                                        28
 =================================  ==============================================  ===
 
 The chip must take the new GDS, netlist, SPEF and timing models, time the
 chip again at both corners, and set the tester's length of chain 7 to 2,162
 flops. Every other chain keeps its length and order, and the test sequence
 of section 3.3 is unchanged. The floorplan of the chip does not change.
-Release 1.1 does not meet setup at SS by 30.9 ps in sign-off's timing, on
+Release 1.1 does not meet setup at SS by 35.9 ps in sign-off's timing, on
 the path from the install engine's check through 1.0's fan-out to the 64
 tracker entries into the new discard logic, so it is not signed off and
-must not be taped out as it stands (run 26).
+must not be taped out as it stands (run 28).
 

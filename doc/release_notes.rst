@@ -73,7 +73,8 @@ Scan chain 7                2,026 to 2,162 flops          25
 * Run the chip's DRC and LVS again with the new GDS.
 
 Release 1.1 must not be taken before it is signed off: it misses setup at
-SS by 30.9 ps in sign-off's timing (run 26).
+SS by 35.9 ps in sign-off's timing (run 28, on the layout of the
+mended scripts).
 
 2.3 Known faults
 ----------------

@@ -93,5 +93,7 @@ the next flop's scan input. Every chain's length is printed after the
 stitch, for the scan flush. The nets whose pins changed are routed again
 incrementally. The repair of each mode holds 1.0's start cells from its
 first step, so that only new cells move, takes out no buffer and rebuilds
-no logic cone, and runs up to five rounds while setup gains. It prints how
-many start cells moved, which must be none.
+no logic cone, and runs up to five rounds while setup gains. Its design
+repair runs with scan_en free, since every mode holds it constant and the
+new flops join existing scan-enable nets. It prints how many start cells
+moved, which must be none.

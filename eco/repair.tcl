@@ -107,7 +107,12 @@ for {set round 1} {$needed && $round <= $rounds} {incr round} {
     # that the frozen placement holds: repair adds cells, resizes in place
     # and moves only the new cells, which are not held. With remapping on, a
     # round removed 26 cells.
+    # Every mode holds scan_en constant, which leaves the scan-enable nets
+    # without a slew check, so they are repaired with it free: new flops on
+    # those nets broke sign-off's slew limit at 38 pins (run 27)
+    unset_case_analysis [get_ports scan_en]
     repair_design
+    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_remap
     repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -skip_cell_moves
 

@@ -73,6 +73,8 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
                 stopped
 27   as run 25  sign-off checks of    -31.1 ps  --        --        --        --    140,279  --     eco1_mended.rst
                 the mended layout
+28   as run 25  scan-enable repair,   -35.9 ps  --        +14.2 ps  --        --    140,279  --     eco1_mended.rst
+                sign-off checks
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
 Cells are those of synthesis. Runs 15, 18 and 19 give the standard cells

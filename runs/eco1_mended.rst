@@ -39,16 +39,46 @@ electrical     fail    slew over 0.32 ns at 38 scan-enable pins at SS (worst
                        at FF, in every mode
 slack          open    setup at SS -31.1 ps in func and capture, 118 of
                        58,448 endpoints (pending row)
-power, ir     --      not reported when this record was written
-clocks        --      not reported when this record was written
-routing       --      not reported when this record was written
-goals         --      not reported when this record was written
-faults        --      not reported when this record was written
+power         pass    6 of 6 items
+ir            pass    2 of 2 items (static, 120 supply points a rail)
+clocks        --      not reported: the run was stopped at 09:53 UTC, with
+                      the timing audits about two hours from their end
+routing       --      not reported, as clocks
+goals         --      not reported, as clocks
+faults        --      not reported, as clocks
 =============  ======  =====================================================
 
 With complete parasitics the slew misses sit at the new flops' scan-enable
 pins. Each mode's constraints hold ``scan_en`` constant, so the flow's
 repair never checks the slew of the scan-enable nets, and the new flops
 took the scan-enable net of their nearest fetch flop. ``eco/repair.tcl``
-now repairs with ``scan_en`` free before each round's timing repair. Its
-layout had not been built when this record was written.
+now repairs with ``scan_en`` free before each round's timing repair.
+
+3 Run 28: scan-enable nets repaired
+===================================
+
+``make eco1-gds THREADS=8`` with that repair (attempt 13) gave setup at SS
+of -47.3 ps in func and -47.4 ps in capture in the flow's timing, hold at
+FF +14.5 ps, and no start cell moved. The scan-enable net of the new
+``channel_stalled`` flops, 37 loads in attempt 12, was split by the
+repair. Sign-off's ``parasitics``, ``electrical`` and ``slack`` checks then
+ran on it in a run of their own (``--only parasitics,electrical,slack``).
+
+=============  ======  =====================================================
+Check          Status  Result
+=============  ======  =====================================================
+parasitics     pass    3 of 3 items
+electrical     pass    19 of 19 items: no slew, capacitance or fanout miss
+                       in any mode at any corner
+slack          open    setup at SS -35.9 ps in func and capture, 106 of
+                       58,448 endpoints missing by 1.181 ns in all; hold at
+                       FF +14.2 ps (pending row)
+=============  ======  =====================================================
+
+Routing, goals, faults and frozen of this layout ran in a further run of
+their own (run 29, section 4).
+
+4 Run 29: routing, goals, faults and frozen
+===========================================
+
+Run 29 was running when this record was written.

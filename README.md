@@ -23,14 +23,16 @@ is not signed off.** Its whole sign-off with the release bars (run 26, on
 commit 060e4ae, from a clean clone) was stopped after 24 checks with a
 fail. Sign-off proves its layout equal to 1.1's synthesis and RTL, and its
 frozen, LVS, DRC, gate-level, crossings and mutants checks pass, with every
-start cell of 1.0 in place. Setup at SS misses by 30.9 ps on a path into
-the new discard logic of the tracker entries, and the parasitics, power
-and drop checks failed because the layout script wrote the new cells'
-names without escaping their brackets. The script is mended, and on
-the mended layout sign-off's parasitics pass (run 27), while slew misses
-remain at the new flops' scan-enable pins.
-The figures of 1.1 below come from runs 25 and 26 on commit 060e4ae,
-unless the row names run 27.
+start cell of 1.0 in place. Its parasitics, power and drop checks failed
+because the layout script wrote the new cells' names without escaping
+their brackets, and its electrical check found slew misses on scan-enable
+nets that the flow's repair never checked. Both are mended in the layout
+scripts: on the mended layout sign-off's parasitics, power, drop and
+electrical checks pass (runs 27 and 28). Setup at SS still misses by 35.9
+ps in sign-off's timing (run 28) on a path into the new discard logic of
+the tracker entries, so 1.1 is not released. The figures of 1.1 below
+come from runs 25 and 26 on commit 060e4ae, unless the row names runs 27
+or 28, which ran on the mended layout of this commit's scripts.
 
 ![Routed layout of release 1.1, the cells of the ECO marked](doc/images/layout.png)
 
@@ -63,14 +65,14 @@ marked so. Timing figures of 1.1 are sign-off's unless the row says flow.
 | Mutants caught, all modules and control logic | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 26 |
 | Standard cells at synthesis | about 50,000 (bar 150,000) | 137,527 | 140,279 | 25 |
 | Cells added and removed by the ECO (own target) | few, no start cell moved | - | 2,356 added by the change (136 flops), 2,626 with repair, 489 removed, none moved or resized | 25, 26 |
-| Setup at SS, every mode | met | +39.8 ps (capture), +40.5 ps (func) | -30.9 ps (func, capture; 99 endpoints), +332.2 ps (shift); flow: -42.8 ps | 25, 26 |
-| Hold at SS and FF, every mode | met | +14.0 ps (FF, every mode) | +3.8 ps (FF, func and capture), +14.5 ps (FF, shift); flow: +14.5 ps | 25, 26 |
-| Slew, capacitance, fanout | within limits | no miss | slew over the limit at 38 scan-enable pins of fetch flops (0.385 ns against 0.32 ns, SS); flow: no miss | 26 |
-| Parasitics of every loaded net | complete | complete | 354 nets at the new cells incomplete (their names, section below) | 26 |
+| Setup at SS, every mode | met | +39.8 ps (capture), +40.5 ps (func) | -35.9 ps (func, capture; 106 endpoints); -30.9 ps before the scan-enable repair (run 26), +332.2 ps (shift); flow: -47.4 ps | 26, 28 |
+| Hold at SS and FF, every mode | met | +14.0 ps (FF, every mode) | +14.2 ps (FF); +3.8 ps before the repairs (run 26); flow: +14.5 ps | 26, 28 |
+| Slew, capacitance, fanout | within limits | no miss | no miss; before the scan-enable repair, 38 scan-enable pins over 0.32 ns (runs 26, 27) | 28 |
+| Parasitics of every loaded net | complete | complete | complete; 354 nets at the new cells incomplete before their names were escaped (run 26) | 27, 28 |
 | Clock insertion, port through OCC to flop | at most 420 ps | 311.5 ps (core, SS) | 311.7 ps (core, SS) | 26 |
 | Clock skew per domain | at most 80 ps | 39.3 ps | 39.2 ps | 26 |
 | SLVT share of cells | at most 35% | 11.8% of routed cells | 11.8% of routed cells | 26 |
-| Static IR drop per rail | at most 3% | 2.29% VDD, 2.36% VSS | not reported: the parasitics did not fit the layout | 26 |
+| Static IR drop per rail | at most 3% | 2.29% VDD, 2.36% VSS | 2.29% VDD, 2.36% VSS; not run in run 26, where the parasitics did not fit the layout | 27 |
 | OCC pulses per capture trigger, runts | exactly two, none | two, none (zero delay and SDF) | two, none (zero delay and SDF) | 26 |
 | Scan chains flushed on the routed netlist | no mismatch | 16 chains of 95 to 2,026 flops, no mismatch | 16 chains of 95 to 2,162 flops, no mismatch | 26 |
 | DRC | no error class beyond a stock block's | pass (150 of 748 windows) | pass (150 of 748 windows) | 26 |
@@ -105,33 +107,36 @@ low), the own checks on 1.1's layout and the views of 1.1.
 
 Open:
 
-- Release 1.1 misses setup at SS by 30.9 ps in sign-off's timing (run 26;
-  -42.8 ps in the flow's). The worst path runs from the install engine's
+- Release 1.1 misses setup at SS by 35.9 ps in sign-off's timing (run 28;
+  -47.4 ps in the flow's). The worst path runs from the install engine's
   check through 1.0's fan-out to the 64 tracker entries into the new
-  discard logic in front of their discard flags. Eleven layout attempts
-  went from -1,058 ps after the first splice to -42.8 ps. The last three
-  register the pick of the row to give up a cycle early in the RTL (run
-  25), which took the pick off the path. The rest of the path runs through
-  start cells, which the ECO may not move. It stands in `signoff/pending`,
-  so the release run fails, and 1.1 is not released.
+  discard logic in front of their discard flags. Thirteen layout attempts
+  went from -1,058 ps after the first splice; the best flow figure,
+  -42.8 ps, was attempt 11, before the scan-enable repair cost 4.6 ps.
+  The last five register the pick of the row to give up a cycle early in
+  the RTL (run 25), which took the pick off the path. The rest of the path
+  runs through start cells, which the ECO may not move. It stands in
+  `signoff/pending`, so a release run fails, and 1.1 is not released.
 - Run 26, the whole sign-off of 1.1 with the release bars, was stopped
   after 24 of its checks had reported, since its verdict was a fail and
-  its layout had the naming fault below. The timing audits, routing,
-  clocks, goals, faults, levels and record of 1.1 have not been reported
-  by a whole run.
-- The new cells' names were written unescaped into the DEF, so that a
-  reader of the DEF and the SPEF did not pair their pins: sign-off found
-  354 nets with partial parasitics, and its power and drop checks could
-  not run (run 26). The project's read-back of 1.1's views failed for the
-  same reason (hold of 13.0 ps from the DEF, 33.2 ps from the views'
-  netlist). Sign-off also found slew over its limit at 38 scan-enable pins
-  of fetch flops, which the flow's repair did not see. The layout script
-  now escapes the names. On the mended layout sign-off's parasitics pass
-  and the project's read-back of the views passes (run 27), but the slew
-  misses remain, now at 38 scan-enable pins of the new flops (0.622 ns at
-  SS): every mode's constraints hold scan_en constant, so the flow's
-  repair never checked the scan-enable nets that the new flops joined.
-  Power and drop of the mended layout were not yet reported.
+  its layout had the faults below. Runs 27 to 29 ran the failed and
+  unreported checks on the mended layout in runs of their own, which are
+  no release run. Sign-off's clocks check, the timing audits, levels and
+  record of 1.1 have not been reported.
+- Two layout faults that run 26 found are mended in the layout scripts
+  and were checked on the mended layout, not by a whole run. The new
+  cells' names were written unescaped into the DEF, so that a reader of
+  the DEF and the SPEF did not pair their pins: 354 nets had partial
+  parasitics, power and drop could not run, and the project's read-back of
+  the views failed (hold of 13.0 ps from the DEF, 33.2 ps from the views'
+  netlist). With the names escaped, parasitics, power and drop pass and the
+  read-back passes (run 27). Every mode's constraints hold scan_en
+  constant, so the flow's repair never checked the scan-enable nets that
+  the new flops joined, and sign-off found 38 of their pins over the slew
+  limit (0.622 ns at SS). Repaired with scan_en free, no pin misses (run
+  28).
+- Routing, goals and faults of the mended layout (run 29) were running
+  when this README was written.
 - A fab reset (`rst_fab_n`) during a class-rate read whose request has
   crossed to the core makes the next register access complete with the old
   read's data, in 1.0 and 1.1 alike (specification, section 10.2; run 22).
@@ -177,15 +182,16 @@ coverage, the mutants check of 1.1, the flow of 1.0 through placement with
 its checks, the equivalence proof of the placed netlist and its early
 sign-off, the four-state reset runs and bench sweeps of both releases, and
 1.1's patched copy, bench, coverage, synthesis and early sign-off. CI of
-commit 3b86d09, from a clean clone with an empty HOME, passed in 27.7
-minutes. It ran beside a partial sign-off of 1.1, the OCC check with delays
-and the views of 1.1, at a load of about 30 on 15 cores, so the time says
-little of CI alone, which aims at 20 minutes. Its bench runs took 45 s
-together there, over the 40 s that sign-off advises.
+commit 3422b0c, from a clean clone with an empty HOME, passed in 44.7
+minutes at the lowest priority beside the whole sign-off of run 26, so the
+time says little of CI alone, which aims at 20 minutes (27.7 minutes for
+commit 3b86d09 beside lighter runs). Beside it, the sign-off ran out of
+memory (17 GB in its main process) and was started again: run CI and a
+whole sign-off one after the other.
 
 `make` rebuilds every result from committed files: release 1.0 from
 synthesis to GDS through its ECO stage (`make gds`, about eight minutes on
-eight threads), and release 1.1 on top of it (`make eco1-gds`, about 18
+eight threads), and release 1.1 on top of it (`make eco1-gds`, about 20
 minutes more). `make views` and `make signoff` build the views and run the
 whole sign-off of 1.0, `make eco1-views` and `make eco1-signoff` those of
 1.1 (`signoff/copperhead_sch_eco1.toml`), and `make eco1-own-checks` the
