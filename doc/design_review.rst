@@ -197,9 +197,10 @@ and the table gives the fix as built and the test or run that covers it.
 |      |          | want the one drop port, and one      |                                  | test=registers,give_up_clash: an | probes (two drops in one       |
 |      |          | queue's line is discarded without    |                                  | intake give-up beside an expired | cycle) and without them (40    |
 |      |          | its dropped and pending flags, so a  |                                  | row, then a drain checked by the | descriptors never granted),    |
-|      |          | later line is installed at the lost  |                                  | scoreboard. Planted fault        | run 22. Sign-off's faults      |
-|      |          | line's addresses.                    |                                  | eco/faults/give_up_clash.patch.  | check of 1.1 has not been      |
-|      |          |                                      |                                  |                                  | reported by a whole run.       |
+|      |          | later line is installed at the lost  |                                  | scoreboard. Planted fault        | run 22, and sign-off's faults  |
+|      |          | line's addresses.                    |                                  | eco/faults/give_up_clash.patch.  | check catches it at            |
+|      |          |                                      |                                  |                                  | test=drr,grant_order (run 29,  |
+|      |          |                                      |                                  |                                  | not a release run).            |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
 | E2   | high     | Registers are paired by name but     | The netlist change is found at   | make eco1-change: cells added    | pass: 2,356 cells added (136   |
 |      |          | combinational cells have generated   | internal nets matched by         | and removed, pins moved and nets | flops), 489 removed and 323    |

@@ -75,6 +75,9 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
                 the mended layout
 28   as run 25  scan-enable repair,   -35.9 ps  --        +14.2 ps  --        --    140,279  --     eco1_mended.rst
                 sign-off checks
+29   as run 25  routing, goals and    --        --        --        --        0     140,279  --     eco1_mended.rst
+                faults of run 28's
+                layout
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
 Cells are those of synthesis. Runs 15, 18 and 19 give the standard cells

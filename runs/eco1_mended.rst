@@ -81,4 +81,22 @@ their own (run 29, section 4).
 4 Run 29: routing, goals, faults and frozen
 ===========================================
 
-Run 29 was running when this record was written.
+Run 29 is ``signoff run signoff/copperhead_sch_eco1.toml --only
+routing,goals,faults,frozen`` on the layout of run 28.
+
+=============  ======  =====================================================
+Check          Status  Result
+=============  ======  =====================================================
+frozen         pass    489 removed cells excused; 2,625 added, none moved
+                       or resized, 7,432 nets routed again
+routing        pass    5 of 5 items
+faults         pass    2 of 2: the shaped loss fails test=credits,in_flight
+                       (1,847 shaped grants against 1,877 unshaped, under
+                       99%), and the give-up clash fails test=drr,grant_order
+                       at the scoreboard
+goals          error   the five frozen goals pass (cells moved 0 of 0,
+                       removed 489 of 500, added 2,625 of 2,750, resized 0
+                       of 100, nets rerouted 7,432 of 7,550); the goals on
+                       the grant rate, macro area and die area have no
+                       figure in a run without the checks that measure them
+=============  ======  =====================================================

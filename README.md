@@ -64,7 +64,7 @@ marked so. Timing figures of 1.1 are sign-off's unless the row says flow.
 | Line and branch coverage | at least 90% each | 99.8% and 99.8% | 99.8% of lines (1,116 of 1,118) and 99.8% of branches (526 of 527) | 25, 26 |
 | Mutants caught, all modules and control logic | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 26 |
 | Standard cells at synthesis | about 50,000 (bar 150,000) | 137,527 | 140,279 | 25 |
-| Cells added and removed by the ECO (own target) | few, no start cell moved | - | 2,356 added by the change (136 flops), 2,626 with repair, 489 removed, none moved or resized | 25, 26 |
+| Cells added and removed by the ECO (own target) | few, no start cell moved | - | 2,356 added by the change (136 flops), 2,625 with repair, 489 removed, none moved or resized, 7,432 nets routed again | 25, 29 |
 | Setup at SS, every mode | met | +39.8 ps (capture), +40.5 ps (func) | -35.9 ps (func, capture; 106 endpoints); -30.9 ps before the scan-enable repair (run 26), +332.2 ps (shift); flow: -47.4 ps | 26, 28 |
 | Hold at SS and FF, every mode | met | +14.0 ps (FF, every mode) | +14.2 ps (FF); +3.8 ps before the repairs (run 26); flow: +14.5 ps | 26, 28 |
 | Slew, capacitance, fanout | within limits | no miss | no miss; before the scan-enable repair, 38 scan-enable pins over 0.32 ns (runs 26, 27) | 28 |
@@ -78,7 +78,7 @@ marked so. Timing figures of 1.1 are sign-off's unless the row says flow.
 | DRC | no error class beyond a stock block's | pass (150 of 748 windows) | pass (150 of 748 windows) | 26 |
 | LVS | every pin on its net | pass | pass | 26 |
 | Equivalence, RTL and netlists | proved | pass (scan_en at 0) | sign-off's equiv and rtl: pass (scan_en at 0); the netlist change proved equal to 1.1's synthesis at 28,850 sinks | 25, 26 |
-| Frozen layout against 1.0 (own target) | ports, pins, pin order, outline, placement | - | pass: no port, pin, pin order, outline or placement change; the 489 removed cells excused | 26 |
+| Frozen layout against 1.0 (own target) | ports, pins, pin order, outline, placement | - | pass: no port, pin, pin order, outline or placement change; the 489 removed cells excused | 26, 29 |
 | Outline at RTL freeze | 52%, die 70,450 to 71,100 um2 | 52.2% placed, 70,780 um2 | the same die, 53.4% routed utilization | 26 |
 | Macro area | 12,500 to 12,650 um2 | 12,576 um2 | 12,576 um2 | 26 |
 
@@ -135,8 +135,8 @@ Open:
   the new flops joined, and sign-off found 38 of their pins over the slew
   limit (0.622 ns at SS). Repaired with scan_en free, no pin misses (run
   28).
-- Routing, goals and faults of the mended layout (run 29) were running
-  when this README was written.
+- On the mended layout, routing, faults and the frozen goals pass (run
+  29). Its goals on grant rate, macro area and die area need a whole run.
 - A fab reset (`rst_fab_n`) during a class-rate read whose request has
   crossed to the core makes the next register access complete with the old
   read's data, in 1.0 and 1.1 alike (specification, section 10.2; run 22).
