@@ -27,12 +27,14 @@ start cell of 1.0 in place. Its parasitics, power and drop checks failed
 because the layout script wrote the new cells' names without escaping
 their brackets, and its electrical check found slew misses on scan-enable
 nets that the flow's repair never checked. Both are mended in the layout
-scripts: on the mended layout sign-off's parasitics, power, drop and
-electrical checks pass (runs 27 and 28). Setup at SS still misses by 35.9
-ps in sign-off's timing (run 28) on a path into the new discard logic of
-the tracker entries, so 1.1 is not released. The figures of 1.1 below
-come from runs 25 and 26 on commit 060e4ae, unless the row names runs 27
-or 28, which ran on the mended layout of this commit's scripts.
+scripts, and on the mended layouts sign-off's parasitics, power, drop,
+electrical, routing and faults checks pass (runs 27 to 29). Setup at SS
+still misses by 35.9 ps in sign-off's timing (run 28) on a path into the
+new discard logic of the tracker entries, so 1.1 is not released. The
+figures of 1.1 below come from runs 25 and 26 on commit 060e4ae, unless
+the row names runs 27 to 29. Run 27 ran on the layout with escaped names,
+and runs 28 and 29 on the layout of the scripts of commit b4c6a06, which
+also repair the scan-enable nets.
 
 ![Routed layout of release 1.1, the cells of the ECO marked](doc/images/layout.png)
 
@@ -103,7 +105,9 @@ patch, the netlist change found at internal nets and proved equal to 1.1's
 synthesis, the layout change with every start cell held, the frozen check
 against 1.0, sign-off's equivalence of the layout (run 25: the earlier
 report of 16 flops came from the project's own proof, which held test mode
-low), the own checks on 1.1's layout and the views of 1.1.
+low), the own checks on 1.1's layout (run 26, and the views read-back on
+the layout with escaped names, run 27) and the views of 1.1. The own
+checks were not run again on the layout with the scan-enable repair.
 
 Open:
 
