@@ -100,3 +100,14 @@ goals          error   the five frozen goals pass (cells moved 0 of 0,
                        the grant rate, macro area and die area have no
                        figure in a run without the checks that measure them
 =============  ======  =====================================================
+
+5 Own layout checks of run 28's layout
+======================================
+
+``make eco1-layout-checks THREADS=4`` ran on the layout of run 28 after
+run 29. The scan flush passes through all 16 chains (chain 7 with 2,162
+flops, no mismatch), the OCC pulses pass in zero delay and with the
+layout's delays, the clock check passes in every mode (skew at most 38.9
+ps, insertion at most 311.6 ps at SS), and SLVT is 11.8% of 163,645 logic
+cells at 53.4% utilization. CI of commit ff57c14 passed in 20.4 minutes
+from a clean clone with an empty HOME, with nothing else on the machine.

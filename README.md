@@ -106,8 +106,9 @@ synthesis, the layout change with every start cell held, the frozen check
 against 1.0, sign-off's equivalence of the layout (run 25: the earlier
 report of 16 flops came from the project's own proof, which held test mode
 low), the own checks on 1.1's layout (run 26, and the views read-back on
-the layout with escaped names, run 27) and the views of 1.1. The own
-checks were not run again on the layout with the scan-enable repair.
+the layout with escaped names, run 27; the scan flush, OCC pulses, clock
+check and layout figures again on the last layout, run 28's record) and
+the views of 1.1.
 
 Open:
 
@@ -186,10 +187,9 @@ coverage, the mutants check of 1.1, the flow of 1.0 through placement with
 its checks, the equivalence proof of the placed netlist and its early
 sign-off, the four-state reset runs and bench sweeps of both releases, and
 1.1's patched copy, bench, coverage, synthesis and early sign-off. CI of
-commit 3422b0c, from a clean clone with an empty HOME, passed in 44.7
-minutes at the lowest priority beside the whole sign-off of run 26, so the
-time says little of CI alone, which aims at 20 minutes (27.7 minutes for
-commit 3b86d09 beside lighter runs). Beside it, the sign-off ran out of
+commit ff57c14, from a clean clone with an empty HOME, passed in 20.4
+minutes with nothing else on the machine. CI of commit 3422b0c took 44.7
+minutes at the lowest priority beside the whole sign-off of run 26. Beside it, the sign-off ran out of
 memory (17 GB in its main process) and was started again: run CI and a
 whole sign-off one after the other.
 
