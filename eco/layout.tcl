@@ -234,6 +234,125 @@ puts [format "eco1: new cells placed %.2f um from their estimates on average" \
     [expr {$displacement / max(1, [llength $added]) / [$block getDbUnitsPerMicron]}]]
 
 # ---------------------------------------------------------------------------
+# Buffers for new loads on start nets
+# ---------------------------------------------------------------------------
+
+# The new logic reads the root of 1.0's buffer trees, often far from where
+# its cells stand. A start net that gains new loads far from its driver, or
+# many of them, feeds them through a buffer of its own beside the driver, so
+# that 1.0's driver sees one pin more and not the new wire; more than
+# group_size new loads are split in halves by place until each group has a
+# buffer at its centre. Without this (attempt 13), repair fed the tracker's
+# 64 new discard gates from 1.0's check logic, 330 um away, on one net
+# behind a chain of two buffers, two new loads 140 um from a NAND2 on the
+# same path slowed its net to a slew of 137 ps, and setup at SS missed by
+# 47.4 ps in the flow's timing. Repair sizes these buffers and buffers the
+# long wires behind them.
+set fan_distance 30.0
+set fan_count    8
+set group_size   16
+set fan_buffer   [$db findMaster BUFx4f_ASAP7_75t_SL]
+set dbu          [$block getDbUnitsPerMicron]
+
+proc centre_of {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
+# Halves by place, along the wider side, down to groups of at most size
+proc split_by_place {iterms size} {
+    if {[llength $iterms] <= $size} {
+        return [list $iterms]
+    }
+    set xs {}
+    set ys {}
+    set keyed {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        lappend keyed [list $x $y $iterm]
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 0 : 1}]
+    set sorted [lmap entry [lsort -real -index $index $keyed] {lindex $entry 2}]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] \
+           [split_by_place [lrange $sorted $half end] $size]
+}
+
+set fan_cells {}
+proc fan_buffer {net iterms location} {
+    set index [llength $::fan_cells]
+    set inst [odb::dbInst_create $::block $::fan_buffer eco1_fan_$index]
+    set out [odb::dbNet_create $::block eco1_fan_net_$index]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $out
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    lassign $location x y
+    $inst setLocation [expr {int($x / $::site_width) * $::site_width}] \
+        [expr {int($y / $::row_height) * $::row_height}]
+    $inst setPlacementStatus PLACED
+    lappend ::fan_cells $inst
+    set ::fan_cell([$inst getName]) 1
+    dict set ::touched [$net getName] 1
+    dict set ::touched [$out getName] 1
+    return $out
+}
+
+set fan_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND SCAN}} continue
+    set driver ""
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {![info exists start([[$iterm getInst] getName])]} {
+            lappend new_loads $iterm
+        }
+    }
+    if {$driver eq "" || ![info exists start([$driver getName])] || ![llength $new_loads]} continue
+    if {[string match TIE* [[$driver getMaster] getName]]} continue
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [centre_of $new_loads] x y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
+    if {$distance < $fan_distance && [llength $new_loads] < $fan_count} continue
+    set groups [split_by_place $new_loads $group_size]
+    set trunk [fan_buffer $net $new_loads [list $driver_x $driver_y]]
+    if {[llength $groups] > 1} {
+        foreach group $groups {
+            fan_buffer $trunk $group [centre_of $group]
+        }
+    }
+    incr fan_nets
+}
+
+# The buffers are legalized with every other cell held
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists fan_cell([$inst getName])]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+puts "eco1: [llength $fan_cells] buffers for the new loads of $fan_nets start nets"
+
+# ---------------------------------------------------------------------------
 # Clock and scan enable of the new flops
 # ---------------------------------------------------------------------------
 

@@ -56,13 +56,30 @@ set needed [expr {[dict get $before setup] < $setup_margin
 # ---------------------------------------------------------------------------
 
 set block [ord::get_db_block]
+# A cell swapped to another threshold voltage keeps its wires: the three
+# flavors of a cell differ only in their implant layers, with the same pin
+# shapes, so the signature names the cell without its flavor.
 proc signature {inst} {
     set pins {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
     }
-    list [[$inst getMaster] getName] [$inst getLocation] $pins
+    regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} footprint
+    list $footprint [$inst getLocation] $pins
+}
+
+# A net is routed again only where its pins changed: a new or moved cell, a
+# pin taken to another net or a cell of another size. Routing again every
+# net of each changed cell took 8,480 nets in one round (attempt 15).
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} footprint
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] $footprint [$inst getLocation]]
+    }
+    lsort $pins
 }
 
 # Up to five rounds, each on the extracted wires of the one before, while
@@ -84,6 +101,12 @@ set changed 0
 for {set round 1} {$needed && $round <= $rounds} {incr round} {
     foreach inst [$block getInsts] {
         set was([$inst getName]) [signature $inst]
+    }
+    array unset net_was
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            set net_was([$net getName]) [net_signature $net]
+        }
     }
     set cells_before [llength [get_cells *]]
     set macro_before [macro_input_buffers]
@@ -129,17 +152,18 @@ for {set round 1} {$needed && $round <= $rounds} {incr round} {
     }
 
     # Nets whose pins changed lose their wires and are routed again
-    set touched {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[info exists was($name)] && $was($name) eq [signature $inst]} continue
-        incr changed
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
+        if {![info exists was($name)] || $was($name) ne [signature $inst]} {
+            incr changed
         }
+    }
+    set touched {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[info exists net_was($name)] && $net_was($name) eq [net_signature $net]} continue
+        dict set touched $name $net
     }
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} {

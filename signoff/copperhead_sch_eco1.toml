@@ -115,11 +115,13 @@ except = [
 ]
 
 # The ECO's own targets on the frozen figures. No start cell may move. The
-# change of run 25 removes 489 cells and adds 2,356, and repair adds a few
-# hundred buffers; frozen measured 2,626 added, 489 removed, none resized
-# and 7,195 nets routed again on its layout (attempt 11). The bounds leave
+# change of run 25 removes 489 cells and adds 2,356; the layout script adds
+# 87 buffers for new loads on start nets, and repair a few hundred more.
+# Frozen measured 3,427 added, 489 removed, none moved or resized and 6,719
+# nets routed again on the layout of attempt 16 (run 30). The bounds leave
 # about 5% over those figures, and room for 100 cells resized in place, so
-# that a larger change is seen. They were 2,500 added and 7,000 nets for the
+# that a larger change is seen. They were 2,750 added and 7,550 nets for
+# attempt 13, before the buffers for new loads, and 2,500 and 7,000 for the
 # smaller change of run 23.
 [[goal]]
 figure = "cells_moved"
@@ -131,7 +133,7 @@ max = 500
 
 [[goal]]
 figure = "cells_added"
-max = 2750
+max = 3600
 
 [[goal]]
 figure = "cells_resized"
@@ -139,7 +141,7 @@ max = 100
 
 [[goal]]
 figure = "nets_rerouted"
-max = 7550
+max = 7050
 
 # ---------------------------------------------------------------------------
 # Hand-off views of release 1.1
