@@ -219,11 +219,11 @@ and the table gives the fix as built and the test or run that covers it.
 |      |          | stage repairs with buffer removal    | frozen table's except, with the  | its figures.                     | order, outline and placement   |
 |      |          | allowed.                             | reason. The repair of 1.1 runs   |                                  | without change, the 489        |
 |      |          |                                      | without buffer removal, every    |                                  | removed cells excused, none    |
-|      |          |                                      | start cell is held from its      |                                  | moved or resized (run 25).     |
-|      |          |                                      | first step, so that only new     |                                  | Repair without held start      |
-|      |          |                                      | cells move, and the repair       |                                  | cells had moved 126 of them    |
-|      |          |                                      | prints how many start cells      |                                  | (run 23).                      |
-|      |          |                                      | moved.                           |                                  |                                |
+|      |          |                                      | start cell is held from its      |                                  | moved or resized, 3,427 added  |
+|      |          |                                      | first step, so that only new     |                                  | and 6,719 nets routed again    |
+|      |          |                                      | cells move, and the repair       |                                  | (run 30). Repair without held  |
+|      |          |                                      | prints how many start cells      |                                  | start cells had moved 126 of   |
+|      |          |                                      | moved.                           |                                  | them (run 23).                 |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
 | E4   | medium   | Fetch sits near the OCCs, where the  | Each new flop takes the clock    | make eco1-layout-checks: clock   | pass: skew at most 39.2 ps and |
 |      |          | raw clk_core reaches only the OCC    | net of the nearest fetch flop, a | check in every mode at SS and    | insertion at most 311.7 ps in  |

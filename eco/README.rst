@@ -86,14 +86,22 @@ The new cells take the names of the change, with brackets escaped as in
 the start cells' names, so that a reader of the DEF pairs their pins with
 the SPEF. They start at the mean place of the cells on their nets and are
 spread by the global placer at a density of 0.6 while every start cell is
-locked, then legalized with a site free on each side. New flops take the
+locked, then legalized with a site free on each side. The new logic reads
+the roots of 1.0's buffer trees, often far from its cells: a start net
+whose new loads lie over 30 um from its driver, or that gains eight or
+more, feeds them through a buffer of its own beside the driver, and more
+than 16 new loads are split by place into groups, each behind a buffer at
+its centre (87 buffers on 62 nets in attempt 16). New flops take the
 clock and scan-enable nets of the nearest fetch flop, below the core OCC
 switch, and join the clk_core chain that passes nearest to them, ahead of
 the next flop's scan input. Every chain's length is printed after the
 stitch, for the scan flush. The nets whose pins changed are routed again
 incrementally. The repair of each mode holds 1.0's start cells from its
 first step, so that only new cells move, takes out no buffer and rebuilds
-no logic cone, and runs up to five rounds while setup gains. Its design
+no logic cone, and runs up to five rounds while setup gains. Each round
+routes again only the nets whose pins changed; a cell swapped to another
+threshold voltage keeps its wires, since the three flavors of a cell
+differ only in their implant layers. Its design
 repair runs with scan_en free, since every mode holds it constant and the
 new flops join existing scan-enable nets. It prints how many start cells
 moved, which must be none.

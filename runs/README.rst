@@ -78,6 +78,8 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
 29   as run 25  routing, goals and    --        --        --        --        0     140,279  --     eco1_mended.rst
                 faults of run 28's
                 layout
+30   as run 25  buffers for new       +20.3 ps  0         +14.6 ps  --        0     140,279  --     eco1_closing.rst
+                loads (flow), frozen
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
 Cells are those of synthesis. Runs 15, 18 and 19 give the standard cells
@@ -99,4 +101,6 @@ from the open timer on the views that it built from the layout of run 13
 release 1.0 (commit 3c29800). It rebuilt the layout of run 18 (same routed
 DEF), and every figure of its report equals that of run 18 but the RTL
 simulation time. Run 21 measured an RTL change that is not in release 1.0
-(branch ``rowbuf``).
+(branch ``rowbuf``). Run 30 gives setup and hold from the flow's timing after
+the repair of 1.1's layout (attempt 16), and its DRC count is the
+router's.
