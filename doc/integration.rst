@@ -607,18 +607,18 @@ Item                               Release 1.1                                  
 =================================  ==============================================  ===
 Outline, pins, layers, pin order   as 1.0 (the abstract's pins and outline equal)  26
 Macro places, supply pins, bumps   as 1.0 (no start cell moved)                    26
-Netlist                            2,356 cells added (136 flops), 489 removed      25
+Netlist                            3,427 cells added (136 flops), 489 removed      30
 Scan chain 7                       2,162 flops (2,026 in 1.0), others as 1.0       25
-Timing models                      rebuilt from 1.1's layout                       25
-Setup at SS (sign-off's timing)    -35.9 ps                                        28
+Timing models                      rebuilt from 1.1's layout                       30
+Setup at SS (sign-off's timing)    +22.7 ps (hold at FF +14.2 ps)                  31
 =================================  ==============================================  ===
 
 The chip must take the new GDS, netlist, SPEF and timing models, time the
 chip again at both corners, and set the tester's length of chain 7 to 2,162
 flops. Every other chain keeps its length and order, and the test sequence
 of section 3.3 is unchanged. The floorplan of the chip does not change.
-Release 1.1 does not meet setup at SS by 35.9 ps in sign-off's timing, on
-the path from the install engine's check through 1.0's fan-out to the 64
-tracker entries into the new discard logic, so it is not signed off and
-must not be taped out as it stands (run 28).
+Release 1.1 meets setup at SS by 22.7 ps in sign-off's timing (run 31),
+but no whole sign-off of it with the release bars has yet ended in SIGNOFF
+PASS, so it is not signed off and must not be taped out as it stands. The
+release notes name its commit once one has.
 

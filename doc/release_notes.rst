@@ -16,16 +16,17 @@ builds it and by the run that signed it off. The table gives each release.
 Release  Commit       Built by                     Sign-off                    Status
 =======  ===========  ===========================  ==========================  ==============
 1.0      3c29800      ``make gds``                 run 19, SIGNOFF PASS        released
-1.1      none yet     ``make eco1-gds``            run 26 on 060e4ae,          not signed off
-                                                   stopped, with setup
-                                                   missed by 30.9 ps
+1.1      none yet     ``make eco1-gds``            run 31 on 8711a53,          not signed off
+                                                   stopped for want of a
+                                                   record; run 32 wrote it
 =======  ===========  ===========================  ==========================  ==============
 
 Both releases build from every later commit: ``make gds`` gives 1.0's
 layout, which is also the start of 1.1, and ``make eco1-gds`` gives 1.1's.
 Release 1.1 gets a commit in this table once its whole sign-off with the
 release bars ends in SIGNOFF PASS. The figures of 1.1 below come from
-runs 25 and 26 on commit 060e4ae.
+runs 30 to 32 on commit 8711a53, where the table names them, and from
+runs 25 and 26 on commit 060e4ae otherwise.
 The views of 1.0 are committed in ``views/`` and those of 1.1 in
 ``views/release_1_1/``.
 
@@ -54,10 +55,12 @@ and no cell of 1.0 moved.
 ==========================  ============================  =====================
 Item                        Release 1.1 against 1.0       Run
 ==========================  ============================  =====================
-Outline, pins, pin order    equal                         26
-Abstract (LEF)              equal byte for byte           26
-Timing models (Liberty)     arcs rebuilt from the layout  25
-Cells added, removed        2,356 added, 489 removed      25
+Outline, pins, pin order    equal                         30, 31
+Abstract (LEF)              equal byte for byte           30, 31
+Timing models (Liberty)     arcs rebuilt from the layout  30, 31
+Cells added, removed        2,356 added by the change     25, 30
+                            and 1,071 buffers by layout
+                            and repair, 489 removed
 Flops added                 136, in the fetch unit        25
 Scan chain 7                2,026 to 2,162 flops          25
 ==========================  ============================  =====================
@@ -72,9 +75,10 @@ Scan chain 7                2,026 to 2,162 flops          25
   Every other chain keeps its length, and the test sequence is unchanged.
 * Run the chip's DRC and LVS again with the new GDS.
 
-Release 1.1 must not be taken before it is signed off: it misses setup at
-SS by 35.9 ps in sign-off's timing (run 28, on the layout of the
-mended scripts).
+Release 1.1 must not be taken before it is signed off. Its layout meets
+setup at SS by 22.7 ps and hold at FF by 14.2 ps in sign-off's timing (run
+31), but no whole sign-off with the release bars has yet ended in SIGNOFF
+PASS.
 
 2.3 Known faults
 ----------------

@@ -66,8 +66,8 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
 24   as run 23  own checks and part   --        --        --        --        --    --       --     eco1_checks.rst
                 of sign-off of 1.1
 25   d7ea47b    equivalence cause,    -43 ps    --        +14.5 ps  --        0     140,279  --     eco1_rework.rst
-     and eco/   pick registered, five
-     rtl.patch  layout attempts
+     and eco/   pick registered,
+     rtl.patch  five layout attempts
 26   as run 25  whole sign-off of     -30.9 ps  --        +3.8 ps   --        0     140,279  53.4%  eco1_release.rst
                 1.1, release bars,
                 stopped

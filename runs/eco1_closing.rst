@@ -2,9 +2,9 @@
 .. eco1_closing.rst: setup of release 1.1 closed in the flow, release run
 .. ==========================================================================
 
-==================================================================
+====================================================================
 Run 30: buffers for the new loads of 1.0's nets (attempts 14 to 16)
-==================================================================
+====================================================================
 
 1 What was seen
 ===============
@@ -75,3 +75,62 @@ the configuration says; they were 2,750 and 7,550 for attempt 13.
 
 Sign-off's timing of attempt 16 was not run on its own: the whole release
 run of the next section reads it.
+
+=================================================================
+Run 31: whole sign-off of 1.1 with the release bars, stopped
+=================================================================
+
+1 What ran
+==========
+
+A clean clone of commit 8711a53 in a folder beside the repository's, with
+``build/`` linked to a folder of its own and an empty HOME, ran ``make
+eco1-signoff SIGNOFF_FLAGS=--release THREADS=8`` alone on the machine from
+11:57 UTC. It rebuilt release 1.0 from synthesis through its ECO stage and
+release 1.1 on top of it; the layout of 1.1 came out as attempt 16 of run
+30, figure for figure (spliced -359.6 ps, three rounds in func to +20.3
+ps, 87 buffers on 62 start nets). Sign-off started at about 12:20.
+
+2 Results before the stop
+=========================
+
+=============  ======  =====================================================
+Check          Status  Result
+=============  ======  =====================================================
+lock           pass    1 of 1
+rebuilt        pass    3 of 3: the committed views of 1.1 equal the rebuilt
+size           pass    2 of 2
+placement      pass    4 of 4
+bench          pass    18 of 18
+grid           pass    7 of 7
+structure      pass    7 of 7
+design         pass    14 of 14
+equiv          pass    6 of 6 (scan_en at 0)
+frozen         pass    6 of 6, the 489 removed cells excused
+coverage       pass    3 of 3
+crossings      pass    13 of 13
+macros         pass    11 of 11
+rtl            pass    6 of 6 (scan_en at 0)
+gatesim        pass    24 of 24
+antenna        N/A     the kit has no antenna rules
+=============  ======  =====================================================
+
+Its timing sessions had ended for func and capture at SS and FF and for
+shift at SS. Their reports gave setup at SS of +22.7 ps in func and
+capture (worst endpoint ``u_core.u_enqueue.pending[475]``, from
+``u_core.u_fetch.select_id[0]``) and +266.3 ps in shift, and hold at FF of
++14.2 ps in func and capture; these were read from the reports, and the
+run gave no verdict on them. The project's own checks beside it had
+passed the views read-back, the four-state reset run (1,458 core samples)
+and the bench sweep (264 of 264).
+
+3 Why it was stopped
+====================
+
+Sign-off's record check compares a release run's figures with the rows of
+``runs/signoff.csv`` under the configuration's name, and fails where there
+are none; a release run may not write them (``--record`` and
+``--release`` exclude each other). The file held release 1.0's rows alone,
+so the run's verdict could only be a fail. It was stopped at 13:11 UTC,
+after 15 checks had passed, and the record run (run 32) took its place
+on the same clone and build.
