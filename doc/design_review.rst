@@ -225,15 +225,19 @@ and the table gives the fix as built and the test or run that covers it.
 |      |          |                                      | prints how many start cells      |                                  | start cells had moved 126 of   |
 |      |          |                                      | moved.                           |                                  | them (run 23).                 |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
-| E4   | medium   | Fetch sits near the OCCs, where the  | Each new flop takes the clock    | make eco1-layout-checks: clock   | pass: skew at most 39.2 ps and |
-|      |          | raw clk_core reaches only the OCC    | net of the nearest fetch flop, a | check in every mode at SS and    | insertion at most 311.7 ps in  |
-|      |          | control flops and clock gates. A new | leaf below the core OCC switch,  | FF, the scan flush, and sign-    | func, shift and capture at SS  |
-|      |          | flop on that raw net would get no    | and its scan enable net too      | off's clocks check.              | and FF, and the scan flush of  |
-|      |          | clk_scan in shift and a free-running | (eco/layout.tcl).                |                                  | every chain passes with the    |
-|      |          | clock in capture.                    |                                  |                                  | new flops on their neighbours' |
-|      |          |                                      |                                  |                                  | leaves (run 26). Sign-off's    |
-|      |          |                                      |                                  |                                  | clocks check of 1.1 has not    |
-|      |          |                                      |                                  |                                  | been reported by a whole run.  |
+| E4   | medium   | Fetch sits near the OCCs, where the  | Each new flop takes the clock    | make eco1-layout-checks: clock   | open: the own clock check      |
+|      |          | raw clk_core reaches only the OCC    | net of the nearest fetch flop, a | check in every mode at SS and    | passes, skew at most 40.2 ps   |
+|      |          | control flops and clock gates. A new | leaf below the core OCC switch,  | FF, the scan flush, and sign-    | and insertion at most 312.9 ps |
+|      |          | flop on that raw net would get no    | and its scan enable net too      | off's clocks check.              | in func, shift and capture at  |
+|      |          | clk_scan in shift and a free-running | (eco/layout.tcl).                |                                  | SS and FF, and the scan flush  |
+|      |          | clock in capture.                    |                                  |                                  | of every chain passes with the |
+|      |          |                                      |                                  |                                  | new flops on their neighbours' |
+|      |          |                                      |                                  |                                  | leaves (run 32). Sign-off's    |
+|      |          |                                      |                                  |                                  | clocks check fails: the clock  |
+|      |          |                                      |                                  |                                  | slew at TT is 63.2 ps, over 60 |
+|      |          |                                      |                                  |                                  | ps, at 13 clock pins of new    |
+|      |          |                                      |                                  |                                  | flops on one leaf (run 32;     |
+|      |          |                                      |                                  |                                  | pending).                      |
 +------+----------+--------------------------------------+----------------------------------+----------------------------------+--------------------------------+
 | E5   | medium   | The scan flush takes each chain's    | The ECO layout step traces all   | Scan flush of 1.1's netlist      | pass: all 16 chains flushed,   |
 |      |          | length from 1.0's placement log, so  | 16 chains after stitching and    | through all 16 chains (make      | chain 7 with 2,162 flops, no   |

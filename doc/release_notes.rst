@@ -78,7 +78,8 @@ Scan chain 7                2,026 to 2,162 flops          25
 Release 1.1 must not be taken before it is signed off. Its layout meets
 setup at SS by 22.7 ps and hold at FF by 14.2 ps in sign-off's timing (run
 31), but no whole sign-off with the release bars has yet ended in SIGNOFF
-PASS.
+PASS, and run 32 found the clock slew at TT over sign-off's 60 ps limit at
+13 clock pins of new flops (63.2 ps).
 
 2.3 Known faults
 ----------------

@@ -80,6 +80,11 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
                 layout
 30   as run 25  buffers for new       +20.3 ps  0         +14.6 ps  --        0     140,279  --     eco1_closing.rst
                 loads (flow), frozen
+31   as run 25  whole sign-off of     +22.7 ps  0         +14.2 ps  --        --    140,279  --     eco1_closing.rst
+                8711a53, release
+                bars, stopped
+32   as run 25  whole sign-off of     +22.7 ps  0         +14.2 ps  --        0     140,279  53.5%  eco1_closing.rst
+                8711a53, record
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
 Cells are those of synthesis. Runs 15, 18 and 19 give the standard cells
@@ -103,4 +108,6 @@ DEF), and every figure of its report equals that of run 18 but the RTL
 simulation time. Run 21 measured an RTL change that is not in release 1.0
 (branch ``rowbuf``). Run 30 gives setup and hold from the flow's timing after
 the repair of 1.1's layout (attempt 16), and its DRC count is the
-router's.
+router's. Runs 31 and 32 give them from sign-off's timing sessions of the
+same layout; run 31 was stopped before its verdict, and run 32's DRC is the
+deck's in the whole run.

@@ -134,3 +134,199 @@ are none; a release run may not write them (``--record`` and
 so the run's verdict could only be a fail. It was stopped at 13:11 UTC,
 after 15 checks had passed, and the record run (run 32) took its place
 on the same clone and build.
+
+=======================================================
+Run 32: whole sign-off of 1.1 that writes its record
+=======================================================
+
+1 What ran
+==========
+
+On the clone and build of run 31 (commit 8711a53, layout unchanged), ``make
+eco1-signoff SIGNOFF_FLAGS=--record THREADS=8`` ran alone on the machine
+from 13:11 UTC: sign-off's whole run without the release bars, which writes
+the run's figures into ``runs/signoff.csv``, and beside it the project's own
+checks on 1.1's layout (``make eco1-own-checks``).
+
+2 Sign-off
+==========
+
+The run ended at 16:38 UTC after 198 minutes in SIGNOFF FAIL: 30 checks passed, clocks failed, and antenna, levels and record had nothing to judge (record wrote the run's 14 figures into runs/signoff.csv, now committed under copperhead_sch-eco1). The clocks check finds the clock slew at TT over its limit of 60 ps at 13 of 28,382 clock pins in every mode, worst 63.154 ps at ``u_core.u_fetch.channel_stalled[11]``: new flops that the layout script hung on the clock leaf of their nearest fetch flop load that leaf past the limit at the typical corner, which the flow's repair does not check. Port skew passes at every corner. The frozen goals pass (3,427 added of 3,600, 489 removed of 500, 6,719 nets of 7,050, none moved or resized), as do the goals on grant rate (900 M/s), macro area (12,576 um2) and die area (70,781 um2). Coverage is 99.8% of lines and branches, and mutants 30 of 30 and 20 of 20.
+
+=============  ======  =====================================================
+Check          Status  Result
+=============  ======  =====================================================
+lock           pass    1 of 1 items
+design         pass    14 of 14 items
+bench          pass    18 of 18 items
+coverage       pass    3 of 3 items
+mutants        pass    2 of 2 items
+gatesim        pass    24 of 24 items
+size           pass    2 of 2 items
+equiv          pass    6 of 6 items
+rtl            pass    6 of 6 items
+structure      pass    7 of 7 items
+crossings      pass    13 of 13 items
+frozen         pass    6 of 6 items
+placement      pass    4 of 4 items
+macros         pass    11 of 11 items
+grid           pass    7 of 7 items
+routing        pass    5 of 5 items
+antenna        n/a     the kit has no antenna rules
+power          pass    6 of 6 items
+ir             pass    2 of 2 items
+drc            pass    3 of 3 items
+lvs            pass    7 of 7 items
+corners        pass    14 of 14 items
+parasitics     pass    3 of 3 items
+slack          pass    60 of 60 items
+clocks         fail    24 of 27 items; clock slew at TT over 60 ps at 13
+                       of 28,382 clock pins in each mode (worst 63.154 ps,
+                       ``u_core.u_fetch.channel_stalled[11]``)
+electrical     pass    19 of 19 items
+sdc            pass    35 of 35 items
+constrained    pass    26 of 26 items
+exceptions     pass    3 of 3 items
+rebuilt        pass    3 of 3 items
+levels         n/a     no macro is a hardened block with a gds and no
+                       netlist
+goals          pass    10 of 10 items
+faults         pass    2 of 2 items
+record         n/a     14 figures were written to runs/signoff.csv, not
+                       compared
+=============  ======  =====================================================
+
+
+Setup at SS is +22.7 ps in func and capture and +266.3 ps in shift; hold at
+FF is +14.2 ps in every mode, and no endpoint misses in any mode. The worst
+path of each mode at SS and at FF, cut to its ends and totals:
+
+func, setup at SS:
+
+.. code-block:: text
+
+   Startpoint: u_core.u_fetch.select_id[0]$_DFFE_PP_
+               (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: u_core.u_enqueue.pending[475]$_DFFE_PP_
+             (rising edge-triggered flip-flop clocked by clk_core)
+   Path Group: clk_core
+   Path Type: max
+                                           1.3168   data arrival time
+                                -0.0334    1.3485   clock uncertainty
+                                 0.0191    1.3676   clock reconvergence pessimism
+                                -0.0281    1.3395   library setup time
+                                           1.3395   data required time
+                                          -1.3168   data arrival time
+                                           0.0227   slack (MET)
+
+func, hold at FF:
+
+.. code-block:: text
+
+   Startpoint: u_pass_through.stage_east[432]$_DFF_P_
+               (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: u_pass_through.stage_east[139]$_DFF_P_
+             (rising edge-triggered flip-flop clocked by clk_core)
+   Path Group: clk_core
+   Path Type: min
+                                           0.2152   data arrival time
+                                 0.0080    0.2211   clock uncertainty
+                                -0.0279    0.1932   clock reconvergence pessimism
+                                 0.0078    0.2010   library hold time
+                                           0.2010   data required time
+                                          -0.2152   data arrival time
+                                           0.0142   slack (MET)
+
+shift, setup at SS:
+
+.. code-block:: text
+
+   Startpoint: u_occ_mem.u_test_mode_sync.u_second
+               (rising edge-triggered flip-flop clocked by clk_mem)
+   Endpoint: u_occ_mem.scan_select$_DFF_N_
+             (falling edge-triggered flip-flop clocked by clk_mem)
+   Path Group: clk_mem
+   Path Type: max
+                                           0.4428   data arrival time
+                                -0.0300    0.6914   clock uncertainty
+                                 0.0196    0.7110   clock reconvergence pessimism
+                                -0.0019    0.7091   library setup time
+                                           0.7091   data required time
+                                          -0.4428   data arrival time
+                                           0.2663   slack (MET)
+
+shift, hold at FF:
+
+.. code-block:: text
+
+   Startpoint: u_pass_through.stage_east[432]$_DFF_P_
+               (rising edge-triggered flip-flop clocked by clk_scan)
+   Endpoint: u_pass_through.stage_east[139]$_DFF_P_
+             (rising edge-triggered flip-flop clocked by clk_scan)
+   Path Group: clk_scan
+   Path Type: min
+                                           0.2062   data arrival time
+                                 0.0080    0.2107   clock uncertainty
+                                -0.0265    0.1842   clock reconvergence pessimism
+                                 0.0078    0.1920   library hold time
+                                           0.1920   data required time
+                                          -0.2062   data arrival time
+                                           0.0142   slack (MET)
+
+capture, setup at SS:
+
+.. code-block:: text
+
+   Startpoint: u_core.u_fetch.select_id[0]$_DFFE_PP_
+               (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: u_core.u_enqueue.pending[475]$_DFFE_PP_
+             (rising edge-triggered flip-flop clocked by clk_core)
+   Path Group: clk_core
+   Path Type: max
+                                           1.3168   data arrival time
+                                -0.0334    1.3478   clock uncertainty
+                                 0.0198    1.3676   clock reconvergence pessimism
+                                -0.0281    1.3395   library setup time
+                                           1.3395   data required time
+                                          -1.3168   data arrival time
+                                           0.0227   slack (MET)
+
+capture, hold at FF:
+
+.. code-block:: text
+
+   Startpoint: u_pass_through.stage_east[432]$_DFF_P_
+               (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: u_pass_through.stage_east[139]$_DFF_P_
+             (rising edge-triggered flip-flop clocked by clk_core)
+   Path Group: clk_core
+   Path Type: min
+                                           0.2146   data arrival time
+                                 0.0080    0.2211   clock uncertainty
+                                -0.0286    0.1926   clock reconvergence pessimism
+                                 0.0078    0.2004   library hold time
+                                           0.2004   data required time
+                                          -0.2146   data arrival time
+                                           0.0142   slack (MET)
+
+
+3 Own checks
+============
+
+The project's own checks on 1.1's layout ran beside sign-off
+(``make eco1-own-checks``), and each passed:
+
+- Scan flush through all 16 chains of the routed netlist (95 to 2,162
+  flops; chain 7 holds the 136 new flops): no mismatch.
+- OCC pulses in zero delay and with the layout's SDF: two pulses for each
+  capture trigger of clk_core and clk_mem and one of clk_fab, no runt, in
+  250 to 500 windows of each kind.
+- Clock check in every mode at SS and FF: skew at most 40.2 ps (capture,
+  clk_core at SS), insertion at most 312.9 ps, within 80 and 420 ps.
+- Layout figures: 164,447 logic cells, 12.2% of them SLVT (limit 35%),
+  53.5% utilization of the 68,439 um2 core.
+- Views read-back: setup and hold of every clock in every mode equal from
+  the DEF and from the views' netlist; the abstract's pins and outline
+  equal 1.0's.
+- Four-state reset run: passes on 1,458 core samples. Bench sweep: 264 of 264
+  runs. The listed miss ``fab_reset_read`` still fails, as listed.

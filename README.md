@@ -19,28 +19,29 @@ channel without credit or channel tokens is not given up when another line
 needs it.
 
 **Release 1.1, which builds that rule as a functional ECO of 1.0's layout,
-is not signed off.** Its whole sign-off with the release bars (run 26, on
-commit 060e4ae, from a clean clone) was stopped after 24 checks with a
-fail. Sign-off proves its layout equal to 1.1's synthesis and RTL, and its
-frozen, LVS, DRC, gate-level, crossings and mutants checks pass, with every
-start cell of 1.0 in place. Its parasitics, power and drop checks failed
-because the layout script wrote the new cells' names without escaping
-their brackets, and its electrical check found slew misses on scan-enable
-nets that the flow's repair never checked. Both are mended in the layout
-scripts, and on the mended layouts sign-off's parasitics, power, drop,
-electrical, routing and faults checks pass (runs 27 to 29). Setup at SS
-still misses by 35.9 ps in sign-off's timing (run 28) on a path into the
-new discard logic of the tracker entries, so 1.1 is not released. The
-figures of 1.1 below come from runs 25 and 26 on commit 060e4ae, unless
-the row names runs 27 to 29. Run 27 ran on the layout with escaped names,
-and runs 28 and 29 on the layout of the scripts of commit b4c6a06, which
-also repair the scan-enable nets.
+is not signed off yet.** Its layout now meets setup: from commit 8711a53,
+the layout script gives the new logic's loads on 1.0's nets buffers of
+their own, and setup at SS went from -35.9 ps (run 28) to +22.7 ps in
+sign-off's timing (run 31), with every start cell of 1.0 in place. The
+whole sign-off of that commit with the release bars (run 31, from a clean
+clone) passed its first 15 checks and was stopped: sign-off's record check
+compares a release run's figures with `runs/signoff.csv`, which held no
+figures of 1.1, and a release run may not write them. Run 32, the whole
+sign-off of the same commit without the release bars, wrote them (now
+committed) and ended in SIGNOFF FAIL on one check of 34: the clock slew at
+TT is 63.2 ps, over sign-off's 60 ps, at 13 of 28,382 clock pins, at new
+flops of the fetch unit. That stands in `signoff/pending`. Once it is
+mended, the release run of 1.1 from a clean clone is the next step; 1.1 is
+released only if it ends in SIGNOFF PASS. The figures of 1.1 below come
+from runs 30 to 32 on commit 8711a53, unless the row names an earlier
+run.
 
 ![Routed layout of release 1.1, the cells of the ECO marked](doc/images/layout.png)
 
 The picture shows the layout of release 1.1 (335.2 x 211.1 um die), drawn
-by `scripts/layout_picture.py` from its final DEF (run 25), with the 2,356
-cells that the ECO added marked in white. Every other cell stands where
+by `scripts/layout_picture.py` from its final DEF (attempt 16, run 30),
+with the 2,356 cells that the netlist change adds marked in white; the
+1,071 buffers that the layout script and repair add are not marked. Every other cell stands where
 release 1.0 placed it: the four head-cache banks across the middle, the
 five register files on the north edge, fetch (orange) to the west, where
 the new cells lie, enqueue (magenta) to the north-east and south, and the
@@ -50,39 +51,42 @@ shaper and class stage (blues) to the east and south-east.
 
 The table compares the specification's targets with the measured figures
 of each release. Release 1.0's figures come from run 19, its release run
-(commit 3c29800, RTL d7ea47b). Release 1.1's come from runs 25 and 26 on
-commit 060e4ae: run 25 built its RTL and layout, and run 26 is its whole
-sign-off with the release bars and the project's own checks. Figures of
-runs 22 to 24 belong to the RTL and layout of 1.1 before run 25, and are
-marked so. Timing figures of 1.1 are sign-off's unless the row says flow.
+(commit 3c29800, RTL d7ea47b). Release 1.1's come from runs 30 to 32 on
+commit 8711a53, whose layout is that of attempt 16: run 31 is its whole
+sign-off with the release bars, stopped, and run 32 its whole sign-off
+that writes the record, with the project's own checks beside it. Rows that
+name runs 25 and 26 (commit 060e4ae) give figures of the RTL and netlist,
+which commit 8711a53 did not change. Figures of runs 22 to 24 belong to
+the RTL and layout of 1.1 before run 25, and are marked so. Timing
+figures of 1.1 are sign-off's unless the row says flow.
 
 | Target | Limit | 1.0 (run 19) | 1.1 | Run |
 |---|---|---|---|---|
-| Sustained grant rate (`bench_grant_mps`) | at least 781 M/s | 900.1 M/s | 900 M/s | 26 |
+| Sustained grant rate (`bench_grant_mps`) | at least 781 M/s | 900.1 M/s | 900 M/s | 32 |
 | Rate of each 100 Gb/s channel in the workload | at least 24.4 M/s | 27.8 M/s, slowest channel | 27.8 to 28.0 M/s, slowest channel over 7 starts (RTL before run 25) | 22 |
 | Classes ready at the first credit, 32 channels filled | every filled class | 33 of 128 (run 22) | 128 of 128 from each of 7 starts | 25 |
-| Testbench runs on the RTL | 12 of 12 pass | 12 of 12; 264 of 264 in the sweep from 20 starts | 12 of 12; 264 of 264 in the sweep from 20 starts | 26 |
-| Testbench on the synthesized and routed netlists | every run from four starts | 24 of 24 items (96 runs) | 24 of 24 items | 26 |
-| Line and branch coverage | at least 90% each | 99.8% and 99.8% | 99.8% of lines (1,116 of 1,118) and 99.8% of branches (526 of 527) | 25, 26 |
-| Mutants caught, all modules and control logic | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 26 |
+| Testbench runs on the RTL | 12 of 12 pass | 12 of 12; 264 of 264 in the sweep from 20 starts | 12 of 12 (sign-off's bench, 18 of 18 items); 264 of 264 in the sweep from 20 starts | 32 |
+| Testbench on the synthesized and routed netlists | every run from four starts | 24 of 24 items (96 runs) | 24 of 24 items | 32 |
+| Line and branch coverage | at least 90% each | 99.8% and 99.8% | 99.8% of lines (1,116 of 1,118) and 99.8% of branches (526 of 527) | 32 |
+| Mutants caught, all modules and control logic | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 32 |
 | Standard cells at synthesis | about 50,000 (bar 150,000) | 137,527 | 140,279 | 25 |
-| Cells added and removed by the ECO (own target) | few, no start cell moved | - | 2,356 added by the change (136 flops), 2,625 with repair, 489 removed, none moved or resized, 7,432 nets routed again | 25, 29 |
-| Setup at SS, every mode | met | +39.8 ps (capture), +40.5 ps (func) | -35.9 ps (func, capture; 106 endpoints); -30.9 ps before the scan-enable repair (run 26), +332.2 ps (shift); flow: -47.4 ps | 26, 28 |
-| Hold at SS and FF, every mode | met | +14.0 ps (FF, every mode) | +14.2 ps (FF); +3.8 ps before the repairs (run 26); flow: +14.5 ps | 26, 28 |
-| Slew, capacitance, fanout | within limits | no miss | no miss; before the scan-enable repair, 38 scan-enable pins over 0.32 ns (runs 26, 27) | 28 |
-| Parasitics of every loaded net | complete | complete | complete; 354 nets at the new cells incomplete before their names were escaped (run 26) | 27, 28 |
-| Clock insertion, port through OCC to flop | at most 420 ps | 311.5 ps (core, SS) | 311.7 ps (core, SS) | 26 |
-| Clock skew per domain | at most 80 ps | 39.3 ps | 39.2 ps | 26 |
-| SLVT share of cells | at most 35% | 11.8% of routed cells | 11.8% of routed cells | 26 |
-| Static IR drop per rail | at most 3% | 2.29% VDD, 2.36% VSS | 2.29% VDD, 2.36% VSS; not run in run 26, where the parasitics did not fit the layout | 27 |
-| OCC pulses per capture trigger, runts | exactly two, none | two, none (zero delay and SDF) | two, none (zero delay and SDF) | 26 |
-| Scan chains flushed on the routed netlist | no mismatch | 16 chains of 95 to 2,026 flops, no mismatch | 16 chains of 95 to 2,162 flops, no mismatch | 26 |
-| DRC | no error class beyond a stock block's | pass (150 of 748 windows) | pass (150 of 748 windows) | 26 |
-| LVS | every pin on its net | pass | pass | 26 |
-| Equivalence, RTL and netlists | proved | pass (scan_en at 0) | sign-off's equiv and rtl: pass (scan_en at 0); the netlist change proved equal to 1.1's synthesis at 28,850 sinks | 25, 26 |
-| Frozen layout against 1.0 (own target) | ports, pins, pin order, outline, placement | - | pass: no port, pin, pin order, outline or placement change; the 489 removed cells excused | 26, 29 |
-| Outline at RTL freeze | 52%, die 70,450 to 71,100 um2 | 52.2% placed, 70,780 um2 | the same die, 53.4% routed utilization | 26 |
-| Macro area | 12,500 to 12,650 um2 | 12,576 um2 | 12,576 um2 | 26 |
+| Cells added and removed by the ECO (own target) | few, no start cell moved | - | 2,356 added by the change (136 flops), 3,427 with the buffers of the layout script and repair, 489 removed, none moved or resized, 6,719 nets routed again | 30, 32 |
+| Setup at SS, every mode | met | +39.8 ps (capture), +40.5 ps (func) | +22.7 ps (func, capture), +266.3 ps (shift); flow: +20.3 ps; -35.9 ps before the buffers for new loads (run 28) | 31, 32 |
+| Hold at SS and FF, every mode | met | +14.0 ps (FF, every mode) | +14.2 ps (FF, every mode); flow: +14.6 ps | 31, 32 |
+| Slew, capacitance, fanout | within limits | no miss | no miss; before the scan-enable repair, 38 scan-enable pins over 0.32 ns (runs 26, 27) | 32 |
+| Parasitics of every loaded net | complete | complete | complete; 354 nets at the new cells incomplete before their names were escaped (run 26) | 32 |
+| Clock insertion, port through OCC to flop | at most 420 ps | 311.5 ps (core, SS) | 312.9 ps (core, SS; own clock check) | 32 |
+| Clock skew per domain | at most 80 ps | 39.3 ps | 40.2 ps (core, capture, SS; own clock check); clock slew at TT 63.2 ps at 13 new flops' clock pins, over sign-off's 60 ps | 32 |
+| SLVT share of cells | at most 35% | 11.8% of routed cells | 12.2% of routed cells | 32 |
+| Static IR drop per rail | at most 3% | 2.29% VDD, 2.36% VSS | 2.29% VDD, 2.36% VSS; not run in run 26, where the parasitics did not fit the layout | 32 |
+| OCC pulses per capture trigger, runts | exactly two, none | two, none (zero delay and SDF) | two, none (zero delay and SDF) | 32 |
+| Scan chains flushed on the routed netlist | no mismatch | 16 chains of 95 to 2,026 flops, no mismatch | 16 chains of 95 to 2,162 flops, no mismatch | 32 |
+| DRC | no error class beyond a stock block's | pass (150 of 748 windows) | pass (150 of 748 windows) | 32 |
+| LVS | every pin on its net | pass | pass | 32 |
+| Equivalence, RTL and netlists | proved | pass (scan_en at 0) | sign-off's equiv and rtl: pass (scan_en at 0); the netlist change proved equal to 1.1's synthesis at 28,850 sinks | 25, 32 |
+| Frozen layout against 1.0 (own target) | ports, pins, pin order, outline, placement | - | pass: no port, pin, pin order, outline or placement change; the 489 removed cells excused | 32 |
+| Outline at RTL freeze | 52%, die 70,450 to 71,100 um2 | 52.2% placed, 70,780 um2 | the same die, 53.5% routed utilization | 32 |
+| Macro area | 12,500 to 12,650 um2 | 12,576 um2 | 12,576 um2 (macros in 1.0's places) | 32 |
 
 ## What is closed and what is open
 
@@ -102,46 +106,36 @@ the flow from synthesis to GDS, scan in 16 chains, the power grid, the
 hand-off views, CI, and release 1.0 (commit 3c29800, run 19). For 1.1: the
 failing test first (it fails on 1.0's RTL and passes on 1.1's), the RTL
 patch, the netlist change found at internal nets and proved equal to 1.1's
-synthesis, the layout change with every start cell held, the frozen check
+synthesis, the layout change with every start cell held, setup and hold
+in every mode (run 31, and run 32 on the same layout), the frozen check
 against 1.0, sign-off's equivalence of the layout (run 25: the earlier
 report of 16 flops came from the project's own proof, which held test mode
-low), the own checks on 1.1's layout (run 26, and the views read-back on
-the layout with escaped names, run 27; the scan flush, OCC pulses, clock
-check and layout figures again on the last layout, run 28's record) and
-the views of 1.1.
+low), the own checks on 1.1's layout (scan flush, OCC pulses, clock check,
+layout figures, views read-back, four-state reset run and bench sweep,
+beside run 32), the views of 1.1, and 1.1's figures in
+`runs/signoff.csv` (run 32).
 
 Open:
 
-- Release 1.1 misses setup at SS by 35.9 ps in sign-off's timing (run 28;
-  -47.4 ps in the flow's). The worst path runs from the install engine's
-  check through 1.0's fan-out to the 64 tracker entries into the new
-  discard logic in front of their discard flags. Thirteen layout attempts
-  went from -1,058 ps after the first splice; the best flow figure,
-  -42.8 ps, was attempt 11, before the scan-enable repair cost 4.6 ps.
-  The last five register the pick of the row to give up a cycle early in
-  the RTL (run 25), which took the pick off the path. The rest of the path
-  runs through start cells, which the ECO may not move. It stands in
-  `signoff/pending`, so a release run fails, and 1.1 is not released.
-- Run 26, the whole sign-off of 1.1 with the release bars, was stopped
-  after 24 of its checks had reported, since its verdict was a fail and
-  its layout had the faults below. Runs 27 to 29 ran the failed and
-  unreported checks on the mended layout in runs of their own, which are
-  no release run. Sign-off's clocks check, the timing audits, levels and
-  record of 1.1 have not been reported.
-- Two layout faults that run 26 found are mended in the layout scripts
-  and were checked on the mended layout, not by a whole run. The new
-  cells' names were written unescaped into the DEF, so that a reader of
-  the DEF and the SPEF did not pair their pins: 354 nets had partial
-  parasitics, power and drop could not run, and the project's read-back of
-  the views failed (hold of 13.0 ps from the DEF, 33.2 ps from the views'
-  netlist). With the names escaped, parasitics, power and drop pass and the
-  read-back passes (run 27). Every mode's constraints hold scan_en
-  constant, so the flow's repair never checked the scan-enable nets that
-  the new flops joined, and sign-off found 38 of their pins over the slew
-  limit (0.622 ns at SS). Repaired with scan_en free, no pin misses (run
-  28).
-- On the mended layout, routing, faults and the frozen goals pass (run
-  29). Its goals on grant rate, macro area and die area need a whole run.
+- Release 1.1 has no whole sign-off with the release bars that ended in
+  SIGNOFF PASS. Run 26 (commit 060e4ae) was stopped after 24 checks with a
+  fail: setup missed, and two faults of the layout script (unescaped names
+  of new cells, unrepaired scan-enable nets) failed parasitics, power,
+  drop and electrical; both are mended (runs 27 and 28). Run 31 (commit
+  8711a53) was stopped after 15 passed checks, because the record check had
+  no figures of 1.1 to compare and a release run may not write them. Run
+  32 ran every check of the same commit without the release bars, wrote
+  those figures, and failed one check (below). The next step after that
+  is mended is the release run from a clean clone, started first in a
+  session and alone on the machine (about 3 to 4 hours).
+- Run 32 failed one check: the clock slew at TT is 63.2 ps, over sign-off's
+  limit of 60 ps, at 13 of 28,382 clock pins in every mode, worst at the
+  new `channel_stalled` flops of the fetch unit. The layout script hangs
+  each new flop on the clock leaf of its nearest fetch flop (finding E4),
+  and the flow's repair does not check clock slew at TT. That leaf needs a
+  buffer of its own for the new flops, or the new flops other leaves; this
+  was not tried. It stands in `signoff/pending`, so a release run of the
+  present layout fails.
 - A fab reset (`rst_fab_n`) during a class-rate read whose request has
   crossed to the core makes the next register access complete with the old
   read's data, in 1.0 and 1.1 alike (specification, section 10.2; run 22).
