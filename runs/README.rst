@@ -78,18 +78,19 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
 29   as run 25  routing, goals and    --        --        --        --        0     140,279  --     eco1_mended.rst
                 faults of run 28's
                 layout
-30   as run 25  buffers for new       +20.3 ps  0         +14.6 ps  --        0     140,279  --     eco1_closing.rst
+30   as run 25  buffers for new       +20.3 ps  0         +14.6 ps  --        0     140,270  --     eco1_closing.rst
                 loads (flow), frozen
-31   as run 25  whole sign-off of     +22.7 ps  0         +14.2 ps  --        --    140,279  --     eco1_closing.rst
+31   as run 25  whole sign-off of     +22.7 ps  0         +14.2 ps  --        --    140,270  --     eco1_closing.rst
                 8711a53, release
                 bars, stopped
-32   as run 25  whole sign-off of     +22.7 ps  0         +14.2 ps  --        0     140,279  53.5%  eco1_closing.rst
+32   as run 25  whole sign-off of     +22.7 ps  0         +14.2 ps  --        0     140,270  53.5%  eco1_closing.rst
                 8711a53, record
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
 Cells are those of synthesis. Runs 15, 18 and 19 give the standard cells
 alone (137,527), where their records first gave 137,536 with the nine
-macros. The other rows are as their records give them. Runs 6, 10, 11, 13, 18 and 19 give setup and hold
+macros. Runs 30 to 32 give 1.1's standard cells alone (140,270), and runs
+25 to 29 the same netlist with the nine macros (140,279). The other rows are as their records give them. Runs 6, 10, 11, 13, 18 and 19 give setup and hold
 from sign-off's timing of every mode, and runs 1 and 5 from the flow's own
 timing after placement and global routing. Runs 10, 11, 13 and 18 give the
 utilization of the placed design (run 18 from the same layout in run 15).

@@ -69,7 +69,7 @@ figures of 1.1 are sign-off's unless the row says flow.
 | Testbench on the synthesized and routed netlists | every run from four starts | 24 of 24 items (96 runs) | 24 of 24 items | 32 |
 | Line and branch coverage | at least 90% each | 99.8% and 99.8% | 99.8% of lines (1,116 of 1,118) and 99.8% of branches (526 of 527) | 32 |
 | Mutants caught, all modules and control logic | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 32 |
-| Standard cells at synthesis | about 50,000 (bar 150,000) | 137,527 | 140,279 | 25 |
+| Standard cells at synthesis | about 50,000 (bar 150,000) | 137,527 | 140,270 (140,279 with the nine macros, as runs 25 to 29 gave it) | 32 |
 | Cells added and removed by the ECO (own target) | few, no start cell moved | - | 2,356 added by the change (136 flops), 3,427 with the buffers of the layout script and repair, 489 removed, none moved or resized, 6,719 nets routed again | 30, 32 |
 | Setup at SS, every mode | met | +39.8 ps (capture), +40.5 ps (func) | +22.7 ps (func, capture), +266.3 ps (shift); flow: +20.3 ps; -35.9 ps before the buffers for new loads (run 28) | 31, 32 |
 | Hold at SS and FF, every mode | met | +14.0 ps (FF, every mode) | +14.2 ps (FF, every mode); flow: +14.6 ps | 31, 32 |
