@@ -181,8 +181,8 @@ coverage, the mutants check of 1.1, the flow of 1.0 through placement with
 its checks, the equivalence proof of the placed netlist and its early
 sign-off, the four-state reset runs and bench sweeps of both releases, and
 1.1's patched copy, bench, coverage, synthesis and early sign-off. CI of
-commit ff57c14, from a clean clone with an empty HOME, passed in 20.4
-minutes with nothing else on the machine. CI of commit 3422b0c took 44.7
+commit 745c908, from a clean clone with an empty HOME, passed in 13.4
+minutes with nothing else on the machine (ff57c14 took 20.4). CI of commit 3422b0c took 44.7
 minutes at the lowest priority beside the whole sign-off of run 26. Beside it, the sign-off ran out of
 memory (17 GB in its main process) and was started again: run CI and a
 whole sign-off one after the other.
