@@ -464,42 +464,31 @@ reset-xcheck:
 	tests/reset_xcheck/run.sh
 
 # ---------------------------------------------------------------------------
-# Release 1.1: the functional ECO on this layout
-# ---------------------------------------------------------------------------
-
-include eco/eco1.mk
-
-# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-# Six parts run side by side, and every step runs also after another has
+# Five parts run side by side, and every step runs also after another has
 # failed, so that one CI run reports them all. The mutants check is the
-# longest part, so it has a sign-off run of its own with the most jobs; it
-# draws its mutants from release 1.1's RTL, which holds all of 1.0's modules.
-# The RTL runs need no layout and start beside synthesis. The early sign-off
-# follows placement beside the other checks of the placed design. Release
-# 1.1's part patches the copy, runs its bench and coverage, and holds its
-# synthesized netlist to the constraints.
+# longest part, so it has a sign-off run of its own with the most jobs. The
+# RTL runs need no layout and start beside synthesis. The early sign-off
+# follows placement beside the other checks of the placed design.
 CI_JOBS_MUTANTS := 12
 CI_JOBS_BENCH   := 3
 
-.PHONY: ci test ci-mutants ci-bench ci-rtl ci-early ci-checks ci-eco1 clean
+.PHONY: ci test ci-mutants ci-bench ci-rtl ci-early ci-checks clean
 ci test:
-	$(MAKE) -k -j6 --output-sync=target ci-mutants ci-bench ci-rtl ci-early ci-checks ci-eco1
+	$(MAKE) -k -j5 --output-sync=target ci-mutants ci-bench ci-rtl ci-early ci-checks
 	@echo "CI PASS"
 
-ci-mutants: $(ECO1)/design.json
-	time signoff run $(ECO1_CONFIG) --only mutants --out $(ECO1)/mutants -j $(CI_JOBS_MUTANTS)
+ci-mutants:
+	time signoff run signoff/$(TOP).toml --only mutants --out $(BUILD)/mutants -j $(CI_JOBS_MUTANTS)
 
 ci-bench:
 	time signoff run signoff/$(TOP).toml --only lock,design,bench,coverage --out $(BUILD)/bench -j $(CI_JOBS_BENCH)
 
-ci-rtl: $(ECO1)/design.json
+ci-rtl:
 	time $(MAKE) reset-xcheck
-	time $(MAKE) bench-sweep STARTS=5 THREADS=3
-	time $(MAKE) eco1-reset-xcheck
-	time $(MAKE) eco1-bench-sweep STARTS=10 THREADS=3
+	time $(MAKE) bench-sweep STARTS=10 THREADS=3
 
 ci-early: $(BUILD)/layout/place.def
 	time $(MAKE) early
@@ -507,11 +496,6 @@ ci-early: $(BUILD)/layout/place.def
 ci-checks: $(BUILD)/layout/place.def
 	time $(MAKE) check-floorplan
 	time $(MAKE) equiv
-
-ci-eco1: $(ECO1)/design.json
-	time signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage --out $(ECO1)/bench -j $(CI_JOBS_BENCH)
-	time $(MAKE) eco1-synth THREADS=4
-	time signoff run $(ECO1_CONFIG) --early $(ECO1)/synth/synth.v --out $(ECO1)/early -j 4
 
 clean:
 	rm -rf $(BUILD)

@@ -92,12 +92,12 @@
       "+test=credits,in_flight",
       "+test=drr,grant_order",
       "+test=shaping",
-      "+test=blocked",
-      "+test=banks",
-      "+test=reset_core,stale_tags",
-      "+test=reset_mem",
+      "+test=blocked,filled_8",
+      "+test=banks,filled_16",
+      "+test=reset_core,stale_tags,held_rows",
+      "+test=reset_mem,filled_32",
       "+test=reset_mixed,test_mode",
-      "+test=registers",
+      "+test=registers,give_up_clash",
       "+test=workload",
       "+test=random"
     ]

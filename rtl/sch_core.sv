@@ -73,6 +73,7 @@ module sch_core
   logic [2:0]   inflight_total;
   logic [31:0]  token_one;
   logic [31:0]  token_two;
+  logic [31:0]  channel_stall;
   logic [127:0] class_token_ok;
   logic [31:0]  class_one;
   logic [31:0]  class_two;
@@ -340,6 +341,9 @@ module sch_core
     .descriptor  (descriptor)
   );
 
+  // stall flags for the row-buffer give-up
+  assign channel_stall = ~(credit_one & token_one);
+
   sch_fetch #(
     .TRACKER_ENTRIES (TRACKER_ENTRIES)
   ) u_fetch (
@@ -382,6 +386,7 @@ module sch_core
     .drop_queue       (drop_queue),
     .slow_valid       (slow_valid),
     .slow_queue       (slow_queue),
+    .channel_stall    (channel_stall),
     .write_valid      (write_valid),
     .write_bank       (write_bank),
     .write_row        (write_row),

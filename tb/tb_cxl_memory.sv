@@ -32,6 +32,8 @@ module tb_cxl_memory (
   bit          check_address;
   int          slow_tag_from;
   real         slow_tag_ns;
+  // reads leave in the order they fall due, not at random among those due
+  bit          in_order;
 
   // In test mode the bench drives req_ready itself and no request is taken
   bit          tester_hold;
@@ -68,6 +70,7 @@ module tb_cxl_memory (
     check_address     = 1'b0;
     slow_tag_from     = 128;
     slow_tag_ns       = 0.0;
+    in_order          = 1'b0;
     tester_hold       = 1'b0;
     tester_ready      = 1'b0;
     requests          = 0;
@@ -163,13 +166,18 @@ module tb_cxl_memory (
   // A random read among those due is sent next, so reads complete out of order.
   task automatic pick_response();
     int candidates [$];
+    int oldest;
     candidates = {};
+    oldest     = -1;
     /*verilator unroll_disable*/
     for (int t = 0; t < 128; t++) begin
-      if (tag_busy[t] && due[t] <= $realtime) candidates.push_back(t);
+      if (tag_busy[t] && due[t] <= $realtime) begin
+        candidates.push_back(t);
+        if (oldest < 0 || due[t] < due[oldest]) oldest = t;
+      end
     end
     if (candidates.size() != 0) begin
-      current_tag = 7'(candidates[$urandom_range(candidates.size() - 1)]);
+      current_tag = 7'(in_order ? oldest : candidates[$urandom_range(candidates.size() - 1)]);
       sending     = 1'b1;
       beat        = 0;
     end

@@ -24,6 +24,9 @@ listed=tests/bench_sweep/listed
 cases=tests/bench_sweep/cases
 jobs=${SWEEP_JOBS:-6}
 verilator=${SIM_TWO_STATE:-verilator}
+# The RTL bench is built with its fetch probes. SWEEP_DEFINES adds defines,
+# such as +define+RELEASE_1_0 for the RTL of release 1.0.
+defines="+define+RTL_PROBES ${SWEEP_DEFINES:-}"
 
 fail() { echo "bench_sweep: FAIL ($1)"; exit 1; }
 
@@ -74,7 +77,7 @@ echo "bench_sweep: building the bench of $rtl"
     --x-initial unique --x-assign unique -j "$jobs" --output-groups "$jobs" \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     --Mdir "$work/obj" --top-module "$top" -o bench \
-    -Itb/macros -Itb -I"$rtl" tb/cells/*.sv $files > "$work/build.log" 2>&1 \
+    -Itb/macros -Itb -I"$rtl" $defines tb/cells/*.sv $files > "$work/build.log" 2>&1 \
     || { tail -20 "$work/build.log"; fail "the bench did not build"; }
 [ -x "$work/obj/bench" ] || fail "no bench was built"
 
