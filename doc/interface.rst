@@ -256,21 +256,29 @@ only while no transfer of the channel is under way.
 A channel can be picked when it holds a credit beyond its picks in flight,
 its token balance is positive or it is unshaped, and one of its classes can be
 picked. Channels are served round robin, starting after the last channel
-picked. Within a channel the classes share by deficit round robin with quanta
+picked, and after ``rst_core_n`` the search starts at channel 0. Within a
+channel the classes share by deficit round robin with quanta
 ``CLASS_QUANTUM``, and within a class the four queues share by deficit round
 robin with quanta ``QUEUE_QUANTUM``. A class can be picked when one of its
 queues has a descriptor in the head cache and its class balance is positive or
 it is unshaped.
 
-Bytes granted to two backlogged classes of one channel, over any window in which
-both stay backlogged and the channel is the only limit, are in the ratio of their
-quanta within one quantum plus one maximum length each. Queues of one class
-behave the same with their quanta.
+A class or queue is backlogged while it holds notified descriptors not yet
+granted. Over any window in which two classes of one channel stay backlogged
+and the channel is the only limit, there is a number of rounds n for which
+each class has been granted n times its quantum, within one quantum plus one
+maximum length. Queues of one class behave the same with their quanta.
 
 Token buckets gain their rate every 128 ``clk_core`` cycles, up to the burst
 size, and lose the length of each grant. A bucket may go negative. A shaped
-channel or class is granted no more than rate x cycles / 128 + burst + one
-maximum length over any window.
+channel or class is granted no more than rate x (cycles / 128 + 1) + burst +
+one maximum length over any window.
+
+In these bounds the maximum length is the longest length granted in the
+window. Windows are counted in ``clk_core`` cycles at the grant port, over
+stretches in which ``gnt_ready`` stays high. A window that starts as
+``gnt_ready`` rises can also hold up to nine grants picked before it, which
+waited in the grant FIFO.
 
 11 Requests that meet on one resource
 =====================================
