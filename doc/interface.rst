@@ -218,7 +218,8 @@ slave, gets the ERROR response.
 9.1 Register map
 ----------------
 
-All registers are 32 bits. Unused bits read as zero and ignore writes.
+All registers are 32 bits. Unused bits read as zero and ignore writes. A
+write to a read-only register is ignored and completes OKAY.
 
 ==========  ======================  ====  ==========  ============================================
 Offset      Name                    Acc   Reset       Function
@@ -235,14 +236,20 @@ Offset      Name                    Acc   Reset       Function
 0x044       CLASS_BURST             RW    0x2000      class bucket size, bytes [19:0]
 0x080-0FC   CHANNEL_RATE[c]         RW    0x0         channel rate, bytes per 128 cycles [15:0];
                                                       zero means unshaped
-0x100-17C   CHANNEL_BACKLOG[c]      RO    0x0         bytes notified less bytes granted, saturating
+0x100-17C   CHANNEL_BACKLOG[c]      RO    0x0         bytes notified less bytes granted [31:0],
+                                                      held at 0 and at 0xFFFFFFFF
 0x180-1FC   CHANNEL_CREDIT[c]       RO    0x0         credits held [11:0]
 0x200-3FC   CLASS_RATE[c*4+k]       RW    0x0         class rate, bytes per 128 cycles [15:0];
                                                       zero means unshaped
 ==========  ======================  ====  ==========  ============================================
 
 Configuration registers are written while the affected queues are idle, or
-take effect as described in section 11.
+take effect as described in section 11. A write to ``RING_LOG2`` stores bits
+[3:0], and a value below 3 is stored as 3. A quantum of zero is not allowed.
+
+After ``CONTROL.enable`` is cleared no pick starts, and only the picks already
+made are granted. They are at most nine, because the grant FIFO and its output
+register have room for every pick in flight.
 
 ``CHANNEL_BACKLOG`` and ``CHANNEL_CREDIT`` are sampled in the ``clk_core``
 domain at one edge within the access. A read counts every notification, grant
