@@ -96,7 +96,8 @@ channel's backlog counter (``CHANNEL_BACKLOG``).
 ``enq_ready`` is low while ``rst_core_n`` is asserted, and after its release until
 the state banks have been cleared (at most 160 ``clk_core`` cycles). It can also
 go low for flow control while the block has a notification pending for a busy
-state bank.
+state bank. It does not depend on ``enq_valid`` or ``enq_data``, and a
+notification not yet transferred may be withdrawn or changed.
 
 5 Descriptors in CXL memory
 ===========================
@@ -116,6 +117,9 @@ length     [15:0]    burst length in bytes, charged to DRR deficits,
                      channel and class token buckets and the backlog
 handle     [63:16]   buffer handle, passed to the grant unchanged
 =========  ========  =================================================
+
+A length of zero is allowed. Such a descriptor is granted in ring order and
+takes a credit like any other, and no bytes are charged for it.
 
 6 Grant port
 ============
@@ -173,6 +177,10 @@ index             [95:80]     ring index of the first descriptor of the line
 sequence          [127:96]    request count modulo 2^32, zero for the first
                               request after ``rst_mem_n``
 ================  ==========  =====================================================
+
+Once high, ``cxl_req_valid`` stays high, with ``cxl_req_data`` unchanged, until
+the transfer. This holds through ``rst_core_n``, and only ``rst_mem_n``
+withdraws a request.
 
 A response returns the line as four beats on ``cxl_rsp_data[127:0]`` with the
 request's tag on ``cxl_rsp_tag[6:0]``. Beat b holds bytes 16b to 16b+15 of
