@@ -513,6 +513,12 @@ Each crossing between the clocks passes a two-stage synchronizer or an
 asynchronous FIFO with Gray pointers. Each crossing wire, and each path from an
 asynchronous input to its synchronizer, is held to 1.0 ns.
 
+Outside resets, each clock may run at its stated period or any longer one, at
+any ratio to the others. Setup is signed off at the stated periods. Rates
+counted in ``clk_core`` cycles, such as the shaper rates per 128 cycles, scale
+with its period, and the grant rate of section 7 and the tester waits of
+section 9.4 hold at the stated periods only.
+
 9.2 Modes
 ---------
 
