@@ -64,7 +64,7 @@ figures of 1.1 are sign-off's unless the row says flow.
 |---|---|---|---|---|
 | Sustained grant rate (`bench_grant_mps`) | at least 781 M/s | 900.1 M/s | 900 M/s | 32 |
 | Rate of each 100 Gb/s channel in the workload | at least 24.4 M/s | 27.8 M/s, slowest channel | 27.8 to 28.0 M/s, slowest channel over 7 starts (RTL before run 25) | 22 |
-| Classes ready at the first credit, 32 channels filled | every filled class | 33 of 128 (run 22) | 128 of 128 from each of 7 starts | 25 |
+| Classes ready at the first credit, 32 channels filled (a class is ready when a descriptor of it is cached as the block takes its first credit return) | every filled class | 33 of 128 (run 22) | 128 of 128 from each of 7 starts | 25 |
 | Testbench runs on the RTL | 12 of 12 pass | 12 of 12; 264 of 264 in the sweep from 20 starts | 12 of 12 (sign-off's bench, 18 of 18 items); 264 of 264 in the sweep from 20 starts | 32 |
 | Testbench on the synthesized and routed netlists | every run from four starts | 24 of 24 items (96 runs) | 24 of 24 items | 32 |
 | Line and branch coverage | at least 90% each | 99.8% and 99.8% | 99.8% of lines (1,116 of 1,118) and 99.8% of branches (526 of 527) | 32 |
