@@ -87,11 +87,14 @@ module sch_register_bridge (
   // Core side
   // ---------------------------------------------------------------------------
   // After a core reset a request is served only once it has been seen low, so an access that the fabric
-  // side refuses for the reset never takes effect.
+  // side refuses for the reset never takes effect. A request that falls while its access is still busy
+  // was dropped by a fabric reset, so that access finishes without an acknowledge. An acknowledge raised
+  // for it would complete the next access with stale data and leave the next request unserved.
 
   logic request_at_core;
   logic armed;
   logic busy;
+  logic abandoned;
 
   sch_sync u_request_sync (
     .clk (core_clk),
@@ -103,6 +106,7 @@ module sch_register_bridge (
     if (!core_rst_n) begin
       armed       <= 1'b0;
       busy        <= 1'b0;
+      abandoned   <= 1'b0;
       acknowledge <= 1'b0;
       reg_request <= 1'b0;
     end else begin
@@ -114,9 +118,13 @@ module sch_register_bridge (
         busy        <= 1'b1;
         reg_request <= 1'b1;
       end
+      if (busy && !request_at_core) begin
+        abandoned <= 1'b1;
+      end
       if (reg_done) begin
         busy        <= 1'b0;
-        acknowledge <= 1'b1;
+        abandoned   <= 1'b0;
+        acknowledge <= request_at_core && !abandoned;
       end else if (acknowledge && !request_at_core) begin
         acknowledge <= 1'b0;
       end
