@@ -124,6 +124,19 @@ module copperhead_sch #(
     .rst_out_n (fab_rst_n)
   );
 
+  // AHB port hold
+  // This flop alone samples the raw rst_fab_n, and the AHB port gates and the slave's decode both follow
+  // it. Its metastability is harmless. It can go metastable only at the edge where the release lands,
+  // and however it settles within that clk_fab period, the ports and the slave see the hold end at the
+  // same edge. While the slave is idle the gates give the same levels whichever way it settles.
+  logic fab_port_held;
+
+  DFFHQNx1_ASAP7_75t_R u_fab_port_hold (
+    .CLK (fab_clk),
+    .D   (rst_fab_n),
+    .QN  (fab_port_held)
+  );
+
   // Chains are inserted after placement
   assign scan_out = '0;
 
@@ -132,7 +145,9 @@ module copperhead_sch #(
   // ===========================================================================
   // Each valid and ready driven out is forced low by the raw reset, so nothing transfers between the
   // assertion and the first edge of the synchronized reset. Inputs are not gated: the synchronous reset
-  // discards whatever the logic took in that interval, and the raw reset stays off the flop inputs.
+  // discards whatever the logic took in that interval, and the raw reset stays off the flop inputs
+  // other than the synchronizers and the AHB port hold. The AHB outputs are held idle from the
+  // assertion of rst_fab_n until the port hold ends, so they change only at clk_fab edges after it.
 
   logic core_enq_ready;
   logic core_gnt_valid;
@@ -147,8 +162,8 @@ module copperhead_sch #(
   assign crd_ready     = core_crd_ready & rst_core_n;
   assign cxl_req_valid = port_req_valid & rst_mem_n;
   assign cxl_rsp_ready = port_rsp_ready & rst_mem_n;
-  assign ahb_hreadyout = slave_hreadyout | ~rst_fab_n;
-  assign ahb_hresp     = slave_hresp & rst_fab_n;
+  assign ahb_hreadyout = slave_hreadyout | fab_port_held | ~rst_fab_n;
+  assign ahb_hresp     = slave_hresp & ~fab_port_held & rst_fab_n;
 
   // ===========================================================================
   // Pass-through
@@ -331,6 +346,7 @@ module copperhead_sch #(
   sch_ahb_slave u_ahb_slave (
     .clk            (fab_clk),
     .rst_n          (fab_rst_n),
+    .held           (fab_port_held),
     .hsel           (ahb_hsel),
     .haddr          (ahb_haddr),
     .htrans         (ahb_htrans),

@@ -5,6 +5,7 @@
 module sch_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        held,
 
   // AHB-Lite
   input  logic        hsel,
@@ -39,6 +40,7 @@ module sch_ahb_slave (
   state_t     state;
   logic       started;
   logic       transfer;
+  logic       decoding;
   logic       mapped;
   logic       refused;
   logic [9:0] word;
@@ -66,41 +68,37 @@ module sch_ahb_slave (
   assign transfer = hsel & htrans[1] & hready;
   assign refused  = hsize != 3'b010 || haddr[1:0] != 2'b00 || !mapped || !core_up;
 
-  // hreadyout is high while the release of rst_fab_n passes the synchronizer, so a transfer offered then is
-  // refused rather than dropped
+  // While the port is held for rst_fab_n, the state taken at the last edge is dropped and each edge
+  // decodes afresh. The state taken at the edge where the hold ends is kept, so a transfer sampled at
+  // the first edge after the pin rises is served. It starts on the bridge once rst_n has released it.
+  assign decoding = held || state == IDLE || state == ERROR_SECOND;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      state   <= transfer ? ERROR_FIRST : IDLE;
+    if (decoding) begin
       started <= 1'b0;
+      if (transfer && refused) begin
+        state <= ERROR_FIRST;
+      end else if (transfer) begin
+        state <= ACCESS;
+      end else begin
+        state <= IDLE;
+      end
+    end else if (state == ACCESS) begin
+      if (rst_n) begin
+        started <= 1'b1;
+      end
+      if (access_done) begin
+        state <= IDLE;
+      end else if (access_abort) begin
+        state <= ERROR_FIRST;
+      end
     end else begin
-      case (state)
-        ACCESS: begin
-          started <= 1'b1;
-          if (access_done) begin
-            state <= IDLE;
-          end else if (access_abort) begin
-            state <= ERROR_FIRST;
-          end
-        end
-        ERROR_FIRST: begin
-          state <= ERROR_SECOND;
-        end
-        default: begin
-          started <= 1'b0;
-          if (transfer && refused) begin
-            state <= ERROR_FIRST;
-          end else if (transfer) begin
-            state <= ACCESS;
-          end else begin
-            state <= IDLE;
-          end
-        end
-      endcase
+      state <= ERROR_SECOND;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (transfer && state != ACCESS && state != ERROR_FIRST) begin
+    if (transfer && decoding) begin
       access_write   <= hwrite;
       access_address <= word;
     end
