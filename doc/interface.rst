@@ -211,9 +211,30 @@ Port                  Dir     Function
 ====================  ======  ============================================
 
 Registers live in the ``clk_core`` domain. An access waits (``ahb_hreadyout``
-low) until the core domain acknowledges it, about six ``clk_fab`` cycles. An
-access while ``rst_core_n`` is asserted, or before its release has reached the
-slave, gets the ERROR response.
+low) until the core domain acknowledges it. A ``CLASS_RATE`` access is served
+when the refill walk reaches its class, which it does once every 128
+``clk_core`` cycles, so the core domain holds it for up to 131 of them. An
+access abandoned by ``rst_fab_n`` is still finished in the core domain, and the
+first access after the reset waits for it, which matters only when the
+abandoned access is to ``CLASS_RATE``. The greatest waits are given below,
+allowing one late edge at each synchronizer. They hold once ``STATUS`` shows
+init done. Until then a ``CLASS_RATE`` access also waits for the clearing walk,
+up to 117 wait states.
+
+========================================================================  ===========  ========
+Access                                                                    Wait states  Wait
+========================================================================  ===========  ========
+any register but ``CLASS_RATE``                                           8            20 ns
+``CLASS_RATE``                                                            65           162.5 ns
+any register but ``CLASS_RATE``, first after an abandoned ``CLASS_RATE``  61           152.5 ns
+``CLASS_RATE``, first after an abandoned ``CLASS_RATE``                   118          295 ns
+========================================================================  ===========  ========
+
+An access while ``rst_core_n`` is asserted, or before its release has reached
+the slave, gets the ERROR response. No transfer gets it for ``rst_fab_n``. A
+transfer sampled at any ``clk_fab`` edge after ``rst_fab_n`` rises, the first
+included, is served, and waits while the release passes the slave's reset
+synchronizer.
 
 9.1 Register map
 ----------------
@@ -297,8 +318,9 @@ cycles
 accesses during ``rst_core_n``                        ``enq_ready``, ``crd_ready``, ``gnt_valid`` low;
                                                       AHB gets ERROR
 accesses during ``rst_mem_n``                         ``cxl_req_valid``, ``cxl_rsp_ready`` low
-accesses during ``rst_fab_n``                         ``ahb_hreadyout`` high, ``ahb_hresp`` low, no access
-                                                      takes effect
+accesses during ``rst_fab_n``                         ``ahb_hreadyout`` high, ``ahb_hresp`` low up to the
+                                                      first ``clk_fab`` edge after the release. A transfer
+                                                      sampled while the pin is low takes no effect
 ====================================================  ===================================================
 
 12 Resets of one domain
@@ -317,8 +339,10 @@ accesses during ``rst_fab_n``                         ``ahb_hreadyout`` high, ``
     is lost, duplicated or granted out of order.
 
 ``rst_fab_n`` alone
-    The AHB slave returns to idle. An access in progress is abandoned; a
-    register write that had already crossed to the core domain completes.
+    The AHB slave returns to idle. An access in progress is abandoned, and a
+    register write that had already crossed to the core domain completes. The
+    next access gets its own data or takes effect, after the wait given in
+    section 9.
 
 13 Test modes
 =============
@@ -402,8 +426,8 @@ capped at ``CLASS_BURST``. The balance takes up to 65535 of the sum and the
 bucket the rest, so debt stays in the balance until tokens cover it. A class with rate 0 is marked unshaped and its
 balance and bucket are zero. A ``class_rate`` request is served when the walk
 reaches its index: a read returns the stored rate, and a write stores the new
-rate with the bucket in the same masked write. The acknowledge follows within
-130 cycles.
+rate with the bucket in the same masked write. The wait that an AHB access
+sees is given in section 9.
 
 14.3 Head-cache rows
 --------------------

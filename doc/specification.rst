@@ -477,8 +477,8 @@ picked every six cycles until the next visit, up to 21 bursts, and a bucket that
 saturated at zero would forget 20 of them, about 21 Gb/s in all.
 
 Register accesses to a class rate go through the shaper, which serves them at
-the walk's visit to that class. An access completes within 260 ``clk_core``
-cycles.
+the walk's visit to that class. Their greatest wait is given in the interface
+specification, section 9.
 
 8.3 Credits
 -----------
@@ -638,7 +638,9 @@ two-stage synchronizer, and while it sees the reset it ends a pending access
 with the ERROR response. After a core reset, the core half serves a request
 only once it has seen the request low, so an access that the fab half has
 refused never takes effect. A reset of the fab half drops its request, and the
-core half then drops its acknowledge.
+core half then drops its acknowledge. If the request falls while the core half
+is still serving it, that access finishes without an acknowledge, so the next
+request is answered with its own data.
 
 10.3 Minimum lengths
 --------------------
@@ -705,8 +707,11 @@ all registers hold their reset values, so ``CONTROL.enable`` must be written
 again. The grant sequence restarts at 0. AHB accesses to core registers get the
 ERROR response until the release has reached the slave. After ``rst_mem_n``,
 the request sequence restarts at 0 and the tracked lines are read again. After
-``rst_fab_n``, the slave is idle. The crossings come up by themselves through
-the handshake, and the ports show it through their valid and ready signals.
+``rst_fab_n``, the slave is idle. One flop samples the pin and holds the AHB
+outputs idle until the first ``clk_fab`` edge after the release, so they change
+only at clock edges, and the slave serves every transfer sampled from that edge
+on. The crossings come up by themselves through the handshake, and the ports
+show it through their valid and ready signals.
 
 11 Floorplan
 ============
