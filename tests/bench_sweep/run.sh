@@ -13,8 +13,8 @@
 # line holds BENCH FAIL or %Error.
 # The runs in tests/bench_sweep/cases (TEST START reason) are added to these
 # whatever N is. The misses listed in tests/bench_sweep/listed (TEST START
-# reason) are reported as listed; any other miss, or a listed one that now
-# passes, fails the sweep.
+# reason, where START * stands for every start) are reported as listed; any
+# other miss, or a listed one that now passes, fails the sweep.
 
 set -u
 starts=${1:-20}
@@ -69,6 +69,15 @@ while read -r test start reason; do
     echo "$test $start" >> "$work/list.txt"
 done < "$cases"
 sort -u "$work/list.txt" -o "$work/list.txt"
+while read -r test start reason; do
+    case $test in ''|'#'*) continue ;; esac
+    echo " $tests " | grep -q " $test " || fail "$listed names test=$test, which design.json does not run"
+    case $start in
+        zeros|ones|'*'|[1-9]|[1-9][0-9]|[1-9][0-9][0-9]) ;;
+        *) fail "$listed gives start '$start' for test=$test" ;;
+    esac
+    [ -n "$reason" ] || fail "$listed gives no reason for test=$test from start $start"
+done < "$listed"
 
 # Build: the cells that the RTL instantiates come from tb/cells
 echo "bench_sweep: building the bench of $rtl"
@@ -115,7 +124,7 @@ while read -r test start verdict rest; do
         pass|miss) ;;
         *) echo "bench_sweep: unparsed result: $test $start $verdict"; status=1; continue ;;
     esac
-    if grep -q -E "^$test $start " "$listed"; then
+    if grep -q -E "^$test ($start|\\*) " "$listed"; then
         if [ "$verdict" = miss ]; then
             echo "listed miss: $test from start $start: $rest"
         else
