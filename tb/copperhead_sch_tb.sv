@@ -30,7 +30,18 @@ module copperhead_sch_tb;
   localparam logic [11:0] CLASS_RATE       = 12'h200;
   localparam logic [31:0] ID_VALUE         = 32'h4353_4801;
 
-  localparam realtime RESET_MIN_NS   = 40.0;
+  // Minimum assertion of each reset (interface specification, section 2)
+  localparam realtime RESET_CORE_MIN_NS = 13.2;
+  localparam realtime RESET_MEM_MIN_NS  = 7.5;
+  localparam realtime RESET_FAB_MIN_NS  = 9.0;
+
+  // Held well past every minimum where a reset only clears state for a run
+  localparam realtime RESET_HOLD_NS     = 40.0;
+
+  // Transfers sampled at the first FAB_RESET_ERROR_EDGES clk_fab edges after
+  // rst_fab_n rises get the two-cycle ERROR, and every later one is served.
+  localparam int      FAB_RESET_ERROR_EDGES = 0;
+  localparam realtime FAB_PERIOD_NS         = 2.5;
 
   // Inputs change after the edge, clear of the design's gated clocks
   localparam realtime DRIVE_DELAY     = 0.1;
@@ -324,12 +335,26 @@ module copperhead_sch_tb;
     end
   end
 
-  // Between transfers the slave must show OKAY with HREADYOUT high.
-  bit ahb_data_phase;
+  // Between transfers the slave must show OKAY with HREADYOUT high. Each
+  // address phase is numbered by the clk_fab edges since rst_fab_n rose (0
+  // while it is low).
+  bit      ahb_data_phase;
+  int      fab_edges_up;
+  int      ahb_address_edge;
+  realtime fab_edge_time;
 
-  initial ahb_data_phase = 1'b0;
+  initial begin
+    ahb_data_phase   = 1'b0;
+    fab_edges_up     = 0;
+    ahb_address_edge = 0;
+    fab_edge_time    = 0.0;
+  end
 
   always @(posedge clk_fab) begin
+    fab_edge_time = $realtime;
+    if (!rst_fab_n) fab_edges_up = 0;
+    else if (fab_edges_up < 1000) fab_edges_up++;
+    if (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1) ahb_address_edge = fab_edges_up;
     if (!rst_fab_n) begin
       fab_seen_reset = 1'b1;
       ahb_data_phase = 1'b0;
@@ -340,6 +365,14 @@ module copperhead_sch_tb;
       if (ahb_data_phase && ahb_hreadyout === 1'b1) ahb_data_phase = 1'b0;
       if (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1) ahb_data_phase = 1'b1;
     end
+  end
+
+  // Once rst_fab_n is high the AHB outputs change only at clk_fab edges, also
+  // when the pin itself rises.
+  always @(ahb_hreadyout, ahb_hresp, ahb_hrdata) begin
+    if (fab_seen_reset && !test_active && rst_fab_n === 1'b1 && $realtime != fab_edge_time)
+      fail($sformatf("AHB outputs changed %0.3f ns after a clk_fab edge (hreadyout %b, hresp %b)",
+                     $realtime - fab_edge_time, ahb_hreadyout, ahb_hresp));
   end
 
   // Ports are gated by the raw reset, so they fall before the next clock edge.
@@ -1723,7 +1756,7 @@ module copperhead_sch_tb;
     // mid-traffic with reads outstanding, longer than the minimum
     reg_write(CLASS_QUANTUM + 12'd4, 32'h155);
     wait_reads_outstanding(12, "core reset");
-    core_reset(3.0 * RESET_MIN_NS, "core reset mid-traffic");
+    core_reset(3.0 * RESET_CORE_MIN_NS, "core reset mid-traffic");
     check_core_registers_reset("core reset mid-traffic");
     grants_before = u_scoreboard.grants;
     core_cycles(1500);
@@ -1733,7 +1766,7 @@ module copperhead_sch_tb;
     /*verilator unroll_disable*/
     for (int i = 0; i < 3; i++) begin
       wait_reads_outstanding(8, "core reset at minimum length");
-      core_reset(RESET_MIN_NS, "core reset at minimum length");
+      core_reset(RESET_CORE_MIN_NS, "core reset at minimum length");
       core_cycles(200);
     end
 
@@ -1742,7 +1775,7 @@ module copperhead_sch_tb;
     for (int k = 0; k < 12; k++) begin
       wait_line_end("core reset in the response crossing");
       core_cycles(k);
-      core_reset(RESET_MIN_NS, $sformatf("core reset %0d cycles after a line", k));
+      core_reset(RESET_CORE_MIN_NS, $sformatf("core reset %0d cycles after a line", k));
       core_cycles(150);
     end
 
@@ -1756,7 +1789,7 @@ module copperhead_sch_tb;
         end
         begin
           fab_cycles(k + 1);
-          core_reset(RESET_MIN_NS, $sformatf("core reset %0d fab cycles into a write", k));
+          core_reset(RESET_CORE_MIN_NS, $sformatf("core reset %0d fab cycles into a write", k));
         end
       join
       if (status != OKAY && status != ERROR) fail($sformatf("write crossing a core reset ended with %0d", status));
@@ -1816,7 +1849,7 @@ module copperhead_sch_tb;
     #(10.0);
     if (!(u_memory.sending && u_memory.queue_of_tag[u_memory.current_tag] == 9'(victim)))
       fail("dropped line: its response ended before the mem reset");
-    mem_reset(RESET_MIN_NS, "mem reset during a dropped line");
+    mem_reset(RESET_MEM_MIN_NS, "mem reset during a dropped line");
     u_memory.rsp_gap_percent = 0;
     credit_windows(32, 0, 8);
     drain(20000, "dropped line after a mem reset");
@@ -1833,11 +1866,11 @@ module copperhead_sch_tb;
 
     // mid-traffic with reads outstanding
     wait_reads_outstanding(12, "mem reset");
-    mem_reset(3.0 * RESET_MIN_NS, "mem reset mid-traffic");
+    mem_reset(3.0 * RESET_MEM_MIN_NS, "mem reset mid-traffic");
     /*verilator unroll_disable*/
     for (int i = 0; i < 3; i++) begin
       wait_reads_outstanding(8, "mem reset at minimum length");
-      mem_reset(RESET_MIN_NS, "mem reset at minimum length");
+      mem_reset(RESET_MEM_MIN_NS, "mem reset at minimum length");
       core_cycles(300);
     end
 
@@ -1851,7 +1884,7 @@ module copperhead_sch_tb;
       end while (!(u_memory.sending && u_memory.beat == b) && waited < 20000);
       if (waited >= 20000) fail($sformatf("mem reset: no response reached beat %0d", b));
       #0.3;
-      pulse_mem_reset(RESET_MIN_NS);
+      pulse_mem_reset(RESET_MEM_MIN_NS);
       core_cycles(400);
     end
 
@@ -1863,13 +1896,13 @@ module copperhead_sch_tb;
       sent = u_writer.sent;
       while (u_writer.sent == sent) @(posedge clk_core);
       mem_cycles(k);
-      mem_reset(RESET_MIN_NS, $sformatf("mem reset %0d cycles after a notification", k));
+      mem_reset(RESET_MEM_MIN_NS, $sformatf("mem reset %0d cycles after a notification", k));
       core_cycles(300);
     end
 
     // notification offered in the first cycle after release
     rst_mem_n = 1'b0;
-    #(RESET_MIN_NS);
+    #(RESET_MEM_MIN_NS);
     u_writer.add(queue_of(31, 3, 3), 4);
     @(negedge clk_mem);
     rst_mem_n = 1'b1;
@@ -1903,17 +1936,14 @@ module copperhead_sch_tb;
         begin
           fab_cycles(k + 1);
           #0.4;
-          pulse_fab_reset(RESET_MIN_NS);
+          pulse_fab_reset(RESET_FAB_MIN_NS);
         end
       join
       if (status != OKAY && status != ERROR && status != ABORTED)
         fail($sformatf("write crossing a fab reset ended with %0d", status));
-      // The slave learns again that the core is out of reset, so ERROR is allowed here.
       u_ahb.read(ID_ADDRESS, data, first_status);
-      if (first_status != OKAY && first_status != ERROR)
-        fail($sformatf("fab reset %0d: first access after release ended with %0d", k, first_status));
-      if (first_status == OKAY && u_ahb.last_waits > 0 && data !== ID_VALUE)
-        fail($sformatf("fab reset %0d: ID reads %h after release", k, data));
+      expect_fab_first_read(first_status, data, ID_VALUE, ahb_address_edge, u_ahb.last_waits,
+                            $sformatf("fab reset %0d cycles into a write", k));
       reg_expect(ID_ADDRESS, ID_VALUE, $sformatf("fab reset %0d: second access after release", k));
       reg_read(QUEUE_QUANTUM + 12'd4, data);
       if (data !== previous_value && data !== 32'h300 + 32'(k))
@@ -1933,10 +1963,12 @@ module copperhead_sch_tb;
       rst_mem_n  = 1'b0;
       rst_fab_n  = 1'b0;
       ring_after_reset();
-      #(RESET_MIN_NS);
+      #(RESET_MEM_MIN_NS);
+      rst_mem_n = 1'b1;
+      #(RESET_FAB_MIN_NS - RESET_MEM_MIN_NS);
+      rst_fab_n = 1'b1;
+      #(RESET_CORE_MIN_NS - RESET_FAB_MIN_NS);
       rst_core_n = 1'b1;
-      rst_mem_n  = 1'b1;
-      rst_fab_n  = 1'b1;
       wait_init("all resets");
       enable_after_core_reset("all resets");
       check_core_registers_reset("all resets");
@@ -1949,8 +1981,9 @@ module copperhead_sch_tb;
     rst_core_n = 1'b0;
     rst_mem_n  = 1'b0;
     ring_after_reset();
-    #(RESET_MIN_NS);
+    #(RESET_MEM_MIN_NS);
     rst_mem_n = 1'b1;
+    #(RESET_CORE_MIN_NS - RESET_MEM_MIN_NS);
     off_edge();
     rst_core_n = 1'b1;
     wait_init("core and mem resets");
@@ -1960,15 +1993,54 @@ module copperhead_sch_tb;
     off_edge();
     rst_mem_n = 1'b0;
     rst_fab_n = 1'b0;
-    #(RESET_MIN_NS);
+    #(RESET_FAB_MIN_NS);
     rst_fab_n = 1'b1;
     #(7.0);
     rst_mem_n = 1'b1;
     u_ahb.read(ID_ADDRESS, data, status);
-    if (status != OKAY) fail("mem and fab resets: first access after release refused");
+    expect_fab_first_read(status, data, ID_VALUE, ahb_address_edge, u_ahb.last_waits, "mem and fab resets");
     core_cycles(600);
 
     finish_reset_run("reset_mixed");
+  endtask
+
+  // =========================================================================
+  // First access after rst_fab_n
+  // =========================================================================
+
+  function automatic bit fab_refused_edge(input int sampled);
+    return sampled >= 1 && sampled <= FAB_RESET_ERROR_EDGES;
+  endfunction
+
+  // First read after a fab reset: the two-cycle ERROR at a refused edge (the
+  // master fails a shorter one), else OKAY with the register's value.
+  task automatic expect_fab_first_read(input int status, input logic [31:0] data, input logic [31:0] expected,
+                                       input int sampled, input int waits, input string label);
+    if (fab_refused_edge(sampled)) begin
+      if (status != ERROR)
+        fail($sformatf("%s: read at clk_fab edge %0d after release ended with %0d, not ERROR", label, sampled, status));
+    end else if (status != OKAY) begin
+      fail($sformatf("%s: read at clk_fab edge %0d after release ended with %0d, not OKAY", label, sampled, status));
+    end else if (data !== expected) begin
+      fail($sformatf("%s: read at clk_fab edge %0d after release returned %h after %0d wait states, expected %h",
+                     label, sampled, data, waits, expected));
+    end
+  endtask
+
+  // First write after a fab reset, judged with the value read back after it
+  task automatic expect_fab_first_write(input int status, input logic [31:0] previous, input logic [31:0] written,
+                                        input logic [31:0] read_back, input int sampled, input string label);
+    if (fab_refused_edge(sampled)) begin
+      if (status != ERROR)
+        fail($sformatf("%s: write at clk_fab edge %0d after release ended with %0d, not ERROR", label, sampled, status));
+      if (read_back !== previous)
+        fail($sformatf("%s: refused write at clk_fab edge %0d took effect (%h)", label, sampled, read_back));
+    end else if (status != OKAY) begin
+      fail($sformatf("%s: write at clk_fab edge %0d after release ended with %0d, not OKAY", label, sampled, status));
+    end else if (read_back !== written) begin
+      fail($sformatf("%s: write of %h at clk_fab edge %0d after release ended OKAY but the register reads %h",
+                     label, written, sampled, read_back));
+    end
   endtask
 
   // =========================================================================
@@ -2115,7 +2187,7 @@ module copperhead_sch_tb;
     if (status != ERROR) fail($sformatf("read during rst_core_n ended with %0d, not ERROR", status));
     u_ahb.write(CONTROL, 32'h1, status);
     if (status != ERROR) fail($sformatf("write during rst_core_n ended with %0d, not ERROR", status));
-    #(RESET_MIN_NS);
+    #(RESET_CORE_MIN_NS);
     rst_core_n = 1'b1;
     wait_init("registers");
     wait_status("registers");
@@ -2451,7 +2523,7 @@ module copperhead_sch_tb;
     rst_fab_n  = 1'b0;
     ring_after_reset();
     u_memory.tester_hold = 1'b0;
-    #(RESET_MIN_NS);
+    #(RESET_HOLD_NS);
     test_active         = 1'b0;
     u_scoreboard.paused = 1'b0;
     gnt_ready_percent   = 100;
@@ -2471,22 +2543,27 @@ module copperhead_sch_tb;
     drain(8000, "after test mode");
   endtask
 
-  // The release synchronizer holds the slave in reset for two clk_fab edges
-  // after rst_fab_n rises, so a write sampled at the second edge is refused.
+  // A write sampled at the second clk_fab edge after rst_fab_n rises, while
+  // the release is still passing the slave's reset synchronizer
   task automatic fab_release_hold();
     logic [31:0] previous;
+    logic [31:0] value;
     logic [31:0] data;
     int          status;
+    int          sampled;
     reg_read(QUEUE_QUANTUM + 12'hC, previous);
+    value = previous ^ 32'h0000_0A5A;
     @(posedge clk_fab);
     #(0.4);
     rst_fab_n = 1'b0;
     #(16.0 * 2.5);
     rst_fab_n = 1'b1;
-    u_ahb.write(QUEUE_QUANTUM + 12'hC, previous ^ 32'h0000_0A5A, status);
-    if (status == OKAY) fail("fab release: a write at the second clk_fab edge after release ended OKAY");
+    u_ahb.write(QUEUE_QUANTUM + 12'hC, value, status);
+    sampled = ahb_address_edge;
     reg_read(QUEUE_QUANTUM + 12'hC, data);
-    if (data !== previous) fail($sformatf("fab release: a write at the second clk_fab edge took effect (%h)", data));
+    if (sampled != 2) fail($sformatf("fab release: write sampled at clk_fab edge %0d, not 2", sampled));
+    expect_fab_first_write(status, previous, value, data, sampled, "fab release after test mode");
+    reg_write(QUEUE_QUANTUM + 12'hC, previous);
   endtask
 
 
@@ -2565,7 +2642,7 @@ module copperhead_sch_tb;
     off_edge();
     rst_core_n = 1'b0;
     ring_after_reset();
-    #(RESET_MIN_NS);
+    #(RESET_HOLD_NS);
     rst_core_n = 1'b1;
     u_credits.give(row / 4, 16);
     u_writer.length_of[queue] = 512;
@@ -2603,7 +2680,7 @@ module copperhead_sch_tb;
     off_edge();
     rst_core_n = 1'b0;
     ring_after_reset();
-    #(RESET_MIN_NS);
+    #(RESET_HOLD_NS);
     rst_core_n = 1'b1;
     wait_init("grant order");
     start_traffic(5);
@@ -2678,7 +2755,7 @@ module copperhead_sch_tb;
     off_edge();
     rst_core_n = 1'b0;
     ring_after_reset();
-    #(RESET_MIN_NS);
+    #(RESET_HOLD_NS);
     rst_core_n = 1'b1;
     wait_init(label);
     start_traffic(5);
@@ -2762,7 +2839,7 @@ module copperhead_sch_tb;
     off_edge();
     rst_core_n = 1'b0;
     ring_after_reset();
-    #(RESET_MIN_NS);
+    #(RESET_HOLD_NS);
     rst_core_n = 1'b1;
     wait_init("give-up clash");
     start_traffic(5);
@@ -2829,7 +2906,7 @@ module copperhead_sch_tb;
     off_edge();
     rst_core_n = 1'b0;
     ring_after_reset();
-    #(RESET_MIN_NS);
+    #(RESET_HOLD_NS);
     rst_core_n = 1'b1;
     wait_init("held rows");
     start_traffic(5);
@@ -2933,7 +3010,7 @@ module copperhead_sch_tb;
         begin
           fab_cycles(k + 1);
           #0.4;
-          pulse_fab_reset(RESET_MIN_NS);
+          pulse_fab_reset(RESET_FAB_MIN_NS);
         end
       join
       $display("k=%0d status %0d data %h at %0t", k, status, data, $realtime);
@@ -2970,7 +3047,7 @@ module copperhead_sch_tb;
     off_edge();
     rst_core_n = 1'b0;
     ring_after_reset();
-    #(RESET_MIN_NS);
+    #(RESET_HOLD_NS);
     rst_core_n = 1'b1;
     wait_init("in flight");
     start_traffic(5);
@@ -3053,7 +3130,7 @@ module copperhead_sch_tb;
     off_edge();
     rst_core_n = 1'b0;
     ring_after_reset();
-    #(RESET_MIN_NS);
+    #(RESET_CORE_MIN_NS);
     rst_core_n = 1'b1;
     wait_init("stale tags");
     enable_after_core_reset("stale tags");
