@@ -96,7 +96,7 @@
       "+test=banks,filled_16",
       "+test=reset_core,stale_tags,held_rows",
       "+test=reset_mem,filled_32",
-      "+test=reset_mixed,test_mode",
+      "+test=reset_mixed,test_mode,fab_release_edges,fab_reset_slow_access",
       "+test=registers,give_up_clash",
       "+test=workload",
       "+test=random"

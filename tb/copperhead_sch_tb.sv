@@ -2044,6 +2044,209 @@ module copperhead_sch_tb;
   endtask
 
   // =========================================================================
+  // Runs fab_release_edges and fab_reset_slow_access: rst_fab_n alone
+  // =========================================================================
+
+  // A 16-bit value other than the one given, for the quantum and rate registers
+  function automatic logic [31:0] other_value(input logic [31:0] previous);
+    logic [31:0] value;
+    value = 32'($urandom_range(16'hFFFF, 16'h0001));
+    if (value == previous) value = value ^ 32'h0000_0101;
+    return value;
+  endfunction
+
+  // rst_fab_n held for its minimum and released at a random phase between
+  // two clk_fab edges. The address phase of one transfer is sampled at the
+  // edge `at` counted from the release, 0 being the last edge before it. The
+  // master stays out of the reset, as one of another reset domain would.
+  task automatic fab_release_case(input int at, input bit write, input logic [11:0] address, input string label);
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] read_back;
+    int          status;
+    int          sampled;
+    int          waits;
+    realtime     edge_before;
+    realtime     phase;
+
+    previous = '0;
+    if (write) reg_read(address, previous);
+    value = other_value(previous);
+    phase = real'($urandom_range(2150, 150)) / 1000.0;
+
+    // edge_before is the last clk_fab edge before the release
+    @(posedge clk_fab);
+    edge_before = $realtime + 5.0 * FAB_PERIOD_NS;
+    #(edge_before + phase - RESET_FAB_MIN_NS - $realtime);
+    rst_fab_n           = 1'b0;
+    u_ahb.follow_reset  = 1'b0;
+    fork
+      begin
+        #(RESET_FAB_MIN_NS);
+        rst_fab_n = 1'b1;
+      end
+      begin
+        #(edge_before + FAB_PERIOD_NS * (real'(at) - 1.5) - $realtime);
+        if (write) u_ahb.write(address, value, status);
+        else u_ahb.read(address, data, status);
+      end
+    join
+    u_ahb.follow_reset = 1'b1;
+    sampled = ahb_address_edge;
+    waits   = u_ahb.last_waits;
+    if (sampled != at) fail($sformatf("%s: address phase sampled at edge %0d, not %0d", label, sampled, at));
+
+    if (write) reg_read(address, read_back);
+    if (at == 0) begin
+      if (status != OKAY || waits != 0)
+        fail($sformatf("%s: transfer sampled while rst_fab_n was low ended with %0d after %0d wait states, not idle",
+                       label, status, waits));
+      if (write && read_back !== previous)
+        fail($sformatf("%s: write sampled while rst_fab_n was low took effect (%h)", label, read_back));
+    end else if (write) begin
+      expect_fab_first_write(status, previous, value, read_back, sampled, label);
+    end else begin
+      expect_fab_first_read(status, data, ID_VALUE, sampled, waits, label);
+    end
+    reg_expect(ID_ADDRESS, ID_VALUE, $sformatf("%s: next access", label));
+    if (write) reg_write(address, previous);
+  endtask
+
+  task automatic run_fab_release_edges();
+    longint resets_before;
+    int     index;
+    watchdog_ns   = 40_000.0;
+    resets_before = u_scoreboard.resets;
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 3; round++) begin
+      /*verilator unroll_disable*/
+      for (int at = 0; at < 4; at++) begin
+        index = (at + round) % 4;
+        fab_release_case(at, 1'b0, ID_ADDRESS, $sformatf("ID read at release edge %0d", at));
+        fab_release_case(at, 1'b1, CLASS_QUANTUM + 12'(4 * index),
+                         $sformatf("CLASS_QUANTUM%0d write at release edge %0d", index, at));
+        fab_release_case(at, 1'b1, QUEUE_QUANTUM + 12'(4 * index),
+                         $sformatf("QUEUE_QUANTUM%0d write at release edge %0d", index, at));
+      end
+    end
+    if (u_scoreboard.resets != resets_before) fail("fab release edges: the fab resets reached the core");
+  endtask
+
+  // The edge at which the slave next samples an address phase
+  task automatic wait_address_phase(output realtime sampled);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk_fab);
+      waited++;
+    end while (!(ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1) && waited < 100);
+    if (waited >= 100) fail("no address phase within 100 clk_fab cycles");
+    sampled = $realtime;
+  endtask
+
+  // rst_fab_n for its minimum, asserted `delay` after the address phase of a
+  // class-rate access, while the core half waits for the shaper's visit to
+  // the class. The access itself is abandoned.
+  task automatic fab_reset_in_access(input bit write, input logic [11:0] address, input logic [31:0] value,
+                                     input realtime delay, output realtime released);
+    logic [31:0] data;
+    int          status;
+    realtime     sampled;
+    fork
+      begin
+        if (write) u_ahb.write(address, value, status);
+        else u_ahb.read(address, data, status);
+      end
+      begin
+        wait_address_phase(sampled);
+        #(delay);
+        rst_fab_n = 1'b0;
+        #(RESET_FAB_MIN_NS);
+        rst_fab_n = 1'b1;
+        released = $realtime;
+      end
+    join
+    if (status != OKAY && status != ERROR && status != ABORTED)
+      fail($sformatf("class-rate access crossing a fab reset ended with %0d", status));
+  endtask
+
+  localparam logic [11:0] READ_RATE  = CLASS_RATE + 12'(4 * 14);
+  localparam logic [11:0] WRITE_RATE = CLASS_RATE + 12'(4 * 106);
+
+  task automatic run_fab_reset_slow_access();
+    longint      resets_before;
+    realtime     released;
+    logic [31:0] data;
+    logic [31:0] rate_before;
+    logic [31:0] rate;
+    logic [31:0] quantum_before;
+    logic [31:0] quantum;
+    logic [11:0] rate_address;
+    logic [11:0] quantum_address;
+    int          status;
+    int          sampled;
+    watchdog_ns   = 120_000.0;
+    resets_before = u_scoreboard.resets;
+
+    // read of CLASS_RATE14, reset 6.6 ns after its address phase
+    reg_write(READ_RATE, 32'h10E);
+    fab_reset_in_access(1'b0, READ_RATE, '0, 6.6, released);
+    fab_cycles(7);
+    u_ahb.read(ID_ADDRESS, data, status);
+    expect_fab_first_read(status, data, ID_VALUE, ahb_address_edge, u_ahb.last_waits, "ID after a fab reset in a class-rate read");
+    reg_expect(READ_RATE, 32'h10E, "class rate after a fab reset in its read");
+
+    // write of CLASS_RATE106, reset 7.3 ns after its address phase, and the
+    // read of ID sampled 18.7 ns after the release
+    reg_read(WRITE_RATE, rate_before);
+    fab_reset_in_access(1'b1, WRITE_RATE, 32'hFEF3, 7.3, released);
+    #(released + 18.7 - 1.5 * FAB_PERIOD_NS - $realtime);
+    u_ahb.read(ID_ADDRESS, data, status);
+    expect_fab_first_read(status, data, ID_VALUE, ahb_address_edge, u_ahb.last_waits, "ID after a fab reset in a class-rate write");
+    reg_read(WRITE_RATE, data);
+    if (data !== rate_before && data !== 32'hFEF3)
+      fail($sformatf("CLASS_RATE106 reads %h after a fab reset in its write, neither %h nor fef3", data, rate_before));
+
+    // each of 20 cycles into a class-rate read, then a read of ID
+    /*verilator unroll_disable*/
+    for (int k = 1; k <= 20; k++) begin
+      rate_address = CLASS_RATE + 12'(4 * $urandom_range(127));
+      fab_reset_in_access(1'b0, rate_address, '0, FAB_PERIOD_NS * real'(k) + 0.4, released);
+      fab_cycles(1 + k % 8);
+      u_ahb.read(ID_ADDRESS, data, status);
+      expect_fab_first_read(status, data, ID_VALUE, ahb_address_edge, u_ahb.last_waits,
+                            $sformatf("ID after a fab reset %0d cycles into a class-rate read", k));
+      reg_expect(ID_ADDRESS, ID_VALUE, $sformatf("fab reset %0d cycles into a class-rate read: second access", k));
+    end
+
+    // each of 19 cycles into a class-rate write, then a write of a queue quantum
+    /*verilator unroll_disable*/
+    for (int k = 2; k <= 20; k++) begin
+      rate_address    = CLASS_RATE + 12'(4 * $urandom_range(127));
+      quantum_address = QUEUE_QUANTUM + 12'(4 * (k % 4));
+      reg_read(rate_address, rate_before);
+      reg_read(quantum_address, quantum_before);
+      rate    = other_value(rate_before);
+      quantum = other_value(quantum_before);
+      fab_reset_in_access(1'b1, rate_address, rate, FAB_PERIOD_NS * real'(k) + 0.4, released);
+      fab_cycles(1 + k % 8);
+      u_ahb.write(quantum_address, quantum, status);
+      sampled = ahb_address_edge;
+      reg_read(quantum_address, data);
+      expect_fab_first_write(status, quantum_before, quantum, data, sampled,
+                             $sformatf("QUEUE_QUANTUM%0d after a fab reset %0d cycles into a class-rate write", k % 4, k));
+      reg_read(rate_address, data);
+      if (data !== rate_before && data !== rate)
+        fail($sformatf("class rate %h reads %h after a fab reset in its write, neither %h nor %h",
+                       rate_address, data, rate_before, rate));
+      reg_write(quantum_address, quantum_before);
+      reg_write(rate_address, rate_before);
+    end
+    if (u_scoreboard.resets != resets_before) fail("fab reset in a slow access: the fab resets reached the core");
+  endtask
+
+  // =========================================================================
   // Run registers: reset values, read and write, ERROR responses
   // =========================================================================
 
@@ -3235,6 +3438,8 @@ module copperhead_sch_tb;
   initial begin int n; wait (run_started); n = step_of("filled_32");   if (n >= 0) begin wait (step_index == n); run_filled(32);    end_step(); end end
   initial begin int n; wait (run_started); n = step_of("give_up_clash"); if (n >= 0) begin wait (step_index == n); run_give_up_clash(); end_step(); end end
   initial begin int n; wait (run_started); n = step_of("fab_reset_read"); if (n >= 0) begin wait (step_index == n); run_fab_reset_read(); end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("fab_release_edges"); if (n >= 0) begin wait (step_index == n); run_fab_release_edges(); end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("fab_reset_slow_access"); if (n >= 0) begin wait (step_index == n); run_fab_reset_slow_access(); end_step(); end end
   initial begin int n; wait (run_started); n = step_of("held_rows");   if (n >= 0) begin wait (step_index == n); run_held_rows();   end_step(); end end
 
   task automatic finish_run();

@@ -35,6 +35,10 @@ module tb_ahb_master (
   int  errors;
   int  last_waits;
 
+  // Cleared for a master outside the fab reset, which keeps driving and
+  // waiting through rst_fab_n instead of abandoning its transfer
+  bit  follow_reset;
+
   initial begin
     hsel           = 1'b0;
     haddr          = '0;
@@ -46,6 +50,7 @@ module tb_ahb_master (
     in_data_phase  = 1'b0;
     errors         = 0;
     last_waits     = 0;
+    follow_reset   = 1'b1;
   end
 
   function automatic void fail(input string message);
@@ -73,7 +78,7 @@ module tb_ahb_master (
     do begin
       @(posedge clk);
       waits++;
-      if (!rst_n) begin
+      if (!rst_n && follow_reset) begin
         hsel   <= #(DRIVE_DELAY) 1'b0;
         htrans <= #(DRIVE_DELAY) IDLE;
         status = ABORTED;
@@ -96,7 +101,7 @@ module tb_ahb_master (
 
     forever begin
       @(posedge clk);
-      if (!rst_n) begin
+      if (!rst_n && follow_reset) begin
         in_data_phase = 1'b0;
         status        = ABORTED;
         rdata         = '0;
