@@ -122,9 +122,10 @@ module sch_core
   logic [63:0]  descriptor;
 
   logic         tail_valid;
+  logic [1:0]   tail_bank;
   logic [8:0]   tail_queue;
   logic [15:0]  tail_value;
-  logic         tail_ready;
+  logic [3:0]   tail_room;
 
   logic [511:0] available;
   logic [511:0] dropped;
@@ -282,9 +283,10 @@ module sch_core
     .update_data  (update_data),
     .update_mask  (update_mask),
     .tail_valid   (tail_valid),
-    .tail_queue   (tail_queue),
+    .tail_bank    (tail_bank),
+    .tail_row     (tail_queue[8:2]),
     .tail_value   (tail_value),
-    .tail_ready   (tail_ready)
+    .tail_room    (tail_room)
   );
 
   sch_queue_stage u_queue_stage (
@@ -412,7 +414,7 @@ module sch_core
   logic       p5_dirty;
   logic [6:0] p3_row;
 
-  assign tail_push = tail_valid && tail_ready;
+  assign tail_push = tail_valid;
   assign tail_row  = tail_queue[8:2];
 
   always_ff @(posedge clk) begin
@@ -571,9 +573,10 @@ module sch_core
     .enq_ready        (enq_ready),
     .enq_data         (enq_data),
     .tail_valid       (tail_valid),
+    .tail_bank        (tail_bank),
     .tail_queue       (tail_queue),
     .tail_value       (tail_value),
-    .tail_ready       (tail_ready),
+    .tail_room        (tail_room),
     .grant_valid      (p5_grant),
     .grant_queue      ({p5_class, p5_index}),
     .sent_valid       (sent_valid),

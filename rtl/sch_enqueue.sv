@@ -16,9 +16,10 @@ module sch_enqueue
 
   // tail write into the state banks
   output logic         tail_valid,
+  output logic [1:0]   tail_bank,
   output logic [8:0]   tail_queue,
   output logic [15:0]  tail_value,
-  input  logic         tail_ready,
+  input  logic [3:0]   tail_room,
 
   // grant at P5
   input  logic         grant_valid,
@@ -67,13 +68,79 @@ module sch_enqueue
 );
 
   // ---------------------------------------------------------------------------
-  // Notification register
+  // Notification register and wait slots
   // ---------------------------------------------------------------------------
+  // A notification whose bank has no room moves from the register into a wait
+  // slot, so the register can take notifications for the other banks. A slot
+  // holds one queue at most: a newer tail for that queue replaces its value,
+  // so tails of one queue reach the bank in order.
   logic        held;
   logic [47:0] held_data;
+  logic [8:0]  held_queue;
+  logic [1:0]  held_bank;
+  logic        held_direct;
+  logic        held_moves;
   logic        accept;
 
-  assign enq_ready = init_done && (!held || tail_ready);
+  logic        wait_valid [WAIT_SLOTS];
+  logic [8:0]  wait_queue [WAIT_SLOTS];
+  logic [15:0] wait_tail  [WAIT_SLOTS];
+  logic [1:0]  wait_bank  [WAIT_SLOTS];
+  logic [WAIT_SLOTS-1:0] wait_ready;
+  logic [WAIT_SLOTS-1:0] wait_match;
+  logic [WAIT_SLOTS-1:0] wait_free;
+  logic [WAIT_SLOTS-1:0] wait_pick;
+  logic [WAIT_SLOTS-1:0] wait_load;
+  logic [$clog2(WAIT_SLOTS)-1:0] wait_pointer;
+  logic [$clog2(WAIT_SLOTS)-1:0] pick_index;
+  logic        wait_push;
+
+  assign held_queue = held_data[8:0];
+  assign held_bank  = state_bank(held_queue);
+
+  for (genvar s = 0; s < WAIT_SLOTS; s++) begin : g_wait_flags
+    assign wait_ready[s] = wait_valid[s] && tail_room[wait_bank[s]];
+    assign wait_match[s] = wait_valid[s] && (wait_queue[s] == held_queue);
+    assign wait_free[s]  = !wait_valid[s];
+  end
+
+  // round robin from the slot after the last one pushed
+  always_comb begin
+    logic [$clog2(WAIT_SLOTS)-1:0] slot;
+    wait_pick  = '0;
+    pick_index = '0;
+    for (int i = WAIT_SLOTS - 1; i >= 0; i--) begin
+      slot = wait_pointer + ($clog2(WAIT_SLOTS))'(i);
+      if (wait_ready[slot]) begin
+        wait_pick  = '0;
+        pick_index = slot;
+        wait_pick[slot] = 1'b1;
+      end
+    end
+  end
+
+  assign wait_push = |wait_ready;
+
+  // Waiting tails go first. The register writes its bank only when no slot
+  // holds its queue.
+  assign held_direct = held && !wait_push && !(|wait_match) && tail_room[held_bank];
+  assign held_moves  = held && !held_direct && ((|wait_match) || (|wait_free) || wait_push);
+
+  // slot for the register: its queue's slot, else a free one, else the one pushed now
+  always_comb begin
+    wait_load = '0;
+    if (held_moves) begin
+      if (|wait_match) begin
+        wait_load = wait_match;
+      end else if (|wait_free) begin
+        wait_load = wait_free & ~(wait_free - 1'b1);
+      end else begin
+        wait_load = wait_pick;
+      end
+    end
+  end
+
+  assign enq_ready = init_done && (!held || tail_room[held_bank] || (|wait_match) || (|wait_free) || wait_push);
   assign accept    = enq_valid && enq_ready;
 
   always_ff @(posedge clk) begin
@@ -81,7 +148,7 @@ module sch_enqueue
       held <= 1'b0;
     end else if (accept) begin
       held <= 1'b1;
-    end else if (tail_ready) begin
+    end else if (held_direct || held_moves) begin
       held <= 1'b0;
     end
     if (accept) begin
@@ -89,9 +156,35 @@ module sch_enqueue
     end
   end
 
-  assign tail_valid = held;
-  assign tail_queue = held_data[8:0];
-  assign tail_value = held_data[24:9];
+  for (genvar s = 0; s < WAIT_SLOTS; s++) begin : g_wait
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        wait_valid[s] <= 1'b0;
+      end else if (wait_load[s]) begin
+        wait_valid[s] <= 1'b1;
+      end else if (wait_pick[s]) begin
+        wait_valid[s] <= 1'b0;
+      end
+      if (wait_load[s]) begin
+        wait_queue[s] <= held_queue;
+        wait_tail[s]  <= held_data[24:9];
+        wait_bank[s]  <= held_bank;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_pointer <= '0;
+    end else if (wait_push) begin
+      wait_pointer <= pick_index + 1'b1;
+    end
+  end
+
+  assign tail_valid = wait_push || held_direct;
+  assign tail_bank  = wait_push ? wait_bank[pick_index] : held_bank;
+  assign tail_queue = wait_push ? wait_queue[pick_index] : held_queue;
+  assign tail_value = wait_push ? wait_tail[pick_index] : held_data[24:9];
 
   // ---------------------------------------------------------------------------
   // Channel backlog, saturating both ways
@@ -161,7 +254,7 @@ module sch_enqueue
   logic [1:0]  commit_next;
   logic [1:0]  free_next;
 
-  assign push = tail_valid && tail_ready;
+  assign push = tail_valid;
 
   assign grant_count  = count[grant_queue] - 4'd1 +
                         ((install_valid && install_queue == grant_queue) ? {1'b0, install_count} : 4'd0);

@@ -15,6 +15,10 @@ package sch_pkg;
   localparam int GRANT_DEPTH  = 8;
   localparam int WRITE_DEPTH  = 2;
 
+  // Notifications for a bank whose write queue is full wait in these slots,
+  // which the four banks share. The round robin over them needs a power of two.
+  localparam int WAIT_SLOTS   = 4;
+
   // A line is read while its first index lies less than this far ahead of
   // the grant index after the pick: line k+2 goes out at the third pick of
   // line k, or line k+1 at the third pick of line k for a queue marked slow.

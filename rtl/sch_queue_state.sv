@@ -21,11 +21,12 @@ module sch_queue_state
   input  logic [63:0] update_data [4],
   input  logic [63:0] update_mask [4],
 
-  // tail writes from the notification register
+  // tail writes from the notification register, only to a bank with room
   input  logic        tail_valid,
-  input  logic [8:0]  tail_queue,
+  input  logic [1:0]  tail_bank,
+  input  logic [6:0]  tail_row,
   input  logic [15:0] tail_value,
-  output logic        tail_ready
+  output logic [3:0]  tail_room
 );
 
   // ---------------------------------------------------------------------------
@@ -60,13 +61,9 @@ module sch_queue_state
   // ---------------------------------------------------------------------------
   // Banks
   // ---------------------------------------------------------------------------
-  logic [1:0] tail_bank;
-  logic [6:0] tail_row;
   logic [3:0] room;
 
-  assign tail_bank  = state_bank(tail_queue);
-  assign tail_row   = tail_queue[8:2];
-  assign tail_ready = room[tail_bank];
+  assign tail_room = room;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     // tail write queue, oldest first
@@ -85,13 +82,12 @@ module sch_queue_state
     logic [63:0] bank_write_mask;
     logic [63:0] bank_read_data;
 
-    assign push = tail_valid && tail_ready && (tail_bank == 2'(b));
+    assign push = tail_valid && (tail_bank == 2'(b));
     assign pop  = !clearing && !update_valid[b] && entry_valid[0];
 
-    // The head entry may be written this cycle, so it takes no coalescing
-    // and the room seen by the notification register comes from flops only.
-    assign room[b] = !entry_valid[WRITE_DEPTH-1] ||
-                     (entry_row[WRITE_DEPTH-1] == tail_row);
+    // Room comes from flops only, so the notification register can choose a
+    // bank early in the cycle.
+    assign room[b] = !entry_valid[WRITE_DEPTH-1];
 
     // queue update: shift on pop, then coalesce or append the push
     always_ff @(posedge clk) begin
@@ -111,6 +107,7 @@ module sch_queue_state
           next_tail[e]  = entry_tail[e];
         end
       end
+      // the head entry may be written this cycle, so it takes no coalescing
       placed = 1'b0;
       for (int e = WRITE_DEPTH - 1; e >= 0; e--) begin
         if (push && !placed && next_valid[e] && (next_row[e] == tail_row) && (pop || e > 0)) begin
