@@ -95,8 +95,8 @@ channel's backlog counter (``CHANNEL_BACKLOG``).
 
 ``enq_ready`` is low while ``rst_core_n`` is asserted, and after its release until
 the state banks have been cleared (at most 160 ``clk_core`` cycles). It can also
-go low for flow control while the block has a notification pending for a busy
-state bank.
+go low for flow control while a notification waits for a state bank whose write
+queue is full and every wait slot is taken (section 14.1).
 
 5 Descriptors in CXL memory
 ===========================
@@ -375,10 +375,16 @@ so only its low 15 bits are stored. The full index is grant +
 
 A bank takes one write per cycle. The P5 write of the pick in flight goes
 first, and tail writes wait in a queue of two entries per bank, where a tail
-for the row of the youngest entry replaces its value. A tail still in that
-queue, or written by the same edge as the read, is forwarded into the P2
-word. After ``rst_core_n`` the banks are written with zeros for 128 cycles,
-and ``enq_ready`` stays low until this walk ends.
+for the row of a waiting entry replaces the value of the youngest such entry,
+unless that entry is at the head. A notification for a bank whose queue is
+full waits in one of four slots that the banks share, and a newer tail for
+the same queue replaces its value there. The slots are served in turn, ahead
+of the notification register, whenever their bank has room. A tail still in a
+bank's queue, or written by the same edge as the read, is forwarded into the
+P2 word. A tail in the notification register or a slot is not, and reaches
+the word only when it enters the bank's queue. After ``rst_core_n`` the banks
+are written with zeros for 128 cycles, and ``enq_ready`` stays low until this
+walk ends.
 
 14.2 Class-bucket word
 ----------------------

@@ -67,7 +67,7 @@ and synchronizers are reached only through wrappers. The units are listed below.
 Module                          Clock   Contents
 ==============================  ======  ==================================================
 ``sch_pass_through``            core    two 576-bit register stages, no reset, no logic
-``sch_enqueue``                 core    notification register, tail write, per-queue flags
+``sch_enqueue``                 core    notification register, wait slots, per-queue flags
 ``sch_fetch``                   core    refill selection, tracker, beat assembly, row
                                         buffers, head-cache writes
 ``sch_cxl_port``                mem     request format, response intake, tags outstanding
@@ -257,9 +257,20 @@ block at 720 M/s.
 
 The state-bank write port takes one write per cycle. When the active queues are
 spread over the banks, the load is 0.25 from P5, 0.25 from enqueue and about
-0.06 from refill. A setup that puts all active queues in one bank exceeds one
-write per cycle there, and ``enq_ready`` then goes low while a notification
-waits for that bank.
+0.06 from refill. Tail writes wait in a write queue of ``WRITE_DEPTH`` (2)
+entries per bank. A notification for a bank whose write queue is full leaves
+the notification register for one of ``WAIT_SLOTS`` (4) wait slots that the
+banks share, so the register goes on taking notifications for the other
+banks. ``enq_ready`` goes low only while the register holds a notification for
+a full bank and no slot can take it.
+
+The slots are sized for half the active queues in one bank. With 16 of 32
+active queues in one bank and one notification per grant, that bank's write
+port is busy in almost every cycle at about 845 M/s (0.94 from P5 and enqueue,
+0.06 from refill). Four slots hold the block at 826 M/s or more in that case,
+two slots at about 795 M/s, and two more entries in each write queue, without
+slots, at about 810 M/s. A setup that puts all active queues in one bank
+exceeds one write per cycle there.
 
 5.4 Hold into the macros
 ------------------------
