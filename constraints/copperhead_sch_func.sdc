@@ -59,9 +59,11 @@ foreach {clock budget ports} [list \
 set_max_delay 1000.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_mem_n rst_fab_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_mem_n rst_fab_n}]
 
-# rst_fab_n is the AHB bus reset, which holds the master in reset as well,
-# so nothing samples ahb_hreadyout and ahb_hresp while their reset gates act.
-# Their budget of the whole clk_fab margin leaves no room for the gates.
+# ahb_hreadyout and ahb_hresp have an output delay of the whole 1.0 ns reset
+# budget, so the path from rst_fab_n is bounded to the outputs of their last
+# gates (kit cells) instead, and only the wire from each gate to its pin is
+# left out.
+set_max_delay 1000.0 -ignore_clock_latency -from [get_ports rst_fab_n] -to [get_pins {u_hreadyout_gate/Y u_hresp_gate/Y}]
 set_false_path -from [get_ports rst_fab_n] -to [get_ports {ahb_hreadyout ahb_hresp}]
 
 # ---------------------------------------------------------------------------

@@ -162,8 +162,27 @@ module copperhead_sch #(
   assign crd_ready     = core_crd_ready & rst_core_n;
   assign cxl_req_valid = port_req_valid & rst_mem_n;
   assign cxl_rsp_ready = port_rsp_ready & rst_mem_n;
-  assign ahb_hreadyout = slave_hreadyout | fab_port_held | ~rst_fab_n;
-  assign ahb_hresp     = slave_hresp & ~fab_port_held & rst_fab_n;
+
+  // AHB port gates
+  // The last gate of each AHB output is a kit cell, so that the constraints can bound the path from
+  // rst_fab_n to its output: the port's own output delay takes the whole reset budget at the pin.
+  logic fab_port_open;
+  logic slave_busy;
+
+  assign fab_port_open = rst_fab_n & ~fab_port_held;
+  assign slave_busy    = ~slave_hreadyout;
+
+  NAND2x1_ASAP7_75t_R u_hreadyout_gate (
+    .A (slave_busy),
+    .B (fab_port_open),
+    .Y (ahb_hreadyout)
+  );
+
+  AND2x2_ASAP7_75t_R u_hresp_gate (
+    .A (slave_hresp),
+    .B (fab_port_open),
+    .Y (ahb_hresp)
+  );
 
   // ===========================================================================
   // Pass-through

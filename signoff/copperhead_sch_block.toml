@@ -96,8 +96,8 @@ reason = "asynchronous assertion, release through the two-flop reset synchronize
 scheme = "reset"
 modes = ["func"]
 from = ["rst_fab_n"]
-to = ["u_reset_fab.u_first", "u_reset_fab.u_second"]
-reason = "asynchronous assertion, release through the two-flop reset synchronizer of clk_fab"
+to = ["u_reset_fab.u_first", "u_reset_fab.u_second", "u_fab_port_hold"]
+reason = "asynchronous assertion, release through the two-flop reset synchronizer of clk_fab; u_fab_port_hold samples the pin so that the AHB outputs open at a clk_fab edge, and the slave and the port gates follow its one output"
 
 [[crossing]]
 scheme = "reset"

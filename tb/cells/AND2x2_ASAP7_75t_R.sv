@@ -1,0 +1,13 @@
+// ===========================================================================
+// AND2x2_ASAP7_75t_R.sv: and cell model for project simulations
+// ===========================================================================
+
+module AND2x2_ASAP7_75t_R (
+  output logic Y,
+  input  logic A,
+  input  logic B
+);
+
+  assign Y = A & B;
+
+endmodule
