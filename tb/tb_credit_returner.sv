@@ -23,9 +23,11 @@ module tb_credit_returner (
   // Settings
   // -------------------------------------------------------------------------
 
-  // window: credits kept ahead of the grants; pace: one credit every so many cycles
+  // window: credits kept ahead of the grants; pace: one credit every so many
+  // cycles, plus a random 0 to pace_spread_of more
   int  window_of [32];
   int  pace_of [32];
+  int  pace_spread_of [32];
   int  gap_percent;
 
   // -------------------------------------------------------------------------
@@ -36,6 +38,7 @@ module tb_credit_returner (
   int          returned [32];
   int          granted [32];
   int          pace_count [32];
+  int          pace_extra [32];
   logic [12:0] pending [$];
   int          errors;
 
@@ -45,12 +48,14 @@ module tb_credit_returner (
     pending     = {};
     /*verilator unroll_disable*/
     for (int c = 0; c < 32; c++) begin
-      window_of[c]  = 0;
-      pace_of[c]    = 0;
-      offered[c]    = 0;
-      returned[c]   = 0;
-      granted[c]    = 0;
-      pace_count[c] = 0;
+      window_of[c]      = 0;
+      pace_of[c]        = 0;
+      pace_spread_of[c] = 0;
+      pace_extra[c]     = 0;
+      offered[c]        = 0;
+      returned[c]       = 0;
+      granted[c]        = 0;
+      pace_count[c]     = 0;
     end
     crd_valid   = 1'b0;
     crd_channel = '0;
@@ -74,8 +79,10 @@ module tb_credit_returner (
   function automatic void stop_all();
     /*verilator unroll_disable*/
     for (int c = 0; c < 32; c++) begin
-      window_of[c] = 0;
-      pace_of[c]   = 0;
+      window_of[c]      = 0;
+      pace_of[c]        = 0;
+      pace_spread_of[c] = 0;
+      pace_extra[c]     = 0;
     end
   endfunction
 
@@ -104,9 +111,10 @@ module tb_credit_returner (
         end
         if (pace_of[c] > 0) begin
           pace_count[c]++;
-          if (pace_count[c] >= pace_of[c]) begin
+          if (pace_count[c] >= pace_of[c] + pace_extra[c]) begin
             pace_count[c] = 0;
             give(c, 1);
+            if (pace_spread_of[c] > 0) pace_extra[c] = $urandom_range(pace_spread_of[c]);
           end
         end
       end

@@ -60,6 +60,11 @@ module tb_cxl_memory (
   int           requests_of_queue [512];
   int           errors;
 
+  // A read at or below the furthest line already read for its queue repeats a line
+  bit           queue_read [512];
+  logic [15:0]  furthest_index [512];
+  int           repeated_reads;
+
   initial begin
     latency_ns        = 20.0;
     jitter_ns         = 10.0;
@@ -80,6 +85,7 @@ module tb_cxl_memory (
     /*verilator unroll_disable*/
     for (int q = 0; q < 512; q++) requests_of_queue[q] = 0;
     clear_reads();
+    clear_read_history();
   end
 
   function automatic void fail(input string message);
@@ -96,6 +102,15 @@ module tb_cxl_memory (
     beat          = 0;
     next_sequence = '0;
     outstanding   = 0;
+  endfunction
+
+  function automatic void clear_read_history();
+    /*verilator unroll_disable*/
+    for (int q = 0; q < 512; q++) begin
+      queue_read[q]     = 1'b0;
+      furthest_index[q] = '0;
+    end
+    repeated_reads = 0;
   endfunction
 
   // -------------------------------------------------------------------------
@@ -121,6 +136,13 @@ module tb_cxl_memory (
   // -------------------------------------------------------------------------
   // Request intake
   // -------------------------------------------------------------------------
+
+  // Ring indexes count modulo 2^16
+  function automatic bit index_after(input logic [15:0] index, input logic [15:0] reference);
+    logic [15:0] distance;
+    distance = index - reference;
+    return distance != 16'd0 && !distance[15];
+  endfunction
 
   task automatic take_request();
     logic [63:0]  address;
@@ -155,6 +177,12 @@ module tb_cxl_memory (
                            (int'(tag) >= slow_tag_from ? slow_tag_ns : 0.0);
     requests++;
     requests_of_queue[queue]++;
+    if (queue_read[queue] && !index_after(index, furthest_index[queue])) begin
+      repeated_reads++;
+    end else begin
+      queue_read[queue]     = 1'b1;
+      furthest_index[queue] = index;
+    end
     outstanding++;
     if (outstanding > max_outstanding) max_outstanding = outstanding;
   endtask

@@ -28,6 +28,10 @@ module tb_descriptor_writer (
   int          length_of [512];
   int          backlog_of [512];
   int          kept [$];
+  // descriptors per notification (0: one notification per add) and the
+  // least top-up of a kept backlog
+  int          notify_size_of [512];
+  int          refill_step_of [512];
 
   // -------------------------------------------------------------------------
   // Ring state
@@ -52,11 +56,13 @@ module tb_descriptor_writer (
     pending     = {};
     /*verilator unroll_disable*/
     for (int q = 0; q < 512; q++) begin
-      length_of[q]  = 512;
-      backlog_of[q] = 0;
-      tail[q]       = '0;
-      granted[q]    = '0;
-      unnotified[q] = '0;
+      length_of[q]      = 512;
+      backlog_of[q]     = 0;
+      notify_size_of[q] = 0;
+      refill_step_of[q] = 1;
+      tail[q]           = '0;
+      granted[q]        = '0;
+      unnotified[q]     = '0;
     end
   end
 
@@ -120,7 +126,10 @@ module tb_descriptor_writer (
       return;
     end
     /*verilator unroll_disable*/
-    for (int i = 0; i < count; i++) store(queue, make_descriptor(queue, tail[queue]));
+    for (int i = 0; i < count; i++) begin
+      store(queue, make_descriptor(queue, tail[queue]));
+      if (notify_size_of[queue] > 0 && i + 1 < count && (i + 1) % notify_size_of[queue] == 0) notify(queue);
+    end
     notify(queue);
   endfunction
 
@@ -141,7 +150,11 @@ module tb_descriptor_writer (
 
   function automatic void stop_backlog();
     /*verilator unroll_disable*/
-    foreach (kept[i]) backlog_of[kept[i]] = 0;
+    foreach (kept[i]) begin
+      backlog_of[kept[i]]     = 0;
+      notify_size_of[kept[i]] = 0;
+      refill_step_of[kept[i]] = 1;
+    end
     kept = {};
   endfunction
 
@@ -163,6 +176,7 @@ module tb_descriptor_writer (
         int missing;
         missing = backlog_of[kept[i]] - outstanding(kept[i]);
         if (missing > room(kept[i])) missing = room(kept[i]);
+        missing -= missing % refill_step_of[kept[i]];
         if (missing > 0) add(kept[i], missing);
       end
     end
