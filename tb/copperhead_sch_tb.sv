@@ -3068,6 +3068,309 @@ module copperhead_sch_tb;
   endtask
 
   // =========================================================================
+  // Runs fast_reads, slow_class, busy_bank: sustained rate and class shares
+  // =========================================================================
+
+  localparam real     RATE_FLOOR_MPS       = 781.25;
+  localparam realtime FAST_WARMUP_NS       = 4_000.0;
+  localparam realtime FAST_WINDOW_NS       = 8_000.0;
+  localparam realtime SLOW_WARMUP_NS       = 6_000.0;
+  localparam realtime SLOW_WINDOW_NS       = 24_000.0;
+  localparam realtime BUSY_WARMUP_NS       = 20_000.0;
+  localparam realtime BUSY_WINDOW_NS       = 30_000.0;
+  localparam int      SLOW_CHANNEL         = 13;
+  localparam int      SLOW_QUANTUM_A       = 4096;
+  localparam int      SLOW_QUANTUM_B       = 128;
+  localparam int      THROUGHPUT_LENGTH    = 512;
+
+  // Enqueue refusals and notified backlog of the watched queues, per cycle
+  bit     port_watch;
+  int     watched [$];
+  longint watch_cycles;
+  longint watch_enq_low;
+  longint watch_backlog_sum;
+  int     watch_least_backlog;
+
+  // Line reads of one queue and how far ahead of its grant index each starts
+  int     ahead_queue;
+  longint ahead_reads;
+  longint ahead_short;
+
+  initial begin
+    port_watch  = 1'b0;
+    watched     = {};
+    ahead_queue = -1;
+    ahead_reads = 0;
+    ahead_short = 0;
+  end
+
+  function automatic void open_port_watch();
+    watch_cycles        = 0;
+    watch_enq_low       = 0;
+    watch_backlog_sum   = 0;
+    watch_least_backlog = 1 << 16;
+    port_watch          = 1'b1;
+  endfunction
+
+  always @(posedge clk_core) begin
+    int backlog;
+    if (port_watch && rst_core_n === 1'b1) begin
+      watch_cycles++;
+      if (enq_ready !== 1'b1) watch_enq_low++;
+      /*verilator unroll_disable*/
+      foreach (watched[i]) begin
+        backlog = u_scoreboard.unsent(watched[i]);
+        watch_backlog_sum += backlog;
+        if (backlog < watch_least_backlog) watch_least_backlog = backlog;
+      end
+    end
+  end
+
+  always @(posedge clk_mem) begin
+    logic [15:0] distance;
+    if (ahead_queue >= 0 && rst_mem_n === 1'b1 && cxl_req_valid === 1'b1 && cxl_req_ready === 1'b1 &&
+        int'(cxl_req_data[79:71]) == ahead_queue) begin
+      distance = cxl_req_data[95:80] - u_writer.granted[ahead_queue];
+      ahead_reads++;
+      if (!distance[15] && distance < 16'd8) ahead_short++;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // fast_reads: fixed short read latency, replies in random order
+  // -------------------------------------------------------------------------
+
+  // Classes and indexes vary over the channels, so the queues spread over the banks.
+  function automatic int fast_queue(input int channel);
+    return queue_of(channel, channel % 4, (channel / 4) % 4);
+  endfunction
+
+  // Figures of a case are printed before any verdict, since the first failure ends the run.
+  task automatic fast_reads_case(input real latency_ns, input bit in_order, output real grant_mps, output int reads,
+                                 output int repeats);
+    longint  grants_before;
+    int      reads_before;
+    int      repeats_before;
+    realtime start_time;
+    string   order;
+    memory_latency(latency_ns, 0.0);
+    u_memory.in_order = in_order;
+    #(FAST_WARMUP_NS);
+    @(posedge clk_core);
+    grants_before  = u_scoreboard.grants;
+    reads_before   = u_memory.requests;
+    repeats_before = u_memory.repeated_reads;
+    start_time     = $realtime;
+    #(FAST_WINDOW_NS);
+    @(posedge clk_core);
+    grant_mps = real'(u_scoreboard.grants - grants_before) * 1000.0 / ($realtime - start_time);
+    reads     = u_memory.requests - reads_before;
+    repeats   = u_memory.repeated_reads - repeats_before;
+    order     = in_order ? "request" : "random";
+    note($sformatf("reads of %0.0f ns in %s order: %0.1f M/s of grants, %0d of %0d reads repeat a line (at most %0d)",
+                   latency_ns, order, grant_mps, repeats, reads, reads / 10));
+  endtask
+
+  task automatic fast_reads_check(input real latency_ns, input real grant_mps, input int reads, input int repeats);
+    if (grant_mps < RATE_FLOOR_MPS)
+      fail($sformatf("reads of %0.0f ns: %0.1f M/s, below %0.2f", latency_ns, grant_mps, RATE_FLOOR_MPS));
+    if (repeats * 10 > reads)
+      fail($sformatf("reads of %0.0f ns: %0d of %0d reads repeat a line read before", latency_ns, repeats, reads));
+  endtask
+
+  task automatic run_fast_reads();
+    int  queue;
+    real short_mps;
+    int  short_reads;
+    int  short_repeats;
+    real long_mps;
+    int  long_reads;
+    int  long_repeats;
+    watchdog_ns = 2.0 * (FAST_WARMUP_NS + FAST_WINDOW_NS) + 40_000.0;
+    quiet_start("fast reads");
+    start_traffic(5);
+    u_memory.clear_read_history();
+    credit_windows(3400, 0, 31);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 32; c++) begin
+      queue = fast_queue(c);
+      u_writer.length_of[queue]      = THROUGHPUT_LENGTH;
+      u_writer.notify_size_of[queue] = 8;
+      u_writer.refill_step_of[queue] = 8;
+      u_writer.keep_backlog(queue, 32);
+    end
+    fast_reads_case(20.0, 1'b0, short_mps, short_reads, short_repeats);
+    fast_reads_case(60.0, 1'b0, long_mps, long_reads, long_repeats);
+    fast_reads_check(20.0, short_mps, short_reads, short_repeats);
+    fast_reads_check(60.0, long_mps, long_reads, long_repeats);
+    u_writer.stop_backlog();
+    u_memory.in_order = 1'b0;
+    drain(20000, "fast reads");
+    credit_windows(0, 0, 31);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // slow_class: two classes of one credit-paced channel, quanta 32 to 1
+  // -------------------------------------------------------------------------
+
+  task automatic run_slow_class();
+    int      queue_a;
+    int      queue_b;
+    int      waited;
+    longint  bytes_a;
+    longint  bytes_b;
+    longint  grants_a;
+    longint  grants_b;
+    longint  error;
+    longint  limit;
+    realtime window_start;
+    watchdog_ns = SLOW_WARMUP_NS + SLOW_WINDOW_NS + 60_000.0;
+    quiet_start("slow class");
+    start_traffic(6);
+    memory_latency(400.0, 0.0);
+    reg_write(CLASS_QUANTUM, 32'(SLOW_QUANTUM_A));
+    reg_write(CLASS_QUANTUM + 12'd4, 32'(SLOW_QUANTUM_B));
+    reg_write(CHANNEL_RATE + 12'(4 * SLOW_CHANNEL), 32'h0);
+    reg_write(CLASS_RATE + 12'(16 * SLOW_CHANNEL), 32'h0);
+    reg_write(CLASS_RATE + 12'(16 * SLOW_CHANNEL + 4), 32'h0);
+    queue_a = queue_of(SLOW_CHANNEL, 0, 0);
+    queue_b = queue_of(SLOW_CHANNEL, 1, 0);
+    u_writer.length_of[queue_a]      = THROUGHPUT_LENGTH;
+    u_writer.length_of[queue_b]      = THROUGHPUT_LENGTH;
+    u_writer.refill_step_of[queue_a] = 40;
+    u_writer.refill_step_of[queue_b] = 40;
+    u_writer.keep_backlog(queue_a, 64);
+    u_writer.keep_backlog(queue_b, 64);
+    u_credits.pace_of[SLOW_CHANNEL]        = 44;
+    u_credits.pace_spread_of[SLOW_CHANNEL] = 12;
+
+    // credits left by earlier runs are spent before the window opens
+    #(SLOW_WARMUP_NS);
+    waited = 0;
+    while (u_scoreboard.credit_held[SLOW_CHANNEL] > 1) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("slow class: channel %0d still holds %0d credits", SLOW_CHANNEL,
+                       u_scoreboard.credit_held[SLOW_CHANNEL]));
+        break;
+      end
+    end
+
+    @(posedge clk_core);
+    bytes_a      = u_scoreboard.bytes_of_queue[queue_a];
+    bytes_b      = u_scoreboard.bytes_of_queue[queue_b];
+    grants_a     = u_scoreboard.grants_of_queue[queue_a];
+    grants_b     = u_scoreboard.grants_of_queue[queue_b];
+    ahead_reads  = 0;
+    ahead_short  = 0;
+    ahead_queue  = queue_a;
+    window_start = $realtime;
+    #(SLOW_WINDOW_NS);
+    @(posedge clk_core);
+    ahead_queue = -1;
+    bytes_a  = u_scoreboard.bytes_of_queue[queue_a] - bytes_a;
+    bytes_b  = u_scoreboard.bytes_of_queue[queue_b] - bytes_b;
+    grants_a = u_scoreboard.grants_of_queue[queue_a] - grants_a;
+    grants_b = u_scoreboard.grants_of_queue[queue_b] - grants_b;
+
+    // interface specification, section 10: within one quantum plus one maximum length each
+    error = bytes_a * SLOW_QUANTUM_B - bytes_b * SLOW_QUANTUM_A;
+    if (error < 0) error = -error;
+    limit = longint'(SLOW_QUANTUM_A + THROUGHPUT_LENGTH) * SLOW_QUANTUM_B +
+            longint'(SLOW_QUANTUM_B + THROUGHPUT_LENGTH) * SLOW_QUANTUM_A;
+    note($sformatf("grants A:B %0d:%0d in %0.0f ns (%0d:%0d bytes), quanta %0d:1 give B %0.1f grants, bound %0.1f",
+                   grants_a, grants_b, $realtime - window_start, bytes_a, bytes_b, SLOW_QUANTUM_A / SLOW_QUANTUM_B,
+                   real'(bytes_a) / real'(SLOW_QUANTUM_A / SLOW_QUANTUM_B) / real'(THROUGHPUT_LENGTH),
+                   real'(limit) / real'(SLOW_QUANTUM_A) / real'(THROUGHPUT_LENGTH)));
+    note($sformatf("line reads of A: %0d of %0d issued fewer than 8 descriptors ahead of its grant index",
+                   ahead_short, ahead_reads));
+    if (grants_a == 0) fail("slow class: class A was not granted in the window");
+    if (error > limit)
+      fail($sformatf("slow class: B's %0d bytes against A's %0d are off the quanta's ratio by more than the bound",
+                     bytes_b, bytes_a));
+
+    u_writer.stop_backlog();
+    u_credits.stop_all();
+    u_credits.give(SLOW_CHANNEL, 255);
+    drain(30000, "slow class");
+    reg_write(CLASS_QUANTUM, 32'h200);
+    reg_write(CLASS_QUANTUM + 12'd4, 32'h200);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // busy_bank: half the queues in one state bank, one notification per descriptor
+  // -------------------------------------------------------------------------
+
+  // Channels 0 to 15 in bank 0 and the others 6, 5 and 5 over banks 1 to 3.
+  // Channels 0 to 15 follow each other in the channel round robin, so bank 0
+  // takes its P5 writes in runs of 16 as well as at its average load.
+  function automatic int busy_queue(input int channel);
+    int bank;
+    int klass;
+    if (channel < 16) bank = 0;
+    else if (channel < 22) bank = 1;
+    else if (channel < 27) bank = 2;
+    else bank = 3;
+    klass = channel % 4;
+    return queue_of(channel, klass, (bank - channel - klass + 64) % 4);
+  endfunction
+
+  task automatic run_busy_bank();
+    int      queue;
+    int      in_bank [4];
+    longint  grants_before;
+    int      sent_before;
+    realtime start_time;
+    real     grant_mps;
+    real     notify_mps;
+    watchdog_ns = BUSY_WARMUP_NS + BUSY_WINDOW_NS + 40_000.0;
+    quiet_start("busy bank");
+    start_traffic(6);
+    memory_latency(400.0, 0.0);
+    u_memory.in_order = 1'b1;
+    credit_windows(3400, 0, 31);
+    watched = {};
+    in_bank = '{0, 0, 0, 0};
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 32; c++) begin
+      queue = busy_queue(c);
+      in_bank[bank_of(queue)]++;
+      watched.push_back(queue);
+      u_writer.length_of[queue]      = THROUGHPUT_LENGTH;
+      u_writer.notify_size_of[queue] = 1;
+      u_writer.keep_backlog(queue, 32);
+    end
+    if (in_bank[0] != 16 || in_bank[1] != 6 || in_bank[2] != 5 || in_bank[3] != 5)
+      fail($sformatf("busy bank: queues per bank %0d %0d %0d %0d", in_bank[0], in_bank[1], in_bank[2], in_bank[3]));
+
+    #(BUSY_WARMUP_NS);
+    @(posedge clk_core);
+    grants_before = u_scoreboard.grants;
+    sent_before   = u_writer.sent;
+    start_time    = $realtime;
+    open_port_watch();
+    #(BUSY_WINDOW_NS);
+    @(posedge clk_core);
+    port_watch = 1'b0;
+    grant_mps  = real'(u_scoreboard.grants - grants_before) * 1000.0 / ($realtime - start_time);
+    notify_mps = real'(u_writer.sent - sent_before) * 1000.0 / ($realtime - start_time);
+    note($sformatf("16 of 32 queues in state bank 0: %0.1f M/s of grants, %0.1f M/s of notifications", grant_mps,
+                   notify_mps));
+    note($sformatf("enq_ready low in %0d of %0d cycles; notified backlog %0.1f descriptors a queue on average, least %0d",
+                   watch_enq_low, watch_cycles, real'(watch_backlog_sum) / real'(watch_cycles * watched.size()),
+                   watch_least_backlog));
+    if (grant_mps < RATE_FLOOR_MPS)
+      fail($sformatf("busy bank: %0.1f M/s, below %0.2f", grant_mps, RATE_FLOOR_MPS));
+
+    u_writer.stop_backlog();
+    u_memory.in_order = 1'b0;
+    watched = {};
+    drain(20000, "busy bank");
+    credit_windows(0, 0, 31);
+  endtask
+
+  // =========================================================================
   // Run selection
   // =========================================================================
 
@@ -3159,6 +3462,9 @@ module copperhead_sch_tb;
   initial begin int n; wait (run_started); n = step_of("give_up_clash"); if (n >= 0) begin wait (step_index == n); run_give_up_clash(); end_step(); end end
   initial begin int n; wait (run_started); n = step_of("fab_reset_read"); if (n >= 0) begin wait (step_index == n); run_fab_reset_read(); end_step(); end end
   initial begin int n; wait (run_started); n = step_of("held_rows");   if (n >= 0) begin wait (step_index == n); run_held_rows();   end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("fast_reads");  if (n >= 0) begin wait (step_index == n); run_fast_reads();  end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("slow_class");  if (n >= 0) begin wait (step_index == n); run_slow_class();  end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("busy_bank");   if (n >= 0) begin wait (step_index == n); run_busy_bank();   end_step(); end end
 
   task automatic finish_run();
     core_cycles(20);
