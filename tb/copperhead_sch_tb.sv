@@ -3339,7 +3339,7 @@ module copperhead_sch_tb;
       watched.push_back(queue);
       u_writer.length_of[queue]      = THROUGHPUT_LENGTH;
       u_writer.notify_size_of[queue] = 1;
-      u_writer.keep_backlog(queue, 32);
+      u_writer.keep_backlog(queue, 24);
     end
     if (in_bank[0] != 16 || in_bank[1] != 6 || in_bank[2] != 5 || in_bank[3] != 5)
       fail($sformatf("busy bank: queues per bank %0d %0d %0d %0d", in_bank[0], in_bank[1], in_bank[2], in_bank[3]));
