@@ -90,15 +90,15 @@
     "plusargs": [
       "+test=fetch",
       "+test=credits,in_flight",
-      "+test=drr,grant_order",
+      "+test=drr,grant_order,slow_class",
       "+test=shaping",
       "+test=blocked,filled_8",
-      "+test=banks,filled_16",
+      "+test=banks,filled_16,busy_bank",
       "+test=reset_core,stale_tags,held_rows",
       "+test=reset_mem,filled_32",
       "+test=reset_mixed,test_mode",
       "+test=registers,give_up_clash",
-      "+test=workload",
+      "+test=workload,fast_reads",
       "+test=random"
     ]
   },

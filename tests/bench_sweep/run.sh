@@ -13,8 +13,8 @@
 # line holds BENCH FAIL or %Error.
 # The runs in tests/bench_sweep/cases (TEST START reason) are added to these
 # whatever N is. The misses listed in tests/bench_sweep/listed (TEST START
-# reason) are reported as listed; any other miss, or a listed one that now
-# passes, fails the sweep.
+# reason) are reported as listed, and a START of * lists the run from every
+# start; any other miss, or a listed one that now passes, fails the sweep.
 
 set -u
 starts=${1:-20}
@@ -115,7 +115,7 @@ while read -r test start verdict rest; do
         pass|miss) ;;
         *) echo "bench_sweep: unparsed result: $test $start $verdict"; status=1; continue ;;
     esac
-    if grep -q -E "^$test $start " "$listed"; then
+    if grep -q -E "^$test ($start|\*) " "$listed"; then
         if [ "$verdict" = miss ]; then
             echo "listed miss: $test from start $start: $rest"
         else
