@@ -70,11 +70,10 @@ set_max_delay 1000.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_mem_
 set_false_path -hold -from [get_ports {rst_core_n rst_mem_n rst_fab_n}]
 
 # ahb_hreadyout and ahb_hresp have an output delay of the whole 1.0 ns reset
-# budget, so the path from rst_fab_n is bounded to the outputs of their last
-# gates (kit cells) instead, and only the wire from each gate to its pin is
-# left out.
-set_max_delay 1000.0 -ignore_clock_latency -from [get_ports rst_fab_n] -to [get_pins {u_hreadyout_gate/Y u_hresp_gate/Y}]
-set_false_path -from [get_ports rst_fab_n] -to [get_ports {ahb_hreadyout ahb_hresp}]
+# budget, so the path from rst_fab_n is bounded to the B pin of each one's
+# last gate (a kit cell that rst_fab_n alone enters there). Only that gate
+# and its wire to the pin are left out of the bound.
+set_max_delay 1000.0 -ignore_clock_latency -from [get_ports rst_fab_n] -to [get_pins {u_hreadyout_gate/B u_hresp_gate/B}]
 
 # ---------------------------------------------------------------------------
 # Crossings

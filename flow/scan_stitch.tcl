@@ -11,7 +11,7 @@ set chain_ports {
 
 # A chain must not end on the first stage of a synchronizer, whose output
 # would then reach the scan_out port unsynchronized.
-set first_stages {*.u_first u_fab_port_hold}
+set first_stages {*.u_first}
 
 # Strips of the serpentine order, in um
 set strip 10.8

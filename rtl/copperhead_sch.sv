@@ -125,16 +125,19 @@ module copperhead_sch #(
   );
 
   // AHB port hold
-  // This flop alone samples the raw rst_fab_n, and the AHB port gates and the slave's decode both follow
-  // it. Its metastability is harmless. It can go metastable only at the edge where the release lands,
-  // and however it settles within that clk_fab period, the ports and the slave see the hold end at the
-  // same edge. While the slave is idle the gates give the same levels whichever way it settles.
+  // This flop is reset by the raw rst_fab_n and released at the first clk_fab edge after the pin rises.
+  // The AHB port gates and the slave's decode both follow its one output, so the outputs open at an
+  // edge. Its metastability at a release close to the edge is harmless: however it settles within that
+  // clk_fab period, the ports and the slave see the hold end at the same edge, and while the slave is
+  // idle the gates give the same levels either way.
   logic fab_port_held;
 
-  DFFHQNx1_ASAP7_75t_R u_fab_port_hold (
-    .CLK (fab_clk),
-    .D   (rst_fab_n),
-    .QN  (fab_port_held)
+  DFFASRHQNx1_ASAP7_75t_R u_fab_port_hold (
+    .CLK    (fab_clk),
+    .D      (1'b1),
+    .RESETN (rst_fab_n),
+    .SETN   (1'b1),
+    .QN     (fab_port_held)
   );
 
   // Chains are inserted after placement
@@ -145,9 +148,10 @@ module copperhead_sch #(
   // ===========================================================================
   // Each valid and ready driven out is forced low by the raw reset, so nothing transfers between the
   // assertion and the first edge of the synchronized reset. Inputs are not gated: the synchronous reset
-  // discards whatever the logic took in that interval, and the raw reset stays off the flop inputs
-  // other than the synchronizers and the AHB port hold. The AHB outputs are held idle from the
-  // assertion of rst_fab_n until the port hold ends, so they change only at clk_fab edges after it.
+  // discards whatever the logic took in that interval, and the raw reset reaches no flop but through
+  // the asynchronous resets of the synchronizers and the AHB port hold. The AHB outputs are held idle
+  // from the assertion of rst_fab_n until the port hold ends, so they change only at clk_fab edges
+  // after it.
 
   logic core_enq_ready;
   logic core_gnt_valid;
@@ -164,23 +168,24 @@ module copperhead_sch #(
   assign cxl_rsp_ready = port_rsp_ready & rst_mem_n;
 
   // AHB port gates
-  // The last gate of each AHB output is a kit cell, so that the constraints can bound the path from
-  // rst_fab_n to its output: the port's own output delay takes the whole reset budget at the pin.
-  logic fab_port_open;
-  logic slave_busy;
+  // The raw rst_fab_n enters each AHB output at the B pin of its last gate, a kit cell, so that the
+  // constraints can bound the path from the pin there: the port's own output delay takes the whole
+  // reset budget at the pin.
+  logic slave_busy_open;
+  logic slave_hresp_open;
 
-  assign fab_port_open = rst_fab_n & ~fab_port_held;
-  assign slave_busy    = ~slave_hreadyout;
+  assign slave_busy_open  = ~slave_hreadyout & ~fab_port_held;
+  assign slave_hresp_open = slave_hresp & ~fab_port_held;
 
   NAND2x1_ASAP7_75t_R u_hreadyout_gate (
-    .A (slave_busy),
-    .B (fab_port_open),
+    .A (slave_busy_open),
+    .B (rst_fab_n),
     .Y (ahb_hreadyout)
   );
 
   AND2x2_ASAP7_75t_R u_hresp_gate (
-    .A (slave_hresp),
-    .B (fab_port_open),
+    .A (slave_hresp_open),
+    .B (rst_fab_n),
     .Y (ahb_hresp)
   );
 

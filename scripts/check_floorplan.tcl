@@ -224,7 +224,7 @@ lappend results "signal pins and routing at $top_layer and below, grid and suppl
 # Scan chains
 # ---------------------------------------------------------------------------
 
-set first_stage_patterns {*.u_first u_fab_port_hold}
+set first_stage_patterns {*.u_first}
 
 # The pins that a net reaches through buffers and inverters
 proc reached {net} {
