@@ -241,7 +241,8 @@ After ``rst_core_n`` is released, ``enq_ready`` stays low for at most 160
 ``clk_core`` cycles while the state banks are cleared, and software must write
 ``CONTROL.enable`` again before grants start. Until the release has reached the
 AHB slave, an access to the core registers gets the ERROR response. After
-``rst_mem_n``, the block reads its tracked lines again by itself. No port
+``rst_fab_n``, the AHB outputs change only at ``clk_fab`` edges, and every
+transfer sampled after the pin rises is served. After ``rst_mem_n``, the block reads its tracked lines again by itself. No port
 accepts a transfer while the logic behind it is in reset, and every crossing
 comes up by itself once the reset-done handshake has completed.
 
@@ -298,9 +299,10 @@ Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load, with
 uncertainty and a setup uncertainty of 3% of each period (33.4 ps on
 ``clk_core``, 30 ps on ``clk_mem``, 75 ps on ``clk_fab`` and 300 ps on
 ``clk_scan``). The reset pins are bounded to 1.0 ns and have no hold check.
-``ahb_hreadyout`` and ``ahb_hresp`` are not timed from ``rst_fab_n``, because
-``rst_fab_n`` is the AHB bus reset and holds the master in reset as well. The
-SDC of each mode (``constraints/``) holds these budgets, and the SDC views of
+Since ``ahb_hreadyout`` and ``ahb_hresp`` take the whole 1.0 ns as output
+delay, the path from ``rst_fab_n`` to them is bounded to 1.0 ns at the input
+of each one's last gate, and only that gate and its wire to the pin are
+outside the bound. The SDC of each mode (``constraints/``) holds these budgets, and the SDC views of
 section 11 hold them as read on the routed block.
 
 6 CXL controller
@@ -582,11 +584,6 @@ every open item of the block.
   hold no credit, lines of other queues are then dropped and read again, so
   classes can take longer to become ready after credit returns (run 20). No
   descriptor is lost. Release 1.1 builds the rule (section 14).
-* In both releases, a fab reset (``rst_fab_n``) during a read of a class
-  rate, once its request has crossed to the core, makes the next register
-  access complete with the old read's data (run 22). The chip should not
-  reset the fab domain alone while software accesses the block, or should
-  repeat the first access after such a reset.
 * The SRAM macros have typical-only views and no layout (section 10).
 * The block holds 137,527 standard cells at synthesis (run 18), 2.75 times the
   plan's 50,000, within the bar of 150,000.
