@@ -33,3 +33,19 @@ built = "build/flow/views/copperhead_sch.lef"
 committed = "views/copperhead_sch_*.lib"
 built = "build/flow/views/copperhead_sch_*.lib"
 
+
+# ---------------------------------------------------------------------------
+# Planted faults of the bench
+# ---------------------------------------------------------------------------
+
+# A shaped channel that loses about 2% of its grants must fail the in_flight
+# check, which allows 1% between the shaped and unshaped windows.
+[[fault]]
+patch = "tests/faults/shaped_loss.patch"
+fails = "bench"
+
+# An age give-up that no longer yields to an intake give-up discards a line
+# without marking its queue, which the drain of give_up_clash must see.
+[[fault]]
+patch = "tests/faults/give_up_clash.patch"
+fails = "bench"
