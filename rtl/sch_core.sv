@@ -141,8 +141,12 @@ module sch_core
   logic         p4_empty;
   logic         p4_dropped;
   logic         p4_slow;
+  logic         evaluate_slower;
+  logic         p3_slower;
+  logic         p4_slower;
   logic         slow_valid;
   logic [8:0]   slow_queue;
+  logic         slow_again;
 
   logic         commit_valid;
   logic [8:0]   commit_queue;
@@ -261,6 +265,8 @@ module sch_core
     p3_class_alone   <= p2_class_alone;
     p4_class_alone   <= p3_class_alone;
     p5_class_alone   <= p4_class_alone;
+    p3_slower        <= evaluate_slower;
+    p4_slower        <= p3_slower;
   end
 
   // ===========================================================================
@@ -367,6 +373,7 @@ module sch_core
     .p4_empty         (p4_empty),
     .p4_dropped       (p4_dropped),
     .p4_slow          (p4_slow),
+    .p4_slower        (p4_slower),
     .commit_older     (commit_older),
     .commit_valid     (commit_valid),
     .commit_queue     (commit_queue),
@@ -386,6 +393,7 @@ module sch_core
     .drop_queue       (drop_queue),
     .slow_valid       (slow_valid),
     .slow_queue       (slow_queue),
+    .slow_again       (slow_again),
     .channel_stall    (channel_stall),
     .write_valid      (write_valid),
     .write_bank       (write_bank),
@@ -593,12 +601,14 @@ module sch_core
     .drop_queue       (drop_queue),
     .slow_valid       (slow_valid),
     .slow_queue       (slow_queue),
+    .slow_again       (slow_again),
     .check_queue      (check_queue),
     .check_count      (check_count),
     .evaluate_class   (p2_class),
     .evaluate_lines   (evaluate_lines),
     .evaluate_dropped (evaluate_dropped),
     .evaluate_slow    (evaluate_slow),
+    .evaluate_slower  (evaluate_slower),
     .commit_older     (commit_older),
     .available        (available),
     .dropped          (dropped),

@@ -48,6 +48,7 @@ module sch_enqueue
   input  logic [8:0]   drop_queue,
   input  logic         slow_valid,
   input  logic [8:0]   slow_queue,
+  input  logic         slow_again,
 
   // flag reads
   input  logic [8:0]   check_queue,
@@ -56,6 +57,7 @@ module sch_enqueue
   output logic [7:0]   evaluate_lines,
   output logic [3:0]   evaluate_dropped,
   output logic [3:0]   evaluate_slow,
+  output logic         evaluate_slower,
   output logic         commit_older,
   output logic [511:0] available,
   output logic [511:0] dropped,
@@ -148,12 +150,15 @@ module sch_enqueue
   // lines    tracked line reads (0 to 2)
   // pending  descriptors may lie beyond the fetch index
   // dropped  a line was dropped: read nothing until the queue is idle
-  // slow     rows wait for the head cache: read one line ahead, not two
+  // slow     rows wait for the head cache: read line k+2 later
+  // slower   (per class) rows of slow queues still wait: read one line ahead
   logic [QUEUES-1:0][3:0] count;
   logic [QUEUES-1:0][1:0] lines;
   logic [511:0] pending;
   logic [511:0] slow;
+  logic [CLASSES-1:0] slower;
   logic         starved;
+  logic         starved_slower;
 
   logic        push;
   logic [3:0]  grant_count;
@@ -172,6 +177,21 @@ module sch_enqueue
 
   // the last cached descriptor goes while a line is still on its way
   assign starved = (grant_count == 4'd0) && (lines[grant_queue] != 2'd0);
+  assign starved_slower = starved && slower[grant_queue[8:2]];
+
+  // A queue that starves steps back one reach: its class from slower, or
+  // the queue from slow.
+  for (genvar c = 0; c < CLASSES; c++) begin : g_class
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slower[c] <= 1'b0;
+      end else if (slow_valid && slow_again && slow_queue[8:2] == 7'(c)) begin
+        slower[c] <= 1'b1;
+      end else if (grant_valid && starved && grant_queue[8:2] == 7'(c)) begin
+        slower[c] <= 1'b0;
+      end
+    end
+  end
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue
     logic grant_hit;
@@ -195,7 +215,7 @@ module sch_enqueue
         slow[q] <= 1'b0;
       end else if (slow_hit) begin
         slow[q] <= 1'b1;
-      end else if (grant_hit && starved) begin
+      end else if (grant_hit && starved && !starved_slower) begin
         slow[q] <= 1'b0;
       end
     end
@@ -256,6 +276,7 @@ module sch_enqueue
 
   assign evaluate_dropped = dropped[4*evaluate_class +: 4];
   assign evaluate_slow    = slow[4*evaluate_class +: 4];
+  assign evaluate_slower  = slower[evaluate_class];
 
   // a line committed now has an older one if the queue still tracks one
   assign commit_older = (lines[commit_queue] != 2'd0) &&

@@ -32,6 +32,7 @@ module sch_fetch
   input  logic          p4_empty,
   input  logic          p4_dropped,
   input  logic          p4_slow,
+  input  logic          p4_slower,
   input  logic          commit_older,
 
   // P5 commit
@@ -55,6 +56,7 @@ module sch_fetch
   output logic [8:0]    drop_queue,
   output logic          slow_valid,
   output logic [8:0]    slow_queue,
+  output logic          slow_again,
 
   // channels without credit or channel tokens for one pick
   input  logic [31:0]   channel_stall,
@@ -132,6 +134,9 @@ module sch_fetch
   logic signed [7:0]  line_one;
   logic signed [7:0]  line_two;
   logic signed [7:0]  reach;
+  logic signed [7:0]  reach_full;
+  logic signed [7:0]  reach_slow;
+  logic signed [7:0]  reach_slower;
   logic [15:0]        ahead_one;
   logic [15:0]        ahead_two;
   logic               full_one;
@@ -159,7 +164,7 @@ module sch_fetch
   assign active    = (p4_valid && p4_grant && !p4_dropped) || restart;
   assign start     = restart ? 6'd0 : p4_fetch_ahead;
   assign first_one = p4_grant_index[2:0] + start[2:0];
-  assign reach     = p4_slow ? 8'(FETCH_AHEAD_SLOW) : 8'(FETCH_AHEAD);
+  assign reach     = !p4_slow ? reach_full : (p4_slower ? reach_slower : reach_slow);
 
   // line starts less the grant index after this pick
   assign line_one = 8'(start) - 8'(first_one) - (p4_grant ? 8'sd1 : 8'sd0);
@@ -224,9 +229,9 @@ module sch_fetch
     commit_grant_index <= p4_grant_index;
     commit_fetch_ahead <= fetch_ahead_next;
     push_one           <= '{queue: p4_queue, line: line_index[15:3], first: first_one,
-                            last: last_one, has_older: 1'b0};
+                            last: last_one, slow: p4_slow, has_older: 1'b0};
     push_two           <= '{queue: p4_queue, line: line_index[15:3] + 13'd1, first: 3'd0,
-                            last: last_two, has_older: 1'b1};
+                            last: last_two, slow: p4_slow, has_older: 1'b1};
   end
 
   assign commit_fetch = 15'(commit_grant_index + commit_fetch_ahead);
@@ -252,6 +257,7 @@ module sch_fetch
   logic [1:0]                 entry_got    [TRACKER_ENTRIES];
   logic [1:0]                 entry_done   [TRACKER_ENTRIES];
   logic [TRACKER_ENTRIES-1:0] entry_older;
+  logic [TRACKER_ENTRIES-1:0] entry_slow;
   logic [TRACKER_ENTRIES-1:0] entry_request;
   logic [TRACKER_ENTRIES-1:0] entry_sent;
   logic [TRACKER_ENTRIES-1:0] entry_beats;
@@ -588,6 +594,7 @@ module sch_fetch
   assign slow_valid = select_valid && !check_discard && !check_give_up && check_order &&
                       (check_count > 4'd4) && (buffer_age[select_id] >= 4'(SLOW_AGE));
   assign slow_queue = check_queue;
+  assign slow_again = entry_slow[check_tag];
 
   // drops: from the intake (no buffer) or from a buffer given up
   assign drop_valid = beat_no_room || beat_skip_drop || check_give_up;
@@ -695,6 +702,109 @@ module sch_fetch
       age_tick <= '0;
     end else begin
       age_tick <= age_tick + 6'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reach from row-buffer use and read latency
+  // ---------------------------------------------------------------------------
+  // Rows that return long before their head-cache rows drain hold row
+  // buffers, and short reads in any order overflow them. The reach of every
+  // queue is cut by one after each tick of 64 cycles whose mean buffer use
+  // exceeds BUFFERS_HIGH, and given back by one after a tick below
+  // BUFFERS_LOW. Rows that wait for a stalled channel are not counted, since
+  // an arriving row takes their buffers.
+  //
+  // The cut stops at a floor taken from the last read timed, one at a time,
+  // from its request to its first beat. The floor is its latency in cycles
+  // divided by 32, the interval of a queue at the fair share of the peak
+  // rate, plus three, or the grants of its queue meanwhile plus two, which
+  // is more for a queue that is picked more often. Reads of 400 ns are
+  // therefore never cut.
+  logic          timing;
+  logic [TW-1:0] timed_tag;
+  logic [8:0]    timed_queue;
+  logic [9:0]    timed_cycles;
+  logic [3:0]    timed_picks;
+  logic [5:0]    cycles_reach;
+  logic [5:0]    picks_reach;
+  logic [5:0]    reach_floor;
+  logic [5:0]    reach_cut;
+  logic [5:0]    reach_next;
+  logic [BW:0]   use_now;
+  logic [BW+6:0] use_sum;
+  logic          use_high;
+  logic          use_low;
+  logic [8:0]    out_queue;
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      out_queue <= chosen_queue;
+    end
+  end
+
+  assign cycles_reach = (timed_cycles[9:5] >= 5'(FETCH_AHEAD - 3)) ? 6'(FETCH_AHEAD) : 6'(timed_cycles[9:5]) + 6'd3;
+  assign picks_reach  = 6'(timed_picks) + 6'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !mem_link_up) begin
+      timing      <= 1'b0;
+      reach_floor <= 6'(FETCH_AHEAD);
+    end else if (!timing) begin
+      timing       <= fetch_req_valid && fetch_req_ready;
+      timed_tag    <= out_id;
+      timed_queue  <= out_queue;
+      timed_cycles <= '0;
+      timed_picks  <= '0;
+    end else if ((arrive_valid && arrive_tag == timed_tag) || timed_cycles == '1) begin
+      timing      <= 1'b0;
+      reach_floor <= (cycles_reach > picks_reach) ? cycles_reach : picks_reach;
+    end else begin
+      timed_cycles <= timed_cycles + 10'd1;
+      if (p4_valid && p4_grant && p4_queue == timed_queue && timed_picks != 4'hF) begin
+        timed_picks <= timed_picks + 4'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    use_now = '0;
+    for (int i = 0; i < ROW_BUFFERS; i++) begin
+      use_now = use_now + (BW+1)'(buffer_valid[i] && !(buffer_waiting[i] && buffer_stalled[i]));
+    end
+  end
+
+  assign use_high   = use_sum > (BW+7)'(64 * BUFFERS_HIGH);
+  assign use_low    = use_sum < (BW+7)'(64 * BUFFERS_LOW);
+  assign reach_next = 6'(FETCH_AHEAD) - reach_cut;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reach_cut   <= '0;
+      use_sum     <= '0;
+    end else begin
+      if (age_tick == 6'd63) begin
+        use_sum <= (BW+7)'(use_now);
+        if (use_high && reach_next > reach_floor && reach_next > 6'(FETCH_AHEAD_LEAST)) begin
+          reach_cut <= reach_cut + 6'd1;
+        end else if ((use_low || reach_next < reach_floor) && reach_cut != '0) begin
+          reach_cut <= reach_cut - 6'd1;
+        end
+      end else begin
+        use_sum <= use_sum + (BW+7)'(use_now);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reach_full   <= 8'(FETCH_AHEAD);
+      reach_slow   <= 8'(FETCH_AHEAD_SLOW);
+      reach_slower <= 8'(FETCH_AHEAD_SLOWER);
+    end else begin
+      reach_full   <= 8'(reach_next);
+      reach_slow   <= (reach_next < 6'(FETCH_AHEAD_SLOW)) ? 8'(reach_next) : 8'(FETCH_AHEAD_SLOW);
+      reach_slower <= (reach_next < 6'(FETCH_AHEAD_SLOWER)) ? 8'(reach_next) : 8'(FETCH_AHEAD_SLOWER);
     end
   end
 
@@ -880,6 +990,7 @@ module sch_fetch
         entry_first[e] <= next_issue.first;
         entry_last[e]  <= next_issue.last;
         entry_need[e]  <= {next_issue.last > 4'd4, next_issue.first < 3'd4};
+        entry_slow[e]  <= next_issue.slow;
       end
     end
   end

@@ -17,16 +17,26 @@ package sch_pkg;
 
   // A line is read while its first index lies less than this far ahead of
   // the grant index after the pick: line k+2 goes out at the third pick of
-  // line k, or line k+1 at the third pick of line k for a queue marked slow.
-  // Reading line k+2 at the first pick made rows wait about 130 ns for their
-  // head-cache rows at 28 M/s a queue, which overflowed the row buffers.
-  localparam int FETCH_AHEAD      = 14;
-  localparam int FETCH_AHEAD_SLOW = 6;
+  // line k. A queue marked slow reads line k+2 at the seventh pick of line
+  // k, and one whose class is also marked slower reads line k+1 at the third
+  // pick of line k. Reading line k+2 at the first pick made rows wait about
+  // 130 ns for their head-cache rows at 28 M/s a queue, which overflowed the
+  // row buffers.
+  localparam int FETCH_AHEAD        = 14;
+  localparam int FETCH_AHEAD_SLOW   = 10;
+  localparam int FETCH_AHEAD_SLOWER = 6;
 
   // A queue is marked slow when one of its rows has waited this many ticks
-  // of 64 cycles for its head-cache row. Rows of a queue served at its fair
-  // share seldom wait over 100 cycles, and must not mark it.
+  // of 64 cycles for its head-cache row, and its class slower when a row of
+  // a line read at the slow reach does so. Rows of a queue served at its
+  // fair share seldom wait over 100 cycles, and must not mark it.
   localparam int SLOW_AGE = 4;
+
+  // Mean row-buffer use over 64 cycles that cuts the reach of every queue
+  // or gives it back, and the least reach
+  localparam int BUFFERS_HIGH      = 7;
+  localparam int BUFFERS_LOW       = 5;
+  localparam int FETCH_AHEAD_LEAST = 4;
 
   // Rows that wait this many ticks of 64 cycles in a row buffer are given up
   // while at most one buffer is free. Rows of queues whose class has no
@@ -69,6 +79,7 @@ package sch_pkg;
     logic [12:0] line;
     logic [2:0]  first;
     logic [3:0]  last;
+    logic        slow;
     logic        has_older;
   } issue_t;
 
