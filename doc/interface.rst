@@ -432,9 +432,16 @@ pending      1     notification, drop; evaluation   descriptors may lie beyond t
                                                     fetch index
 dropped      1     drop; cleared by restart         read nothing until the queue is
                                                     idle
-slow         1     row waited 192 to 256 cycles;    read one line ahead, not two
-                   cleared when the queue starves
+slow         1     row waited 192 to 256 cycles;    read line k+2 at the seventh pick
+                   cleared when the queue starves   of line k
+                   and its class is not slower
 ===========  ====  ===============================  ==================================
+
+Each class also keeps a slower flag in flops. It is set when a row of a line
+that a slow queue of the class read waits 192 to 256 cycles, and cleared
+when a queue of the class starves. A slow queue of a slower class reads one
+line ahead. A queue starves when its last cached descriptor is granted while
+a line of it is still tracked.
 
 A queue is idle when count and lines are both zero. Notifications and drops
 win over an evaluation that clears pending in the same cycle, and a
@@ -487,6 +494,7 @@ need           2     rows holding slots first to last-1
 got            2     rows received into a row buffer
 done           2     rows written to the head cache or thrown away
 older          1     an older line of the same queue is still tracked
+slow           1     read at the reach of a slow queue
 request        1     read waits to be sent
 sent           1     read taken by the request port
 beats          1     all four beats received
@@ -549,12 +557,24 @@ The refill evaluation runs at P4 for every grant and every probe, on the
 queue's word after the grant. The rules are listed below.
 
 1. A line starting at the fetch index is read if a descriptor lies between
-   the fetch index and the tail, the line start is less than 14 ahead of the
-   grant index (6 for a slow queue), fewer than two lines are tracked and the
-   issue queue has room. Line k+2 is thus read at the third pick of line k.
-   The issue queue holds four reads. A queue that already tracks a line
-   needs two free places, so the last place is kept for a queue that tracks
-   none.
+   the fetch index and the tail, the line start is less than the reach
+   ahead of the grant index, fewer than two lines are tracked and the issue
+   queue has room. The reach is 14, so line k+2 is read at the third pick of
+   line k. It is 10 for a slow queue and 6 for a slow queue of a slower
+   class (section 14.4). The issue queue holds four reads. A queue that
+   already tracks a line needs two free places, so the last place is kept
+   for a queue that tracks none.
+
+   Every reach is cut by one after each tick of 64 cycles in which the mean
+   number of row buffers in use exceeds 7, and given back by one after a
+   tick in which it is below 5. A buffer whose row has its waiting and
+   stall flags set (section 14.6) is not counted as in use. The reach of
+   14 is cut to no less than 4 and no less than a floor taken from the last
+   read timed. One read at a time is timed, from the cycle in which its
+   request is taken to the first beat of its response. The floor is the
+   greater of its latency in cycles divided by 32 and rounded down, plus 3,
+   and the number of grants of its queue in that time, plus 2. A cut reach
+   applies to slow queues only where it is below their own reach.
 2. A second line is read in the same evaluation when the first reaches its
    line end and no line was tracked before.
 3. The valid range of a line runs from the fetch index to the line end or the

@@ -299,7 +299,10 @@ A queue's head cache holds one line. Up to two further lines of the queue may
 be in flight. When a queue starts, reads of its first two lines are issued.
 After that, line k+2 is read when P3 picks the third descriptor of line k,
 which brings its rows back at about the time their head-cache rows drain at
-the full rate (section 7.5). Returned lines are installed in line-index
+the full rate (section 7.5). A queue whose rows wait long for their
+head-cache rows reads later, and the reach of every queue (how far ahead of
+the grant index a line is read) is cut while the row buffers fill (section
+7.5). Returned lines are installed in line-index
 order. A returning row is written when the row it replaces has drained, and
 until then it waits in a row buffer.
 
@@ -444,6 +447,24 @@ figure at 900 M/s to about 17 rows, and each drop that follows leaves its
 queue without cached descriptors for up to about two latencies. The number
 of row buffers, as built, is given in section 14 of the interface
 specification, and the sustained workload shows its effect on the rate.
+
+Reads shorter than 400 ns bring rows back earlier still, and at 20 to 100 ns
+the rows of 32 queues read at the third pick would need far more than
+sixteen buffers. The block therefore cuts the reach of every queue while the
+mean buffer use stays high. The cut stops at a floor set by the last
+measured read. The floor covers its latency with two picks to spare for a
+queue at the fair share of 900 M/s (one pick in about 32 cycles), or with one
+to spare for the picks that the queue of that read got meanwhile, whichever
+is more. Reads of 400 ns are therefore never cut, and a few queues that are
+picked often keep the reach they need.
+
+A queue served well below its fair share, for example a class of a channel
+short of credit, holds its rows for longer. A row that waits 192 cycles
+marks its queue slow, which happens below about 22 M/s at L = 422 ns. A slow
+queue reads line k+2 at the seventh pick of line k, nine picks before it is
+needed, which covers L up to about 20 M/s. A second long wait marks the
+class slower, and the queue then reads one line ahead. A queue that runs dry
+with a line in flight steps back one of these marks.
 
 8 Shaper and credits
 ====================
