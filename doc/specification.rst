@@ -429,10 +429,17 @@ Rate       Backlogged queues     Descriptors backlogged  Tracker entries
 900 M/s    28 (900 / 33.2)       616 (28 x 22)           56
 =========  ====================  ======================  ===============
 
-The sustained workload runs 32 backlogged queues, one per channel, each holding
-at least 24 descriptors, at a CXL latency of 400 ns. Each queue then needs
+The sustained workload runs 32 backlogged queues, one per channel (class 0,
+index 0 of each), with ``RING_LOG2`` of 5 and every length 512. Each queue is
+topped up to at least 24 descriptors with one notification per top-up, and the
+reads take 400 to 440 ns and return in any order. Each queue then needs
 24.4 M/s for 781 M/s in all, within its limit of 33.2 M/s. The workload
 reports the measured rate, which must be at least 781 M/s.
+
+The rate of at least 781 M/s holds for replies in any order at every CXL
+latency from 20 to 400 ns at which the tracker keeps up (section 7.3), for
+notifications of one to eight descriptors, and while no state bank holds more
+than half of the active queues (section 5.3).
 
 7.5 Row-buffer occupancy
 ------------------------
