@@ -28,8 +28,10 @@ rtl/copperhead_sch.sv
 tb/macros/fakeram7_256x256.sv
 tb/macros/fakeregfile_128x64.sv
 tb/cells/AO21x1_ASAP7_75t_R.sv
+tb/cells/AND2x2_ASAP7_75t_R.sv
 tb/cells/AO22x1_ASAP7_75t_R.sv
 tb/cells/DFFASRHQNx1_ASAP7_75t_R.sv
 tb/cells/DFFHQNx1_ASAP7_75t_R.sv
 tb/cells/ICGx1_ASAP7_75t_R.sv
+tb/cells/NAND2x1_ASAP7_75t_R.sv
 tests/reset_xcheck/reset_xcheck_tb.sv
