@@ -16,9 +16,10 @@ Copperhead-SCH interface specification. These notes give what the chip must
 provide and constrain, and what the hand-off views hold.
 
 **These notes describe release 1.0 (commit 3c29800, RTL d7ea47b), which is
-signed off.** Release 1.1, a functional ECO of 1.0's layout, is not yet
-signed off, and section 14 gives what it changes for the chip. Its release run (run 19) ended in SIGNOFF PASS under the
-release bars, on the layout of runs 15 and 18 (the same routed DEF), from
+signed off.** Release 1.2, laid out again from synthesis with five mends,
+is not yet signed off, and section 14 gives what it changes for the chip.
+Release 1.0's release run (run 19) ended in SIGNOFF PASS under the release
+bars, on the layout of runs 15 and 18 (the same routed DEF), from
 which the outline, the pins and the hand-off views come. Every figure of
 run 19 equals that of run 18, whose figures the sections below give. In run
 18, setup at SS was +39.8 ps at worst (capture), hold at FF +14.0 ps in
@@ -563,14 +564,14 @@ the slacks of the second read-back in a section of its own.
 12 Integration order
 ====================
 
-The committed views come from the layout of run 15 after the ECO stage, on
-the outline fixed at RTL freeze, so the outline and pin positions of section
-2 are those that the chip floorplans to. They pass the read-back of section
-11.3, and run 18, whose routed DEF is that of run 15, proved with its check
-``rebuilt`` that the committed abstract and models equal those that ``make
-views`` built from its checkout. Run 19, the release run of release 1.0
-(commit 3c29800), did the same under the release bars. They
-are the views for hand-off.
+Release 1.0's views, at commit 3c29800, come from the layout of run 15 after
+the ECO stage, on the outline fixed at RTL freeze, so the outline and pin
+positions of section 2 are those that the chip floorplans to. They pass the
+read-back of section 11.3, and run 19, the release run of release 1.0, proved
+with its check ``rebuilt`` that the committed abstract and models equal those
+that ``make views`` built from its checkout. They are the views for hand-off.
+The views now committed in ``views/`` are release 1.2's, with the same outline
+and pins, and are not for hand-off until 1.2 is signed off.
 
 13 Open items
 =============
@@ -578,44 +579,33 @@ are the views for hand-off.
 The open items that concern the chip are listed below. The README lists
 every open item of the block.
 
-* Release 1.0 does not give up a row buffer held for a channel without
-  credit or channel tokens when another line needs it (specification,
-  section 6.5). Waiting rows are given up by age alone. While many channels
-  hold no credit, lines of other queues are then dropped and read again, so
-  classes can take longer to become ready after credit returns (run 20). No
-  descriptor is lost. Release 1.1 builds the rule (section 14).
 * The SRAM macros have typical-only views and no layout (section 10).
-* The block holds 137,527 standard cells at synthesis (run 18), 2.75 times the
-  plan's 50,000, within the bar of 150,000.
+* The block holds 141,131 standard cells at synthesis (release 1.2), 2.8
+  times the plan's 50,000, within the bar of 150,000.
+* Release 1.2 is not signed off yet (section 14).
 
-14 Release 1.1
+14 Release 1.2
 ==============
 
-Release 1.1 is a functional ECO of release 1.0's layout. It builds the rule
-of section 6.5 of the specification that 1.0 lacks: a waiting row of a
-channel without credit or channel tokens is given up to a row that finds no
-free buffer. Ports, registers, fields and every other rule are those of 1.0.
-The release notes name both releases by commit and run.
+Release 1.2 holds release 1.1's row-buffer rule and five mends of 1.0 and
+1.1 (release notes, section 2.1), and is laid out again from synthesis. No
+port, register or field changes. The table gives what changes for the chip.
 
-The table gives what changes for the chip.
+=================================  ==============================================
+Item                               Release 1.2
+=================================  ==============================================
+Outline, pins, layers, pin order   as 1.0 (every pin placed from 1.0's abstract)
+Macro places, supply pins, bumps   as 1.0
+Netlist, GDS, SPEF                 new
+Timing models, SDC views           rebuilt from 1.2's layout
+Scan chains 0 to 10                2,067 flops each
+Scan chains 11 and 12              2,068 flops each
+Scan chains 13 and 14              890 flops each (``clk_mem``)
+Scan chain 15                      95 flops (``clk_fab``)
+=================================  ==============================================
 
-=================================  ==============================================  ===
-Item                               Release 1.1                                     Run
-=================================  ==============================================  ===
-Outline, pins, layers, pin order   as 1.0 (the abstract's pins and outline equal)  26
-Macro places, supply pins, bumps   as 1.0 (no start cell moved)                    26
-Netlist                            3,427 cells added (136 flops), 489 removed      30
-Scan chain 7                       2,162 flops (2,026 in 1.0), others as 1.0       25
-Timing models                      rebuilt from 1.1's layout                       30
-Setup at SS (sign-off's timing)    +22.7 ps (hold at FF +14.2 ps)                  31
-=================================  ==============================================  ===
-
-The chip must take the new GDS, netlist, SPEF and timing models, time the
-chip again at both corners, and set the tester's length of chain 7 to 2,162
-flops. Every other chain keeps its length and order, and the test sequence
-of section 3.3 is unchanged. The floorplan of the chip does not change.
-Release 1.1 meets setup at SS by 22.7 ps in sign-off's timing (run 31),
-but no whole sign-off of it with the release bars has yet ended in SIGNOFF
-PASS, so it is not signed off and must not be taped out as it stands. The
-release notes name its commit once one has.
-
+The chip must take the new GDS, netlist, SPEF, SDC views and timing models,
+time the chip again at both corners, and set the tester's chain lengths to
+those above. The test sequence of section 3.3 is unchanged, and the floorplan
+of the chip does not change. Release 1.2 is not signed off yet, so it must not
+be taped out as it stands. The release notes name its commit once it is.

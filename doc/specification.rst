@@ -1005,11 +1005,34 @@ of a stalled channel given  built: with 32 channels filled before the       of t
 up to a row that finds no   first credit, 27 to 33 of 128 classes were
 free buffer (section 6.5)   ready at it. Run 25 picks the row a cycle
                             early, off the drop path
+Release 1.2: the core half  A fab reset during a class-rate access let its  Fab reset tests of
+of the register bridge      late acknowledge complete the next access       the run records
+raises no acknowledge for   (ID read 0x0000010e, a write lost)
+an abandoned access
+(section 10.2)
+Release 1.2: the AHB port   A transfer sampled in the slave's reset got a   Fab reset tests of
+opens at the first          one-cycle ERROR and then OKAY, and the port     the run records
+``clk_fab`` edge after      outputs changed between edges
+``rst_fab_n`` and serves
+every later transfer
+(section 10.4)
+Release 1.2: the reach is   Reads of 20 to 60 ns in any order overflowed    Throughput tests
+cut while row buffers fill  the row buffers (640 to 670 M/s at 20 ns)       of the run records
+(section 7.5)
+Release 1.2: slow queues    A class served at 16 to 20 M/s ran dry at its   Throughput tests
+read two lines ahead, and   line ends, and the other class took about       of the run records
+one only when slower still  three times its share
+(section 6.2)
+Release 1.2: notifications  With one descriptor per notification and half   Throughput tests
+for a full state bank wait  the active queues in one bank, enq_ready held   of the run records
+in four shared slots        the rate at 728 to 759 M/s
+(section 5.3)
 ==========================  ==============================================  ==================
 
-Release 1.1 is made as a functional ECO of release 1.0's layout. Its RTL
-change is a patch applied to a copy of 1.0's RTL, which stays as it is, so
-that release 1.0 can still be built.
+Release 1.1 was made as a functional ECO of release 1.0's layout and was
+not released. Release 1.2 holds its rule and the five changes above in the
+RTL itself, and is laid out again from synthesis in the same outline, with
+every pin in release 1.0's place.
 
 The outline was fixed at freeze. A first placement of the frozen logic in the
 outline sized from the synthesized area (326.16 x 203.04 um core) held 35,430

@@ -13,9 +13,11 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Margins at sign-off's own extraction: setup came out 4 ps and hold 1 ps
-# worse there than on the router's wires read back from SPEF
-set setup_margin 5
+# Margins at sign-off's own extraction: setup came out up to 4 ps and hold
+# 1 ps worse there than on the router's wires read back from SPEF. Setup is
+# repaired to 15 ps, since a path left at 6 ps in capture was repaired in no
+# other mode.
+set setup_margin 15
 set hold_margin  12
 
 # ---------------------------------------------------------------------------

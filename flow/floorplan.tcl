@@ -146,32 +146,14 @@ tapcell -distance 25 \
 source [file dirname [info script]]/power_grid.tcl
 
 # ---------------------------------------------------------------------------
-# Pins by interface edge
+# Pins
 # ---------------------------------------------------------------------------
 
-proc port_names {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] {
-            lappend names [get_full_name $port]
-        }
-    }
-    return $names
-}
-
-set south_cxl  [format "bottom:%.2f-%.2f" 0 [expr {0.42 * $core_width}]]
-set south_test [format "bottom:%.2f-%.2f" [expr {0.42 * $core_width}] [expr {0.62 * $core_width}]]
-set south_ahb  [format "bottom:%.2f-%.2f" [expr {0.62 * $core_width}] [expr {$core_width + 2 * $margin}]]
-
-set_io_pin_constraint -pin_names [port_names {pt_in*}] -region left:*
-set_io_pin_constraint -pin_names [port_names {pt_out*}] -region right:*
-set_io_pin_constraint -pin_names [port_names {enq_* gnt_* crd_*}] -region top:*
-set_io_pin_constraint -pin_names [port_names {cxl_*}] -region $south_cxl
-set_io_pin_constraint -pin_names [port_names {ahb_*}] -region $south_ahb
-set_io_pin_constraint -region $south_test -pin_names \
-    [port_names {clk_* rst_* test_mode scan_en scan_in* scan_out*}]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 4 \
-    -min_distance 2 -min_distance_in_tracks
+# Every pin keeps its place in release 1.0's abstract, which the chip's
+# floorplan holds. place_pins found those places within each interface's
+# edge: pass-through in on the west and out on the east, enqueue, grant and
+# credit on the north, and CXL, test and AHB from west to east on the south.
+source [file dirname [info script]]/pin_places.tcl
 
 # ---------------------------------------------------------------------------
 # Checks
