@@ -7,9 +7,11 @@ Release 1.1, functional ECO
 ===========================
 
 Release 1.1 changes release 1.0's signed-off layout by a functional ECO.
-Release 1.0's sources and flow are never edited, so ``make gds`` still
-builds 1.0's layout, and that layout is the start of 1.1. The files of this
-folder hold everything that 1.1 adds.
+It was never signed off, and release 1.2 replaces it: 1.2 holds 1.1's rule
+in the RTL itself and is laid out from synthesis. This folder is no longer
+built or run by CI. Its targets run at commit 475c5c4, where the Makefile
+includes ``eco1.mk`` and ``make gds`` builds 1.0's layout as the start of
+1.1. The files of this folder hold everything that 1.1 added.
 
 =========================  =====================================================
 File                       Contents

@@ -2,9 +2,9 @@
 .. fab_reset_tests.rst: bench runs for rst_fab_n alone, and reset minimums
 .. ==========================================================================
 
-==========================================================
+===========================================================
 Bench runs for rst_fab_n alone, and resets at their minimum
-==========================================================
+===========================================================
 
 1 Tests
 =======
@@ -129,8 +129,16 @@ present RTL, where the first failure stops it. All twelve runs take about
 - A transfer sampled while ``rst_fab_n`` is low ends OKAY with no effect in
   the bench, as the interface specification, section 11, gives. A master
   outside the fab reset then sees OKAY for a write that did not take place.
-- The constant 0 requires the slave to serve a transfer at the first edge
-  after the release, while its synchronized reset is still low. No mend that
-  does so was tried.
-- Until both faults are mended, the listed run hides any new miss of
-  reset_mixed or test_mode behind its row.
+
+4 On the mended RTL
+===================
+
+With the register bridge and the AHB slave mended (commits 6c1219d and
+e6756a1), the run reset_mixed,test_mode,fab_release_edges,
+fab_reset_slow_access passed in sign-off's bench (18 of 18 items, commit
+e70caf9 with both merged), with ``FAB_RESET_ERROR_EDGES`` at 0: every
+transfer sampled after the release is served. Its listed miss and pending
+row were removed. The port hold flop was later made one that the pin resets
+(commit 329dcf2), with the same behaviour at every edge, and the run passed
+again (18 of 18 at commit 69cca58). The old read case, test=fab_reset_read,
+passes too (ID reads 0x43534801 after 40 wait states).

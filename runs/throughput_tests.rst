@@ -158,12 +158,40 @@ Change                   Test            Result
 ``WRITE_DEPTH`` 8        ``busy_bank``   passes: 870.3 to 877.0 M/s
 =======================  ==============  =================================================
 
-5 Not checked
+5 On the mended RTL
+===================
+
+With the wait slots of the notification path (commit b239f28) and the cut
+of the reach with the two slow marks (commit 878a554) merged, sign-off's
+bench passed 18 of 18 items at commit 69cca58, these three runs among them,
+so their listed misses were removed. The table gives the figures that the
+RTL engineers' own probes measured on the same mends in the reported
+windows (not the bench's), seed 1.
+
+===============================  ===========================  ===========================
+Case                             Before                       After
+===============================  ===========================  ===========================
+Random order, 20 ns              669 M/s, 2,828 of 4,499      900 M/s, no repeated read
+                                 reads repeated
+Random order, 60 ns              760 M/s, 2,602 repeated      900 M/s, no repeated read
+Request order, 20 ns             840 M/s, 2,397 repeated      893 M/s, 149 of 2,380
+                                                              repeated
+Slow class, grants A:B           979:100                      1,046:33
+16 of 32 queues in one bank,     737 to 780 M/s               826 to 849 M/s
+one descriptor a notification
+===============================  ===========================  ===========================
+
+The bench sweep of the same commit from zeros, ones and five random starts
+passed 83 of 84 runs. The miss is credits,in_flight from start 3: a shaped
+channel passed 1,854 grants against 1,878 unshaped (98.7%, below the 99% of
+the check), which the reach cut causes from some starts. It is listed in
+the README's open items.
+
+6 Not checked
 =============
 
-No RTL mend was at hand, so no test was seen to pass on a mended RTL. The
-rate check at 60 ns alone does not separate the present RTL, which gives 757
-to 785 M/s in the 8 us window in Verilator, so that case fails on its
-repeats. Replies in request order at 20 to 100 ns and at 400 ns, and the case of
-several credit-limited classes beside busy channels, were not run here. The
-runs were not made on a netlist or in sign-off.
+The rate check at 60 ns alone does not separate the RTL before the mends,
+which gave 757 to 785 M/s in the 8 us window in Verilator, so that case
+failed on its repeats. Replies in request order at 100 and 400 ns were run
+only in the RTL engineers' probes. The runs on a netlist are those of the
+whole sign-off (run 37 of the run table).

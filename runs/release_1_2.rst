@@ -1,0 +1,69 @@
+.. ==========================================================================
+.. release_1_2.rst: layouts and sign-off of release 1.2
+.. ==========================================================================
+
+==============================
+Release 1.2: layout and checks
+==============================
+
+1 Runs
+======
+
+Release 1.1's row-buffer rule was taken into the RTL (commit 0988cd2), and
+the block was laid out again from synthesis, so that five mends of the RTL
+could go into one netlist. The ECO of 1.1 stays in ``eco/`` and runs at
+commit 475c5c4. Each run below is ``make gds`` on eight threads, about eight
+minutes from synthesis to GDS. Setup is that of ``clk_core`` at SS after the
+flow's ECO stage, hold the worst at FF, both from the flow's own timing
+unless the row says sign-off.
+
+===  =======  =============================================  ===========  =======  =======
+Run  Commit   RTL                                            Setup        Hold FF  Cells
+===  =======  =============================================  ===========  =======  =======
+33   0988cd2  release 1.1's, from synthesis                  +32.9 ps     +14.4    140,270
+34   329dcf2  with the bridge, slave and notification mends  +10.2 ps     +14.2    141,118
+35   69cca58  with all five mends                            +43.9 ps     +14.5    141,122
+36   c52da14  the same, every pin in 1.0's place             +17.5 ps     +14.6    141,122
+37   3d951e2  the same; whole sign-off with the record       see below    --       --
+===  =======  =============================================  ===========  =======  =======
+
+Cells are the standard cells at synthesis. In run 33, sign-off's slack and
+electrical checks alone (``--only clocks,slack,electrical``) passed 60 of 60
+and 19 of 19 items. Its clocks check, which waits for the timing audits, was
+stopped after 70 minutes with no verdict, so the clock slew at TT of a tree
+built by the flow was not judged there.
+
+In run 34 the worst path in func and capture was the gnt_ready input into the
+grant FIFO's free count (+10.2 ps in capture), through two hold buffers. Run
+35 met setup by 43.9 ps, but ``place_pins`` had moved 1,701 of the 1,709
+signal pins within their edges, so its abstract no longer matched release
+1.0's, which the chip floorplan holds. It was not kept.
+
+From run 36 the floorplan places every pin from release 1.0's abstract
+(``scripts/pin_places.py`` writes ``flow/pin_places.tcl``), and the rebuilt
+abstract is byte for byte 1.0's. The ECO stage first left capture at +6.0 ps,
+on the read of a state bank into the deficit compare of the queue stage,
+since its margin of 5 ps asked for no repair; with the margin at 15 ps that
+path is +17.5 ps, and func +29.7 ps. The router ended with no violation,
+and global routing with 816 tracks of overflow on 794 gcell edges.
+
+2 The reset bound to the AHB outputs
+====================================
+
+The func and capture SDC gave ``rst_fab_n`` a false path to ``ahb_hreadyout``
+and ``ahb_hresp``, whose output delay takes the whole 1.0 ns reset budget. A
+bound to the outputs of their last gates (kit cells ``u_hreadyout_gate`` and
+``u_hresp_gate``) cut every other path at those pins in both timers
+(STA-3441, STA-1551), which left the two ports unconstrained. From run 34
+``rst_fab_n`` enters each output only at the B pin of its last gate, and the
+SDC bounds it there to 1.0 ns, which keeps the ``clk_fab`` paths to the ports
+timed. A bound of 2.0 ns to the ports would exceed the specification's
+longest maximum delay of 1.0 ns; a sign-off run of that variant was stopped
+before its verdict, so it was not judged. The port hold flop first sampled the
+pin at its D pin, which the flow found unconstrained, and is now reset by the
+pin, as a synchronizer's first stage is.
+
+3 Not checked
+=============
+
+Run 36's own checks and every sign-off check are those of run 37.
