@@ -85,6 +85,12 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
                 bars, stopped
 32   as run 25  whole sign-off of     +22.7 ps  0         +14.2 ps  --        0     140,270  53.5%  eco1_closing.rst
                 8711a53, record
+33   0988cd2    GDS, from synthesis   +32.9 ps  0         +14.4 ps  --        0     140,270  --     release_1_2.rst
+34   329dcf2    GDS, from synthesis   +10.2 ps  0         +14.2 ps  --        0     141,118  --     release_1_2.rst
+35   69cca58    GDS, pins moved       +43.9 ps  0         +14.5 ps  --        0     141,122  --     release_1_2.rst
+36   c52da14    GDS, 1.0's pins       +17.5 ps  0         +14.6 ps  816       0     141,122  --     release_1_2.rst
+37   3d951e2    whole sign-off,       --        --        --        --        --    --       --     release_1_2.rst
+                record (running)
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
 Cells are those of synthesis. Runs 15, 18 and 19 give the standard cells
@@ -111,4 +117,6 @@ simulation time. Run 21 measured an RTL change that is not in release 1.0
 the repair of 1.1's layout (attempt 16), and its DRC count is the
 router's. Runs 31 and 32 give them from sign-off's timing sessions of the
 same layout; run 31 was stopped before its verdict, and run 32's DRC is the
-deck's in the whole run.
+deck's in the whole run. Runs 33 to 36 lay out the RTL of release 1.2 as
+it was built up, from synthesis, and give setup and hold from the flow's
+timing after its ECO stage and the router's DRC count.
