@@ -201,8 +201,9 @@ discards every outstanding read and every beat not yet transferred. After
 ================
 
 The slave runs on ``clk_fab`` and supports 32-bit single transfers
-(``ahb_hsize`` = 3'b010). A transfer of any other size, or to an address that
-holds no register, gets the two-cycle ERROR response.
+(``ahb_hsize`` = 3'b010). A transfer of any other size, to an address that is
+not a multiple of four, or to an address that holds no register, gets the
+two-cycle ERROR response.
 
 ====================  ======  ============================================
 Port                  Dir     Function
