@@ -96,8 +96,18 @@ reason = "asynchronous assertion, release through the two-flop reset synchronize
 scheme = "reset"
 modes = ["func"]
 from = ["rst_fab_n"]
-to = ["u_reset_fab.u_first", "u_reset_fab.u_second", "u_fab_port_hold"]
-reason = "asynchronous assertion, release through the two-flop reset synchronizer of clk_fab; u_fab_port_hold samples the pin so that the AHB outputs open at a clk_fab edge, and the slave and the port gates follow its one output"
+to = ["u_reset_fab.u_first", "u_reset_fab.u_second"]
+reason = "asynchronous assertion, release through the two-flop reset synchronizer of clk_fab"
+
+# The AHB outputs must open at the first clk_fab edge after rst_fab_n rises,
+# so that a transfer sampled there is served (interface specification,
+# section 11), which a second stage would put one edge later.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_fab_n"]
+to = ["u_fab_port_hold"]
+reason = "one-stage release of the AHB port hold: the pin resets it, and the port gates and the slave's decode follow its one output; it can go metastable only at a release within its recovery window, once per reset, and then settles long before the next edge, which the slave and the master sample"
 
 [[crossing]]
 scheme = "reset"
