@@ -627,8 +627,9 @@ queue's word after the grant. The rules are listed below.
    read timed. One read at a time is timed, from the cycle in which its
    request is taken to the first beat of its response. The floor is the
    greater of its latency in cycles divided by 32 and rounded down, plus 3,
-   and the number of grants of its queue in that time, plus 2. A cut reach
-   applies to slow queues only where it is below their own reach.
+   and the number n of grants of its class in that time, plus 2, plus n/2
+   rounded down where n is 4 or more. A cut reach applies to slow queues
+   only where it is below their own reach.
 2. A second line is read in the same evaluation when the first reaches its
    line end and no line was tracked before.
 3. The valid range of a line runs from the fetch index to the line end or the

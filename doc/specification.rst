@@ -472,9 +472,15 @@ sixteen buffers. The block therefore cuts the reach of every queue while the
 mean buffer use stays high. The cut stops at a floor set by the last
 measured read. The floor covers its latency with two picks to spare for a
 queue at the fair share of 900 M/s (one pick in about 32 cycles), or with one
-to spare for the picks that the queue of that read got meanwhile, whichever
-is more. Reads of 400 ns are therefore never cut, and a few queues that are
-picked often keep the reach they need.
+to spare for the picks that the class of that read got meanwhile, whichever
+is more. The class is counted because its queues take turns at its pace, and
+a read of the queue waiting its turn sees no pick. The measured latency
+leaves out about 20 cycles before the request and after the first beat, so a
+class picked four times or more adds half its count. A lone channel's class
+is picked about every 6 cycles, 7 or 8 times in a 40 ns read, and its line
+is installed about 65 cycles after the pick that reads it, which floors of
+12 and 14 cover. Reads of 400 ns are therefore never cut, and a few classes
+that are picked often keep the reach they need.
 
 A queue served well below its fair share, for example a class of a channel
 short of credit, holds its rows for longer. A row that waits 192 cycles

@@ -718,9 +718,12 @@ module sch_fetch
   // The cut stops at a floor taken from the last read timed, one at a time,
   // from its request to its first beat. The floor is its latency in cycles
   // divided by 32, the interval of a queue at the fair share of the peak
-  // rate, plus three, or the grants of its queue meanwhile plus two, which
-  // is more for a queue that is picked more often. Reads of 400 ns are
-  // therefore never cut.
+  // rate, plus three, or the grants of its class meanwhile plus two, so
+  // reads of 400 ns are never cut and a class picked often keeps its reach.
+  // Grants are counted per class because the queues of a class take turns
+  // at its pace, and a read of the queue waiting its turn sees none. A class
+  // granted four times or more adds half its count again, for its picks in
+  // the 20 or so cycles before the request and after the first beat.
   logic          timing;
   logic [TW-1:0] timed_tag;
   logic [8:0]    timed_queue;
@@ -744,7 +747,7 @@ module sch_fetch
   end
 
   assign cycles_reach = (timed_cycles[9:5] >= 5'(FETCH_AHEAD - 3)) ? 6'(FETCH_AHEAD) : 6'(timed_cycles[9:5]) + 6'd3;
-  assign picks_reach  = 6'(timed_picks) + 6'd2;
+  assign picks_reach  = 6'(timed_picks) + ((timed_picks[3:2] != 2'd0) ? 6'(timed_picks[3:1]) : 6'd0) + 6'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !mem_link_up) begin
@@ -761,7 +764,7 @@ module sch_fetch
       reach_floor <= (cycles_reach > picks_reach) ? cycles_reach : picks_reach;
     end else begin
       timed_cycles <= timed_cycles + 10'd1;
-      if (p4_valid && p4_grant && p4_queue == timed_queue && timed_picks != 4'hF) begin
+      if (p4_valid && p4_grant && p4_queue[8:2] == timed_queue[8:2] && timed_picks != 4'hF) begin
         timed_picks <= timed_picks + 4'd1;
       end
     end
