@@ -25,6 +25,7 @@ Run  Commit   RTL                                            Setup        Hold F
 35   69cca58  with all five mends                            +43.9 ps     +14.5    141,122
 36   c52da14  the same, every pin in 1.0's place             +17.5 ps     +14.6    141,122
 37   3d951e2  the same; whole sign-off with the record       see below    --       --
+38   184983f  with the reach floor counted by class          +15.7 ps     +13.4    140,712
 ===  =======  =============================================  ===========  =======  =======
 
 Cells are the standard cells at synthesis. In run 33, sign-off's slack and
@@ -63,7 +64,16 @@ before its verdict, so it was not judged. The port hold flop first sampled the
 pin at its D pin, which the flow found unconstrained, and is now reset by the
 pin, as a synchronizer's first stage is.
 
+Run 38 lays out the RTL with the floor of the reach cut taken from the
+grants of the timed read's class (``runs/reach_floor.rst``), which mends
+the miss of credits,in_flight from random starts 3 and 12. The ECO stage
+took func from -6.3 to +15.7 ps and capture from -15.0 to +19.3 ps, and the
+abstract is again byte for byte 1.0's. Global routing ended with 809 tracks
+of overflow on 779 gcell edges, and the router with no violation.
+
 3 Not checked
 =============
 
-Run 36's own checks and every sign-off check are those of run 37.
+Run 36's own checks and every sign-off check are those of run 37. Run 38
+had no sign-off run and no own check but the bench sweep, the four-state
+reset run and the floorplan check of its RTL and placement.

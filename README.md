@@ -23,16 +23,18 @@ the row buffers with fast replies, slow queues that ran dry at their line
 ends, and notifications held back by one busy state bank. The path from
 `rst_fab_n` to the AHB outputs is now bounded. It is laid out again from
 synthesis in 1.0's outline, with every pin and macro in 1.0's place (run
-36). Release 1.1, the functional ECO of 1.0's layout, was never signed off
+38). Release 1.1, the functional ECO of 1.0's layout, was never signed off
 (its run 32 failed the clock slew at TT) and is replaced by 1.2; its ECO
 scripts and patches stay in `eco/`, outside the build and CI, and run at
 commit 475c5c4 (`make eco1-gds` there). The figures of 1.2 below come from
-run 36 on commit c52da14 (flow) unless the row names another run.
+run 38 on commit 184983f (the flow's timing) unless the row names another
+run. Run 37, the whole sign-off with the record, judged the layout of run 36
+(commit c52da14), whose RTL lacked the last change to the reach cut.
 
 ![Routed layout of release 1.2](doc/images/layout.png)
 
 The picture shows the layout of release 1.2 (335.2 x 211.1 um die), drawn
-by `scripts/layout_picture.py` from its final DEF (run 36): the four
+by `scripts/layout_picture.py` from its final DEF (run 38): the four
 head-cache banks across the middle, the five register files on the north
 edge, fetch (orange) to the west, enqueue (magenta) to the south, and the
 shaper and class stage (blues) to the east.
@@ -53,10 +55,10 @@ of each release. Release 1.0's figures come from run 19, its release run
 | Testbench runs on the RTL | 12 of 12 pass | 12 of 12 | 12 of 12 (sign-off's bench, 18 of 18 items) | 36 |
 | Line and branch coverage | at least 90% each | 99.8% and 99.8% | run 37 | 37 |
 | Mutants caught, all modules and control logic | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | run 37 | 37 |
-| Standard cells at synthesis | about 50,000 (bar 150,000) | 137,527 | 141,122 | 36 |
-| Setup at SS, every mode | met | +39.8 ps (capture), +40.5 ps (func) | flow: +17.5 ps (capture), +29.7 ps (func) | 36 |
-| Hold at SS and FF, every mode | met | +14.0 ps (FF, every mode) | flow: +14.6 ps | 36 |
-| Abstract (pins and outline) | 1.0's, which the chip holds | - | equal to 1.0's byte for byte | 36 |
+| Standard cells at synthesis | about 50,000 (bar 150,000) | 137,527 | 140,712 | 38 |
+| Setup at SS, every mode | met | +39.8 ps (capture), +40.5 ps (func) | flow: +15.7 ps (func), +19.3 ps (capture) | 38 |
+| Hold at SS and FF, every mode | met | +14.0 ps (FF, every mode) | flow: +13.4 ps | 38 |
+| Abstract (pins and outline) | 1.0's, which the chip holds | - | equal to 1.0's byte for byte | 36, 38 |
 | Outline at RTL freeze | 52%, die 70,450 to 71,100 um2 | 52.2% placed, 70,780 um2 | the same die | 36 |
 | Macro area | 12,500 to 12,650 um2 | 12,576 um2 | 12,576 um2 (macros in 1.0's places) | 36 |
 
@@ -84,11 +86,11 @@ Open:
   whole sign-off of commit 3d951e2 that writes 1.2's figures into
   `runs/signoff.csv`, was started from a clean clone; the release run
   follows once those figures are committed.
-- With the read-ahead cut of 1.2, the bench sweep's credits,in_flight run
-  missed from one of seven starts (start 3): a shaped channel passed 1,854
-  grants against 1,878 unshaped, 98.7% against the check's 99%
-  (`runs/throughput_tests.rst`). The cut's thresholds were set on the fault
-  probes alone.
+- Reads of 60 ns in random order repeat more than a tenth of their lines
+  from one random start in 40 (start 16: 101 of 989, against the bound of
+  98 of `fast_reads`), before and after the floor of the reach cut
+  (`runs/reach_floor.rst`). The sweep runs starts 1 to 10 and does not
+  reach it. The cut's thresholds were set on the fault probes alone.
 - In request order at 20 ns, about 6% of line reads are still repeated
   (149 of 2,380 in the RTL probe), at 893 M/s. The slower mark is kept per
   class, so queues of very different rates in one class share it, and a
