@@ -34,6 +34,21 @@ global_placement -incremental -timing_driven -density $density
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# Each port keeps the one buffer that buffer_ports gave it. Repair once split
+# rst_core_n's net between a new buffer and the reset synchronizer's pins,
+# which left the port without a buffer of its own.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {![string match BUF* [$master getName]]} continue
+    $net setDoNotTouch 1
+    incr kept
+}
+puts "place: $kept port nets kept on their buffers"
 repair_design
 detailed_placement
 

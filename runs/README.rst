@@ -92,6 +92,7 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
 37   3d951e2    whole sign-off,       --        --        --        --        --    --       --     release_1_2.rst
                 record (running)
 38   184983f    GDS, from synthesis   +15.7 ps  0         +13.4 ps  809       0     140,712  --     release_1_2.rst
+39   see record GDS, port nets kept    +18.5 ps  0         +13.7 ps  1,353     0     140,712  --     release_1_2.rst
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
 Cells are those of synthesis. Runs 15, 18 and 19 give the standard cells
@@ -118,6 +119,6 @@ simulation time. Run 21 measured an RTL change that is not in release 1.0
 the repair of 1.1's layout (attempt 16), and its DRC count is the
 router's. Runs 31 and 32 give them from sign-off's timing sessions of the
 same layout; run 31 was stopped before its verdict, and run 32's DRC is the
-deck's in the whole run. Runs 33 to 36 and 38 lay out the RTL of release 1.2 as
+deck's in the whole run. Runs 33 to 36, 38 and 39 lay out the RTL of release 1.2 as
 it was built up, from synthesis, and give setup and hold from the flow's
 timing after its ECO stage and the router's DRC count.

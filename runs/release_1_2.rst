@@ -26,6 +26,7 @@ Run  Commit   RTL                                            Setup        Hold F
 36   c52da14  the same, every pin in 1.0's place             +17.5 ps     +14.6    141,122
 37   3d951e2  the same; whole sign-off with the record       see below    --       --
 38   184983f  with the reach floor counted by class          +15.7 ps     +13.4    140,712
+39   (below)  the same, each port kept on its one buffer      +18.5 ps     +13.7    140,712
 ===  =======  =============================================  ===========  =======  =======
 
 Cells are the standard cells at synthesis. In run 33, sign-off's slack and
@@ -71,9 +72,20 @@ took func from -6.3 to +15.7 ps and capture from -15.0 to +19.3 ps, and the
 abstract is again byte for byte 1.0's. Global routing ended with 809 tracks
 of overflow on 779 gcell edges, and the router with no violation.
 
+Run 37's electrical check found ``rst_core_n`` meeting logic with no
+buffer between: repair had split the port's net between a new buffer and
+the reset synchronizer's pins. From run 39 the placement stage marks every
+port net that buffer_ports left with one buffer as not to be touched (1,702
+nets), and ``rst_core_n`` drives one buffer. Run 39 is the layout of the
+commit that adds this; setup is +45.6 ps in func and +18.5 ps in capture,
+which needed no repair at the margin of 15 ps, and hold +13.7 ps. Global
+routing ended with 1,353 tracks of overflow on 1,290 gcell edges, and the
+router with no violation. The abstract is still 1.0's byte for byte.
+
 3 Not checked
 =============
 
-Run 36's own checks and every sign-off check are those of run 37. Run 38
-had no sign-off run and no own check but the bench sweep, the four-state
-reset run and the floorplan check of its RTL and placement.
+Run 36's own checks and every sign-off check are those of run 37. Runs 38
+and 39 had no sign-off run, and no own check but the bench sweep (144 of 144
+runs from ten starts on the RTL of run 38), the four-state reset run and the
+floorplan check.

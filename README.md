@@ -23,18 +23,18 @@ the row buffers with fast replies, slow queues that ran dry at their line
 ends, and notifications held back by one busy state bank. The path from
 `rst_fab_n` to the AHB outputs is now bounded. It is laid out again from
 synthesis in 1.0's outline, with every pin and macro in 1.0's place (run
-38). Release 1.1, the functional ECO of 1.0's layout, was never signed off
+39). Release 1.1, the functional ECO of 1.0's layout, was never signed off
 (its run 32 failed the clock slew at TT) and is replaced by 1.2; its ECO
 scripts and patches stay in `eco/`, outside the build and CI, and run at
 commit 475c5c4 (`make eco1-gds` there). The figures of 1.2 below come from
-run 38 on commit 184983f (the flow's timing) unless the row names another
-run. Run 37, the whole sign-off with the record, judged the layout of run 36
+run 39, the layout of the commit that keeps each port on its buffer (the
+flow's timing), unless the row names another run. Run 37, the whole sign-off with the record, judged the layout of run 36
 (commit c52da14), whose RTL lacked the last change to the reach cut.
 
 ![Routed layout of release 1.2](doc/images/layout.png)
 
 The picture shows the layout of release 1.2 (335.2 x 211.1 um die), drawn
-by `scripts/layout_picture.py` from its final DEF (run 38): the four
+by `scripts/layout_picture.py` from its final DEF (run 39): the four
 head-cache banks across the middle, the five register files on the north
 edge, fetch (orange) to the west, enqueue (magenta) to the south, and the
 shaper and class stage (blues) to the east.
@@ -55,10 +55,10 @@ of each release. Release 1.0's figures come from run 19, its release run
 | Testbench runs on the RTL | 12 of 12 pass | 12 of 12 | 12 of 12 (sign-off's bench, 18 of 18 items) | 36 |
 | Line and branch coverage | at least 90% each | 99.8% and 99.8% | run 37 | 37 |
 | Mutants caught, all modules and control logic | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | run 37 | 37 |
-| Standard cells at synthesis | about 50,000 (bar 150,000) | 137,527 | 140,712 | 38 |
-| Setup at SS, every mode | met | +39.8 ps (capture), +40.5 ps (func) | flow: +15.7 ps (func), +19.3 ps (capture) | 38 |
-| Hold at SS and FF, every mode | met | +14.0 ps (FF, every mode) | flow: +13.4 ps | 38 |
-| Abstract (pins and outline) | 1.0's, which the chip holds | - | equal to 1.0's byte for byte | 36, 38 |
+| Standard cells at synthesis | about 50,000 (bar 150,000) | 137,527 | 140,712 | 38, 39 |
+| Setup at SS, every mode | met | +39.8 ps (capture), +40.5 ps (func) | flow: +18.5 ps (capture), +45.6 ps (func) | 39 |
+| Hold at SS and FF, every mode | met | +14.0 ps (FF, every mode) | flow: +13.7 ps | 39 |
+| Abstract (pins and outline) | 1.0's, which the chip holds | - | equal to 1.0's byte for byte | 36, 38, 39 |
 | Outline at RTL freeze | 52%, die 70,450 to 71,100 um2 | 52.2% placed, 70,780 um2 | the same die | 36 |
 | Macro area | 12,500 to 12,650 um2 | 12,576 um2 | 12,576 um2 (macros in 1.0's places) | 36 |
 
