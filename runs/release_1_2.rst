@@ -26,7 +26,7 @@ Run  Commit   RTL                                            Setup        Hold F
 36   c52da14  the same, every pin in 1.0's place             +17.5 ps     +14.6    141,122
 37   3d951e2  the same; whole sign-off with the record       see below    --       --
 38   184983f  with the reach floor counted by class          +15.7 ps     +13.4    140,712
-39   (below)  the same, each port kept on its one buffer      +18.5 ps     +13.7    140,712
+39   16fe97c  the same, each port kept on its one buffer      +18.5 ps     +13.7    140,712
 ===  =======  =============================================  ===========  =======  =======
 
 Cells are the standard cells at synthesis. In run 33, sign-off's slack and
