@@ -43,6 +43,9 @@ set source [open $::env(SDC)]
 set text [read $source]
 close $source
 set count [regsub -all {\s-reference_pin \[get_pins \{[^\}]*\}\]} $text {} text]
+
+# Whole commands are dropped, so continued lines are joined first
+regsub -all {\\\n\s*} $text { } text
 set kept {}
 set dropped 0
 foreach line [split $text "\n"] {
