@@ -89,8 +89,8 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
 34   329dcf2    GDS, from synthesis   +10.2 ps  0         +14.2 ps  --        0     141,118  --     release_1_2.rst
 35   69cca58    GDS, pins moved       +43.9 ps  0         +14.5 ps  --        0     141,122  --     release_1_2.rst
 36   c52da14    GDS, 1.0's pins       +17.5 ps  0         +14.6 ps  816       0     141,122  --     release_1_2.rst
-37   3d951e2    whole sign-off,       --        --        --        --        --    --       --     release_1_2.rst
-                record (running)
+37   3d951e2    whole sign-off,       +22.6 ps  0         +14.4 ps  --        0     141,122  53.4%  release_1_2.rst
+                record, FAIL
 38   184983f    GDS, from synthesis   +15.7 ps  0         +13.4 ps  809       0     140,712  --     release_1_2.rst
 39   16fe97c    GDS, port nets kept   +18.5 ps  0         +13.7 ps  1,353     0     140,712  --     release_1_2.rst
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================

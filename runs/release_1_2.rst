@@ -24,7 +24,7 @@ Run  Commit   RTL                                            Setup        Hold F
 34   329dcf2  with the bridge, slave and notification mends  +10.2 ps     +14.2    141,118
 35   69cca58  with all five mends                            +43.9 ps     +14.5    141,122
 36   c52da14  the same, every pin in 1.0's place             +17.5 ps     +14.6    141,122
-37   3d951e2  the same; whole sign-off with the record       see below    --       --
+37   3d951e2  the same; whole sign-off with the record       +22.6 ps     +14.4    141,122
 38   184983f  with the reach floor counted by class          +15.7 ps     +13.4    140,712
 39   16fe97c  the same, each port kept on its one buffer      +18.5 ps     +13.7    140,712
 ===  =======  =============================================  ===========  =======  =======
@@ -64,6 +64,53 @@ longest maximum delay of 1.0 ns; a sign-off run of that variant was stopped
 before its verdict, so it was not judged. The port hold flop first sampled the
 pin at its D pin, which the flow found unconstrained, and is now reset by the
 pin, as a synchronizer's first stage is.
+
+Run 37 is the whole sign-off of commit 3d951e2 (the layout of run 36) with
+the record, from a clean clone, alone on the machine but for the project's
+own checks, 175 minutes: SIGNOFF FAIL, 25 checks passed, five failed, four
+had nothing to judge. Its setup and hold above are sign-off's. It wrote 13
+figures into ``runs/signoff.csv``, but not the power, whose check did not
+run. The clock slew at TT, which failed release 1.1, passes (clocks, 27 of
+27 items). The table gives the five failures and what was done.
+
+============  ===================================================  ==============================
+Check         Failure                                              Done since
+============  ===================================================  ==============================
+gatesim       credits,in_flight from seed 3 on both netlists:      floor of the reach cut counted
+              1,854 grants shaped against 1,878 (98.72%)           by class (run 38); 0 of 40
+                                                                   RTL starts miss
+crossings     the AHB port hold is a one-stage release of          own entry with its reason;
+              ``rst_fab_n`` feeding logic, which the reset         ``--only crossings`` passes 14
+              scheme refuses                                       of 14 on the same layout
+electrical    ``rst_core_n`` meets logic with no buffer between    port nets kept on their
+                                                                   buffers (run 39)
+power, ir     ``power.workload`` named the bench run               the workload's plusargs
+              ``test=workload``, which now also holds              (``+test=workload``)
+              ``test=fast_reads``
+============  ===================================================  ==============================
+
+Every other check passed: lock, rebuilt, size, placement, structure,
+design, grid, bench (18 of 18), coverage, equiv, lvs, macros, rtl,
+parasitics, slack (60 of 60), corners, drc, mutants, routing, exceptions,
+constrained, clocks, sdc, goals and faults (2 of 2). The figures are these.
+
+.. code-block:: text
+
+   figures: bench_grant_mps=900 synth_cells=1.4112e+05 die_area_um2=70781 core_area_um2=68439
+   cell_area_um2=23737 wire_length_um=1.6663e+06 period_ns=1.111 setup_slack_ns=0.022598
+   hold_slack_ns=0.014425 timed_endpoints=1.803e+05 exceptions=34 excepted_endpoints=32072
+   max_delays_ns=1
+
+The own checks beside it: scan flush of the 16 chains with no mismatch,
+OCC pulses in zero delay and with SDF (OCC SIM PASS), the clock check in
+every mode (capture at SS: 35.8 ps of skew, insertion 288.1 to 323.9 ps on
+``clk_core``), the layout figures (5.4% SLVT of 163,544 logic cells, 53.4%
+utilization) and the four-state reset run passed. The bench sweep from 20
+starts missed credits,in_flight from start 3 (as gatesim) and fast_reads
+from start 16, now a listed miss. The views check failed on a fault of its
+own script, which dropped one line of a continued SDC command; mended, it
+passed on the views of run 39 (64 arcs within 0.85 ps, netlists and
+constraints equal to the layout).
 
 Run 38 lays out the RTL with the floor of the reach cut taken from the
 grants of the timed read's class (``runs/reach_floor.rst``), which mends

@@ -141,14 +141,15 @@ reason = "FIFO words, read only at addresses that the synchronized Gray write po
 # Power and drop
 # ---------------------------------------------------------------------------
 
-# The workload run holds one backlogged queue on every channel. Its rate is
+# The workload test alone holds one backlogged queue on every channel, run
+# by its plusargs, since its bench run also holds test=fast_reads. Its rate is
 # measured from 3.3 to 13.3 us, after the warm-up, and power is taken over
 # that window alone, without reset, set-up and drain.
 # The grid is fed at the micro-bumps: 20 of each rail on a 40 um pitch, in a
 # checkerboard from (25, 24) um. Each bump's pad covers two M9 straps of
 # its net, given three points each, one bump a line.
 [power]
-workload = "test=workload"
+workload = "+test=workload"
 from_ns = 3400
 to_ns = 13300
 sources.VDD = [

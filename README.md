@@ -53,11 +53,20 @@ of each release. Release 1.0's figures come from run 19, its release run
 | Class shares of a channel at 16 to 20 M/s (`slow_class`) | within the DRR bound | B about 3 times its share (1.1's RTL) | passes; A:B 1,046:33 against 32:1 in the RTL probes | 36 |
 | Classes ready at the first credit, 32 channels filled (a class is ready when a descriptor of it is cached as the block takes its first credit return) | every filled class | 33 of 128 (run 22) | 128 of 128 (1.1's rule, run 25) | 25 |
 | Testbench runs on the RTL | 12 of 12 pass | 12 of 12 | 12 of 12 (sign-off's bench, 18 of 18 items) | 36 |
-| Line and branch coverage | at least 90% each | 99.8% and 99.8% | run 37 | 37 |
-| Mutants caught, all modules and control logic | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | run 37 | 37 |
+| Line and branch coverage | at least 90% each | 99.8% and 99.8% | pass (sign-off's coverage, 3 of 3 items) | 37 |
+| Mutants caught, all modules and control logic | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | pass (2 of 2 items) | 37 |
 | Standard cells at synthesis | about 50,000 (bar 150,000) | 137,527 | 140,712 | 38, 39 |
-| Setup at SS, every mode | met | +39.8 ps (capture), +40.5 ps (func) | flow: +18.5 ps (capture), +45.6 ps (func) | 39 |
-| Hold at SS and FF, every mode | met | +14.0 ps (FF, every mode) | flow: +13.7 ps | 39 |
+| Setup at SS, every mode | met | +39.8 ps (capture), +40.5 ps (func) | +22.6 ps in sign-off's timing (run 37, layout of run 36); flow: +18.5 ps (capture), +45.6 ps (func) | 37, 39 |
+| Hold at SS and FF, every mode | met | +14.0 ps (FF, every mode) | +14.4 ps in sign-off's timing (run 37); flow: +13.7 ps | 37, 39 |
+| Testbench on the synthesized and routed netlists | every run from four starts | 24 of 24 items (96 runs) | 22 of 24: credits,in_flight missed from seed 3 on both netlists (mended in the RTL of run 38 since) | 37 |
+| Clock slew at TT, skew and insertion | sign-off's clocks; skew at most 80 ps, insertion at most 420 ps | 39.3 ps, 311.5 ps | clocks check passes (27 of 27); own clock check 35.8 ps of skew, 323.9 ps of insertion at most (capture, SS) | 37 |
+| SLVT share of cells | at most 35% | 11.8% of routed cells | 5.4% of 163,544 routed logic cells | 37 |
+| Static IR drop per rail | at most 3% | 2.29% VDD, 2.36% VSS | not judged: the power check named a bench run that now holds another test (mended since) | 37 |
+| OCC pulses per capture trigger, runts | exactly two, none | two, none (zero delay and SDF) | two, none (zero delay and SDF) | 37 |
+| Scan chains flushed on the routed netlist | no mismatch | 16 chains of 95 to 2,026 flops, no mismatch | 16 chains of 95 to 2,068 flops, no mismatch | 37 |
+| DRC, LVS, equivalence | pass | pass | pass (drc 3 of 3, lvs 7 of 7, equiv 6 of 6, rtl 6 of 6) | 37 |
+| Crossings | every crossing listed | pass | fail on the AHB port hold's one-stage release (listed with its reason since; the check alone passes) | 37 |
+| Slew, capacitance, port buffers | within limits, a buffer at every port | no miss | `rst_core_n` without a buffer of its own (mended in the flow of run 39 since) | 37 |
 | Abstract (pins and outline) | 1.0's, which the chip holds | - | equal to 1.0's byte for byte | 36, 38, 39 |
 | Outline at RTL freeze | 52%, die 70,450 to 71,100 um2 | 52.2% placed, 70,780 um2 | the same die | 36 |
 | Macro area | 12,500 to 12,650 um2 | 12,576 um2 | 12,576 um2 (macros in 1.0's places) | 36 |
@@ -82,10 +91,19 @@ chains, the power grid, the hand-off views of 1.2 (abstract equal to
 
 Open:
 
-- Release 1.2 has no whole sign-off with the release bars yet. Run 37, the
-  whole sign-off of commit 3d951e2 that writes 1.2's figures into
-  `runs/signoff.csv`, was started from a clean clone; the release run
-  follows once those figures are committed.
+- Release 1.2 has no whole sign-off with the release bars yet. Run 37,
+  the whole sign-off of commit 3d951e2 (the layout of run 36) with the
+  record, ended in SIGNOFF FAIL after 175 minutes: 25 checks passed, the
+  clock slew at TT among them, and five failed. Each failure is mended
+  since, but no whole run has judged the mends: the gate-level
+  credits,in_flight miss (the reach floor, run 38), the crossing of the AHB
+  port hold (an entry of its own; the crossings check alone passes), the
+  port buffer of `rst_core_n` (run 39), and power and drop, whose workload
+  named a bench run that now holds another test. The next step is the
+  release run of the present commit from a clean clone, alone on the
+  machine (about three hours). Its figures must lie within 2% of those
+  that run 37 wrote into `runs/signoff.csv`; the power figure is there
+  only if the power run of run 39's layout wrote it.
 - Reads of 60 ns in random order repeat more than a tenth of their lines
   from one random start in 40 (start 16: 101 of 989, against the bound of
   98 of `fast_reads`), before and after the floor of the reach cut
