@@ -140,10 +140,12 @@ The test command, which CI runs, is:
 It runs, side by side, the sign-off checks of the design, bench, coverage
 and mutants, the flow through placement with its checks, the equivalence
 proof of the placed netlist and its early sign-off, and the four-state reset
-run and a bench sweep from ten random starts. CI has not yet run on release
-1.2's commits; CI of commit 745c908 (release 1.1's) passed in 13.4 minutes
-from a clean clone with an empty HOME. Run CI and a whole sign-off one after
-the other: beside a whole sign-off, CI ran out of memory once.
+run and a bench sweep from ten random starts. CI of commit a3b2cbf, from a
+clean clone with an empty HOME, passed in 17.6 minutes, beside the last
+timing audits of run 37 and a power run, in a memory limit of 22 GB (20.3 GB
+at most); later commits change documents, the run records and the power
+workload of sign-off only. Under a limit of 14 GB its mutants and early
+sign-off were killed. Run CI and a whole sign-off one after the other.
 
 `make` rebuilds every result from committed files: release 1.2 from
 synthesis to GDS through its ECO stage (`make gds`, about eight minutes on
