@@ -27,6 +27,7 @@ Run  Commit   RTL                                            Setup        Hold F
 37   3d951e2  the same; whole sign-off with the record       +22.6 ps     +14.4    141,122
 38   184983f  with the reach floor counted by class          +15.7 ps     +13.4    140,712
 39   16fe97c  the same, each port kept on its one buffer      +18.5 ps     +13.7    140,712
+40   28029a1  power and drop of run 39's layout (sign-off)   --           --       --
 ===  =======  =============================================  ===========  =======  =======
 
 Cells are the standard cells at synthesis. In run 33, sign-off's slack and
@@ -128,6 +129,12 @@ commit that adds this; setup is +45.6 ps in func and +18.5 ps in capture,
 which needed no repair at the margin of 15 ps, and hold +13.7 ps. Global
 routing ended with 1,353 tracks of overflow on 1,290 gcell edges, and the
 router with no violation. The abstract is still 1.0's byte for byte.
+
+Run 40 is sign-off's power and drop checks alone (``--only power,ir`` with
+the record) on the layout of run 39, with the workload given by its
+plusargs: both pass, 125.4 mW on the workload at TT, and a static drop of
+2.22% on VDD and 2.20% on VSS (at most 3%). It wrote the power figure into
+``runs/signoff.csv``.
 
 3 Not checked
 =============

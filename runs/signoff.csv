@@ -8,6 +8,7 @@ copperhead_sch,exceptions,34
 copperhead_sch,hold_slack_ns,0.014425
 copperhead_sch,max_delays_ns,1
 copperhead_sch,period_ns,1.111
+copperhead_sch,power_mw,125.413
 copperhead_sch,setup_slack_ns,0.022598
 copperhead_sch,synth_cells,141122
 copperhead_sch,timed_endpoints,180295

@@ -61,7 +61,7 @@ of each release. Release 1.0's figures come from run 19, its release run
 | Testbench on the synthesized and routed netlists | every run from four starts | 24 of 24 items (96 runs) | 22 of 24: credits,in_flight missed from seed 3 on both netlists (mended in the RTL of run 38 since) | 37 |
 | Clock slew at TT, skew and insertion | sign-off's clocks; skew at most 80 ps, insertion at most 420 ps | 39.3 ps, 311.5 ps | clocks check passes (27 of 27); own clock check 35.8 ps of skew, 323.9 ps of insertion at most (capture, SS) | 37 |
 | SLVT share of cells | at most 35% | 11.8% of routed cells | 5.4% of 163,544 routed logic cells | 37 |
-| Static IR drop per rail | at most 3% | 2.29% VDD, 2.36% VSS | not judged: the power check named a bench run that now holds another test (mended since) | 37 |
+| Static IR drop per rail | at most 3% | 2.29% VDD, 2.36% VSS | 2.22% VDD, 2.20% VSS, at 125.4 mW (power and ir checks alone on run 39's layout); not judged in run 37, whose power workload named a bench run that now holds another test | 40 |
 | OCC pulses per capture trigger, runts | exactly two, none | two, none (zero delay and SDF) | two, none (zero delay and SDF) | 37 |
 | Scan chains flushed on the routed netlist | no mismatch | 16 chains of 95 to 2,026 flops, no mismatch | 16 chains of 95 to 2,068 flops, no mismatch | 37 |
 | DRC, LVS, equivalence | pass | pass | pass (drc 3 of 3, lvs 7 of 7, equiv 6 of 6, rtl 6 of 6) | 37 |
@@ -102,8 +102,8 @@ Open:
   named a bench run that now holds another test. The next step is the
   release run of the present commit from a clean clone, alone on the
   machine (about three hours). Its figures must lie within 2% of those
-  that run 37 wrote into `runs/signoff.csv`; the power figure is there
-  only if the power run of run 39's layout wrote it.
+  that run 37 wrote into `runs/signoff.csv`, and the power figure that run
+  40 wrote there (125.4 mW).
 - Reads of 60 ns in random order repeat more than a tenth of their lines
   from one random start in 40 (start 16: 101 of 989, against the bound of
   98 of `fast_reads`), before and after the floor of the reach cut
