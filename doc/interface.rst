@@ -316,10 +316,9 @@ In the DRR bound the maximum length is the longest length granted to either
 contender in the window or in its last grant before it, since a contender
 carries the debt of that grant into the window (section 14.7). In the shaping
 bound it is the longest length granted in the window. Windows are counted in
-``clk_core`` cycles at the grant port, over
-stretches in which ``gnt_ready`` stays high. A window that starts as
-``gnt_ready`` rises can also hold up to nine grants picked before it, which
-waited in the grant FIFO.
+``clk_core`` cycles at the grant port, over stretches in which ``gnt_ready``
+stays high. A window that starts as ``gnt_ready`` rises can also hold up to
+nine grants picked before it, which waited in the grant FIFO.
 
 11 Requests that meet on one resource
 =====================================
