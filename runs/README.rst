@@ -94,6 +94,8 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
 38   184983f    GDS, from synthesis   +15.7 ps  0         +13.4 ps  809       0     140,712  --     release_1_2.rst
 39   16fe97c    GDS, port nets kept   +18.5 ps  0         +13.7 ps  1,353     0     140,712  --     release_1_2.rst
 40   28029a1    power and drop        --        --        --        --        --    --       --     release_1_2.rst
+41   59c9f55    release run, record   +20.5 ps  0         +12.7 ps  1,353     0     140,712  53.4%  release_1_2.rst
+                FAIL
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
 Cells are those of synthesis. Runs 15, 18 and 19 give the standard cells
@@ -123,3 +125,6 @@ same layout; run 31 was stopped before its verdict, and run 32's DRC is the
 deck's in the whole run. Runs 33 to 36, 38 and 39 lay out the RTL of release 1.2 as
 it was built up, from synthesis, and give setup and hold from the flow's
 timing after its ECO stage and the router's DRC count.
+Run 41 is the release run of commit 59c9f55. It rebuilt the layout of run
+39 (the same routed DEF), and gives setup and hold from sign-off's timing,
+the overflow of run 39 and the deck's DRC count in the whole run.

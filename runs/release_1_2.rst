@@ -28,6 +28,7 @@ Run  Commit   RTL                                            Setup        Hold F
 38   184983f  with the reach floor counted by class          +15.7 ps     +13.4    140,712
 39   16fe97c  the same, each port kept on its one buffer      +18.5 ps     +13.7    140,712
 40   28029a1  power and drop of run 39's layout (sign-off)   --           --       --
+41   59c9f55  release run of run 39's layout (sign-off)       +20.5 ps     +12.7    140,712
 ===  =======  =============================================  ===========  =======  =======
 
 Cells are the standard cells at synthesis. In run 33, sign-off's slack and
@@ -135,6 +136,40 @@ the record) on the layout of run 39, with the workload given by its
 plusargs: both pass, 125.4 mW on the workload at TT, and a static drop of
 2.22% on VDD and 2.20% on VSS (at most 3%). It wrote the power figure into
 ``runs/signoff.csv``.
+
+Run 41 is the release run of commit 59c9f55: ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8`` from a clean clone, alone on the
+machine, 218 minutes. It rebuilt the layout of run 39, with the same routed
+DEF and views equal to those committed. It ended in SIGNOFF FAIL on the
+record alone, and 30 checks passed, among them the five that failed in run
+37 (gatesim 24 of 24 items, crossings 14 of 14, electrical 19 of 19, power
+6 of 6 and ir 2 of 2). Antenna, frozen and levels had nothing to judge. The
+record check's line is this.
+
+.. code-block:: text
+
+   FAIL  record       15 of 16 items passed, 0 s
+           fail excepted_endpoints: 32068, recorded as 32072 (within 0.02)
+   SIGNOFF FAIL copperhead_sch (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, levels
+
+Run 37 wrote 32,072 from the layout of run 36, and the layouts since have
+32,068. The check held this count to within 0.02, where the record's limit
+is 2% of a figure, so it is renewed with every layout. The other figures lie within 2% of the record. Setup is +20.5 ps in
+capture and +21.2 ps in func at SS, +281 ps in shift, hold +12.7 ps at FF in
+every mode and +27.9 ps at SS, and the power 125.4 mW on the workload at TT
+with a static drop of 2.22% on VDD and 2.20% on VSS. Every own check passed:
+the scan flush of the 16 chains (95 to 2,067 flops, no mismatch), the OCC
+pulses in zero delay and with SDF, the clock check (capture at SS: 36.9 ps
+of skew, insertion 278.8 to 315.7 ps on ``clk_core``), the layout figures
+(5.6% SLVT of 163,087 logic cells, 53.4%), the four-state reset run, the
+bench sweep (263 of 264 runs, the listed miss of fast_reads from start 16)
+and the views check. The bench's twelve runs took 58.5 s in all, over the
+40 s that sign-off advises.
+
+Run 42, sign-off's exceptions, slack and size checks with the record on
+the same layout, was stopped by the end of the session after slack (60 of
+60) and size had passed, before its exceptions check ended, so the record
+was not renewed.
 
 3 Not checked
 =============

@@ -22,19 +22,27 @@ an AHB slave that answered in its own reset, a read-ahead that overflowed
 the row buffers with fast replies, slow queues that ran dry at their line
 ends, and notifications held back by one busy state bank. The path from
 `rst_fab_n` to the AHB outputs is now bounded. It is laid out again from
-synthesis in 1.0's outline, with every pin and macro in 1.0's place (run
-39). Release 1.1, the functional ECO of 1.0's layout, was never signed off
-(its run 32 failed the clock slew at TT) and is replaced by 1.2; its ECO
-scripts and patches stay in `eco/`, outside the build and CI, and run at
-commit 475c5c4 (`make eco1-gds` there). The figures of 1.2 below come from
-run 39, the layout of the commit that keeps each port on its buffer (the
-flow's timing), unless the row names another run. Run 37, the whole sign-off with the record, judged the layout of run 36
-(commit c52da14), whose RTL lacked the last change to the reach cut.
+synthesis in 1.0's outline, with every pin and macro in 1.0's place.
+Release 1.1, the functional ECO of 1.0's layout, was never signed off (its
+run 32 failed the clock slew at TT) and is replaced by 1.2; its ECO scripts
+and patches stay in `eco/`, outside the build and CI, and run at commit
+475c5c4 (`make eco1-gds` there).
+
+Run 41 is the release run of commit 59c9f55 (`make signoff
+SIGNOFF_FLAGS=--release THREADS=8` from a clean clone, 218 minutes). It
+rebuilt the layout of run 39 (the same routed DEF), and 30 checks passed,
+among them the five that failed in run 37, and every own check. It ended in
+SIGNOFF FAIL on the record check alone: the layout has 32,068 excepted
+endpoints, where `runs/signoff.csv` holds the 32,072 of run 37's older
+layout, and the check held that count to within 0.02. Every other figure lies
+within 2% of the record. The figures of 1.2 below come from run 41 unless
+the row names another run; the commits after 59c9f55 change documents and
+run records only.
 
 ![Routed layout of release 1.2](doc/images/layout.png)
 
 The picture shows the layout of release 1.2 (335.2 x 211.1 um die), drawn
-by `scripts/layout_picture.py` from its final DEF (run 39): the four
+by `scripts/layout_picture.py` from its final DEF (runs 39 and 41): the four
 head-cache banks across the middle, the five register files on the north
 edge, fetch (orange) to the west, enqueue (magenta) to the south, and the
 shaper and class stage (blues) to the east.
@@ -47,27 +55,27 @@ of each release. Release 1.0's figures come from run 19, its release run
 
 | Target | Limit | 1.0 (run 19) | 1.2 | Run |
 |---|---|---|---|---|
-| Sustained grant rate (`bench_grant_mps`) | at least 781 M/s | 900.1 M/s | 900 M/s (sign-off's bench) | 36 |
+| Sustained grant rate (`bench_grant_mps`) | at least 781 M/s | 900.1 M/s | 900 M/s (sign-off's bench) | 41 |
 | Rate with reads of 20 and 60 ns in any order (`fast_reads`) | at least 781 M/s | 640 to 670 M/s at 20 ns (1.1's RTL) | passes; 900 M/s with no repeated read in the RTL probes | 36 |
 | Rate with 16 of 32 queues in one state bank, one descriptor a notification (`busy_bank`) | at least 781 M/s | 728 to 748 M/s (1.1's RTL) | passes; 826 to 849 M/s in the RTL probes | 36 |
 | Class shares of a channel at 16 to 20 M/s (`slow_class`) | within the DRR bound | B about 3 times its share (1.1's RTL) | passes; A:B 1,046:33 against 32:1 in the RTL probes | 36 |
 | Classes ready at the first credit, 32 channels filled (a class is ready when a descriptor of it is cached as the block takes its first credit return) | every filled class | 33 of 128 (run 22) | 128 of 128 (1.1's rule, run 25) | 25 |
-| Testbench runs on the RTL | 12 of 12 pass | 12 of 12 | 12 of 12 (sign-off's bench, 18 of 18 items) | 36 |
-| Line and branch coverage | at least 90% each | 99.8% and 99.8% | pass (sign-off's coverage, 3 of 3 items) | 37 |
-| Mutants caught, all modules and control logic | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | pass (2 of 2 items) | 37 |
-| Standard cells at synthesis | about 50,000 (bar 150,000) | 137,527 | 140,712 | 38, 39 |
-| Setup at SS, every mode | met | +39.8 ps (capture), +40.5 ps (func) | +22.6 ps in sign-off's timing (run 37, layout of run 36); flow: +18.5 ps (capture), +45.6 ps (func) | 37, 39 |
-| Hold at SS and FF, every mode | met | +14.0 ps (FF, every mode) | +14.4 ps in sign-off's timing (run 37); flow: +13.7 ps | 37, 39 |
-| Testbench on the synthesized and routed netlists | every run from four starts | 24 of 24 items (96 runs) | 22 of 24: credits,in_flight missed from seed 3 on both netlists (mended in the RTL of run 38 since) | 37 |
-| Clock slew at TT, skew and insertion | sign-off's clocks; skew at most 80 ps, insertion at most 420 ps | 39.3 ps, 311.5 ps | clocks check passes (27 of 27); own clock check 35.8 ps of skew, 323.9 ps of insertion at most (capture, SS) | 37 |
-| SLVT share of cells | at most 35% | 11.8% of routed cells | 5.4% of 163,544 routed logic cells | 37 |
-| Static IR drop per rail | at most 3% | 2.29% VDD, 2.36% VSS | 2.22% VDD, 2.20% VSS, at 125.4 mW (power and ir checks alone on run 39's layout); not judged in run 37, whose power workload named a bench run that now holds another test | 40 |
-| OCC pulses per capture trigger, runts | exactly two, none | two, none (zero delay and SDF) | two, none (zero delay and SDF) | 37 |
-| Scan chains flushed on the routed netlist | no mismatch | 16 chains of 95 to 2,026 flops, no mismatch | 16 chains of 95 to 2,068 flops, no mismatch | 37 |
-| DRC, LVS, equivalence | pass | pass | pass (drc 3 of 3, lvs 7 of 7, equiv 6 of 6, rtl 6 of 6) | 37 |
-| Crossings | every crossing listed | pass | fail on the AHB port hold's one-stage release (listed with its reason since; the check alone passes) | 37 |
-| Slew, capacitance, port buffers | within limits, a buffer at every port | no miss | `rst_core_n` without a buffer of its own (mended in the flow of run 39 since) | 37 |
-| Abstract (pins and outline) | 1.0's, which the chip holds | - | equal to 1.0's byte for byte | 36, 38, 39 |
+| Testbench runs on the RTL | 12 of 12 pass | 12 of 12 | 12 of 12 (sign-off's bench, 18 of 18 items) | 41 |
+| Line and branch coverage | at least 90% each | 99.8% and 99.8% | 99.59% and 99.66% (sign-off's coverage) | 41 |
+| Mutants caught, all modules and control logic | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | 28 of 30 and 20 of 20 | 41 |
+| Standard cells at synthesis | about 50,000 (bar 150,000) | 137,527 | 140,712 | 41 |
+| Setup at SS, every mode | met | +39.8 ps (capture), +40.5 ps (func) | +20.5 ps (capture), +21.2 ps (func), +281 ps (shift) in sign-off's timing | 41 |
+| Hold at SS and FF, every mode | met | +14.0 ps (FF, every mode) | +12.7 ps at FF (every mode), +27.9 ps at SS, in sign-off's timing | 41 |
+| Testbench on the synthesized and routed netlists | every run from four starts | 24 of 24 items (96 runs) | 24 of 24 items | 41 |
+| Clock slew at TT, skew and insertion | sign-off's clocks; skew at most 80 ps, insertion at most 420 ps | 39.3 ps, 311.5 ps | clocks check passes (27 of 27); own clock check 36.9 ps of skew, 315.7 ps of insertion at most (capture, SS) | 41 |
+| SLVT share of cells | at most 35% | 11.8% of routed cells | 5.6% of 163,087 routed logic cells | 41 |
+| Static IR drop per rail | at most 3% | 2.29% VDD, 2.36% VSS | 2.22% VDD, 2.20% VSS, at 125.4 mW on the workload at TT | 41 |
+| OCC pulses per capture trigger, runts | exactly two, none | two, none (zero delay and SDF) | two, none (zero delay and SDF) | 41 |
+| Scan chains flushed on the routed netlist | no mismatch | 16 chains of 95 to 2,026 flops, no mismatch | 16 chains of 95 to 2,067 flops, no mismatch | 41 |
+| DRC, LVS, equivalence | pass | pass | pass (drc 3 of 3 with no violation, lvs 7 of 7, equiv 6 of 6, rtl 6 of 6) | 41 |
+| Crossings | every crossing listed | pass | pass (14 of 14, the AHB port hold's one-stage release listed with its reason) | 41 |
+| Slew, capacitance, port buffers | within limits, a buffer at every port | no miss | pass (electrical 19 of 19) | 41 |
+| Abstract (pins and outline) | 1.0's, which the chip holds | - | equal to 1.0's byte for byte | 41 |
 | Outline at RTL freeze | 52%, die 70,450 to 71,100 um2 | 52.2% placed, 70,780 um2 | the same die | 36 |
 | Macro area | 12,500 to 12,650 um2 | 12,576 um2 | 12,576 um2 (macros in 1.0's places) | 36 |
 
@@ -91,19 +99,18 @@ chains, the power grid, the hand-off views of 1.2 (abstract equal to
 
 Open:
 
-- Release 1.2 has no whole sign-off with the release bars yet. Run 37,
-  the whole sign-off of commit 3d951e2 (the layout of run 36) with the
-  record, ended in SIGNOFF FAIL after 175 minutes: 25 checks passed, the
-  clock slew at TT among them, and five failed. Each failure is mended
-  since, but no whole run has judged the mends: the gate-level
-  credits,in_flight miss (the reach floor, run 38), the crossing of the AHB
-  port hold (an entry of its own; the crossings check alone passes), the
-  port buffer of `rst_core_n` (run 39), and power and drop, whose workload
-  named a bench run that now holds another test. The next step is the
-  release run of the present commit from a clean clone, alone on the
-  machine (about three hours). Its figures must lie within 2% of those
-  that run 37 wrote into `runs/signoff.csv`, and the power figure that run
-  40 wrote there (125.4 mW).
+- Release 1.2 is not signed off. Its release run (run 41, commit 59c9f55)
+  failed on the record alone: the layout has 32,068 excepted endpoints,
+  where `runs/signoff.csv` holds the 32,072 of run 37's older layout.
+- A class served at 13 to 16 M/s on a credit-paced channel still runs dry
+  at its line ends, so the DRR shares of its channel break (one class of
+  quantum 4096 against one of 128 at one credit every 60 to 64 cycles gets
+  16 to 26 times the other's grants, where the quanta give 32). The slower
+  mark sets a reach of 6, whose five picks take less than a 422 ns read at
+  those rates. The mend changes the RTL, so release 1.2 is to be laid out
+  again and given its release run with the record renewed.
+- The bench's twelve runs take 58.5 s together in sign-off (run 41), over
+  the 40 s that sign-off advises for a bench on the RTL.
 - Reads of 60 ns in random order repeat more than a tenth of their lines
   from one random start in 40 (start 16: 101 of 989, against the bound of
   98 of `fast_reads`), before and after the floor of the reach cut
@@ -139,13 +146,12 @@ The test command, which CI runs, is:
 
 It runs, side by side, the sign-off checks of the design, bench, coverage
 and mutants, the flow through placement with its checks, the equivalence
-proof of the placed netlist and its early sign-off, and the four-state reset
-run and a bench sweep from ten random starts. CI of commit a3b2cbf, from a
-clean clone with an empty HOME, passed in 17.6 minutes, beside the last
-timing audits of run 37 and a power run, in a memory limit of 22 GB (20.3 GB
-at most); later commits change documents, the run records and the power
-workload of sign-off only. Under a limit of 14 GB its mutants and early
-sign-off were killed. Run CI and a whole sign-off one after the other.
+proof of the placed netlist and its early sign-off, and the four-state
+reset run and a bench sweep from ten random starts. CI of commit daca2a4,
+from a clean clone with an empty HOME in a memory limit of 22 GB, passed in
+19.6 minutes beside a sign-off run of timing alone; CI of a3b2cbf used 20.3
+GB at most. Under a limit of 14 GB its mutants and early sign-off were
+killed. Run CI and a whole sign-off one after the other.
 
 `make` rebuilds every result from committed files: release 1.2 from
 synthesis to GDS through its ECO stage (`make gds`, about eight minutes on
