@@ -99,7 +99,8 @@
       "+test=reset_mixed,test_mode,fab_release_edges,fab_reset_slow_access",
       "+test=registers,give_up_clash",
       "+test=workload,fast_reads",
-      "+test=random"
+      "+test=random",
+      "+test=slow_rates"
     ]
   },
   "spec": "doc/specification.rst",

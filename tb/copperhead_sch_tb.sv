@@ -3348,7 +3348,7 @@ module copperhead_sch_tb;
   endtask
 
   // =========================================================================
-  // Runs fast_reads, slow_class, busy_bank: sustained rate and class shares
+  // Runs fast_reads, slow_class, busy_bank, slow_rates: sustained rate and class shares
   // =========================================================================
 
   localparam real     RATE_FLOOR_MPS       = 781.25;
@@ -3650,6 +3650,358 @@ module copperhead_sch_tb;
     credit_windows(0, 0, 31);
   endtask
 
+  // -------------------------------------------------------------------------
+  // slow_rates: class shares of a credit-paced channel at 12 to 16 M/s a class
+  // -------------------------------------------------------------------------
+
+  // Part one: classes of quanta 4096 and 128, one queue each, alone in their
+  // channel, at one credit every RATES_PACES cycles, so that A runs at 13 to
+  // 16 M/s. Each pace has a channel of its own, so that no pace inherits the
+  // fetch marks of another. Part two: four classes of lengths 1 to 1,500,
+  // one queue each, of a credit-paced channel beside twenty busy channels.
+  // Its pace of one credit every 38 cycles puts the class of quantum 4096 at
+  // about 14 M/s; at 44 to 96 cycles that class runs near 7 M/s. Every read
+  // takes 400 ns, in request order. Both rates lie well below the per-queue
+  // limit of 33.2 M/s (specification, section 7.2).
+  localparam int      RATES_PACE_COUNT     = 3;
+  localparam int      RATES_PACES [RATES_PACE_COUNT]    = '{58, 62, 64};
+  localparam int      RATES_CHANNELS [RATES_PACE_COUNT] = '{3, 4, 5};
+  localparam realtime RATES_WARMUP_NS      = 5_000.0;
+  localparam realtime RATES_WINDOW_NS      = 10_000.0;
+  localparam int      RATES_QUANTUM_A      = 4096;
+  localparam int      RATES_QUANTUM_B      = 128;
+  localparam int      MIXED_CHANNEL        = 6;
+  localparam int      MIXED_QUANTA [4]     = '{512, 2048, 300, 4096};
+  localparam int      MIXED_LONGEST        = 1500;
+  localparam int      MIXED_PACE           = 38;
+  localparam int      MIXED_FIRST_BUSY     = 12;
+  localparam int      MIXED_BUSY_CHANNELS  = 20;
+  localparam realtime MIXED_WARMUP_NS      = 8_000.0;
+  localparam int      MIXED_GRANTS         = 1400;
+
+  // Verdicts wait until every figure of the run has been printed, since the
+  // first failure ends the run.
+  string rate_misses [$];
+
+  // Credits left by earlier runs are spent before a window opens
+  task automatic spend_credits(input int channel, input string label);
+    int waited;
+    waited = 0;
+    while (u_scoreboard.credit_held[channel] > 1) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("%s: channel %0d still holds %0d credits", label, channel, u_scoreboard.credit_held[channel]));
+        return;
+      end
+    end
+  endtask
+
+  // Worst window of two contenders over the scoreboard's grant log, for
+  // windows that start at log entry first or later (interface specification,
+  // section 10). The maximum length of a window is the longest length granted
+  // to either contender in it or in its last grant before it, so a window
+  // starts only after both have a grant in the log. The excess is the error
+  // |bytes_i x quantum_j - bytes_j x quantum_i| less its bound; windows is 0
+  // when none could be judged. Grants of the pair are counted from entry first.
+  function automatic void pair_windows(input int queue_i, input int queue_j, input longint quantum_i,
+                                       input longint quantum_j, input int first, output longint windows,
+                                       output longint worst_excess, output int worst_from, output int worst_to,
+                                       output longint worst_bytes_i, output longint worst_bytes_j,
+                                       output longint worst_longest);
+    int     pair [$];
+    longint last_i;
+    longint last_j;
+    longint bytes_i;
+    longint bytes_j;
+    longint longest;
+    longint length;
+    longint error;
+    longint limit;
+    int     earlier;
+    pair    = {};
+    earlier = 0;
+    /*verilator unroll_disable*/
+    foreach (u_scoreboard.log_queue[e]) begin
+      if (u_scoreboard.log_queue[e] == queue_i || u_scoreboard.log_queue[e] == queue_j) begin
+        pair.push_back(e);
+        if (e < first) earlier++;
+      end
+    end
+
+    windows       = 0;
+    worst_excess  = -(longint'(1) << 62);
+    worst_from    = -1;
+    worst_to      = -1;
+    worst_bytes_i = 0;
+    worst_bytes_j = 0;
+    worst_longest = 0;
+    last_i        = -1;
+    last_j        = -1;
+    /*verilator unroll_disable*/
+    for (int a = 0; a < pair.size(); a++) begin
+      if (pair[a] >= first && last_i >= 0 && last_j >= 0) begin
+        bytes_i = 0;
+        bytes_j = 0;
+        longest = last_i > last_j ? last_i : last_j;
+        /*verilator unroll_disable*/
+        for (int b = a; b < pair.size(); b++) begin
+          length = longint'(u_scoreboard.log_length[pair[b]]);
+          if (u_scoreboard.log_queue[pair[b]] == queue_i) bytes_i += length;
+          else bytes_j += length;
+          if (length > longest) longest = length;
+          error = bytes_i * quantum_j - bytes_j * quantum_i;
+          if (error < 0) error = -error;
+          limit = (quantum_i + longest) * quantum_j + (quantum_j + longest) * quantum_i;
+          windows++;
+          if (error - limit > worst_excess) begin
+            worst_excess  = error - limit;
+            worst_from    = a - earlier;
+            worst_to      = b - earlier;
+            worst_bytes_i = bytes_i;
+            worst_bytes_j = bytes_j;
+            worst_longest = longest;
+          end
+        end
+      end
+      if (u_scoreboard.log_queue[pair[a]] == queue_i) last_i = longint'(u_scoreboard.log_length[pair[a]]);
+      else last_j = longint'(u_scoreboard.log_length[pair[a]]);
+    end
+  endfunction
+
+  // Prints the worst window of one pair and keeps its verdict. The error is
+  // shown in rounds: the two contenders' bytes over their quanta differ by it.
+  task automatic pair_check(input int queue_i, input int queue_j, input longint quantum_i, input longint quantum_j,
+                            input string name_i, input string name_j, input int first, input string label);
+    longint windows;
+    longint excess;
+    int     from;
+    int     to;
+    longint bytes_i;
+    longint bytes_j;
+    longint longest;
+    real    apart;
+    real    allowed;
+    pair_windows(queue_i, queue_j, quantum_i, quantum_j, first, windows, excess, from, to, bytes_i, bytes_j, longest);
+    apart   = real'(bytes_i) / real'(quantum_i) - real'(bytes_j) / real'(quantum_j);
+    allowed = real'(quantum_i + longest) / real'(quantum_i) + real'(quantum_j + longest) / real'(quantum_j);
+    note($sformatf("%s: %0d windows; worst: grants %0d to %0d of the pair in the window, %0d:%0d bytes, %s ahead by %0.1f rounds, bound %0.1f",
+                   label, windows, from, to, bytes_i, bytes_j, apart < 0.0 ? name_j : name_i, apart < 0.0 ? -apart : apart,
+                   allowed));
+    if (windows == 0) rate_misses.push_back($sformatf("%s: no window could be judged", label));
+    else if (excess > 0)
+      rate_misses.push_back($sformatf("%s: %0d:%0d bytes over grants %0d to %0d of the pair are off the quanta by more than the bound",
+                                      label, bytes_i, bytes_j, from, to));
+  endtask
+
+  // Lines dropped by the fetch unit, as its probes see them
+  function automatic string drops_seen(input longint since);
+    if (!PROBES) return "";
+    return $sformatf("; %0d lines dropped", drops_no_room + drops_release + drops_age - since);
+  endfunction
+
+  // The bound holds only while both contenders stay backlogged
+  task automatic backlog_check(input string label);
+    if (watch_least_backlog <= 0)
+      rate_misses.push_back($sformatf("%s: a contender held no notified descriptor in the window", label));
+  endtask
+
+  task automatic run_slow_rates();
+    int      channel;
+    int      queue_a;
+    int      queue_b;
+    int      queue;
+    int      mixed [4];
+    int      first;
+    longint  bytes_a;
+    longint  bytes_b;
+    longint  grants_a;
+    longint  grants_b;
+    longint  others;
+    longint  bytes_start [4];
+    longint  grants_start [4];
+    longint  channel_start;
+    longint  drops_start;
+    realtime window_start;
+    watchdog_ns = RATES_PACE_COUNT * (RATES_WARMUP_NS + RATES_WINDOW_NS) + 200_000.0;
+    quiet_start("slow rates");
+    rate_misses = {};
+    start_traffic(6);
+    memory_latency(400.0, 0.0);
+    u_memory.in_order = 1'b1;
+    gnt_ready_percent = 100;
+
+    // part one: quanta 32 to 1, alone in the channel
+    reg_write(CLASS_QUANTUM, 32'(RATES_QUANTUM_A));
+    reg_write(CLASS_QUANTUM + 12'd4, 32'(RATES_QUANTUM_B));
+    u_scoreboard.clear_log();
+    /*verilator unroll_disable*/
+    for (int p = 0; p < RATES_PACE_COUNT; p++) begin
+      channel = RATES_CHANNELS[p];
+      reg_write(CHANNEL_RATE + 12'(4 * channel), 32'h0);
+      reg_write(CLASS_RATE + 12'(16 * channel), 32'h0);
+      reg_write(CLASS_RATE + 12'(16 * channel + 4), 32'h0);
+      spend_credits(channel, "slow rates");
+
+      // the channel of the last pace drains while this one warms up
+      if (p > 0) begin
+        u_writer.keep_backlog(queue_a, 0);
+        u_writer.keep_backlog(queue_b, 0);
+        u_credits.pace_of[RATES_CHANNELS[p - 1]] = 0;
+        u_credits.give(RATES_CHANNELS[p - 1], 2 * 64);
+      end
+
+      queue_a = queue_of(channel, 0, 0);
+      queue_b = queue_of(channel, 1, 0);
+      u_writer.length_of[queue_a]      = THROUGHPUT_LENGTH;
+      u_writer.length_of[queue_b]      = THROUGHPUT_LENGTH;
+      u_writer.refill_step_of[queue_a] = 1;
+      u_writer.notify_size_of[queue_b] = 8;
+      u_writer.refill_step_of[queue_b] = 8;
+      u_writer.keep_backlog(queue_a, 64);
+      u_writer.keep_backlog(queue_b, 64);
+      u_scoreboard.watch_channel[channel] = 1'b1;
+      u_credits.pace_spread_of[channel]   = 0;
+      u_credits.pace_of[channel]          = RATES_PACES[p];
+      #(RATES_WARMUP_NS);
+
+      @(posedge clk_core);
+      first        = u_scoreboard.log_queue.size();
+      bytes_a      = u_scoreboard.bytes_of_queue[queue_a];
+      bytes_b      = u_scoreboard.bytes_of_queue[queue_b];
+      grants_a     = u_scoreboard.grants_of_queue[queue_a];
+      grants_b     = u_scoreboard.grants_of_queue[queue_b];
+      others       = u_scoreboard.grants - u_scoreboard.grants_of_channel[channel];
+      drops_start  = drops_no_room + drops_release + drops_age;
+      ahead_reads  = 0;
+      ahead_short  = 0;
+      ahead_queue  = queue_a;
+      watched      = {queue_a, queue_b};
+      open_port_watch();
+      window_start = $realtime;
+      #(RATES_WINDOW_NS);
+      @(posedge clk_core);
+      port_watch  = 1'b0;
+      ahead_queue = -1;
+      bytes_a  = u_scoreboard.bytes_of_queue[queue_a] - bytes_a;
+      bytes_b  = u_scoreboard.bytes_of_queue[queue_b] - bytes_b;
+      grants_a = u_scoreboard.grants_of_queue[queue_a] - grants_a;
+      grants_b = u_scoreboard.grants_of_queue[queue_b] - grants_b;
+      others   = u_scoreboard.grants - u_scoreboard.grants_of_channel[channel] - others;
+
+      note($sformatf("credit every %0d cycles: grants A:B %0d:%0d in %0.0f ns (%0d:%0d bytes), quanta %0d:1 give B %0.1f grants",
+                     RATES_PACES[p], grants_a, grants_b, $realtime - window_start, bytes_a, bytes_b,
+                     RATES_QUANTUM_A / RATES_QUANTUM_B, real'(bytes_a) * real'(RATES_QUANTUM_B) /
+                     real'(RATES_QUANTUM_A) / real'(THROUGHPUT_LENGTH)));
+      note($sformatf("credit every %0d cycles: line reads of A: %0d of %0d issued fewer than 8 descriptors ahead of its grant index; least backlog %0d%s",
+                     RATES_PACES[p], ahead_short, ahead_reads, watch_least_backlog, drops_seen(drops_start)));
+      backlog_check($sformatf("credit every %0d cycles", RATES_PACES[p]));
+      if (others != 0)
+        rate_misses.push_back($sformatf("credit every %0d cycles: %0d grants of other channels", RATES_PACES[p], others));
+      pair_check(queue_a, queue_b, RATES_QUANTUM_A, RATES_QUANTUM_B, "A", "B", first,
+                 $sformatf("credit every %0d cycles, A and B", RATES_PACES[p]));
+    end
+
+    u_writer.stop_backlog();
+    u_credits.stop_all();
+    u_credits.give(channel, 2 * 64);
+    drain(30000, "slow rates, part one");
+    u_scoreboard.clear_log();
+    watched = {};
+
+    // part two: four classes beside twenty busy channels
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) begin
+      reg_write(CLASS_QUANTUM + 12'(4 * k), 32'(MIXED_QUANTA[k]));
+      reg_write(CLASS_RATE + 12'(16 * MIXED_CHANNEL + 4 * k), 32'h0);
+      mixed[k] = queue_of(MIXED_CHANNEL, k, 0);
+      u_writer.length_of[mixed[k]]      = 0;
+      u_writer.longest_of[mixed[k]]     = MIXED_LONGEST;
+      u_writer.notify_size_of[mixed[k]] = 8;
+      u_writer.refill_step_of[mixed[k]] = 1 << k;
+    end
+    reg_write(CHANNEL_RATE + 12'(4 * MIXED_CHANNEL), 32'h0);
+    /*verilator unroll_disable*/
+    for (int c = MIXED_FIRST_BUSY; c < MIXED_FIRST_BUSY + MIXED_BUSY_CHANNELS; c++) begin
+      queue = fast_queue(c);
+      u_writer.length_of[queue]      = THROUGHPUT_LENGTH;
+      u_writer.notify_size_of[queue] = 8;
+      u_writer.refill_step_of[queue] = 8;
+      u_writer.keep_backlog(queue, 64);
+    end
+    credit_windows(3400, MIXED_FIRST_BUSY, MIXED_FIRST_BUSY + MIXED_BUSY_CHANNELS - 1);
+    spend_credits(MIXED_CHANNEL, "slow rates, part two");
+    u_scoreboard.watch_channel[MIXED_CHANNEL] = 1'b1;
+    channel_start = u_scoreboard.grants_of_channel[MIXED_CHANNEL];
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) u_writer.keep_backlog(mixed[k], 64);
+    u_credits.pace_of[MIXED_CHANNEL]        = MIXED_PACE;
+    u_credits.pace_spread_of[MIXED_CHANNEL] = 0;
+
+    wait_grants_of_channel(MIXED_CHANNEL, channel_start + 1, 20000, "slow rates, part two");
+    #(MIXED_WARMUP_NS);
+    @(posedge clk_core);
+    first = u_scoreboard.log_queue.size();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) begin
+      bytes_start[k]  = u_scoreboard.bytes_of_queue[mixed[k]];
+      grants_start[k] = u_scoreboard.grants_of_queue[mixed[k]];
+    end
+    channel_start = u_scoreboard.grants_of_channel[MIXED_CHANNEL];
+    drops_start   = drops_no_room + drops_release + drops_age;
+    ahead_reads   = 0;
+    ahead_short   = 0;
+    ahead_queue   = mixed[3];
+    watched       = {mixed[0], mixed[1], mixed[2], mixed[3]};
+    open_port_watch();
+    window_start  = $realtime;
+    wait_grants_of_channel(MIXED_CHANNEL, channel_start + MIXED_GRANTS, 200000, "slow rates, part two");
+    @(posedge clk_core);
+    port_watch  = 1'b0;
+    ahead_queue = -1;
+
+    note($sformatf("four classes, credit every %0d cycles: %0d grants of channel %0d in %0.0f ns", MIXED_PACE,
+                   u_scoreboard.grants_of_channel[MIXED_CHANNEL] - channel_start, MIXED_CHANNEL,
+                   $realtime - window_start));
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++)
+      note($sformatf("four classes: class %0d (quantum %0d): %0d grants, %0d bytes", k, MIXED_QUANTA[k],
+                     u_scoreboard.grants_of_queue[mixed[k]] - grants_start[k],
+                     u_scoreboard.bytes_of_queue[mixed[k]] - bytes_start[k]));
+    note($sformatf("four classes: line reads of class 3: %0d of %0d issued fewer than 8 descriptors ahead of its grant index; least backlog %0d%s",
+                   ahead_short, ahead_reads, watch_least_backlog, drops_seen(drops_start)));
+    backlog_check("four classes");
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      /*verilator unroll_disable*/
+      for (int j = i + 1; j < 4; j++) begin
+        pair_check(mixed[i], mixed[j], MIXED_QUANTA[i], MIXED_QUANTA[j], $sformatf("class %0d", i),
+                   $sformatf("class %0d", j), first, $sformatf("four classes, classes %0d and %0d", i, j));
+      end
+    end
+
+    // verdicts
+    /*verilator unroll_disable*/
+    foreach (rate_misses[i]) note($sformatf("miss: %s", rate_misses[i]));
+    if (rate_misses.size() != 0)
+      fail($sformatf("slow rates: %0d misses, the first: %s", rate_misses.size(), rate_misses[0]));
+
+    u_writer.stop_backlog();
+    u_credits.stop_all();
+    credit_windows(0, MIXED_FIRST_BUSY, MIXED_FIRST_BUSY + MIXED_BUSY_CHANNELS - 1);
+    u_credits.give(MIXED_CHANNEL, 4 * 64);
+    drain(60000, "slow rates, part two");
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) begin
+      u_writer.longest_of[mixed[k]] = 0;
+      u_writer.length_of[mixed[k]]  = THROUGHPUT_LENGTH;
+      reg_write(CLASS_QUANTUM + 12'(4 * k), 32'h200);
+    end
+    u_scoreboard.clear_log();
+    u_memory.in_order = 1'b0;
+    watched = {};
+  endtask
+
   // =========================================================================
   // Run selection
   // =========================================================================
@@ -3747,6 +4099,7 @@ module copperhead_sch_tb;
   initial begin int n; wait (run_started); n = step_of("fast_reads");  if (n >= 0) begin wait (step_index == n); run_fast_reads();  end_step(); end end
   initial begin int n; wait (run_started); n = step_of("slow_class");  if (n >= 0) begin wait (step_index == n); run_slow_class();  end_step(); end end
   initial begin int n; wait (run_started); n = step_of("busy_bank");   if (n >= 0) begin wait (step_index == n); run_busy_bank();   end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("slow_rates");  if (n >= 0) begin wait (step_index == n); run_slow_rates();  end_step(); end end
 
   task automatic finish_run();
     core_cycles(20);

@@ -25,7 +25,10 @@ module tb_descriptor_writer (
   logic [63:0] ring_base;
   int          ring_log2;
   int          gap_percent;
+  // length 0: random lengths, 64 to 2,048 in steps of 8, or 1 to
+  // longest_of where that is set
   int          length_of [512];
+  int          longest_of [512];
   int          backlog_of [512];
   int          kept [$];
   // descriptors per notification (0: one notification per add) and the
@@ -57,6 +60,7 @@ module tb_descriptor_writer (
     /*verilator unroll_disable*/
     for (int q = 0; q < 512; q++) begin
       length_of[q]      = 512;
+      longest_of[q]     = 0;
       backlog_of[q]     = 0;
       notify_size_of[q] = 0;
       refill_step_of[q] = 1;
@@ -96,6 +100,7 @@ module tb_descriptor_writer (
     logic [15:0] length;
     logic [47:0] handle;
     if (length_of[queue] > 0) length = 16'(length_of[queue]);
+    else if (longest_of[queue] > 0) length = 16'($urandom_range(longest_of[queue], 1));
     else length = 16'(8 * $urandom_range(256, 8));
     handle = {epoch, 9'(queue), index, 15'($urandom_range(32767))};
     return {handle, length};
