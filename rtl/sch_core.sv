@@ -148,6 +148,7 @@ module sch_core
   logic         slow_valid;
   logic [8:0]   slow_queue;
   logic         slow_again;
+  logic         tight_valid;
 
   logic         commit_valid;
   logic [8:0]   commit_queue;
@@ -396,6 +397,7 @@ module sch_core
     .slow_valid       (slow_valid),
     .slow_queue       (slow_queue),
     .slow_again       (slow_again),
+    .tight_valid      (tight_valid),
     .channel_stall    (channel_stall),
     .write_valid      (write_valid),
     .write_bank       (write_bank),
@@ -605,6 +607,7 @@ module sch_core
     .slow_valid       (slow_valid),
     .slow_queue       (slow_queue),
     .slow_again       (slow_again),
+    .tight_valid      (tight_valid),
     .check_queue      (check_queue),
     .check_count      (check_count),
     .evaluate_class   (p2_class),

@@ -50,6 +50,7 @@ module sch_enqueue
   input  logic         slow_valid,
   input  logic [8:0]   slow_queue,
   input  logic         slow_again,
+  input  logic         tight_valid,
 
   // flag reads
   input  logic [8:0]   check_queue,
@@ -239,19 +240,30 @@ module sch_enqueue
   // ---------------------------------------------------------------------------
   // Per-queue flags
   // ---------------------------------------------------------------------------
-  // count    descriptors in the head cache from the grant index on
-  // lines    tracked line reads (0 to 2)
-  // pending  descriptors may lie beyond the fetch index
-  // dropped  a line was dropped: read nothing until the queue is idle
-  // slow     rows wait for the head cache: read line k+2 later
-  // slower   (per class) rows of slow queues still wait: read one line ahead
+  // count      descriptors in the head cache from the grant index on
+  // lines      tracked line reads (0 to 2)
+  // pending    descriptors may lie beyond the fetch index
+  // dropped    a line was dropped: read nothing until the queue is idle
+  // slow       rows wait for the head cache: read line k+2 later
+  // slower     (per class) rows of slow queues still wait: read one line ahead
+  // keep_full  (per class) a row came too late for the slow reach: no slow mark
+  // keep_slow  (per class) a row came too late for the slower reach: no slower
   logic [QUEUES-1:0][3:0] count;
   logic [QUEUES-1:0][1:0] lines;
   logic [511:0] pending;
   logic [511:0] slow;
   logic [CLASSES-1:0] slower;
+  logic [CLASSES-1:0] keep_full;
+  logic [CLASSES-1:0] keep_slow;
+  logic [6:0]   grant_class;
+  logic         slow_now;
+  logic         slower_now;
   logic         starved;
+  logic         starved_slow;
   logic         starved_slower;
+  logic         step_slow;
+  logic         step_slower;
+  logic [8:0]   step_queue;
 
   logic        push;
   logic [3:0]  grant_count;
@@ -270,18 +282,65 @@ module sch_enqueue
 
   // the last cached descriptor goes while a line is still on its way
   assign starved = (grant_count == 4'd0) && (lines[grant_queue] != 2'd0);
-  assign starved_slower = starved && slower[grant_queue[8:2]];
+
+  // reach of the granted queue
+  assign grant_class    = grant_queue[8:2];
+  assign slow_now       = slow[grant_queue];
+  assign slower_now     = slower[grant_class];
+  assign starved_slow   = starved && slow_now && !slower_now;
+  assign starved_slower = starved && slow_now && slower_now;
+
+  // the step back is registered before it fans out to the flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_slow   <= 1'b0;
+      step_slower <= 1'b0;
+    end else begin
+      step_slow   <= grant_valid && starved_slow;
+      step_slower <= grant_valid && starved_slower;
+    end
+    step_queue <= grant_queue;
+  end
 
   // A queue that starves steps back one reach: its class from slower, or
-  // the queue from slow.
+  // the queue from slow. A row that came too late for the next shorter
+  // reach holds its class at its reach until a queue of the class restarts.
+  // Holding the class after a starve as well cost test=in_flight, whose
+  // queues starve at the start of their turns while the reach is cut.
   for (genvar c = 0; c < CLASSES; c++) begin : g_class
+    logic class_step;
+    logic class_check;
+    logic class_restart;
+
+    assign class_step    = step_queue[8:2] == 7'(c);
+    assign class_check   = slow_queue[8:2] == 7'(c);
+    assign class_restart = commit_valid && commit_restart && (commit_queue[8:2] == 7'(c));
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slower[c] <= 1'b0;
-      end else if (slow_valid && slow_again && slow_queue[8:2] == 7'(c)) begin
-        slower[c] <= 1'b1;
-      end else if (grant_valid && starved && grant_queue[8:2] == 7'(c)) begin
+      end else if ((tight_valid && class_check) || (step_slower && class_step)) begin
         slower[c] <= 1'b0;
+      end else if (slow_valid && slow_again && class_check && !keep_slow[c]) begin
+        slower[c] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        keep_full[c] <= 1'b0;
+        keep_slow[c] <= 1'b0;
+      end else begin
+        if (tight_valid && !slow_again && class_check) begin
+          keep_full[c] <= 1'b1;
+        end else if (class_restart) begin
+          keep_full[c] <= 1'b0;
+        end
+        if (tight_valid && slow_again && class_check) begin
+          keep_slow[c] <= 1'b1;
+        end else if (class_restart) begin
+          keep_slow[c] <= 1'b0;
+        end
       end
     end
   end
@@ -306,10 +365,11 @@ module sch_enqueue
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slow[q] <= 1'b0;
-      end else if (slow_hit) begin
-        slow[q] <= 1'b1;
-      end else if (grant_hit && starved && !starved_slower) begin
+      end else if ((tight_valid && !slow_again && slow_queue[8:2] == 7'(q / 4)) ||
+                   (step_slow && step_queue == 9'(q))) begin
         slow[q] <= 1'b0;
+      end else if (slow_hit && !keep_full[q / 4]) begin
+        slow[q] <= 1'b1;
       end
     end
 

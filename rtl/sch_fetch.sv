@@ -57,6 +57,7 @@ module sch_fetch
   output logic          slow_valid,
   output logic [8:0]    slow_queue,
   output logic          slow_again,
+  output logic          tight_valid,
 
   // channels without credit or channel tokens for one pick
   input  logic [31:0]   channel_stall,
@@ -150,6 +151,7 @@ module sch_fetch
   logic [2:0]         issue_room;
   logic [15:0]        fetch_ahead_next;
   logic [15:0]        line_index;
+  logic [1:0]         line_reach;
 
   logic        issue_pop;
   logic [2:0]  issue_stored;
@@ -208,6 +210,7 @@ module sch_fetch
   end
 
   assign line_index = p4_grant_index + 16'(start);
+  assign line_reach = restart ? REACH_RESTART : (!p4_slow ? REACH_FULL : (p4_slower ? REACH_SLOWER : REACH_SLOW));
 
   issue_t push_one;
   issue_t push_two;
@@ -229,9 +232,9 @@ module sch_fetch
     commit_grant_index <= p4_grant_index;
     commit_fetch_ahead <= fetch_ahead_next;
     push_one           <= '{queue: p4_queue, line: line_index[15:3], first: first_one,
-                            last: last_one, slow: p4_slow, has_older: 1'b0};
+                            last: last_one, reach: line_reach, has_older: 1'b0};
     push_two           <= '{queue: p4_queue, line: line_index[15:3] + 13'd1, first: 3'd0,
-                            last: last_two, slow: p4_slow, has_older: 1'b1};
+                            last: last_two, reach: line_reach, has_older: 1'b1};
   end
 
   assign commit_fetch = 15'(commit_grant_index + commit_fetch_ahead);
@@ -257,7 +260,7 @@ module sch_fetch
   logic [1:0]                 entry_got    [TRACKER_ENTRIES];
   logic [1:0]                 entry_done   [TRACKER_ENTRIES];
   logic [TRACKER_ENTRIES-1:0] entry_older;
-  logic [TRACKER_ENTRIES-1:0] entry_slow;
+  logic [1:0]                 entry_reach  [TRACKER_ENTRIES];
   logic [TRACKER_ENTRIES-1:0] entry_request;
   logic [TRACKER_ENTRIES-1:0] entry_sent;
   logic [TRACKER_ENTRIES-1:0] entry_beats;
@@ -590,11 +593,19 @@ module sch_fetch
   assign install_queue = stage_queue;
   assign install_count = stage_count;
 
-  // a row that has waited for its queue to drain marks the queue slow
-  assign slow_valid = select_valid && !check_discard && !check_give_up && check_order &&
+  // row holding the first slot that its line needs
+  logic check_first;
+
+  assign check_first = !check_row || !entry_need[check_tag][0];
+
+  // A first row that has waited for its queue to drain marks the queue
+  // slow. Its wait is what the line would have to spare if read four picks
+  // later. The other row of a line waits four picks longer and marks nothing.
+  logic slow_found;
+  logic tight_found;
+
+  assign slow_found = select_valid && !check_discard && !check_give_up && check_order && check_first &&
                       (check_count > 4'd4) && (buffer_age[select_id] >= 4'(SLOW_AGE));
-  assign slow_queue = check_queue;
-  assign slow_again = entry_slow[check_tag];
 
   // drops: from the intake (no buffer) or from a buffer given up
   assign drop_valid = beat_no_room || beat_skip_drop || check_give_up;
@@ -799,6 +810,29 @@ module sch_fetch
     end
   end
 
+  // A first row staged without waiting, with one to four descriptors
+  // cached, would have come too late at a reach four picks shorter, so it
+  // holds its class at the reach it was read at (slow_again tells which).
+  // Rows read at the slower reach or by a restart tell nothing of the kind,
+  // nor do rows staged while the reach is cut, and one that finds none
+  // cached belongs to a queue that has starved.
+  assign tight_found = check_stage && check_first && !buffer_waiting[select_id] && (check_count != 4'd0) &&
+                       (reach_cut == '0) &&
+                       (entry_reach[check_tag] == REACH_FULL || entry_reach[check_tag] == REACH_SLOW);
+
+  // registered before they fan out to the class and queue flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slow_valid  <= 1'b0;
+      tight_valid <= 1'b0;
+    end else begin
+      slow_valid  <= slow_found;
+      tight_valid <= tight_found;
+    end
+    slow_queue <= check_queue;
+    slow_again <= entry_reach[check_tag] == REACH_SLOW;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reach_full   <= 8'(FETCH_AHEAD);
@@ -993,7 +1027,7 @@ module sch_fetch
         entry_first[e] <= next_issue.first;
         entry_last[e]  <= next_issue.last;
         entry_need[e]  <= {next_issue.last > 4'd4, next_issue.first < 3'd4};
-        entry_slow[e]  <= next_issue.slow;
+        entry_reach[e] <= next_issue.reach;
       end
     end
   end

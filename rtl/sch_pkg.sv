@@ -23,17 +23,20 @@ package sch_pkg;
   // the grant index after the pick: line k+2 goes out at the third pick of
   // line k. A queue marked slow reads line k+2 at the seventh pick of line
   // k, and one whose class is also marked slower reads line k+1 at the third
-  // pick of line k. Reading line k+2 at the first pick made rows wait about
-  // 130 ns for their head-cache rows at 28 M/s a queue, which overflowed the
-  // row buffers.
+  // pick of line k, unless its class is held at a longer reach. Reading line
+  // k+2 at the first pick made rows wait about 130 ns for their head-cache
+  // rows at 28 M/s a queue, which overflowed the row buffers.
   localparam int FETCH_AHEAD        = 14;
   localparam int FETCH_AHEAD_SLOW   = 10;
   localparam int FETCH_AHEAD_SLOWER = 6;
 
-  // A queue is marked slow when one of its rows has waited this many ticks
-  // of 64 cycles for its head-cache row, and its class slower when a row of
-  // a line read at the slow reach does so. Rows of a queue served at its
-  // fair share seldom wait over 100 cycles, and must not mark it.
+  // A queue is marked slow when the first row of one of its lines has
+  // waited this many ticks of 64 cycles for its head-cache row, and its
+  // class slower when the first row of a line read at the slow reach does
+  // so. That wait is what the line would have to spare if read four picks
+  // later. With reads of 422 ns, queues below about 13.5 M/s are marked slow
+  // and below about 7.5 M/s slower. Rows of a queue served at its fair share
+  // seldom wait over 100 cycles, and must not mark it.
   localparam int SLOW_AGE = 4;
 
   // Mean row-buffer use over 64 cycles that cuts the reach of every queue
@@ -83,9 +86,15 @@ package sch_pkg;
     logic [12:0] line;
     logic [2:0]  first;
     logic [3:0]  last;
-    logic        slow;
+    logic [1:0]  reach;
     logic        has_older;
   } issue_t;
+
+  // Reach a line was read at, kept with its tracker entry
+  localparam logic [1:0] REACH_FULL    = 2'd0;
+  localparam logic [1:0] REACH_SLOW    = 2'd1;
+  localparam logic [1:0] REACH_SLOWER  = 2'd2;
+  localparam logic [1:0] REACH_RESTART = 2'd3;
 
   // Bank of queue j of class (channel, class)
   function automatic logic [1:0] state_bank(input logic [8:0] queue);
