@@ -487,16 +487,36 @@ pending      1     notification, drop; evaluation   descriptors may lie beyond t
                                                     fetch index
 dropped      1     drop; cleared by restart         read nothing until the queue is
                                                     idle
-slow         1     row waited 192 to 256 cycles;    read line k+2 at the seventh pick
-                   cleared when the queue starves   of line k
-                   and its class is not slower
+slow         1     first row of a line waited 192   read line k+2 at the seventh pick
+                   to 256 cycles; cleared when the  of line k
+                   queue starves at the slow reach
 ===========  ====  ===============================  ==================================
 
-Each class also keeps a slower flag in flops. It is set when a row of a line
-that a slow queue of the class read waits 192 to 256 cycles, and cleared
-when a queue of the class starves. A slow queue of a slower class reads one
-line ahead. A queue starves when its last cached descriptor is granted while
-a line of it is still tracked.
+The first row of a line is the row that holds the first slot the line
+needs: row 0, or row 1 for a line read again from slot 4 on. Each class also
+keeps three flags in flops, given below.
+
+===========  ===============================  ==================================
+Flag         Set or changed by                Function
+===========  ===============================  ==================================
+slower       first row of a line read at the  slow queues of the class read one
+             slow reach waited 192 to 256     line ahead
+             cycles; cleared when a queue of
+             the class starves at the slower
+             reach
+keep_full    first row of a line read at the  clears the slow flags of the
+             full reach staged without        class's queues and keeps them
+             waiting with one to four         clear
+             descriptors cached, while the
+             reach was not cut; cleared when
+             a queue of the class restarts
+keep_slow    the same for a line read at the  clears the slower flag and keeps
+             slow reach                       it clear
+===========  ===============================  ==================================
+
+A queue starves when its last cached descriptor is granted while a line of
+it is still tracked. A starve at the full reach changes no flag, and a
+starve does not hold a class.
 
 A queue is idle when count and lines are both zero. Notifications and drops
 win over an evaluation that clears pending in the same cycle, and a
@@ -549,7 +569,8 @@ need           2     rows holding slots first to last-1
 got            2     rows received into a row buffer
 done           2     rows written to the head cache or thrown away
 older          1     an older line of the same queue is still tracked
-slow           1     read at the reach of a slow queue
+reach          2     reach the line was read at: full, slow, slower,
+                     or a restart
 request        1     read waits to be sent
 sent           1     read taken by the request port
 beats          1     all four beats received
@@ -616,9 +637,9 @@ queue's word after the grant. The rules are listed below.
    ahead of the grant index, fewer than two lines are tracked and the issue
    queue has room. The reach is 14, so line k+2 is read at the third pick of
    line k. It is 10 for a slow queue and 6 for a slow queue of a slower
-   class (section 14.4). The issue queue holds four reads. A queue that
-   already tracks a line needs two free places, so the last place is kept
-   for a queue that tracks none.
+   class, where the flags of section 14.4 apply. The issue queue holds four
+   reads. A queue that already tracks a line needs two free places, so the
+   last place is kept for a queue that tracks none.
 
    Every reach is cut by one after each tick of 64 cycles in which the mean
    number of row buffers in use exceeds 7, and given back by one after a

@@ -483,12 +483,26 @@ is installed about 65 cycles after the pick that reads it, which floors of
 that are picked often keep the reach they need.
 
 A queue served well below its fair share, for example a class of a channel
-short of credit, holds its rows for longer. A row that waits 192 cycles
-marks its queue slow, which happens below about 22 M/s at L = 422 ns. A slow
-queue reads line k+2 at the seventh pick of line k, nine picks before it is
-needed, which covers L up to about 20 M/s. A second long wait marks the
-class slower, and the queue then reads one line ahead. A queue that runs dry
-with a line in flight steps back one of these marks.
+short of credit, holds its rows for longer, and may read its lines later as
+long as each still comes back before the grants reach it. A line read four
+picks later has four picks less to spare. The first row that a line needs
+waits for its head-cache row about as long as the line would have to spare
+if it were read four picks later, and the other row waits four picks more.
+Only the first row therefore marks anything. When it waits 192 cycles, its
+queue is marked slow, which happens below about 13.5 M/s at L = 422 ns, and
+the queue reads line k+2 at the seventh pick of line k, four picks later.
+When the first row of a line read at that reach waits 192 cycles again,
+below about 7.5 M/s, the class is marked slower, and its slow queues read
+line k+1 at the third pick of line k.
+
+A wait spans the picks of one stretch of time, while a class that takes
+turns with other classes is picked in bursts at its channel's pace, and a
+queue within its class likewise. A first row that finds one to four
+descriptors cached when it is first checked would have come too late if
+read four picks later. While the reach is not cut, such a row holds its
+class at the reach the line was read at, and the marks that would shorten
+it no longer apply until a queue of the class restarts. A queue that runs
+dry with a line in flight steps back one mark.
 
 8 Shaper and credits
 ====================

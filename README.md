@@ -110,10 +110,12 @@ Open:
   (`runs/reach_floor.rst`). The sweep runs starts 1 to 10 and does not
   reach it. The cut's thresholds were set on the fault probes alone.
 - In request order at 20 ns, about 6% of line reads are still repeated
-  (149 of 2,380 in the RTL probe), at 893 M/s. The slower mark is kept per
-  class, so queues of very different rates in one class share it, and a
-  queue marked slow at 20 to 22 M/s has little margin at its reach (nine
-  picks take about 409 ns at 22 M/s, against a 422 ns read).
+  (149 of 2,380 in the RTL probe), at 893 M/s.
+- A class held at a longer reach (specification, section 7.5) stays held
+  until one of its queues restarts. A backlogged class that was once picked
+  in a burst keeps the full or slow reach, and so does a slow queue that
+  shares its class with a faster one, so their rows wait longer in the row
+  buffers (`runs/slow_reach.rst`).
 - A zero quantum stalls the whole channel; the interface specification
   forbids it (section 9.1).
 - The block holds about 141,000 cells at synthesis, 2.8 times the plan's
