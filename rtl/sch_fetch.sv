@@ -210,7 +210,8 @@ module sch_fetch
   end
 
   assign line_index = p4_grant_index + 16'(start);
-  assign line_reach = restart ? REACH_RESTART : (!p4_slow ? REACH_FULL : (p4_slower ? REACH_SLOWER : REACH_SLOW));
+  // only the probe of a restart issues a line, so the probe flop stands for it
+  assign line_reach = p4_probe ? REACH_RESTART : (!p4_slow ? REACH_FULL : (p4_slower ? REACH_SLOWER : REACH_SLOW));
 
   issue_t push_one;
   issue_t push_two;
