@@ -94,6 +94,8 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
 38   184983f    GDS, from synthesis   +15.7 ps  0         +13.4 ps  809       0     140,712  --     release_1_2.rst
 39   16fe97c    GDS, port nets kept   +18.5 ps  0         +13.7 ps  1,353     0     140,712  --     release_1_2.rst
 40   28029a1    power and drop        --        --        --        --        --    --       --     release_1_2.rst
+41   1859424    bench, slow marks     --        --        --        --        --    142,804  --     slow_reach.rst
+                and class hold
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
 Cells are those of synthesis. Runs 15, 18 and 19 give the standard cells
