@@ -54,9 +54,10 @@ The AHB outputs change only at ``clk_fab`` edges after      9, 11
 rises is served; no transfer gets ERROR for the fab reset
 The read-ahead of lines is cut while the row buffers fill,  14.4, 14.8
 so replies of 20 to 400 ns in any order hold 900 M/s
-A slow queue reads two lines ahead, and one line ahead      14.4, 14.6
-only when it is slower still, so it no longer runs dry
-at its line ends
+A slow queue is marked by the wait of the first row of a    14.4, 14.6
+line alone, and a class whose rows come with little to
+spare is held at its reach, so queues served at
+12 to 20 M/s no longer run dry at their line ends
 A notification for a state bank whose write queue is full   4, 14.1
 waits in one of four shared slots, so notifications of
 the other banks still pass

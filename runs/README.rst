@@ -96,6 +96,11 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
 40   28029a1    power and drop        --        --        --        --        --    --       --     release_1_2.rst
 41   59c9f55    release run, record   +20.5 ps  0         +12.7 ps  1,353     0     140,712  53.4%  release_1_2.rst
                 FAIL
+42   59c9f55    exceptions, slack,    +20.5 ps  --        --        --        --    --       --     release_1_2.rst
+                size, record,
+                stopped
+43   1859424    bench, slow marks     --        --        --        --        --    142,804  --     slow_reach.rst
+                and class hold
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
 Cells are those of synthesis. Runs 15, 18 and 19 give the standard cells

@@ -102,25 +102,25 @@ Open:
 - Release 1.2 is not signed off. Its release run (run 41, commit 59c9f55)
   failed on the record alone: the layout has 32,068 excepted endpoints,
   where `runs/signoff.csv` holds the 32,072 of run 37's older layout.
-- A class served at 13 to 16 M/s on a credit-paced channel still runs dry
-  at its line ends, so the DRR shares of its channel break (one class of
-  quantum 4096 against one of 128 at one credit every 60 to 64 cycles gets
-  16 to 26 times the other's grants, where the quanta give 32). The slower
-  mark sets a reach of 6, whose five picks take less than a 422 ns read at
-  those rates. The mend changes the RTL, so release 1.2 is to be laid out
-  again and given its release run with the record renewed.
-- The bench's twelve runs take 58.5 s together in sign-off (run 41), over
-  the 40 s that sign-off advises for a bench on the RTL.
+- `slow_rates` misses from random start 14 of the bench sweep: its part
+  with four classes beside twenty busy channels drops five lines through
+  row-buffer age give-ups, and two pairs of classes leave the DRR bound
+  (`runs/slow_reach.rst`). It is a listed miss of the sweep.
+- The bench's twelve runs took 58.5 s together in sign-off (run 41), over
+  the 40 s that sign-off advises for a bench on the RTL, and `slow_rates`
+  adds about 13 s as a thirteenth run.
 - Reads of 60 ns in random order repeat more than a tenth of their lines
   from one random start in 40 (start 16: 101 of 989, against the bound of
   98 of `fast_reads`), before and after the floor of the reach cut
   (`runs/reach_floor.rst`). The sweep runs starts 1 to 10 and does not
   reach it. The cut's thresholds were set on the fault probes alone.
 - In request order at 20 ns, about 6% of line reads are still repeated
-  (149 of 2,380 in the RTL probe), at 893 M/s. The slower mark is kept per
-  class, so queues of very different rates in one class share it, and a
-  queue marked slow at 20 to 22 M/s has little margin at its reach (nine
-  picks take about 409 ns at 22 M/s, against a 422 ns read).
+  (149 of 2,380 in the RTL probe), at 893 M/s.
+- A class held at a longer reach (specification, section 7.5) stays held
+  until one of its queues restarts. A backlogged class that was once picked
+  in a burst keeps the full or slow reach, and so does a slow queue that
+  shares its class with a faster one, so their rows wait longer in the row
+  buffers (`runs/slow_reach.rst`).
 - A zero quantum stalls the whole channel; the interface specification
   forbids it (section 9.1).
 - The block holds about 141,000 cells at synthesis, 2.8 times the plan's
