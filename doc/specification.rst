@@ -1047,10 +1047,16 @@ Release 1.2: notifications  With one descriptor per notification and half   Thro
 for a full state bank wait  the active queues in one bank, enq_ready held   of the run records
 in four shared slots        the rate at 728 to 759 M/s
 (section 5.3)
+Release 1.2: a queue is     A class served at 13 to 16 M/s on a credit-     Slow reach of the
+marked slow by the first    paced channel still ran dry at its line ends    run records
+row of a line alone, and a  (794 grants against 50 where the quanta give
+class whose rows come with  32 to 1)
+little to spare is held at
+its reach (section 7.5)
 ==========================  ==============================================  ==================
 
 Release 1.1 was made as a functional ECO of release 1.0's layout and was
-not released. Release 1.2 holds its rule and the five changes above in the
+not released. Release 1.2 holds its rule and the six changes above in the
 RTL itself, and is laid out again from synthesis in the same outline, with
 every pin in release 1.0's place.
 

@@ -101,6 +101,7 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
                 stopped
 43   1859424    bench, slow marks     --        --        --        --        --    142,804  --     slow_reach.rst
                 and class hold
+44   22472d4    GDS, from synthesis   +39.5 ps  0         +14.4 ps  675       0     142,795  --     release_1_2.rst
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
 Cells are those of synthesis. Runs 15, 18 and 19 give the standard cells
@@ -133,3 +134,6 @@ timing after its ECO stage and the router's DRC count.
 Run 41 is the release run of commit 59c9f55. It rebuilt the layout of run
 39 (the same routed DEF), and gives setup and hold from sign-off's timing,
 the overflow of run 39 and the deck's DRC count in the whole run.
+Run 44 lays out the RTL with the slow-reach mend from synthesis and gives
+setup and hold from the flow's timing after its ECO stage and the router's
+DRC count. Run 43 gives the cells of synthesis with the nine macros.

@@ -29,6 +29,7 @@ Run  Commit   RTL                                            Setup        Hold F
 39   16fe97c  the same, each port kept on its one buffer      +18.5 ps     +13.7    140,712
 40   28029a1  power and drop of run 39's layout (sign-off)   --           --       --
 41   59c9f55  release run of run 39's layout (sign-off)       +20.5 ps     +12.7    140,712
+44   22472d4  with the slow-reach mend, from synthesis       +39.5 ps     +14.4    142,795
 ===  =======  =============================================  ===========  =======  =======
 
 Cells are the standard cells at synthesis. In run 33, sign-off's slack and
@@ -170,6 +171,17 @@ Run 42, sign-off's exceptions, slack and size checks with the record on
 the same layout, was stopped by the end of the session after slack (60 of
 60) and size had passed, before its exceptions check ended, so the record
 was not renewed.
+
+Run 44 lays out commit 22472d4, whose RTL marks a slow queue by the first
+row of a line alone and holds a class at its reach after a row that came
+with little to spare (``runs/slow_reach.rst``). The flow's ECO stage found
+setup met by 39.5 ps in capture and 47.7 ps in func before any repair, and
+its hold repair of func left hold at +14.4 ps. Global routing ended with 675
+tracks of overflow on 658 gcell edges, the router with no violation, and
+the abstract is 1.0's byte for byte. Synthesis gives 142,795 standard cells,
+2,083 more than run 39, for the two reach bits of each tracker entry, the
+two hold flags of each class and the registered mark events. The views and
+the picture are taken from this layout.
 
 3 Not checked
 =============

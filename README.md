@@ -34,15 +34,21 @@ rebuilt the layout of run 39 (the same routed DEF), and 30 checks passed,
 among them the five that failed in run 37, and every own check. It ended in
 SIGNOFF FAIL on the record check alone: the layout has 32,068 excepted
 endpoints, where `runs/signoff.csv` holds the 32,072 of run 37's older
-layout, and the check held that count to within 0.02. Every other figure lies
-within 2% of the record. The figures of 1.2 below come from run 41 unless
-the row names another run; the commits after 59c9f55 change documents and
-run records only.
+layout, and the check held that count to within 0.02.
+
+Since then the RTL has a further mend, for slow queues that still ran dry
+at 13 to 16 M/s (`runs/slow_reach.rst`), and the block is laid out again
+from synthesis (run 44, commit 22472d4): the flow's timing after its ECO
+stage gives setup +39.5 ps in capture and +47.7 ps in func, hold +14.4 ps,
+no router violation, and the abstract is still 1.0's byte for byte. The
+views and picture come from that layout. It has no sign-off run yet, so the
+figures of 1.2 below are those of run 41, on the RTL before this mend,
+unless the row names another run.
 
 ![Routed layout of release 1.2](doc/images/layout.png)
 
 The picture shows the layout of release 1.2 (335.2 x 211.1 um die), drawn
-by `scripts/layout_picture.py` from its final DEF (runs 39 and 41): the four
+by `scripts/layout_picture.py` from its final DEF (run 44): the four
 head-cache banks across the middle, the five register files on the north
 edge, fetch (orange) to the west, enqueue (magenta) to the south, and the
 shaper and class stage (blues) to the east.
@@ -101,7 +107,9 @@ Open:
 
 - Release 1.2 is not signed off. Its release run (run 41, commit 59c9f55)
   failed on the record alone: the layout has 32,068 excepted endpoints,
-  where `runs/signoff.csv` holds the 32,072 of run 37's older layout.
+  where `runs/signoff.csv` holds the 32,072 of run 37's older layout. The
+  next step is the release run of the layout of run 44, with the record
+  renewed (`SIGNOFF_FLAGS="--release --record"`, about 3.6 hours).
 - `slow_rates` misses from random start 14 of the bench sweep: its part
   with four classes beside twenty busy channels drops five lines through
   row-buffer age give-ups, and two pairs of classes leave the DRR bound
