@@ -178,7 +178,7 @@ Step  Action                                              Wait after it
 ``test_mode``, ``scan_en`` and ``clk_scan`` are held low. The 16 scan chains
 run from ``scan_in[15:0]`` to ``scan_out[15:0]``: chains 0 to 12 hold
 ``clk_core`` flops, 13 and 14 ``clk_mem`` flops and 15 the ``clk_fab`` flops.
-In release 1.2 they hold 95 to 2,067 flops each (section 14). In test mode
+In release 1.2 they hold 95 to 2,094 flops each (section 14). In test mode
 the reset synchronizers are bypassed, and the reset pins reach the logic
 directly.
 
@@ -588,8 +588,8 @@ every open item of the block.
 14 Release 1.2
 ==============
 
-Release 1.2 holds release 1.1's row-buffer rule and five mends of 1.0 and
-1.1 (release notes, section 2.1), and is laid out again from synthesis. No
+Release 1.2 holds release 1.1's row-buffer rule and the mends of 1.0 and
+1.1 that the release notes list (section 2.1), and is laid out again from synthesis. No
 port, register or field changes. The table gives what changes for the chip.
 
 =================================  ==============================================
@@ -599,8 +599,8 @@ Outline, pins, layers, pin order   as 1.0 (every pin placed from 1.0's abstract)
 Macro places, supply pins, bumps   as 1.0
 Netlist, GDS, SPEF                 new
 Timing models, SDC views           rebuilt from 1.2's layout
-Scan chains 0 and 1                2,066 flops each
-Scan chains 2 to 12                2,067 flops each
+Scan chains 0 to 3                 2,093 flops each
+Scan chains 4 to 12                2,094 flops each
 Scan chains 13 and 14              890 flops each (``clk_mem``)
 Scan chain 15                      95 flops (``clk_fab``)
 =================================  ==============================================

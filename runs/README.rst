@@ -102,6 +102,9 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
 43   1859424    bench, slow marks     --        --        --        --        --    142,804  --     slow_reach.rst
                 and class hold
 44   22472d4    GDS, from synthesis   +39.5 ps  0         +14.4 ps  675       0     142,795  --     release_1_2.rst
+45   f75c304    release run with the  --        --        --        --        --    142,795  53.8%  release_1_2.rst
+                record, refused;
+                own checks pass
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
 Cells are those of synthesis. Runs 15, 18 and 19 give the standard cells

@@ -30,6 +30,7 @@ Run  Commit   RTL                                            Setup        Hold F
 40   28029a1  power and drop of run 39's layout (sign-off)   --           --       --
 41   59c9f55  release run of run 39's layout (sign-off)       +20.5 ps     +12.7    140,712
 44   22472d4  with the slow-reach mend, from synthesis       +39.5 ps     +14.4    142,795
+45   f75c304  release run with the record, refused           --           --       142,795
 ===  =======  =============================================  ===========  =======  =======
 
 Cells are the standard cells at synthesis. In run 33, sign-off's slack and
@@ -182,6 +183,26 @@ the abstract is 1.0's byte for byte. Synthesis gives 142,795 standard cells,
 2,083 more than run 39, for the two reach bits of each tracker entry, the
 two hold flags of each class and the registered mark events. The views and
 the picture are taken from this layout.
+
+Run 45 was ``make signoff SIGNOFF_FLAGS="--release --record" THREADS=8``
+of commit f75c304 from a clean clone. It rebuilt the layout of run 44 (the
+same routed DEF), and sign-off refused to start:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The project's own checks beside it ran to the end and passed on the new
+layout. The scan flush found no mismatch in the 16 chains (chains 0 to 3
+of 2,093 flops, 4 to 12 of 2,094, 13 and 14 of 890, and 15 of 95). The OCC
+pulses passed in zero delay and with SDF, and the clock check passed in
+every mode (capture at SS: 35.8 ps of skew, insertion 289.5 to 325.3 ps on
+``clk_core``). The layout figures give 5.4% SLVT of 165,066 logic cells and
+53.8% utilization, and the four-state reset run and the views check passed
+(64 arcs within 1.12 ps). The bench sweep passed 284 of 286 runs, the two
+misses being the listed ones (slow_rates from start 14, fast_reads from
+start 16). Run 46 is sign-off of the same build with the record alone
+(``make signoff-run SIGNOFF_FLAGS=--record SIGNOFF_JOBS=13``).
 
 3 Not checked
 =============

@@ -41,9 +41,13 @@ at 13 to 16 M/s (`runs/slow_reach.rst`), and the block is laid out again
 from synthesis (run 44, commit 22472d4): the flow's timing after its ECO
 stage gives setup +39.5 ps in capture and +47.7 ps in func, hold +14.4 ps,
 no router violation, and the abstract is still 1.0's byte for byte. The
-views and picture come from that layout. It has no sign-off run yet, so the
-figures of 1.2 below are those of run 41, on the RTL before this mend,
-unless the row names another run.
+views and picture come from that layout. Run 45, the release run of
+commit f75c304, was refused by sign-off, which does not write the record
+in a release run, but the project's own checks in it all passed on that
+layout. Run 46, the whole sign-off of that build with the record and without
+the release bars, was started after it.
+The figures of 1.2 below are those of run 41, on the RTL before this mend,
+unless the row names run 44 or 45.
 
 ![Routed layout of release 1.2](doc/images/layout.png)
 
@@ -69,15 +73,15 @@ of each release. Release 1.0's figures come from run 19, its release run
 | Testbench runs on the RTL | 12 of 12 pass | 12 of 12 | 12 of 12 (sign-off's bench, 18 of 18 items) | 41 |
 | Line and branch coverage | at least 90% each | 99.8% and 99.8% | 99.59% and 99.66% (sign-off's coverage) | 41 |
 | Mutants caught, all modules and control logic | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | 28 of 30 and 20 of 20 | 41 |
-| Standard cells at synthesis | about 50,000 (bar 150,000) | 137,527 | 140,712 | 41 |
+| Standard cells at synthesis | about 50,000 (bar 150,000) | 137,527 | 142,795 | 44 |
 | Setup at SS, every mode | met | +39.8 ps (capture), +40.5 ps (func) | +20.5 ps (capture), +21.2 ps (func), +281 ps (shift) in sign-off's timing | 41 |
 | Hold at SS and FF, every mode | met | +14.0 ps (FF, every mode) | +12.7 ps at FF (every mode), +27.9 ps at SS, in sign-off's timing | 41 |
 | Testbench on the synthesized and routed netlists | every run from four starts | 24 of 24 items (96 runs) | 24 of 24 items | 41 |
-| Clock slew at TT, skew and insertion | sign-off's clocks; skew at most 80 ps, insertion at most 420 ps | 39.3 ps, 311.5 ps | clocks check passes (27 of 27); own clock check 36.9 ps of skew, 315.7 ps of insertion at most (capture, SS) | 41 |
-| SLVT share of cells | at most 35% | 11.8% of routed cells | 5.6% of 163,087 routed logic cells | 41 |
+| Clock slew at TT, skew and insertion | sign-off's clocks; skew at most 80 ps, insertion at most 420 ps | 39.3 ps, 311.5 ps | clocks check passes (27 of 27, run 41); own clock check 35.8 ps of skew, 325.3 ps of insertion at most (capture, SS) | 41, 45 |
+| SLVT share of cells | at most 35% | 11.8% of routed cells | 5.4% of 165,066 routed logic cells | 45 |
 | Static IR drop per rail | at most 3% | 2.29% VDD, 2.36% VSS | 2.22% VDD, 2.20% VSS, at 125.4 mW on the workload at TT | 41 |
-| OCC pulses per capture trigger, runts | exactly two, none | two, none (zero delay and SDF) | two, none (zero delay and SDF) | 41 |
-| Scan chains flushed on the routed netlist | no mismatch | 16 chains of 95 to 2,026 flops, no mismatch | 16 chains of 95 to 2,067 flops, no mismatch | 41 |
+| OCC pulses per capture trigger, runts | exactly two, none | two, none (zero delay and SDF) | two, none (zero delay and SDF) | 45 |
+| Scan chains flushed on the routed netlist | no mismatch | 16 chains of 95 to 2,026 flops, no mismatch | 16 chains of 95 to 2,094 flops, no mismatch | 45 |
 | DRC, LVS, equivalence | pass | pass | pass (drc 3 of 3 with no violation, lvs 7 of 7, equiv 6 of 6, rtl 6 of 6) | 41 |
 | Crossings | every crossing listed | pass | pass (14 of 14, the AHB port hold's one-stage release listed with its reason) | 41 |
 | Slew, capacitance, port buffers | within limits, a buffer at every port | no miss | pass (electrical 19 of 19) | 41 |
@@ -108,8 +112,9 @@ Open:
 - Release 1.2 is not signed off. Its release run (run 41, commit 59c9f55)
   failed on the record alone: the layout has 32,068 excepted endpoints,
   where `runs/signoff.csv` holds the 32,072 of run 37's older layout. The
-  next step is the release run of the layout of run 44, with the record
-  renewed (`SIGNOFF_FLAGS="--release --record"`, about 3.6 hours).
+  layout of run 44 needs the record renewed in a run of its own
+  (`SIGNOFF_FLAGS=--record`, run 46) and then a release run of the commit
+  that holds it (`SIGNOFF_FLAGS=--release`, about 3.6 hours each).
 - `slow_rates` misses from random start 14 of the bench sweep: its part
   with four classes beside twenty busy channels drops five lines through
   row-buffer age give-ups, and two pairs of classes leave the DRR bound
