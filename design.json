@@ -90,7 +90,7 @@
     "plusargs": [
       "+test=fetch",
       "+test=credits,in_flight",
-      "+test=drr,grant_order,slow_class",
+      "+test=slow_rates,drr,grant_order,slow_class",
       "+test=shaping",
       "+test=blocked,filled_8",
       "+test=banks,filled_16,busy_bank",
@@ -99,8 +99,7 @@
       "+test=reset_mixed,test_mode,fab_release_edges,fab_reset_slow_access",
       "+test=registers,give_up_clash",
       "+test=workload,fast_reads",
-      "+test=random",
-      "+test=slow_rates"
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

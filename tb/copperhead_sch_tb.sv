@@ -4000,6 +4000,12 @@ module copperhead_sch_tb;
     u_scoreboard.clear_log();
     u_memory.in_order = 1'b0;
     watched = {};
+
+    // The busy channels keep the credits they were topped up with, and a
+    // credit cannot be taken back, so a core reset clears them for the next test.
+    pulse_core_reset(RESET_CORE_MIN_NS);
+    wait_init("slow rates");
+    enable_after_core_reset("slow rates");
   endtask
 
   // =========================================================================

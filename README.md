@@ -119,9 +119,9 @@ Open:
   with four classes beside twenty busy channels drops five lines through
   row-buffer age give-ups, and two pairs of classes leave the DRR bound
   (`runs/slow_reach.rst`). It is a listed miss of the sweep.
-- The bench's twelve runs took 58.5 s together in sign-off (run 41), over
-  the 40 s that sign-off advises for a bench on the RTL, and `slow_rates`
-  adds about 13 s as a thirteenth run.
+- The bench's twelve runs take 73 s together in sign-off with
+  `slow_rates` in the third of them (58.5 s without it in run 41), over the
+  40 s that sign-off advises for a bench on the RTL.
 - Reads of 60 ns in random order repeat more than a tenth of their lines
   from one random start in 40 (start 16: 101 of 989, against the bound of
   98 of `fast_reads`), before and after the floor of the reach cut
