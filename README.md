@@ -160,11 +160,11 @@ The test command, which CI runs, is:
 It runs, side by side, the sign-off checks of the design, bench, coverage
 and mutants, the flow through placement with its checks, the equivalence
 proof of the placed netlist and its early sign-off, and the four-state
-reset run and a bench sweep from ten random starts. CI of commit daca2a4,
+reset run and a bench sweep from ten random starts. CI of commit 47b3040,
 from a clean clone with an empty HOME in a memory limit of 22 GB, passed in
-19.6 minutes beside a sign-off run of timing alone; CI of a3b2cbf used 20.3
-GB at most. Under a limit of 14 GB its mutants and early sign-off were
-killed. Run CI and a whole sign-off one after the other.
+27.2 minutes beside the timing audits of sign-off run 46; CI of a3b2cbf
+used 20.3 GB at most. Under a limit of 14 GB its mutants and early sign-off
+were killed. Run CI and a whole sign-off one after the other.
 
 `make` rebuilds every result from committed files: release 1.2 from
 synthesis to GDS through its ECO stage (`make gds`, about eight minutes on
