@@ -3651,7 +3651,7 @@ module copperhead_sch_tb;
   endtask
 
   // -------------------------------------------------------------------------
-  // slow_rates: class shares of a credit-paced channel at 12 to 16 M/s a class
+  // slow_rates: class shares of a credit-paced channel at 10 to 16 M/s a class
   // -------------------------------------------------------------------------
 
   // Part one: classes of quanta 4096 and 128, one queue each, alone in their
@@ -3662,7 +3662,11 @@ module copperhead_sch_tb;
   // Its pace of one credit every 38 cycles puts the class of quantum 4096 at
   // about 14 M/s; at 44 to 96 cycles that class runs near 7 M/s. Every read
   // takes 400 ns, in request order. Both rates lie well below the per-queue
-  // limit of 33.2 M/s (specification, section 7.2).
+  // limit of 33.2 M/s (specification, section 7.2). Part three: the classes
+  // of part one at one credit every REACH_PACE cycles, so that A runs near
+  // 10 M/s, between the 13.5 M/s below which a queue is marked slow and the
+  // 7.5 M/s below which its class is marked slower (specification, section
+  // 7.5).
   localparam int      RATES_PACE_COUNT     = 3;
   localparam int      RATES_PACES [RATES_PACE_COUNT]    = '{58, 62, 64};
   localparam int      RATES_CHANNELS [RATES_PACE_COUNT] = '{3, 4, 5};
@@ -3670,6 +3674,8 @@ module copperhead_sch_tb;
   localparam realtime RATES_WINDOW_NS      = 10_000.0;
   localparam int      RATES_QUANTUM_A      = 4096;
   localparam int      RATES_QUANTUM_B      = 128;
+  localparam int      REACH_PACE           = 88;
+  localparam int      REACH_CHANNEL        = 7;
   localparam int      MIXED_CHANNEL        = 6;
   localparam int      MIXED_QUANTA [4]     = '{512, 2048, 300, 4096};
   localparam int      MIXED_LONGEST        = 1500;
@@ -3806,24 +3812,101 @@ module copperhead_sch_tb;
       rate_misses.push_back($sformatf("%s: a contender held no notified descriptor in the window", label));
   endtask
 
-  task automatic run_slow_rates();
-    int      channel;
+  // One pace of classes A and B. Their channel stays paced after it, and the
+  // channel of the previous pace drains while this one warms up.
+  task automatic rates_pace(input int pace, input int channel, input int previous);
     int      queue_a;
     int      queue_b;
-    int      queue;
-    int      mixed [4];
     int      first;
     longint  bytes_a;
     longint  bytes_b;
     longint  grants_a;
     longint  grants_b;
     longint  others;
+    longint  drops_start;
+    realtime window_start;
+    reg_write(CHANNEL_RATE + 12'(4 * channel), 32'h0);
+    reg_write(CLASS_RATE + 12'(16 * channel), 32'h0);
+    reg_write(CLASS_RATE + 12'(16 * channel + 4), 32'h0);
+    spend_credits(channel, "slow rates");
+
+    if (previous >= 0) begin
+      u_writer.keep_backlog(queue_of(previous, 0, 0), 0);
+      u_writer.keep_backlog(queue_of(previous, 1, 0), 0);
+      u_credits.pace_of[previous] = 0;
+      u_credits.give(previous, 2 * 64);
+    end
+
+    queue_a = queue_of(channel, 0, 0);
+    queue_b = queue_of(channel, 1, 0);
+    u_writer.length_of[queue_a]      = THROUGHPUT_LENGTH;
+    u_writer.length_of[queue_b]      = THROUGHPUT_LENGTH;
+    u_writer.refill_step_of[queue_a] = 1;
+    u_writer.notify_size_of[queue_b] = 8;
+    u_writer.refill_step_of[queue_b] = 8;
+    u_writer.keep_backlog(queue_a, 64);
+    u_writer.keep_backlog(queue_b, 64);
+    u_scoreboard.watch_channel[channel] = 1'b1;
+    u_credits.pace_spread_of[channel]   = 0;
+    u_credits.pace_of[channel]          = pace;
+    #(RATES_WARMUP_NS);
+
+    @(posedge clk_core);
+    first        = u_scoreboard.log_queue.size();
+    bytes_a      = u_scoreboard.bytes_of_queue[queue_a];
+    bytes_b      = u_scoreboard.bytes_of_queue[queue_b];
+    grants_a     = u_scoreboard.grants_of_queue[queue_a];
+    grants_b     = u_scoreboard.grants_of_queue[queue_b];
+    others       = u_scoreboard.grants - u_scoreboard.grants_of_channel[channel];
+    drops_start  = drops_no_room + drops_release + drops_age;
+    ahead_reads  = 0;
+    ahead_short  = 0;
+    ahead_queue  = queue_a;
+    watched      = {queue_a, queue_b};
+    open_port_watch();
+    window_start = $realtime;
+    #(RATES_WINDOW_NS);
+    @(posedge clk_core);
+    port_watch  = 1'b0;
+    ahead_queue = -1;
+    bytes_a  = u_scoreboard.bytes_of_queue[queue_a] - bytes_a;
+    bytes_b  = u_scoreboard.bytes_of_queue[queue_b] - bytes_b;
+    grants_a = u_scoreboard.grants_of_queue[queue_a] - grants_a;
+    grants_b = u_scoreboard.grants_of_queue[queue_b] - grants_b;
+    others   = u_scoreboard.grants - u_scoreboard.grants_of_channel[channel] - others;
+
+    note($sformatf("credit every %0d cycles: grants A:B %0d:%0d in %0.0f ns (%0d:%0d bytes), quanta %0d:1 give B %0.1f grants",
+                   pace, grants_a, grants_b, $realtime - window_start, bytes_a, bytes_b,
+                   RATES_QUANTUM_A / RATES_QUANTUM_B, real'(bytes_a) * real'(RATES_QUANTUM_B) /
+                   real'(RATES_QUANTUM_A) / real'(THROUGHPUT_LENGTH)));
+    note($sformatf("credit every %0d cycles: line reads of A: %0d of %0d issued fewer than 8 descriptors ahead of its grant index; least backlog %0d%s",
+                   pace, ahead_short, ahead_reads, watch_least_backlog, drops_seen(drops_start)));
+    backlog_check($sformatf("credit every %0d cycles", pace));
+
+    // At these rates the class of A is not marked slower, and reads of 400 ns
+    // are never cut, so a line read of A starts 9 or more descriptors ahead
+    // of its grant index. The slower reach would start it 5 ahead.
+    if (ahead_reads == 0)
+      rate_misses.push_back($sformatf("credit every %0d cycles: no line read of A in the window", pace));
+    else if (ahead_short != 0)
+      rate_misses.push_back($sformatf("credit every %0d cycles: %0d of %0d line reads of A start fewer than 8 descriptors ahead of its grant index",
+                                      pace, ahead_short, ahead_reads));
+    if (others != 0)
+      rate_misses.push_back($sformatf("credit every %0d cycles: %0d grants of other channels", pace, others));
+    pair_check(queue_a, queue_b, RATES_QUANTUM_A, RATES_QUANTUM_B, "A", "B", first,
+               $sformatf("credit every %0d cycles, A and B", pace));
+  endtask
+
+  task automatic run_slow_rates();
+    int      queue;
+    int      mixed [4];
+    int      first;
     longint  bytes_start [4];
     longint  grants_start [4];
     longint  channel_start;
     longint  drops_start;
     realtime window_start;
-    watchdog_ns = RATES_PACE_COUNT * (RATES_WARMUP_NS + RATES_WINDOW_NS) + 200_000.0;
+    watchdog_ns = (RATES_PACE_COUNT + 1) * (RATES_WARMUP_NS + RATES_WINDOW_NS) + 200_000.0;
     quiet_start("slow rates");
     rate_misses = {};
     start_traffic(6);
@@ -3836,75 +3919,12 @@ module copperhead_sch_tb;
     reg_write(CLASS_QUANTUM + 12'd4, 32'(RATES_QUANTUM_B));
     u_scoreboard.clear_log();
     /*verilator unroll_disable*/
-    for (int p = 0; p < RATES_PACE_COUNT; p++) begin
-      channel = RATES_CHANNELS[p];
-      reg_write(CHANNEL_RATE + 12'(4 * channel), 32'h0);
-      reg_write(CLASS_RATE + 12'(16 * channel), 32'h0);
-      reg_write(CLASS_RATE + 12'(16 * channel + 4), 32'h0);
-      spend_credits(channel, "slow rates");
-
-      // the channel of the last pace drains while this one warms up
-      if (p > 0) begin
-        u_writer.keep_backlog(queue_a, 0);
-        u_writer.keep_backlog(queue_b, 0);
-        u_credits.pace_of[RATES_CHANNELS[p - 1]] = 0;
-        u_credits.give(RATES_CHANNELS[p - 1], 2 * 64);
-      end
-
-      queue_a = queue_of(channel, 0, 0);
-      queue_b = queue_of(channel, 1, 0);
-      u_writer.length_of[queue_a]      = THROUGHPUT_LENGTH;
-      u_writer.length_of[queue_b]      = THROUGHPUT_LENGTH;
-      u_writer.refill_step_of[queue_a] = 1;
-      u_writer.notify_size_of[queue_b] = 8;
-      u_writer.refill_step_of[queue_b] = 8;
-      u_writer.keep_backlog(queue_a, 64);
-      u_writer.keep_backlog(queue_b, 64);
-      u_scoreboard.watch_channel[channel] = 1'b1;
-      u_credits.pace_spread_of[channel]   = 0;
-      u_credits.pace_of[channel]          = RATES_PACES[p];
-      #(RATES_WARMUP_NS);
-
-      @(posedge clk_core);
-      first        = u_scoreboard.log_queue.size();
-      bytes_a      = u_scoreboard.bytes_of_queue[queue_a];
-      bytes_b      = u_scoreboard.bytes_of_queue[queue_b];
-      grants_a     = u_scoreboard.grants_of_queue[queue_a];
-      grants_b     = u_scoreboard.grants_of_queue[queue_b];
-      others       = u_scoreboard.grants - u_scoreboard.grants_of_channel[channel];
-      drops_start  = drops_no_room + drops_release + drops_age;
-      ahead_reads  = 0;
-      ahead_short  = 0;
-      ahead_queue  = queue_a;
-      watched      = {queue_a, queue_b};
-      open_port_watch();
-      window_start = $realtime;
-      #(RATES_WINDOW_NS);
-      @(posedge clk_core);
-      port_watch  = 1'b0;
-      ahead_queue = -1;
-      bytes_a  = u_scoreboard.bytes_of_queue[queue_a] - bytes_a;
-      bytes_b  = u_scoreboard.bytes_of_queue[queue_b] - bytes_b;
-      grants_a = u_scoreboard.grants_of_queue[queue_a] - grants_a;
-      grants_b = u_scoreboard.grants_of_queue[queue_b] - grants_b;
-      others   = u_scoreboard.grants - u_scoreboard.grants_of_channel[channel] - others;
-
-      note($sformatf("credit every %0d cycles: grants A:B %0d:%0d in %0.0f ns (%0d:%0d bytes), quanta %0d:1 give B %0.1f grants",
-                     RATES_PACES[p], grants_a, grants_b, $realtime - window_start, bytes_a, bytes_b,
-                     RATES_QUANTUM_A / RATES_QUANTUM_B, real'(bytes_a) * real'(RATES_QUANTUM_B) /
-                     real'(RATES_QUANTUM_A) / real'(THROUGHPUT_LENGTH)));
-      note($sformatf("credit every %0d cycles: line reads of A: %0d of %0d issued fewer than 8 descriptors ahead of its grant index; least backlog %0d%s",
-                     RATES_PACES[p], ahead_short, ahead_reads, watch_least_backlog, drops_seen(drops_start)));
-      backlog_check($sformatf("credit every %0d cycles", RATES_PACES[p]));
-      if (others != 0)
-        rate_misses.push_back($sformatf("credit every %0d cycles: %0d grants of other channels", RATES_PACES[p], others));
-      pair_check(queue_a, queue_b, RATES_QUANTUM_A, RATES_QUANTUM_B, "A", "B", first,
-                 $sformatf("credit every %0d cycles, A and B", RATES_PACES[p]));
-    end
+    for (int p = 0; p < RATES_PACE_COUNT; p++)
+      rates_pace(RATES_PACES[p], RATES_CHANNELS[p], p > 0 ? RATES_CHANNELS[p - 1] : -1);
 
     u_writer.stop_backlog();
     u_credits.stop_all();
-    u_credits.give(channel, 2 * 64);
+    u_credits.give(RATES_CHANNELS[RATES_PACE_COUNT - 1], 2 * 64);
     drain(30000, "slow rates, part one");
     u_scoreboard.clear_log();
     watched = {};
@@ -3980,17 +4000,29 @@ module copperhead_sch_tb;
       end
     end
 
+    u_writer.stop_backlog();
+    u_credits.stop_all();
+    credit_windows(0, MIXED_FIRST_BUSY, MIXED_FIRST_BUSY + MIXED_BUSY_CHANNELS - 1);
+    u_credits.give(MIXED_CHANNEL, 4 * 64);
+    drain(60000, "slow rates, part two");
+    u_scoreboard.clear_log();
+    watched = {};
+
+    // part three: quanta 32 to 1 at the slow reach
+    reg_write(CLASS_QUANTUM, 32'(RATES_QUANTUM_A));
+    reg_write(CLASS_QUANTUM + 12'd4, 32'(RATES_QUANTUM_B));
+    rates_pace(REACH_PACE, REACH_CHANNEL, -1);
+    u_writer.stop_backlog();
+    u_credits.stop_all();
+    u_credits.give(REACH_CHANNEL, 2 * 64);
+    drain(30000, "slow rates, part three");
+
     // verdicts
     /*verilator unroll_disable*/
     foreach (rate_misses[i]) note($sformatf("miss: %s", rate_misses[i]));
     if (rate_misses.size() != 0)
       fail($sformatf("slow rates: %0d misses, the first: %s", rate_misses.size(), rate_misses[0]));
 
-    u_writer.stop_backlog();
-    u_credits.stop_all();
-    credit_windows(0, MIXED_FIRST_BUSY, MIXED_FIRST_BUSY + MIXED_BUSY_CHANNELS - 1);
-    u_credits.give(MIXED_CHANNEL, 4 * 64);
-    drain(60000, "slow rates, part two");
     /*verilator unroll_disable*/
     for (int k = 0; k < 4; k++) begin
       u_writer.longest_of[mixed[k]] = 0;
