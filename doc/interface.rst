@@ -243,8 +243,9 @@ any register but ``CLASS_RATE``, first after an abandoned ``CLASS_RATE``  61    
 An access while ``rst_core_n`` is asserted, or before its release has reached
 the slave, gets the ERROR response. No transfer gets it for ``rst_fab_n``. A
 transfer sampled at any ``clk_fab`` edge after ``rst_fab_n`` rises, the first
-included, is served, and waits while the release passes the slave's reset
-synchronizer.
+included, is served. At the first edge it waits while the release passes the
+slave's reset synchronizer, one wait state more than at the second edge,
+whatever the phase of the release within the cycle.
 
 9.1 Register map
 ----------------
