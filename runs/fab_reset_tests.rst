@@ -37,7 +37,9 @@ Test                   Cases
 fab_release_edges      ``rst_fab_n`` for 9.0 ns, released at a random phase; an
                        ID read, a CLASS_QUANTUM write and a QUEUE_QUANTUM write
                        sampled at the last clk_fab edge before the release and
-                       at each of the first three after it, in three rounds
+                       at each of the first three after it, in three rounds;
+                       the wait of the ID read at the first edge against that
+                       of an ID read at edge 14 (section 6)
 fab_reset_slow_access  read of CLASS_RATE14 with the reset 6.6 ns after its
                        address phase; write of CLASS_RATE106 with the reset
                        7.3 ns after it and an ID read sampled 18.7 ns after the
@@ -142,3 +144,27 @@ row were removed. The port hold flop was later made one that the pin resets
 (commit 329dcf2), with the same behaviour at every edge, and the run passed
 again (18 of 18 at commit 69cca58). The old read case, test=fab_reset_read,
 passes too (ID reads 0x43534801 after 40 wait states).
+
+6 Wait at the first edge after the release
+==========================================
+
+In each round of fab_release_edges the ID read sampled at the first clk_fab
+edge after the release is timed. The interface specification, section 9,
+gives it one wait state more than at the second edge. The test compares it
+with an ID read sampled at edge 14, where clk_core stands as at edge 2, since
+four clk_fab cycles are nine clk_core cycles to within 1 ps. The release falls
+in the first half of the cycle in rounds 0 and 2 and in the second half in
+round 1. It follows a clk_fab edge that clk_core follows by 0.65 to 1.0 ns.
+With clk_core 0.30 to 0.53 ns after that edge, the crossing to the core
+absorbs a release of the slave one edge early, and the read at the first edge
+waits 7 cycles either way.
+
+On the present RTL the read at the first edge waits 8 cycles and the one at
+edge 14 waits 7, in both halves, from zeros, all ones and random starts 1 to
+4. A copy of the RTL whose fab reset synchronizer clocks its first stage on
+the falling edge of clk_fab releases the slave one edge early when the pin
+rises in the first half of a cycle. There the read waits 6 cycles, and the
+run fails from each of those starts. In the second half it waits 8, as on the
+present RTL. The run reset_mixed,test_mode,fab_release_edges,
+fab_reset_slow_access takes about 0.1 s longer in Verilator (2.2 s before,
+2.3 to 2.5 s after, from zeros, all ones and random starts 1 and 2).

@@ -2055,11 +2055,24 @@ module copperhead_sch_tb;
     return value;
   endfunction
 
-  // rst_fab_n held for its minimum and released at a random phase between
-  // two clk_fab edges. The address phase of one transfer is sampled at the
-  // edge `at` counted from the release, 0 being the last edge before it. The
-  // master stays out of the reset, as one of another reset domain would.
-  task automatic fab_release_case(input int at, input bit write, input logic [11:0] address, input string label);
+  // A release phase in ns, drawn in ps
+  function automatic realtime random_phase(input int earliest, input int latest);
+    return real'($urandom_range(latest, earliest)) / 1000.0;
+  endfunction
+
+  // rst_fab_n held for its minimum and released `phase` after a clk_fab edge.
+  // The address phase of one transfer is sampled at the edge `at` counted
+  // from the release, 0 being the last edge before it. The master stays out
+  // of the reset, as one of another reset domain would.
+  //
+  // A read at edge 1 waits one cycle more than a read at edge 2 would
+  // (interface specification, section 9), and is compared with a read at
+  // edge 14, where clk_core stands as at edge 2: four clk_fab cycles are nine
+  // clk_core cycles to within 1 ps. At a quarter of the clk_core phases the
+  // crossing to the core hides a shift of one clk_fab cycle, so the release
+  // follows an edge that clk_core follows by 0.65 to 1.0 ns.
+  task automatic fab_release_case(input int at, input bit write, input logic [11:0] address, input realtime phase,
+                                  input string label);
     logic [31:0] previous;
     logic [31:0] value;
     logic [31:0] data;
@@ -2067,17 +2080,25 @@ module copperhead_sch_tb;
     int          status;
     int          sampled;
     int          waits;
+    int          later_waits;
+    bit          compared;
     realtime     edge_before;
-    realtime     phase;
+    realtime     core_lead;
 
     previous = '0;
     if (write) reg_read(address, previous);
-    value = other_value(previous);
-    phase = real'($urandom_range(2150, 150)) / 1000.0;
+    value    = other_value(previous);
+    compared = at == 1 && !write;
 
     // edge_before is the last clk_fab edge before the release
-    @(posedge clk_fab);
-    edge_before = $realtime + 5.0 * FAB_PERIOD_NS;
+    do begin
+      @(posedge clk_fab);
+      edge_before = $realtime;
+      if (!compared) break;
+      @(posedge clk_core);
+      core_lead = $realtime - edge_before;
+    end while (core_lead < 0.65 || core_lead > 1.0);
+    edge_before = edge_before + (compared ? 8.0 : 5.0) * FAB_PERIOD_NS;
     #(edge_before + phase - RESET_FAB_MIN_NS - $realtime);
     rst_fab_n           = 1'b0;
     u_ahb.follow_reset  = 1'b0;
@@ -2109,13 +2130,26 @@ module copperhead_sch_tb;
     end else begin
       expect_fab_first_read(status, data, ID_VALUE, sampled, waits, label);
     end
+
+    // Later read at edge 14
+    if (compared) begin
+      if ($realtime < edge_before + FAB_PERIOD_NS * 12.5) #(edge_before + FAB_PERIOD_NS * 12.5 - $realtime);
+      u_ahb.read(ID_ADDRESS, data, status);
+      later_waits = u_ahb.last_waits;
+      if (ahb_address_edge != 14) fail($sformatf("%s: later read sampled at edge %0d, not 14", label, ahb_address_edge));
+      else if (status != OKAY || data !== ID_VALUE) fail($sformatf("%s: later read ended with %0d, data %h", label, status, data));
+      else if (waits != later_waits + 1)
+        fail($sformatf("%s, release %0.3f ns after an edge: %0d wait states, not one more than the %0d at edge 14",
+                       label, phase, waits, later_waits));
+    end
     reg_expect(ID_ADDRESS, ID_VALUE, $sformatf("%s: next access", label));
     if (write) reg_write(address, previous);
   endtask
 
   task automatic run_fab_release_edges();
-    longint resets_before;
-    int     index;
+    longint  resets_before;
+    int      index;
+    realtime phase;
     watchdog_ns   = 40_000.0;
     resets_before = u_scoreboard.resets;
     /*verilator unroll_disable*/
@@ -2123,10 +2157,14 @@ module copperhead_sch_tb;
       /*verilator unroll_disable*/
       for (int at = 0; at < 4; at++) begin
         index = (at + round) % 4;
-        fab_release_case(at, 1'b0, ID_ADDRESS, $sformatf("ID read at release edge %0d", at));
-        fab_release_case(at, 1'b1, CLASS_QUANTUM + 12'(4 * index),
+        // ID read at edge 1: first half of the cycle in rounds 0 and 2, second half in round 1
+        if (at == 1 && round == 1) phase = random_phase(1400, 2150);
+        else if (at == 1) phase = random_phase(150, 1100);
+        else phase = random_phase(150, 2150);
+        fab_release_case(at, 1'b0, ID_ADDRESS, phase, $sformatf("ID read at release edge %0d", at));
+        fab_release_case(at, 1'b1, CLASS_QUANTUM + 12'(4 * index), random_phase(150, 2150),
                          $sformatf("CLASS_QUANTUM%0d write at release edge %0d", index, at));
-        fab_release_case(at, 1'b1, QUEUE_QUANTUM + 12'(4 * index),
+        fab_release_case(at, 1'b1, QUEUE_QUANTUM + 12'(4 * index), random_phase(150, 2150),
                          $sformatf("QUEUE_QUANTUM%0d write at release edge %0d", index, at));
       end
     end
