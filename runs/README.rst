@@ -105,6 +105,14 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
 45   f75c304    release run with the  --        --        --        --        --    142,795  53.8%  release_1_2.rst
                 record, refused;
                 own checks pass
+46   f75c304    whole sign-off,       --        --        --        --        --    142,795  --     release_1_2.rst
+                record, stopped
+47   6f2f748    whole sign-off,       +58.8 ps  0         +9.5 ps   675       0     142,795  --     release_1_2.rst
+                record, PASS
+48   e0fbbbf    mutants, reach        --        --        --        --        --    --       --     slow_reach.rst
+                judged
+49   8ef6a64    mutants in CI,        --        --        --        --        --    --       --     fab_reset_tests.rst
+                release wait judged
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
 Cells are those of synthesis. Runs 15, 18 and 19 give the standard cells
@@ -140,3 +148,7 @@ the overflow of run 39 and the deck's DRC count in the whole run.
 Run 44 lays out the RTL with the slow-reach mend from synthesis and gives
 setup and hold from the flow's timing after its ECO stage and the router's
 DRC count. Run 43 gives the cells of synthesis with the nine macros.
+Run 47 is the whole sign-off of commit 6f2f748 with the record, without the
+release bars. It rebuilt the layout of run 44 from synthesis (its abstract
+and timing models equal those committed from run 44), and gives setup and hold from sign-off's timing, the overflow of
+run 44 and the deck's DRC count in the whole run.

@@ -132,7 +132,7 @@ present RTL, where the first failure stops it. All twelve runs take about
   the bench, as the interface specification, section 11, gives. A master
   outside the fab reset then sees OKAY for a write that did not take place.
 
-4 On the mended RTL
+6 On the mended RTL
 ===================
 
 With the register bridge and the AHB slave mended (commits 6c1219d and
@@ -145,7 +145,7 @@ row were removed. The port hold flop was later made one that the pin resets
 again (18 of 18 at commit 69cca58). The old read case, test=fab_reset_read,
 passes too (ID reads 0x43534801 after 40 wait states).
 
-6 Wait at the first edge after the release
+7 Wait at the first edge after the release
 ==========================================
 
 In each round of fab_release_edges the ID read sampled at the first clk_fab

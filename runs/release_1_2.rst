@@ -31,6 +31,10 @@ Run  Commit   RTL                                            Setup        Hold F
 41   59c9f55  release run of run 39's layout (sign-off)       +20.5 ps     +12.7    140,712
 44   22472d4  with the slow-reach mend, from synthesis       +39.5 ps     +14.4    142,795
 45   f75c304  release run with the record, refused           --           --       142,795
+46   f75c304  whole sign-off with the record, stopped         --           --       142,795
+47   6f2f748  whole sign-off with the record (sign-off)       +58.8 ps     +9.5     142,795
+48   e0fbbbf  mutants check, bench with the reach judged     --           --       --
+49   8ef6a64  mutants check in CI, release wait judged       --           --       --
 ===  =======  =============================================  ===========  =======  =======
 
 Cells are the standard cells at synthesis. In run 33, sign-off's slack and
@@ -201,8 +205,68 @@ every mode (capture at SS: 35.8 ps of skew, insertion 289.5 to 325.3 ps on
 53.8% utilization, and the four-state reset run and the views check passed
 (64 arcs within 1.12 ps). The bench sweep passed 284 of 286 runs, the two
 misses being the listed ones (slow_rates from start 14, fast_reads from
-start 16). Run 46 is sign-off of the same build with the record alone
-(``make signoff-run SIGNOFF_FLAGS=--record SIGNOFF_JOBS=13``).
+start 16).
+
+Run 46 was sign-off of the same build with the record alone (``make
+signoff-run SIGNOFF_FLAGS=--record SIGNOFF_JOBS=13``). The machine was
+shut down before its timing audits ended, so it reached no verdict and
+wrote no record. Before that, 21 checks had passed: lock, rebuilt, size,
+placement, structure, bench (19 of 19), grid, equiv (6 of 6), crossings
+(14 of 14), coverage, lvs (7 of 7), macros (11 of 11), rtl (7 of 7), drc
+(3 of 3), power (6 of 6), electrical (19 of 19), parasitics (3 of 3), slack
+(60 of 60), corners (14 of 14), ir (2 of 2) and mutants (2 of 2). The design
+check failed, since the bench then had thirteen runs where sign-off allows
+twelve; from commit 47b3040 ``slow_rates`` runs first in the third run and
+the bench has twelve. Mutants caught 28 of 30 of all modules (one hung)
+and 19 of 20 of the control logic. The survivor of the control draw held
+the slower mark of the evaluated class at 1 (``sch_enqueue.sv``), so that
+every slow queue read at the slower reach, and the bench had no case in
+which that costs a share.
+
+Run 47 is the whole sign-off of commit 6f2f748 with the record (``make
+views``, then ``make signoff-run SIGNOFF_FLAGS=--record SIGNOFF_JOBS=13
+THREADS=8``) from a clean clone, on a new machine whose build folder was
+empty, 231 minutes from the start of sign-off. The flow rebuilt the layout
+of run 44 from synthesis, and the views it wrote equal those committed
+(rebuilt, 3 of 3). It ended in SIGNOFF PASS without the release bars, and
+wrote the 14 figures of ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  routing      5 of 5 items passed, 10124 s
+   PASS  clocks       27 of 27 items passed, 13291 s
+   PASS  constrained  26 of 26 items passed, 13291 s
+   PASS  exceptions   3 of 3 items passed, 13291 s
+   PASS  sdc          35 of 35 items passed, 13293 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_grant_mps=900 synth_cells=1.428e+05 die_area_um2=70781 core_area_um2=68439
+   cell_area_um2=23993 wire_length_um=1.652e+06 power_mw=124.42 period_ns=1.111
+   setup_slack_ns=0.058846 hold_slack_ns=0.009482 timed_endpoints=1.8236e+05 exceptions=34
+   excepted_endpoints=32596 max_delays_ns=1
+   SIGNOFF PASS copperhead_sch: 30 passed; not applicable: frozen, antenna, levels, record
+
+Setup is +58.8 ps in func and capture at SS (``buffer_waiting`` into
+``use_sum`` in the fetch unit) and +270.6 ps in shift. Hold is +9.5 ps at FF
+in shift (``cxl_rsp_data[101]`` into its slot register), +13.9 ps at FF in
+func and capture, and +25.9 ps at SS. The clock slew at TT is 41.5 ps at
+most (limit 60), and the port registers' skew is 8.0 ps at most on
+``clk_core``. The power is 124.4 mW on the workload at TT, with a static
+drop of 2.29% on VDD and 2.18% on VSS. Routing has no violation, open or
+short, and the deck no DRC marker. The bench passed 18 of 18 items, gatesim
+24 of 24, coverage 99.60% of lines and 99.67% of branches, and mutants 29
+of 30 of all modules and 19 of 20 of the control logic. The survivors were
+the fab reset synchronizer's first stage clocked on the falling edge, and the
+slower mark of the evaluated class held at 1. Levels, frozen and antenna
+had nothing to judge. The project's own checks were not run beside it, and
+are those of run 45 on the same layout.
+
+Runs 48 and 49 are sign-off's mutants check of the bench after each of the
+two tests that catch those survivors (``runs/slow_reach.rst``, section 5,
+and ``runs/fab_reset_tests.rst``, section 7). Run 48 (commit e0fbbbf, the
+read reach of slow_rates judged) caught 29 of 30 and 20 of 20, with the
+fab reset synchronizer's survivor left. Run 49 is the mutants check in CI of
+commit 8ef6a64 (the wait at the first edge after the fab release judged),
+from a clean clone, and caught 30 of 30 and 20 of 20.
 
 3 Not checked
 =============

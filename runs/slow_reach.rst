@@ -132,7 +132,38 @@ parent's slower flags ended at -225 ps, ``p3_slow`` ends at +93 ps (parent
 +13 ps), and ``push_two`` at +4 ps (parent +37 ps). Forms of the same
 function gave 143,071 to 146,456 cells and 249 to 289 ps.
 
-5 Open
+5 The slow reach at 10 M/s
+==========================
+
+Sign-off's control draw (run 46) had one survivor: the slower mark of the
+evaluated class held at 1, so that every slow queue read at the slower
+reach. No bench run had a rate at which a slow queue reads at the slow
+reach and the slower one costs something that the bench judged. The line
+reads of A that start fewer than 8 descriptors ahead of its grant index,
+counted at the CXL request port, were printed but not judged.
+
+From commit e0fbbbf ``slow_rates`` has a third part, classes A and B of
+part one at one credit every 88 cycles (A near 10 M/s), between the rates
+at which a queue is marked slow and its class slower. At every pace of
+parts one and three a short line read of A now fails the run. Part three
+runs after part two's window, so parts one and two keep their times and
+random draws, and the listed miss of start 14 is unchanged.
+
+=========================================  ===========================  ===========================
+Run                                        RTL                          Slower mark held at 1
+=========================================  ===========================  ===========================
+slow_rates, 88 cycles, short line reads    0 of 12 (every start)        13 of 13, BENCH FAIL
+slow_rates, 58, 62 and 64 cycles, short    0                            --
+sweep, zeros, ones, starts 1 to 20         262 of 264, listed misses    --
+=========================================  ===========================  ===========================
+
+The mutant fails from zeros, ones and random starts 1 to 4. In its run the
+pair check alone passed, with B ahead by 4.0 rounds where the bound allows
+6.1. The third bench run grew by about 1.4 s. Sign-off's
+mutants check on commit e0fbbbf (run 48) caught 29 of 30 mutants of all
+modules and 20 of 20 of the control logic.
+
+6 Open
 ======
 
 A class held at a reach stays held until one of its queues restarts, so a
