@@ -19,9 +19,10 @@ Release  Commit       Built by                    Sign-off                    St
 1.1      none         ``make eco1-gds`` at        run 32 on 8711a53,          not released,
                       475c5c4                     SIGNOFF FAIL (clock slew    replaced by 1.2
                                                   at TT)
-1.2      none yet     ``make gds``                run 41 on 59c9f55,          not signed off
-                                                  SIGNOFF FAIL (record:
-                                                  excepted endpoints)
+1.2      none yet     ``make gds``                run 47 on 6f2f748,          not signed off
+                                                  SIGNOFF PASS without the
+                                                  release bars; release run
+                                                  still to come
 =======  ===========  ==========================  ==========================  ==============
 
 Release 1.2 gets a commit in this table once its whole sign-off with the
