@@ -16,8 +16,9 @@ Copperhead-SCH interface specification. These notes give what the chip must
 provide and constrain, and what the hand-off views hold.
 
 **These notes describe release 1.0 (commit 3c29800, RTL d7ea47b), which is
-signed off.** Release 1.2, laid out again from synthesis with five mends,
-is not yet signed off, and section 14 gives what it changes for the chip.
+signed off.** Release 1.2 (commit b04f499), laid out again from synthesis
+with its mends, is signed off too (run 50), and section 14 gives what it
+changes for the chip.
 Release 1.0's release run (run 19) ended in SIGNOFF PASS under the release
 bars, on the layout of runs 15 and 18 (the same routed DEF), from
 which the outline, the pins and the hand-off views come. Every figure of
@@ -572,7 +573,9 @@ read-back of section 11.3, and run 19, the release run of release 1.0, proved
 with its check ``rebuilt`` that the committed abstract and models equal those
 that ``make views`` built from its checkout. They are the views for hand-off.
 The views now committed in ``views/`` are release 1.2's, with the same outline
-and pins, and are not for hand-off until 1.2 is signed off.
+and pins. Run 50, the release run of release 1.2 (commit b04f499), proved
+with the same check that they equal those that ``make views`` built from
+its checkout, and they are the views for hand-off of 1.2.
 
 13 Open items
 =============
@@ -581,9 +584,8 @@ The open items that concern the chip are listed below. The README lists
 every open item of the block.
 
 * The SRAM macros have typical-only views and no layout (section 10).
-* The block holds 141,131 standard cells at synthesis (release 1.2), 2.8
+* The block holds 142,795 standard cells at synthesis (release 1.2), 2.9
   times the plan's 50,000, within the bar of 150,000.
-* Release 1.2 is not signed off yet (section 14).
 
 14 Release 1.2
 ==============
@@ -608,5 +610,8 @@ Scan chain 15                      95 flops (``clk_fab``)
 The chip must take the new GDS, netlist, SPEF, SDC views and timing models,
 time the chip again at both corners, and set the tester's chain lengths to
 those above. The test sequence of section 3.3 is unchanged, and the floorplan
-of the chip does not change. Release 1.2 is not signed off yet, so it must not
-be taped out as it stands. The release notes name its commit once it is.
+of the chip does not change. Release 1.2 is commit b04f499, signed off by
+run 50 under the release bars. In that run, setup at SS was +58.8 ps at
+worst (func and capture), hold at FF +9.5 ps at worst (shift), the drop
+2.29% on VDD and 2.18% on VSS, and the own clock check gave 35.8 ps of skew
+and 325.3 ps of insertion at most (capture, SS).

@@ -19,16 +19,12 @@ Release  Commit       Built by                    Sign-off                    St
 1.1      none         ``make eco1-gds`` at        run 32 on 8711a53,          not released,
                       475c5c4                     SIGNOFF FAIL (clock slew    replaced by 1.2
                                                   at TT)
-1.2      none yet     ``make gds``                run 47 on 6f2f748,          not signed off
-                                                  SIGNOFF PASS without the
-                                                  release bars; release run
-                                                  still to come
+1.2      b04f499      ``make gds`` at b04f499     run 50, SIGNOFF PASS        released
 =======  ===========  ==========================  ==========================  ==============
 
-Release 1.2 gets a commit in this table once its whole sign-off with the
-release bars ends in SIGNOFF PASS. Its views are committed in ``views/``;
-those of 1.1 stay in ``views/release_1_1/``, and 1.0's are those of
-``views/`` at commit 3c29800.
+Release 1.2's views are those of ``views/`` at commit b04f499; those of 1.1
+stay in ``views/release_1_1/``, and 1.0's are those of ``views/`` at commit
+3c29800.
 
 2 Release 1.2
 =============
@@ -81,7 +77,8 @@ No port, register or field changes. The path from ``rst_fab_n`` to
 * Drop the advice of releases 1.0 and 1.1 not to reset the fab domain alone
   while software accesses the block.
 
-Release 1.2 must not be taken before it is signed off.
+Release 1.2 is signed off by run 50, the whole sign-off of commit b04f499
+with the release bars (SIGNOFF PASS with nothing open).
 
 3 Release 1.1
 =============

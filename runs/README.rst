@@ -113,6 +113,8 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
                 judged
 49   8ef6a64    mutants in CI,        --        --        --        --        --    --       --     fab_reset_tests.rst
                 release wait judged
+50   b04f499    release run of 1.2,   +58.8 ps  0         +9.5 ps   675       0     142,795  53.8%  release_1_2.rst
+                PASS
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
 Cells are those of synthesis. Runs 15, 18 and 19 give the standard cells
@@ -152,3 +154,8 @@ Run 47 is the whole sign-off of commit 6f2f748 with the record, without the
 release bars. It rebuilt the layout of run 44 from synthesis (its abstract
 and timing models equal those committed from run 44), and gives setup and hold from sign-off's timing, the overflow of
 run 44 and the deck's DRC count in the whole run.
+Run 50 is the release run of release 1.2 (commit b04f499), with the
+release bars, from a clean clone. It rebuilt the layout of run 44 from
+synthesis and gives setup and hold from sign-off's timing, the overflow of
+run 44, the deck's DRC count in the whole run and the utilization of the
+own layout figures.

@@ -35,6 +35,7 @@ Run  Commit   RTL                                            Setup        Hold F
 47   6f2f748  whole sign-off with the record (sign-off)       +58.8 ps     +9.5     142,795
 48   e0fbbbf  mutants check, bench with the reach judged     --           --       --
 49   8ef6a64  mutants check in CI, release wait judged       --           --       --
+50   b04f499  release run, release bars (sign-off)           +58.8 ps     +9.5     142,795
 ===  =======  =============================================  ===========  =======  =======
 
 Cells are the standard cells at synthesis. In run 33, sign-off's slack and
@@ -267,6 +268,55 @@ read reach of slow_rates judged) caught 29 of 30 and 20 of 20, with the
 fab reset synchronizer's survivor left. Run 49 is the mutants check in CI of
 commit 8ef6a64 (the wait at the first edge after the fab release judged),
 from a clean clone, and caught 30 of 30 and 20 of 20.
+
+Run 50 is the release run of release 1.2: commit b04f499 cloned clean, its
+build folder empty, then ``make views THREADS=8`` (9 minutes, from
+synthesis) and ``make signoff-run SIGNOFF_FLAGS=--release SIGNOFF_JOBS=13``,
+with ``make own-checks THREADS=2`` beside it once the views were built. The
+flow rebuilt the layout of run 44, and the views it wrote equal those
+committed (rebuilt, 3 of 3). Sign-off took 227 minutes and ended in SIGNOFF
+PASS under the release bars, with nothing on the pending list. Its record
+check passed 16 of 16 items against the record of run 47, and every figure
+of its last line equals run 47's.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2874 s
+   PASS  routing      5 of 5 items passed, 10293 s
+   PASS  exceptions   3 of 3 items passed, 13428 s
+   PASS  clocks       27 of 27 items passed, 13429 s
+   PASS  constrained  26 of 26 items passed, 13430 s
+   PASS  sdc          35 of 35 items passed, 13431 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 171 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_grant_mps=900 synth_cells=1.428e+05 die_area_um2=70781 core_area_um2=68439
+   cell_area_um2=23993 wire_length_um=1.652e+06 power_mw=124.42 period_ns=1.111
+   setup_slack_ns=0.058846 hold_slack_ns=0.009482 timed_endpoints=1.8236e+05 exceptions=34
+   excepted_endpoints=32596 max_delays_ns=1
+   SIGNOFF PASS copperhead_sch: 31 passed; not applicable: frozen, antenna, levels
+
+Setup is +58.8 ps in func and capture at SS and +270.6 ps in shift; hold
++9.5 ps at FF in shift, +13.9 ps at FF in func and capture, and +25.9 ps at
+SS. The clock slew at TT is 41.47 ps at most (limit 60). The power is 124.4
+mW on the workload at TT, with a static drop of 2.29% on VDD and 2.18% on
+VSS. The bench passed 18 of 18 items (its twelve runs took 72 s, over the
+40 s that sign-off advises), gatesim 24 of 24, coverage 99.60% of lines and
+99.67% of branches, and mutants 30 of 30 of all modules and 20 of 20 of the
+control logic. Frozen, antenna and levels had nothing to judge.
+
+Every own check beside it passed (``make own-checks`` ended with status 0).
+The scan flush found no mismatch in the 16 chains (0 to 3 of 2,093 flops, 4
+to 12 of 2,094, 13 and 14 of 890, 15 of 95). The OCC pulses passed in zero
+delay and with SDF (250 capture and 500 repeat windows a clock domain in
+each, none failed). The clock check passed in every mode (capture at SS: 35.8 ps of skew, insertion 289.5 to 325.3 ps on
+``clk_core``). The layout figures give 5.4% SLVT of 165,066 logic cells and
+53.8% utilization. The four-state reset run passed (1,458 core samples).
+The bench sweep passed 262 of 264 runs, the two misses being the listed
+ones (slow_rates from start 14, fast_reads from start 16). The views check
+passed: 64 arcs within 1.12 ps of the block (tolerance 2 ps), and the
+netlists, parasitics and constraints agree with the layout in every mode.
 
 3 Not checked
 =============

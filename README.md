@@ -15,7 +15,9 @@ controllers, and three modes (func, shift, capture).
 **Release 1.0 is commit 3c29800, and it is signed off** (run 19, the whole
 sign-off with the release bars: SIGNOFF PASS with nothing open).
 
-**Release 1.2 is not signed off yet.** It holds release 1.1's row-buffer
+**Release 1.2 is commit b04f499, and it is signed off** (run 50, the whole
+sign-off with the release bars from a clean clone: SIGNOFF PASS with nothing
+open). It holds release 1.1's row-buffer
 rule (specification, section 6.5) and mends five faults of 1.0 and 1.1: a
 fab reset during a class-rate access that spoiled the next register access,
 an AHB slave that answered in its own reset, a read-ahead that overflowed
@@ -31,15 +33,14 @@ and patches stay in `eco/`, outside the build and CI, and run at commit
 Since release 1.1 the RTL also has a mend for slow queues that still ran
 dry at 13 to 16 M/s (`runs/slow_reach.rst`), and the block is laid out again
 from synthesis (run 44, commit 22472d4), with the abstract still 1.0's byte
-for byte. Run 47, the whole sign-off of commit 6f2f748 with the record and
-without the release bars, rebuilt that layout from a clean clone and ended
-in **SIGNOFF PASS** (30 checks passed, and frozen, antenna and levels had
-nothing to judge). It renewed `runs/signoff.csv`. The release run, which
-compares its figures with that record, is still to come: release 1.2 is
-signed off only when `make signoff SIGNOFF_FLAGS=--release THREADS=8` of a
-commit holding this record ends in SIGNOFF PASS. Commits after 6f2f748
-change the bench and documents only, not the layout. The figures of 1.2
-below are those of run 47 unless the row names another run.
+for byte. Run 47 (commit 6f2f748) renewed the record, `runs/signoff.csv`.
+Run 50, `make views` and then `make signoff-run SIGNOFF_FLAGS=--release`
+of commit b04f499 from a clean clone, rebuilt that layout from synthesis and
+ended in **SIGNOFF PASS** under the release bars (31 checks passed, and
+frozen, antenna and levels had nothing to judge), and every own check beside
+it passed (`make own-checks`; the bench sweep with its two listed misses). Commits after b04f499 change documents only.
+The figures of 1.2 below are those of run 50 unless the row names another
+run.
 
 ![Routed layout of release 1.2](doc/images/layout.png)
 
@@ -57,26 +58,26 @@ of each release. Release 1.0's figures come from run 19, its release run
 
 | Target | Limit | 1.0 (run 19) | 1.2 | Run |
 |---|---|---|---|---|
-| Sustained grant rate (`bench_grant_mps`) | at least 781 M/s | 900.1 M/s | 900 M/s (sign-off's bench) | 47 |
+| Sustained grant rate (`bench_grant_mps`) | at least 781 M/s | 900.1 M/s | 900 M/s (sign-off's bench) | 50 |
 | Rate with reads of 20 and 60 ns in any order (`fast_reads`) | at least 781 M/s | 640 to 670 M/s at 20 ns (1.1's RTL) | passes; 900 M/s with no repeated read in the RTL probes | 36 |
 | Rate with 16 of 32 queues in one state bank, one descriptor a notification (`busy_bank`) | at least 781 M/s | 728 to 748 M/s (1.1's RTL) | passes; 826 to 849 M/s in the RTL probes | 36 |
 | Class shares of a channel at 16 to 20 M/s (`slow_class`) | within the DRR bound | B about 3 times its share (1.1's RTL) | passes; A:B 1,046:33 against 32:1 in the RTL probes | 36 |
 | Classes ready at the first credit, 32 channels filled (a class is ready when a descriptor of it is cached as the block takes its first credit return) | every filled class | 33 of 128 (run 22) | 128 of 128 (1.1's rule, run 25) | 25 |
-| Testbench runs on the RTL | 12 of 12 pass | 12 of 12 | 12 of 12 (sign-off's bench, 18 of 18 items) | 47 |
-| Line and branch coverage | at least 90% each | 99.8% and 99.8% | 99.60% and 99.67% (sign-off's coverage) | 47 |
-| Mutants caught, all modules and control logic | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 with the bench of 8ef6a64 (run 49); 29 of 30 and 19 of 20 in run 47, before the two tests that catch its survivors | 47, 49 |
+| Testbench runs on the RTL | 12 of 12 pass | 12 of 12 | 12 of 12 (sign-off's bench, 18 of 18 items) | 50 |
+| Line and branch coverage | at least 90% each | 99.8% and 99.8% | 99.60% and 99.67% (sign-off's coverage) | 50 |
+| Mutants caught, all modules and control logic | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 (sign-off's mutants) | 50 |
 | Standard cells at synthesis | about 50,000 (bar 150,000) | 137,527 | 142,795 | 44 |
-| Setup at SS, every mode | met | +39.8 ps (capture), +40.5 ps (func) | +58.8 ps (func and capture), +270.6 ps (shift) in sign-off's timing | 47 |
-| Hold at SS and FF, every mode | met | +14.0 ps (FF, every mode) | +9.5 ps at FF (shift), +13.9 ps at FF (func, capture), +25.9 ps at SS, in sign-off's timing | 47 |
-| Testbench on the synthesized and routed netlists | every run from four starts | 24 of 24 items (96 runs) | 24 of 24 items | 47 |
-| Clock slew at TT, skew and insertion | sign-off's clocks; skew at most 80 ps, insertion at most 420 ps | 39.3 ps, 311.5 ps | clocks check passes (27 of 27, slew 41.5 ps at TT, run 47); own clock check 35.8 ps of skew, 325.3 ps of insertion at most (capture, SS, run 45) | 47, 45 |
-| SLVT share of cells | at most 35% | 11.8% of routed cells | 5.4% of 165,066 routed logic cells | 45 |
-| Static IR drop per rail | at most 3% | 2.29% VDD, 2.36% VSS | 2.29% VDD, 2.18% VSS, at 124.4 mW on the workload at TT | 47 |
-| OCC pulses per capture trigger, runts | exactly two, none | two, none (zero delay and SDF) | two, none (zero delay and SDF) | 45 |
-| Scan chains flushed on the routed netlist | no mismatch | 16 chains of 95 to 2,026 flops, no mismatch | 16 chains of 95 to 2,094 flops, no mismatch | 45 |
-| DRC, LVS, equivalence | pass | pass | pass (drc 3 of 3 with no violation, lvs 7 of 7, equiv 6 of 6, rtl 7 of 7) | 47 |
-| Crossings | every crossing listed | pass | pass (14 of 14, the AHB port hold's one-stage release listed with its reason) | 47 |
-| Slew, capacitance, port buffers | within limits, a buffer at every port | no miss | pass (electrical 19 of 19) | 47 |
+| Setup at SS, every mode | met | +39.8 ps (capture), +40.5 ps (func) | +58.8 ps (func and capture), +270.6 ps (shift) in sign-off's timing | 50 |
+| Hold at SS and FF, every mode | met | +14.0 ps (FF, every mode) | +9.5 ps at FF (shift), +13.9 ps at FF (func, capture), +25.9 ps at SS, in sign-off's timing | 50 |
+| Testbench on the synthesized and routed netlists | every run from four starts | 24 of 24 items (96 runs) | 24 of 24 items | 50 |
+| Clock slew at TT, skew and insertion | sign-off's clocks; skew at most 80 ps, insertion at most 420 ps | 39.3 ps, 311.5 ps | clocks check passes (27 of 27, slew 41.5 ps at TT); own clock check 35.8 ps of skew, 325.3 ps of insertion at most (capture, SS) | 50 |
+| SLVT share of cells | at most 35% | 11.8% of routed cells | 5.4% of 165,066 routed logic cells | 50 |
+| Static IR drop per rail | at most 3% | 2.29% VDD, 2.36% VSS | 2.29% VDD, 2.18% VSS, at 124.4 mW on the workload at TT | 50 |
+| OCC pulses per capture trigger, runts | exactly two, none | two, none (zero delay and SDF) | two, none (zero delay and SDF) | 50 |
+| Scan chains flushed on the routed netlist | no mismatch | 16 chains of 95 to 2,026 flops, no mismatch | 16 chains of 95 to 2,094 flops, no mismatch | 50 |
+| DRC, LVS, equivalence | pass | pass | pass (drc 3 of 3 with no violation, lvs 7 of 7, equiv 6 of 6, rtl 7 of 7) | 50 |
+| Crossings | every crossing listed | pass | pass (14 of 14, the AHB port hold's one-stage release listed with its reason) | 50 |
+| Slew, capacitance, port buffers | within limits, a buffer at every port | no miss | pass (electrical 19 of 19) | 50 |
 | Abstract (pins and outline) | 1.0's, which the chip holds | - | equal to 1.0's byte for byte | 44 |
 | Outline at RTL freeze | 52%, die 70,450 to 71,100 um2 | 52.2% placed, 70,780 um2 | the same die | 36 |
 | Macro area | 12,500 to 12,650 um2 | 12,576 um2 | 12,576 um2 (macros in 1.0's places) | 36 |
@@ -97,20 +98,17 @@ seen to fail on the RTL before its mend: `runs/fab_reset_tests.rst`,
 the constraints of each mode with the reset bound to the AHB outputs, the
 flow from synthesis to GDS with every pin in 1.0's place, scan in 16
 chains, the power grid, the hand-off views of 1.2 (abstract equal to
-1.0's), CI, and release 1.0 (commit 3c29800, run 19).
+1.0's), CI, release 1.0 (commit 3c29800, run 19) and release 1.2 (commit
+b04f499, run 50).
 
 Open:
 
-- Release 1.2 is not signed off. Its record is renewed (run 47, SIGNOFF
-  PASS without the release bars), and the release run of a commit that
-  holds it (`make signoff SIGNOFF_FLAGS=--release THREADS=8` from a clean
-  clone, about four hours) has not been made.
 - `slow_rates` misses from random start 14 of the bench sweep: its part
   with four classes beside twenty busy channels drops five lines through
   row-buffer age give-ups, and two pairs of classes leave the DRR bound
   (`runs/slow_reach.rst`). It is a listed miss of the sweep.
-- The bench's twelve runs took 72 s together in sign-off's bench of run
-  47, over the 40 s that sign-off advises for a bench on the RTL.
+- The bench's twelve runs took 72 s together in sign-off's bench of runs
+  47 and 50, over the 40 s that sign-off advises for a bench on the RTL.
 - Reads of 60 ns in random order repeat more than a tenth of their lines
   from one random start in 40 (start 16: 101 of 989, against the bound of
   98 of `fast_reads`), before and after the floor of the reach cut
@@ -123,6 +121,10 @@ Open:
   in a burst keeps the full or slow reach, and so does a slow queue that
   shares its class with a faster one, so their rows wait longer in the row
   buffers (`runs/slow_reach.rst`).
+- Sign-off's record check held `excepted_endpoints` to within 0.02 of its
+  recorded figure in run 41 (32,068 against 32,072), where its help gives 2%
+  of a figure, so the record is renewed with every layout (run 47 for the
+  layout of release 1.2). No `tool:` row stands for it, since run 50 passed.
 - A zero quantum stalls the whole channel; the interface specification
   forbids it (section 9.1).
 - The block holds 142,795 cells at synthesis, 2.9 times the plan's
