@@ -488,8 +488,8 @@ available    1     with count                       count is not zero
 lines        2     evaluation (+1, +2), entry free  line reads tracked, 0 to 2
 pending      1     notification, drop; evaluation   descriptors may lie beyond the
                                                     fetch index
-dropped      1     drop; cleared by restart         read nothing until the queue is
-                                                    idle
+dropped      1     drop; cleared by restart         read nothing until the queue
+                                                    restarts (section 14.8, rule 4)
 slow         1     first row of a line waited 192   read line k+2 at the seventh pick
                    to 256 cycles; cleared when the  of line k
                    queue starves at the slow reach
@@ -587,7 +587,10 @@ when the install engine checks the row and finds its queue caching more than
 four descriptors, and cleared by a check that finds four or fewer. The stall
 flag is set when the queue's channel had no credit or no channel tokens for
 one more pick two cycles earlier, as the first credit and token flags of
-section 14.5 give it. A response beat is registered on arrival, its tracker
+section 14.5 give it. A count of the ticks since the row's queue was last
+granted is set to 4 when the row arrives, cleared by each grant of the
+queue (at P4 of its pick), and counts ticks up to 4; the row is served
+while it is below 4 (section 14.8, rule 6). A response beat is registered on arrival, its tracker
 entry is read in the next cycle, and the row buffer is chosen and written in
 the cycle after. Entries are freed one at a time, one cycle after they are
 chosen.
@@ -641,13 +644,14 @@ queue's word after the grant. The rules are listed below.
    queue has room. The reach is 14, so line k+2 is read at the third pick of
    line k. It is 10 for a slow queue and 6 for a slow queue of a slower
    class, where the flags of section 14.4 apply. The issue queue holds four
-   reads. A queue that already tracks a line needs two free places, so the
-   last place is kept for a queue that tracks none.
+   reads. A read needs two free places, but that of a probe's restart
+   (rule 4) one, so the last place is kept for an idle queue.
 
    Every reach is cut by one after each tick of 64 cycles in which the mean
    number of row buffers in use exceeds 7, and given back by one after a
    tick in which it is below 5. A buffer whose row has its waiting and
-   stall flags set (section 14.6) is not counted as in use. The reach of
+   stall flags set and is not served (section 14.6) is not counted as in
+   use. The reach of
    14 is cut to no less than 4 and no less than a floor taken from the last
    read timed. One read at a time is timed, from the cycle in which its
    request is taken to the first beat of its response. The floor is the
@@ -663,22 +667,28 @@ queue's word after the grant. The rules are listed below.
    reads the line again, starting at the first slot not read before.
 4. A probe slot is inserted for a queue that is idle with pending set. Its
    evaluation restarts the fetch index at the grant index and clears dropped.
-   Probes are at least seven cycles apart.
+   Probes are at least seven cycles apart. A queue with dropped set that
+   tracks no line also restarts at the evaluation of a grant that leaves it
+   at most four cached descriptors: the fetch index restarts at the first
+   slot after them, and dropped is cleared. Both restarts read their lines at
+   the restart reach, which holds no class (section 14.4).
 5. Rows are installed in line order and row order. A row is written when the
    queue caches at most four descriptors, so the row it replaces has been
    granted.
-6. A row whose first beat finds no free row buffer takes the buffer of a row
-   with its waiting and stall flags set, and that row's line is dropped. The
+6. A row is served while its queue has been granted since the row arrived,
+   the last time within 4 ticks. A row whose first beat finds no free row
+   buffer takes the buffer of a row with its waiting and stall flags set
+   that is not served, and that row's line is dropped. The
    two lowest buffers with both flags set are picked in the cycle before
    the beat. The first of them that still has both flags, is not under
    check and holds no row of the arriving line's own queue is taken. Where
-   neither qualifies, the arriving line is dropped. A row that has waited 8
-   ticks while at most one buffer is free is dropped as well, except in a
-   cycle in which a row finds no free buffer, so at most one drop is
-   reported per cycle. A drop sets dropped and pending on the queue of the line thrown
-   away. The queue's other lines are thrown away as they arrive, and the
-   queue is read again from its grant index once it is idle. Release 1.0
-   gives a waiting row up by its age alone.
+   neither qualifies, the arriving line is dropped. A row that is not served
+   and has waited 8 ticks while at most one buffer is free is dropped as
+   well, except in a cycle in which a row finds no free buffer, so at most
+   one drop is reported per cycle. A drop sets dropped and pending on the
+   queue of the line thrown away. The queue's other lines are thrown away as
+   they arrive, and the queue is read again under rule 4 once it tracks no
+   line. Release 1.0 gives a waiting row up by its age alone.
 7. While ``mem_link_up`` is low a half-received row is thrown away and every
    sent read without all four beats is sent again after the link rises.
    Rows received before stay valid.

@@ -345,21 +345,40 @@ interface specification.
 -------------------------
 
 A line that finds no free row buffer is dropped. A drop frees its tracker
-entry, and the line is read again only after the queue's current line has
-drained. A row buffer held for a channel that has no credit or no channel
-tokens is given up when another line needs it, and its line is dropped under
-the same rule. A row is held for its channel when it waits for its queue to
-drain, since only grants of that channel drain the queue. Queues of blocked
+entry, the queue's other lines in flight are thrown away as they arrive, and
+once the queue tracks no line it is read again from the first descriptor
+that it does not hold: at a grant that leaves it at most four cached
+descriptors, or, if it has run dry, from its grant index. A backlogged queue
+whose line is dropped therefore reads the line again while it still grants
+what it holds.
+
+A row buffer held for a channel that has no credit or no channel tokens is
+given up when another line needs it, and its line is dropped under the same
+rule. A row is held for its channel when it waits for its queue to drain,
+since only grants of that channel drain the queue. Queues of blocked
 channels therefore cannot hold the tracker or the row buffers against the
 other channels. A row that has waited long for its head-cache row is given
 up in the same way, so that queues held back by their class buckets cannot
 keep every row buffer while a restarted queue loses each line that it reads.
 
+Neither rule gives up the row of a queue that is served at its pace: one
+granted since the row arrived, the last time within 256 cycles. A
+credit-paced channel has no credit most of the time, and its contenders,
+each below the per-queue limit, hold their rows for hundreds of cycles
+(section 7.5). Beside busy channels, which keep the buffers nearly full,
+either rule would otherwise take their rows while the channel waits for its
+next credit, and a backlogged class or queue would run dry and leave the
+DRR bound (interface specification, section 10).
+A queue granted less often holds at least five descriptors for 256 cycles
+or more each when its waiting row is given up, more than reading the line
+again takes. A blocked channel's queues are not granted, so their rows are
+given up as before.
+
 A row that waits for an older line of its queue, or for the other row of its
 own line, waits for the memory and not for its channel, so it is not given up
 to another line. The rules as built are given in section 14.8 of the
-interface specification (rule 6). Release 1.0 gives a waiting row up by its
-age alone.
+interface specification (rules 4 and 6). Release 1.0 gives a waiting row up
+by its age alone.
 
 6.6 Reads across a reset
 ------------------------

@@ -133,12 +133,14 @@ module sch_core
   logic [8:0]   check_queue;
   logic [3:0]   check_count;
   logic [7:0]   evaluate_lines;
+  logic [15:0]  evaluate_count;
   logic [3:0]   evaluate_dropped;
   logic [3:0]   evaluate_slow;
   logic         commit_older;
   logic [15:0]  p4_tail_ahead;
   logic [5:0]   p4_fetch_ahead;
   logic [1:0]   p4_lines;
+  logic [3:0]   p4_count;
   logic         p4_empty;
   logic         p4_dropped;
   logic         p4_slow;
@@ -309,6 +311,7 @@ module sch_core
     .bank_word         (state_word),
     .p2_available      (available[4*p2_class +: 4]),
     .p2_lines          (evaluate_lines),
+    .p2_count          (evaluate_count),
     .p2_dropped        (evaluate_dropped),
     .p2_slow           (evaluate_slow),
     .cache_read        (cache_read),
@@ -325,6 +328,7 @@ module sch_core
     .p4_tail_ahead     (p4_tail_ahead),
     .p4_fetch_ahead    (p4_fetch_ahead),
     .p4_lines          (p4_lines),
+    .p4_count          (p4_count),
     .p4_empty          (p4_empty),
     .p4_dropped        (p4_dropped),
     .p4_slow           (p4_slow),
@@ -373,6 +377,7 @@ module sch_core
     .p4_tail_ahead    (p4_tail_ahead),
     .p4_fetch_ahead   (p4_fetch_ahead),
     .p4_lines         (p4_lines),
+    .p4_count         (p4_count),
     .p4_empty         (p4_empty),
     .p4_dropped       (p4_dropped),
     .p4_slow          (p4_slow),
@@ -612,6 +617,7 @@ module sch_core
     .check_count      (check_count),
     .evaluate_class   (p2_class),
     .evaluate_lines   (evaluate_lines),
+    .evaluate_count   (evaluate_count),
     .evaluate_dropped (evaluate_dropped),
     .evaluate_slow    (evaluate_slow),
     .evaluate_slower  (evaluate_slower),

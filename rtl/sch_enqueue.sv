@@ -57,6 +57,7 @@ module sch_enqueue
   output logic [3:0]   check_count,
   input  logic [6:0]   evaluate_class,
   output logic [7:0]   evaluate_lines,
+  output logic [15:0]  evaluate_count,
   output logic [3:0]   evaluate_dropped,
   output logic [3:0]   evaluate_slow,
   output logic         evaluate_slower,
@@ -243,7 +244,7 @@ module sch_enqueue
   // count      descriptors in the head cache from the grant index on
   // lines      tracked line reads (0 to 2)
   // pending    descriptors may lie beyond the fetch index
-  // dropped    a line was dropped: read nothing until the queue is idle
+  // dropped    a line was dropped: read nothing until no line is tracked
   // slow       rows wait for the head cache: read line k+2 later
   // slower     (per class) rows of slow queues still wait: read one line ahead
   // keep_full  (per class) a row came too late for the slow reach: no slow mark
@@ -425,6 +426,7 @@ module sch_enqueue
   // flags of the four queues of the class read at P2
   for (genvar j = 0; j < 4; j++) begin : g_evaluate
     assign evaluate_lines[2*j +: 2] = lines[{evaluate_class, 2'(j)}];
+    assign evaluate_count[4*j +: 4] = count[{evaluate_class, 2'(j)}];
   end
 
   assign evaluate_dropped = dropped[4*evaluate_class +: 4];

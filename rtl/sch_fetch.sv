@@ -29,6 +29,7 @@ module sch_fetch
   input  logic [15:0]   p4_tail_ahead,
   input  logic [5:0]    p4_fetch_ahead,
   input  logic [1:0]    p4_lines,
+  input  logic [3:0]    p4_count,
   input  logic          p4_empty,
   input  logic          p4_dropped,
   input  logic          p4_slow,
@@ -128,6 +129,7 @@ module sch_fetch
   // P4 evaluation, on distances from the grant index
   // ===========================================================================
   logic               idle;
+  logic               resume;
   logic               restart;
   logic               active;
   logic [5:0]         start;
@@ -161,10 +163,17 @@ module sch_fetch
   logic [$clog2(TRACKER_ENTRIES)-1:0] release_id;
   logic [8:0]                 release_queue;
 
+  // A queue with a dropped line restarts once it tracks no line: at a probe
+  // if it is idle, from its grant index, or at a grant that leaves it at most
+  // four cached descriptors, from the first slot after them. A backlogged
+  // queue whose line was given up thus reads the line again while it still
+  // grants what it holds, instead of running dry until it is idle, and the
+  // rows read again can be written as they arrive.
   assign idle      = (p4_lines == 2'd0) && p4_empty;
-  assign restart   = p4_valid && p4_probe && idle;
+  assign resume    = p4_valid && p4_grant && p4_dropped && (p4_lines == 2'd0) && (p4_count <= 4'd5);
+  assign restart   = (p4_valid && p4_probe && idle) || resume;
   assign active    = (p4_valid && p4_grant && !p4_dropped) || restart;
-  assign start     = restart ? 6'd0 : p4_fetch_ahead;
+  assign start     = p4_probe ? 6'd0 : (p4_dropped ? 6'(p4_count) : p4_fetch_ahead);
   assign first_one = p4_grant_index[2:0] + start[2:0];
   assign reach     = !p4_slow ? reach_full : (p4_slower ? reach_slower : reach_slow);
 
@@ -192,7 +201,7 @@ module sch_fetch
   // tens of cycles and now find that place.
   logic [2:0] room_one;
 
-  assign room_one  = restart ? 3'd1 : 3'd2;
+  assign room_one  = p4_probe ? 3'd1 : 3'd2;
   assign issue_one = active && (ahead_one != 16'd0) && near_one && (p4_lines != 2'd2) &&
                      (issue_room >= room_one);
   assign issue_two = issue_one && full_one && (ahead_two != 16'd0) && near_two &&
@@ -210,8 +219,10 @@ module sch_fetch
   end
 
   assign line_index = p4_grant_index + 16'(start);
-  // only the probe of a restart issues a line, so the probe flop stands for it
-  assign line_reach = p4_probe ? REACH_RESTART : (!p4_slow ? REACH_FULL : (p4_slower ? REACH_SLOWER : REACH_SLOW));
+  // only a restart issues a line at a probe or for a dropped queue, so the
+  // probe and dropped flops stand for it
+  assign line_reach = (p4_probe || p4_dropped) ? REACH_RESTART :
+                      (!p4_slow ? REACH_FULL : (p4_slower ? REACH_SLOWER : REACH_SLOW));
 
   issue_t push_one;
   issue_t push_two;
@@ -461,6 +472,8 @@ module sch_fetch
   logic [255:0]           buffer_data  [ROW_BUFFERS];
   logic [ROW_BUFFERS-1:0] buffer_waiting;
   logic [ROW_BUFFERS-1:0] buffer_stalled;
+  logic [2:0]             buffer_quiet [ROW_BUFFERS];
+  logic [ROW_BUFFERS-1:0] buffer_served;
 
   logic          buffer_found;
   logic [BW-1:0] buffer_id;
@@ -551,7 +564,8 @@ module sch_fetch
   assign check_tag     = buffer_tag[select_id];
   assign check_row     = buffer_row[select_id];
   assign check_queue   = buffer_queue[select_id];
-  assign check_expired = (buffer_age[select_id] == 4'(BUFFER_AGE_LIMIT)) && (buffers_free <= (BW+1)'(1));
+  assign check_expired = (buffer_age[select_id] == 4'(BUFFER_AGE_LIMIT)) && (buffers_free <= (BW+1)'(1)) &&
+                         !buffer_served[select_id];
   assign check_discard = select_valid && (dropped[check_queue] || entry_discard[check_tag]);
   assign check_give_up = select_valid && !check_discard && check_expired && !beat_no_room && !beat_skip_drop;
   assign check_order   = !entry_older[check_tag] &&
@@ -624,7 +638,8 @@ module sch_fetch
   // qualifies is taken. The age give-up is held off in that cycle by
   // beat_no_room, so one drop is reported. Rows that have not yet been found
   // waiting are left alone, since a row that has just arrived may be the
-  // first line of a queue that caches nothing.
+  // first line of a queue that caches nothing, and so are rows served at
+  // their pace (SERVED_TICKS), since their channel is paced, not blocked.
   logic [CHANNELS-1:0]    channel_stalled;
   logic [ROW_BUFFERS-1:0] reclaim_waiting;
   logic [ROW_BUFFERS-1:0] reclaim_first;
@@ -655,7 +670,7 @@ module sch_fetch
   for (genvar b = 0; b < ROW_BUFFERS; b++) begin : g_reclaim
     logic [ROW_BUFFERS-1:0] below;
     assign below              = reclaim_waiting & (((ROW_BUFFERS)'(1) << b) - 1'b1);
-    assign reclaim_waiting[b] = buffer_full[b] && buffer_waiting[b] && buffer_stalled[b];
+    assign reclaim_waiting[b] = buffer_full[b] && buffer_waiting[b] && buffer_stalled[b] && !buffer_served[b];
     assign reclaim_first[b]   = reclaim_waiting[b] && below == '0;
     assign reclaim_second[b]  = reclaim_waiting[b] && below != '0 && (below & (below - 1'b1)) == '0;
   end
@@ -724,8 +739,8 @@ module sch_fetch
   // buffers, and short reads in any order overflow them. The reach of every
   // queue is cut by one after each tick of 64 cycles whose mean buffer use
   // exceeds BUFFERS_HIGH, and given back by one after a tick below
-  // BUFFERS_LOW. Rows that wait for a stalled channel are not counted, since
-  // an arriving row takes their buffers.
+  // BUFFERS_LOW. Rows that wait for a stalled channel, and are not served at
+  // their pace, are not counted, since an arriving row takes their buffers.
   //
   // The cut stops at a floor taken from the last read timed, one at a time,
   // from its request to its first beat. The floor is its latency in cycles
@@ -785,7 +800,7 @@ module sch_fetch
   always_comb begin
     use_now = '0;
     for (int i = 0; i < ROW_BUFFERS; i++) begin
-      use_now = use_now + (BW+1)'(buffer_valid[i] && !(buffer_waiting[i] && buffer_stalled[i]));
+      use_now = use_now + (BW+1)'(buffer_valid[i] && !(buffer_waiting[i] && buffer_stalled[i] && !buffer_served[i]));
     end
   end
 
@@ -861,6 +876,19 @@ module sch_fetch
     // a row cut short by the link going down is thrown away
     assign abandon = !mem_link_up && capture && (capture_id == BW'(b));
     assign checked = select_valid && (select_id == BW'(b));
+
+    // ticks since the row's queue was last granted, counted from the row's
+    // arrival: a row that has not seen a grant of its queue is not served
+    always_ff @(posedge clk) begin
+      if (p4_valid && p4_grant && p4_queue == (open ? beat_queue : buffer_queue[b])) begin
+        buffer_quiet[b] <= '0;
+      end else if (!rst_n || open) begin
+        buffer_quiet[b] <= 3'(SERVED_TICKS);
+      end else if (age_tick == 6'd0 && buffer_quiet[b] != 3'(SERVED_TICKS)) begin
+        buffer_quiet[b] <= buffer_quiet[b] + 3'd1;
+      end
+    end
+    assign buffer_served[b] = buffer_quiet[b] != 3'(SERVED_TICKS);
 
     // channel stall and waiting flags
     always_ff @(posedge clk) begin

@@ -51,6 +51,15 @@ package sch_pkg;
   // full, and a restarted queue lost each line it read for over 4,096 cycles.
   localparam int BUFFER_AGE_LIMIT = 8;
 
+  // A row whose queue has been granted while it waited, the last time within
+  // this many ticks of 64 cycles, is served at its pace, and neither rule
+  // gives it up. A contender of a credit-paced channel beside busy channels lost
+  // its rows to both rules while its channel waited for its next credit, and
+  // ran dry while still backlogged. A queue granted less often has at least
+  // five descriptors cached for 4 ticks each when its waiting row is given
+  // up, more than the read again takes.
+  localparam int SERVED_TICKS = 4;
+
   // ---------------------------------------------------------------------------
   // Queue-state word (one per queue, 64 bits)
   // ---------------------------------------------------------------------------

@@ -20,6 +20,7 @@ module sch_queue_stage
   input  logic [63:0]  bank_word [4],
   input  logic [3:0]   p2_available,
   input  logic [7:0]   p2_lines,
+  input  logic [15:0]  p2_count,
   input  logic [3:0]   p2_dropped,
   input  logic [3:0]   p2_slow,
 
@@ -40,6 +41,7 @@ module sch_queue_stage
   output logic [15:0]  p4_tail_ahead,
   output logic [5:0]   p4_fetch_ahead,
   output logic [1:0]   p4_lines,
+  output logic [3:0]   p4_count,
   output logic         p4_empty,
   output logic         p4_dropped,
   output logic         p4_slow,
@@ -63,6 +65,7 @@ module sch_queue_stage
   logic [3:0]         p3_positive_turn;
   logic [3:0]         p3_available;
   logic [7:0]         p3_lines;
+  logic [15:0]        p3_count;
   logic [3:0]         p3_dropped;
   logic [3:0]         p3_slow;
   logic [1:0]         p3_pointer;
@@ -84,6 +87,7 @@ module sch_queue_stage
     p3_probe_index <= p2_probe_index;
     p3_available   <= p2_available;
     p3_lines       <= p2_lines;
+    p3_count       <= p2_count;
     p3_dropped     <= p2_dropped;
     p3_slow        <= p2_slow;
     p3_pointer     <= pointer[p2_class];
@@ -187,6 +191,7 @@ module sch_queue_stage
     p4_tail_ahead  <= word.tail - word.grant;
     p4_fetch_ahead <= word.fetch[5:0] - word.grant[5:0];
     p4_lines       <= p3_lines[2*index +: 2];
+    p4_count       <= p3_count[4*index +: 4];
     p4_empty       <= !p3_available[index];
     p4_dropped     <= p3_dropped[index];
     p4_slow        <= p3_slow[index];

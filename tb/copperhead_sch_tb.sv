@@ -3704,7 +3704,17 @@ module copperhead_sch_tb;
   // of part one at one credit every REACH_PACE cycles, so that A runs near
   // 10 M/s, between the 13.5 M/s below which a queue is marked slow and the
   // 7.5 M/s below which its class is marked slower (specification, section
-  // 7.5).
+  // 7.5). Parts four and five: four contenders of a credit-paced channel,
+  // at one credit every CROWD_PACE cycles (17.6 M/s for the channel), beside
+  // busy channels whose credits never run out: four classes of quanta 4096,
+  // 128, 512 and 700, one queue each, beside 24 busy channels (part four),
+  // and four queues of one class, of queue quanta 4096, 1500, 64 and 1500,
+  // beside 18 (part five). The contenders are kept nearly full with
+  // notifications of four to eight descriptors, and every other channel's
+  // queue at 40 descriptors. Each contender runs below the per-queue limit,
+  // and the busy channels keep the row buffers nearly full, so that rows of
+  // the paced channel, which has no credit most of the time, are given up
+  // (interface specification, section 14.8, rule 6).
   localparam int      RATES_PACE_COUNT     = 3;
   localparam int      RATES_PACES [RATES_PACE_COUNT]    = '{58, 62, 64};
   localparam int      RATES_CHANNELS [RATES_PACE_COUNT] = '{3, 4, 5};
@@ -3722,19 +3732,33 @@ module copperhead_sch_tb;
   localparam int      MIXED_BUSY_CHANNELS  = 20;
   localparam realtime MIXED_WARMUP_NS      = 8_000.0;
   localparam int      MIXED_GRANTS         = 1400;
+  localparam int      CROWD_PACE           = 51;
+  localparam int      CROWD_GRANTS         = 1200;
+  localparam realtime CROWD_WARMUP_NS      = 8_000.0;
+  localparam int      CROWD_BACKLOG        = 40;
+  localparam int      CLASSES_CHANNEL      = 31;
+  localparam int      CLASSES_QUANTA [4]   = '{4096, 128, 512, 700};
+  localparam int      CLASSES_LONGEST      = 1500;
+  localparam int      CLASSES_FIRST_BUSY   = 7;
+  localparam int      CLASSES_BUSY         = 24;
+  localparam int      QUEUES_CHANNEL       = 1;
+  localparam int      QUEUES_QUANTA [4]    = '{4096, 1500, 64, 1500};
+  localparam int      QUEUES_LONGEST       = 5731;
+  localparam int      QUEUES_FIRST_BUSY    = 8;
+  localparam int      QUEUES_BUSY          = 18;
 
   // Verdicts wait until every figure of the run has been printed, since the
   // first failure ends the run.
   string rate_misses [$];
 
   // Credits left by earlier runs are spent before a window opens
-  task automatic spend_credits(input int channel, input string label);
+  task automatic spend_credits(input int channel, input string label, input int limit_cycles = 20000);
     int waited;
     waited = 0;
     while (u_scoreboard.credit_held[channel] > 1) begin
       @(posedge clk_core);
       waited++;
-      if (waited > 20000) begin
+      if (waited > limit_cycles) begin
         fail($sformatf("%s: channel %0d still holds %0d credits", label, channel, u_scoreboard.credit_held[channel]));
         return;
       end
@@ -3935,6 +3959,119 @@ module copperhead_sch_tb;
                $sformatf("credit every %0d cycles, A and B", pace));
   endtask
 
+  // Two to four contenders of one credit-paced channel beside busy channels:
+  // classes (by_queue 0) or queues of class 0 (by_queue 1). The DRR bound is
+  // judged for every pair over CROWD_GRANTS grants of the channel.
+  task automatic crowd_part(input string label, input bit by_queue, input int channel, input int quanta [4],
+                            input int longest, input int first_busy, input int busy, input int count = 4,
+                            input int pace = CROWD_PACE);
+    int      contender [4];
+    int      queue;
+    int      first;
+    longint  bytes_start [4];
+    longint  grants_start [4];
+    longint  channel_start;
+    longint  drops_start;
+    realtime window_start;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < count; k++) begin
+      if (by_queue) begin
+        reg_write(QUEUE_QUANTUM + 12'(4 * k), 32'(quanta[k]));
+        contender[k] = queue_of(channel, 0, k);
+      end else begin
+        reg_write(CLASS_QUANTUM + 12'(4 * k), 32'(quanta[k]));
+        contender[k] = queue_of(channel, k, 0);
+      end
+      reg_write(CLASS_RATE + 12'(16 * channel + 4 * k), 32'h0);
+      u_writer.length_of[contender[k]]      = 0;
+      u_writer.longest_of[contender[k]]     = longest;
+      u_writer.longest_fifth_of[contender[k]] = 1'b1;
+      u_writer.notify_size_of[contender[k]] = 8;
+      u_writer.refill_step_of[contender[k]] = 4;
+    end
+    reg_write(CHANNEL_RATE + 12'(4 * channel), 32'h0);
+    /*verilator unroll_disable*/
+    for (int c = first_busy; c < first_busy + busy; c++) begin
+      queue = fast_queue(c);
+      reg_write(CHANNEL_RATE + 12'(4 * c), 32'h0);
+      u_writer.length_of[queue]      = 0;
+      u_writer.longest_of[queue]     = CLASSES_LONGEST;
+      u_writer.notify_size_of[queue] = 8;
+      u_writer.refill_step_of[queue] = 8;
+      u_writer.keep_backlog(queue, CROWD_BACKLOG);
+    end
+    credit_windows(3400, first_busy, first_busy + busy - 1);
+    // the credits that the channel still holds from the start are spent on
+    // the contenders before the pace begins
+    /*verilator unroll_disable*/
+    for (int k = 0; k < count; k++) u_writer.keep_backlog(contender[k], 64);
+    spend_credits(channel, label, 100000);
+    u_scoreboard.watch_channel[channel] = 1'b1;
+    channel_start = u_scoreboard.grants_of_channel[channel];
+    u_credits.pace_of[channel]        = pace;
+    u_credits.pace_spread_of[channel] = 0;
+
+    wait_grants_of_channel(channel, channel_start + 1, 20000, label);
+    #(CROWD_WARMUP_NS);
+    @(posedge clk_core);
+    first = u_scoreboard.log_queue.size();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < count; k++) begin
+      bytes_start[k]  = u_scoreboard.bytes_of_queue[contender[k]];
+      grants_start[k] = u_scoreboard.grants_of_queue[contender[k]];
+    end
+    channel_start = u_scoreboard.grants_of_channel[channel];
+    drops_start   = drops_no_room + drops_release + drops_age;
+    watched       = {};
+    /*verilator unroll_disable*/
+    for (int k = 0; k < count; k++) watched.push_back(contender[k]);
+    open_port_watch();
+    window_start  = $realtime;
+    wait_grants_of_channel(channel, channel_start + CROWD_GRANTS, 200000, label);
+    @(posedge clk_core);
+    port_watch = 1'b0;
+
+    note($sformatf("%s, credit every %0d cycles: %0d grants of channel %0d in %0.0f ns", label, pace,
+                   u_scoreboard.grants_of_channel[channel] - channel_start, channel, $realtime - window_start));
+    /*verilator unroll_disable*/
+    for (int k = 0; k < count; k++)
+      note($sformatf("%s: %s %0d (quantum %0d): %0d grants, %0d bytes", label, by_queue ? "queue" : "class", k,
+                     quanta[k], u_scoreboard.grants_of_queue[contender[k]] - grants_start[k],
+                     u_scoreboard.bytes_of_queue[contender[k]] - bytes_start[k]));
+    note($sformatf("%s: least backlog %0d%s", label, watch_least_backlog, drops_seen(drops_start)));
+    backlog_check(label);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < count; i++) begin
+      /*verilator unroll_disable*/
+      for (int j = i + 1; j < count; j++) begin
+        pair_check(contender[i], contender[j], quanta[i], quanta[j],
+                   $sformatf("%s %0d", by_queue ? "queue" : "class", i),
+                   $sformatf("%s %0d", by_queue ? "queue" : "class", j), first,
+                   $sformatf("%s, %s %0d and %0d", label, by_queue ? "queues" : "classes", i, j));
+      end
+    end
+
+    u_writer.stop_backlog();
+    u_credits.stop_all();
+    credit_windows(0, first_busy, first_busy + busy - 1);
+    u_credits.give(channel, 4 * 64);
+    drain(60000, label);
+    u_scoreboard.clear_log();
+    watched = {};
+    /*verilator unroll_disable*/
+    for (int k = 0; k < count; k++) begin
+      u_writer.longest_of[contender[k]] = 0;
+      u_writer.longest_fifth_of[contender[k]] = 1'b0;
+      u_writer.length_of[contender[k]]  = THROUGHPUT_LENGTH;
+      reg_write((by_queue ? QUEUE_QUANTUM : CLASS_QUANTUM) + 12'(4 * k), 32'h200);
+    end
+    /*verilator unroll_disable*/
+    for (int c = first_busy; c < first_busy + busy; c++) begin
+      u_writer.longest_of[fast_queue(c)] = 0;
+      u_writer.length_of[fast_queue(c)]  = THROUGHPUT_LENGTH;
+    end
+  endtask
+
   task automatic run_slow_rates();
     int      queue;
     int      mixed [4];
@@ -3944,7 +4081,7 @@ module copperhead_sch_tb;
     longint  channel_start;
     longint  drops_start;
     realtime window_start;
-    watchdog_ns = (RATES_PACE_COUNT + 1) * (RATES_WARMUP_NS + RATES_WINDOW_NS) + 200_000.0;
+    watchdog_ns = (RATES_PACE_COUNT + 1) * (RATES_WARMUP_NS + RATES_WINDOW_NS) + 400_000.0;
     quiet_start("slow rates");
     rate_misses = {};
     start_traffic(6);
@@ -4055,6 +4192,13 @@ module copperhead_sch_tb;
     u_credits.give(REACH_CHANNEL, 2 * 64);
     drain(30000, "slow rates, part three");
 
+    // parts four and five: four classes, and four queues of one class, of a
+    // credit-paced channel beside busy channels
+    crowd_part("four classes beside 24 busy channels", 1'b0, CLASSES_CHANNEL, CLASSES_QUANTA, CLASSES_LONGEST,
+               CLASSES_FIRST_BUSY, CLASSES_BUSY);
+    crowd_part("four queues beside 18 busy channels", 1'b1, QUEUES_CHANNEL, QUEUES_QUANTA, QUEUES_LONGEST,
+               QUEUES_FIRST_BUSY, QUEUES_BUSY);
+
     // verdicts
     /*verilator unroll_disable*/
     foreach (rate_misses[i]) note($sformatf("miss: %s", rate_misses[i]));
@@ -4076,6 +4220,48 @@ module copperhead_sch_tb;
     pulse_core_reset(RESET_CORE_MIN_NS);
     wait_init("slow rates");
     enable_after_core_reset("slow rates");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // crowd_random: a probe, not a run of design.json
+  // -------------------------------------------------------------------------
+
+  // One random form of parts four and five of slow_rates, drawn from the
+  // seed: two to four classes, or queues of one class, of quanta 16 to
+  // 9,000, longest lengths of 1,500 or 64 to 9,000, one credit every 44 to
+  // 96 cycles, beside 18 to 26 busy channels, with reads of 400 ns in
+  // request order. The run records (slow queues beside busy channels) give
+  // the sweeps made with it.
+  task automatic run_crowd_random();
+    int quanta [4];
+    int count;
+    bit by_queue;
+    int longest;
+    int pace;
+    int busy;
+    watchdog_ns = 600_000.0;
+    quiet_start("crowd random");
+    rate_misses = {};
+    start_traffic(6);
+    memory_latency(400.0, 0.0);
+    u_memory.in_order = 1'b1;
+    gnt_ready_percent = 100;
+    count    = $urandom_range(4, 2);
+    by_queue = 1'($urandom_range(1, 0));
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) quanta[k] = $urandom_range(9000, 16);
+    longest  = $urandom_range(1, 0) == 0 ? 1500 : $urandom_range(9000, 64);
+    pace     = $urandom_range(96, 44);
+    busy     = $urandom_range(26, 18);
+    note($sformatf("crowd random: %0d %s, quanta %0d %0d %0d %0d, longest %0d, credit every %0d cycles, %0d busy channels",
+                   count, by_queue ? "queues" : "classes", quanta[0], quanta[1], quanta[2], quanta[3], longest, pace,
+                   busy));
+    crowd_part("crowd random", by_queue, 31, quanta, longest, 31 - busy, busy, count, pace);
+    /*verilator unroll_disable*/
+    foreach (rate_misses[i]) note($sformatf("miss: %s", rate_misses[i]));
+    if (rate_misses.size() != 0)
+      fail($sformatf("crowd random: %0d misses, the first: %s", rate_misses.size(), rate_misses[0]));
+    u_memory.in_order = 1'b0;
   endtask
 
   // =========================================================================
@@ -4176,6 +4362,7 @@ module copperhead_sch_tb;
   initial begin int n; wait (run_started); n = step_of("slow_class");  if (n >= 0) begin wait (step_index == n); run_slow_class();  end_step(); end end
   initial begin int n; wait (run_started); n = step_of("busy_bank");   if (n >= 0) begin wait (step_index == n); run_busy_bank();   end_step(); end end
   initial begin int n; wait (run_started); n = step_of("slow_rates");  if (n >= 0) begin wait (step_index == n); run_slow_rates();  end_step(); end end
+  initial begin int n; wait (run_started); n = step_of("crowd_random"); if (n >= 0) begin wait (step_index == n); run_crowd_random(); end_step(); end end
 
   task automatic finish_run();
     core_cycles(20);

@@ -26,9 +26,11 @@ module tb_descriptor_writer (
   int          ring_log2;
   int          gap_percent;
   // length 0: random lengths, 64 to 2,048 in steps of 8, or 1 to
-  // longest_of where that is set
+  // longest_of where that is set; with longest_fifth_of set, a fifth of
+  // them are longest_of and the rest 1 to longest_of
   int          length_of [512];
   int          longest_of [512];
+  bit          longest_fifth_of [512];
   int          backlog_of [512];
   int          kept [$];
   // descriptors per notification (0: one notification per add) and the
@@ -61,6 +63,7 @@ module tb_descriptor_writer (
     for (int q = 0; q < 512; q++) begin
       length_of[q]      = 512;
       longest_of[q]     = 0;
+      longest_fifth_of[q] = 1'b0;
       backlog_of[q]     = 0;
       notify_size_of[q] = 0;
       refill_step_of[q] = 1;
@@ -100,6 +103,8 @@ module tb_descriptor_writer (
     logic [15:0] length;
     logic [47:0] handle;
     if (length_of[queue] > 0) length = 16'(length_of[queue]);
+    else if (longest_of[queue] > 0 && longest_fifth_of[queue] && $urandom_range(4, 0) == 0)
+      length = 16'(longest_of[queue]);
     else if (longest_of[queue] > 0) length = 16'($urandom_range(longest_of[queue], 1));
     else length = 16'(8 * $urandom_range(256, 8));
     handle = {epoch, 9'(queue), index, 15'($urandom_range(32767))};
