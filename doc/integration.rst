@@ -18,7 +18,9 @@ provide and constrain, and what the hand-off views hold.
 **These notes describe release 1.0 (commit 3c29800, RTL d7ea47b), which is
 signed off.** Release 1.2 (commit b04f499), laid out again from synthesis
 with its mends, is signed off too (run 50), and section 14 gives what it
-changes for the chip.
+changes for the chip. Commit 5d0515f, after release 1.2, mends one more
+fault and is laid out again; section 15 gives what it changes and how far
+it is signed off.
 Release 1.0's release run (run 19) ended in SIGNOFF PASS under the release
 bars, on the layout of runs 15 and 18 (the same routed DEF), from
 which the outline, the pins and the hand-off views come. Every figure of
@@ -584,8 +586,9 @@ The open items that concern the chip are listed below. The README lists
 every open item of the block.
 
 * The SRAM macros have typical-only views and no layout (section 10).
-* The block holds 142,795 standard cells at synthesis (release 1.2), 2.9
-  times the plan's 50,000, within the bar of 150,000.
+* The block holds 146,811 standard cells at synthesis (commit 5d0515f;
+  142,795 in release 1.2), 2.9 times the plan's 50,000, within the bar of
+  150,000.
 
 14 Release 1.2
 ==============
@@ -615,3 +618,36 @@ run 50 under the release bars. In that run, setup at SS was +58.8 ps at
 worst (func and capture), hold at FF +9.5 ps at worst (shift), the drop
 2.29% on VDD and 2.18% on VSS, and the own clock check gave 35.8 ps of skew
 and 325.3 ps of insertion at most (capture, SS).
+
+15 After release 1.2: commit 5d0515f
+=====================================
+
+Commit 5d0515f mends the row-buffer give-ups of release 1.2 for contenders
+of a credit-paced channel beside busy channels (release notes, section 5),
+and is laid out again from synthesis (run 52 of the run records). No port,
+register or field changes. The table gives what changes for the chip.
+
+=================================  ==============================================
+Item                               Commit 5d0515f
+=================================  ==============================================
+Outline, pins, layers, pin order   as 1.0 (the abstract equals 1.0's)
+Macro places, supply pins, bumps   as 1.0
+Netlist, GDS, SPEF                 new
+Timing models, SDC views           rebuilt from this layout
+Scan chain 0                       2,098 flops
+Scan chains 1 to 12                2,099 flops each
+Scan chains 13 and 14              890 flops each (``clk_mem``)
+Scan chain 15                      95 flops (``clk_fab``)
+=================================  ==============================================
+
+The chip must take the new GDS, netlist, SPEF, SDC views and timing models,
+time the chip again at both corners, and set the tester's chain lengths to
+those above (run 53's scan flush). The test sequence of section 3.3 is
+unchanged, and the floorplan of the chip does not change.
+
+Commit 5d0515f is signed off without the release bars by run 53 (SIGNOFF
+PASS); its release run is still to be made, and release 1.2 stays the one
+for hand-off until it passes. In run 53, setup at SS was +18.0 ps at worst
+(capture, from ``cxl_req_ready``), hold at FF +13.3 ps, the drop 2.23% on
+VDD and 2.21% on VSS, and the own clock check gave 43.8 ps of skew and
+332.4 ps of insertion at most (capture, SS).

@@ -20,6 +20,8 @@ Release  Commit       Built by                    Sign-off                    St
                       475c5c4                     SIGNOFF FAIL (clock slew    replaced by 1.2
                                                   at TT)
 1.2      b04f499      ``make gds`` at b04f499     run 50, SIGNOFF PASS        released
+none     5d0515f      ``make gds`` at 5d0515f     run 53, SIGNOFF PASS        release run to
+                                                  without the release bars    come (section 5)
 =======  ===========  ==========================  ==========================  ==============
 
 Release 1.2's views are those of ``views/`` at commit b04f499; those of 1.1
@@ -98,3 +100,37 @@ many channels out of credit, lines of other channels are dropped and read
 again, and classes take longer to become ready when credit returns (run
 20). No descriptor is lost. It has the faults that release 1.2 mends. Its
 layout is shown in ``doc/images/layout_release_1_0.png``.
+
+5 After release 1.2: commit 5d0515f
+====================================
+
+Commit 5d0515f mends a fault of release 1.2: classes, and queues of one
+class, of a credit-paced channel left the DRR bound while other channels
+were busy (interface specification, section 10). Both give-up rules of the
+row buffers took the rows of the paced channel's contenders, and a queue
+with a dropped line read nothing until it was idle, so a backlogged
+contender ran dry. The table gives each change and the interface
+specification's section that states it.
+
+==========================================================  ===========
+Change                                                      Section
+==========================================================  ===========
+A row whose queue has been granted since it arrived, the    14.6, 14.8
+last time within 4 ticks, is given up by neither rule
+A queue with a dropped line that tracks no line restarts    14.4, 14.8
+at a grant that leaves it at most four cached descriptors,
+from the first slot after them
+==========================================================  ===========
+
+No port, register or field changes. The block is laid out again from
+synthesis in 1.0's outline, with every pin and macro in 1.0's place and the
+abstract equal to 1.0's, so the chip must take the new GDS, netlist, SPEF,
+SDC views and timing models, time the chip again at both corners, and set
+the tester's chain lengths to those of the integration notes, section 15.
+
+Commit 5d0515f is signed off without the release bars by run 53, the whole
+sign-off with the record (SIGNOFF PASS). Its release run under the release
+bars is still to be made, so it is not yet a release, and release 1.2 stays
+the released one. In run 53, setup at SS was +18.0 ps at worst (capture,
+on ``clk_mem``), hold at FF +13.3 ps, the drop 2.23% on VDD and 2.21% on
+VSS, and the power 125.0 mW on the workload at TT.

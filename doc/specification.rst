@@ -520,8 +520,9 @@ queue within its class likewise. A first row that finds one to four
 descriptors cached when it is first checked would have come too late if
 read four picks later. While the reach is not cut, such a row holds its
 class at the reach the line was read at, and the marks that would shorten
-it no longer apply until a queue of the class restarts. A queue that runs
-dry with a line in flight steps back one mark.
+it no longer apply until a queue of the class restarts, from idle or after
+a drop (section 6.5). Lines read by a restart hold no class. A queue that
+runs dry with a line in flight steps back one mark.
 
 8 Shaper and credits
 ====================
@@ -1072,12 +1073,22 @@ row of a line alone, and a  (794 grants against 50 where the quanta give
 class whose rows come with  32 to 1)
 little to spare is held at
 its reach (section 7.5)
+After release 1.2: a row    Classes, and queues of one class, of a          Contenders of a
+whose queue is granted at   credit-paced channel beside busy channels left  credit-paced
+its pace is given up by     the DRR bound: slow_rates from start 14 (a      channel beside busy
+neither rule, and a queue   listed miss of 1.2), and four classes beside    channels, in the
+with a dropped line         24 busy channels and four queues of one class   run records
+restarts at a grant that    beside 18 from random starts 1, 3 and 4
+leaves it four cached
+descriptors (section 6.5)
 ==========================  ==============================================  ==================
 
 Release 1.1 was made as a functional ECO of release 1.0's layout and was
-not released. Release 1.2 holds its rule and the six changes above in the
-RTL itself, and is laid out again from synthesis in the same outline, with
-every pin in release 1.0's place.
+not released. Release 1.2 holds its rule and the six changes marked
+release 1.2 in the RTL itself, and is laid out again from synthesis in the
+same outline, with every pin in release 1.0's place. The change after
+release 1.2 (commit 5d0515f) is laid out again from synthesis in the same
+way.
 
 The outline was fixed at freeze. A first placement of the frozen logic in the
 outline sized from the synthesized area (326.16 x 203.04 um core) held 35,430

@@ -244,7 +244,7 @@ module sch_enqueue
   // count      descriptors in the head cache from the grant index on
   // lines      tracked line reads (0 to 2)
   // pending    descriptors may lie beyond the fetch index
-  // dropped    a line was dropped: read nothing until no line is tracked
+  // dropped    a line was dropped: read nothing until the queue restarts
   // slow       rows wait for the head cache: read line k+2 later
   // slower     (per class) rows of slow queues still wait: read one line ahead
   // keep_full  (per class) a row came too late for the slow reach: no slow mark

@@ -115,6 +115,11 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
                 release wait judged
 50   b04f499    release run of 1.2,   +58.8 ps  0         +9.5 ps   675       0     142,795  53.8%  release_1_2.rst
                 PASS
+51   5d0515f    bench sweeps, paced   --        --        --        --        --    --       --     paced_beside_busy.rst
+                beside busy
+52   5d0515f    GDS, from synthesis   +28.8 ps  0         +14.2 ps  1,340     0     146,811  --     paced_beside_busy.rst
+53   5d0515f    whole sign-off,       +18.0 ps  0         +13.3 ps  1,340     0     146,811  54.5%  paced_beside_busy.rst
+                record, PASS
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
 Cells are those of synthesis. Runs 15, 18 and 19 give the standard cells
@@ -159,3 +164,14 @@ release bars, from a clean clone. It rebuilt the layout of run 44 from
 synthesis and gives setup and hold from sign-off's timing, the overflow of
 run 44, the deck's DRC count in the whole run and the utilization of the
 own layout figures.
+Run 51 is the RTL bench sweeps and probes that judged the mend of commit
+5d0515f and its two failed attempts. Run 52 lays out commit 5d0515f from
+synthesis and gives setup and hold from the flow's timing after its ECO
+stage (``clk_core`` at its worst in capture, from ``enq_valid``; the
+worst of any clock is +18.2 ps, ``clk_mem`` in capture from
+``cxl_req_ready``), the overflow left
+after global routing's repair and the router's DRC count. Run 53 is the
+whole sign-off of commit 5d0515f with the record, without the release bars,
+from a clean clone; it rebuilt the layout of run 52 from synthesis and gives
+setup and hold from sign-off's timing, the deck's DRC count in the whole run
+and the utilization of the own layout figures.

@@ -86,8 +86,8 @@ parts of ``slow_rates`` below.
    listed miss: ``fast_reads`` from start 16, a listed miss of release 1.2,
    now repeats none of 901 reads of 60 ns.
 
-The mend is the third. It adds 4,025 standard cells at synthesis (142,795
-to 146,820), for the four counts of each evaluated class carried from P2 to
+The mend is the third. It adds 4,016 standard cells at synthesis (142,795
+to 146,811), for the four counts of each evaluated class carried from P2 to
 P4 and the count of ticks of each row buffer.
 
 4 Tests
@@ -133,3 +133,83 @@ were not run again. The class hold of specification section 7.5 is
 unchanged; a restart of either kind now clears it. The rate of repeated
 reads in request order at 20 ns (about 6% in release 1.2's RTL probe) was
 not measured again.
+
+7 Layout and sign-off
+=====================
+
+Run 52 is ``make gds THREADS=8`` of the mended RTL from synthesis, 8.5
+minutes. Synthesis gives 146,811 standard cells. Global routing left 1,340
+tracks of overflow on 1,288 gcell edges after its repair, all with free
+tracks, and the router ended with no violation. The flow's timing after its
+ECO stage gives setup at SS of +29.1 ps in func and +28.8 ps in capture on
+``clk_core`` (``enq_valid`` into the held notification), +18.2 ps in
+capture on ``clk_mem`` (``cxl_req_ready`` into the request flag), +245.0 ps
+in shift, and hold of +14.2 ps in every mode. The abstract written from it
+equals the committed one (1.0's) byte for byte; the timing models are new,
+and the layout picture is drawn from its DEF.
+
+Sign-off's checks of lock, design, bench and coverage (``--only``) on the
+working tree of this RTL passed: the bench 18 of 18 items, its twelve runs
+taking 91 s in all, over the 40 s that sign-off advises.
+
+Run 53 is the whole sign-off of commit 5d0515f with the record, without
+the release bars: a clean clone, its build folder empty, ``make views
+THREADS=8`` (10 minutes, from synthesis), then ``make signoff-run
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=13``, with ``make own-checks THREADS=2``
+beside it. The flow rebuilt the layout of run 52, and the views it wrote
+equal those committed (rebuilt, 3 of 3). Sign-off took 264 minutes and
+ended as below. Lock was not compared, since the clone lay where the locked
+files are not; the lock check passed 2 of 2 on the same files in the
+sign-off checks of the working tree and in the early run (``--early`` on
+the placed DEF, which passed 5 of 5).
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3734 s
+           note: survivor 28 (all): rtl/sch_fetch.sv:286: the value after 'if (!rst_n) begin' stuck at 0, in the logic of u_core.u_fetch.issue_fifo
+   PASS  routing      5 of 5 items passed, 11578 s
+   PASS  exceptions   3 of 3 items passed, 15571 s
+   PASS  clocks       27 of 27 items passed, 15572 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 307 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_grant_mps=900 synth_cells=1.4681e+05 die_area_um2=70781 core_area_um2=68439 cell_area_um2=24507 wire_length_um=1.6958e+06 power_mw=124.95 period_ns=1.111 setup_slack_ns=0.017952 hold_slack_ns=0.013296 timed_endpoints=1.8277e+05 exceptions=34 excepted_endpoints=32692 max_delays_ns=1
+   SIGNOFF PASS copperhead_sch: 29 passed; not applicable: lock, frozen, antenna, levels, record
+
+The table compares the figures with those of release 1.2 (run 50).
+
+=====================================  ==================  ==================
+Figure                                 Release 1.2         Commit 5d0515f
+=====================================  ==================  ==================
+Standard cells at synthesis            142,795             146,811
+Setup at SS, worst                     +58.8 ps            +18.0 ps
+Hold at FF, worst                      +9.5 ps             +13.3 ps
+Clock slew at TT                       41.5 ps             37.2 ps
+Power on the workload at TT            124.4 mW            125.0 mW
+Static drop, VDD and VSS               2.29%, 2.18%        2.23%, 2.21%
+Line and branch coverage               99.60%, 99.67%      99.60%, 99.67%
+Mutants, all and control               30 of 30, 20 of 20  29 of 30, 20 of 20
+=====================================  ==================  ==================
+
+Setup is at its worst in capture at SS (+18.0 ps) and func (+18.7 ps), on
+``clk_mem`` from ``cxl_req_ready`` into the request flag of the CXL port,
+and +270.7 ps in shift. Hold is +13.3 ps at FF in every mode and +31.5 ps
+at SS. Every other check passed as the report gives. The mutant that
+survived (the reset value of the issue queue's entries held at 0) has no
+better test yet. The own checks passed: the scan flush of 16 chains (2,098
+flops in chain 0, 2,099 in chains 1 to 12, 890 in chains 13 and 14, 95 in
+chain 15) with no mismatch, the OCC pulses in zero delay and with SDF, the
+clock check in every mode (43.8 ps of skew and 332.4 ps of insertion at
+most, capture at SS), the layout figures (3.5% SLVT of 168,952 logic cells,
+54.5% utilization), the four-state reset run, the bench sweep (264 of 264)
+and the views check (64 arcs within 1.42 ps).
+
+CI of the same RTL, with this record's documents, from a clean clone with
+an empty HOME in a memory limit of 20 GB, passed in 33.8 minutes beside the
+end of run 53, and used 18.3 GB at most.
+
+The project's floorplan check in CI failed on the placed design of this RTL
+(``check_floorplan: FAIL utilization 53.6% is outside 0.51 0.53``). The
+outline is that of 52% at RTL freeze and cannot grow, since the chip holds
+it, so the 4,016 cells of the mend raise the placed utilization. The check
+now holds it to 51 to 55%, and still holds the core to its size at freeze.

@@ -1,18 +1,18 @@
 name,figure,value
 copperhead_sch,bench_grant_mps,900
-copperhead_sch,cell_area_um2,23993.1
+copperhead_sch,cell_area_um2,24506.6
 copperhead_sch,core_area_um2,68439.2
 copperhead_sch,die_area_um2,70780.9
-copperhead_sch,excepted_endpoints,32596
+copperhead_sch,excepted_endpoints,32692
 copperhead_sch,exceptions,34
-copperhead_sch,hold_slack_ns,0.009482
+copperhead_sch,hold_slack_ns,0.013296
 copperhead_sch,max_delays_ns,1
 copperhead_sch,period_ns,1.111
-copperhead_sch,power_mw,124.417
-copperhead_sch,setup_slack_ns,0.058846
-copperhead_sch,synth_cells,142795
-copperhead_sch,timed_endpoints,182365
-copperhead_sch,wire_length_um,1.65198e+06
+copperhead_sch,power_mw,124.953
+copperhead_sch,setup_slack_ns,0.017952
+copperhead_sch,synth_cells,146811
+copperhead_sch,timed_endpoints,182773
+copperhead_sch,wire_length_um,1.69585e+06
 copperhead_sch-eco1,bench_grant_mps,900
 copperhead_sch-eco1,cell_area_um2,23792.3
 copperhead_sch-eco1,core_area_um2,68439.2

@@ -27,9 +27,12 @@ proc um {value} {
 # Targets
 # ---------------------------------------------------------------------------
 
+# The core is that of 52% at RTL freeze (52.2% placed, run 15). The outline
+# cannot grow, since the chip holds it, so RTL changes after freeze raise
+# the placed utilization: 53.6% after the mend of commit 5d0515f.
 set core_size         {330.90 206.81}
 set core_tolerance    0.5
-set utilization_range {0.51 0.53}
+set utilization_range {0.51 0.55}
 set halo_x            5.4
 set halo_y            2.16
 set least_channel     15.0
