@@ -502,10 +502,10 @@ keeps three flags in flops, given below.
 ===========  ===============================  ==================================
 Flag         Set or changed by                Function
 ===========  ===============================  ==================================
-slower       first row of a line read at the  slow queues of the class read one
-             slow reach waited 192 to 256     line ahead
-             cycles; cleared when a queue of
-             the class starves at the slower
+slower       first row of a line read at the  lines of slow queues read while it
+             slow reach waited 192 to 256     is set are read at the slow reach,
+             cycles; cleared when a queue of  and hold no class and mark nothing
+             the class starves at the slower  (section 14.6)
              reach
 keep_full    first row of a line read at the  clears the slow flags of the
              full reach staged without        class's queues and keeps them
@@ -572,8 +572,9 @@ need           2     rows holding slots first to last-1
 got            2     rows received into a row buffer
 done           2     rows written to the head cache or thrown away
 older          1     an older line of the same queue is still tracked
-reach          2     reach the line was read at: full, slow, slower,
-                     or a restart
+reach          2     reach the line was read at: full, slow, slower
+                     (the slow reach while the class was marked
+                     slower), or a restart
 request        1     read waits to be sent
 sent           1     read taken by the request port
 beats          1     all four beats received
@@ -642,8 +643,8 @@ queue's word after the grant. The rules are listed below.
    the fetch index and the tail, the line start is less than the reach
    ahead of the grant index, fewer than two lines are tracked and the issue
    queue has room. The reach is 14, so line k+2 is read at the third pick of
-   line k. It is 10 for a slow queue and 6 for a slow queue of a slower
-   class, where the flags of section 14.4 apply. The issue queue holds four
+   line k. It is 10 for a slow queue, also in a slower class, where the
+   flags of section 14.4 apply. The issue queue holds four
    reads. A read needs two free places, but that of a probe's restart
    (rule 4) one, so the last place is kept for an idle queue.
 

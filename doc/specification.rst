@@ -511,8 +511,13 @@ Only the first row therefore marks anything. When it waits 192 cycles, its
 queue is marked slow, which happens below about 13.5 M/s at L = 422 ns, and
 the queue reads line k+2 at the seventh pick of line k, four picks later.
 When the first row of a line read at that reach waits 192 cycles again,
-below about 7.5 M/s, the class is marked slower, and its slow queues read
-line k+1 at the third pick of line k.
+below about 7.5 M/s, the class is marked slower. Its slow queues still read
+line k+2 at the seventh pick of line k. Line k+1 read at the third pick of
+line k, five picks ahead, came too late for a class picked in bursts at its
+channel's pace of 14 to 20 M/s, and for a fast queue of a class whose queues
+granted rarely set the mark, and such a queue ran dry at the end of each
+line. The slower mark therefore only tells which lines may hold their class:
+a line read while its class is marked slower holds none and marks nothing.
 
 A wait spans the picks of one stretch of time, while a class that takes
 turns with other classes is picked in bursts at its channel's pace, and a

@@ -22,13 +22,16 @@ package sch_pkg;
   // A line is read while its first index lies less than this far ahead of
   // the grant index after the pick: line k+2 goes out at the third pick of
   // line k. A queue marked slow reads line k+2 at the seventh pick of line
-  // k, and one whose class is also marked slower reads line k+1 at the third
-  // pick of line k, unless its class is held at a longer reach. Reading line
-  // k+2 at the first pick made rows wait about 130 ns for their head-cache
-  // rows at 28 M/s a queue, which overflowed the row buffers.
+  // k, and so does one whose class is also marked slower. Reading line k+2
+  // at the first pick made rows wait about 130 ns for their head-cache rows
+  // at 28 M/s a queue, which overflowed the row buffers. A slower reach of
+  // 6, line k+1 at the third pick of line k, came too late for a queue of a
+  // class picked in bursts at its channel's pace of 14 to 20 M/s, or one
+  // lent the mark by a queue of its class granted rarely, and the queue ran
+  // dry at the end of each such line.
   localparam int FETCH_AHEAD        = 14;
   localparam int FETCH_AHEAD_SLOW   = 10;
-  localparam int FETCH_AHEAD_SLOWER = 6;
+  localparam int FETCH_AHEAD_SLOWER = 10;
 
   // A queue is marked slow when the first row of one of its lines has
   // waited this many ticks of 64 cycles for its head-cache row, and its

@@ -3714,7 +3714,18 @@ module copperhead_sch_tb;
   // queue at 40 descriptors. Each contender runs below the per-queue limit,
   // and the busy channels keep the row buffers nearly full, so that rows of
   // the paced channel, which has no credit most of the time, are given up
-  // (interface specification, section 14.8, rule 6).
+  // (interface specification, section 14.8, rule 6). Part six: three queues
+  // of one class, of queue quanta 64, 1500 and 64 and lengths up to 234, at
+  // one credit every 64 cycles (14.1 M/s), beside 21 busy channels, so that
+  // the queue of quantum 1500 runs near 13 M/s while the other two are
+  // granted at 0.5 M/s. Part seven: two classes of quanta 252 and 172 and
+  // lengths up to 2,499, at one credit every 46 cycles (19.6 M/s), beside 24
+  // busy channels, so that the class of quantum 172 runs near 8 M/s in
+  // bursts at its channel's pace. In both the channel holds at most
+  // CROWD_HOLD credits not yet granted, and its busy channels start at
+  // CROWD_FIRST_BUSY, so that it holds no credit from earlier parts. A line
+  // read one line ahead there comes back after the grants reach it
+  // (specification, section 7.5).
   localparam int      RATES_PACE_COUNT     = 3;
   localparam int      RATES_PACES [RATES_PACE_COUNT]    = '{58, 62, 64};
   localparam int      RATES_CHANNELS [RATES_PACE_COUNT] = '{3, 4, 5};
@@ -3746,6 +3757,18 @@ module copperhead_sch_tb;
   localparam int      QUEUES_LONGEST       = 5731;
   localparam int      QUEUES_FIRST_BUSY    = 8;
   localparam int      QUEUES_BUSY          = 18;
+  localparam int      CROWD_HOLD           = 2;
+  localparam int      CROWD_FIRST_BUSY     = 7;
+  localparam int      SHARED_CHANNEL       = 2;
+  localparam int      SHARED_QUANTA [4]    = '{64, 1500, 64, 0};
+  localparam int      SHARED_LONGEST       = 234;
+  localparam int      SHARED_BUSY          = 21;
+  localparam int      SHARED_PACE          = 64;
+  localparam int      BURST_CHANNEL        = 0;
+  localparam int      BURST_QUANTA [4]     = '{252, 172, 0, 0};
+  localparam int      BURST_LONGEST        = 2499;
+  localparam int      BURST_BUSY           = 24;
+  localparam int      BURST_PACE           = 46;
 
   // Verdicts wait until every figure of the run has been printed, since the
   // first failure ends the run.
@@ -3959,14 +3982,23 @@ module copperhead_sch_tb;
                $sformatf("credit every %0d cycles, A and B", pace));
   endtask
 
+  // Busy channel i of a crowd: the channels from first on, leaving out the
+  // paced channel, modulo 32
+  function automatic int busy_channel(input int first, input int i, input int paced);
+    int gap;
+    gap = (paced - first + 32) % 32;
+    return (i >= gap) ? (first + i + 1) % 32 : (first + i) % 32;
+  endfunction
+
   // Two to four contenders of one credit-paced channel beside busy channels:
   // classes (by_queue 0) or queues of class 0 (by_queue 1). The DRR bound is
   // judged for every pair over CROWD_GRANTS grants of the channel.
   task automatic crowd_part(input string label, input bit by_queue, input int channel, input int quanta [4],
                             input int longest, input int first_busy, input int busy, input int count = 4,
-                            input int pace = CROWD_PACE);
+                            input int pace = CROWD_PACE, input int hold = 0);
     int      contender [4];
     int      queue;
+    int      c;
     int      first;
     longint  bytes_start [4];
     longint  grants_start [4];
@@ -3991,7 +4023,8 @@ module copperhead_sch_tb;
     end
     reg_write(CHANNEL_RATE + 12'(4 * channel), 32'h0);
     /*verilator unroll_disable*/
-    for (int c = first_busy; c < first_busy + busy; c++) begin
+    for (int i = 0; i < busy; i++) begin
+      c     = busy_channel(first_busy, i, channel);
       queue = fast_queue(c);
       reg_write(CHANNEL_RATE + 12'(4 * c), 32'h0);
       u_writer.length_of[queue]      = 0;
@@ -4000,7 +4033,8 @@ module copperhead_sch_tb;
       u_writer.refill_step_of[queue] = 8;
       u_writer.keep_backlog(queue, CROWD_BACKLOG);
     end
-    credit_windows(3400, first_busy, first_busy + busy - 1);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < busy; i++) u_credits.window_of[busy_channel(first_busy, i, channel)] = 3400;
     // the credits that the channel still holds from the start are spent on
     // the contenders before the pace begins
     /*verilator unroll_disable*/
@@ -4010,6 +4044,7 @@ module copperhead_sch_tb;
     channel_start = u_scoreboard.grants_of_channel[channel];
     u_credits.pace_of[channel]        = pace;
     u_credits.pace_spread_of[channel] = 0;
+    u_credits.pace_hold_of[channel]   = hold;
 
     wait_grants_of_channel(channel, channel_start + 1, 20000, label);
     #(CROWD_WARMUP_NS);
@@ -4053,7 +4088,8 @@ module copperhead_sch_tb;
 
     u_writer.stop_backlog();
     u_credits.stop_all();
-    credit_windows(0, first_busy, first_busy + busy - 1);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < busy; i++) u_credits.window_of[busy_channel(first_busy, i, channel)] = 0;
     u_credits.give(channel, 4 * 64);
     drain(60000, label);
     u_scoreboard.clear_log();
@@ -4066,7 +4102,8 @@ module copperhead_sch_tb;
       reg_write((by_queue ? QUEUE_QUANTUM : CLASS_QUANTUM) + 12'(4 * k), 32'h200);
     end
     /*verilator unroll_disable*/
-    for (int c = first_busy; c < first_busy + busy; c++) begin
+    for (int i = 0; i < busy; i++) begin
+      c = busy_channel(first_busy, i, channel);
       u_writer.longest_of[fast_queue(c)] = 0;
       u_writer.length_of[fast_queue(c)]  = THROUGHPUT_LENGTH;
     end
@@ -4081,7 +4118,7 @@ module copperhead_sch_tb;
     longint  channel_start;
     longint  drops_start;
     realtime window_start;
-    watchdog_ns = (RATES_PACE_COUNT + 1) * (RATES_WARMUP_NS + RATES_WINDOW_NS) + 400_000.0;
+    watchdog_ns = (RATES_PACE_COUNT + 1) * (RATES_WARMUP_NS + RATES_WINDOW_NS) + 800_000.0;
     quiet_start("slow rates");
     rate_misses = {};
     start_traffic(6);
@@ -4199,6 +4236,13 @@ module copperhead_sch_tb;
     crowd_part("four queues beside 18 busy channels", 1'b1, QUEUES_CHANNEL, QUEUES_QUANTA, QUEUES_LONGEST,
                QUEUES_FIRST_BUSY, QUEUES_BUSY);
 
+    // parts six and seven: a fast queue beside queues of its class granted
+    // rarely, and a class picked in bursts
+    crowd_part("three queues beside 21 busy channels", 1'b1, SHARED_CHANNEL, SHARED_QUANTA, SHARED_LONGEST,
+               CROWD_FIRST_BUSY, SHARED_BUSY, 3, SHARED_PACE, CROWD_HOLD);
+    crowd_part("two classes beside 24 busy channels", 1'b0, BURST_CHANNEL, BURST_QUANTA, BURST_LONGEST,
+               CROWD_FIRST_BUSY, BURST_BUSY, 2, BURST_PACE, CROWD_HOLD);
+
     // verdicts
     /*verilator unroll_disable*/
     foreach (rate_misses[i]) note($sformatf("miss: %s", rate_misses[i]));
@@ -4230,8 +4274,9 @@ module copperhead_sch_tb;
   // seed: two to four classes, or queues of one class, of quanta 16 to
   // 9,000, longest lengths of 1,500 or 64 to 9,000, one credit every 44 to
   // 96 cycles, beside 18 to 26 busy channels, with reads of 400 ns in
-  // request order. The run records (slow queues beside busy channels) give
-  // the sweeps made with it.
+  // request order. +crowd_hold=N leaves out a paced credit while the channel
+  // holds N not yet granted (0, the default, never). The run records (slow
+  // queues beside busy channels) give the sweeps made with it.
   task automatic run_crowd_random();
     int quanta [4];
     int count;
@@ -4239,7 +4284,9 @@ module copperhead_sch_tb;
     int longest;
     int pace;
     int busy;
+    int hold;
     watchdog_ns = 600_000.0;
+    if (!$value$plusargs("crowd_hold=%d", hold)) hold = 0;
     quiet_start("crowd random");
     rate_misses = {};
     start_traffic(6);
@@ -4256,7 +4303,7 @@ module copperhead_sch_tb;
     note($sformatf("crowd random: %0d %s, quanta %0d %0d %0d %0d, longest %0d, credit every %0d cycles, %0d busy channels",
                    count, by_queue ? "queues" : "classes", quanta[0], quanta[1], quanta[2], quanta[3], longest, pace,
                    busy));
-    crowd_part("crowd random", by_queue, 31, quanta, longest, 31 - busy, busy, count, pace);
+    crowd_part("crowd random", by_queue, 31, quanta, longest, 31 - busy, busy, count, pace, hold);
     /*verilator unroll_disable*/
     foreach (rate_misses[i]) note($sformatf("miss: %s", rate_misses[i]));
     if (rate_misses.size() != 0)

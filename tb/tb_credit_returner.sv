@@ -24,10 +24,12 @@ module tb_credit_returner (
   // -------------------------------------------------------------------------
 
   // window: credits kept ahead of the grants; pace: one credit every so many
-  // cycles, plus a random 0 to pace_spread_of more
+  // cycles, plus a random 0 to pace_spread_of more; pace_hold: if not 0, a
+  // paced credit is left out while the channel holds this many not granted
   int  window_of [32];
   int  pace_of [32];
   int  pace_spread_of [32];
+  int  pace_hold_of [32];
   int  gap_percent;
 
   // -------------------------------------------------------------------------
@@ -51,6 +53,7 @@ module tb_credit_returner (
       window_of[c]      = 0;
       pace_of[c]        = 0;
       pace_spread_of[c] = 0;
+      pace_hold_of[c]   = 0;
       pace_extra[c]     = 0;
       offered[c]        = 0;
       returned[c]       = 0;
@@ -82,6 +85,7 @@ module tb_credit_returner (
       window_of[c]      = 0;
       pace_of[c]        = 0;
       pace_spread_of[c] = 0;
+      pace_hold_of[c]   = 0;
       pace_extra[c]     = 0;
     end
   endfunction
@@ -113,7 +117,7 @@ module tb_credit_returner (
           pace_count[c]++;
           if (pace_count[c] >= pace_of[c] + pace_extra[c]) begin
             pace_count[c] = 0;
-            give(c, 1);
+            if (pace_hold_of[c] == 0 || offered[c] - granted[c] < pace_hold_of[c]) give(c, 1);
             if (pace_spread_of[c] > 0) pace_extra[c] = $urandom_range(pace_spread_of[c]);
           end
         end
