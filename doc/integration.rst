@@ -20,7 +20,8 @@ signed off.** Release 1.2 (commit b04f499), laid out again from synthesis
 with its mends, is signed off too (run 50), and section 14 gives what it
 changes for the chip. Commit 5d0515f, after release 1.2, mends one more
 fault and is laid out again; section 15 gives what it changes and how far
-it is signed off.
+it is signed off. Commit a5f0b00 mends another and is laid out again (run
+55), with the same abstract and new timing models, but is not signed off.
 Release 1.0's release run (run 19) ended in SIGNOFF PASS under the release
 bars, on the layout of runs 15 and 18 (the same routed DEF), from
 which the outline, the pins and the hand-off views come. Every figure of
@@ -586,9 +587,9 @@ The open items that concern the chip are listed below. The README lists
 every open item of the block.
 
 * The SRAM macros have typical-only views and no layout (section 10).
-* The block holds 146,811 standard cells at synthesis (commit 5d0515f;
-  142,795 in release 1.2), 2.9 times the plan's 50,000, within the bar of
-  150,000.
+* The block holds 144,779 standard cells at synthesis (commit a5f0b00;
+  146,811 at 5d0515f, 142,795 in release 1.2), 2.9 times the plan's
+  50,000, within the bar of 150,000.
 
 14 Release 1.2
 ==============

@@ -22,6 +22,8 @@ Release  Commit       Built by                    Sign-off                    St
 1.2      b04f499      ``make gds`` at b04f499     run 50, SIGNOFF PASS        released
 none     5d0515f      ``make gds`` at 5d0515f     run 53, SIGNOFF PASS        release run to
                                                   without the release bars    come (section 5)
+none     a5f0b00      ``make gds`` at a5f0b00     not run                     sign-off to come
+                                                                              (section 6)
 =======  ===========  ==========================  ==========================  ==============
 
 Release 1.2's views are those of ``views/`` at commit b04f499; those of 1.1
@@ -134,3 +136,22 @@ bars is still to be made, so it is not yet a release, and release 1.2 stays
 the released one. In run 53, setup at SS was +18.0 ps at worst (capture,
 on ``clk_mem``), hold at FF +13.3 ps, the drop 2.23% on VDD and 2.21% on
 VSS, and the power 125.0 mW on the workload at TT.
+
+6 After commit 5d0515f: commit a5f0b00
+======================================
+
+Commit a5f0b00 mends a fault of 5d0515f: beside busy channels, a fast queue
+of a class whose rarely granted queues marked it slower, and a class picked
+in bursts at its channel's pace, read their next line five picks ahead and
+ran dry at the end of each line, and the shares left the DRR bound
+(interface specification, section 10). The slower reach is now the slow
+reach (interface specification, section 14.8, rule 1): a slow queue reads
+line k+2 at the seventh pick of line k whatever its class's mark. No port,
+register or field changes. Rows of queues well below 7.5 M/s now wait
+longer in the row buffers, and more lines are read again beside busy
+channels.
+
+The block is laid out again from synthesis (run 55) with the abstract
+equal to 1.0's; its timing models are new. It has not been signed off, so
+it is not a release; release 1.2 stays the released one.
+

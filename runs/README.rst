@@ -120,6 +120,9 @@ Run  RTL        Stage reached         WNS       TNS       Hold FF   Overflow  DR
 52   5d0515f    GDS, from synthesis   +28.8 ps  0         +14.2 ps  1,340     0     146,811  --     paced_beside_busy.rst
 53   5d0515f    whole sign-off,       +18.0 ps  0         +13.3 ps  1,340     0     146,811  54.5%  paced_beside_busy.rst
                 record, PASS
+54   a5f0b00    bench probes, slower  --        --        --        --        --    --       --     slower_reach.rst
+                reach
+55   a5f0b00    GDS, from synthesis   +20.3 ps  0         +14.6 ps  --        0     144,779  --     slower_reach.rst
 ===  =========  ====================  ========  ========  ========  ========  ====  =======  =====  ========================
 
 Cells are those of synthesis. Runs 15, 18 and 19 give the standard cells
@@ -175,3 +178,7 @@ whole sign-off of commit 5d0515f with the record, without the release bars,
 from a clean clone; it rebuilt the layout of run 52 from synthesis and gives
 setup and hold from sign-off's timing, the deck's DRC count in the whole run
 and the utilization of the own layout figures.
+Run 54 is the RTL bench runs and probes that judged the slower reach of
+commit a5f0b00 and the forms set aside. Run 55 lays out commit a5f0b00
+from synthesis and gives setup and hold from the flow's timing after its
+ECO stage and the router's DRC count.

@@ -59,8 +59,25 @@ Sign-off refuses to record in a release run, and a whole run takes about
 four hours, so the release run of 5d0515f under the release bars, against
 this record, is still to be made; until then release 1.2 is the signed-off
 release.
-Commits after 5d0515f change documents and one RTL comment only. The figures of 5d0515f below
-are those of run 53 unless the row names another run.
+**Commit a5f0b00 mends a fault of 5d0515f; it is laid out from synthesis
+(run 55) and has not been signed off.** Beside busy channels a class marked
+slower read line k+1 of its slow queues five picks ahead, which came too
+late for a fast queue of the class whose rarely granted queues set the
+mark, and for a class picked in bursts at its channel's pace: the queue ran
+dry at the end of each such line and the shares left the DRR bound. The
+slower reach is now the slow reach, line k+2 at the seventh pick of line k
+(specification, section 7.5; `runs/slower_reach.rst`). Its test,
+slow_rates part six, fails on 5d0515f's RTL from random starts 1 and 3 and
+passes on a5f0b00. CI of a5f0b00 passed (sign-off's lock, design, bench,
+coverage and mutants checks, the flow through placement with its
+equivalence proof and early sign-off, the reset run and a bench sweep).
+Its whole sign-off and release run are still to be made. **The last
+finished and signed-off layout is that of commit 5d0515f** (run 53,
+without the release bars), and **the last release is 1.2** (commit
+b04f499, run 50).
+
+The figures of 5d0515f below are those of run 53 unless the row names
+another run; the a5f0b00 column gives runs 54 and 55.
 
 ![Routed layout of commit 5d0515f](doc/images/layout.png)
 
@@ -78,32 +95,33 @@ of each release. Release 1.0's figures come from run 19, its release run
 the fifth column, and those of commit 5d0515f, signed off without the
 release bars, from run 53 unless the entry names another run.
 
-| Target | Limit | 1.0 (run 19) | 1.2 | Run | 5d0515f (run 53) |
-|---|---|---|---|---|---|
-| Sustained grant rate (`bench_grant_mps`) | at least 781 M/s | 900.1 M/s | 900 M/s (sign-off's bench) | 50 | 900 M/s (sign-off's bench) |
-| Rate with reads of 20 and 60 ns in any order (`fast_reads`) | at least 781 M/s | 640 to 670 M/s at 20 ns (1.1's RTL) | passes; 900 M/s with no repeated read in the RTL probes | 36 | 900.1 M/s at 20 and 60 ns; none of 901 reads of 60 ns repeated from start 16 (run 51) |
-| Rate with 16 of 32 queues in one state bank, one descriptor a notification (`busy_bank`) | at least 781 M/s | 728 to 748 M/s (1.1's RTL) | passes; 826 to 849 M/s in the RTL probes | 36 | 807 to 812 M/s (RTL bench, run 51) |
-| Shares of a credit-paced channel's classes or queues beside busy channels (`slow_rates`, parts four and five) | within the DRR bound | - | misses (from starts 1, 3, 4 and 14; probe 6 of 42 seeds) | - | passes from every start of the sweep; probe 0 of 42 seeds (run 51) |
-| Class shares of a channel at 16 to 20 M/s (`slow_class`) | within the DRR bound | B about 3 times its share (1.1's RTL) | passes; A:B 1,046:33 against 32:1 in the RTL probes | 36 | passes from every start of the sweep (run 51) |
-| Classes ready at the first credit, 32 channels filled (a class is ready when a descriptor of it is cached as the block takes its first credit return) | every filled class | 33 of 128 (run 22) | 128 of 128 (1.1's rule, run 25) | 25 | passes (filled_32, every start of the sweep, run 51) |
-| Testbench runs on the RTL | 12 of 12 pass | 12 of 12 | 12 of 12 (sign-off's bench, 18 of 18 items) | 50 | 12 of 12 (18 of 18 items) |
-| Line and branch coverage | at least 90% each | 99.8% and 99.8% | 99.60% and 99.67% (sign-off's coverage) | 50 | 99.60% and 99.67% |
-| Mutants caught, all modules and control logic | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 (sign-off's mutants) | 50 | 29 of 30 and 20 of 20 |
-| Standard cells at synthesis | about 50,000 (bar 150,000) | 137,527 | 142,795 | 44 | 146,811 |
-| Setup at SS, every mode | met | +39.8 ps (capture), +40.5 ps (func) | +58.8 ps (func and capture), +270.6 ps (shift) in sign-off's timing | 50 | +18.0 ps (capture, clk_mem), +18.7 ps (func), +270.7 ps (shift) |
-| Hold at SS and FF, every mode | met | +14.0 ps (FF, every mode) | +9.5 ps at FF (shift), +13.9 ps at FF (func, capture), +25.9 ps at SS, in sign-off's timing | 50 | +13.3 ps at FF (every mode), +31.5 ps at SS |
-| Testbench on the synthesized and routed netlists | every run from four starts | 24 of 24 items (96 runs) | 24 of 24 items | 50 | 24 of 24 items |
-| Clock slew at TT, skew and insertion | sign-off's clocks; skew at most 80 ps, insertion at most 420 ps | 39.3 ps, 311.5 ps | clocks check passes (27 of 27, slew 41.5 ps at TT); own clock check 35.8 ps of skew, 325.3 ps of insertion at most (capture, SS) | 50 | slew 37.2 ps at TT; own clock check 43.8 ps, 332.4 ps |
-| SLVT share of cells | at most 35% | 11.8% of routed cells | 5.4% of 165,066 routed logic cells | 50 | 3.5% of 168,952 routed logic cells |
-| Static IR drop per rail | at most 3% | 2.29% VDD, 2.36% VSS | 2.29% VDD, 2.18% VSS, at 124.4 mW on the workload at TT | 50 | 2.23% VDD, 2.21% VSS, at 125.0 mW |
-| OCC pulses per capture trigger, runts | exactly two, none | two, none (zero delay and SDF) | two, none (zero delay and SDF) | 50 | two, none (zero delay and SDF) |
-| Scan chains flushed on the routed netlist | no mismatch | 16 chains of 95 to 2,026 flops, no mismatch | 16 chains of 95 to 2,094 flops, no mismatch | 50 | 16 chains of 95 to 2,099 flops, no mismatch |
-| DRC, LVS, equivalence | pass | pass | pass (drc 3 of 3 with no violation, lvs 7 of 7, equiv 6 of 6, rtl 7 of 7) | 50 | pass |
-| Crossings | every crossing listed | pass | pass (14 of 14, the AHB port hold's one-stage release listed with its reason) | 50 | pass (14 of 14) |
-| Slew, capacitance, port buffers | within limits, a buffer at every port | no miss | pass (electrical 19 of 19) | 50 | pass (19 of 19) |
-| Abstract (pins and outline) | 1.0's, which the chip holds | - | equal to 1.0's byte for byte | 44 | equal to 1.0's byte for byte |
-| Outline at RTL freeze | 52%, die 70,450 to 71,100 um2 | 52.2% placed, 70,780 um2 | the same die | 36 | the same die; 53.6% placed (run 52) |
-| Macro area | 12,500 to 12,650 um2 | 12,576 um2 | 12,576 um2 (macros in 1.0's places) | 36 | 12,576 um2 |
+| Target | Limit | 1.0 (run 19) | 1.2 | Run | 5d0515f (run 53) | a5f0b00 (runs 54, 55) |
+|---|---|---|---|---|---|---|
+| Sustained grant rate (`bench_grant_mps`) | at least 781 M/s | 900.1 M/s | 900 M/s (sign-off's bench) | 50 | 900 M/s (sign-off's bench) | not run |
+| Rate with reads of 20 and 60 ns in any order (`fast_reads`) | at least 781 M/s | 640 to 670 M/s at 20 ns (1.1's RTL) | passes; 900 M/s with no repeated read in the RTL probes | 36 | 900.1 M/s at 20 and 60 ns; none of 901 reads of 60 ns repeated from start 16 (run 51) | not run |
+| Rate with 16 of 32 queues in one state bank, one descriptor a notification (`busy_bank`) | at least 781 M/s | 728 to 748 M/s (1.1's RTL) | passes; 826 to 849 M/s in the RTL probes | 36 | 807 to 812 M/s (RTL bench, run 51) | not run |
+| Shares of a credit-paced channel's classes or queues beside busy channels (`slow_rates`, parts four and five) | within the DRR bound | - | misses (from starts 1, 3, 4 and 14; probe 6 of 42 seeds) | - | passes from every start of the sweep; probe 0 of 42 seeds (run 51) | passes from every start of the sweep (run 54) |
+| Class shares of a channel at 16 to 20 M/s (`slow_class`) | within the DRR bound | B about 3 times its share (1.1's RTL) | passes; A:B 1,046:33 against 32:1 in the RTL probes | 36 | passes from every start of the sweep (run 51) | passes from every start of the sweep (run 54) |
+| Classes ready at the first credit, 32 channels filled (a class is ready when a descriptor of it is cached as the block takes its first credit return) | every filled class | 33 of 128 (run 22) | 128 of 128 (1.1's rule, run 25) | 25 | passes (filled_32, every start of the sweep, run 51) | not run |
+| Testbench runs on the RTL | 12 of 12 pass | 12 of 12 | 12 of 12 (sign-off's bench, 18 of 18 items) | 50 | 12 of 12 (18 of 18 items) | 12 of 12 (CI's bench check) |
+| Shares of a fast queue beside queues of its class granted rarely, and of a class picked in bursts, beside busy channels (`slow_rates`, parts six and seven) | within the DRR bound | - | - | - | part six misses from starts 1 and 3 (run 54) | passes from every start of the sweep (run 54) |
+| Line and branch coverage | at least 90% each | 99.8% and 99.8% | 99.60% and 99.67% (sign-off's coverage) | 50 | 99.60% and 99.67% | not run |
+| Mutants caught, all modules and control logic | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 (sign-off's mutants) | 50 | 29 of 30 and 20 of 20 | not run |
+| Standard cells at synthesis | about 50,000 (bar 150,000) | 137,527 | 142,795 | 44 | 146,811 | 144,779 (run 55) |
+| Setup at SS, every mode | met | +39.8 ps (capture), +40.5 ps (func) | +58.8 ps (func and capture), +270.6 ps (shift) in sign-off's timing | 50 | +18.0 ps (capture, clk_mem), +18.7 ps (func), +270.7 ps (shift) | +20.3 ps (capture), +36.0 ps (func), +245.9 ps (shift) in the flow's timing; sign-off not run |
+| Hold at SS and FF, every mode | met | +14.0 ps (FF, every mode) | +9.5 ps at FF (shift), +13.9 ps at FF (func, capture), +25.9 ps at SS, in sign-off's timing | 50 | +13.3 ps at FF (every mode), +31.5 ps at SS | +14.6 ps in the flow's timing; sign-off not run |
+| Testbench on the synthesized and routed netlists | every run from four starts | 24 of 24 items (96 runs) | 24 of 24 items | 50 | 24 of 24 items | not run |
+| Clock slew at TT, skew and insertion | sign-off's clocks; skew at most 80 ps, insertion at most 420 ps | 39.3 ps, 311.5 ps | clocks check passes (27 of 27, slew 41.5 ps at TT); own clock check 35.8 ps of skew, 325.3 ps of insertion at most (capture, SS) | 50 | slew 37.2 ps at TT; own clock check 43.8 ps, 332.4 ps | not run |
+| SLVT share of cells | at most 35% | 11.8% of routed cells | 5.4% of 165,066 routed logic cells | 50 | 3.5% of 168,952 routed logic cells | not run |
+| Static IR drop per rail | at most 3% | 2.29% VDD, 2.36% VSS | 2.29% VDD, 2.18% VSS, at 124.4 mW on the workload at TT | 50 | 2.23% VDD, 2.21% VSS, at 125.0 mW | not run |
+| OCC pulses per capture trigger, runts | exactly two, none | two, none (zero delay and SDF) | two, none (zero delay and SDF) | 50 | two, none (zero delay and SDF) | not run |
+| Scan chains flushed on the routed netlist | no mismatch | 16 chains of 95 to 2,026 flops, no mismatch | 16 chains of 95 to 2,094 flops, no mismatch | 50 | 16 chains of 95 to 2,099 flops, no mismatch | not run |
+| DRC, LVS, equivalence | pass | pass | pass (drc 3 of 3 with no violation, lvs 7 of 7, equiv 6 of 6, rtl 7 of 7) | 50 | pass | not run |
+| Crossings | every crossing listed | pass | pass (14 of 14, the AHB port hold's one-stage release listed with its reason) | 50 | pass (14 of 14) | not run |
+| Slew, capacitance, port buffers | within limits, a buffer at every port | no miss | pass (electrical 19 of 19) | 50 | pass (19 of 19) | not run |
+| Abstract (pins and outline) | 1.0's, which the chip holds | - | equal to 1.0's byte for byte | 44 | equal to 1.0's byte for byte | equal to 1.0's byte for byte (run 55) |
+| Outline at RTL freeze | 52%, die 70,450 to 71,100 um2 | 52.2% placed, 70,780 um2 | the same die | 36 | the same die; 53.6% placed (run 52) | not run |
+| Macro area | 12,500 to 12,650 um2 | 12,576 um2 | 12,576 um2 (macros in 1.0's places) | 36 | 12,576 um2 | not run |
 
 ## What is closed and what is open
 
@@ -130,9 +148,24 @@ and documents have landed.
 
 Open:
 
-- The release run of commit 5d0515f under the release bars, against the
-  record of run 53, is not made. Release 1.2 stays the signed-off release
-  until it passes.
+- Commit a5f0b00 (the slower reach) is laid out (run 55) but not signed
+  off: neither its whole sign-off with the record nor its release run has
+  been made, and the checks of its routed layout (timing, power, drop,
+  DRC, LVS, gate-level bench) have not run. The release run of 5d0515f was
+  not made either. Release 1.2 stays the signed-off release.
+- The slower reach no longer shortens the reach, so rows of queues well
+  below 7.5 M/s wait four picks longer in the row buffers, and more lines
+  are given up beside busy channels: in slow_rates 1 to 13 lines against 0
+  to 2 (part two) and 14 to 20 against 1 to 8 (part four), with no miss of
+  the bound. Forms that kept the slower reach for queues granted rarely
+  went over the bar of 150,000 cells or missed other parts of slow_rates
+  (`runs/slower_reach.rst`, section 3).
+- The crowd_random probe (outside design.json) still leaves the DRR bound
+  in 4 of 300 random starts with credits banked and 2 of 200 with two held.
+  In the cases traced on a trial form, a queue runs dry after a line of it
+  was given up while the other contenders had their turns: it restarts at
+  four cached descriptors, which its channel's picks take before the line
+  comes back. Not mended.
 - Run 53 did not compare the locked files (its clone lay where they are
   not); the lock check passed on the same files in the early run and in
   sign-off's checks of the working tree.
@@ -149,8 +182,7 @@ Open:
   again on the present RTL.
 - A class held at a longer reach (specification, section 7.5) stays held
   until one of its queues restarts. A backlogged class that was once picked
-  in a burst keeps the full or slow reach, and so does a slow queue that
-  shares its class with a faster one, so their rows wait longer in the row
+  in a burst keeps the full reach, so its rows wait longer in the row
   buffers (`runs/slow_reach.rst`).
 - Sign-off's record check held `excepted_endpoints` to within 0.02 of its
   recorded figure in run 41 (32,068 against 32,072), where its help gives 2%
@@ -158,9 +190,9 @@ Open:
   layout of release 1.2). No `tool:` row stands for it, since run 50 passed.
 - A zero quantum stalls the whole channel; the interface specification
   forbids it (section 9.1).
-- The block holds 146,811 cells at synthesis (142,795 in release 1.2), 2.9
-  times the plan's 50,000 and within the bar of 150,000
-  (`runs/sizing.rst`).
+- The block holds 144,779 cells at synthesis at a5f0b00 (146,811 at
+  5d0515f, 142,795 in release 1.2), 2.9 times the plan's 50,000 and within
+  the bar of 150,000 (`runs/sizing.rst`).
 - The outline is that of 52% at RTL freeze, and the chip holds it, so the
   cells added since raise the placed utilization: 53.6% for commit 5d0515f
   (run 52). The floorplan check of CI held it to 51 to 53% and failed on
@@ -214,18 +246,18 @@ module, ABC (`yosys-abc`) and Python 3 with NumPy, with the ASAP7 platform in
 
 ## Contents
 
-| Folder | Contents |
-|---|---|
-| `rtl/` | SystemVerilog of release 1.2, one module per file, top `copperhead_sch` |
-| `eco/` | release 1.1's ECO (patches, netlist change, layout scripts), not built; it runs at commit 475c5c4 |
-| `tb/` | testbench, its units, macro and cell models |
-| `model/` | Python reference model and the writer of `tests/cases/` |
-| `tests/` | expected results, planted faults, four-state reset run, OCC pulse check, bench sweep |
-| `constraints/` | SDC for func, shift and capture |
-| `flow/` | one Tcl script per layout stage, hand-off views |
-| `scripts/` | own checks and figures |
-| `views/` | committed abstract and timing models of 1.2, and of 1.1 in `views/release_1_1/` |
-| `signoff/` | sign-off configurations (the main one, and 1.1's ECO ones) and the specification's locked limits |
-| `tools/` | tool commands, synthesis script, versions |
-| `doc/` | specification, interface, review, integration and release notes |
-| `runs/` | run table, run records and the recorded sign-off figures |
+| Folder | Contents | not run |
+|---|---|---|
+| `rtl/` | SystemVerilog of release 1.2, one module per file, top `copperhead_sch` | not run |
+| `eco/` | release 1.1's ECO (patches, netlist change, layout scripts), not built; it runs at commit 475c5c4 | not run |
+| `tb/` | testbench, its units, macro and cell models | not run |
+| `model/` | Python reference model and the writer of `tests/cases/` | not run |
+| `tests/` | expected results, planted faults, four-state reset run, OCC pulse check, bench sweep | not run |
+| `constraints/` | SDC for func, shift and capture | not run |
+| `flow/` | one Tcl script per layout stage, hand-off views | not run |
+| `scripts/` | own checks and figures | not run |
+| `views/` | committed abstract and timing models of 1.2, and of 1.1 in `views/release_1_1/` | not run |
+| `signoff/` | sign-off configurations (the main one, and 1.1's ECO ones) and the specification's locked limits | not run |
+| `tools/` | tool commands, synthesis script, versions | not run |
+| `doc/` | specification, interface, review, integration and release notes | not run |
+| `runs/` | run table, run records and the recorded sign-off figures | not run |
